@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed twice before design work (rows R1 to R12, then S1 to S4) by reviewers who had no part in it, were given only the requirements and the plan, and worked concrete cases through it step by step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With OFFSET at 200 the tail FIR needs d(s) = x(s) − x(s − 1024) after the transmit boundary, but a 512-sample ring used as a delay line has overwritten x(T + 64) 512 samples before it is read. This happens at every offset.
+     - high
+     - tx_ring captures the first OFFSET body samples of each transmit symbol and returns them 1024 samples later. d is zero outside transmit positions below OFFSET, the lane shift register is cleared at each receive boundary, and the gradient window in grad_snap is taken from d. OFFSET is bounded to LANES × 24 − 65 through 512.
+     - ``test=workload`` and ``test=limits`` at the lowest, a middle and the highest OFFSET, with an echo path longer than the cyclic prefix. Each ring read is asserted to return the sample written 1024 samples earlier, and the residual echo on tones 6 to 63 is checked against the model.
+   * - R2
+     - The gated-clock pulse goal (45% of a period) had no figure, because neither the sign-off testbench nor any port sees the root gate's output, so the goal check would fail on every run.
+     - high
+     - The goal is not held in the limits. The stop-restart bench probes the root gate's output on the RTL and on the final netlist, and ``make signoff`` fails on a phase under 45% of the period.
+     - ``tests/stop_restart_tb.sv``, which must be seen to fail once with the root gate's latch replaced by a plain AND and the enable changing mid-phase.
+   * - R3
+     - An AFE reset alone moves the write pointer from Gray 1011 to 0000 under a live synchronizer. The core samples 1001, reads a consumed slot again and then two stale ones, and no gap is flagged. A core reset alone makes the core see 13 words in an 8-word FIFO.
+     - high
+     - A core or AFE reset alone is a gap cause. Each side's reset state reaches the other through ``bit_sync``, the running side stops at once, and the pointers are cleared only by the flush handshake after both resets have ended.
+     - ``test=reset_core``, ``test=reset_afe`` and ``test=reset_min``, each reset at its minimum length, started in every core and AFE cycle of a FIFO write and of a read. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold.
+   * - R4
+     - In shift mode every register ends a path from a reset port and must arrive within 1.2 ns of the scan_clk mean, but the core registers arrive at about 3.3 ns and the APB bank at about 0.8 ns.
+     - high
+     - The scan_clk legs of the AFE and APB clock muxes carry a delay ahead of the mux, matched to the core branch. The functional trees are not changed.
+     - Report of scan_clk arrival per domain (minimum, mean, maximum) after the clock tree, and the sign-off port skew items in shift mode. Runs in the first full layout pass.
+   * - R5
+     - At OFFSET 400, running the circular update after the tail update kept X(k) of symbol i in use until 877 to 1,677 cycles after symbol i + 2 had started. ``tx_tone_ready`` then stayed low across the transmitter's own boundary and the two tx_const slots overflowed.
+     - medium
+     - The update engine runs the circular update first, as soon as the last echo-band tone of the burst has been accepted, which frees X(k) about 120 cycles after the burst.
+     - ``test=limits`` at the highest OFFSET with the transmitter ahead of ``afe_tx_first``, asserting that ``tx_tone_ready`` is never low across it, and ``test=workload`` reading H(k) back over APB after each symbol and comparing it with the model.
+   * - R6
+     - The FIFO depth was not given. With the AFE offering a sample in every afe_clk cycle, a 16-word FIFO stays full and each sample waits 15 × 27 cycles, for a latency of about 475 cycles against the limit of 400.
+     - medium
+     - Both AFE FIFOs have 8 words, for a worst case of 259 cycles. The throughput figure comes from a line-rate run with core_clk at 8.387 ns, where the AFE delivers exactly one sample per 27 core cycles.
+     - ``test=throughput``, which prints ``sample_cycles`` and ``sample_latency`` and fails on any overflow, gap or mismatch. A build with 16-word FIFOs must fail the latency goal.
+   * - R7
+     - The area estimate used a flip-flop without scan. At 63.5 µm² (the smallest scan flip-flop) the 8,800 flip-flops give 0.79 mm² of cells, which with the SRAMs fills a 3,160 × 630 µm core to about 57%.
+     - medium
+     - Utilization is counted after scan replacement. The first outline is about 3,290 × 660 µm and is derived again from the first synthesis.
+     - CI floorplan check, reading utilization from the placed, scan-replaced database. Runs in the first full layout pass.
+   * - R8
+     - At least 9,000 core flip-flops over 8 chains give 1,125 a chain, over the planned 1,100, and at LANES = 8 the lanes alone hold 9,216.
+     - medium
+     - Sixteen chains (14 core, one AFE, one APB), none longer than 1,000 flip-flops at any LANES.
+     - CI scan check of chain lengths, and the scan-shift simulation through every chain. Runs in the first full layout pass.
+   * - R9
+     - The kit has no full-adder cell, so a 16x16 multiplier costs about 930 cells. The four gradient multipliers alone exceed the update engine's 3,500-cell estimate, and the design comes to about 34,300 cells at six lanes.
+     - medium
+     - The unit estimates are raised (update engine 5,600, synthesizer 3,100, lane 3,700). LANES is set to the value whose measured count is nearest 32,000, and the README gives the count for each value tried.
+     - Cell count per module from the first synthesis, entered in the run table.
+   * - R10
+     - With registers on both sides of each SRAM a read takes two edges, so the tone path has 7 stages. An arbitration register ahead of echo_tap or tx_const makes it 8, and a lost arbitration 9.
+     - medium
+     - The arbitration mux sits ahead of the input register, which is also the SRAM address register. The synthesizer has priority on echo_tap and tx_const, and no product is wider than 18x16.
+     - ``tone_latency`` from ``test=collide``, in which engine read-modify-writes and tx_tone writes meet an echo-band burst.
+   * - R11
+     - A clock gate's own delay and the buffers below it put its registers about 0.85 ns after an ungated register at 2.4 ns, so the 2.4 to 3.0 ns window cannot hold both. The run controller ahead of the root gate arrives 1.2 to 2 ns early, and its reset release then fails removal at the fast corner.
+     - medium
+     - The window applies to register and SRAM clock pins, and the gates sit upstream of it. The run controller's branch has its own delay after the split.
+     - Post-tree latency report at every register and SRAM clock pin at both corners, and the recovery and removal report on the gated registers nearest the root. Runs in the first full layout pass.
+   * - R12
+     - With the real macro widths tail_coef lay near x = 1,240 µm while the lanes span about 1,010 to 3,140 µm, so one leg of the coefficient broadcast was 1,900 µm long.
+     - low
+     - tail_coef is placed over the middle of the lane row, and tx_ring beside the AFE bridge.
+     - Length and slack of the placed broadcast nets. Runs in the first full layout pass.
+   * - S1
+     - Transmit samples are 16 bits, but d(s) needs 17 (20,000 − (−20,000) = 40,000). A 16-bit lane and a half-word in grad_snap wrap or saturate it, giving a wrong correction and gradient, and a model of the same width agrees with the error.
+     - high
+     - d is 17 bits through the lane shift register, and the lanes use 17x16 multipliers. grad_snap stores d' = sat16((d + 1) >>> 1), so the effective tail step is 2^(1 − TAIL_SHIFT).
+     - ``test=limits`` with x(s) = 20,000 and x(s − 1024) = −20,000, checked bit-exactly against the model.
+   * - S2
+     - After a core stop of several symbols, tone bursts could not be matched to their transmit constellations, because no port carried a symbol number.
+     - high
+     - A 4-bit symbol number is carried on ``afe_tx_symbol``, ``tx_tone_symbol``, ``dmt_sample_symbol``, ``dmt_fft_symbol`` and ``dmt_tone_symbol``. X(n) is selected by it, stale constellations are discarded, and a burst whose X(n) is missing is flagged on ``dmt_tone_gap``.
+     - ``test=workload`` and ``test=apb_stop``, with bursts after stops of several symbols.
+   * - S3
+     - The two AFE streams have separate handshakes, so a flush could leave the receive stream one sample off the transmit stream.
+     - high
+     - After a flush both streams restart at an accepted ``afe_tx_first`` sample, paired with the first receive sample accepted in the same cycle or later. The receive sample may trail its transmit sample by 0 to 7 afe_clk cycles.
+     - ``test=workload``, ``test=overflow`` and ``test=reset_afe``, which present the two streams at different phases across flushes.
+   * - S4
+     - An APB reset alone during an indirect sine_tab write could clear the crossing's address bits at different times around the core's capture edge and write a wrong entry.
+     - medium
+     - The crossing's address and data holding registers have no reset and are held until the core has finished. Only the request is reset, so an interrupted access is made completely or not at all.
+     - ``test=reset_apb``, which reads the sine table back.

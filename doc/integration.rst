@@ -1,0 +1,141 @@
+Shiso-EC integration
+====================
+
+Shiso-EC is a strip between the AFE to the north and the receive DMT datapath to the south, with the APB bus and scan entering from the west. Receive samples from the AFE pass through its tail FIR on their way to the FFT, and the FFT's tones pass through its circular synthesizer on their way to the demapper. To do this the block needs the transmit samples and transmit constellations of the same symbols, and software must load its sine table and configuration. Ports and registers are listed in :doc:`interface`.
+
+Clocks and resets
+-----------------
+
+==========  ==========  ==============  ==========================================================
+Clock       Frequency   Edge            Notes
+==========  ==========  ==============  ==========================================================
+core_clk    120 MHz     south, middle   gated inside the block at its root
+afe_clk     35.328 MHz  north           from the AFE, 8 cycles a sample, stops at AFE power-down
+apb_clk     50 MHz      west            system bus
+scan_clk    25 MHz      west            shift mode only
+==========  ==========  ==============  ==========================================================
+
+afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The core_clk insertion delay is 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
+
+Each domain has an active-low reset port (``core_rst_n`` at the middle of the south edge, ``afe_rst_n`` on the north edge and ``apb_rst_n`` on the west edge). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. It must stay low for at least 120 ns. The release is taken only while the domain's clock runs, so a reset asserted while its clock is stopped takes effect at once and ends two clock edges after the clock returns. At power-up all three are asserted together. In shift mode each reset goes straight from its port to the registers.
+
+Pins
+----
+
+===============  ===========================================================================
+Edge             Ports
+===============  ===========================================================================
+North            ``afe_clk``, ``afe_rst_n``, ``afe_rx_*``, ``afe_tx_*``, ``tx_tone_*``
+South, middle    ``core_clk``, ``core_rst_n``, ``dmt_sample_*``, ``dmt_fft_*``, ``dmt_tone_*``
+West             ``apb_clk``, ``apb_rst_n``, ``apb_p*``, ``scan_clk``, ``test_mode``, ``scan_en``,
+                 ``scan_in[15:0]``, ``scan_out[15:0]``
+===============  ===========================================================================
+
+Pins are on Metal2 and Metal3. The order along each edge is produced by the flow and handed over with the views below.
+
+Port budgets
+------------
+
+Each budget is the time used outside the block, on inputs and outputs alike. The minimum delay outside is 0 ns on every port. Inputs are driven by ``sg13g2_buf_4`` and outputs drive 10 fF.
+
+=====================================  =========  ==================================  ====================================
+Ports                                  Clock      Outside the block                   Counted from
+=====================================  =========  ==================================  ====================================
+``afe_rx_*``, ``afe_tx_*``             afe_clk    11 ns                               the afe_clk pin
+``tx_tone_*``                          core_clk   3.3 ns                              mean clock arrival at the registers
+``dmt_*``                              core_clk   4.2 ns                              mean clock arrival at the registers
+``apb_p*``                             apb_clk    9 ns                                mean clock arrival at the registers
+all others, and every port in shift    its clock  40% of the period (16 ns in shift)  mean clock arrival at the registers
+=====================================  =========  ==================================  ====================================
+
+The afe_clk budgets count from the pin because the AFE sources afe_clk and launches its data with it.
+
+AFE
+---
+
+Both streams carry one sample every 8 afe_clk cycles (4.416 MS/s). ``afe_tx_data`` is the transmit sample as sent to the DAC. ``afe_tx_first`` is set on the first prefix sample of every transmit symbol, once every 1088 samples, and ``afe_tx_symbol`` carries the symbol number (modulo 16) on every sample of the symbol. A missing or misplaced ``afe_tx_first`` is a framing error and starts a gap.
+
+The two streams have separate handshakes, and the block pairs them again after every flush. The AFE must present receive sample s no earlier than the cycle in which transmit sample s is accepted, and before transmit sample s + 1 is accepted. The receive sample may therefore trail its transmit sample by 0 to 7 afe_clk cycles.
+
+A ready is low while its FIFO is full, flushing or in reset. A valid while the FIFO is full is an overflow, which starts a gap. When afe_clk stops and returns, the block flags the gap and resynchronizes at the next ``afe_tx_first`` without a core reset.
+
+Transmitter
+-----------
+
+The transmitter delivers X(n) of each symbol on ``tx_tone_*`` before the symbol's first sample reaches ``afe_tx_*``. Tones come in increasing index order with ``tx_tone_last`` on the final one, and ``tx_tone_symbol`` equals the number that ``afe_tx_symbol`` carries for the symbol. The block uses X(k) only for tones TONE_LO to TONE_HI.
+
+tx_const holds two symbols. ``tx_tone_ready`` can be low while both slots are busy, and the transmitter then holds its tone until it is taken. If X(n) is not complete when tone 0 of burst n arrives from the FFT, that burst passes unchanged and is flagged.
+
+FFT and demapper
+----------------
+
+Corrected samples leave on ``dmt_sample_*`` with ``dmt_sample_first`` on receive position 0 and the receive symbol number on ``dmt_sample_symbol``. The FFT window is receive positions 64 to 1087. ``dmt_sample_gap`` marks samples of a receive symbol whose start was lost in a gap. The FFT should keep ``dmt_sample_ready`` high, because a long stall fills the 8-word AFE FIFOs and the overflow is a gap.
+
+The FFT returns one burst per receive symbol, tones 0 to 511 in order with ``dmt_fft_last`` on tone 511, and the symbol number that it received on ``dmt_sample_symbol`` on ``dmt_fft_symbol``. Tone TONE_LO of burst n must be accepted before the tail FIR has passed receive position 192 of symbol n + 1, which leaves about 192 sample periods (43 µs) after the last sample of symbol n. A later burst has its echo-band tones flagged and is not adapted. ``dmt_fft_ready`` can be held low at the first echo-band tone of a burst until the circular update of the previous burst has ended.
+
+Cleaned tones leave on ``dmt_tone_*`` 7 cycles after the FFT tone is accepted, with ``dmt_tone_ready`` high. Tones outside the echo band pass unchanged. ``dmt_tone_gap`` marks a tone that must not be trusted, and its burst is not adapted.
+
+Software
+--------
+
+After power-up software brings the block into operation as follows:
+
+1. With the core stopped, write TONE_RANGE, OFFSET and STEP. OFFSET is the lag of the receive symbol boundary behind the transmit boundary in samples, between LANES × 24 − 65 and 512 (LANES is in ID bits 7:0).
+2. Set CONTROL.RUN and wait for STATUS.RUNNING.
+3. Write MEM_ADDR with SELECT 0 and WORD 0, then write the 256 sine table entries to MEM_DATA in order, T[i] = round(32767 · sin(2π(i + 0.5)/1024)) in bits 15:0. WORD advances by one after each access.
+4. Clear CONTROL.RUN and wait for STATUS.RUNNING to fall.
+5. Set CONTROL.CIRC_ADAPT and CONTROL.TAIL_ADAPT.
+6. Set CONTROL.RUN.
+
+The sine table is never written by the core and survives every reset, so it is loaded once. Configuration writes (TONE_RANGE, OFFSET, STEP and CONTROL bits 2:1) are accepted only while RUN and RUNNING are both clear, and otherwise end with PSLVERR. Every write must have PSTRB 1111. MEM_DATA, MEM_RDATA_HIGH, UPDATE_CYCLES and COUNTS need the running core and end with PSLVERR while it is stopped or in reset.
+
+Taps are read back while the core runs. Write MEM_ADDR with SELECT 1 (echo_tap, words 6 to 63 in use) or SELECT 2 (tail_coef, words 0 to LANES × 24 − 1), then read MEM_DATA repeatedly. For echo_tap MEM_DATA returns Hr and MEM_RDATA_HIGH then holds Hi of the same word. Each half of an echo_tap word stands for H / 2^29, and a tail_coef word for t / 2^31. Taps are written the same way, with MEM_WDATA_HIGH written before each echo_tap word, but only while adaptation is off, because the engine's write-back overwrites a word written during its update.
+
+STATUS and COUNTS report gaps and the presence of afe_clk, and UPDATE_CYCLES gives the update engine's time per symbol.
+
+Resets alone
+------------
+
+No port accepts a transfer while the logic behind it is in reset. Readies and valids of a domain in reset are low, and ``apb_pready`` is low while ``apb_rst_n`` is asserted.
+
+=============  ==================================================================  ===========================================
+Reset          Effect                                                              Software
+=============  ==================================================================  ===========================================
+core_rst_n     The core restarts with its lane banks, tap memories, tx_const       nothing
+               slots, pending swap, counters and shadows cleared. It is a gap.
+               With RUN set the core starts again by itself.
+afe_rst_n      The AFE side of both FIFOs stops and its readies fall. It is a      nothing
+               gap, and the taps are kept.
+apb_rst_n      The registers return to their reset values and RUN falls, so the    write the configuration and CONTROL again
+               core stops (a gap). Taps and shadows are kept. An indirect access
+               in flight is made completely or not at all.
+=============  ==================================================================  ===========================================
+
+After a gap, both FIFOs are flushed once both clocks run and both resets have ended.
+
+Scan
+----
+
+In shift mode (``test_mode`` 1, ``scan_en`` 1) scan_clk drives all three domains, every clock gate is open, each reset comes straight from its port and the SRAMs are disabled. ``test_mode`` is static. There are 16 chains, each inside one domain and none longer than 1,000 flip-flops. ``scan_in`` and ``scan_out`` bits 0 to 13 are the core chains, bit 14 the AFE chain and bit 15 the APB chain. In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is not defined.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps across the strip. It uses no TopMetal2, which is left to the chip. Inside the block the grid has Metal1 rails and Metal5 straps, and its static IR drop is at most 3% on each rail. The chip's own drop up to the TopMetal1 pins adds to this.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database.
+
+==============  ==============================================================
+View            Contents
+==============  ==============================================================
+GDS             layout of ``shiso_ec``
+LEF             abstract with the outline, pins and routing obstructions
+Liberty         timing model of the ports
+Netlist         Verilog netlist of the routed block
+SPEF            parasitics of the routed block
+SDC             constraints for the func and shift modes
+Pin orders      north and south edges, as placed by the flow
+==============  ==============================================================

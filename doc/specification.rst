@@ -1,0 +1,391 @@
+Shiso-EC specification
+======================
+
+Shiso-EC removes the echo of our upstream transmit (tones 6 to 63) from the downstream receive path of a single-line ADSL2+ CPE modem. It is one flat block, ``shiso_ec``, in IHP SG13G2, laid out as a strip between the AFE (north) and the receive DMT datapath (south).
+
+The receive path gets two corrections. The tail FIR subtracts the intersymbol part of the echo from every receive sample before the FFT. The circular synthesizer then subtracts H(k)·X(k) from every echo-band tone that the FFT returns. Once per symbol the update engine adapts both tap sets by LMS from the echo-band errors, the tail taps through a 128-sample time-domain error.
+
+Ports and registers are listed in :doc:`interface`. Numbers in this document are exact unless they are marked as estimates.
+
+Symbols and samples
+-------------------
+
+Samples run at 4.416 MS/s in both directions. A DMT symbol is 1088 samples, a 64-sample cyclic prefix followed by a 1024-sample body, so a symbol lasts 246.4 us or 29,565 core cycles at 120 MHz.
+
+The AFE delivers transmit samples x(s) (``afe_tx_*``) and receive samples r(s) (``afe_rx_*``). Receive sample s is paired with transmit sample s, so one index s counts both streams. ``afe_tx_first`` marks transmit position 0, the first sample of a transmit symbol's prefix, and ``afe_tx_symbol`` carries the transmit symbol number (4 bits, counting modulo 16) on every sample of that symbol.
+
+We write T(n) for the index of the first sample of transmit symbol n and p = s − T(n) for the transmit position (0 to 1087). The receive symbol boundary lies ``OFFSET`` samples after the transmit boundary, R(n) = T(n) + OFFSET. Receive symbol n is the 1088 samples from R(n), and its receive position is q = s − R(n). A sample with p ≥ OFFSET belongs to receive symbol n of the transmit symbol that holds it, and a sample with p < OFFSET to receive symbol n − 1. The FFT window of receive symbol n is q = 64 to 1087.
+
+Framing is checked on the core side. A transmit sample with ``afe_tx_first`` set at a position other than 0, or a sample at position 0 without it, is a framing error and starts a gap. The symbol number is taken as given at each ``afe_tx_first``, so a skipped or repeated number only renames the symbols that follow.
+
+Number formats
+--------------
+
+All values are two's complement integers. The formats below give the integer width and the binary point that the rounding uses.
+
+========================  ======  ===========================================
+Quantity                  Bits    Meaning
+========================  ======  ===========================================
+x(s), r(s), y(s)          16      samples, full scale ±1 (Q15)
+d(s)                      17      transmit difference, Q15 with one guard bit
+d'(s)                     16      sat16((d + 1) >>> 1), stored in grad_snap
+t(j)                      32      tail tap, Q31 (value t / 2^31)
+c(j)                      16      t(j)[31:16], the coefficient in the lanes
+Y(k), Z(k), X(k)          16+16   tones and constellation points, real part in bits 15:0
+H(k)                      32+32   circular tap, value H / 2^29 (range ±4)
+h(k)                      18+18   H[31:14] of each part, the multiplier operand
+e(n)                      16      time-domain error sample
+g(j)                      39      tail gradient
+========================  ======  ===========================================
+
+Two helper operations are used throughout:
+
+- rshr(v, m) = (v + 2^(m−1)) >>> m for m ≥ 1, and v for m = 0 (round half up, then arithmetic shift).
+- satN(v) clamps v to the N-bit two's complement range.
+
+Tail FIR
+--------
+
+Transmit difference
+~~~~~~~~~~~~~~~~~~~
+
+The synthesizer models receive symbol n as a circular convolution of transmit symbol n. Where the receive window reaches past T(n+1), the transmitted sample differs from the periodic extension of symbol n, which is x(s − 1024). The tail FIR's input is that difference:
+
+- d(s) = x(s) − x(s − 1024) for transmit positions p < OFFSET,
+- d(s) = 0 for all other positions.
+
+x(s − 1024) at position p is body sample p of the previous transmit symbol, that is x(T(n−1) + 64 + p). The tx_ring memory captures the first OFFSET body samples of every transmit symbol. At transmit position p the tail FIR
+
+- reads ring entry p when p < OFFSET, to form d(s),
+- writes x(s) to ring entry p − 64 when 64 ≤ p < 64 + OFFSET.
+
+A read of entry p and the write that replaces it are 64 samples apart, so one 512-entry ring serves every offset up to 512. Entry i lives in word i >> 1 of tx_ring, in bits 15:0 for even i and bits 31:16 for odd i, and a write uses the bit mask so that the other half is kept.
+
+Correction
+~~~~~~~~~~
+
+The FIR has L = LANES × 24 taps. For receive sample s at receive position q
+
+- acc(s) = Σ c(j) · d(s − j) over j = 0 to L − 1, where d(s − j) counts as 0 when j > q,
+- y(s) = sat16(r(s) − rshr(acc(s), 15)).
+
+The sum is exact (42 bits), so the order of the terms does not matter. The rule "d(s − j) = 0 for j > q" is the lane shift register being cleared at each receive boundary. The circular model of receive symbol n holds as long as the echo is no longer than the cyclic prefix plus OFFSET, so the smallest offset is L − 65 (79 at LANES = 6). The capture ring of 512 samples sets the largest offset, 512.
+
+Tap banks and swap
+~~~~~~~~~~~~~~~~~~
+
+Each lane holds two banks of 24 coefficients. One bank computes while the update engine's broadcast loads the other. The taps adapted from receive symbol n take effect at the first receive boundary, from R(n+2) on, whose symbol number m satisfies (m − n − 2) mod 16 < 8. The swap happens between the last sample of one receive symbol and the first of the next, so one receive symbol always sees one tap set. If the broadcast were still running at that boundary the lane array would wait for it. The adaptation timing rule below makes that impossible, and the testbench asserts it.
+
+A core reset clears both banks. A stop, an AFE gap and an APB reset keep them, and a pending swap stays pending.
+
+Circular synthesizer
+--------------------
+
+The FFT returns one burst per receive symbol: tones 0 to 511 in index order, with ``dmt_fft_last`` on tone 511 and the receive symbol number on ``dmt_fft_symbol``. Tones outside the echo band [TONE_LO, TONE_HI] pass unchanged (Z = Y). For an echo-band tone k of symbol n
+
+- Pr = hr·Xr − hi·Xi and Pi = hr·Xi + hi·Xr, with h = H(k) and X = X(k) of transmit symbol n,
+- Zr = sat16(Yr − rshr(Pr, 15)) and Zi = sat16(Yi − rshr(Pi, 15)).
+
+Z(k) is the cleaned tone on ``dmt_tone_*`` and also the error E(k) that the update engine uses.
+
+Transmit constellations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter delivers X(k) of each symbol on ``tx_tone_*``, all 64 tones in index order 0 to 63 with ``tx_tone_last`` on tone 63 and the symbol number on ``tx_tone_symbol``. It sends X(n) before the samples of symbol n, so X(n) is in place long before burst n. tx_const holds two symbols in two slots, each with a 4-bit tag. A tone whose symbol already owns a slot is written there. A tone of a new symbol takes a free slot. With no free slot ``tx_tone_ready`` stays low until one is freed. X(n) is present for burst n when a slot is tagged n and has received its last tone.
+
+A slot is freed
+
+- when the circular update of its symbol has read it,
+- when the burst of its symbol ends without adaptation,
+- when a burst starts whose symbol number is 1 to 8 ahead of the slot's tag (a stale constellation).
+
+A core reset frees both slots.
+
+Gap flag on tones
+~~~~~~~~~~~~~~~~~
+
+``dmt_tone_gap`` is set on a tone that the reference model does not check. The tone is still computed by the rules above where X(n) is present, and passed unchanged where it is not. For burst n, every tone is flagged when
+
+- receive symbol n was not completed without a gap (see Gaps),
+- or X(n) is not present at tone 0.
+
+An echo-band tone is flagged when it is late, that is when at its acceptance the tail FIR is no longer in receive symbol n + 1 below receive position 192. Once one tone is late every later one is, so an adapted burst always ends its echo band before position 192. Every tone accepted after a stop, a restart or a core reset inside the burst, and every tone of a burst whose tone 0 was not accepted since then, is flagged. So is a tone whose index breaks the sequence 0, 1, 2 and so on.
+
+A burst is used for adaptation only when none of its echo-band tones is flagged.
+
+Update engine
+-------------
+
+The update engine runs once per adapted burst, after tone TONE_HI has been accepted. The steps run in this order.
+
+Circular update
+~~~~~~~~~~~~~~~
+
+When CONTROL.CIRC_ADAPT is set, for each echo-band tone k
+
+- Gr = Zr·Xr + Zi·Xi and Gi = Zi·Xr − Zr·Xi,
+- Hr ← sat32(Hr + rshr(Gr, CIRC_SHIFT)) and Hi ← sat32(Hi + rshr(Gi, CIRC_SHIFT)).
+
+The circular update of burst n ends before the first echo-band tone of burst n+1 is accepted (``dmt_fft_ready`` is held low for that tone until it does), so H adapted from burst n is used from burst n+1 on. The slot of X(n) is then freed.
+
+Time-domain error
+~~~~~~~~~~~~~~~~~
+
+When CONTROL.TAIL_ADAPT is set, the engine forms the error at body positions m = 896 + n, n = 0 to 127 (receive positions 960 to 1087):
+
+- a = (k · m) mod 1024, S(a) = sine value at a, C(a) = S((a + 256) mod 1024),
+- acc(n) = Σ (Zr(k)·C(a) − Zi(k)·S(a)) over the echo band,
+- e(n) = sat16(rshr(acc(n), 15 + ERR_SHIFT)).
+
+S(a) comes from the quarter-wave sine table T[0..255] in sine_tab. With quadrant u = a[9:8] and index i = a[7:0], S(a) is T[i], T[255 − i], −T[i] and −T[255 − i] for u = 0 to 3. Software loads T[i] = round(32767 · sin(2π(i + 0.5)/1024)). The half-step phase makes the four quadrants exact mirrors, and it turns every tone by the same 0.18 degree, which the LMS absorbs.
+
+Tail gradient and update
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail FIR stores d' of receive positions w0 to 1087, w0 = 960 − L, in grad_snap. The gradient reads positions from 961 − L on, and the one extra sample keeps the count even. For each tap j = 0 to L − 1
+
+- g(j) = Σ e(n) · d'(q = 960 + n − j) over n = 0 to 127,
+- t(j) ← sat32(t(j) + rshr(g(j), TAIL_SHIFT)).
+
+Because d' is d halved, the effective step is 2^(1 − TAIL_SHIFT). The engine works on four taps at a time and writes each group back before the next. It then broadcasts c(j) = t(j)[31:16] for all L taps to the lanes' loading banks and marks the swap for receive symbol n + 2.
+
+Timing rule
+~~~~~~~~~~~
+
+An adapted burst ends its echo band while receive symbol n + 1 is below position 192, so at least 896 samples (24,192 cycles at line rate) remain before R(n+2). The engine needs at most about 22,900 cycles at LANES = 8 (estimate, see Budgets), so the broadcast always ends before the swap. The status register UPDATE_CYCLES records the engine time from the start to the end of the broadcast.
+
+After a core reset the engine clears echo_tap (64 words) and the L words of tail_coef before it accepts its first burst. The sine table is never written by the core, so it keeps its contents across every reset, and software loads it once after power-up.
+
+Memories
+--------
+
+All memories are single-port IHP macros behind ``sram_1p``. The sizes are fixed, and none is merged, split or replaced by registers.
+
+===========  ================================  =============================================  =============================================
+Memory       Macro                             Word layout                                    Users, highest priority first
+===========  ================================  =============================================  =============================================
+tail_coef    RM_IHPSG13_1P_256x32_c2_bm_bist   word j = t(j)                                  APB indirect, update engine
+tx_ring      RM_IHPSG13_1P_256x32_c2_bm_bist   ring entries 2w (15:0) and 2w + 1 (31:16)      tail FIR only, one read and one write a sample
+grad_snap    RM_IHPSG13_1P_512x32_c2_bm_bist   half h = symbol mod 2 at words 256h to         tail FIR d' writes, synthesizer E writes,
+                                               256h + 255. Word k = Z(k) for k < 64, word     update engine reads
+                                               64 + (i >> 1) = d' of q = w0 + i
+err_win      RM_IHPSG13_1P_256x16_c2_bm_bist   word 128h + n = e(n)                           update engine only
+sine_tab     RM_IHPSG13_1P_256x16_c2_bm_bist   word i = T[i]                                  APB indirect, update engine
+echo_tap     RM_IHPSG13_1P_64x64_c2_bm_bist    word k = {Hi, Hr}                              synthesizer read, APB indirect, update engine
+tx_const     RM_IHPSG13_1P_64x64_c2_bm_bist    word k = {X(k) slot 1, X(k) slot 0}            synthesizer read, tx_tone write, update engine
+===========  ================================  =============================================  =============================================
+
+In grad_snap, d' of an even offset i sits in bits 15:0 and of an odd one in bits 31:16. The synthesizer's E writes pass through a two-entry buffer, so the tail FIR's one write every two samples never stalls the tone path.
+
+An APB write to echo_tap or tail_coef between the engine's read and write of the same word is overwritten by the engine. Software writes them only while adaptation is off (CONTROL bits 1 and 2 clear).
+
+Units and pipeline
+------------------
+
+==================  ==========================================================================  =======================================
+Unit                Job                                                                         Memories
+==================  ==========================================================================  =======================================
+afe_bridge          captures both AFE streams, two 8-word Gray-pointer FIFOs into core_clk,     none
+                    gap detection, flush handshake, pairing
+tail_fir            transmit difference, LANES instances of fir_lane, sum chain, correction,   tx_ring
+                    ``dmt_sample_*``
+synthesizer         tone path, transmit constellations, E writes, tone flags                    echo_tap, tx_const
+update_engine       circular update, error IDFT, gradient, tail update, broadcast              grad_snap, err_win, sine_tab, tail_coef
+apb_bank            registers, indirect memory access, configuration and status crossing        none
+run_control         stop and restart, root gate, configuration shadows, clock muxes, resets     none
+==================  ==========================================================================  =======================================
+
+Lanes
+~~~~~
+
+Lane l holds taps j = 24l to 24l + 23 and the matching 24 samples of d. The d shift register runs from lane 0 (east, beside the AFE bridge) to lane LANES − 1 (west), one hop a sample between neighbours. A lane does one 17x16 multiply-accumulate a cycle over three pipeline stages, so the 24 products of a sample take 24 cycles. Two cycles load the next sample and swap banks, and one is spare, so the array accepts one sample every 27 core cycles. The lane sums travel a registered sum chain back toward the synthesizer and the ``dmt_sample`` pins.
+
+Tone path
+~~~~~~~~~
+
+The tone path has seven stages, so the latency from an accepted FFT tone to its cleaned tone is 7 cycles with ``dmt_tone_ready`` high:
+
+1. input register, which is also the address register of echo_tap and tx_const, with the arbitration mux ahead of it
+2. SRAM read
+3. SRAM output register
+4. multiply (18x16 products), first stage
+5. multiply, second stage
+6. subtract, round and saturate
+7. output register
+
+Every SRAM output goes straight into a register beside the macro, and every SRAM input comes straight from a register, because the SRAM access time at the slow corner (5.0 to 6.45 ns) leaves no room for logic.
+
+Ports toward the neighbours are registered next to the pins. A ready output comes from a register, so each input stream has a two-entry skid buffer.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  =============  ====================================================================
+Clock      Period     Enters         Clocks
+=========  =========  =============  ====================================================================
+core_clk   8.333 ns   south, middle  everything except the AFE capture side and the APB bank
+afe_clk    28.306 ns  north          AFE capture side of the two FIFOs and the clock-presence toggle
+apb_clk    20 ns      west           APB bank
+scan_clk   40 ns      west           every register, in shift mode only
+=========  =========  =============  ====================================================================
+
+core_clk passes a scan clock mux and then the root gate, a latch-based clock gate (``sg13g2_slgcp_1``) behind ``clock_gate``. Only run_control is clocked ahead of the root gate. Further gates sit on the lanes' loading banks, the synthesizer pipeline, the update engine datapath and the configuration shadows. afe_clk and apb_clk are asynchronous to core_clk and to each other, and afe_clk stops at AFE power-down.
+
+The root gate is latch based, so the gated core clock never has a high or low phase shorter than 45% of the core_clk period, across any number of stops and restarts. The project's stop-restart bench measures it on the gate's output.
+
+Each domain has an active-low reset port, asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain. The core reset synchronizer sits at the middle of the strip beside the clock root.
+
+============  ==============  ============================================================================
+Mode          Settings        Behaviour
+============  ==============  ============================================================================
+func          test_mode 0,    normal operation
+              scan_en 0
+shift         test_mode 1,    scan_clk drives all three domains through their clock muxes, every clock gate
+              scan_en 1       is open, each reset comes straight from its port, SRAMs are disabled
+============  ==============  ============================================================================
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must stay low for at least 120 ns. That is four periods of afe_clk, the slowest clock that must see a core or AFE reset, and six of apb_clk. The reset's release is taken only while its own clock runs. A reset asserted while its clock is stopped takes effect at once and is released after two edges of the clock.
+
+=============  ==============================================================================================
+Reset alone    Effect
+=============  ==============================================================================================
+core_rst_n     the core side of the block restarts: lanes' banks, tap memories (cleared by the engine), tx_const
+               slots, pending swap, counters and shadows are cleared. It is a gap cause. When CONTROL.RUN is set
+               the core starts again after the reset without software help.
+afe_rst_n      the AFE side of both FIFOs stops and its readies fall. It is a gap cause. Taps are kept.
+apb_rst_n      the registers return to their reset values. RUN falls, so the core stops (a gap). The core keeps
+               its taps and its shadows until the next start copies the new register values. An indirect access
+               in flight completes entirely or not at all.
+=============  ==============================================================================================
+
+No port accepts a transfer while the logic behind it is in reset: readies and valids of a domain in reset are low, and ``apb_pready`` is low while apb_rst_n is asserted.
+
+FIFO pointers are never reset by one side alone. A reset of one side crosses to the other through ``bit_sync``, the side still running stops reading or writing at once, and both pointers are cleared only by the flush handshake. At power-up the first flush clears them.
+
+Stop and restart
+----------------
+
+Software stops the core by clearing CONTROL.RUN and restarts it by setting it. run_control sees RUN through a ``bit_sync``.
+
+Stop:
+
+1. Every core input ready falls (``tx_tone_ready``, ``dmt_fft_ready``) and the core stops reading the AFE FIFOs.
+2. The tail FIR, the tone path and any indirect access drain, and every output valid is taken.
+3. The update engine finishes the update that it is running, broadcast included.
+4. The root gate closes and STATUS.RUNNING falls.
+
+Start:
+
+1. The root gate opens.
+2. The configuration shadows copy the APB registers (they are stable, because software can write them only while stopped).
+3. The AFE bridge runs the flush handshake, and the sample path resynchronizes at the next ``afe_tx_first``.
+4. STATUS.RUNNING rises.
+
+A stop is a gap cause. The AFE and APB domains keep running meanwhile. The taps, the sine table, tx_const and a pending swap survive.
+
+Gaps
+----
+
+A gap is any event that breaks the sample stream: an afe_clk stop, an AFE overflow, a framing error, a core stop and restart, and a core or AFE reset alone.
+
+- afe_clk presence is watched through a toggle that the AFE side flips every afe_clk cycle. The core declares the clock lost when the synchronized toggle has not changed for 16 core cycles, and present again after it has changed four times.
+- An overflow is a cycle in which ``afe_rx_valid`` or ``afe_tx_valid`` is high while that FIFO is full. The AFE side then stops writing both FIFOs until the flush.
+
+Both AFE readies are low from an overflow to the end of the flush, while either the AFE side or the core is in reset, and from power-up to the end of the first flush. At power-up all three resets are asserted together.
+
+A gap ends with a flush of both FIFOs through a four-phase handshake, once both clocks run and both resets have ended. After the flush the AFE side drops transmit samples up to the next one with ``afe_tx_first``, and pairs it with the first receive sample accepted in that cycle or later. The AFE must present receive sample s no earlier than the cycle in which transmit sample s is accepted and before transmit sample s + 1 is (a phase of 0 to 7 afe_clk cycles).
+
+Samples are output again from the resynchronizing sample on. Those from there to the next receive boundary belong to a receive symbol whose start was lost, and carry ``dmt_sample_gap``. From that boundary on the output is exact again, because the ring has captured the needed transmit body by then.
+
+A receive symbol is complete when it was processed from its position 0 to 1087 without a gap. The block keeps one bit per symbol number. Bursts of incomplete symbols are flagged, as described under the synthesizer, and so adaptation is suspended for every symbol that a gap touches.
+
+Configuration
+-------------
+
+The configuration registers (CONTROL bits 1 and 2, TONE_RANGE, OFFSET, STEP) can be written only while CONTROL.RUN is clear and STATUS.RUNNING is clear. A write at any other time ends with PSLVERR and changes nothing. The core copies them into its shadows at each start, so the crossing is static while the core runs.
+
+Port budgets
+------------
+
+The neighbours' clock trees are balanced to the same 2.7 ns insertion delay as ours, so every budget counts from the mean clock arrival at our registers, except on the AFE ports. The AFE sources afe_clk and launches its data with it, so those budgets count from the afe_clk pin. Inputs are driven by ``sg13g2_buf_4``, outputs see 10 fF, and the minimum delay outside is 0 ns everywhere.
+
+======================================  =========  ===============================
+Ports                                   Clock      Delay outside, in and out
+======================================  =========  ===============================
+``afe_rx_*``, ``afe_tx_*``              afe_clk    11 ns, from the pin
+``tx_tone_*``                           core_clk   3.3 ns
+``dmt_*``                               core_clk   4.2 ns
+``apb_p*``                              apb_clk    9 ns
+scan ports, ``test_mode``, ``scan_en``  scan_clk   40% of the period
+======================================  =========  ===============================
+
+Setup uncertainty is 3% of each period (250 ps on core_clk) and hold uncertainty 50 ps. Timing is signed off at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
+
+Floorplan and clocking
+----------------------
+
+The strip runs west to east. The SRAMs lie along the long axis in two rows with their pin edges facing the logic band between them: the north row in orientation R0 and the south row in MX.
+
+::
+
+    north                               AFE pins over afe_bridge
+    +------+--------+-----------+      +-----------+---------+----------+
+    | sine | errwin | grad_snap |      | tail_coef | tx_ring |          |
+    +------+--------+-----------+      +-----------+---------+          |
+    | apb  | update_engine | lanes LANES-1 ... 1, 0 (d runs east to west) afe_bridge |
+    |      |       +---------------+ synth +---------------+            |
+    |      |       |   echo_tap    |       |   tx_const    |            |
+    +------+-------+---------------+-------+---------------+------------+
+    south        core_clk, core_rst_n and dmt_* pins at the middle
+
+- The APB bank is at the west end under its pins. The update engine sits under its own memories.
+- tail_coef lies over the middle of the lane row, so the broadcast reaches both ends in one registered stage each way. tx_ring sits at the east, beside the AFE bridge where d is formed.
+- The synthesizer sits between echo_tap and tx_const over the ``dmt_fft`` and ``dmt_tone`` pins.
+- Every macro has a 20 um halo. Signals use Metal1 to Metal5, and only Metal5 crosses the SRAMs. Pins are on Metal2 and Metal3.
+
+The core_clk trunk runs along the strip from the middle of the south edge. The mean insertion delay is 2.7 ns at the slow corner, root gate included, with every register and SRAM clock pin within 0.6 ns of skew (2.4 to 3.0 ns). Clock gates sit upstream of that window, and the tree is padded above the gates, not at the leaves. run_control's ungated branch carries its own delay after the split so that its registers land in the same window. afe_clk skew is at most 0.8 ns. In shift mode every register must arrive within 1.2 ns of the scan_clk mean, so the scan_clk legs of the AFE and APB clock muxes carry a delay ahead of the mux, matched to the core branch.
+
+Power
+-----
+
+Static IR drop is at most 3% on each rail (VDD and VSS). The grid has Metal1 rails, Metal5 straps along the strip and across the SRAMs' Metal4 supply pins, and TopMetal1 straps across the strip as the block's supply pins. TopMetal2 is the chip's, and the block draws none.
+
+Scan
+----
+
+Full scan with sixteen chains, each inside one clock domain: 14 in core_clk, one in afe_clk and one in apb_clk. No chain is over 1,000 flip-flops at any LANES, and none ends on a synchronizer's first stage. Chains are stitched by placement. No lockup latch is needed since no chain crosses a domain.
+
+Budgets
+-------
+
+Throughput and latency, in core cycles:
+
+==============================  ========  ======================================================================
+Figure                          Target    Plan
+==============================  ========  ======================================================================
+Receive sample                  27        24 lane cycles, 2 to load and swap, 1 spare
+LMS update                      29,565    circular 2 per tone (116), IDFT 58 × 128 × 2 = 14,848, gradient
+                                          L / 4 × 136 (4,896 at LANES = 6), tail write-back 2L, broadcast L,
+                                          port stalls up to 800. About 21,000 at 6 lanes and 22,900 at 8 (estimate)
+Tone in to cleaned tone out     8         7
+Sample in to corrected out      400       FIFO and synchronizer 6, wait for the lane array up to 27, lanes 27,
+                                          sum chain LANES + 2, output 2, about 70 at line rate. A full 8-word FIFO
+                                          adds 7 × 27, so the worst case is 259
+==============================  ========  ======================================================================
+
+Timing at the slow corner leaves the south ports 3.9 ns inside the block after their 4.2 ns budget and the 0.25 ns uncertainty, so each is registered next to its pin. SRAM input hold reaches 1.06 ns at the slow corner and needs padding.
+
+Area and outline. Utilization is the standard-cell area after scan replacement plus the macro area, over the core area.
+
+====================  ===================================================================
+Item                  Estimate
+====================  ===================================================================
+Standard cells        about 0.79 mm² at LANES = 6 (8,800 scan flip-flops at 63.5 µm², 23,000 gates at 10 µm²)
+SRAMs                 0.336 mm² (2 × 49,489 + 79,720 + 2 × 28,127 + 2 × 50,489 µm²)
+Core at 52%           about 2.16 mm², so about 3,290 × 660 µm at 5:1
+====================  ===================================================================
+
+The outline is derived again from the first synthesis and frozen at RTL freeze. LANES (4 to 8) is set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000.
