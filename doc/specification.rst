@@ -187,10 +187,10 @@ Unit                Job                                                         
 ==================  ==========================================================================  =======================================
 afe_bridge          captures both AFE streams, two 8-word Gray-pointer FIFOs into core_clk,     none
                     gap detection, flush handshake, pairing
-tail_fir            transmit difference, LANES instances of fir_lane, sum chain, correction,   tx_ring
+tail_fir            transmit difference, LANES instances of fir_lane, sum chain, correction,    tx_ring
                     ``dmt_sample_*``
 synthesizer         tone path, transmit constellations, E writes, tone flags                    echo_tap, tx_const
-update_engine       circular update, error IDFT, gradient, tail update, broadcast              grad_snap, err_win, sine_tab, tail_coef
+update_engine       circular update, error IDFT, gradient, tail update, broadcast               grad_snap, err_win, sine_tab, tail_coef
 apb_bank            registers, indirect memory access, configuration and status crossing        none
 run_control         stop and restart, root gate, configuration shadows, clock muxes, resets     none
 ==================  ==========================================================================  =======================================
