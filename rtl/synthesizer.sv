@@ -1,0 +1,759 @@
+// Circular echo synthesizer on the FFT tone stream, with the transmit constellation store.
+module synthesizer (
+    input  logic        core_gclock,
+    input  logic        core_reset_n,
+    input  logic        scan_en,
+
+    // FFT TONES IN
+    input  logic [31:0] dmt_fft_data,
+    input  logic [8:0]  dmt_fft_index,
+    input  logic [3:0]  dmt_fft_symbol,
+    input  logic        dmt_fft_last,
+    input  logic        dmt_fft_valid,
+    output logic        dmt_fft_ready,
+
+    // CLEANED TONES OUT
+    output logic [31:0] dmt_tone_data,
+    output logic [8:0]  dmt_tone_index,
+    output logic [3:0]  dmt_tone_symbol,
+    output logic        dmt_tone_last,
+    output logic        dmt_tone_gap,
+    output logic        dmt_tone_valid,
+    input  logic        dmt_tone_ready,
+
+    // TRANSMIT CONSTELLATIONS
+    input  logic [31:0] tx_tone_data,
+    input  logic [5:0]  tx_tone_index,
+    input  logic [3:0]  tx_tone_symbol,
+    input  logic        tx_tone_last,
+    input  logic        tx_tone_valid,
+    output logic        tx_tone_ready,
+
+    // RUN CONTROL AND CONFIGURATION
+    input  logic        core_hold,
+    input  logic        core_start,
+    input  logic [5:0]  cfg_tone_lo,
+    input  logic [5:0]  cfg_tone_hi,
+    output logic        tone_idle,
+
+    // RECEIVE STATUS
+    input  logic [15:0] complete_mask,
+    input  logic [3:0]  rx_symbol,
+    input  logic [10:0] rx_position,
+    input  logic        rx_locked,
+
+    // UPDATE ENGINE
+    output logic        burst_valid,    // adapted burst, after its last echo-band error is queued
+    output logic [3:0]  burst_symbol,
+    output logic        burst_slot,
+    input  logic        circ_done,
+    input  logic        clear_done,
+    output logic        error_valid,
+    output logic [8:0]  error_address,
+    output logic [31:0] error_data,
+    input  logic        error_grant,
+    output logic        tap_free,
+    input  logic        tap_valid,
+    input  logic        tap_write,
+    input  logic [5:0]  tap_address,
+    input  logic [63:0] tap_wdata,
+    output logic [63:0] tap_rdata,
+    output logic        const_free,
+    input  logic        const_valid,
+    input  logic [5:0]  const_address,
+    output logic [63:0] const_rdata
+);
+
+    localparam int QUEUE_DEPTH = 7;        // behind the output register
+    localparam int CREDITS = 8;            // tones between entry and output transfer
+
+    // INPUT SKID BUFFER
+    // A tone is {last, symbol, index, data}.
+    logic        fft_ready_q;
+    logic [1:0]  skid_count;
+    logic [45:0] skid_first;
+    logic [45:0] skid_second;
+    logic [45:0] port_tone;
+    logic [45:0] head_tone;
+    logic        port_take;
+    logic        head_valid;
+    logic        enter;
+    logic        skid_pop;
+    logic        skid_push;
+    logic        skid_land;
+    logic [1:0]  skid_count_next;
+
+    assign port_tone = {dmt_fft_last, dmt_fft_symbol, dmt_fft_index, dmt_fft_data};
+    assign port_take = dmt_fft_valid & fft_ready_q;
+    assign head_valid = (skid_count != 2'd0) | port_take;
+    assign head_tone = (skid_count != 2'd0) ? skid_first : port_tone;
+    assign skid_pop = enter & (skid_count != 2'd0);
+    assign skid_push = port_take & ~(enter & (skid_count == 2'd0));
+    assign skid_land = (skid_count - {1'b0, skid_pop}) != 2'd0;
+    assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+    always_ff @(posedge core_gclock) begin
+        if (skid_pop && skid_count == 2'd2) begin
+            skid_first <= skid_second;
+        end
+        if (skid_push && !skid_land) begin
+            skid_first <= port_tone;
+        end
+        if (skid_push && skid_land) begin
+            skid_second <= port_tone;
+        end
+    end
+
+    // The first echo-band tone of a burst waits at the port while the circular
+    // update of the previous burst runs, so its latency starts after the update.
+    logic [8:0] port_position;
+    logic [8:0] port_position_next;
+    logic       circ_pending;
+
+    assign port_position_next = !port_take ? port_position
+                              : (dmt_fft_index == 9'd0) ? 9'd1 : port_position + 9'd1;
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            skid_count <= 2'd0;
+            fft_ready_q <= 1'b0;
+            port_position <= 9'd0;
+        end else begin
+            skid_count <= skid_count_next;
+            port_position <= port_position_next;
+            fft_ready_q <= ~core_hold & clear_done & (skid_count_next != 2'd2)
+                         & ~(circ_pending & (port_position_next == {3'd0, cfg_tone_lo}));
+        end
+    end
+
+    assign dmt_fft_ready = fft_ready_q;
+
+    // ENTRY CONTROL
+    // The echo-band decision at entry uses the predicted position, so that no
+    // port input reaches the memory arbitration through a comparator. A tone
+    // whose index differs from its position is flagged later.
+    logic [8:0] next_position;
+    logic [3:0] pipe_count;
+    logic       next_in_band;
+    logic       synth_read;
+    logic       take;
+
+    assign next_in_band = (next_position[8:6] == 3'd0)
+                        & (next_position[5:0] >= cfg_tone_lo)
+                        & (next_position[5:0] <= cfg_tone_hi);
+    assign enter = head_valid & (pipe_count < 4'(CREDITS));
+    assign synth_read = enter & next_in_band;
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            next_position <= 9'd0;
+            pipe_count <= 4'd0;
+        end else begin
+            if (enter) begin
+                next_position <= (head_tone[40:32] == 9'd0) ? 9'd1 : next_position + 9'd1;
+            end
+            pipe_count <= pipe_count + {3'd0, enter} - {3'd0, take};
+        end
+    end
+
+    // PIPELINE CLOCK GATE
+    logic s1_valid;
+    logic s2_valid;
+    logic s3_valid;
+    logic s4_valid;
+    logic s5_valid;
+    logic s6_valid;
+    logic pipe_clock;
+
+    clock_gate u_pipe_gate (
+        .clock       (core_gclock),
+        .enable      (enter | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid),
+        .test_enable (scan_en),
+        .gated_clock (pipe_clock)
+    );
+
+    // STAGE 1 INPUT REGISTER
+    logic [45:0] s1_tone;
+    logic        s1_read;
+
+    always_ff @(posedge pipe_clock) begin
+        s1_tone <= head_tone;
+        s1_read <= next_in_band;
+    end
+
+    // TRANSMIT TONE SKID BUFFER
+    // A transmit tone is {last, symbol, index, data}.
+    logic        tx_ready_q;
+    logic [1:0]  tx_count;
+    logic [42:0] tx_first;
+    logic [42:0] tx_second;
+    logic [42:0] tx_port_tone;
+    logic        tx_take;
+    logic        tx_pop;
+    logic        tx_land;
+    logic [1:0]  tx_count_next;
+    logic        tx_write_request;
+    logic        tx_write;
+
+    assign tx_port_tone = {tx_tone_last, tx_tone_symbol, tx_tone_index, tx_tone_data};
+    assign tx_take = tx_tone_valid & tx_ready_q;
+    assign tx_pop = tx_write;
+    assign tx_land = (tx_count - {1'b0, tx_pop}) != 2'd0;
+    assign tx_count_next = tx_count + {1'b0, tx_take} - {1'b0, tx_pop};
+
+    always_ff @(posedge core_gclock) begin
+        if (tx_pop && tx_count == 2'd2) begin
+            tx_first <= tx_second;
+        end
+        if (tx_take && !tx_land) begin
+            tx_first <= tx_port_tone;
+        end
+        if (tx_take && tx_land) begin
+            tx_second <= tx_port_tone;
+        end
+    end
+
+    // Ready falls once the head tone has no slot, so a blocked symbol holds
+    // at most the two buffered tones.
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            tx_count <= 2'd0;
+            tx_ready_q <= 1'b0;
+        end else begin
+            tx_count <= tx_count_next;
+            tx_ready_q <= ~core_hold & (tx_count_next != 2'd2) & ~((tx_count != 2'd0) & ~tx_write_request);
+        end
+    end
+
+    assign tx_tone_ready = tx_ready_q;
+
+    // TRANSMIT SLOTS
+    logic [1:0] slot_used;
+    logic [1:0] slot_full;
+    logic [1:0] slot_lock;
+    logic [3:0] slot_tag [2];
+    logic [1:0] tx_match;
+    logic       tx_slot;
+    logic [3:0] tx_symbol;
+
+    assign tx_symbol = tx_first[41:38];
+    assign tx_match[0] = slot_used[0] & (slot_tag[0] == tx_symbol);
+    assign tx_match[1] = slot_used[1] & (slot_tag[1] == tx_symbol);
+    assign tx_slot = (tx_match != 2'd0) ? tx_match[1] : slot_used[0];
+    assign tx_write_request = (tx_count != 2'd0) & ((tx_match != 2'd0) | (slot_used != 2'b11));
+    assign tx_write = tx_write_request & ~synth_read;
+
+    // ECHO TAP MEMORY
+    logic        tap_enable_q;
+    logic        tap_write_q;
+    logic [5:0]  tap_address_q;
+    logic [63:0] tap_wdata_q;
+    logic        tap_read_q;
+    logic [63:0] tap_read_data;
+    logic [63:0] tap_rdata_q;
+
+    assign tap_free = ~synth_read;
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            tap_enable_q <= 1'b0;
+            tap_read_q <= 1'b0;
+            tap_rdata_q <= '0;
+        end else begin
+            tap_enable_q <= synth_read | tap_valid;
+            tap_read_q <= tap_enable_q & ~tap_write_q;
+            if (tap_read_q) begin
+                tap_rdata_q <= tap_read_data;
+            end
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (synth_read || tap_valid) begin
+            tap_write_q <= ~synth_read & tap_write;
+            tap_address_q <= synth_read ? next_position[5:0] : tap_address;
+            tap_wdata_q <= tap_wdata;
+        end
+    end
+
+    sram_1p #(
+        .WORDS (64),
+        .BITS  (64)
+    ) u_echo_tap (
+        .clock      (core_gclock),
+        .enable     (tap_enable_q),
+        .write      (tap_write_q),
+        .address    (tap_address_q),
+        .write_data (tap_wdata_q),
+        .write_mask ({64{1'b1}}),
+        .read_data  (tap_read_data),
+        .scan_en    (scan_en)
+    );
+
+    assign tap_rdata = tap_rdata_q;
+
+    // TRANSMIT CONSTELLATION MEMORY
+    logic        const_enable_q;
+    logic        const_write_q;
+    logic [5:0]  const_address_q;
+    logic [31:0] const_wdata_q;
+    logic        const_upper_q;
+    logic        const_lower_q;
+    logic        const_read_q;
+    logic [63:0] const_read_data;
+    logic [63:0] const_rdata_q;
+
+    assign const_free = ~synth_read & ~tx_write_request;
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            const_enable_q <= 1'b0;
+            const_read_q <= 1'b0;
+        end else begin
+            const_enable_q <= synth_read | tx_write | const_valid;
+            const_read_q <= const_enable_q & ~const_write_q;
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (synth_read || tx_write || const_valid) begin
+            const_write_q <= ~synth_read & tx_write;
+            if (synth_read) begin
+                const_address_q <= next_position[5:0];
+            end else if (tx_write) begin
+                const_address_q <= tx_first[37:32];
+            end else begin
+                const_address_q <= const_address;
+            end
+            const_wdata_q <= tx_first[31:0];
+            const_upper_q <= tx_slot;
+            const_lower_q <= ~tx_slot;
+        end
+        if (const_read_q) begin
+            const_rdata_q <= const_read_data;
+        end
+    end
+
+    sram_1p #(
+        .WORDS (64),
+        .BITS  (64)
+    ) u_tx_const (
+        .clock      (core_gclock),
+        .enable     (const_enable_q),
+        .write      (const_write_q),
+        .address    (const_address_q),
+        .write_data ({const_wdata_q, const_wdata_q}),
+        .write_mask ({{32{const_upper_q}}, {32{const_lower_q}}}),
+        .read_data  (const_read_data),
+        .scan_en    (scan_en)
+    );
+
+    assign const_rdata = const_rdata_q;
+
+    // BURST TRACKING AND TONE FLAGS
+    logic [8:0] s1_index;
+    logic [3:0] s1_symbol;
+    logic       s1_last;
+    logic       s1_first;
+    logic       s1_in_band;
+    logic       s1_seq_ok;
+    logic       s1_at_lo;
+    logic       s1_at_hi;
+    logic [1:0] s1_match;
+    logic       present_now;
+    logic       slot_now;
+    logic       complete_now;
+    logic       late_eval;
+    logic       late_now;
+    logic       s1_gap;
+    logic       s1_compute;
+    logic       s1_adapt;
+    logic       release_slot;
+
+    logic       burst_live;
+    logic [8:0] burst_expect;
+    logic [3:0] burst_sym;
+    logic       burst_complete;
+    logic       burst_present;
+    logic       burst_owns_slot;
+    logic       burst_slot_q;
+    logic       burst_late;
+    logic       burst_echo_flagged;
+
+    assign s1_index = s1_tone[40:32];
+    assign s1_symbol = s1_tone[44:41];
+    assign s1_last = s1_tone[45];
+    assign s1_first = s1_index == 9'd0;
+    assign s1_in_band = (s1_index[8:6] == 3'd0) & (s1_index[5:0] >= cfg_tone_lo) & (s1_index[5:0] <= cfg_tone_hi);
+    assign s1_seq_ok = s1_first | (burst_live & (s1_index == burst_expect));
+    assign s1_at_lo = s1_in_band & (s1_index[5:0] == cfg_tone_lo);
+    assign s1_at_hi = s1_in_band & (s1_index[5:0] == cfg_tone_hi) & s1_seq_ok;
+
+    assign s1_match[0] = slot_used[0] & slot_full[0] & (slot_tag[0] == s1_symbol);
+    assign s1_match[1] = slot_used[1] & slot_full[1] & (slot_tag[1] == s1_symbol);
+    assign present_now = s1_first ? (s1_match != 2'd0) : burst_present;
+    assign slot_now = s1_first ? s1_match[1] : burst_slot_q;
+    assign complete_now = s1_first ? complete_mask[s1_symbol] : burst_complete;
+
+    // Late when the tail FIR has left the first 192 positions of the next receive symbol.
+    assign late_eval = ~(rx_locked & (rx_symbol == burst_sym + 4'd1) & (rx_position < 11'd192));
+    assign late_now = s1_at_lo ? late_eval : burst_late;
+
+    assign s1_gap = ~s1_seq_ok | ~complete_now | ~present_now | (s1_in_band & (late_now | ~s1_read));
+    assign s1_compute = s1_in_band & s1_read & present_now;
+    assign s1_adapt = s1_at_hi & ~burst_echo_flagged & ~s1_gap;
+
+    // A burst gives up its slot when it ends without adaptation, breaks or is cut by a restart.
+    assign release_slot = burst_owns_slot & (core_start | (s1_valid & ~s1_first & (~s1_seq_ok | (s1_at_hi & ~s1_adapt))));
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            burst_live <= 1'b0;
+            burst_expect <= 9'd0;
+            burst_sym <= 4'd0;
+            burst_complete <= 1'b0;
+            burst_present <= 1'b0;
+            burst_owns_slot <= 1'b0;
+            burst_slot_q <= 1'b0;
+            burst_late <= 1'b0;
+            burst_echo_flagged <= 1'b0;
+        end else begin
+            if (s1_valid) begin
+                if (s1_first) begin
+                    burst_live <= 1'b1;
+                    burst_expect <= 9'd1;
+                    burst_sym <= s1_symbol;
+                    burst_complete <= complete_now;
+                    burst_present <= present_now;
+                    burst_owns_slot <= present_now;
+                    burst_slot_q <= slot_now;
+                    burst_late <= 1'b0;
+                    burst_echo_flagged <= 1'b0;
+                end else if (s1_seq_ok) begin
+                    burst_expect <= burst_expect + 9'd1;
+                    if (s1_in_band) begin
+                        burst_echo_flagged <= burst_echo_flagged | s1_gap;
+                    end
+                    if (s1_at_lo) begin
+                        burst_late <= late_eval;
+                    end
+                    if (s1_at_hi) begin
+                        burst_owns_slot <= 1'b0;
+                    end
+                end else begin
+                    burst_live <= 1'b0;
+                    burst_owns_slot <= 1'b0;
+                end
+                if (s1_last) begin
+                    burst_live <= 1'b0;
+                end
+            end
+            if (core_start) begin
+                burst_live <= 1'b0;
+                burst_owns_slot <= 1'b0;
+            end
+        end
+    end
+
+    // SLOT STATE
+    logic [3:0] stale_distance [2];
+    logic [1:0] stale;
+
+    assign stale_distance[0] = s1_symbol - slot_tag[0];
+    assign stale_distance[1] = s1_symbol - slot_tag[1];
+    assign stale[0] = s1_valid & s1_first & slot_used[0] & ~slot_lock[0]
+                    & (stale_distance[0] != 4'd0) & (stale_distance[0] <= 4'd8);
+    assign stale[1] = s1_valid & s1_first & slot_used[1] & ~slot_lock[1]
+                    & (stale_distance[1] != 4'd0) & (stale_distance[1] <= 4'd8);
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            slot_used <= 2'd0;
+            slot_full <= 2'd0;
+            slot_lock <= 2'd0;
+            slot_tag[0] <= 4'd0;
+            slot_tag[1] <= 4'd0;
+            circ_pending <= 1'b0;
+        end else begin
+            // intake
+            if (tx_write) begin
+                slot_used[tx_slot] <= 1'b1;
+                slot_tag[tx_slot] <= tx_symbol;
+                slot_full[tx_slot] <= ((tx_match != 2'd0) & slot_full[tx_slot]) | tx_first[42];
+            end
+
+            // hand-over to the circular update
+            if (s1_valid && s1_adapt) begin
+                slot_lock[burst_slot_q] <= 1'b1;
+                circ_pending <= 1'b1;
+            end
+
+            // freeing
+            if (circ_done) begin
+                slot_lock <= 2'd0;
+                circ_pending <= 1'b0;
+            end
+            if (circ_done && slot_lock[0]) begin
+                slot_used[0] <= 1'b0;
+            end
+            if (circ_done && slot_lock[1]) begin
+                slot_used[1] <= 1'b0;
+            end
+            if (release_slot) begin
+                slot_used[burst_slot_q] <= 1'b0;
+            end
+            if (stale[0]) begin
+                slot_used[0] <= 1'b0;
+            end
+            if (stale[1]) begin
+                slot_used[1] <= 1'b0;
+            end
+        end
+    end
+
+    // STAGES 2 AND 3
+    logic [45:0] s2_tone;
+    logic        s2_gap;
+    logic        s2_compute;
+    logic        s2_slot;
+    logic        s2_adapt;
+    logic [45:0] s3_tone;
+    logic        s3_gap;
+    logic        s3_compute;
+    logic        s3_slot;
+    logic        s3_adapt;
+
+    always_ff @(posedge pipe_clock) begin
+        s2_tone <= s1_tone;
+        s2_gap <= s1_gap;
+        s2_compute <= s1_compute;
+        s2_slot <= slot_now;
+        s2_adapt <= s1_adapt;
+        s3_tone <= s2_tone;
+        s3_gap <= s2_gap;
+        s3_compute <= s2_compute;
+        s3_slot <= s2_slot;
+        s3_adapt <= s2_adapt;
+    end
+
+    // STAGE 4 PRODUCTS
+    logic signed [17:0] tap_real;
+    logic signed [17:0] tap_imag;
+    logic [31:0]        const_point;
+    logic signed [15:0] const_real;
+    logic signed [15:0] const_imag;
+    logic signed [33:0] rr_product;
+    logic signed [33:0] ii_product;
+    logic signed [33:0] ri_product;
+    logic signed [33:0] ir_product;
+    logic [45:0]        s4_tone;
+    logic               s4_gap;
+    logic               s4_compute;
+    logic               s4_adapt;
+    logic               s4_slot;
+
+    assign tap_real = tap_rdata_q[31:14];
+    assign tap_imag = tap_rdata_q[63:46];
+    assign const_point = s3_slot ? const_rdata_q[63:32] : const_rdata_q[31:0];
+    assign const_real = const_point[15:0];
+    assign const_imag = const_point[31:16];
+
+    always_ff @(posedge pipe_clock) begin
+        rr_product <= tap_real * const_real;
+        ii_product <= tap_imag * const_imag;
+        ri_product <= tap_real * const_imag;
+        ir_product <= tap_imag * const_real;
+        s4_tone <= s3_tone;
+        s4_gap <= s3_gap;
+        s4_compute <= s3_compute;
+        s4_adapt <= s3_adapt;
+        s4_slot <= s3_slot;
+    end
+
+    // STAGE 5 PRODUCT SUMS
+    // The rounding constant of the following shift by 15 is added here.
+    logic signed [34:0] s5_real;
+    logic signed [34:0] s5_imag;
+    logic [45:0]        s5_tone;
+    logic               s5_gap;
+    logic               s5_compute;
+    logic               s5_adapt;
+    logic               s5_slot;
+
+    always_ff @(posedge pipe_clock) begin
+        s5_real <= 35'(rr_product) - 35'(ii_product) + 35'sd16384;
+        s5_imag <= 35'(ri_product) + 35'(ir_product) + 35'sd16384;
+        s5_tone <= s4_tone;
+        s5_gap <= s4_gap;
+        s5_compute <= s4_compute;
+        s5_adapt <= s4_adapt;
+        s5_slot <= s4_slot;
+    end
+
+    // STAGE 6 SUBTRACT, ROUND AND SATURATE
+    logic signed [20:0] clean_real;
+    logic signed [20:0] clean_imag;
+    logic [15:0]        sat_real;
+    logic [15:0]        sat_imag;
+    logic [31:0]        s6_data;
+    logic [8:0]         s6_index;
+    logic [3:0]         s6_symbol;
+    logic               s6_last;
+    logic               s6_gap;
+    logic               s6_compute;
+    logic               s6_adapt;
+    logic               s6_slot;
+
+    assign clean_real = 21'($signed(s5_tone[15:0])) - 21'(s5_real >>> 15);
+    assign clean_imag = 21'($signed(s5_tone[31:16])) - 21'(s5_imag >>> 15);
+    assign sat_real = saturate(clean_real);
+    assign sat_imag = saturate(clean_imag);
+
+    always_ff @(posedge pipe_clock) begin
+        s6_data <= s5_compute ? {sat_imag, sat_real} : s5_tone[31:0];
+        s6_index <= s5_tone[40:32];
+        s6_symbol <= s5_tone[44:41];
+        s6_last <= s5_tone[45];
+        s6_gap <= s5_gap;
+        s6_compute <= s5_compute;
+        s6_adapt <= s5_adapt;
+        s6_slot <= s5_slot;
+    end
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+            s5_valid <= 1'b0;
+            s6_valid <= 1'b0;
+        end else begin
+            s1_valid <= enter;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            s4_valid <= s3_valid;
+            s5_valid <= s4_valid;
+            s6_valid <= s5_valid;
+        end
+    end
+
+    // BURST NOTIFICATION
+    assign burst_valid = s6_valid & s6_adapt;
+    assign burst_symbol = s6_symbol;
+    assign burst_slot = s6_slot;
+
+    // STAGE 7 OUTPUT REGISTER AND QUEUE
+    // The pipeline never stalls, so the queue holds every tone that the
+    // credit count lets in while dmt_tone_ready is low.
+    logic [46:0] s6_out;
+    logic [46:0] out_q;
+    logic        out_valid_q;
+    logic [46:0] queue [QUEUE_DEPTH];
+    logic [2:0]  queue_read;
+    logic [2:0]  queue_write;
+    logic [2:0]  queue_count;
+    logic        head_free;
+    logic        queue_pop;
+    logic        queue_push;
+
+    assign s6_out = {s6_gap, s6_last, s6_symbol, s6_index, s6_data};
+    assign take = out_valid_q & dmt_tone_ready;
+    assign head_free = ~out_valid_q | dmt_tone_ready;
+    assign queue_pop = head_free & (queue_count != 3'd0);
+    assign queue_push = s6_valid & ~(head_free & (queue_count == 3'd0));
+
+    always_ff @(posedge core_gclock) begin
+        if (queue_push) begin
+            queue[queue_write] <= s6_out;
+        end
+    end
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            out_q <= '0;
+            out_valid_q <= 1'b0;
+            queue_read <= 3'd0;
+            queue_write <= 3'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (head_free) begin
+                out_valid_q <= queue_pop | s6_valid;
+            end
+            if (head_free && (queue_pop || s6_valid)) begin
+                out_q <= queue_pop ? queue[queue_read] : s6_out;
+            end
+            if (queue_pop) begin
+                queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+            end
+            if (queue_push) begin
+                queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
+            end
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+        end
+    end
+
+    assign dmt_tone_data = out_q[31:0];
+    assign dmt_tone_index = out_q[40:32];
+    assign dmt_tone_symbol = out_q[44:41];
+    assign dmt_tone_last = out_q[45];
+    assign dmt_tone_gap = out_q[46];
+    assign dmt_tone_valid = out_valid_q;
+
+    // ERROR WRITE BUFFER
+    // Two entries cover one tail FIR window write, which takes grad_snap first.
+    logic [40:0] error_first;
+    logic [40:0] error_second;
+    logic [40:0] error_new;
+    logic [1:0]  error_count;
+    logic        error_push;
+    logic        error_land;
+
+    assign error_new = {s6_symbol[0], 2'd0, s6_index[5:0], s6_data};
+    assign error_push = s6_valid & s6_compute;
+    assign error_land = (error_count - {1'b0, error_grant}) != 2'd0;
+
+    always_ff @(posedge core_gclock) begin
+        if (error_grant && error_count == 2'd2) begin
+            error_first <= error_second;
+        end
+        if (error_push && !error_land) begin
+            error_first <= error_new;
+        end
+        if (error_push && error_land) begin
+            error_second <= error_new;
+        end
+    end
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            error_count <= 2'd0;
+        end else begin
+            error_count <= error_count + {1'b0, error_push} - {1'b0, error_grant};
+        end
+    end
+
+    assign error_valid = error_count != 2'd0;
+    assign error_address = error_first[40:32];
+    assign error_data = error_first[31:0];
+
+    // IDLE
+    assign tone_idle = (skid_count == 2'd0) & (pipe_count == 4'd0) & (error_count == 2'd0)
+                     & ~tap_enable_q & ~tap_read_q & ~const_enable_q & ~const_read_q;
+
+    // ASSERTIONS
+    always @(posedge core_gclock) begin
+        assert (!(error_push && error_count == 2'd2 && !error_grant));
+        assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
+    end
+
+    function automatic logic [15:0] saturate(input logic signed [20:0] value);
+        if (value > 21'sd32767) begin
+            return 16'h7fff;
+        end else if (value < -21'sd32768) begin
+            return 16'h8000;
+        end
+        return value[15:0];
+    endfunction
+
+endmodule

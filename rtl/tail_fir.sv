@@ -1,0 +1,525 @@
+// Tail FIR that removes the intersymbol echo from each receive sample.
+module tail_fir #(
+    parameter int LANES = 6
+) (
+    input  logic        core_gclock,
+    input  logic        core_reset_n,
+    input  logic        scan_en,
+
+    // PAIR STREAM
+    input  logic        pair_valid,
+    output logic        pair_ready,
+    input  logic [15:0] pair_tx_data,
+    input  logic [15:0] pair_rx_data,
+    input  logic        pair_first,
+    input  logic [3:0]  pair_symbol,
+    input  logic        pair_resync,
+
+    // CORRECTED SAMPLES
+    output logic [15:0] dmt_sample_data,
+    output logic        dmt_sample_first,
+    output logic [3:0]  dmt_sample_symbol,
+    output logic        dmt_sample_gap,
+    output logic        dmt_sample_valid,
+    input  logic        dmt_sample_ready,
+
+    // CONTROL
+    input  logic        core_hold,
+    input  logic        gap_active,
+    input  logic [9:0]  cfg_offset_sh,
+    output logic        framing_error,
+    output logic        sample_idle,
+
+    // COEFFICIENT BROADCAST AND SWAP
+    input  logic        bcast_valid,
+    input  logic [7:0]  bcast_index,
+    input  logic [15:0] bcast_coef,
+    input  logic        swap_pending,
+    input  logic [3:0]  swap_symbol,
+    output logic        swap_done,
+
+    // GRADIENT WINDOW
+    output logic        dwin_valid,
+    output logic [8:0]  dwin_address,
+    output logic [31:0] dwin_data,
+
+    // RECEIVE STATUS
+    output logic [3:0]  rx_symbol,
+    output logic [10:0] rx_position,
+    output logic        rx_locked,
+    output logic [15:0] complete_mask
+);
+
+    localparam int TAPS = LANES * 24;
+    localparam int WINDOW_START = 960 - TAPS;
+    localparam int SYMBOL_LENGTH = 1088;
+    localparam int ISSUE_CYCLES = 25;          // one load and swap cycle, then 24 taps
+    localparam int SUM_BITS = 42;
+    localparam int META_BITS = 22;
+
+    // ACCEPT STAGE
+    logic [10:0]        position;              // transmit position of the next pair
+    logic               locked;
+    logic               gap_flagged;           // resynchronized inside a receive symbol
+    logic               symbol_whole;          // current receive symbol seen from position 0
+    logic [3:0]         last_symbol;
+    logic               last_end;
+    logic               gap_seen;
+    logic               gap_start;
+    logic [1:0]         credits;               // samples accepted and not yet delivered
+    logic [4:0]         issue_wait;
+    logic               take;
+    logic               framing_bad;
+    logic               admit;
+    logic [10:0]        position_now;
+    logic               late;
+    logic [10:0]        receive_now;
+    logic [3:0]         symbol_now;
+    logic               boundary_now;
+    logic               flagged_now;
+    logic               deliver;
+
+    // SEQUENCER
+    logic               step_read;
+    logic               step_write;
+    logic               step_capture;
+    logic               step_difference;
+    logic               step_issue;
+    logic [15:0]        sample_tx;
+    logic [15:0]        sample_rx;
+    logic [10:0]        sample_position;
+    logic [10:0]        sample_receive;
+    logic [3:0]         sample_symbol;
+    logic               sample_first;
+    logic               sample_flagged;
+    logic               sample_swap;
+    logic               sample_read;
+    logic               sample_write;
+    logic               sample_window;
+
+    // TRANSMIT RING
+    logic               ring_enable;
+    logic               ring_write;
+    logic [7:0]         ring_address;
+    logic [15:0]        ring_data;
+    logic               ring_mask_high;
+    logic               ring_mask_low;
+    logic [31:0]        ring_read_data;
+    logic [31:0]        ring_captured;
+    logic [8:0]         write_entry;
+    logic [15:0]        ring_old;
+    logic [16:0]        difference;
+    logic [16:0]        difference_round;
+    logic [15:0]        difference_half;
+    logic [15:0]        window_even;
+    logic [8:0]         window_offset;
+
+    // BROADCAST
+    logic [LANES-1:0]   load_write;
+    logic [4:0]         load_word;
+    logic [15:0]        load_coef;
+    logic [LANES-1:0]   bcast_hit;
+    logic [4:0]         bcast_word;
+
+    // LANE ARRAY
+    logic [LANES:0]     west_start;
+    logic [LANES:0]     west_first;
+    logic [LANES:0]     west_swap;
+    logic [LANES:0]     east_start;
+    logic [LANES:0]     east_swap;
+    logic [16:0]        lane_sample [LANES+1];
+    logic [SUM_BITS-1:0] lane_sum [LANES+1];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LANES:0]     east_first;            // lane 0's copy goes nowhere
+    logic [LANES:0]     lane_full;             // the west lane's goes nowhere
+    logic [LANES-1:0]   lane_sum_valid;        // only lane 0's marks the total
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // RESULT
+    logic [META_BITS-1:0] meta [2];
+    logic               meta_write_slot;
+    logic               meta_read_slot;
+    logic               round_valid;
+    logic [26:0]        round_value;
+    logic [META_BITS-1:0] round_meta;
+    logic [26:0]        sum_rounded;
+    logic [27:0]        correction;
+    logic [15:0]        corrected;
+    logic               spare_valid;
+    logic [15:0]        spare_data;
+    logic               spare_first;
+    logic [3:0]         spare_symbol;
+    logic               spare_gap;
+    logic               head_load;
+
+    // POSITION BOOKKEEPING
+    assign take = pair_valid & pair_ready;
+    assign position_now = pair_resync ? 11'd0 : position;
+    assign framing_bad = locked & ~pair_resync & (pair_first ^ (position == 11'd0));
+    assign admit = take & (pair_resync | (locked & ~framing_bad));
+    assign late = position_now >= {1'b0, cfg_offset_sh};
+    assign receive_now = late ? position_now - {1'b0, cfg_offset_sh} : position_now + 11'(SYMBOL_LENGTH) - {1'b0, cfg_offset_sh};
+    assign symbol_now = late ? pair_symbol : pair_symbol - 4'd1;
+    assign boundary_now = late & (position_now == {1'b0, cfg_offset_sh});
+    assign flagged_now = ~boundary_now & (pair_resync | gap_flagged);
+    assign gap_start = gap_active & ~gap_seen;
+    assign deliver = dmt_sample_valid & dmt_sample_ready;
+
+    // The next sample's token may leave no sooner than ISSUE_CYCLES after the last one.
+    assign pair_ready = ~core_hold & ~(step_read | step_write | step_capture | step_difference | step_issue) & (issue_wait == 5'd0) & (credits != 2'd2);
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            position <= 11'd0;
+            locked <= 1'b0;
+            gap_flagged <= 1'b0;
+            symbol_whole <= 1'b0;
+            last_symbol <= 4'd0;
+            last_end <= 1'b0;
+            gap_seen <= 1'b1;
+            framing_error <= 1'b0;
+            complete_mask <= 16'd0;
+        end else begin
+            gap_seen <= gap_active;
+            framing_error <= take & framing_bad;
+
+            if (admit) begin
+                position <= (position_now == 11'(SYMBOL_LENGTH - 1)) ? 11'd0 : position_now + 11'd1;
+                locked <= 1'b1;
+                gap_flagged <= flagged_now;
+                symbol_whole <= boundary_now | (symbol_whole & ~pair_resync);
+                last_symbol <= symbol_now;
+                last_end <= receive_now == 11'(SYMBOL_LENGTH - 1);
+                if (boundary_now | pair_resync) begin
+                    complete_mask[symbol_now] <= 1'b0;
+                end else if (receive_now == 11'(SYMBOL_LENGTH - 1) && symbol_whole) begin
+                    complete_mask[symbol_now] <= 1'b1;
+                end
+            end else if (take & framing_bad) begin
+                locked <= 1'b0;
+                symbol_whole <= 1'b0;
+                if (!last_end) begin
+                    complete_mask[last_symbol] <= 1'b0;
+                end
+            end else if (gap_start) begin
+                locked <= 1'b0;
+                symbol_whole <= 1'b0;
+                if (!last_end) begin
+                    complete_mask[last_symbol] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign rx_locked = locked;
+
+    // ISSUE PACING
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            issue_wait <= 5'd0;
+            credits <= 2'd0;
+        end else begin
+            if (step_issue) begin
+                issue_wait <= 5'(ISSUE_CYCLES - 6);
+            end else if (issue_wait != 5'd0) begin
+                issue_wait <= issue_wait - 5'd1;
+            end
+
+            if (admit & ~deliver) begin
+                credits <= credits + 2'd1;
+            end else if (deliver & ~admit) begin
+                credits <= credits - 2'd1;
+            end
+        end
+    end
+
+    assign sample_idle = credits == 2'd0;
+
+    // SEQUENCER
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            step_read <= 1'b0;
+            step_write <= 1'b0;
+            step_capture <= 1'b0;
+            step_difference <= 1'b0;
+            step_issue <= 1'b0;
+        end else begin
+            step_read <= admit;
+            step_write <= step_read;
+            step_capture <= step_write;
+            step_difference <= step_capture;
+            step_issue <= step_difference;
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (admit) begin
+            sample_tx <= pair_tx_data;
+            sample_rx <= pair_rx_data;
+            sample_position <= position_now;
+            sample_receive <= receive_now;
+            sample_symbol <= symbol_now;
+            sample_first <= boundary_now;
+            sample_flagged <= flagged_now;
+            sample_swap <= boundary_now & swap_pending & ~(4'(symbol_now - swap_symbol) >= 4'd8);
+            sample_read <= (position_now < {1'b0, cfg_offset_sh}) & ~flagged_now;
+            sample_write <= (position_now >= 11'd64) & (position_now < {1'b0, cfg_offset_sh} + 11'd64);
+            sample_window <= receive_now >= 11'(WINDOW_START);
+        end
+    end
+
+    // TRANSMIT RING
+    // Ring entry p is read at position p and rewritten at position p + 64, one symbol later.
+    assign write_entry = 9'(sample_position - 11'd64);
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            ring_enable <= 1'b0;
+            ring_write <= 1'b0;
+        end else begin
+            ring_enable <= (step_read & sample_read) | (step_write & sample_write);
+            ring_write <= step_write;
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (step_read) begin
+            ring_address <= sample_position[8:1];
+        end else if (step_write) begin
+            ring_address <= write_entry[8:1];
+        end
+        if (step_write) begin
+            ring_data <= sample_tx;
+            ring_mask_high <= write_entry[0];
+            ring_mask_low <= ~write_entry[0];
+        end
+        ring_captured <= ring_read_data;
+    end
+
+    sram_1p #(
+        .WORDS (256),
+        .BITS  (32)
+    ) u_tx_ring (
+        .clock      (core_gclock),
+        .enable     (ring_enable),
+        .write      (ring_write),
+        .address    (ring_address),
+        .write_data ({ring_data, ring_data}),
+        .write_mask ({{16{ring_mask_high}}, {16{ring_mask_low}}}),
+        .read_data  (ring_read_data),
+        .scan_en    (scan_en)
+    );
+
+    // TRANSMIT DIFFERENCE
+    assign ring_old = sample_position[0] ? ring_captured[31:16] : ring_captured[15:0];
+
+    always_ff @(posedge core_gclock) begin
+        if (step_difference) begin
+            difference <= sample_read ? {sample_tx[15], sample_tx} - {ring_old[15], ring_old} : 17'd0;
+        end
+    end
+
+    // GRADIENT WINDOW
+    // The even sample is held and written with the odd one, so each word is written once.
+    assign difference_round = {difference[16], difference[16:1]} + {16'd0, difference[0]};
+    assign difference_half = (difference_round[16:15] == 2'b01) ? 16'h7fff : difference_round[15:0];
+    assign window_offset = 9'(sample_receive - 11'(WINDOW_START));
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            dwin_valid <= 1'b0;
+        end else begin
+            dwin_valid <= step_issue & sample_window & window_offset[0];
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (step_issue & sample_window) begin
+            if (window_offset[0]) begin
+                dwin_address <= {sample_symbol[0], 8'd64 + window_offset[8:1]};
+                dwin_data <= {difference_half, window_even};
+            end else begin
+                window_even <= difference_half;
+            end
+        end
+    end
+
+    // RECEIVE STATUS
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            rx_symbol <= 4'd0;
+            rx_position <= 11'd0;
+        end else if (step_issue) begin
+            rx_symbol <= sample_symbol;
+            rx_position <= sample_receive;
+        end
+    end
+
+    // BROADCAST
+    // Registered once after decoding, so that it reaches both ends of the lane row in a cycle.
+    always_comb begin
+        bcast_word = 5'd0;
+        for (int l = 0; l < LANES; l++) begin
+            bcast_hit[l] = (bcast_index >= 8'(24 * l)) && (bcast_index < 8'(24 * l + 24));
+            if (bcast_hit[l]) begin
+                bcast_word = 5'(bcast_index - 8'(24 * l));
+            end
+        end
+    end
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            load_write <= '0;
+        end else begin
+            load_write <= bcast_valid ? bcast_hit : '0;
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        load_word <= bcast_word;
+        load_coef <= bcast_coef;
+    end
+
+    // LANE ARRAY
+    assign west_start[0] = step_issue;
+    assign west_first[0] = sample_first;
+    assign west_swap[0] = sample_swap;
+    assign east_start[LANES] = west_start[LANES];
+    assign east_first[LANES] = west_first[LANES];
+    assign east_swap[LANES] = west_swap[LANES];
+    assign lane_sample[0] = difference;
+    assign lane_full[0] = 1'b1;
+    assign lane_sum[LANES] = '0;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+        fir_lane #(
+            .HEAD (l == 0)
+        ) u_lane (
+            .clock            (core_gclock),
+            .reset_n          (core_reset_n),
+            .scan_en          (scan_en),
+            .load_write       (load_write[l]),
+            .load_word        (load_word),
+            .load_coef        (load_coef),
+            .west_start_in    (west_start[l]),
+            .west_first_in    (west_first[l]),
+            .west_swap_in     (west_swap[l]),
+            .west_start_out   (west_start[l + 1]),
+            .west_first_out   (west_first[l + 1]),
+            .west_swap_out    (west_swap[l + 1]),
+            .east_start_in    (east_start[l + 1]),
+            .east_first_in    (east_first[l + 1]),
+            .east_swap_in     (east_swap[l + 1]),
+            .east_start_out   (east_start[l]),
+            .east_first_out   (east_first[l]),
+            .east_swap_out    (east_swap[l]),
+            .sample_in        (lane_sample[l]),
+            .sample_in_valid  (lane_full[l]),
+            .sample_out       (lane_sample[l + 1]),
+            .sample_out_valid (lane_full[l + 1]),
+            .sum_in           (lane_sum[l + 1]),
+            .sum_out          (lane_sum[l]),
+            .sum_valid        (lane_sum_valid[l])
+        );
+    end
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            swap_done <= 1'b0;
+        end else begin
+            swap_done <= east_start[0] & east_swap[0];
+        end
+    end
+
+    // RESULT QUEUE
+    // At most two samples are in flight, as the credit count allows.
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            meta_write_slot <= 1'b0;
+            meta_read_slot <= 1'b0;
+            round_valid <= 1'b0;
+        end else begin
+            if (step_issue) begin
+                meta_write_slot <= ~meta_write_slot;
+            end
+            if (lane_sum_valid[0]) begin
+                meta_read_slot <= ~meta_read_slot;
+            end
+            round_valid <= lane_sum_valid[0];
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (step_issue) begin
+            meta[meta_write_slot] <= {sample_rx, sample_first, sample_symbol, sample_flagged};
+        end
+    end
+
+    // CORRECTION
+    // Rounding half up by 15 bits adds bit 14 to the truncated value.
+    assign sum_rounded = lane_sum[0][SUM_BITS-1:15] + {26'd0, lane_sum[0][14]};
+
+    always_ff @(posedge core_gclock) begin
+        if (lane_sum_valid[0]) begin
+            round_value <= sum_rounded;
+            round_meta <= meta[meta_read_slot];
+        end
+    end
+
+    assign correction = {{12{round_meta[21]}}, round_meta[21:6]} - {round_value[26], round_value};
+
+    always_comb begin
+        if (!correction[27] && correction[26:15] != 12'd0) begin
+            corrected = 16'h7fff;
+        end else if (correction[27] && correction[26:15] != 12'hfff) begin
+            corrected = 16'h8000;
+        end else begin
+            corrected = correction[15:0];
+        end
+    end
+
+    // OUTPUT REGISTER AND SKID
+    // The head register drives the pins. A result that meets a stalled head waits in the
+    // spare register. With both full the credit count has stopped the lanes, so a result
+    // never meets a full spare register.
+    assign head_load = ~dmt_sample_valid | dmt_sample_ready;
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            dmt_sample_valid <= 1'b0;
+            dmt_sample_first <= 1'b0;
+            dmt_sample_symbol <= 4'd0;
+            dmt_sample_gap <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (head_load) begin
+                dmt_sample_valid <= spare_valid | round_valid;
+                spare_valid <= 1'b0;
+            end else begin
+                spare_valid <= spare_valid | round_valid;
+            end
+            if (head_load && spare_valid) begin
+                dmt_sample_first <= spare_first;
+                dmt_sample_symbol <= spare_symbol;
+                dmt_sample_gap <= spare_gap;
+            end else if (head_load && round_valid) begin
+                dmt_sample_first <= round_meta[5];
+                dmt_sample_symbol <= round_meta[4:1];
+                dmt_sample_gap <= round_meta[0];
+            end
+        end
+    end
+
+    always_ff @(posedge core_gclock) begin
+        if (head_load) begin
+            dmt_sample_data <= spare_valid ? spare_data : corrected;
+        end
+        if (round_valid && !head_load) begin
+            spare_data <= corrected;
+            spare_first <= round_meta[5];
+            spare_symbol <= round_meta[4:1];
+            spare_gap <= round_meta[0];
+        end
+    end
+
+endmodule
