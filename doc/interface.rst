@@ -115,7 +115,7 @@ Field                     Reset         Rule
 RUN                       0             always writable
 CIRC_ADAPT, TAIL_ADAPT    0             writable only while RUN and RUNNING are clear
 TONE_LO, TONE_HI          6, 63         6 ≤ TONE_LO ≤ TONE_HI ≤ 63
-OFFSET                    256           LANES × 24 − 65 ≤ OFFSET ≤ 512 (79 to 512 at LANES = 6)
+OFFSET                    256           LANES × 24 − 65 ≤ OFFSET ≤ 512 (31 to 512 at LANES = 4)
 CIRC_SHIFT                12            0 to 31
 TAIL_SHIFT                16            0 to 31
 ERR_SHIFT                 4             0 to 15

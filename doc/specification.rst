@@ -69,7 +69,7 @@ The FIR has L = LANES × 24 taps. For receive sample s at receive position q
 - acc(s) = Σ c(j) · d(s − j) over j = 0 to L − 1, where d(s − j) counts as 0 when j > q,
 - y(s) = sat16(r(s) − rshr(acc(s), 15)).
 
-The sum is exact (42 bits), so the order of the terms does not matter. The rule "d(s − j) = 0 for j > q" is the lane shift register being cleared at each receive boundary. The circular model of receive symbol n holds as long as the echo is no longer than the cyclic prefix plus OFFSET, so the smallest offset is L − 65 (79 at LANES = 6). The capture ring of 512 samples sets the largest offset, 512.
+The sum is exact (42 bits), so the order of the terms does not matter. The rule "d(s − j) = 0 for j > q" is the lane shift register being cleared at each receive boundary. The circular model of receive symbol n holds as long as the echo is no longer than the cyclic prefix plus OFFSET, so the smallest offset is L − 65 (31 at LANES = 4). The capture ring of 512 samples sets the largest offset, 512.
 
 Tap banks and swap
 ~~~~~~~~~~~~~~~~~~
@@ -198,7 +198,7 @@ run_control         stop and restart, root gate, configuration shadows, clock mu
 Lanes
 ~~~~~
 
-Lane l holds taps j = 24l to 24l + 23 and the matching 24 samples of d. The d shift register runs from lane 0 (east, beside the AFE bridge) to lane LANES − 1 (west), one hop a sample between neighbours. A lane does one 17x16 multiply-accumulate a cycle over three pipeline stages, so the 24 products of a sample take 24 cycles. Two cycles load the next sample and swap banks, and one is spare, so the array accepts one sample every 27 core cycles. The lane sums travel a registered sum chain back toward the synthesizer and the ``dmt_sample`` pins.
+Lane l holds taps j = 24l to 24l + 23 and the matching 24 samples of d. The d shift register runs from lane 0 (east, beside the AFE bridge) to lane LANES − 1 (west), one hop a sample between neighbours. A lane does one 17x16 multiply-accumulate a cycle over three pipeline stages, so the 24 products of a sample take 24 cycles. One cycle loads the next sample and swaps banks, so the array can take a sample every 25 core cycles, inside the 27 of the line rate. The spare two cycles drain the FIFO after an output stall. The lane sums travel a registered sum chain back toward the synthesizer and the ``dmt_sample`` pins.
 
 Tone path
 ~~~~~~~~~
@@ -388,4 +388,4 @@ SRAMs                 0.336 mm² (2 × 49,489 + 79,720 + 2 × 28,127 + 2 × 50,4
 Core at 52%           about 2.16 mm², so about 3,290 × 660 µm at 5:1
 ====================  ===================================================================
 
-The outline is derived again from the first synthesis and frozen at RTL freeze. LANES (4 to 8) is set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000.
+The outline is derived again from the first synthesis and frozen at RTL freeze. LANES (4 to 8) is set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000. The first synthesis gave far more than the estimate at every LANES (runs/lanes.rst), so LANES is 4 (L = 96 taps).

@@ -1,6 +1,6 @@
 // APB register bank with the indirect memory access and the status crossing.
 module apb_bank #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic        apb_clock,
     input  logic        apb_reset_n,

@@ -1,6 +1,6 @@
 // Echo canceller for the overlapped-spectrum receive path of a DMT modem.
 module shiso_ec #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     // NORTH EDGE
     input  logic        afe_clk,

@@ -1,6 +1,6 @@
 // Tail FIR that removes the intersymbol echo from each receive sample.
 module tail_fir #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic        core_gclock,
     input  logic        core_reset_n,

@@ -1,6 +1,6 @@
 // LMS update engine for the circular taps and the tail taps.
 module update_engine #(
-    parameter int LANES = 6
+    parameter int LANES = 4
 ) (
     input  logic        core_gclock,
     input  logic        core_reset_n,
