@@ -162,7 +162,8 @@ module apb_bank #(
     logic [9:0]  mem_word_next;
 
     assign index = apb_paddr[11:2];
-    assign setup = apb_psel & ~apb_penable;
+    // A transfer is taken in IDLE on PSEL alone, so that one whose setup cycle fell inside the reset is still answered.
+    assign setup = apb_psel;
     assign mapped = (index <= INDEX_MEM_RDATA_HIGH);
     assign read_only = (index == INDEX_ID) | (index == INDEX_STATUS) | (index == INDEX_UPDATE_CYCLES)
                      | (index == INDEX_COUNTS) | (index == INDEX_MEM_RDATA_HIGH);

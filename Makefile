@@ -1,0 +1,27 @@
+SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/shiso_ec.toml
+
+.PHONY: all bench mutants coverage early test signoff ci clean-signoff
+
+all: place
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# FLOW
+-include flow/flow.mk
+
+# OWN CHECKS
+-include tests/tests.mk
