@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/shiso_ec_func.sdc",
-      "constraints/shiso_ec_shift.sdc"
+      "constraints/shiso_ec_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,68 @@
+include = "signoff/shiso_ec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/shiso_ec/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/shiso_ec/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/shiso_ec/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/shiso_ec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shiso_ec_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after synthesis, and the RTL ties the scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afe_bridge.afe_clock_present", "u_afe_bridge.afe_state[3]", "u_afe_bridge.afe_toggle", "u_afe_bridge.flush_request", "u_afe_bridge.gap_active", "u_afe_bridge.overflow_flag", "u_afe_bridge.u_rx_fifo.read_binary[3]", "u_afe_bridge.u_rx_fifo.read_gray", "u_afe_bridge.u_rx_fifo.write_binary[3]", "u_afe_bridge.u_rx_fifo.write_gray", "u_afe_bridge.u_tx_fifo.read_binary[3]", "u_afe_bridge.u_tx_fifo.read_gray", "u_afe_bridge.u_tx_fifo.write_binary[3]", "u_afe_bridge.u_tx_fifo.write_gray", "u_apb_bank.request", "u_apb_bank.run_request", "u_apb_bank.u_core_port.busy", "u_apb_bank.u_core_port.done", "u_apb_bank.u_running_sync.synced", "u_run_control.running"]
+reason = "Gray-coded FIFO pointers, request and acknowledge levels and status bits, each into a bit_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "afe_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_afe_bridge.afe_alive", "u_afe_bridge.core_alive", "u_afe_bridge.u_afe_alive_sync.synced", "u_run_control.u_core_reset_sync.second_stage"]
+reason = "each side's reset state clears the other side's synchronizers asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bank.tone_lo", "u_apb_bank.tone_hi", "u_apb_bank.tail_shift", "u_apb_bank.cfg_offset", "u_apb_bank.err_shift", "u_apb_bank.circ_shift", "u_apb_bank.cfg_control"]
+reason = "configuration registers, written only while stopped and copied by the shadow gate after the run request is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bank.hold_write", "u_apb_bank.hold_wdata", "u_apb_bank.hold_kind", "u_apb_bank.hold_select", "u_apb_bank.hold_address", "u_apb_bank.u_core_port.answer"]
+reason = "indirect access words, held while the request and its acknowledge cross through bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_afe_bridge.u_rx_fifo.words", "u_afe_bridge.u_tx_fifo.words"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"

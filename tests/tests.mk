@@ -1,0 +1,38 @@
+.PHONY: test-stop-restart test-stop-restart-fault test-xprop test-xprop-fault own-tests early ci
+
+test-stop-restart:
+	tests/run_stop_restart.sh
+
+# The bench must fail with the root gate's latch replaced by a plain AND.
+test-stop-restart-fault:
+	@if tests/run_stop_restart.sh tests/faults/root_gate_plain_and.patch; then \
+	  echo "test-stop-restart-fault: the bench passed a gate without its latch"; exit 1; fi
+	@echo "test-stop-restart-fault: the bench failed on the plain AND gate, as it must"
+
+test-xprop:
+	tests/run_xprop.sh
+
+test-xprop-fault:
+	@if tests/run_xprop.sh tests/faults/pready_without_reset.patch; then \
+	  echo "test-xprop-fault: the check passed an unknown PREADY"; exit 1; fi
+	@echo "test-xprop-fault: the check failed on an unknown PREADY, as it must"
+
+own-tests: test-stop-restart test-stop-restart-fault test-xprop test-xprop-fault
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Landing checks: sign-off's function group, the project's own checks, and the flow through
+# placement with its floorplan, scan and constraint checks.
+CI_STEPS = mutants own-tests place check-floorplan check-floorplan-fault early
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
