@@ -198,20 +198,21 @@ run_control         stop and restart, root gate, configuration shadows, clock mu
 Lanes
 ~~~~~
 
-Lane l holds taps j = 24l to 24l + 23 and the matching 24 samples of d. The d shift register runs from lane 0 (east, beside the AFE bridge) to lane LANES − 1 (west), one hop a sample between neighbours. A lane does one 17x16 multiply-accumulate a cycle over three pipeline stages, so the 24 products of a sample take 24 cycles. One cycle loads the next sample and swaps banks, so the array can take a sample every 25 core cycles, inside the 27 of the line rate. The spare two cycles drain the FIFO after an output stall. The lane sums travel a registered sum chain back toward the synthesizer and the ``dmt_sample`` pins.
+Lane l holds taps j = 24l to 24l + 23 and the matching 24 samples of d. The d shift register runs from lane 0 (east, beside the AFE bridge) to lane LANES − 1 (west), one hop a sample between neighbours. A lane does one 17x16 multiply-accumulate a cycle. The pipeline selects the operands by one-hot registers, forms two 17x8 partial products, adds them, and accumulates in a sum that is split at bit 21, the upper half one cycle behind. The 24 products of a sample take 24 cycles, and up to three samples are in flight. One cycle loads the next sample and swaps banks, so the array can take a sample every 25 core cycles, inside the 27 of the line rate. The spare two cycles drain the FIFO after an output stall. The lane sums travel a registered sum chain back toward the synthesizer and the ``dmt_sample`` pins.
 
 Tone path
 ~~~~~~~~~
 
-The tone path has seven stages, so the latency from an accepted FFT tone to its cleaned tone is 7 cycles with ``dmt_tone_ready`` high:
+The tone path has eight stages, so the latency from an accepted FFT tone to its cleaned tone is 8 cycles with ``dmt_tone_ready`` high:
 
-1. input register, which is also the address register of echo_tap and tx_const, with the arbitration mux ahead of it
-2. SRAM read
-3. SRAM output register
-4. multiply (18x16 products), first stage
-5. multiply, second stage
-6. subtract, round and saturate
-7. output register
+1. input register beside the pins, ahead of the two-entry skid buffer
+2. address register of echo_tap and tx_const, with the arbitration mux ahead of it
+3. SRAM read
+4. SRAM output register
+5. multiply, first stage (18x8 partial products, each constellation part split into bytes)
+6. multiply, second stage (sum of the partial products)
+7. subtract, round and saturate
+8. output register
 
 Every SRAM output goes straight into a register beside the macro, and every SRAM input comes straight from a register, because the SRAM access time at the slow corner (5.0 to 6.45 ns) leaves no room for logic.
 

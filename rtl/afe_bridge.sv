@@ -325,7 +325,9 @@ module afe_bridge (
     end
 
     // PAIR OUTPUT
-    assign pop = (core_state == CORE_RUN) & (core_state_next == CORE_RUN) & ~rx_empty & ~tx_empty & (~pair_valid | pair_ready);
+    // A pair popped in the cycle that a gap starts is dropped with pair_valid, which loses
+    // nothing, since the flush that ends the gap empties both FIFOs.
+    assign pop = ~gap_active & ~rx_empty & ~tx_empty & (~pair_valid | pair_ready);
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin

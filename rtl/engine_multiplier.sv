@@ -1,4 +1,4 @@
-// Four signed 16x16 multipliers of the update engine, with a second stage for the complex sums.
+// Four signed 16x16 multipliers of the update engine, with the complex sums of the circular update.
 module engine_multiplier (
     input  logic        clock,
     input  logic [63:0] multiplicand,   // four 16-bit operands, operand i in bits 16i+15:16i
@@ -11,28 +11,92 @@ module engine_multiplier (
     output logic [31:0] result_3
 );
 
-    // STAGE 1 PRODUCTS
-    logic signed [31:0] product [4];
-    logic               combine_q;
+    // STAGE 1 OPERANDS
+    logic [63:0] multiplicand_q;
+    logic [63:0] multiplier_q;
+    logic        combine_1;
+
+    always_ff @(posedge clock) begin
+        multiplicand_q <= multiplicand;
+        multiplier_q <= multiplier;
+        combine_1 <= combine;
+    end
+
+    // STAGE 2 PARTIAL PRODUCTS
+    // Each multiplier operand is split into bytes, the upper one signed and
+    // the lower one unsigned.
+    logic signed [23:0] high_product [4];
+    logic signed [23:0] low_product [4];
+    logic               combine_2;
 
     always_ff @(posedge clock) begin
         for (int i = 0; i < 4; i++) begin
-            product[i] <= $signed(multiplicand[16*i +: 16]) * $signed(multiplier[16*i +: 16]);
+            high_product[i] <= 24'($signed(multiplicand_q[16*i +: 16]) * $signed(multiplier_q[16*i+8 +: 8]));
+            low_product[i] <= 24'($signed(multiplicand_q[16*i +: 16]) * $signed({1'b0, multiplier_q[16*i +: 8]}));
         end
-        combine_q <= combine;
+        combine_2 <= combine_1;
     end
 
-    // STAGE 2 SUMS
-    always_ff @(posedge clock) begin
-        if (combine_q) begin
-            result_0 <= 34'(product[0]) + 34'(product[1]) + round_const;
-            result_1 <= 34'(product[2]) - 34'(product[3]) + round_const;
-        end else begin
-            result_0 <= 34'(product[0]);
-            result_1 <= 34'(product[1]);
+    // STAGE 3 SUMS
+    // The operands are reduced by carry-save rows to two, and the last add is
+    // split in two halves with the upper one computed for both carries,
+    // because the adders are mapped as ripple-carry chains.
+    logic signed [33:0] product [4];
+    logic [33:0]        real_operand [5];
+    logic [33:0]        imag_operand [5];
+    logic [33:0]        real_sum;
+    logic [33:0]        imag_sum;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            product[i] = (34'(high_product[i]) <<< 8) + 34'(low_product[i]);
         end
-        result_2 <= product[2];
-        result_3 <= product[3];
+        real_operand[0] = 34'(high_product[0]) <<< 8;
+        real_operand[1] = 34'(low_product[0]);
+        real_operand[2] = 34'(high_product[1]) <<< 8;
+        real_operand[3] = 34'(low_product[1]);
+        real_operand[4] = round_const;
+        imag_operand[0] = 34'(high_product[2]) <<< 8;
+        imag_operand[1] = 34'(low_product[2]);
+        imag_operand[2] = ~(34'(high_product[3]) <<< 8);
+        imag_operand[3] = ~34'(low_product[3]);
+        imag_operand[4] = round_const + 34'd2;
+        real_sum = reduce_five(real_operand);
+        imag_sum = reduce_five(imag_operand);
     end
+
+    always_ff @(posedge clock) begin
+        if (combine_2) begin
+            result_0 <= real_sum;
+            result_1 <= imag_sum;
+        end else begin
+            result_0 <= product[0];
+            result_1 <= product[1];
+        end
+        result_2 <= 32'(product[2]);
+        result_3 <= 32'(product[3]);
+    end
+
+    function automatic logic [33:0] reduce_five(input logic [33:0] operand [5]);
+        logic [33:0] sum_1;
+        logic [33:0] carry_1;
+        logic [33:0] sum_2;
+        logic [33:0] carry_2;
+        logic [33:0] sum_3;
+        logic [33:0] carry_3;
+        logic [17:0] low;
+        logic [16:0] high_0;
+        logic [16:0] high_1;
+        sum_1 = operand[0] ^ operand[1] ^ operand[2];
+        carry_1 = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+        sum_2 = sum_1 ^ carry_1 ^ operand[3];
+        carry_2 = ((sum_1 & carry_1) | (sum_1 & operand[3]) | (carry_1 & operand[3])) << 1;
+        sum_3 = sum_2 ^ carry_2 ^ operand[4];
+        carry_3 = ((sum_2 & carry_2) | (sum_2 & operand[4]) | (carry_2 & operand[4])) << 1;
+        low = {1'b0, sum_3[16:0]} + {1'b0, carry_3[16:0]};
+        high_0 = sum_3[33:17] + carry_3[33:17];
+        high_1 = sum_3[33:17] + carry_3[33:17] + 17'd1;
+        return {low[17] ? high_1 : high_0, low[16:0]};
+    endfunction
 
 endmodule

@@ -1,4 +1,4 @@
-// One lane of the tail FIR: 24 taps, two coefficient banks and a three-stage multiply-accumulate.
+// One lane of the tail FIR: 24 taps, two coefficient banks and a four-stage multiply-accumulate.
 module fir_lane #(
     parameter bit HEAD = 1'b0   // lane 0, which takes d straight from the difference register
 ) (
@@ -36,7 +36,7 @@ module fir_lane #(
     // SUM CHAIN
     input  logic [41:0] sum_in,
     output logic [41:0] sum_out,
-    output logic        sum_valid
+    output logic        sum_valid          // bits 20:0 final, bits 41:21 final one cycle later
 );
 
     localparam int TAPS = 24;
@@ -50,20 +50,35 @@ module fir_lane #(
     logic               shift_clock;
     logic               swap_enable;
 
-    logic [4:0]         depth;             // samples of the current receive symbol held here
-    logic               select_active;
-    logic [4:0]         select_index;
+    logic [TAPS-1:0]    filled;            // taps whose sample belongs to the current receive symbol
+    logic [TAPS-1:0]    coef_pick;         // one-hot tap select
+    logic [TAPS-1:0]    sample_pick;       // one-hot tap select, cleared past the filled taps
+    logic               pick_first;
+    logic [TAPS-1:0]    sample_column [17];
+    logic [TAPS-1:0]    coef_column [16];
     logic [16:0]        select_sample;
+    logic [15:0]        select_coef;
 
     logic signed [16:0] operand_sample;
     logic signed [15:0] operand_coef;
     logic               operand_first;
     logic               operand_last;
+    logic signed [24:0] partial_low;
+    logic signed [24:0] partial_high;
+    logic               partial_first;
+    logic               partial_last;
     logic signed [32:0] product;
     logic               product_first;
     logic               product_last;
     logic               chain_add;
-    logic signed [41:0] addend;
+    logic [20:0]        addend_low;
+    logic [20:0]        sum_low;
+    logic               carry_low;
+    logic signed [11:0] product_upper;
+    logic               upper_first;
+    logic               chain_upper;
+    logic [20:0]        addend_upper;
+    logic [20:0]        sum_upper;
 
     // TOKEN PASS
     // The token goes out to the west end and comes back, so the west lanes run first and each
@@ -147,37 +162,55 @@ module fir_lane #(
     end
 
     assign sample_out = samples[TAPS - 1];
-    assign sample_out_valid = depth == 5'(TAPS);
+    assign sample_out_valid = filled[TAPS - 1];
 
     // Samples older than the receive boundary are masked at the multiplier rather than
     // cleared, which gives the same sum without a clear on every shift register bit.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            depth <= 5'd0;
+            filled <= '0;
         end else if (east_start_in) begin
             if (east_first_in) begin
-                depth <= {4'd0, HEAD};
-            end else if (sample_in_valid && depth != 5'(TAPS)) begin
-                depth <= depth + 5'd1;
+                filled <= TAPS'(HEAD);
+            end else if (sample_in_valid) begin
+                filled <= {filled[TAPS-2:0], 1'b1};
             end
         end
     end
 
     // TAP SELECT
+    // Two one-hot registers walk the taps, so each select bit drives one column of the
+    // and-or tree instead of a 24-way mux. The sample select stops at the first tap
+    // that is not filled, since the filled taps come first.
+    assign pick_first = east_first_in ? HEAD : (sample_in_valid | filled[0]);
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            select_active <= 1'b0;
-            select_index <= 5'd0;
+            coef_pick <= '0;
+            sample_pick <= '0;
         end else if (east_start_in) begin
-            select_active <= 1'b1;
-            select_index <= 5'd0;
-        end else if (select_active) begin
-            select_active <= select_index != 5'(TAPS - 1);
-            select_index <= (select_index == 5'(TAPS - 1)) ? 5'd0 : select_index + 5'd1;
+            coef_pick <= TAPS'(1);
+            sample_pick <= TAPS'(pick_first);
+        end else begin
+            coef_pick <= {coef_pick[TAPS-2:0], 1'b0};
+            sample_pick <= {sample_pick[TAPS-2:0] & filled[TAPS-1:1], 1'b0};
         end
     end
 
-    assign select_sample = (select_active && select_index < depth) ? samples[select_index] : 17'd0;
+    always_comb begin
+        for (int b = 0; b < 17; b++) begin
+            for (int k = 0; k < TAPS; k++) begin
+                sample_column[b][k] = sample_pick[k] & samples[k][b];
+            end
+            select_sample[b] = |sample_column[b];
+        end
+        for (int b = 0; b < 16; b++) begin
+            for (int k = 0; k < TAPS; k++) begin
+                coef_column[b][k] = coef_pick[k] & active[k][b];
+            end
+            select_coef[b] = |coef_column[b];
+        end
+    end
 
     // MULTIPLY-ACCUMULATE
     // An idle cycle multiplies by zero, so the accumulator needs no enable.
@@ -185,35 +218,50 @@ module fir_lane #(
         if (!reset_n) begin
             operand_first <= 1'b0;
             operand_last <= 1'b0;
+            partial_first <= 1'b0;
+            partial_last <= 1'b0;
             product_first <= 1'b0;
             product_last <= 1'b0;
             chain_add <= 1'b0;
             sum_valid <= 1'b0;
         end else begin
-            operand_first <= select_active && select_index == 5'd0;
-            operand_last <= select_active && select_index == 5'(TAPS - 1);
-            product_first <= operand_first;
-            product_last <= operand_last;
+            operand_first <= coef_pick[0];
+            operand_last <= coef_pick[TAPS - 1];
+            partial_first <= operand_first;
+            partial_last <= operand_last;
+            product_first <= partial_first;
+            product_last <= partial_last;
             chain_add <= product_last;
             sum_valid <= chain_add;
         end
     end
 
+    // The coefficient is split into a signed upper and an unsigned lower byte, and the two
+    // partial products are added in the next stage.
+    always_ff @(posedge clock) begin
+        operand_sample <= select_sample;
+        operand_coef <= select_coef;
+        partial_low <= operand_sample * $signed({1'b0, operand_coef[7:0]});
+        partial_high <= operand_sample * $signed(operand_coef[15:8]);
+        product <= {partial_high, 8'd0} + {{8{partial_low[24]}}, partial_low};
+    end
+
     // SUM CHAIN
     // One cycle after its last product the accumulator adds the west neighbour's total, which
     // is ready then because that lane started one cycle earlier. The accumulator is the chain
-    // register.
-    assign addend = chain_add ? $signed(sum_in) : 42'(product);
+    // register. It is split at bit 21, and the upper half runs one cycle behind the lower half
+    // and takes its carry, so the upper half of the neighbour's total is read one cycle later.
+    assign addend_low = chain_add ? sum_in[20:0] : product[20:0];
+    assign addend_upper = chain_upper ? sum_in[41:21] : {{9{product_upper[11]}}, product_upper};
 
     always_ff @(posedge clock) begin
-        operand_sample <= select_sample;
-        operand_coef <= active[select_index];
-        product <= operand_sample * operand_coef;
-        if (product_first) begin
-            sum_out <= 42'(product);
-        end else begin
-            sum_out <= sum_out + addend;
-        end
+        {carry_low, sum_low} <= {1'b0, product_first ? 21'd0 : sum_low} + {1'b0, addend_low};
+        product_upper <= product[32:21];
+        upper_first <= product_first;
+        chain_upper <= chain_add;
+        sum_upper <= (upper_first ? 21'd0 : sum_upper) + addend_upper + {20'd0, carry_low};
     end
+
+    assign sum_out = {sum_upper, sum_low};
 
 endmodule

@@ -33,7 +33,8 @@ module sample_fifo #(
 
     logic [3:0] read_binary;
     logic [3:0] read_gray;
-    logic [3:0] read_binary_next;
+    logic [3:0] read_binary_step;
+    logic [3:0] read_gray_step;
     logic [3:0] write_copy_synced;
     logic [3:0] write_copy;
 
@@ -89,7 +90,9 @@ module sample_fifo #(
     assign write_room = write_clear | (write_fill != 4'd8);
 
     // READ POINTER
-    assign read_binary_next = read_binary + {3'd0, read_enable};
+    // The next pointer is formed ahead of the read enable, which arrives late in the cycle.
+    assign read_binary_step = read_binary + 4'd1;
+    assign read_gray_step = read_binary_step ^ (read_binary_step >> 1);
 
     always_ff @(posedge read_clock) begin
         if (read_clear) begin
@@ -97,8 +100,10 @@ module sample_fifo #(
             read_gray <= 4'd0;
             write_copy <= 4'd0;
         end else begin
-            read_binary <= read_binary_next;
-            read_gray <= read_binary_next ^ (read_binary_next >> 1);
+            if (read_enable) begin
+                read_binary <= read_binary_step;
+                read_gray <= read_gray_step;
+            end
             write_copy <= write_copy_synced;
         end
     end

@@ -67,13 +67,15 @@ module synthesizer (
     localparam int QUEUE_DEPTH = 7;        // behind the output register
     localparam int CREDITS = 8;            // tones between entry and output transfer
 
-    // INPUT SKID BUFFER
-    // A tone is {last, symbol, index, data}.
+    // STAGE 1 INPUT REGISTER AND SKID BUFFER
+    // A tone is {last, symbol, index, data}. The port goes straight into the
+    // input register, so the entry and memory arbitration see registers only.
     logic        fft_ready_q;
+    logic        fft_in_valid;
+    logic [45:0] fft_in_tone;
     logic [1:0]  skid_count;
     logic [45:0] skid_first;
     logic [45:0] skid_second;
-    logic [45:0] port_tone;
     logic [45:0] head_tone;
     logic        port_take;
     logic        head_valid;
@@ -82,47 +84,64 @@ module synthesizer (
     logic        skid_push;
     logic        skid_land;
     logic [1:0]  skid_count_next;
+    logic        skid_space;
 
-    assign port_tone = {dmt_fft_last, dmt_fft_symbol, dmt_fft_index, dmt_fft_data};
     assign port_take = dmt_fft_valid & fft_ready_q;
-    assign head_valid = (skid_count != 2'd0) | port_take;
-    assign head_tone = (skid_count != 2'd0) ? skid_first : port_tone;
+    assign head_valid = (skid_count != 2'd0) | fft_in_valid;
+    assign head_tone = (skid_count != 2'd0) ? skid_first : fft_in_tone;
     assign skid_pop = enter & (skid_count != 2'd0);
-    assign skid_push = port_take & ~(enter & (skid_count == 2'd0));
+    assign skid_push = fft_in_valid & ~(enter & (skid_count == 2'd0));
     assign skid_land = (skid_count - {1'b0, skid_pop}) != 2'd0;
     assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
+    // Ready is decided before the port transfer is known, so it assumes that
+    // a ready cycle brings a tone and that the head does not leave.
+    assign skid_space = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~fft_ready_q);
+
     always_ff @(posedge core_gclock) begin
+        if (fft_ready_q) begin
+            fft_in_tone <= {dmt_fft_last, dmt_fft_symbol, dmt_fft_index, dmt_fft_data};
+        end
         if (skid_pop && skid_count == 2'd2) begin
             skid_first <= skid_second;
         end
         if (skid_push && !skid_land) begin
-            skid_first <= port_tone;
+            skid_first <= fft_in_tone;
         end
         if (skid_push && skid_land) begin
-            skid_second <= port_tone;
+            skid_second <= fft_in_tone;
         end
     end
 
     // The first echo-band tone of a burst waits at the port while the circular
     // update of the previous burst runs, so its latency starts after the update.
+    // Both position compares are made on the register, and the port only
+    // selects between them.
     logic [8:0] port_position;
-    logic [8:0] port_position_next;
+    logic       port_first;
+    logic       port_at_lo;
+    logic       port_before_lo;
+    logic       port_hold;
     logic       circ_pending;
 
-    assign port_position_next = !port_take ? port_position
-                              : (dmt_fft_index == 9'd0) ? 9'd1 : port_position + 9'd1;
+    assign port_first = dmt_fft_index == 9'd0;
+    assign port_at_lo = port_position == {3'd0, cfg_tone_lo};
+    assign port_before_lo = port_position + 9'd1 == {3'd0, cfg_tone_lo};
+    assign port_hold = port_take ? (~port_first & port_before_lo) : port_at_lo;
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
+            fft_in_valid <= 1'b0;
             skid_count <= 2'd0;
             fft_ready_q <= 1'b0;
             port_position <= 9'd0;
         end else begin
+            fft_in_valid <= port_take;
             skid_count <= skid_count_next;
-            port_position <= port_position_next;
-            fft_ready_q <= ~core_hold & clear_done & (skid_count_next != 2'd2)
-                         & ~(circ_pending & (port_position_next == {3'd0, cfg_tone_lo}));
+            if (port_take) begin
+                port_position <= port_first ? 9'd1 : port_position + 9'd1;
+            end
+            fft_ready_q <= ~core_hold & clear_done & skid_space & ~(circ_pending & port_hold);
         end
     end
 
@@ -130,10 +149,12 @@ module synthesizer (
 
     // ENTRY CONTROL
     // The echo-band decision at entry uses the predicted position, so that no
-    // port input reaches the memory arbitration through a comparator. A tone
+    // tone field reaches the memory arbitration through a comparator. A tone
     // whose index differs from its position is flagged later.
     logic [8:0] next_position;
     logic [3:0] pipe_count;
+    logic [3:0] pipe_count_more;
+    logic [3:0] pipe_count_less;
     logic       next_in_band;
     logic       synth_read;
     logic       take;
@@ -143,6 +164,8 @@ module synthesizer (
                         & (next_position[5:0] <= cfg_tone_hi);
     assign enter = head_valid & (pipe_count < 4'(CREDITS));
     assign synth_read = enter & next_in_band;
+    assign pipe_count_more = pipe_count + {3'd0, enter};
+    assign pipe_count_less = pipe_count_more - 4'd1;
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -152,7 +175,7 @@ module synthesizer (
             if (enter) begin
                 next_position <= (head_tone[40:32] == 9'd0) ? 9'd1 : next_position + 9'd1;
             end
-            pipe_count <= pipe_count + {3'd0, enter} - {3'd0, take};
+            pipe_count <= take ? pipe_count_less : pipe_count_more;
         end
     end
 
@@ -172,7 +195,7 @@ module synthesizer (
         .gated_clock (pipe_clock)
     );
 
-    // STAGE 1 INPUT REGISTER
+    // STAGE 2 ADDRESS REGISTER
     logic [45:0] s1_tone;
     logic        s1_read;
 
@@ -181,47 +204,56 @@ module synthesizer (
         s1_read <= next_in_band;
     end
 
-    // TRANSMIT TONE SKID BUFFER
+    // TRANSMIT TONE INPUT REGISTER AND SKID BUFFER
     // A transmit tone is {last, symbol, index, data}.
     logic        tx_ready_q;
+    logic        tx_in_valid;
+    logic [42:0] tx_in_tone;
     logic [1:0]  tx_count;
     logic [42:0] tx_first;
     logic [42:0] tx_second;
-    logic [42:0] tx_port_tone;
-    logic        tx_take;
+    logic [42:0] tx_head;
+    logic        tx_head_valid;
     logic        tx_pop;
+    logic        tx_push;
     logic        tx_land;
     logic [1:0]  tx_count_next;
     logic        tx_write_request;
     logic        tx_write;
 
-    assign tx_port_tone = {tx_tone_last, tx_tone_symbol, tx_tone_index, tx_tone_data};
-    assign tx_take = tx_tone_valid & tx_ready_q;
-    assign tx_pop = tx_write;
+    assign tx_head_valid = (tx_count != 2'd0) | tx_in_valid;
+    assign tx_head = (tx_count != 2'd0) ? tx_first : tx_in_tone;
+    assign tx_pop = tx_write & (tx_count != 2'd0);
+    assign tx_push = tx_in_valid & ~(tx_write & (tx_count == 2'd0));
     assign tx_land = (tx_count - {1'b0, tx_pop}) != 2'd0;
-    assign tx_count_next = tx_count + {1'b0, tx_take} - {1'b0, tx_pop};
+    assign tx_count_next = tx_count + {1'b0, tx_push} - {1'b0, tx_pop};
 
     always_ff @(posedge core_gclock) begin
+        if (tx_ready_q) begin
+            tx_in_tone <= {tx_tone_last, tx_tone_symbol, tx_tone_index, tx_tone_data};
+        end
         if (tx_pop && tx_count == 2'd2) begin
             tx_first <= tx_second;
         end
-        if (tx_take && !tx_land) begin
-            tx_first <= tx_port_tone;
+        if (tx_push && !tx_land) begin
+            tx_first <= tx_in_tone;
         end
-        if (tx_take && tx_land) begin
-            tx_second <= tx_port_tone;
+        if (tx_push && tx_land) begin
+            tx_second <= tx_in_tone;
         end
     end
 
-    // Ready falls once the head tone has no slot, so a blocked symbol holds
-    // at most the two buffered tones.
+    // Ready assumes, like the FFT port, that a ready cycle brings a tone, so a
+    // blocked symbol holds at most the two buffered tones.
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
+            tx_in_valid <= 1'b0;
             tx_count <= 2'd0;
             tx_ready_q <= 1'b0;
         end else begin
+            tx_in_valid <= tx_tone_valid & tx_ready_q;
             tx_count <= tx_count_next;
-            tx_ready_q <= ~core_hold & (tx_count_next != 2'd2) & ~((tx_count != 2'd0) & ~tx_write_request);
+            tx_ready_q <= ~core_hold & ((tx_count_next == 2'd0) | ((tx_count_next == 2'd1) & ~tx_ready_q));
         end
     end
 
@@ -236,11 +268,11 @@ module synthesizer (
     logic       tx_slot;
     logic [3:0] tx_symbol;
 
-    assign tx_symbol = tx_first[41:38];
+    assign tx_symbol = tx_head[41:38];
     assign tx_match[0] = slot_used[0] & (slot_tag[0] == tx_symbol);
     assign tx_match[1] = slot_used[1] & (slot_tag[1] == tx_symbol);
     assign tx_slot = (tx_match != 2'd0) ? tx_match[1] : slot_used[0];
-    assign tx_write_request = (tx_count != 2'd0) & ((tx_match != 2'd0) | (slot_used != 2'b11));
+    assign tx_write_request = tx_head_valid & ((tx_match != 2'd0) | (slot_used != 2'b11));
     assign tx_write = tx_write_request & ~synth_read;
 
     // ECHO TAP MEMORY
@@ -321,11 +353,11 @@ module synthesizer (
             if (synth_read) begin
                 const_address_q <= next_position[5:0];
             end else if (tx_write) begin
-                const_address_q <= tx_first[37:32];
+                const_address_q <= tx_head[37:32];
             end else begin
                 const_address_q <= const_address;
             end
-            const_wdata_q <= tx_first[31:0];
+            const_wdata_q <= tx_head[31:0];
             const_upper_q <= tx_slot;
             const_lower_q <= ~tx_slot;
         end
@@ -479,7 +511,7 @@ module synthesizer (
             if (tx_write) begin
                 slot_used[tx_slot] <= 1'b1;
                 slot_tag[tx_slot] <= tx_symbol;
-                slot_full[tx_slot] <= ((tx_match != 2'd0) & slot_full[tx_slot]) | tx_first[42];
+                slot_full[tx_slot] <= ((tx_match != 2'd0) & slot_full[tx_slot]) | tx_head[42];
             end
 
             // hand-over to the circular update
@@ -511,7 +543,7 @@ module synthesizer (
         end
     end
 
-    // STAGES 2 AND 3
+    // STAGES 3 AND 4 MEMORY READ
     logic [45:0] s2_tone;
     logic        s2_gap;
     logic        s2_compute;
@@ -536,16 +568,24 @@ module synthesizer (
         s3_adapt <= s2_adapt;
     end
 
-    // STAGE 4 PRODUCTS
+    // STAGE 5 PARTIAL PRODUCTS
+    // Each constellation part is split into bytes, the upper one signed and
+    // the lower one unsigned, so that no stage holds a full 18x16 multiply.
     logic signed [17:0] tap_real;
     logic signed [17:0] tap_imag;
     logic [31:0]        const_point;
-    logic signed [15:0] const_real;
-    logic signed [15:0] const_imag;
-    logic signed [33:0] rr_product;
-    logic signed [33:0] ii_product;
-    logic signed [33:0] ri_product;
-    logic signed [33:0] ir_product;
+    logic signed [7:0]  real_high;
+    logic signed [8:0]  real_low;
+    logic signed [7:0]  imag_high;
+    logic signed [8:0]  imag_low;
+    logic signed [25:0] rr_high;
+    logic signed [25:0] rr_low;
+    logic signed [25:0] ii_high;
+    logic signed [25:0] ii_low;
+    logic signed [25:0] ri_high;
+    logic signed [25:0] ri_low;
+    logic signed [25:0] ir_high;
+    logic signed [25:0] ir_low;
     logic [45:0]        s4_tone;
     logic               s4_gap;
     logic               s4_compute;
@@ -555,14 +595,20 @@ module synthesizer (
     assign tap_real = tap_rdata_q[31:14];
     assign tap_imag = tap_rdata_q[63:46];
     assign const_point = s3_slot ? const_rdata_q[63:32] : const_rdata_q[31:0];
-    assign const_real = const_point[15:0];
-    assign const_imag = const_point[31:16];
+    assign real_high = const_point[15:8];
+    assign real_low = {1'b0, const_point[7:0]};
+    assign imag_high = const_point[31:24];
+    assign imag_low = {1'b0, const_point[23:16]};
 
     always_ff @(posedge pipe_clock) begin
-        rr_product <= tap_real * const_real;
-        ii_product <= tap_imag * const_imag;
-        ri_product <= tap_real * const_imag;
-        ir_product <= tap_imag * const_real;
+        rr_high <= 26'(tap_real * real_high);
+        rr_low <= 26'(tap_real * real_low);
+        ii_high <= 26'(tap_imag * imag_high);
+        ii_low <= 26'(tap_imag * imag_low);
+        ri_high <= 26'(tap_real * imag_high);
+        ri_low <= 26'(tap_real * imag_low);
+        ir_high <= 26'(tap_imag * real_high);
+        ir_low <= 26'(tap_imag * real_low);
         s4_tone <= s3_tone;
         s4_gap <= s3_gap;
         s4_compute <= s3_compute;
@@ -570,7 +616,7 @@ module synthesizer (
         s4_slot <= s3_slot;
     end
 
-    // STAGE 5 PRODUCT SUMS
+    // STAGE 6 PRODUCT SUMS
     // The rounding constant of the following shift by 15 is added here.
     logic signed [34:0] s5_real;
     logic signed [34:0] s5_imag;
@@ -581,8 +627,8 @@ module synthesizer (
     logic               s5_slot;
 
     always_ff @(posedge pipe_clock) begin
-        s5_real <= 35'(rr_product) - 35'(ii_product) + 35'sd16384;
-        s5_imag <= 35'(ri_product) + 35'(ir_product) + 35'sd16384;
+        s5_real <= (35'(rr_high) <<< 8) + 35'(rr_low) - (35'(ii_high) <<< 8) - 35'(ii_low) + 35'sd16384;
+        s5_imag <= (35'(ri_high) <<< 8) + 35'(ri_low) + (35'(ir_high) <<< 8) + 35'(ir_low) + 35'sd16384;
         s5_tone <= s4_tone;
         s5_gap <= s4_gap;
         s5_compute <= s4_compute;
@@ -590,7 +636,7 @@ module synthesizer (
         s5_slot <= s4_slot;
     end
 
-    // STAGE 6 SUBTRACT, ROUND AND SATURATE
+    // STAGE 7 SUBTRACT, ROUND AND SATURATE
     logic signed [20:0] clean_real;
     logic signed [20:0] clean_imag;
     logic [15:0]        sat_real;
@@ -643,28 +689,37 @@ module synthesizer (
     assign burst_symbol = s6_symbol;
     assign burst_slot = s6_slot;
 
-    // STAGE 7 OUTPUT REGISTER AND QUEUE
+    // STAGE 8 OUTPUT REGISTER AND QUEUE
     // The pipeline never stalls, so the queue holds every tone that the
-    // credit count lets in while dmt_tone_ready is low.
+    // credit count lets in while dmt_tone_ready is low. Every tone is written
+    // at the write pointer, and the output register loads the oldest one not
+    // yet loaded, so dmt_tone_ready reaches only the pointers and the output
+    // register.
     logic [46:0] s6_out;
+    logic [46:0] next_out;
     logic [46:0] out_q;
     logic        out_valid_q;
     logic [46:0] queue [QUEUE_DEPTH];
     logic [2:0]  queue_read;
+    logic [2:0]  queue_read_next;
     logic [2:0]  queue_write;
     logic [2:0]  queue_count;
+    logic [2:0]  queue_count_more;
+    logic        queue_waiting;
     logic        head_free;
-    logic        queue_pop;
-    logic        queue_push;
+    logic        load;
 
     assign s6_out = {s6_gap, s6_last, s6_symbol, s6_index, s6_data};
+    assign queue_waiting = queue_count != 3'd0;
+    assign next_out = queue_waiting ? queue[queue_read] : s6_out;
+    assign queue_read_next = (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+    assign queue_count_more = queue_count + {2'd0, s6_valid};
     assign take = out_valid_q & dmt_tone_ready;
     assign head_free = ~out_valid_q | dmt_tone_ready;
-    assign queue_pop = head_free & (queue_count != 3'd0);
-    assign queue_push = s6_valid & ~(head_free & (queue_count == 3'd0));
+    assign load = head_free & (queue_waiting | s6_valid);
 
     always_ff @(posedge core_gclock) begin
-        if (queue_push) begin
+        if (s6_valid) begin
             queue[queue_write] <= s6_out;
         end
     end
@@ -678,18 +733,16 @@ module synthesizer (
             queue_count <= 3'd0;
         end else begin
             if (head_free) begin
-                out_valid_q <= queue_pop | s6_valid;
+                out_valid_q <= queue_waiting | s6_valid;
             end
-            if (head_free && (queue_pop || s6_valid)) begin
-                out_q <= queue_pop ? queue[queue_read] : s6_out;
+            if (load) begin
+                out_q <= next_out;
+                queue_read <= queue_read_next;
             end
-            if (queue_pop) begin
-                queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
-            end
-            if (queue_push) begin
+            if (s6_valid) begin
                 queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
             end
-            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+            queue_count <= load ? queue_count_more - 3'd1 : queue_count_more;
         end
     end
 
@@ -738,13 +791,13 @@ module synthesizer (
     assign error_data = error_first[31:0];
 
     // IDLE
-    assign tone_idle = (skid_count == 2'd0) & (pipe_count == 4'd0) & (error_count == 2'd0)
+    assign tone_idle = ~fft_in_valid & (skid_count == 2'd0) & (pipe_count == 4'd0) & (error_count == 2'd0)
                      & ~tap_enable_q & ~tap_read_q & ~const_enable_q & ~const_read_q;
 
     // ASSERTIONS
     always @(posedge core_gclock) begin
         assert (!(error_push && error_count == 2'd2 && !error_grant));
-        assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
+        assert (!(s6_valid && queue_count == 3'(QUEUE_DEPTH) && !load));
     end
 
     function automatic logic [15:0] saturate(input logic signed [20:0] value);

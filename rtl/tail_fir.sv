@@ -59,6 +59,12 @@ module tail_fir #(
 
     // ACCEPT STAGE
     logic [10:0]        position;              // transmit position of the next pair
+    logic [10:0]        receive_position;      // receive position of the next pair
+    logic               position_late;         // next pair at or past the receive boundary
+    logic [10:0]        resync_receive;        // receive position of transmit position 0
+    logic               resync_late;
+    logic [10:0]        write_end;             // first transmit position past the ring writes
+    logic               accept_ready;          // pair_ready apart from core_hold
     logic               locked;
     logic               gap_flagged;           // resynchronized inside a receive symbol
     logic               symbol_whole;          // current receive symbol seen from position 0
@@ -136,13 +142,15 @@ module tail_fir #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // RESULT
-    logic [META_BITS-1:0] meta [2];
-    logic               meta_write_slot;
-    logic               meta_read_slot;
+    logic [META_BITS-1:0] meta [3];
+    logic [1:0]         meta_write_slot;
+    logic [1:0]         meta_read_slot;
     logic               round_valid;
     logic [26:0]        round_value;
     logic [META_BITS-1:0] round_meta;
     logic [26:0]        sum_rounded;
+    logic [20:0]        total_low;             // lower half of the lane total, held for the upper half
+    logic               total_upper_valid;
     logic [27:0]        correction;
     logic [15:0]        corrected;
     logic               spare_valid;
@@ -150,27 +158,42 @@ module tail_fir #(
     logic               spare_first;
     logic [3:0]         spare_symbol;
     logic               spare_gap;
+    logic               result_waiting;        // result held in the round registers behind the spare
+    logic               result_ready;
     logic               head_load;
+    logic               head_fill;
+    logic               spare_load;
+
+    // OFFSET DERIVED VALUES
+    // The offset is static while the core runs, so these follow it one cycle late.
+    always_ff @(posedge core_gclock) begin
+        resync_late <= cfg_offset_sh == 10'd0;
+        resync_receive <= (cfg_offset_sh == 10'd0) ? 11'd0 : 11'(SYMBOL_LENGTH) - {1'b0, cfg_offset_sh};
+        write_end <= {1'b0, cfg_offset_sh} + 11'd64;
+    end
 
     // POSITION BOOKKEEPING
+    // The receive position and the boundary side of the next pair are kept beside its
+    // transmit position, so that a pair is accepted without a subtraction.
     assign take = pair_valid & pair_ready;
     assign position_now = pair_resync ? 11'd0 : position;
     assign framing_bad = locked & ~pair_resync & (pair_first ^ (position == 11'd0));
     assign admit = take & (pair_resync | (locked & ~framing_bad));
-    assign late = position_now >= {1'b0, cfg_offset_sh};
-    assign receive_now = late ? position_now - {1'b0, cfg_offset_sh} : position_now + 11'(SYMBOL_LENGTH) - {1'b0, cfg_offset_sh};
+    assign late = pair_resync ? resync_late : position_late;
+    assign receive_now = pair_resync ? resync_receive : receive_position;
     assign symbol_now = late ? pair_symbol : pair_symbol - 4'd1;
-    assign boundary_now = late & (position_now == {1'b0, cfg_offset_sh});
+    assign boundary_now = receive_now == 11'd0;
     assign flagged_now = ~boundary_now & (pair_resync | gap_flagged);
     assign gap_start = gap_active & ~gap_seen;
     assign deliver = dmt_sample_valid & dmt_sample_ready;
 
-    // The next sample's token may leave no sooner than ISSUE_CYCLES after the last one.
-    assign pair_ready = ~core_hold & ~(step_read | step_write | step_capture | step_difference | step_issue) & (issue_wait == 5'd0) & (credits != 2'd2);
+    assign pair_ready = ~core_hold & accept_ready;
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             position <= 11'd0;
+            receive_position <= 11'd0;
+            position_late <= 1'b0;
             locked <= 1'b0;
             gap_flagged <= 1'b0;
             symbol_whole <= 1'b0;
@@ -185,6 +208,8 @@ module tail_fir #(
 
             if (admit) begin
                 position <= (position_now == 11'(SYMBOL_LENGTH - 1)) ? 11'd0 : position_now + 11'd1;
+                receive_position <= (receive_now == 11'(SYMBOL_LENGTH - 1)) ? 11'd0 : receive_now + 11'd1;
+                position_late <= (receive_now == 11'(SYMBOL_LENGTH - 1)) | (late & (position_now != 11'(SYMBOL_LENGTH - 1)));
                 locked <= 1'b1;
                 gap_flagged <= flagged_now;
                 symbol_whole <= boundary_now | (symbol_whole & ~pair_resync);
@@ -214,11 +239,15 @@ module tail_fir #(
     assign rx_locked = locked;
 
     // ISSUE PACING
+    // The next sample's token may leave no sooner than ISSUE_CYCLES after the last one, and at
+    // most two samples are held. accept_ready is that condition for the next cycle.
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             issue_wait <= 5'd0;
             credits <= 2'd0;
+            accept_ready <= 1'b0;
         end else begin
+            accept_ready <= ~(admit | step_read | step_write | step_capture | step_difference | step_issue) & (issue_wait <= 5'd1) & (deliver | ~(credits == 2'd3 | (credits == 2'd2 & admit)));
             if (step_issue) begin
                 issue_wait <= 5'(ISSUE_CYCLES - 6);
             end else if (issue_wait != 5'd0) begin
@@ -262,8 +291,8 @@ module tail_fir #(
             sample_first <= boundary_now;
             sample_flagged <= flagged_now;
             sample_swap <= boundary_now & swap_pending & ~(4'(symbol_now - swap_symbol) >= 4'd8);
-            sample_read <= (position_now < {1'b0, cfg_offset_sh}) & ~flagged_now;
-            sample_write <= (position_now >= 11'd64) & (position_now < {1'b0, cfg_offset_sh} + 11'd64);
+            sample_read <= ~late & ~flagged_now;
+            sample_write <= (position_now >= 11'd64) & (position_now < write_end);
             sample_window <= receive_now >= 11'(WINDOW_START);
         end
     end
@@ -432,20 +461,22 @@ module tail_fir #(
     end
 
     // RESULT QUEUE
-    // At most two samples are in flight, as the credit count allows.
+    // At most three samples are in flight, as the credit count allows.
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            meta_write_slot <= 1'b0;
-            meta_read_slot <= 1'b0;
+            meta_write_slot <= 2'd0;
+            meta_read_slot <= 2'd0;
+            total_upper_valid <= 1'b0;
             round_valid <= 1'b0;
         end else begin
             if (step_issue) begin
-                meta_write_slot <= ~meta_write_slot;
+                meta_write_slot <= (meta_write_slot == 2'd2) ? 2'd0 : meta_write_slot + 2'd1;
             end
-            if (lane_sum_valid[0]) begin
-                meta_read_slot <= ~meta_read_slot;
+            if (total_upper_valid) begin
+                meta_read_slot <= (meta_read_slot == 2'd2) ? 2'd0 : meta_read_slot + 2'd1;
             end
-            round_valid <= lane_sum_valid[0];
+            total_upper_valid <= lane_sum_valid[0];
+            round_valid <= total_upper_valid;
         end
     end
 
@@ -457,10 +488,13 @@ module tail_fir #(
 
     // CORRECTION
     // Rounding half up by 15 bits adds bit 14 to the truncated value.
-    assign sum_rounded = lane_sum[0][SUM_BITS-1:15] + {26'd0, lane_sum[0][14]};
+    assign sum_rounded = {lane_sum[0][SUM_BITS-1:21], total_low[20:15]} + {26'd0, total_low[14]};
 
     always_ff @(posedge core_gclock) begin
         if (lane_sum_valid[0]) begin
+            total_low <= lane_sum[0][20:0];
+        end
+        if (total_upper_valid) begin
             round_value <= sum_rounded;
             round_meta <= meta[meta_read_slot];
         end
@@ -479,10 +513,12 @@ module tail_fir #(
     end
 
     // OUTPUT REGISTER AND SKID
-    // The head register drives the pins. A result that meets a stalled head waits in the
-    // spare register. With both full the credit count has stopped the lanes, so a result
-    // never meets a full spare register.
+    // The head register drives the pins, and the spare register and then the round registers
+    // hold the results behind it. With all three full the credit count has stopped the lanes.
     assign head_load = ~dmt_sample_valid | dmt_sample_ready;
+    assign result_ready = round_valid | result_waiting;
+    assign head_fill = head_load & (spare_valid | result_ready);
+    assign spare_load = result_ready & (head_load ? spare_valid : ~spare_valid);
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -491,30 +527,24 @@ module tail_fir #(
             dmt_sample_symbol <= 4'd0;
             dmt_sample_gap <= 1'b0;
             spare_valid <= 1'b0;
+            result_waiting <= 1'b0;
         end else begin
-            if (head_load) begin
-                dmt_sample_valid <= spare_valid | round_valid;
-                spare_valid <= 1'b0;
-            end else begin
-                spare_valid <= spare_valid | round_valid;
-            end
-            if (head_load && spare_valid) begin
-                dmt_sample_first <= spare_first;
-                dmt_sample_symbol <= spare_symbol;
-                dmt_sample_gap <= spare_gap;
-            end else if (head_load && round_valid) begin
-                dmt_sample_first <= round_meta[5];
-                dmt_sample_symbol <= round_meta[4:1];
-                dmt_sample_gap <= round_meta[0];
+            dmt_sample_valid <= spare_valid | result_ready | ~head_load;
+            spare_valid <= head_load ? (spare_valid & result_ready) : (spare_valid | result_ready);
+            result_waiting <= result_ready & spare_valid & ~head_load;
+            if (head_fill) begin
+                dmt_sample_first <= spare_valid ? spare_first : round_meta[5];
+                dmt_sample_symbol <= spare_valid ? spare_symbol : round_meta[4:1];
+                dmt_sample_gap <= spare_valid ? spare_gap : round_meta[0];
             end
         end
     end
 
     always_ff @(posedge core_gclock) begin
-        if (head_load) begin
+        if (head_fill) begin
             dmt_sample_data <= spare_valid ? spare_data : corrected;
         end
-        if (round_valid && !head_load) begin
+        if (spare_load) begin
             spare_data <= corrected;
             spare_first <= round_meta[5];
             spare_symbol <= round_meta[4:1];

@@ -341,8 +341,8 @@ module update_engine #(
 
     // STEP TAGS
     // A tag follows each engine step through the memory address register
-    // (stage 1), the macro (2), the memory output register (3) and the two
-    // multiplier stages (4 and 5).
+    // (stage 1), the macro (2), the memory output register (3) and the three
+    // multiplier stages (operands 4, partial products 5, sums 6).
     typedef struct packed {
         logic       valid;
         logic       negate;      // error sum: subtract the product
@@ -361,8 +361,9 @@ module update_engine #(
     tag_t tag_2;
     tag_t tag_3;
     tag_t tag_4;
-    /* verilator lint_off UNUSEDSIGNAL */
     tag_t tag_5;
+    /* verilator lint_off UNUSEDSIGNAL */
+    tag_t tag_6;
     /* verilator lint_on UNUSEDSIGNAL */
     logic issue;
 
@@ -373,18 +374,20 @@ module update_engine #(
             tag_3 <= '0;
             tag_4 <= '0;
             tag_5 <= '0;
+            tag_6 <= '0;
         end else begin
             tag_1 <= issue ? issue_tag : '0;
             tag_2 <= tag_1;
             tag_3 <= tag_2;
             tag_4 <= tag_3;
             tag_5 <= tag_4;
+            tag_6 <= tag_5;
         end
     end
 
     logic pipe_empty;
 
-    assign pipe_empty = ~tag_1.valid & ~tag_2.valid & ~tag_3.valid & ~tag_4.valid & ~tag_5.valid;
+    assign pipe_empty = ~tag_1.valid & ~tag_2.valid & ~tag_3.valid & ~tag_4.valid & ~tag_5.valid & ~tag_6.valid;
 
     // SEQUENCER STATE
     logic [6:0]  clear_tap_count;
@@ -421,6 +424,7 @@ module update_engine #(
     logic [9:0]  angle_base;
     logic [9:0]  cosine_angle;
     logic        error_sum_valid;
+    logic        error_sum_busy;
     logic [6:0]  error_sum_sample;
 
     // gradient and write-back
@@ -685,7 +689,7 @@ module update_engine #(
                             angle <= angle + {3'b111, idft_sample};
                         end
                     end
-                    if (idft_issue_done && pipe_empty && !error_sum_valid && !window_enable_q) begin
+                    if (idft_issue_done && pipe_empty && !error_sum_busy && !window_enable_q) begin
                         phase <= GRADIENT;
                         group_tap <= 8'd0;
                         grad_step <= 8'd0;
@@ -701,8 +705,9 @@ module update_engine #(
                         grad_word <= grad_word + 8'd1;
                     end
                     // The tail reads may start while the last products are in the
-                    // multiplier, because their data arrive after the last accumulation.
-                    if (grad_step == 8'd131 && !tag_1.valid && !tag_2.valid) begin
+                    // multiplier, because the accumulators are shifted for the
+                    // write-back only after the last accumulation.
+                    if (grad_step == 8'd131 && !tag_1.valid && !tag_2.valid && !tag_3.valid) begin
                         phase <= TAIL_READ;
                         tail_count <= 3'd0;
                     end
@@ -790,7 +795,7 @@ module update_engine #(
     logic [15:0] error_value;
     logic [63:0] multiplicand;
     logic [63:0] multiplier;
-    logic [33:0] circ_round;
+    logic [33:0] circ_round_q;
     logic [33:0] result_0;
     logic [33:0] result_1;
     logic [31:0] result_2;
@@ -830,14 +835,13 @@ module update_engine #(
         end
     end
 
-    assign circ_round = (cfg_circ_shift == 5'd0) ? 34'd0 : (34'd1 << (cfg_circ_shift - 5'd1));
 
     engine_multiplier u_multiplier (
         .clock        (datapath_clock),
         .multiplicand (multiplicand),
         .multiplier   (multiplier),
         .combine      (phase == CIRC),
-        .round_const  (circ_round),
+        .round_const  (circ_round_q),
         .result_0     (result_0),
         .result_1     (result_1),
         .result_2     (result_2),
@@ -856,23 +860,44 @@ module update_engine #(
         end
     end
 
+    // ROUNDING CONSTANTS
+    // The shifts are static while the core runs, so their rounding constants
+    // come from registers.
+    logic signed [38:0] tail_round_q;
+    logic signed [38:0] error_round_q;
+    logic [4:0]         error_shift;
+
+    assign error_shift = 5'd15 + {1'b0, cfg_err_shift};
+
+    always_ff @(posedge datapath_clock) begin
+        circ_round_q <= (cfg_circ_shift == 5'd0) ? 34'd0 : (34'd1 << (cfg_circ_shift - 5'd1));
+        tail_round_q <= (cfg_tail_shift == 5'd0) ? 39'sd0 : (39'sd1 <<< (cfg_tail_shift - 5'd1));
+        error_round_q <= 39'sd1 <<< (error_shift - 5'd1);
+    end
+
     // CIRCULAR UPDATE RESULT
-    // H(k) follows its products through the two multiplier stages.
-    logic [63:0] tap_stage_4;
-    logic [63:0] tap_stage_5;
+    // H(k) follows its products through the multiplier and the shift stage.
+    logic [63:0] tap_stage [4:7];
+    logic        circ_shift_valid;
+    logic [33:0] circ_shift_real;
+    logic [33:0] circ_shift_imag;
     logic [31:0] circ_real;
     logic [31:0] circ_imag;
     logic [63:0] result_queue [2];
     logic        result_push;
 
-    assign circ_real = saturate_32(40'($signed(tap_stage_5[31:0])) + 40'($signed(result_0) >>> cfg_circ_shift));
-    assign circ_imag = saturate_32(40'($signed(tap_stage_5[63:32])) + 40'($signed(result_1) >>> cfg_circ_shift));
-    assign result_push = tag_5.valid & (phase == CIRC);
+    assign circ_real = saturate_32(40'($signed(tap_stage[7][31:0])) + 40'($signed(circ_shift_real)));
+    assign circ_imag = saturate_32(40'($signed(tap_stage[7][63:32])) + 40'($signed(circ_shift_imag)));
+    assign result_push = circ_shift_valid & (phase == CIRC);
     assign result_head = result_queue[0];
 
     always_ff @(posedge datapath_clock) begin
-        tap_stage_4 <= tap_rdata;
-        tap_stage_5 <= tap_stage_4;
+        tap_stage[4] <= tap_rdata;
+        tap_stage[5] <= tap_stage[4];
+        tap_stage[6] <= tap_stage[5];
+        tap_stage[7] <= tap_stage[6];
+        circ_shift_real <= 34'($signed(result_0) >>> cfg_circ_shift);
+        circ_shift_imag <= 34'($signed(result_1) >>> cfg_circ_shift);
         if (circ_write) begin
             result_queue[0] <= result_queue[1];
         end
@@ -887,8 +912,10 @@ module update_engine #(
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             result_count <= 2'd0;
+            circ_shift_valid <= 1'b0;
         end else begin
             result_count <= result_count + {1'b0, result_push} - {1'b0, circ_write};
+            circ_shift_valid <= tag_6.valid & (phase == CIRC);
         end
     end
 
@@ -899,38 +926,37 @@ module update_engine #(
     logic signed [38:0] accumulator [4];
     logic signed [38:0] sum [4];
     logic signed [38:0] start_value;
-    logic signed [38:0] tail_round;
+    logic signed [38:0] tail_shifted;
     logic signed [38:0] tail_updated;
-    logic [4:0]         error_shift;
     logic               subtract;
 
-    assign tail_round = (cfg_tail_shift == 5'd0) ? 39'sd0 : (39'sd1 <<< (cfg_tail_shift - 5'd1));
-    assign start_value = tag_5.mac ? tail_round : 39'sd0;
-    assign subtract = (phase == IDFT) & tag_5.negate;
+    assign start_value = tag_6.mac ? tail_round_q : 39'sd0;
+    assign subtract = (phase == IDFT) & tag_6.negate;
 
     always_comb begin
-        sum[0] = (tag_5.first ? start_value : accumulator[0])
+        sum[0] = (tag_6.first ? start_value : accumulator[0])
                + (subtract ? ~39'($signed(result_0)) : 39'($signed(result_0))) + 39'(subtract);
-        sum[1] = (tag_5.first ? start_value : accumulator[1]) + 39'($signed(result_1));
-        sum[2] = (tag_5.first ? start_value : accumulator[2]) + 39'($signed(result_2));
-        sum[3] = (tag_5.first ? start_value : accumulator[3]) + 39'($signed(result_3));
+        sum[1] = (tag_6.first ? start_value : accumulator[1]) + 39'($signed(result_1));
+        sum[2] = (tag_6.first ? start_value : accumulator[2]) + 39'($signed(result_2));
+        sum[3] = (tag_6.first ? start_value : accumulator[3]) + 39'($signed(result_3));
     end
 
-    assign tail_updated = 39'($signed(tail_rdata_q)) + (accumulator[tag_3.index[1:0]] >>> cfg_tail_shift);
+    // Tail write-back: the gradient is shifted while its tap is read, and
+    // added when the tap arrives.
+    assign tail_updated = 39'($signed(tail_rdata_q)) + tail_shifted;
     assign tail_result = accumulator[tail_count[1:0]][31:0];
-    assign error_shift = 5'd15 + {1'b0, cfg_err_shift};
-    assign error_sample = saturate_16((accumulator[1] + (39'sd1 <<< (error_shift - 5'd1))) >>> error_shift);
 
     always_ff @(posedge datapath_clock) begin
-        if (tag_5.valid && tag_5.mac) begin
+        tail_shifted <= accumulator[tag_2.index[1:0]] >>> cfg_tail_shift;
+        if (tag_6.valid && tag_6.mac) begin
             for (int i = 0; i < 4; i++) begin
                 accumulator[i] <= sum[i];
             end
         end
-        if (tag_5.valid && phase == IDFT) begin
+        if (tag_6.valid && phase == IDFT) begin
             accumulator[0] <= sum[0];
         end
-        if (tag_5.valid && tag_5.last) begin
+        if (tag_6.valid && tag_6.last) begin
             accumulator[1] <= sum[0];
         end
         if (tag_3.valid && tag_3.coef) begin
@@ -938,15 +964,39 @@ module update_engine #(
         end
     end
 
+    // ERROR SAMPLE
+    // A finished error sum is rounded in one stage and shifted and saturated
+    // in the next, then written to err_win.
+    logic               error_round_valid;
+    logic               error_shift_valid;
+    logic [6:0]         error_round_index;
+    logic [6:0]         error_shift_index;
+    logic signed [38:0] error_rounded;
+
+    always_ff @(posedge datapath_clock) begin
+        error_rounded <= accumulator[1] + error_round_q;
+        error_sample <= saturate_16(error_rounded >>> error_shift);
+    end
+
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
+            error_round_valid <= 1'b0;
+            error_shift_valid <= 1'b0;
             error_sum_valid <= 1'b0;
+            error_round_index <= 7'd0;
+            error_shift_index <= 7'd0;
             error_sum_sample <= 7'd0;
         end else begin
-            error_sum_valid <= (phase == IDFT) & tag_5.valid & tag_5.last;
-            error_sum_sample <= tag_5.index[6:0];
+            error_round_valid <= (phase == IDFT) & tag_6.valid & tag_6.last;
+            error_shift_valid <= error_round_valid;
+            error_sum_valid <= error_shift_valid;
+            error_round_index <= tag_6.index[6:0];
+            error_shift_index <= error_round_index;
+            error_sum_sample <= error_shift_index;
         end
     end
+
+    assign error_sum_busy = error_round_valid | error_shift_valid | error_sum_valid;
 
     // BROADCAST
     assign bcast_valid = tag_3.valid & (phase == BROADCAST);
