@@ -43,14 +43,23 @@ package shiso_ec_tb_pkg;
     real downstream_phase[$];
     longint downstream_index;
 
+    bit [31:0] line_seed;
+
+    function int line_random();
+      line_seed = line_seed * 32'd1103515245 + 32'd12345;
+      return int'(line_seed[30:16]);
+    endfunction
+
     function new(int echo_taps, real echo_amplitude, real echo_decay);
       body_gain = 0.05;
       fft_scale = 1.0 / (body_gain * real'(BODY_SAMPLES / 2));
       for (int i = 0; i < BODY_SAMPLES; i++)
         cosine[i] = $cos(2.0 * PI * real'(i) / real'(BODY_SAMPLES));
+      // The echo path is the same in every run, so that the convergence check has a fixed margin
       echo = new[echo_taps];
+      line_seed = 32'd12345;
       for (int i = 0; i < echo_taps; i++)
-        echo[i] = echo_amplitude * $exp(-real'(i) / echo_decay) * (real'($urandom_range(2000)) / 1000.0 - 1.0);
+        echo[i] = echo_amplitude * $exp(-real'(i) / echo_decay) * (real'(line_random() % 2001) / 1000.0 - 1.0);
       foreach (x_history[i])
         x_history[i] = 0;
       history_count = 0;
