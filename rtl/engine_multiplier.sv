@@ -39,11 +39,13 @@ module engine_multiplier (
 
     // STAGE 3 SUMS
     // The operands are reduced by carry-save rows to two, and the last add is
-    // split in two halves with the upper one computed for both carries,
-    // because the adders are mapped as ripple-carry chains.
+    // split in three sections with the upper two computed for both carries,
+    // because the adders are mapped as ripple-carry chains. The carry of one
+    // goes in below an extra low bit, so that synthesis keeps the two sums
+    // apart.
     logic signed [33:0] product [4];
-    logic [33:0]        real_operand [5];
-    logic [33:0]        imag_operand [5];
+    logic [4:0][33:0]   real_operand;
+    logic [4:0][33:0]   imag_operand;
     logic [33:0]        real_sum;
     logic [33:0]        imag_sum;
 
@@ -60,9 +62,9 @@ module engine_multiplier (
         imag_operand[1] = 34'(low_product[2]);
         imag_operand[2] = ~(34'(high_product[3]) <<< 8);
         imag_operand[3] = ~34'(low_product[3]);
-        imag_operand[4] = round_const + 34'd2;
-        real_sum = reduce_five(real_operand);
-        imag_sum = reduce_five(imag_operand);
+        imag_operand[4] = round_const;
+        real_sum = reduce_five(real_operand, 1'b0);
+        imag_sum = reduce_five(imag_operand, 1'b1);
     end
 
     always_ff @(posedge clock) begin
@@ -77,26 +79,41 @@ module engine_multiplier (
         result_3 <= 32'(product[3]);
     end
 
-    function automatic logic [33:0] reduce_five(input logic [33:0] operand [5]);
+    // The two free carry inputs of the rows take the +1 of each negated operand.
+    function automatic logic [33:0] reduce_five(input logic [4:0][33:0] operand, input logic negate);
+        logic [32:0] major_1;
+        logic [32:0] major_2;
+        logic [32:0] major_3;
         logic [33:0] sum_1;
         logic [33:0] carry_1;
         logic [33:0] sum_2;
         logic [33:0] carry_2;
         logic [33:0] sum_3;
         logic [33:0] carry_3;
-        logic [17:0] low;
-        logic [16:0] high_0;
-        logic [16:0] high_1;
+        logic [12:0] low;
+        logic [11:0] middle_0;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [12:0] middle_1;
+        logic [11:0] high_1;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [11:0] middle;
+        logic [10:0] high_0;
         sum_1 = operand[0] ^ operand[1] ^ operand[2];
-        carry_1 = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+        major_1 = 33'((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2]));
+        carry_1 = {major_1, negate};
         sum_2 = sum_1 ^ carry_1 ^ operand[3];
-        carry_2 = ((sum_1 & carry_1) | (sum_1 & operand[3]) | (carry_1 & operand[3])) << 1;
+        major_2 = 33'((sum_1 & carry_1) | (sum_1 & operand[3]) | (carry_1 & operand[3]));
+        carry_2 = {major_2, negate};
         sum_3 = sum_2 ^ carry_2 ^ operand[4];
-        carry_3 = ((sum_2 & carry_2) | (sum_2 & operand[4]) | (carry_2 & operand[4])) << 1;
-        low = {1'b0, sum_3[16:0]} + {1'b0, carry_3[16:0]};
-        high_0 = sum_3[33:17] + carry_3[33:17];
-        high_1 = sum_3[33:17] + carry_3[33:17] + 17'd1;
-        return {low[17] ? high_1 : high_0, low[16:0]};
+        major_3 = 33'((sum_2 & carry_2) | (sum_2 & operand[4]) | (carry_2 & operand[4]));
+        carry_3 = {major_3, 1'b0};
+        low = {1'b0, sum_3[11:0]} + {1'b0, carry_3[11:0]};
+        middle_0 = {1'b0, sum_3[22:12]} + {1'b0, carry_3[22:12]};
+        middle_1 = {1'b0, sum_3[22:12], 1'b1} + {1'b0, carry_3[22:12], 1'b1};
+        middle = low[12] ? middle_1[12:1] : middle_0;
+        high_0 = sum_3[33:23] + carry_3[33:23];
+        high_1 = {sum_3[33:23], 1'b1} + {carry_3[33:23], 1'b1};
+        return {middle[11] ? high_1[11:1] : high_0, middle[10:0], low[11:0]};
     endfunction
 
 endmodule

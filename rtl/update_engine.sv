@@ -345,6 +345,7 @@ module update_engine #(
     // multiplier stages (operands 4, partial products 5, sums 6).
     typedef struct packed {
         logic       valid;
+        logic       error_term;  // error sum: a term of the IDFT
         logic       negate;      // error sum: subtract the product
         logic       first;       // first product of a sum
         logic       last;        // last product of an error sum
@@ -508,6 +509,7 @@ module update_engine #(
                     sine_request_address = cosine_angle[8] ? ~cosine_angle[7:0] : cosine_angle[7:0];
                     issue_tag.negate = cosine_angle[9];
                 end
+                issue_tag.error_term = 1'b1;
                 issue_tag.imaginary = idft_second;
                 issue_tag.first = ~idft_second & (idft_tone == cfg_tone_lo);
                 issue_tag.last = idft_second & (idft_tone == cfg_tone_hi);
@@ -717,7 +719,8 @@ module update_engine #(
                     if (issue) begin
                         tail_count <= tail_count + 3'd1;
                     end
-                    // Write r follows read 3 by at least r + 1 cycles, so tap r has arrived.
+                    // Write r comes at least r + 1 cycles after read 3, so the
+                    // updated tap r is back in its accumulator by then.
                     if (tail_count[2]) begin
                         phase <= TAIL_WRITE;
                         tail_count <= 3'd0;
@@ -886,8 +889,8 @@ module update_engine #(
     logic [63:0] result_queue [2];
     logic        result_push;
 
-    assign circ_real = saturate_32(40'($signed(tap_stage[7][31:0])) + 40'($signed(circ_shift_real)));
-    assign circ_imag = saturate_32(40'($signed(tap_stage[7][63:32])) + 40'($signed(circ_shift_imag)));
+    assign circ_real = saturate_32(40'($signed(add_39(39'($signed(tap_stage[7][31:0])), 39'($signed(circ_shift_real)), 1'b0))));
+    assign circ_imag = saturate_32(40'($signed(add_39(39'($signed(tap_stage[7][63:32])), 39'($signed(circ_shift_imag)), 1'b0))));
     assign result_push = circ_shift_valid & (phase == CIRC);
     assign result_head = result_queue[0];
 
@@ -931,36 +934,36 @@ module update_engine #(
     logic               subtract;
 
     assign start_value = tag_6.mac ? tail_round_q : 39'sd0;
-    assign subtract = (phase == IDFT) & tag_6.negate;
+    assign subtract = tag_6.negate;
 
     always_comb begin
-        sum[0] = (tag_6.first ? start_value : accumulator[0])
-               + (subtract ? ~39'($signed(result_0)) : 39'($signed(result_0))) + 39'(subtract);
-        sum[1] = (tag_6.first ? start_value : accumulator[1]) + 39'($signed(result_1));
-        sum[2] = (tag_6.first ? start_value : accumulator[2]) + 39'($signed(result_2));
-        sum[3] = (tag_6.first ? start_value : accumulator[3]) + 39'($signed(result_3));
+        sum[0] = add_39(tag_6.first ? start_value : accumulator[0],
+                        subtract ? ~39'($signed(result_0)) : 39'($signed(result_0)), subtract);
+        sum[1] = add_39(tag_6.first ? start_value : accumulator[1], 39'($signed(result_1)), 1'b0);
+        sum[2] = add_39(tag_6.first ? start_value : accumulator[2], 39'($signed(result_2)), 1'b0);
+        sum[3] = add_39(tag_6.first ? start_value : accumulator[3], 39'($signed(result_3)), 1'b0);
     end
 
-    // Tail write-back: the gradient is shifted while its tap is read, and
-    // added when the tap arrives.
-    assign tail_updated = 39'($signed(tail_rdata_q)) + tail_shifted;
+    // Tail write-back: the gradient is shifted while its tap is read, added
+    // when the tap arrives and saturated into its accumulator one cycle later.
     assign tail_result = accumulator[tail_count[1:0]][31:0];
 
     always_ff @(posedge datapath_clock) begin
         tail_shifted <= accumulator[tag_2.index[1:0]] >>> cfg_tail_shift;
+        tail_updated <= add_39(39'($signed(tail_rdata_q)), tail_shifted, 1'b0);
         if (tag_6.valid && tag_6.mac) begin
             for (int i = 0; i < 4; i++) begin
                 accumulator[i] <= sum[i];
             end
         end
-        if (tag_6.valid && phase == IDFT) begin
+        if (tag_6.valid && tag_6.error_term) begin
             accumulator[0] <= sum[0];
         end
         if (tag_6.valid && tag_6.last) begin
             accumulator[1] <= sum[0];
         end
-        if (tag_3.valid && tag_3.coef) begin
-            accumulator[tag_3.index[1:0]] <= 39'($signed(saturate_32(40'(tail_updated))));
+        if (tag_4.valid && tag_4.coef) begin
+            accumulator[tag_4.index[1:0]] <= 39'($signed(saturate_32(40'(tail_updated))));
         end
     end
 
@@ -974,7 +977,7 @@ module update_engine #(
     logic signed [38:0] error_rounded;
 
     always_ff @(posedge datapath_clock) begin
-        error_rounded <= accumulator[1] + error_round_q;
+        error_rounded <= add_39(accumulator[1], error_round_q, 1'b0);
         error_sample <= saturate_16(error_rounded >>> error_shift);
     end
 
@@ -987,7 +990,7 @@ module update_engine #(
             error_shift_index <= 7'd0;
             error_sum_sample <= 7'd0;
         end else begin
-            error_round_valid <= (phase == IDFT) & tag_6.valid & tag_6.last;
+            error_round_valid <= tag_6.valid & tag_6.last;
             error_shift_valid <= error_round_valid;
             error_sum_valid <= error_shift_valid;
             error_round_index <= tag_6.index[6:0];
@@ -1008,6 +1011,28 @@ module update_engine #(
                        & ~grad_enable_q & ~grad_read_q & ~window_enable_q & ~window_read_q
                        & ~sine_enable_q & ~sine_read_q & ~tail_enable_q & ~tail_read_q
                        & ~apb_read_1 & ~apb_read_2 & ~apb_read_3;
+
+    // Adders are mapped as ripple-carry chains, so the wide ones are split in
+    // three sections with the upper two computed for both carries. The carry
+    // of one goes in below an extra low bit, so that synthesis keeps the two
+    // sums apart instead of incrementing one.
+    function automatic logic [38:0] add_39(input logic [38:0] a, input logic [38:0] b, input logic carry);
+        logic [13:0] low;
+        logic [13:0] middle_0;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [14:0] middle_1;
+        logic [13:0] high_1;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [13:0] middle;
+        logic [12:0] high_0;
+        low = {1'b0, a[12:0]} + {1'b0, b[12:0]} + {13'd0, carry};
+        middle_0 = {1'b0, a[25:13]} + {1'b0, b[25:13]};
+        middle_1 = {1'b0, a[25:13], 1'b1} + {1'b0, b[25:13], 1'b1};
+        middle = low[13] ? middle_1[14:1] : middle_0;
+        high_0 = a[38:26] + b[38:26];
+        high_1 = {a[38:26], 1'b1} + {b[38:26], 1'b1};
+        return {middle[13] ? high_1[13:1] : high_0, middle[12:0], low[12:0]};
+    endfunction
 
     function automatic logic [31:0] saturate_32(input logic signed [39:0] value);
         if (value > 40'sh007fffffff) begin

@@ -90,8 +90,9 @@ if {[catch {
   figure "scan chain cap setting" $settings(SCAN_MAX_LENGTH) "at most 1000" [expr {$settings(SCAN_MAX_LENGTH) <= 1000}]
 
   # UTILIZATION AT THE FLOORPLAN
-  read_db $::env(FLOORPLAN_ODB)
-  set block [ord::get_db_block]
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+  set block [[$floorplan_db getChip] getBlock]
   set ::dbu [$block getDbUnitsPerMicron]
   set area 0.0
   set plain 0
@@ -109,11 +110,9 @@ if {[catch {
   exit 1
 }
 
-# The floorplan database is left behind, and the placed one is read in a fresh database.
 if {[catch {
-  set db [odb::dbDatabase_create]
-  odb::read_db $db $::env(PLACED_ODB)
-  set block [[$db getChip] getBlock]
+  read_db $::env(PLACED_ODB)
+  set block [ord::get_db_block]
   set ::dbu [$block getDbUnitsPerMicron]
   if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
     source $::env(FAULT)
@@ -123,7 +122,7 @@ if {[catch {
 
   # OUTLINE
   set aspect [expr {($x1 - $x0) / ($y1 - $y0)}]
-  figure "core (um)" [format "%.1f x %.1f" [expr {$x1 - $x0}] [expr {$y1 - $y0}]] "" 1
+  puts [format "%-44s %.1f x %.1f" "core (um)" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   figure "core aspect ratio" [format %.2f $aspect] "5 +- 0.25" [expr {abs($aspect - 5) <= 0.25}]
 
   # MACROS
@@ -194,6 +193,63 @@ if {[catch {
   }
   figure "cells within 20 um of a macro" $intruders 0 [expr {$intruders == 0}]
 
+  # LEGALITY AND SUPPLIES
+  set overlaps 0
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getId] >= [$second getId]} continue
+      lassign [box_microns [$first getBBox]] ax0 ay0 ax1 ay1
+      lassign [box_microns [$second getBBox]] bx0 by0 bx1 by1
+      if {$ax1 > $bx0 && $bx1 > $ax0 && $ay1 > $by0 && $by1 > $ay0} { incr overlaps }
+    }
+  }
+  figure "overlapping macros" $overlaps 0 [expr {$overlaps == 0}]
+
+  set illegal [catch {check_placement} placement_message]
+  figure "detailed placement legal" [expr {$illegal ? "no" : "yes"}] "check_placement clean" [expr {!$illegal}]
+
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        incr floating
+        if {$floating <= 5} { puts "  unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  figure "unconnected supply pins" $floating 0 [expr {$floating == 0}]
+
+  # Each SRAM must be reached by Metal5 straps of both supplies, with vias down to its Metal4 pins.
+  foreach macro $macros {
+    lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
+    set reached {}
+    foreach name {VDD VSS} {
+      set straps 0
+      set vias 0
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+          foreach wire [$swire getWires] {
+            lassign [box_microns $wire] wx0 wy0 wx1 wy1
+            if {$wx1 <= $mx0 || $wx0 >= $mx1 || $wy1 <= $my0 || $wy0 >= $my1} continue
+            if {[$wire isVia]} {
+              incr vias
+            } elseif {[[$wire getTechLayer] getName] eq "Metal5"} {
+              incr straps
+            }
+          }
+        }
+      }
+      lappend reached "$name $straps/$vias"
+      if {$straps == 0 || $vias == 0} { set reached_ok 0 }
+    }
+    set ok [expr {![info exists reached_ok]}]
+    unset -nocomplain reached_ok
+    figure "  grid over [$macro getName]" [join $reached ", "] "Metal5 straps and vias of VDD and VSS" $ok
+  }
+
   # PINS
   # Each edge holds its interfaces. The south pins also lie between echo_tap and tx_const.
   set edges {
@@ -245,7 +301,7 @@ if {[catch {
       }
     }
   }
-  figure "ports placed by interface" "$counted ports" "each on its edge" 1
+  puts [format "%-44s %d" "ports placed by interface" $counted]
   figure "ports off their edge" $wrong 0 [expr {$wrong == 0}]
   figure "ports with no edge rule" $unmatched 0 [expr {$unmatched == 0}]
   figure "port shapes off Metal2 and Metal3" $layers_wrong 0 [expr {$layers_wrong == 0}]
