@@ -16,7 +16,7 @@ The plan was reviewed twice before design work (rows R1 to R12, then S1 to S4) b
      - With OFFSET at 200 the tail FIR needs d(s) = x(s) − x(s − 1024) after the transmit boundary, but a 512-sample ring used as a delay line has overwritten x(T + 64) 512 samples before it is read. This happens at every offset.
      - high
      - tx_ring captures the first OFFSET body samples of each transmit symbol and returns them 1024 samples later. d is zero outside transmit positions below OFFSET, the lane shift register is cleared at each receive boundary, and the gradient window in grad_snap is taken from d. OFFSET is bounded to LANES × 24 − 65 through 512.
-     - ``test=workload`` and ``test=limits`` at the lowest, a middle and the highest OFFSET, with an echo path longer than the cyclic prefix. Each ring read is asserted to return the sample written 1024 samples earlier, and the residual echo on tones 6 to 63 is checked against the model.
+     - ``test=workload`` and ``test=limits`` at the lowest, a middle and the highest OFFSET, with an echo path longer than the cyclic prefix. Every corrected sample is compared bit-exactly with the model, which forms d from x(s − 1024), so a ring read that does not return the sample written 1024 samples earlier shows as a mismatch. ``test=workload`` also checks that the residual echo on the echo band falls by at least 6 dB.
    * - R2
      - The gated-clock pulse goal (45% of a period) had no figure, because neither the sign-off testbench nor any port sees the root gate's output, so the goal check would fail on every run.
      - high
@@ -26,7 +26,7 @@ The plan was reviewed twice before design work (rows R1 to R12, then S1 to S4) b
      - An AFE reset alone moves the write pointer from Gray 1011 to 0000 under a live synchronizer. The core samples 1001, reads a consumed slot again and then two stale ones, and no gap is flagged. A core reset alone makes the core see 13 words in an 8-word FIFO.
      - high
      - A core or AFE reset alone is a gap cause. Each side's reset state reaches the other through ``bit_sync``, the running side stops at once, and the pointers are cleared only by the flush handshake after both resets have ended.
-     - ``test=reset_core``, ``test=reset_afe`` and ``test=reset_min``, each reset at its minimum length, started in every core and AFE cycle of a FIFO write and of a read. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold.
+     - ``test=core_reset``, ``test=afe_reset`` and ``test=min_resets``, each reset at its minimum length, started in every core and AFE cycle of a FIFO write and of a read. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold.
    * - R4
      - In shift mode every register ends a path from a reset port and must arrive within 1.2 ns of the scan_clk mean, but the core registers arrive at about 3.3 ns and the APB bank at about 0.8 ns.
      - high
@@ -61,7 +61,7 @@ The plan was reviewed twice before design work (rows R1 to R12, then S1 to S4) b
      - With registers on both sides of each SRAM a read takes two edges, so the tone path has 7 stages. An arbitration register ahead of echo_tap or tx_const makes it 8, and a lost arbitration 9.
      - medium
      - The arbitration mux sits ahead of the input register, which is also the SRAM address register. The synthesizer has priority on echo_tap and tx_const, and no product is wider than 18x16.
-     - ``tone_latency`` from ``test=collide``, in which engine read-modify-writes and tx_tone writes meet an echo-band burst.
+     - ``tone_latency`` from ``test=collisions``, in which engine read-modify-writes and tx_tone writes meet an echo-band burst.
    * - R11
      - A clock gate's own delay and the buffers below it put its registers about 0.85 ns after an ungated register at 2.4 ns, so the 2.4 to 3.0 ns window cannot hold both. The run controller ahead of the root gate arrives 1.2 to 2 ns early, and its reset release then fails removal at the fast corner.
      - medium
@@ -81,14 +81,14 @@ The plan was reviewed twice before design work (rows R1 to R12, then S1 to S4) b
      - After a core stop of several symbols, tone bursts could not be matched to their transmit constellations, because no port carried a symbol number.
      - high
      - A 4-bit symbol number is carried on ``afe_tx_symbol``, ``tx_tone_symbol``, ``dmt_sample_symbol``, ``dmt_fft_symbol`` and ``dmt_tone_symbol``. X(n) is selected by it, stale constellations are discarded, and a burst whose X(n) is missing is flagged on ``dmt_tone_gap``.
-     - ``test=workload`` and ``test=apb_stop``, with bursts after stops of several symbols.
+     - ``test=workload`` and ``test=apb``, with bursts after stops of several symbols.
    * - S3
      - The two AFE streams have separate handshakes, so a flush could leave the receive stream one sample off the transmit stream.
      - high
      - After a flush both streams restart at an accepted ``afe_tx_first`` sample, paired with the first receive sample accepted in the same cycle or later. The receive sample may trail its transmit sample by 0 to 7 afe_clk cycles.
-     - ``test=workload``, ``test=overflow`` and ``test=reset_afe``, which present the two streams at different phases across flushes.
+     - ``test=workload``, ``test=overflow`` and ``test=afe_reset``, which present the two streams at different phases across flushes.
    * - S4
      - An APB reset alone during an indirect sine_tab write could clear the crossing's address bits at different times around the core's capture edge and write a wrong entry.
      - medium
      - The crossing's address and data holding registers have no reset and are held until the core has finished. Only the request is reset, so an interrupted access is made completely or not at all.
-     - ``test=reset_apb``, which reads the sine table back.
+     - ``test=apb_reset``, which reads the sine table back.

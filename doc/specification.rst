@@ -373,7 +373,7 @@ LMS update                      29,565    circular 2 per tone (116), IDFT 58 × 
                                           port stalls up to 800. About 21,000 at 6 lanes and 22,900 at 8 (estimate)
 Tone in to cleaned tone out     8         8
 Sample in to corrected out      400       FIFO and synchronizer 6, wait for the lane array up to 27, lanes 27,
-                                          sum chain LANES + 2, output 2, about 70 at line rate. A full 8-word FIFO
+                                          sum chain LANES + 2, output 2, at most 70 at line rate with ``dmt_sample_ready`` high. A full 8-word FIFO
                                           adds 7 × 27, so the worst case is 259
 ==============================  ========  ======================================================================
 

@@ -1336,6 +1336,8 @@ module shiso_ec_tb;
     if (afe_drops != drops_before)
       fail("AFE samples dropped during the throughput measurement");
     check_traffic(1000, 500);
+    if (sample_latency_max > 70)
+      fail($sformatf("sample latency %0d at line rate, over 70 cycles", sample_latency_max));
     $display("FIGURE sample_cycles %0.3f", real'(measure_last_cycle - measure_first_cycle) / real'(measure_count - 1));
   endtask
 
@@ -1683,14 +1685,20 @@ module shiso_ec_tb;
     core_stop();
     write_config(300, 20, 40, 0, 31, 15, 0, 0);
     core_start();
-    apb_write(ADDR_MEM_ADDR, (SELECT_TAIL << 12) | 5);
-    apb_write(ADDR_MEM_DATA, 32'h2000_0000);
-    model.tail[5] = 32'h2000_0000;
+    // Every tap nonzero, so that each lane and its sum chain carry weight. Tap 5 sits half a
+    // coefficient step above 0.25, so that the small updates at TAIL_SHIFT 31 keep its coefficient.
+    apb_write(ADDR_MEM_ADDR, SELECT_TAIL << 12);
+    for (int j = 0; j < TAPS; j++) begin
+      bit [31:0] tap;
+      tap = (j == 5) ? 32'h2000_8000 : 32'(((j * 37) % 64) - 32) <<< 20;
+      apb_write(ADDR_MEM_DATA, tap);
+      model.tail[j] = tap;
+    end
     core_stop();
     reg_control[2:1] = 2'b11;
     apb_write(ADDR_CONTROL, reg_control);
     core_start();
-    wait_symbols(4.0);
+    wait_symbols(5.5);
     if (wide_difference_cases == 0)
       fail("the 17-bit transmit difference never met the 0.25 tap");
     check_echo_taps(6, 63);
