@@ -78,7 +78,8 @@
       "+test=overflow",
       "+test=apb",
       "+test=limits",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=scan_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -372,9 +372,12 @@ LMS update                      29,565    circular 2 per tone (116), IDFT 58 × 
                                           L / 4 × 136 (4,896 at LANES = 6), tail write-back 2L, broadcast L,
                                           port stalls up to 800. About 21,000 at 6 lanes and 22,900 at 8 (estimate)
 Tone in to cleaned tone out     8         8
-Sample in to corrected out      400       FIFO and synchronizer 6, wait for the lane array up to 27, lanes 27,
-                                          sum chain LANES + 2, output 2, at most 70 at line rate with ``dmt_sample_ready`` high. A full 8-word FIFO
-                                          adds 7 × 27, so the worst case is 259
+Sample in to corrected out      400       FIFO and synchronizer 6, lanes 24 with 4 pipeline stages, sum chain
+                                          LANES + 2, rounding and output 4, and up to 12 of phase between the
+                                          clocks and the lane cadence: at most 60 at line rate with
+                                          ``dmt_sample_ready`` high, since the array (one sample in 25 cycles) is
+                                          then idle when a sample arrives. A backlog in the 8-word FIFO adds up
+                                          to 7 × 25, so the worst case is about 235
 ==============================  ========  ======================================================================
 
 Timing at the slow corner leaves the south ports 3.9 ns inside the block after their 4.2 ns budget and the 0.25 ns uncertainty, so each is registered next to its pin. SRAM input hold reaches 1.06 ns at the slow corner and needs padding.

@@ -115,18 +115,26 @@ module synthesizer (
 
     // The first echo-band tone of a burst waits at the port while the circular
     // update of the previous burst runs, so its latency starts after the update.
-    // Both position compares are made on the register, and the port only
-    // selects between them.
+    // The port position is counted from the input register rather than from
+    // the port, so that the port reaches only the ready and valid registers.
+    logic [8:0] seen_position;          // tones taken before the input register
+    logic [8:0] seen_position_plus;     // seen_position + 1
+    logic       in_first;
     logic [8:0] port_position;
-    logic       port_first;
+    logic [8:0] port_position_plus;
     logic       port_at_lo;
     logic       port_before_lo;
+    logic       port_first;
     logic       port_hold;
     logic       circ_pending;
 
-    assign port_first = dmt_fft_index == 9'd0;
+    assign in_first = fft_in_tone[40:32] == 9'd0;
+    assign port_position = !fft_in_valid ? seen_position : in_first ? 9'd1 : seen_position_plus;
+    assign port_position_plus = !fft_in_valid ? seen_position_plus : in_first ? 9'd2 : seen_position_plus + 9'd1;
     assign port_at_lo = port_position == {3'd0, cfg_tone_lo};
-    assign port_before_lo = port_position + 9'd1 == {3'd0, cfg_tone_lo};
+    assign port_before_lo = port_position_plus == {3'd0, cfg_tone_lo};
+
+    assign port_first = dmt_fft_index == 9'd0;
     assign port_hold = port_take ? (~port_first & port_before_lo) : port_at_lo;
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
@@ -134,13 +142,13 @@ module synthesizer (
             fft_in_valid <= 1'b0;
             skid_count <= 2'd0;
             fft_ready_q <= 1'b0;
-            port_position <= 9'd0;
+            seen_position <= 9'd0;
+            seen_position_plus <= 9'd1;
         end else begin
             fft_in_valid <= port_take;
             skid_count <= skid_count_next;
-            if (port_take) begin
-                port_position <= port_first ? 9'd1 : port_position + 9'd1;
-            end
+            seen_position <= port_position;
+            seen_position_plus <= port_position_plus;
             fft_ready_q <= ~core_hold & clear_done & skid_space & ~(circ_pending & port_hold);
         end
     end
@@ -554,6 +562,7 @@ module synthesizer (
     logic        s3_compute;
     logic        s3_slot;
     logic        s3_adapt;
+    logic [7:0]  s3_slot_copy;     // one per partial product
 
     always_ff @(posedge pipe_clock) begin
         s2_tone <= s1_tone;
@@ -568,16 +577,31 @@ module synthesizer (
         s3_adapt <= s2_adapt;
     end
 
+    // Each copy is a separate register with the keep attribute, because
+    // synthesis otherwise merges registers that have the same input.
+    for (genvar p = 0; p < 8; p++) begin : g_slot_copy
+        (* keep *)
+        always_ff @(posedge pipe_clock) begin
+            s3_slot_copy[p] <= s2_slot;
+        end
+    end
+
     // STAGE 5 PARTIAL PRODUCTS
     // Each constellation part is split into bytes, the upper one signed and
     // the lower one unsigned, so that no stage holds a full 18x16 multiply.
+    // Every product selects its own constellation byte with its own copy of
+    // the slot register, because one select driving all eight operand muxes
+    // needs a buffer tree longer than the multiply allows.
     logic signed [17:0] tap_real;
     logic signed [17:0] tap_imag;
-    logic [31:0]        const_point;
-    logic signed [7:0]  real_high;
-    logic signed [8:0]  real_low;
-    logic signed [7:0]  imag_high;
-    logic signed [8:0]  imag_low;
+    logic [7:0]         rr_high_byte;
+    logic [7:0]         rr_low_byte;
+    logic [7:0]         ii_high_byte;
+    logic [7:0]         ii_low_byte;
+    logic [7:0]         ri_high_byte;
+    logic [7:0]         ri_low_byte;
+    logic [7:0]         ir_high_byte;
+    logic [7:0]         ir_low_byte;
     logic signed [25:0] rr_high;
     logic signed [25:0] rr_low;
     logic signed [25:0] ii_high;
@@ -594,21 +618,26 @@ module synthesizer (
 
     assign tap_real = tap_rdata_q[31:14];
     assign tap_imag = tap_rdata_q[63:46];
-    assign const_point = s3_slot ? const_rdata_q[63:32] : const_rdata_q[31:0];
-    assign real_high = const_point[15:8];
-    assign real_low = {1'b0, const_point[7:0]};
-    assign imag_high = const_point[31:24];
-    assign imag_low = {1'b0, const_point[23:16]};
+
+    // byte selection
+    assign rr_high_byte = s3_slot_copy[0] ? const_rdata_q[47:40] : const_rdata_q[15:8];
+    assign rr_low_byte = s3_slot_copy[1] ? const_rdata_q[39:32] : const_rdata_q[7:0];
+    assign ii_high_byte = s3_slot_copy[2] ? const_rdata_q[63:56] : const_rdata_q[31:24];
+    assign ii_low_byte = s3_slot_copy[3] ? const_rdata_q[55:48] : const_rdata_q[23:16];
+    assign ri_high_byte = s3_slot_copy[4] ? const_rdata_q[63:56] : const_rdata_q[31:24];
+    assign ri_low_byte = s3_slot_copy[5] ? const_rdata_q[55:48] : const_rdata_q[23:16];
+    assign ir_high_byte = s3_slot_copy[6] ? const_rdata_q[47:40] : const_rdata_q[15:8];
+    assign ir_low_byte = s3_slot_copy[7] ? const_rdata_q[39:32] : const_rdata_q[7:0];
 
     always_ff @(posedge pipe_clock) begin
-        rr_high <= 26'(tap_real * real_high);
-        rr_low <= 26'(tap_real * real_low);
-        ii_high <= 26'(tap_imag * imag_high);
-        ii_low <= 26'(tap_imag * imag_low);
-        ri_high <= 26'(tap_real * imag_high);
-        ri_low <= 26'(tap_real * imag_low);
-        ir_high <= 26'(tap_imag * real_high);
-        ir_low <= 26'(tap_imag * real_low);
+        rr_high <= 26'(tap_real * $signed(rr_high_byte));
+        rr_low <= 26'(tap_real * $signed({1'b0, rr_low_byte}));
+        ii_high <= 26'(tap_imag * $signed(ii_high_byte));
+        ii_low <= 26'(tap_imag * $signed({1'b0, ii_low_byte}));
+        ri_high <= 26'(tap_real * $signed(ri_high_byte));
+        ri_low <= 26'(tap_real * $signed({1'b0, ri_low_byte}));
+        ir_high <= 26'(tap_imag * $signed(ir_high_byte));
+        ir_low <= 26'(tap_imag * $signed({1'b0, ir_low_byte}));
         s4_tone <= s3_tone;
         s4_gap <= s3_gap;
         s4_compute <= s3_compute;

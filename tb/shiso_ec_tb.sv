@@ -91,6 +91,7 @@ module shiso_ec_tb;
 
   // RUN SETTINGS
   string test_name;
+  bit    scan_mode_run;
   real core_period;
   bit afe_clock_run;
   bit finished;
@@ -109,6 +110,7 @@ module shiso_ec_tb;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    scan_mode_run = test_name == "scan_mode";
     core_period = 8.333;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
@@ -120,6 +122,9 @@ module shiso_ec_tb;
   initial begin
     core_clk = 0;
     #1;
+    // In the scan-mode run the bench's own core and APB timing follow scan_clk, and afe_clk stays still
+    if (scan_mode_run)
+      forever @(scan_clk) core_clk = scan_clk;
     forever begin
       #(core_period / 2.0) core_clk = 1;
       #(core_period / 2.0) core_clk = 0;
@@ -130,6 +135,8 @@ module shiso_ec_tb;
     afe_clk = 0;
     afe_clock_run = 1;
     #3;
+    if (scan_mode_run)
+      wait (0);
     forever begin
       if (!afe_clock_run)
         wait (afe_clock_run);
@@ -141,6 +148,8 @@ module shiso_ec_tb;
   initial begin
     apb_clk = 0;
     #2;
+    if (scan_mode_run)
+      forever @(scan_clk) apb_clk = scan_clk;
     forever begin
       #(APB_PERIOD / 2.0) apb_clk = 1;
       #(APB_PERIOD / 2.0) apb_clk = 0;
@@ -155,7 +164,7 @@ module shiso_ec_tb;
     end
   end
 
-  assign test_mode = 1'b0;
+  assign test_mode = scan_mode_run;
   assign scan_en = 1'b0;
   assign scan_in = 16'h0000;
 
@@ -1336,8 +1345,8 @@ module shiso_ec_tb;
     if (afe_drops != drops_before)
       fail("AFE samples dropped during the throughput measurement");
     check_traffic(1000, 500);
-    if (sample_latency_max > 70)
-      fail($sformatf("sample latency %0d at line rate, over 70 cycles", sample_latency_max));
+    if (sample_latency_max > 60)
+      fail($sformatf("sample latency %0d at line rate, over 60 cycles", sample_latency_max));
     $display("FIGURE sample_cycles %0.3f", real'(measure_last_cycle - measure_first_cycle) / real'(measure_count - 1));
   endtask
 
@@ -1768,10 +1777,29 @@ module shiso_ec_tb;
       "apb": test_apb_rules();
       "limits": test_limits();
       "collisions": test_collisions();
+      "scan_mode": test_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
+
+  // Test mode with scan_en low: every domain runs on scan_clk through its clock mux, and each
+  // reset comes straight from its port. The core must start and the flush must complete with
+  // afe_clk stopped, which shows that the AFE side takes scan_clk.
+  task automatic test_scan_mode();
+    int waited;
+    power_up(200.0);
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_running(1);
+    waited = 0;
+    while (!(afe_rx_ready && afe_tx_ready) && waited < 400) begin
+      @(posedge scan_clk);
+      waited++;
+    end
+    if (!(afe_rx_ready && afe_tx_ready))
+      fail("scan mode: the AFE side did not leave its flush on scan_clk");
+    apb_check(ADDR_ID, {24'h5EC000, 8'(LANES)}, "ID on scan_clk");
+  endtask
 
   task automatic finish_run();
     if (finished)
