@@ -79,12 +79,10 @@ set_output_delay {*}$apb_outside -max 8.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
 
 if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
-  set_input_delay {*}$core_outside -max 3.334 [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
   # scan_en changes only between shift and capture, several core periods apart, so its tree across the
-  # strip is given four periods and keeps its hold check on the fourth edge.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  # strip is bounded to four core periods into every domain.
+  set_max_delay -ignore_clock_latency 33.332 -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # RESETS

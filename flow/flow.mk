@@ -10,7 +10,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/pins.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/pins.tcl flow/post_place.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/post_cts.tcl $(FLOW_SDC)
 FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl
 FLOW_FINAL_INPUTS = flow/config.mk

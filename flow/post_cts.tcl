@@ -8,3 +8,6 @@ set_propagated_clock [all_clocks]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# SUPPLIES
+global_connect

@@ -2,3 +2,11 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 01_floorplan_pdn,2026-12-24,2_4_floorplan_pdn (failed),,,,,,,
 02_place_scan_enable,2026-12-24,3_place,-51.708,-6686.20,-0.600,,,1423778,84331
 03_place_scan_enable_free,2026-12-24,3_place,-8.384,-16143.42,-0.600,,,1432064,86247
+04_place_lanes4,2026-12-24,3_place,-8.592,-6142.94,-0.620,,,1161162,71649
+04_cts_lanes4,2026-12-24,4_cts,-3.126,-3762.3,0.000,,,1346258,78097
+05_place_flat,2026-12-24,3_place,-7.321,-3388.43,-0.600,,,1181940,73833
+05_place_hierarchical_arith,2026-12-24,3_place,-6.650,-3656.42,-0.630,,,1228046,70865
+06_global_route,2026-12-24,5_1_grt (stopped in repair),-0.817,-466.3,0.000,0,,,
+07_place_not_timing_driven,2026-12-24,3_place,-6.329,-2571.14,-0.610,,,1235247,74017
+07_place_timing_driven,2026-12-24,3_place,-0.588,-7.19,-0.540,,,1235146,74166
+08_place_timing_met,10a14d2 + flow of this commit,3_place,0.104,0.00,-0.540,,,1232440,73887

@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL ties the scan outputs low"
