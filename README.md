@@ -17,9 +17,9 @@ The design is **not signed off**. The RTL, reference model and testbench are com
 | Core and AFE stops and restarts in the workload | ≥ 20 each | 24 and 22, zero mismatches outside flagged gaps | `make bench`, run `test=workload`, commit 10a14d2 |
 | Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL (netlist not yet run) | `make test-stop-restart`, commit 10a14d2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%) over all modules, 15 of 20 (75%) in control | `make mutants`, commit 10a14d2 |
-| Setup at the slow corner, core_clk | WNS ≥ 0 at sign-off (≥ −0.42 ns placed) | +0.104 ns placed, TNS 0 (estimate: ideal clocks, placement parasitics) | `make place`, runs/08_place_timing_met.rst, commit COMMIT_PLACE |
-| Utilization at the floorplan | 52% | 52.0% at the floorplan (cells after scan replacement plus SRAMs over the core) | `make check-floorplan`, commit COMMIT_PLACE |
-| Outline | about 5:1 | core 3,814.1 × 763.6 µm, 5.00:1 | floorplan, commit COMMIT_PLACE |
+| Setup at the slow corner, core_clk | WNS ≥ 0 at sign-off (≥ −0.42 ns placed) | +0.104 ns placed, TNS 0 (estimate: ideal clocks, placement parasitics) | `make place`, runs/08_place_timing_met.rst, commit b689c62 |
+| Utilization at the floorplan | 52% | 52.0% at the floorplan (cells after scan replacement plus SRAMs over the core) | `make check-floorplan`, commit b689c62 |
+| Outline | about 5:1 | core 3,814.1 × 763.6 µm, 5.00:1 | floorplan, commit b689c62 |
 | Cells | about 32,000 (estimate) | about 59,700 logic cells after synthesis at LANES = 4, the nearest of 4 to 8 | runs/lanes.rst |
 | Hold at the fast corner, recovery and removal, skew 0.6 / 0.8 ns, insertion 2.7 ns, IR drop 3%, DRC, LVS | met | not run yet | open |
 
