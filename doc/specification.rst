@@ -387,9 +387,9 @@ Area and outline. Utilization is the standard-cell area after scan replacement p
 ====================  ===================================================================
 Item                  Estimate
 ====================  ===================================================================
-Standard cells        about 0.79 mm² at LANES = 6 (8,800 scan flip-flops at 63.5 µm², 23,000 gates at 10 µm²)
+Standard cells        1.23 mm² placed at LANES = 4 (runs/08_place_timing_met.rst), against a plan of 0.79 mm² at LANES = 6
 SRAMs                 0.336 mm² (2 × 49,489 + 79,720 + 2 × 28,127 + 2 × 50,489 µm²)
-Core at 52%           about 2.16 mm², so about 3,290 × 660 µm at 5:1
+Core at 52%           2.91 mm², 3,814 × 764 µm at 5:1, derived by the floorplan script from the synthesized netlist
 ====================  ===================================================================
 
 The outline is derived again from the first synthesis and frozen at RTL freeze. LANES (4 to 8) is set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000. The first synthesis gave far more than the estimate at every LANES (runs/lanes.rst), so LANES is 4 (L = 96 taps).
