@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/shiso_ec.toml
 
-.PHONY: all bench mutants coverage early test signoff ci clean-signoff
+.PHONY: all bench mutants coverage function
 
 all: place
 
@@ -19,6 +19,9 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # FLOW
 -include flow/flow.mk

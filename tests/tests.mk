@@ -22,9 +22,9 @@ own-tests: test-stop-restart test-stop-restart-fault test-xprop test-xprop-fault
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Landing checks: sign-off's function group, the project's own checks, and the flow through
+# Landing checks: sign-off's bench, coverage and mutants, the project's own checks, and the flow through
 # placement with its floorplan, scan and constraint checks.
-CI_STEPS = mutants own-tests place check-floorplan check-floorplan-fault early
+CI_STEPS = function own-tests place check-floorplan check-floorplan-fault early
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -16,6 +16,7 @@ The design is **not signed off**. The RTL, reference model and testbench are com
 | Sample latency | ≤ 400 cycles | 49 | `make bench`, all runs, commit 10a14d2 |
 | Core and AFE stops and restarts in the workload | ≥ 20 each | 24 and 22, zero mismatches outside flagged gaps | `make bench`, run `test=workload`, commit 10a14d2 |
 | Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL (netlist not yet run) | `make test-stop-restart`, commit 10a14d2 |
+| Coverage of the RTL | 90% of lines and branches | 98.1% of lines, 97.3% of branches | `make coverage`, commit 10a14d2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%) over all modules, 15 of 20 (75%) in control | `make mutants`, commit 10a14d2 |
 | Setup at the slow corner, core_clk | WNS ≥ 0 at sign-off (≥ −0.42 ns placed) | +0.104 ns placed, TNS 0 (estimate: ideal clocks, placement parasitics) | `make place`, runs/08_place_timing_met.rst, commit b689c62 |
 | Utilization at the floorplan | 52% | 52.0% at the floorplan (cells after scan replacement plus SRAMs over the core) | `make check-floorplan`, commit b689c62 |
@@ -46,7 +47,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench and mutants; the stop-restart and four-state checks with their fault cases; the flow through placement; the floorplan and scan check with its fault cases; `signoff run --early` on the placed database. It ends with a line `N passed, N failed` |
+| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants; the stop-restart and four-state checks with their fault cases; the flow through placement; the floorplan and scan check with its fault cases; `signoff run --early` on the placed database. It ends with a line `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement; a stage is redone when its inputs' content changes |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains of the placed database |
@@ -57,5 +58,5 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 - Clock trees, routing, GDS and the full `signoff run` in both modes at both corners have not been run on the current RTL, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing, scan-shift and TopMetal2 scripts are not written yet.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
-- RTL freeze, coverage in CI, the neighbours' pin orders and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
+- RTL freeze, the neighbours' pin orders and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
 - The APB bank's registers are placed near the middle of the strip rather than under their west pins, because nothing fences them (see the picture).
