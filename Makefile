@@ -28,3 +28,4 @@ function:
 
 # OWN CHECKS
 -include tests/tests.mk
+-include tests/pin_order.mk

@@ -47,10 +47,11 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants; the stop-restart and four-state checks with their fault cases; the flow through placement; the floorplan and scan check with its fault cases; `signoff run --early` on the placed database. It ends with a line `N passed, N failed` |
+| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutants; the stop-restart and four-state checks with their fault cases; the flow through placement; the floorplan and scan check and the north and south pin-order check, each with its fault cases; `signoff run --early` on the placed database. It ends with a line `N passed, N failed` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement; a stage is redone when its inputs' content changes |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains of the placed database |
+| `make pin-orders`, `make check-pin-order` | write, or hold the layout to, the neighbours' pin orders in `constraints/pins_north.txt` and `constraints/pins_south.txt` |
 
 `make signoff` (the whole flow to GDS and the full sign-off run) is not written yet.
 
@@ -58,5 +59,5 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 - Clock trees, routing, GDS and the full `signoff run` in both modes at both corners have not been run on the current RTL, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing, scan-shift and TopMetal2 scripts are not written yet.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
-- RTL freeze, the neighbours' pin orders and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
+- RTL freeze and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
 - The APB bank's registers are placed near the middle of the strip rather than under their west pins, because nothing fences them (see the picture).
