@@ -31,16 +31,15 @@ grep -E "^scan (chain|flip-flops)" "$out/netlist.log"
 # CELL MODELS
 # The clock gate's liberty entry has no function, so read_liberty leaves it out and a model of its own
 # is compiled instead. The SRAMs are disabled in shift and stay empty.
-for lib in "$libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"; do
-    [ -f "$lib" ] || fail "no library $lib"
-done
+cells=$libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+[ -f "$cells" ] || fail "no library $cells"
 srams=""
 for size in 256x16 256x32 512x32 64x64; do
     lib=$libs/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
     [ -f "$lib" ] || fail "no library $lib"
     srams="$srams read_liberty -lib $lib;"
 done
-timeout 300 yosys -q -p "read_liberty -ignore_miss_func $libs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/cells.v" \
+timeout 300 yosys -q -p "read_liberty -ignore_miss_func $cells; write_verilog -noattr $out/cells.v" \
     > "$out/cells.log" 2>&1 || { cat "$out/cells.log"; fail "cell models could not be made"; }
 timeout 300 yosys -q -p "$srams write_verilog -noattr -blackboxes $out/srams.v" \
     >> "$out/cells.log" 2>&1 || { cat "$out/cells.log"; fail "SRAM models could not be made"; }
@@ -55,4 +54,6 @@ status=$?
 grep -E "^chain|^chains|^SCAN_SHIFT" "$out/run.log"
 echo "scan-shift: $(( $(date +%s) - started )) s"
 [ $status -eq 0 ] || fail "simulation ended with status $status"
-grep -q "^SCAN_SHIFT PASS$" "$out/run.log" || exit 1
+grep -q "^SCAN_SHIFT PASS$" "$out/run.log" && exit 0
+grep -q "^SCAN_SHIFT FAIL$" "$out/run.log" && exit 1
+fail "no verdict in $out/run.log"
