@@ -29,3 +29,4 @@ function:
 # OWN CHECKS
 -include tests/tests.mk
 -include tests/pin_order.mk
+-include tests/scan_shift.mk

@@ -3,7 +3,7 @@ set -u
 
 cd "$(dirname "$0")/../.."
 odb=${SCAN_ODB:-build/flow/results/ihp-sg13g2/shiso_ec/base/3_place.odb}
-out=${SCAN_OUT:-build/scan_shift}
+out=${SCAN_OUT:-build/scan_shift/pass}
 fault=${1:-}
 libs=$PDK_ROOT/ihp-sg13g2/libs.ref
 started=$(date +%s)

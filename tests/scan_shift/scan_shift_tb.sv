@@ -16,6 +16,8 @@ module scan_shift_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  always #(PERIOD / 2) scan_clk = ~scan_clk;
+
   shiso_ec dut (
       .afe_clk(1'b0),
       .afe_rst_n(1'b1),
@@ -106,13 +108,12 @@ module scan_shift_tb;
     clocks = longest + PATTERN_BITS + 16;
 
     // SHIFT
-    // Inputs change on the falling edge and the outputs are compared there, half a period after the
-    // rising edge that moved them.
+    // Outputs are compared and inputs changed 1 ns after each falling edge, half a period from either
+    // rising edge.
     for (int i = 0; i < CHAINS; i++)
       scan_in[i] = stream(i, 0);
     for (int clock = 1; clock <= clocks; clock++) begin
-      #(PERIOD / 2) scan_clk = 1'b1;
-      #(PERIOD / 2) scan_clk = 1'b0;
+      @(negedge scan_clk);
       #1;
       for (int i = 0; i < CHAINS; i++) begin
         if (CHAIN_LENGTH[i] > 0 && clock >= CHAIN_LENGTH[i] &&
