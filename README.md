@@ -51,13 +51,14 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan and placement; a stage is redone when its inputs' content changes |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, macro orientation, layers and scan chains of the placed database |
+| `make scan-shift` | shifts a pattern through all 16 scan chains of a placed or final database (`SCAN_ODB`) in Verilator |
 | `make pin-orders`, `make check-pin-order` | write, or hold the layout to, the neighbours' pin orders in `constraints/pins_north.txt` and `constraints/pins_south.txt` |
 
 `make signoff` (the whole flow to GDS and the full sign-off run) is not written yet.
 
 ## Open items
 
-- A first pass of an earlier RTL reached detailed routing on the flow's stock clock tree, with no overflow and no routing or antenna violation, but WNS −0.34 ns and hold −0.26 ns at the slow corner from the flow's own SPEF, and a mean core_clk arrival of 3.3 ns against 2.7 (runs/09_route.rst). The designed clock tree, GDS and the full `signoff run` in both modes at both corners have not been run on the current RTL, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing, scan-shift and TopMetal2 scripts are not written yet.
+- A first pass of an earlier RTL reached detailed routing on the flow's stock clock tree, with no overflow and no routing or antenna violation, but WNS −0.34 ns and hold −0.26 ns at the slow corner from the flow's own SPEF, and a mean core_clk arrival of 3.3 ns against 2.7 (runs/09_route.rst). The designed clock tree, GDS and the full `signoff run` in both modes at both corners have not been run on the current RTL, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing and TopMetal2 scripts are not written yet. The scan-shift simulation passes on the placed design (all 16 chains) but has not run on a final netlist.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - RTL freeze and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
 - The APB bank's registers are placed near the middle of the strip rather than under their west pins, because nothing fences them (see the picture).
