@@ -11,3 +11,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 07_place_timing_driven,2026-12-24,3_place,-0.588,-7.19,-0.540,,,1235146,74166
 08_place_timing_met,10a14d2 + flow of this commit,3_place,0.104,0.00,-0.540,,,1232440,73887
 09_route,2026-12-24,6_final (no GDS),-0.340,-3.38,-0.260,0,0,,
+10_route_current_rtl,10a14d2,6_final (stock tree),-0.32,-1.01,-0.12 (fast -0.07),0,0,,

@@ -58,7 +58,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-- A first pass of an earlier RTL reached detailed routing on the flow's stock clock tree, with no overflow and no routing or antenna violation, but WNS −0.34 ns and hold −0.26 ns at the slow corner from the flow's own SPEF, and a mean core_clk arrival of 3.3 ns against 2.7 (runs/09_route.rst). The designed clock tree, GDS and the full `signoff run` in both modes at both corners have not been run on the current RTL, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing and TopMetal2 scripts are not written yet. The scan-shift simulation passes on the placed design (all 16 chains) but has not run on a final netlist.
+- The current RTL reached detailed routing on the flow's stock clock tree with no routing violation. From the flow's own SPEF (an estimate, not sign-off) it reads WNS −0.32 ns and hold −0.12 ns at the slow corner, hold −0.07 ns at the fast corner, and core_clk arrivals of 2.93 to 4.05 ns against the 2.4 to 3.0 ns window (runs/10_route_current_rtl.rst). The tree still has to be designed for the 2.7 ns insertion, the gate upstream of the window and the delayed ungated branch. The designed clock tree, GDS and the full `signoff run` in both modes at both corners have not been run, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing and TopMetal2 scripts are not written yet. The scan-shift simulation passes on the placed design (all 16 chains) but has not run on a final netlist.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - RTL freeze and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
 - The APB bank's registers are placed near the middle of the strip rather than under their west pins, because nothing fences them (see the picture).
