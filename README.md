@@ -4,7 +4,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. Our upstream t
 
 ![Placed shiso_ec: SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; update engine blue; synthesizer green; APB bank purple; AFE bridge red), logic in light grey](doc/placement.png)
 
-The design is **not signed off**. The RTL, reference model and testbench are complete at full size, and the design is placed on its floorplan. Clock trees, routing, GDS and the full `signoff run` are the next work (see Open items).
+The design is **not signed off**. The RTL, reference model and testbench are complete at full size, and the design is placed on its floorplan and routed once on the flow's stock clock tree. The designed clock tree, GDS and the full `signoff run` are the next work (see Open items).
 
 ## Targets and measured results
 
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 
 ## Open items
 
-- The current RTL reached detailed routing on the flow's stock clock tree with no routing violation. From the flow's own SPEF (an estimate, not sign-off) it reads WNS −0.32 ns and hold −0.12 ns at the slow corner, hold −0.07 ns at the fast corner, and core_clk arrivals of 2.93 to 4.05 ns against the 2.4 to 3.0 ns window (runs/10_route_current_rtl.rst). The tree still has to be designed for the 2.7 ns insertion, the gate upstream of the window and the delayed ungated branch. The designed clock tree, GDS and the full `signoff run` in both modes at both corners have not been run, so hold at the fast corner, recovery and removal, skew, insertion delay, IR drop, DRC and LVS are unmeasured. The project's own clock, reset-timing and TopMetal2 scripts are not written yet. The scan-shift simulation passes on the placed design (all 16 chains) but has not run on a final netlist.
+- The current RTL reached detailed routing on the flow's stock clock tree with no routing violation. From the flow's own SPEF (an estimate, not sign-off) it reads WNS −0.32 ns and hold −0.12 ns at the slow corner, hold −0.07 ns at the fast corner, and core_clk arrivals of 2.93 to 4.05 ns against the 2.4 to 3.0 ns window (runs/10_route_current_rtl.rst). The tree still has to be designed for the 2.7 ns insertion, the gate upstream of the window and the delayed ungated branch. The designed clock tree, GDS and the full `signoff run` in both modes at both corners have not been run, so sign-off has not measured hold, recovery and removal, skew, insertion delay, IR drop, DRC or LVS. The project's own clock, reset-timing and TopMetal2 scripts are not written yet. The scan-shift simulation passes on the placed design (all 16 chains) but has not run on a final netlist.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - RTL freeze and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) come with the first full pass.
 - The APB bank's registers are placed near the middle of the strip rather than under their west pins, because nothing fences them (see the picture).
