@@ -97,3 +97,11 @@ min = 20
 [[goal]]
 figure = "bench_afe_restarts"
 min = 20
+
+# OUTLINE
+# Frozen with the RTL: 52% starting utilization at 5:1 gave a 3,837.2 x 786.2 um die, and the
+# neighbours' pin orders are laid out along it.
+[[goal]]
+figure = "die_area_um2"
+min = 2990000
+max = 3050000

@@ -4,11 +4,12 @@ design = "design.json"
 # The layout is the flow's (base) or the routed ECO's (eco); the synthesized netlist is always the flow's.
 [vars]
 variant = "eco"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/shiso_ec/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/shiso_ec/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.gds"
 
 # MODES
 [[mode]]
