@@ -126,16 +126,54 @@ The block's supply pins are TopMetal1 straps across the strip. It uses no TopMet
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make views`` builds the hand-off views from the final routed database, the ECO's, into ``build/views/``. Every file comes from that one database. ``MANIFEST.txt`` lists each file with its size and SHA-256, the commit and the run that built the set.
 
-==============  ==============================================================
-View            Contents
-==============  ==============================================================
-GDS             layout of ``shiso_ec``
-LEF             abstract with the outline, pins and routing obstructions
-Liberty         timing model of the ports
-Netlist         Verilog netlist of the routed block
-SPEF            parasitics of the routed block
-SDC             constraints for the func and shift modes
-Pin orders      north and south edges, as placed by the flow
-==============  ==============================================================
+========================================  ==========================================================================
+File                                      Contents
+========================================  ==========================================================================
+``shiso_ec.gds``                          layout of ``shiso_ec``, with the SRAMs as the kit's cells
+``shiso_ec.v``                            gate-level netlist of the routed block, with the SRAMs as instances of the kit's ``RM_IHPSG13_1P_*`` macros (fill and decap cells left out)
+``shiso_ec.lef``                          abstract with the outline, every signal pin on its layer at its placed position, ``VDD`` and ``VSS`` on their TopMetal1 straps, and obstructions on Metal1 to Metal5
+``shiso_ec_slow.spef``                    parasitics for the slow corner, ``*C_UNIT 1.12 PF``
+``shiso_ec_fast.spef``                    parasitics for the fast corner, ``*C_UNIT 0.88 PF``
+``shiso_ec_typ.spef``                     parasitics for the typical corner, ``*C_UNIT 1 PF``
+``shiso_ec_slow.lib``                     timing model at 1.08 V and 125 C, on ``shiso_ec_slow.spef``
+``shiso_ec_fast.lib``                     timing model at 1.32 V and -40 C (SRAMs at -55 C), on ``shiso_ec_fast.spef``
+``shiso_ec_typ.lib``                      timing model at 1.20 V and 25 C, on ``shiso_ec_typ.spef``
+``shiso_ec_func_slow.sdc``                functional mode with the slow corner's clock arrivals
+``shiso_ec_func_fast.sdc``                functional mode with the fast corner's clock arrivals
+``shiso_ec_func_typ.sdc``                 functional mode with the typical corner's clock arrivals
+``shiso_ec_shift_slow.sdc``               scan shift mode with the slow corner's clock arrival
+``shiso_ec_shift_fast.sdc``               scan shift mode with the fast corner's clock arrival
+``shiso_ec_shift_typ.sdc``                scan shift mode with the typical corner's clock arrival
+``pins_north.txt``, ``pins_south.txt``    order of the pins along the north and south edges
+========================================  ==========================================================================
+
+Parasitics
+~~~~~~~~~~
+
+The three SPEF files are one extraction, made as sign-off makes it. OpenRCX runs with the kit's ``IHP_rcx_patterns.rules`` (model index 0) after the cut resistances are set to 22 Ω for Cont, 20 Ω for Via1 to Via4, 4 Ω for TopVia1 and 2.2 Ω for TopVia2. The corners differ only in the capacitance unit, so capacitance is 1.12 times nominal at the slow corner and 0.88 times at the fast corner, and resistance is the same at all three. The flow can hand ``make views`` its own copies (``VIEW_SPEF_SLOW``, ``VIEW_SPEF_FAST`` and ``VIEW_SPEF_TYP``), and a copy whose unit line does not match its corner is refused. Without them the database is extracted in a session of its own with the same settings.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own, which holds only that corner's standard-cell and SRAM libraries and that corner's SPEF. With several corners loaded in one session, the fast model would get the slow clock-to-output delays. The model is written from the corner's func SDC without its ``set_driving_cell``, because a driver on a clock port would be counted into every arc of that clock. The parent's own driver is therefore not part of the model.
+
+Constraints
+~~~~~~~~~~~
+
+Our SDC count most port budgets from the register nearest the mean clock arrival, which sign-off's helper finds on the layout at each corner. The hand-off copies source no script. Each has that register's early and late arrival at its corner written in as numbers (``core_clk_early``, ``core_clk_late`` and so on), and the budgets are expressed from the clock edge. An input budget adds the late arrival for ``-max`` and the early arrival for ``-min``, and an output budget subtracts them, which is how OpenSTA times a delay with a reference pin. The budgets that count from the afe_clk pin are copied unchanged. Each copy ends with ``set_propagated_clock [all_clocks]``, so it must be read with the SPEF and model of its own corner.
+
+``make views`` reads every copy back in plain OpenSTA (``sta``) on the hand-off netlist, the SPEF and the kit's libraries of its corner, and then reads the corner's model. A warning while the netlist is linked or the SDC or model is read fails the set, as does a port whose setup or hold slack is more than 2 ps from the slack under our own SDC on the same layout.
+
+Abstract
+~~~~~~~~
+
+The obstructions cover Metal1 to Metal5 over the whole die, except for a window at each signal pin. The window runs from the pin to the die edge and is one minimum spacing wider than the pin on each side, so that a wire of the parent can reach the pin and keep its spacing to the cover. Where the pin's own wire or via is wider than the pin inside the window, that metal is covered again. TopMetal1 carries only the supply pins, and TopMetal2 is left to the chip. ``make views`` checks the abstract against the GDS. Every shape on Metal1 to Metal5 must lie under an obstruction or in a pin, no pin may lie under an obstruction, each signal pin must carry the label of its port, and every TopMetal1 shape must be a supply pin.
+
+Pin orders
+~~~~~~~~~~
+
+The pin orders are ``constraints/pins_north.txt`` and ``constraints/pins_south.txt``. ``make views`` runs ``make check-pin-order`` on the same database before it copies them, so the handed-over orders match the final layout.
+
+``make views-fault`` runs on a finished set and shows each of these checks failing on a bad input: an SDC that names a port the block does not have, a copy whose core_clk arrival is 20 ps late, an abstract without its Metal4 obstruction, and a slow SPEF given for the fast corner.

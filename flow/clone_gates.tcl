@@ -110,12 +110,22 @@ foreach iterm [$mux_net getITerms] {
   $iterm connect $free_net
 }
 lassign [$mux getLocation] x y
-$free setLocation $x $y
+$free setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
 $free setPlacementStatus PLACED
 puts "clone_gates: [llength [$free_net getITerms]] pins moved to the free-running core mux"
 
 # ENABLE NETS
 # Each gate's enable now reaches up to a hundred copies, so the nets are buffered again before the tree.
+source [file join [file dirname [info script]] fences.tcl]
+::shiso_fence_update
 detailed_placement
 estimate_parasitics -placement
 repair_design
+
+# CLOCK ROOTS
+# The two core muxes and the root gate stay beside the core_clk pin, where placement put them. Left free,
+# the tree builder moved the root gate 390 um into the strip and the free-running mux 1.4 mm west, which
+# cost 1 ns of insertion in the wires and buffers between them and the pin.
+foreach name {u_run_control.u_core_mux.u_cell u_run_control.u_core_mux_free.u_cell u_run_control.u_root_gate.u_cell} {
+  [$block findInst $name] setPlacementStatus FIRM
+}

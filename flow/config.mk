@@ -35,18 +35,27 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# PARASITICS
+# Placement, tree and routing repair see each corner with sign-off's scaling of the extraction.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
+
 # FLOORPLAN
+# The outline was frozen at 52% utilization and 5:1 with the RTL, and the neighbours have its pin orders,
+# so the die, the core and every pin keep the positions that were handed over.
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export DIE_AREA = 0 0 3837.24 786.24
+export CORE_AREA = 11.52 11.34 3825.60 774.90
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT = 5
-# No ring: the block's supply pins are its TopMetal1 straps.
-export CORE_MARGIN = 10
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/place_pins.tcl
 export SCAN_MAX_LENGTH = 1000
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export FLOORPLAN_HALO = 20 20
 export MACRO_PLACE_HALO = $(FLOORPLAN_HALO)
+export FENCE_DENSITY = 0.55
+export LANE_DENSITY = 0.60
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
@@ -56,7 +65,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan.tcl
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fence_update.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fence_update.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
@@ -81,6 +91,9 @@ export SKIP_REPORT_METRICS = 1
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The core registers' mean clock arrival at the slow corner, set on the routed layout.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/clock_trim.tcl
+export CORE_CLOCK_LATENCY = 2.70
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -9,9 +9,9 @@ foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast f
   }
 }
 read_db $::env(ECO_IN)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+source flow/set_rc.tcl
+read_spef -corner slow $::env(ECO_SPEF).slow.spef
+read_spef -corner fast $::env(ECO_SPEF).fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -56,45 +56,56 @@ proc ::eco_unwire_changed {} {
   return $changed
 }
 
-# EDITS
-# Netlist edits go ahead of the incremental global route, which cannot follow a removed buffer. A net that
-# they changed is touched again once the incremental route has started, so that it is routed again.
+# CLOCK NETWORKS
+# No round buffers or resizes a clock net of either mode. In func scan_clk is a plain net up to its muxes, and
+# in shift the functional clocks are, so the networks are traced from every clock port through to the
+# register and macro clock pins, and held.
 set mode $::env(ECO_MODE)
-::eco_snapshot
-set edited {}
-if {$mode eq "func"} {
-  foreach edit $::env(ECO_EDITS) {
-    source $edit
-  }
-  foreach net [$block getNets] {
-    if {![info exists ::before_pins([$net getId])] || $::before_pins([$net getId]) ne [::eco_pins $net]} {
-      lappend edited $net
+set held_nets {}
+set held_cells {}
+set work {}
+foreach port {core_clk afe_clk apb_clk scan_clk} {
+  lappend work [[$block findBTerm $port] getNet]
+}
+array set seen {}
+while {[llength $work] > 0} {
+  set net [lindex $work end]
+  set work [lrange $work 0 end-1]
+  if {[info exists seen([$net getId])]} continue
+  set seen([$net getId]) 1
+  lappend held_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set gate [string match *lgcp* [$master getName]]
+    if {[$master isBlock] || (!$gate && [$master findMTerm CLK] ne "NULL")} continue
+    if {$gate && [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend held_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
     }
   }
-  puts "eco: edits changed [llength $edited] nets"
 }
+set held_cells [lsort -unique $held_cells]
+foreach net $held_nets { $net setDoNotTouch 1 }
+foreach inst $held_cells { $inst setDoNotTouch 1 }
+puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells held"
+::eco_snapshot
 
 # REPAIR
 remove_fillers
 source flow/fastroute.tcl
 global_route -start_incremental
-foreach net $edited {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-}
 if {$mode eq "func"} {
-  # Sign-off's extraction read setup 0.3 ns worse than the flow's, so setup is repaired to that margin.
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.3 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.3 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 }
+source flow/fences.tcl
+::shiso_fence_update
 detailed_placement
 check_placement -verbose
 puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
@@ -110,4 +121,6 @@ check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst $held_cells { $inst setDoNotTouch 0 }
 write_db $::env(ECO_OUT)

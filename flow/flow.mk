@@ -9,10 +9,11 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/pins.tcl flow/post_place.tcl
-FLOW_CTS_INPUTS = flow/config.mk flow/clone_gates.tcl flow/post_cts.tcl $(FLOW_SDC)
-FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/set_rc.tcl flow/place_pins.tcl flow/pin_positions.tcl \
+  flow/fences.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/post_place.tcl flow/fence_update.tcl flow/fences.tcl
+FLOW_CTS_INPUTS = flow/config.mk flow/clone_gates.tcl flow/post_cts.tcl flow/fences.tcl $(FLOW_SDC)
+FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/clock_trim.tcl $(FLOW_SDC)
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # A stage is run again when the content of its inputs or of the stage before it changes, whatever
@@ -27,7 +28,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault place-timing
+.PHONY: synth floorplan place cts global-route route final check-floorplan check-floorplan-fault place-timing
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -43,6 +44,10 @@ cts: place
 
 route: cts
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),cts,do-route,5_route.odb)
+
+# Global route alone, to judge a placement and tree before detailed routing.
+global-route: cts
+	$(FLOW_ORFS) do-5_1_grt
 
 final: route
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),route,do-finish do-gds,6_final.gds)
@@ -64,8 +69,8 @@ check-floorplan: place $(FLOW_SETTINGS)
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  SETTINGS=$(FLOW_SETTINGS) $(FLOW_CHECK)
 
-# The check must fail on a database whose macro has been moved, and on settings that route signals
-# on TopMetal1.
+# The check must fail on a database whose macro has been moved, on one whose APB register has left its
+# fence, and on settings that route signals on TopMetal1.
 check-floorplan-fault: place $(FLOW_SETTINGS)
 	@if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  SETTINGS=tests/cases/floorplan_top_layer.tcl $(FLOW_CHECK); then \
@@ -73,44 +78,54 @@ check-floorplan-fault: place $(FLOW_SETTINGS)
 	@if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  SETTINGS=$(FLOW_SETTINGS) FAULT=tests/cases/floorplan_moved_macro.tcl $(FLOW_CHECK); then \
 	  echo "check-floorplan-fault: the check passed on a moved macro"; exit 1; fi
-	@echo "check-floorplan-fault: the check failed on both bad inputs, as it must"
+	@if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  SETTINGS=$(FLOW_SETTINGS) FAULT=tests/cases/floorplan_moved_fence.tcl $(FLOW_CHECK); then \
+	  echo "check-floorplan-fault: the check passed on an APB register out of its fence"; exit 1; fi
+	@echo "check-floorplan-fault: the check failed on all three bad inputs, as it must"
 
 place-timing: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc \
 	  openroad -no_init -threads 8 -exit scripts/report_placed_timing.tcl
 
 # ECO
-# Scripted rounds on the routed database: edits and functional repair, shift hold repair, antenna
-# repair, each with its incremental routing, then the flow's report and GDS as the variant eco.
+# Scripted rounds on the routed database: functional repair, shift hold repair and antenna repair, each
+# with its incremental routing and each timed on the layout extracted as sign-off extracts it. Then the
+# flow's report and GDS as the variant eco, and the final layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
-ECO_EDITS ?= flow/eco_edits.tcl
-ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
-ECO_INPUTS = flow/eco.tcl flow/eco_antenna.tcl $(ECO_EDITS) $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
+ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 .PHONY: eco
 eco: final
 	@mkdir -p $(FLOW_STAMPS) $(ECO_RESULTS) $(ECO_LOGS)
-	@hash=$$( { cat $(ECO_INPUTS) $(FLOW_STAMPS)/final; echo "$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)"; } | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
+	@hash=$$( { cat $(ECO_INPUTS) $(FLOW_STAMPS)/final; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -f $(ECO_RESULTS)/6_final_extracted.slow.spef ] && \
+	   [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: up to date ($(ECO_RESULTS)/6_final.gds)"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/eco && \
+	  flow/extract.sh $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_base && \
 	  ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_func.odb ECO_MODE=func \
-	    ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_SDC=constraints/shiso_ec_func.sdc \
-	    ECO_HOLD_MARGIN=0.05 ECO_EDITS="$(ECO_EDITS)" ECO_DIR=$(ECO_RESULTS) FLOW_SCAN_ENABLE_FREE=1 \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	    openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1 && \
+	    ECO_SPEF=$(ECO_RESULTS)/6_final_base ECO_SDC=constraints/shiso_ec_func.sdc FLOW_SCAN_ENABLE_FREE=1 \
+	    $(ECO_SETTINGS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1 && \
+	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_func.odb $(ECO_RESULTS)/6_0_eco_func && \
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_MODE=shift \
-	    ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_SDC=constraints/shiso_ec_shift.sdc \
-	    ECO_HOLD_MARGIN=0.05 ECO_DIR=$(ECO_RESULTS) \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	    openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
+	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc \
+	    $(ECO_SETTINGS) openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
 	    openroad -no_init -threads 8 -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
 	  $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  flow/extract.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_extracted && \
 	  test -f $(ECO_RESULTS)/6_final.gds && echo $$hash > $(FLOW_STAMPS)/eco; \
 	fi
+
+# PIN POSITIONS
+# Written once from the layout whose pin orders were handed over (PIN_ODB), and committed.
+.PHONY: pin-positions
+pin-positions:
+	test -n "$(PIN_ODB)"
+	PIN_ODB=$(PIN_ODB) PIN_TCL=flow/pin_positions.tcl openroad -no_init -exit scripts/pin_positions.tcl

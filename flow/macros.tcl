@@ -71,9 +71,16 @@ lassign [macro_size $tx_ring] width height
 put_macro $tx_ring [expr {$lanes_east - $width}] [expr {$core_y1 - $height}] R0
 set ring_x0 [expr {$lanes_east - $width}]
 
-# tail_coef sits over the middle of the lane row, so the broadcast reaches both ends in one stage.
+# tail_coef sits over the middle of the lane row, so the broadcast reaches both ends in one stage. The
+# lanes fill the band west from the AFE bridge, as wide as their cells need at the placement density over
+# the band below the north row. Taking the whole band from grad_snap to tx_ring as the lane row put
+# tail_coef 500 um west of the placed lanes, since the update engine and the synthesizer take its west part.
+source [file join [file dirname [info script]] fences.tcl]
 lassign [macro_size $tail_coef] width height
-set coef_x0 [expr {($lanes_west + $lanes_east - $width) / 2}]
+set lanes_area [::shiso_unit_area {u_tail_fir.g_lane*}]
+set lanes_width [expr {$lanes_area / $::env(LANE_DENSITY) / ($core_y1 - $core_y0 - $height)}]
+set coef_x0 [expr {$lanes_east - $lanes_width / 2 - $width / 2}]
+puts [format "Macro placement: lanes %.0f um2, a row %.0f um wide west of %.1f" $lanes_area $lanes_width $lanes_east]
 if {$coef_x0 < $lanes_west + $halo_x || $coef_x0 + $width + 2 * $halo_x > $ring_x0} {
   error "macro placement: tail_coef at $coef_x0 um overlaps its neighbours in the north row"
 }
@@ -93,3 +100,11 @@ put_macro $tx_const [expr {$middle + $gap / 2}] $core_y0 MX
 foreach inst [list $sine_tab $err_win $grad_snap $tail_coef $tx_ring $echo_tap $tx_const] {
   $inst setPlacementStatus FIRM
 }
+
+# APB FENCE
+# The APB bank's fence runs from the south edge up to the north row's halo under sine_tab, beside its pins,
+# as wide as its cells need at FENCE_DENSITY.
+set sine_y0 [expr {double([[$sine_tab getBBox] yMin]) / $dbu}]
+set apb_area [::shiso_fence_members apb_fence]
+set apb_width [expr {0.48 * ceil($apb_area / $::env(FENCE_DENSITY) / ($sine_y0 - $halo_y - $core_y0) / 0.48)}]
+::shiso_fence_box apb_fence $core_x0 $core_y0 [expr {$core_x0 + $apb_width}] [expr {$sine_y0 - $halo_y}]

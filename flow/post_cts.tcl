@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SHISO_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] fences.tcl]
 
 proc ::shiso_mean {pins} {
   set total 0.0
@@ -22,10 +23,43 @@ proc ::shiso_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# CLOCK ROOT
+# The tree builder buffered the core_clk pin net twice to reach the two muxes beside it, and the root gate
+# drove its first trunk buffer 370 um away with a 0.7 ns slew. The pin buffers go, and a buffer beside the
+# root gate drives the trunk. Together they took 0.65 ns off the core registers' mean arrival.
+set block [ord::get_db_block]
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(0|1_[0-9]+__f)_core_clk$} [$inst getName]]} { lappend pin_buffers [$inst getName] }
+}
+if {[llength $pin_buffers] > 0} {
+  remove_buffers {*}$pin_buffers
+}
+set gate [$block findInst u_run_control.u_root_gate.u_cell]
+set gate_net [[$gate findITerm GCLK] getNet]
+set loads {}
+foreach iterm [$gate_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads $iterm }
+}
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_root_core_gclock]
+set root_net [odb::dbNet_create $block clknet_root_core_gclock]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $gate_net
+[$root_buffer findITerm X] connect $root_net
+lassign [$gate getLocation] x y
+$root_buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+$root_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "post_cts: [llength $pin_buffers] buffers taken off the core_clk pin net, one buffer after the root gate"
+
 # FREE-RUNNING BRANCH
 # The latency balancer delays the run controller's own registers on the core_clk leg ahead of their mux,
 # where scan_clk does not pass, so in shift they came 1.4 ns early. The delay buffers move below the mux.
-set block [ord::get_db_block]
 set free [$block findInst u_run_control.u_core_mux_free.u_cell]
 set input [$free findITerm A0]
 set moved {}
@@ -51,7 +85,7 @@ if {[llength $moved] > 0} {
   for {set index 0} {$index < [llength $moved]} {incr index} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] delaybuf_free_$index]
     [$cell findITerm A] connect $head
-    set head [odb::dbNet_create $block delaybuf_free_$index]
+    set head [odb::dbNet_create $block delaybuf_free_net_$index]
     [$cell findITerm X] connect $head
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -61,6 +95,7 @@ if {[llength $moved] > 0} {
     $iterm connect $head
   }
   global_connect
+  ::shiso_fence_update
   detailed_placement
   estimate_parasitics -placement
 }
@@ -151,7 +186,7 @@ foreach {domain clock} {afe afe_clk apb apb_clk} {
     set leg_net [$leg getNet]
     set name scan_leg_${domain}_$added
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block scan_leg_${domain}_net_$added]
     $leg disconnect
     [$cell findITerm A] connect $leg_net
     [$cell findITerm X] connect $net
@@ -190,7 +225,7 @@ foreach port {core_rst_n afe_rst_n apb_rst_n} {
     set name reset_delay_${port}_$index
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
     [$cell findITerm A] connect $head
-    set head [odb::dbNet_create $block $name]
+    set head [odb::dbNet_create $block reset_delay_${port}_net_$index]
     [$cell findITerm X] connect $head
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     $cell setLocation $x $y
@@ -205,9 +240,11 @@ foreach port {core_rst_n afe_rst_n apb_rst_n} {
 
 # TIMING REPAIR
 global_connect
+::shiso_fence_update
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+::shiso_fence_update
 detailed_placement
 check_placement -verbose
 

@@ -1,3 +1,9 @@
+# PLACEMENT FOR STITCHING
+# Every pin is fixed, so the flow skips its placement without pins. The chains are stitched by location,
+# so that placement runs here first.
+global_placement -skip_io -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
 proc clock_domain {inst} {
   # Trace the clock pin back through clock gates and buffers to the domain's clock mux.
   set iterm [$inst findITerm CLK]

@@ -306,6 +306,78 @@ if {[catch {
   figure "ports with no edge rule" $unmatched 0 [expr {$unmatched == 0}]
   figure "port shapes off Metal2 and Metal3" $layers_wrong 0 [expr {$layers_wrong == 0}]
 
+  # FENCES
+  # The APB bank's own registers lie in a fence on the west edge that spans the APB pins.
+  set fences {
+    apb_fence {u_apb_bank.*} {u_apb_bank.u_core_port.*}
+  }
+  foreach {fence pattern exclude} $fences {
+    set region [$block findRegion $fence]
+    figure "fence $fence" [expr {$region eq "NULL" ? "missing" : [$region getRegionType]}] "EXCLUSIVE" \
+      [expr {$region ne "NULL" && [$region getRegionType] eq "EXCLUSIVE"}]
+    if {$region eq "NULL"} continue
+    lassign [box_microns [lindex [$region getBoundaries] 0]] fx0 fy0 fx1 fy1
+    set outside 0
+    set registers 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match $pattern $name] || ($exclude ne "" && [string match $exclude $name])} continue
+      if {[$inst findITerm CLK] eq "NULL"} continue
+      incr registers
+      lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
+      if {$cx0 < $fx0 - 0.01 || $cx1 > $fx1 + 0.01 || $cy0 < $fy0 - 0.01 || $cy1 > $fy1 + 0.01} {
+        incr outside
+        if {$outside <= 3} { puts "  outside $fence: $name" }
+      }
+    }
+    figure "  $fence registers outside" "$outside of $registers" 0 [expr {$registers > 0 && $outside == 0}]
+    if {$fence eq "apb_fence"} {
+      set pins_y {}
+      foreach bterm [$block getBTerms] {
+        if {[string match apb_* [$bterm getName]]} { lappend pins_y [lindex [box_microns [$bterm getBBox]] 1] }
+      }
+      set pins_y [lsort -real $pins_y]
+      figure "  apb_fence west edge, rows (um)" [format "%.1f, %.1f to %.1f" $fx0 $fy0 $fy1] \
+        "on the core edge, spanning the APB pins" \
+        [expr {abs($fx0 - $x0) < 0.01 && $fy0 <= [lindex $pins_y 0] && $fy1 >= [lindex $pins_y end]}]
+    }
+  }
+
+  # CLOCK ROOTS
+  # The core mux and the root gate stand beside the core_clk pin.
+  set clock_box [box_microns [[$block findBTerm core_clk] getBBox]]
+  foreach name {u_run_control.u_core_mux.u_cell u_run_control.u_root_gate.u_cell} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      figure "  $name" missing "within 100 um of the core_clk pin" 0
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
+    set distance [expr {abs(($cx0 + $cx1) / 2 - [lindex $clock_box 0]) + abs(($cy0 + $cy1) / 2 - [lindex $clock_box 1])}]
+    figure "$name from the core_clk pin (um)" [format %.1f $distance] "within 100" [expr {$distance <= 100}]
+  }
+
+  # LANE ORDER
+  # Reported, not held: lane 0 should lie at the east, and each lane west of the one before it along the
+  # sample shift register. Nothing in the flow orders them yet.
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_tail_fir\.g_lane\\\[(\d+)\\\]\.u_lane\.samples} [$inst getName] -> lane]} {
+      lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
+      dict lappend lanes $lane $cx0
+    }
+  }
+  set previous ""
+  set order_ok [expr {[dict size $lanes] > 0}]
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    set xs [dict get $lanes $lane]
+    set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    puts [format "%-44s %.0f" "lane $lane sample registers, mean x (um)" $mean]
+    if {$previous ne "" && $mean >= $previous} { set order_ok 0 }
+    set previous $mean
+  }
+  puts [format "%-44s %s" "lane order" [expr {$order_ok ? "east to west" : "out of order"}]]
+
   # LAYERS
   set above 0
   foreach net [$block getNets] {

@@ -8,6 +8,7 @@ switch $corner {
   fast { set stdcell_lib sg13g2_stdcell_fast_1p32V_m40C ; set sram_suffix fast_1p32V_m55C }
   default { error "clock_report: unknown corner $corner" }
 }
+define_corners $corner
 read_db $::env(CLOCK_ODB)
 read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
 set masters {}
@@ -23,7 +24,7 @@ foreach master [lsort -unique $masters] {
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } elseif {[info exists ::env(CLOCK_ESTIMATE)]} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/set_rc.tcl
   estimate_parasitics -placement
 } else {
   error "clock_report: no parasitics (CLOCK_SPEF)"

@@ -1,4 +1,4 @@
-.PHONY: layout-picture clock-report clock-report-fault test-stop-restart-netlist test-stop-restart-netlist-fault \
+.PHONY: layout-picture clock-report clock-report-fault gated-phase gated-phase-fault test-stop-restart-netlist test-stop-restart-netlist-fault \
   check-pin-order-final broadcast-report-final scan-shift-final signoff-run signoff-own signoff
 
 CLOCK_REPORT_DIR = build/clock_report
@@ -36,6 +36,32 @@ clock-report-fault:
 	  echo "clock-report-fault: the report passed a slow leaf buffer"; exit 1; fi
 	@echo "clock-report-fault: the report failed on the slow leaf buffer, as it must"
 
+# GATED CLOCK PHASES
+GATED_PHASE_DIR = build/gated_phase
+GATED_PHASE = openroad -no_init -threads 4 -exit scripts/gated_phase.tcl
+
+gated-phase:
+	@mkdir -p $(GATED_PHASE_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  spef=$(FINAL_SPEF_SLOW); [ $$corner = fast ] && spef=$(FINAL_SPEF_FAST); \
+	  PHASE_ODB=$(FINAL_ODB) PHASE_SPEF=$$spef PHASE_CORNER=$$corner \
+	    $(GATED_PHASE) > $(GATED_PHASE_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep '^root gate\|^worst\|^MISS\|^gated_phase\|Error' $(GATED_PHASE_DIR)/$$corner.log; \
+	  grep -q "^gated_phase $$corner: " $(GATED_PHASE_DIR)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail when one gated leaf buffer's rising edge is 1 ns late.
+gated-phase-fault:
+	@mkdir -p $(GATED_PHASE_DIR)
+	@PHASE_ODB=$(FINAL_ODB) PHASE_SPEF=$(FINAL_SPEF_SLOW) PHASE_CORNER=slow FAULT=tests/cases/gated_phase_slow_rise.tcl \
+	  $(GATED_PHASE) > $(GATED_PHASE_DIR)/fault.log 2>&1; status=$$?; \
+	grep 'MISS\|gated_phase\|Error' $(GATED_PHASE_DIR)/fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^MISS high phase' $(GATED_PHASE_DIR)/fault.log; then \
+	  echo "gated-phase-fault: the check passed a leaf buffer with a late rising edge"; exit 1; fi
+	@echo "gated-phase-fault: the check failed on the late rising edge, as it must"
+
 # GATED CLOCK ON THE FINAL NETLIST
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
@@ -58,8 +84,9 @@ check-pin-order-final:
 SIGNOFF_OUT = build/signoff/shiso_ec
 SIGNOFF_OWN = scan-shift-final test-xprop test-xprop-fault test-stop-restart test-stop-restart-fault \
   test-stop-restart-netlist test-stop-restart-netlist-fault clock-report clock-report-fault \
-  reset-timing reset-timing-fault check-outline check-outline-fault tm2-spacing tm2-spacing-fault \
-  check-pin-order-final broadcast-report-final broadcast-report-fault views
+  gated-phase gated-phase-fault reset-timing reset-timing-fault check-outline check-outline-fault \
+  tm2-spacing tm2-spacing-fault check-pin-order-final broadcast-report-final broadcast-report-fault \
+  views views-fault
 
 broadcast-report-final:
 	$(MAKE) --no-print-directory broadcast-report BROADCAST_ODB=$(FINAL_ODB) BROADCAST_SPEF=$(FINAL_SPEF_SLOW)
@@ -70,13 +97,15 @@ scan-shift-final:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)
 
-# The own checks read the same layout as sign-off, the ECO's, with the flow's extraction of it.
+# The own checks read the same layout as sign-off, the ECO's, extracted as sign-off extracts it.
 SIGNOFF_RESULTS = $(ECO_RESULTS)
 SIGNOFF_LAYOUT = FINAL_ODB=$(SIGNOFF_RESULTS)/6_final.odb FINAL_GDS=$(SIGNOFF_RESULTS)/6_final.gds \
-  FINAL_SPEF_SLOW=$(SIGNOFF_RESULTS)/6_final.spef FINAL_SPEF_FAST=$(SIGNOFF_RESULTS)/6_final.spef \
+  FINAL_SPEF_SLOW=$(SIGNOFF_RESULTS)/6_final_extracted.slow.spef \
+  FINAL_SPEF_FAST=$(SIGNOFF_RESULTS)/6_final_extracted.fast.spef \
   FINAL_NETLIST=$(SIGNOFF_RESULTS)/6_final.v VIEW_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
-  VIEW_GDS=$(SIGNOFF_RESULTS)/6_final.gds VIEW_SPEF_SLOW=$(SIGNOFF_RESULTS)/6_final.spef \
-  VIEW_SPEF_FAST=$(SIGNOFF_RESULTS)/6_final.spef VIEW_SPEF_TYP=$(SIGNOFF_RESULTS)/6_final.spef
+  VIEW_GDS=$(SIGNOFF_RESULTS)/6_final.gds VIEW_SPEF_SLOW=$(SIGNOFF_RESULTS)/6_final_extracted.slow.spef \
+  VIEW_SPEF_FAST=$(SIGNOFF_RESULTS)/6_final_extracted.fast.spef \
+  VIEW_SPEF_TYP=$(SIGNOFF_RESULTS)/6_final_extracted.typ.spef
 
 signoff-own:
 	@passed=0; failed=0; missed=""; \

@@ -1,0 +1,112 @@
+# CORE CLOCK LATENCY TRIM
+# The core registers' mean arrival must land within 0.05 ns of CORE_CLOCK_LATENCY at the slow corner, and
+# placement estimates of the tree were 0.3 to 0.8 ns off the routed figure. So the routed layout is
+# extracted as sign-off extracts it, and delay cells go between the core_clk pin and its two muxes, above
+# every gate and shared by the gated and free-running branches, until the mean is on target. scan_clk
+# enters the muxes on their other leg, so shift is not moved.
+set block [ord::get_db_block]
+set work $::env(RESULTS_DIR)/clock_trim
+file mkdir $work
+
+proc ::trim_extract {work} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    lappend saved $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $work/trim.spef
+  foreach {layer ohms} $saved { [$tech findLayer $layer] setResistance $ohms }
+  exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $work/trim.spef > $work/trim_slow.spef
+  exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 0.88 PF/} $work/trim.spef > $work/trim_fast.spef
+  read_spef -corner slow $work/trim_slow.spef
+  read_spef -corner fast $work/trim_fast.spef
+}
+
+proc ::trim_mean {} {
+  set total 0.0
+  set pins [all_registers -clock_pins -clock core_clk]
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+# MEASURE
+# Parasitics go in ahead of the SDC, which measures the mean clock arrival as it is read.
+::trim_extract $work
+set ::clock_tree_built 1
+read_sdc $::env(SHISO_SDC)
+set_propagated_clock [all_clocks]
+set target $::env(CORE_CLOCK_LATENCY)
+set mean [::trim_mean]
+puts [format "clock_trim: core_clk mean %.3f ns on the routed layout, target %.3f ns" $mean $target]
+if {$mean > $target + 0.05} {
+  puts "clock_trim: the mean is over the target and only delay can be added here"
+}
+
+# PADS
+# Each step puts in the largest cell that does not overshoot the target by more than the tolerance. The
+# new nets are short and have no parasitics yet, so each step reads a little early.
+set port_bterm [$block findBTerm core_clk]
+set port_net [$port_bterm getNet]
+set box [[lindex [$port_bterm getBPins] 0] getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [[$block getCoreArea] yMin]
+set tolerance 0.02
+set pads {}
+set changed [list $port_net]
+global_route -start_incremental
+while {$mean < $target - $tolerance && [llength $pads] < 20} {
+  set placed 0
+  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_16} {
+    set name clock_pad_[llength $pads]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$cell findITerm A] connect $port_net
+    [$cell findITerm X] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set trial [::trim_mean]
+    if {$trial <= $target + $tolerance} {
+      lappend pads $cell
+      lappend changed $net
+      set mean $trial
+      set port_net $net
+      set placed 1
+      puts [format "clock_trim: %s %s, mean %.3f ns" $name $master $mean]
+      break
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  if {!$placed} break
+}
+puts "clock_trim: [llength $pads] delay cells after the core_clk pin"
+
+# ROUTING
+if {[llength $pads] > 0} {
+  global_connect
+  detailed_placement
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  ::trim_extract $work
+  puts [format "clock_trim: core_clk mean %.3f ns after routing the delay cells" [::trim_mean]]
+} else {
+  global_route -end_incremental
+}
