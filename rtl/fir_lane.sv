@@ -41,9 +41,11 @@ module fir_lane #(
 
     localparam int TAPS = 24;
 
-    logic [15:0]        loading [TAPS];
-    logic [15:0]        active [TAPS];
-    logic [16:0]        samples [TAPS];
+    // The tap registers are packed vectors. Synthesis merges an unpacked array without a reset
+    // into one wide memory word, which renames its bits.
+    logic [TAPS-1:0][15:0] loading;
+    logic [TAPS-1:0][15:0] active;
+    logic [TAPS-1:0][16:0] samples;
 
     logic               load_clock;
     logic               swap_clock;
@@ -88,18 +90,19 @@ module fir_lane #(
             west_start_out <= 1'b0;
             west_first_out <= 1'b0;
             west_swap_out <= 1'b0;
-            east_start_out <= 1'b0;
             east_first_out <= 1'b0;
             east_swap_out <= 1'b0;
         end else begin
             west_start_out <= west_start_in;
             west_first_out <= west_first_in;
             west_swap_out <= west_swap_in;
-            east_start_out <= east_start_in;
             east_first_out <= east_first_in;
             east_swap_out <= east_swap_in;
         end
     end
+
+    // The first tap select is loaded from the start token, so it also carries the token east.
+    assign east_start_out = coef_pick[0];
 
     // LOADING BANK
     clock_gate u_load_gate (
@@ -197,19 +200,20 @@ module fir_lane #(
         end
     end
 
-    always_comb begin
-        for (int b = 0; b < 17; b++) begin
-            for (int k = 0; k < TAPS; k++) begin
-                sample_column[b][k] = sample_pick[k] & samples[k][b];
-            end
-            select_sample[b] = |sample_column[b];
+    // The columns are built by generate loops, because Icarus takes both indices of a packed
+    // array only as constants.
+    for (genvar b = 0; b < 17; b++) begin : g_sample_column
+        for (genvar k = 0; k < TAPS; k++) begin : g_tap
+            assign sample_column[b][k] = sample_pick[k] & samples[k][b];
         end
-        for (int b = 0; b < 16; b++) begin
-            for (int k = 0; k < TAPS; k++) begin
-                coef_column[b][k] = coef_pick[k] & active[k][b];
-            end
-            select_coef[b] = |coef_column[b];
+        assign select_sample[b] = |sample_column[b];
+    end
+
+    for (genvar b = 0; b < 16; b++) begin : g_coef_column
+        for (genvar k = 0; k < TAPS; k++) begin : g_tap
+            assign coef_column[b][k] = coef_pick[k] & active[k][b];
         end
+        assign select_coef[b] = |coef_column[b];
     end
 
     // MULTIPLY-ACCUMULATE

@@ -300,14 +300,13 @@ module tail_fir #(
     // TRANSMIT RING
     // Ring entry p is read at position p and rewritten at position p + 64, one symbol later.
     assign write_entry = 9'(sample_position - 11'd64);
+    assign ring_write = step_capture;          // the cycle after step_write, with the address and data
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             ring_enable <= 1'b0;
-            ring_write <= 1'b0;
         end else begin
             ring_enable <= (step_read & sample_read) | (step_write & sample_write);
-            ring_write <= step_write;
         end
     end
 
