@@ -26,7 +26,7 @@ The plan's review findings are listed below (rows R1 to R12, then S1 to S4), eac
      - An AFE reset alone moves the write pointer from Gray 1011 to 0000 under a live synchronizer. The core samples 1001, reads a consumed slot again and then two stale ones, and no gap is flagged. A core reset alone makes the core see 13 words in an 8-word FIFO.
      - high
      - A core or AFE reset alone is a gap cause. Each side's reset state reaches the other through ``bit_sync``, the running side stops at once, and the pointers are cleared only by the flush handshake after both resets have ended.
-     - ``test=core_reset``, ``test=afe_reset`` and ``test=min_resets``, each reset at its minimum length, started in every core and AFE cycle of a FIFO write and of a read. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold.
+     - ``test=core_reset``, ``test=afe_reset`` and ``test=min_resets``, each reset at its minimum length. ``test=min_resets`` starts a core reset in each of the 10 core_clk cycles after the AFE writes a receive sample into the FIFO; the read side is not swept cycle by cycle. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold. The runs pass on the RTL and, in sign-off's gatesim, on the synthesized and final netlists.
    * - R4
      - In shift mode every register ends a path from a reset port and must arrive within 1.2 ns of the scan_clk mean, but the core registers arrive at about 3.3 ns and the APB bank at about 0.8 ns.
      - high
@@ -36,7 +36,7 @@ The plan's review findings are listed below (rows R1 to R12, then S1 to S4), eac
      - At OFFSET 400, running the circular update after the tail update kept X(k) of symbol i in use until 877 to 1,677 cycles after symbol i + 2 had started. ``tx_tone_ready`` then stayed low across the transmitter's own boundary and the two tx_const slots overflowed.
      - medium
      - The update engine runs the circular update first, as soon as the last echo-band tone of the burst has been accepted, which frees X(k) about 120 cycles after the burst.
-     - ``test=limits`` at the highest OFFSET with the transmitter ahead of ``afe_tx_first``, asserting that ``tx_tone_ready`` is never low across it, and ``test=workload`` reading H(k) back over APB after each symbol and comparing it with the model.
+     - ``test=collisions`` at the highest OFFSET (512) with the transmitter 24 samples ahead of ``afe_tx_first``, asserting that ``tx_tone_ready`` is never low across the transmitter's own boundary, and ``test=workload`` reading H(k) back over APB and comparing it with the model.
    * - R6
      - The FIFO depth was not given. With the AFE offering a sample in every afe_clk cycle, a 16-word FIFO stays full and each sample waits 15 × 27 cycles, for a latency of about 475 cycles against the limit of 400.
      - medium

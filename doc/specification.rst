@@ -349,13 +349,29 @@ The strip runs west to east. The SRAMs lie along the long axis in two rows with 
 
 The core_clk trunk runs along the strip from the middle of the south edge. The mean insertion delay is 2.7 ns at the slow corner, root gate included, with every register and SRAM clock pin within 0.6 ns of skew (2.4 to 3.0 ns). Clock gates sit upstream of that window, and the tree is padded above the gates, not at the leaves. run_control's ungated branch carries its own delay after the split so that its registers land in the same window. afe_clk skew is at most 0.8 ns. In shift mode every register must arrive within 1.2 ns of the scan_clk mean, so the scan_clk legs of the AFE and APB clock muxes carry a delay ahead of the mux, matched to the core branch.
 
+Floorplan as placed
+~~~~~~~~~~~~~~~~~~~
+
+The outline was frozen with the RTL at a 3,837.24 x 786.24 um die and a 3,814.1 x 763.6 um core (5.00:1, 52% at the floorplan), and every pin stays at the position handed over to the neighbours (``flow/pin_positions.tcl``). The macro script places the north row from the west (sine_tab, err_win, grad_snap), tx_ring against the AFE bridge, and tail_coef at the centre of the lane row. The lane row is taken as wide as the lanes' cells need at a density of 0.6 under the north row, west of the AFE bridge, which puts tail_coef at 2,810 um. The south row sits either side of the core_clk and dmt pins.
+
+- An exclusive fence of 67 x 625 um at the west edge holds the APB bank's own registers and every cell that feeds only them (about 1,300 cells at 58%). The core side of its crossings (``u_core_port``) stays free beside the update engine.
+- The core mux, its free-running copy and the root gate stand beside the core_clk pin, and the AFE mux beside the afe_clk pin.
+- The lanes are placed by the placer and are not held in the order of the shift register. Fences for them did not legalize (runs/13_fences_and_corners.rst).
+
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
 The tree is built in the clock tree stage of the flow as follows.
 
 - Each sub-gate of the lanes, the synthesizer and the update engine is split into copies (``flow/clone_gates.tcl``) that share its clock and enables, one for every compact group of at most 16 of its registers. A single gate with several hundred registers across up to 1.5 mm needed a tree of its own eight levels deep below it, and that branch set the latency of the whole core. The copies sit upstream of the leaf window, one or two buffer levels above their registers. The root gate and the shadow gate stay whole.
 - A copy of the core clock mux (``u_core_mux_free``) clocks the run controller's ungated registers and its shadow gate, so that the mux ahead of the root gate drives the gate alone.
-- The tree builder balances the gated and ungated branches with delay buffers. The run controller's delay sits below its own mux so that it holds in shift as well, and it is trimmed until the branch's mean lies at the mean of the rest of the core tree (``flow/post_cts.tcl``).
+- The tree builder's buffers on the core_clk pin net are taken out, since both muxes sit beside the pin, and a ``sg13g2_buf_16`` beside the root gate drives the trunk (``flow/post_cts.tcl``).
+- The tree builder balances the gated and ungated branches with delay buffers. The run controller's delay sits below its own mux so that it holds in shift as well, and it is trimmed until the branch's mean lies at the mean of the rest of the core tree.
 - The AFE and APB scan_clk legs carry ``sg13g2_dlygate4sd3_1`` cells ahead of their muxes until each domain's shift arrival lies within 0.3 ns of the core's.
 - Each reset port is followed by two delay cells, so that removal at the synchronizers holds in shift, where the port is timed against the scan_clk mean. The functional paths from the reset ports are bounded to a period and have no hold check.
+- After detailed routing the layout is extracted as sign-off extracts it, and delay cells go between the core_clk pin and the two muxes until the core registers' mean arrival at the slow corner is within 0.02 ns of 2.7 ns (``flow/clock_trim.tcl``). The pad is above every gate and shared by the gated and free-running branches, and scan_clk does not pass it.
+
+Every repair step of the flow sees both corners with sign-off's parasitics (``flow/set_rc.tcl``): capacitance 1.12 times at the slow corner and 0.88 times at the fast, and 20 ohm for each cut of Via1 to Via4.
 
 Power
 -----
@@ -393,11 +409,11 @@ Timing at the slow corner leaves the south ports 3.9 ns inside the block after t
 Area and outline. Utilization is the standard-cell area after scan replacement plus the macro area, over the core area.
 
 ====================  ===================================================================
-Item                  Estimate
+Item                  As built
 ====================  ===================================================================
-Standard cells        1.23 mm² placed at LANES = 4 (runs/08_place_timing_met.rst), against a plan of 0.79 mm² at LANES = 6
+Standard cells        1.18 mm² at the floorplan after scan replacement (about 60,000 logic cells and 10,600 flip-flops after synthesis at LANES = 4), against a plan of 0.79 mm² at LANES = 6
 SRAMs                 0.336 mm² (2 × 49,489 + 79,720 + 2 × 28,127 + 2 × 50,489 µm²)
-Core at 52%           2.91 mm², 3,814 × 764 µm at 5:1, derived by the floorplan script from the synthesized netlist
+Core                  2.91 mm², 3,814.1 × 763.6 µm at 5.00:1, 52.1% at the floorplan, frozen
 ====================  ===================================================================
 
-The outline is derived again from the first synthesis and frozen at RTL freeze. LANES (4 to 8) is set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000. The first synthesis gave far more than the estimate at every LANES (runs/lanes.rst), so LANES is 4 (L = 96 taps).
+The outline was derived from the first synthesis and frozen at RTL freeze. LANES (4 to 8) was set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000. Every LANES gave about twice the estimate (runs/lanes.rst), because the kit has no full-adder cell, so each 17x16 or 18x16 product costs 1,100 to 1,200 cells, and the tone path's products, the engine's shared multipliers and the output queues cannot be shared or cut without losing function. LANES is therefore 4 (L = 96 taps), the nearest, and the design is about 60,000 logic cells after synthesis against the 32,000 estimate. The locked limits plan 64,000 cells.

@@ -108,6 +108,8 @@ module shiso_ec_tb;
       trace_from = value * 1000.0;
       trace_to = trace_from + 20000.0;
     end
+    if ($value$plusargs("trace_until_us=%f", value))
+      trace_to = value * 1000.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     scan_mode_run = test_name == "scan_mode";
@@ -264,6 +266,7 @@ module shiso_ec_tb;
   bit force_difference;
   bit drop_first_once;
   bit extra_first_once;
+  int framing_boundary_absolute;
   int afe_current_absolute;
 
   dmt_symbol tx_queue[$];
@@ -284,6 +287,7 @@ module shiso_ec_tb;
     force_difference = 0;
     drop_first_once = 0;
     extra_first_once = 0;
+    framing_boundary_absolute = -1;
     afe_current_absolute = -1;
     afe_tx_valid = 0;
     afe_rx_valid = 0;
@@ -330,9 +334,14 @@ module shiso_ec_tb;
       afe_upcoming = line.make_symbol();
       afe_position = 0;
       afe_current_absolute = afe_current.absolute;
+      // Differences of 40000, 65535 (whose halved value saturates) and -65535
       if (force_difference) begin
         afe_current.samples[force_position] = 20000;
         afe_current.samples[force_position + 64] = -20000;
+        afe_current.samples[force_position + 20] = 32767;
+        afe_current.samples[force_position + 84] = -32768;
+        afe_current.samples[force_position + 40] = -32768;
+        afe_current.samples[force_position + 104] = 32767;
       end
     end
     if (afe_position == SYMBOL_SAMPLES - tx_lead)
@@ -343,6 +352,12 @@ module shiso_ec_tb;
     x = afe_current.samples[afe_position];
     h_x[s % HIST] = x;
     h_r[s % HIST] = line.receive(x);
+    // Receive samples at full scale five samples after the two largest differences, against
+    // the sign of their correction, so that a tap near 0.25 saturates the corrected sample
+    if (force_difference && afe_position == force_position + 25)
+      h_r[s % HIST] = -32768;
+    if (force_difference && afe_position == force_position + 45)
+      h_r[s % HIST] = 32767;
     h_symbol[s % HIST] = afe_current.number;
     h_position[s % HIST] = afe_position;
     h_absolute[s % HIST] = afe_current.absolute;
@@ -356,9 +371,12 @@ module shiso_ec_tb;
       drop_first_once = 0;
       disturb();
     end
-    if (afe_position == 500 && extra_first_once) begin
+    // The extra first falls on a receive boundary, once the bench has seen the receive symbol
+    // before it from its start
+    if (afe_position == model.cfg.offset && extra_first_once && collect_symbol >= 0) begin
       afe_tx_first = 1;
       extra_first_once = 0;
+      framing_boundary_absolute = afe_current.absolute - 1;
       disturb();
     end
     afe_tx_symbol = afe_current.number[3:0];
@@ -430,6 +448,8 @@ module shiso_ec_tb;
   int fft_delay_min;
   int fft_delay_max;
   bit fft_partial_bursts;
+  bit fft_late_next;
+  tone_burst late_burst;
 
   typedef struct {
     tone_burst burst;
@@ -445,6 +465,8 @@ module shiso_ec_tb;
     fft_delay_min = 40;
     fft_delay_max = 400;
     fft_partial_bursts = 1;
+    fft_late_next = 0;
+    late_burst = null;
     dmt_fft_valid = 0;
     dmt_fft_data = 0;
     dmt_fft_index = 0;
@@ -525,6 +547,12 @@ module shiso_ec_tb;
           collect_body[i] = 0;
     fft_body(collect_body, line.fft_scale, burst.tone_re, burst.tone_im);
     burst.ready_time = $realtime + core_period * real'($urandom_range(fft_delay_max, fft_delay_min));
+    // A late burst starts while the next receive symbol is near position 950
+    if (fft_late_next && !partial) begin
+      burst.ready_time = $realtime + 0.88 * SYMBOL_NS;
+      fft_late_next = 0;
+      late_burst = burst;
+    end
     fft_queue.push_back(burst);
   endfunction
 
@@ -732,10 +760,18 @@ module shiso_ec_tb;
     end
 
     if (last) begin
+      if ($realtime >= trace_from && $realtime < trace_to)
+        $display("trace %0.3f us: burst symbol %0d absolute %0d, %0d flagged, partial %0d late %0d x_present %0d",
+                 $realtime / 1000.0, symbol, burst.absolute, burst.flagged, burst.partial, burst.late, burst.x_present);
       if (burst.x_missing && burst.flagged != 512)
         fail($sformatf("burst of symbol %0d without its constellation has unflagged tones", symbol));
       if (burst.partial && burst.flagged != 512)
         fail($sformatf("burst of incomplete receive symbol %0d has unflagged tones", symbol));
+      // A framing error on the next sample leaves this symbol complete, so only lateness can flag tones
+      if (burst.absolute == framing_boundary_absolute && !burst.partial && burst.x_present
+          && burst.flagged > model.cfg.tone_hi - model.cfg.tone_lo + 1)
+        fail($sformatf("burst of symbol %0d, complete before a framing error at its end, has %0d flagged tones",
+                       symbol, burst.flagged));
       if (!burst.partial && burst.x_present && !burst.late && burst.flagged != 0 && burst.outputs == 512
           && checks_armed && disturbance_time < burst.collect_time)
         fail($sformatf("burst of symbol %0d flagged (%0d tones) with no gap cause", symbol, burst.flagged));
@@ -872,10 +908,12 @@ module shiso_ec_tb;
     apb_busy = 1;
   endtask
 
-  // One access. done is clear when an APB reset cut it off.
+  // One access. done is clear when an APB reset cut it off. A chained access leaves PSEL high,
+  // so that the next one, called with setup_now, has its setup phase in the very next cycle.
+  // PWDATA carries no meaning on a read, so a read drives a random value there.
   task automatic apb_access(input bit [11:0] address, input bit write, input bit [31:0] wdata, input bit [3:0] strobe,
                             output bit [31:0] rdata, output bit slverr, output bit done,
-                            input bit locked = 0, input bit setup_now = 0);
+                            input bit locked = 0, input bit setup_now = 0, input bit chain = 0);
     int waited;
     if (!locked)
       apb_lock();
@@ -885,7 +923,7 @@ module shiso_ec_tb;
     apb_penable = 0;
     apb_paddr = address;
     apb_pwrite = write;
-    apb_pwdata = wdata;
+    apb_pwdata = write ? wdata : $urandom();
     apb_pstrb = write ? strobe : 4'h0;
     @(negedge apb_clk);
     apb_penable = 1;
@@ -910,8 +948,10 @@ module shiso_ec_tb;
       end
     end
     @(negedge apb_clk);
-    apb_psel = 0;
-    apb_penable = 0;
+    if (!chain || !done) begin
+      apb_psel = 0;
+      apb_penable = 0;
+    end
     if (!locked)
       apb_busy = 0;
   endtask
@@ -1151,10 +1191,20 @@ module shiso_ec_tb;
     apb_check(ADDR_MEM_ADDR, 32'h0, "MEM_ADDR reset value");
   endtask
 
+  // The table goes in as one burst of back-to-back transfers, so each write but the first
+  // meets the core port still busy with the one before.
   task automatic load_sine();
+    bit [31:0] rdata;
+    bit slverr;
+    bit done;
     apb_write(ADDR_MEM_ADDR, SELECT_SINE << 12);
-    for (int i = 0; i < SINE_WORDS; i++)
-      apb_write(ADDR_MEM_DATA, model.sine[i]);
+    apb_lock();
+    for (int i = 0; i < SINE_WORDS; i++) begin
+      apb_access(ADDR_MEM_DATA, 1, model.sine[i], 4'hF, rdata, slverr, done, 1, i > 0, i < SINE_WORDS - 1);
+      if (!done || slverr)
+        fail($sformatf("sine_tab load, word %0d: PSLVERR %0d done %0d", i, slverr, done));
+    end
+    apb_busy = 0;
   endtask
 
   task automatic check_sine(input int ambiguous = -1, input int other_value = 0);
@@ -1167,6 +1217,42 @@ module shiso_ec_tb;
       else if (data != model.sine[i])
         fail($sformatf("sine_tab word %0d reads 0x%08h, expected 0x%08h", i, data, model.sine[i]));
     end
+  endtask
+
+  task automatic check_configuration(input string when);
+    apb_check(ADDR_CONTROL, reg_control, {"CONTROL ", when});
+    apb_check(ADDR_TONE_RANGE, reg_tone_range, {"TONE_RANGE ", when});
+    apb_check(ADDR_OFFSET, reg_offset, {"OFFSET ", when});
+    apb_check(ADDR_STEP, reg_step, {"STEP ", when});
+  endtask
+
+  task automatic read_sine_chained(input int first, input int count);
+    bit [31:0] data;
+    bit slverr;
+    bit done;
+    apb_write(ADDR_MEM_ADDR, (SELECT_SINE << 12) | first);
+    apb_lock();
+    for (int i = 0; i < count; i++) begin
+      apb_access(ADDR_MEM_DATA, 0, 0, 4'h0, data, slverr, done, 1, i > 0, i < count - 1);
+      if (!done || slverr || data != model.sine[(first + i) % SINE_WORDS])
+        fail($sformatf("back-to-back read of sine_tab word %0d: 0x%08h PSLVERR %0d done %0d, expected 0x%08h",
+                       first + i, data, slverr, done, model.sine[(first + i) % SINE_WORDS]));
+    end
+    apb_busy = 0;
+  endtask
+
+  task automatic read_echo_chained(input int first, input int count);
+    bit [31:0] data;
+    bit slverr;
+    bit done;
+    apb_lock();
+    for (int i = 0; i < count; i++) begin
+      apb_access(ADDR_MEM_DATA, 0, 0, 4'h0, data, slverr, done, 1, i > 0, i < count - 1);
+      if (!done || slverr || data != model.echo_re[first + i])
+        fail($sformatf("back-to-back read of echo_tap word %0d: 0x%08h PSLVERR %0d done %0d, model 0x%08h",
+                       first + i, data, slverr, done, model.echo_re[first + i]));
+    end
+    apb_busy = 0;
   endtask
 
   task automatic check_echo_taps(input int first, input int last);
@@ -1440,31 +1526,34 @@ module shiso_ec_tb;
       afe_reset_pulse(RESET_NS);
     end
 
-    // Core reset in successive core_clk cycles of a sample transfer
-    for (int phase = 0; phase < 27; phase += 3) begin
+    // Core reset in each core_clk cycle of a sample crossing, counted from the AFE side's write
+    // of the receive half of a pair through the pointer synchronizer to the tail FIR's take
+    for (int phase = 0; phase < 10; phase++) begin
       wait_resync();
       note($sformatf("core reset at phase %0d", phase));
       do
-        @(posedge core_clk);
-      while (!(dmt_sample_valid && dmt_sample_ready));
+        @(posedge afe_clk);
+      while (!(afe_rx_valid && afe_rx_ready));
       repeat (phase)
         @(posedge core_clk);
       core_reset_pulse(RESET_NS, 0);
     end
 
-    // All three together, then core and AFE together
-    for (int i = 0; i < 3; i++) begin
+    // All three together, core and AFE, core and APB, AFE and APB
+    for (int i = 0; i < 5; i++) begin
       wait_resync();
       note($sformatf("resets together, case %0d", i));
       #(real'($urandom_range(500)));
       disturb();
       fork
-        core_reset_pulse(RESET_NS, 0);
-        afe_reset_pulse(RESET_NS);
-        if (i < 2)
+        if (i != 4)
+          core_reset_pulse(RESET_NS, 0);
+        if (i != 3)
+          afe_reset_pulse(RESET_NS);
+        if (i != 2)
           apb_reset_pulse(RESET_NS, 0);
       join
-      if (i < 2) begin
+      if (i != 2) begin
         wait_running(0);
         write_config(256, 6, 63, 0, 7, 2, 1, 1);
         core_start();
@@ -1484,7 +1573,8 @@ module shiso_ec_tb;
     afe_clock_run = 1;
     disturb();
 
-    wait_symbols(4.0);
+    // The first burst after the gap can find both slots held by stale constellations
+    wait_symbols(5.0);
     check_traffic(2000, 1000);
 
     // APB reset in each apb_clk cycle of an indirect access, reads and rewrites of the same value
@@ -1508,6 +1598,43 @@ module shiso_ec_tb;
       write_config(256, 6, 63, 0, 7, 2, 1, 1);
       core_start();
     end
+
+    // Core reset in each apb_clk cycle of two back-to-back indirect reads. A read ends with
+    // PSLVERR or returns its word, and WORD moves on after a read that returned its word.
+    for (int phase = 0; phase < 12; phase++) begin
+      int word;
+      bit [31:0] second_data;
+      bit second_slverr;
+      bit second_done;
+      note($sformatf("core reset in cycle %0d of an indirect access", phase));
+      wait_running(1);
+      word = 100 + 9 * phase;
+      apb_write(ADDR_MEM_ADDR, (SELECT_SINE << 12) | word);
+      fork
+        begin
+          apb_lock();
+          apb_access(ADDR_MEM_DATA, 0, 0, 4'h0, data, slverr, done, 1, 0, 1);
+          apb_access(ADDR_MEM_DATA, 0, 0, 4'h0, second_data, second_slverr, second_done, 1, 1, 0);
+          apb_busy = 0;
+        end
+        begin
+          wait (apb_psel);
+          repeat (phase)
+            @(posedge apb_clk);
+          #3;
+          core_reset_pulse(RESET_NS, 0);
+        end
+      join
+      if (!done || !second_done)
+        fail("indirect read cut off by a core reset without an answer");
+      if (!slverr && data != model.sine[word])
+        fail($sformatf("indirect read of word %0d during a core reset returned 0x%08h", word, data));
+      if (!second_slverr && second_data != model.sine[word + 1]
+          && !(slverr && second_data == model.sine[word]))
+        fail($sformatf("second indirect read after word %0d (PSLVERR %0d) during a core reset returned 0x%08h",
+                       word, slverr, second_data));
+    end
+    wait_running(1);
     check_sine();
   endtask
 
@@ -1570,14 +1697,15 @@ module shiso_ec_tb;
       fail("write with PSTRB 0111 accepted");
     apb_check(ADDR_MEM_ADDR, 32'h0, "MEM_ADDR after a partial-strobe write");
 
-    // Configuration while running
+    // Configuration while running, each rejected value unlike the one held in every field
     apb_write(ADDR_OFFSET, 32'd300, 1);
     apb_write(ADDR_TONE_RANGE, 32'h3F08, 1);
-    apb_write(ADDR_STEP, 32'h0, 1);
+    apb_write(ADDR_STEP, 32'h000F_1F1F, 1);
     apb_write(ADDR_CONTROL, 32'h1, 1);
     apb_check(ADDR_CONTROL, 32'h7, "CONTROL after a rejected write");
     apb_write(ADDR_CONTROL, 32'h7);
-    apb_check(ADDR_OFFSET, 32'd256, "OFFSET after a rejected write");
+    check_configuration("after rejected writes");
+    check_configuration("read twice");
 
     // RO* and RW* need the core
     core_stop();
@@ -1659,6 +1787,23 @@ module shiso_ec_tb;
     apb_check(ADDR_MEM_DATA, model.sine[17], "sine_tab word 17");
     apb_check(ADDR_MEM_DATA, model.sine[18], "sine_tab word 18");
 
+    // MEM_WDATA_HIGH holds across other register writes and serves every echo_tap write after
+    // it. Words 2 and 3 lie outside the echo band, so no tone in flight uses them.
+    apb_write(ADDR_MEM_WDATA_HIGH, 32'h5A5A_0F0F);
+    apb_write(ADDR_MEM_ADDR, (SELECT_ECHO << 12) | 2);
+    apb_write(ADDR_MEM_DATA, 32'h0101_0101);
+    apb_write(ADDR_MEM_DATA, 32'h0202_0202);
+    apb_check(ADDR_MEM_WDATA_HIGH, 32'h5A5A_0F0F, "MEM_WDATA_HIGH after echo_tap writes");
+    model.echo_re[2] = 32'h0101_0101;
+    model.echo_im[2] = 32'h5A5A_0F0F;
+    model.echo_re[3] = 32'h0202_0202;
+    model.echo_im[3] = 32'h5A5A_0F0F;
+    check_echo_taps(2, 3);
+    apb_check(ADDR_MEM_RDATA_HIGH, 32'h5A5A_0F0F, "MEM_RDATA_HIGH after an echo_tap read");
+
+    // Back-to-back reads, each set up in the cycle after the one before completes
+    read_sine_chained(40, 12);
+
     // An access that needs the core right behind a stop request
     disturb();
     reg_control[0] = 0;
@@ -1681,12 +1826,14 @@ module shiso_ec_tb;
     apb_write(ADDR_OFFSET, 32'd513, 1);
     apb_write(ADDR_TONE_RANGE, 32'h3F05, 1);
     apb_write(ADDR_TONE_RANGE, 32'h3E3F, 1);
-    write_config(512, 63, 63, 0, 7, 2, 1, 1);
+    // Circular update alone, at CIRC_SHIFT 3
+    write_config(512, 63, 63, 3, 7, 2, 1, 0);
     core_start();
     wait_symbols(2.6);
 
+    // Tail update alone, at the largest step (TAIL_SHIFT 0)
     core_stop();
-    write_config(200, 6, 6, 0, 7, 2, 1, 1);
+    write_config(200, 6, 6, 0, 0, 2, 0, 1);
     core_start();
     wait_symbols(2.6);
 
@@ -1723,10 +1870,13 @@ module shiso_ec_tb;
     tx_ready_check = 1;
     adapt_seen = adapt_events;
 
-    // H read back after each update, APB reads of echo_tap meeting the next burst
+    // H read back after each update, APB reads of echo_tap meeting the circular update and the
+    // next burst. Words 0 to 5 lie outside the echo band, so the update does not change them.
     repeat (4) begin
+      apb_write(ADDR_MEM_ADDR, SELECT_ECHO << 12);
       wait (adapt_events > adapt_seen);
       adapt_seen = adapt_events;
+      read_echo_chained(0, 6);
       #(600.0 * core_period);
       check_echo_taps(6, 63);
       wait (fft_current != null);
@@ -1739,7 +1889,18 @@ module shiso_ec_tb;
     end
     tx_ready_check = 0;
 
-    // Late transmitter: constellations written during the echo band
+    // A burst delivered so late that its error writes meet the tail FIR's gradient window
+    // writes on grad_snap. Its echo band is flagged, and no tone may wait for the memory.
+    fft_late_next = 1;
+    wait (late_burst != null);
+    wait_symbols(1.0);
+    if (late_burst.outputs != 512 || !late_burst.late)
+      fail($sformatf("late burst of symbol %0d: %0d tones out, late %0d", late_burst.symbol,
+                     late_burst.outputs, late_burst.late));
+
+    // Late transmitter: constellations written during the echo band. The stop falls inside a
+    // burst, whose remaining tones then break the sequence after the restart.
+    wait (fft_current != null && fft_tone >= 100);
     core_stop();
     write_config(256, 6, 40, 0, 7, 2, 1, 1);
     tx_late_mode = 1;

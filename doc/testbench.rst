@@ -1,0 +1,278 @@
+Shiso-EC testbench
+==================
+
+The self-checking testbench drives every port of ``shiso_ec`` from models of its neighbours and compares each corrected sample, each cleaned tone and each tap read back over APB with the reference model (``model/shiso_ec_model.sv``), bit for bit. It was written from :doc:`specification` and :doc:`interface`. The bench is ``tb/shiso_ec_tb.sv`` (module ``shiso_ec_tb``) with the line and FFT models in ``tb/shiso_ec_tb_pkg.sv``. Sign-off builds it with Verilator and runs it once for each ``+test=NAME`` entry of ``design.json``.
+
+How the bench is built
+----------------------
+
+The stimulus comes from four models of the block's neighbours.
+
+- The line model makes upstream DMT symbols with random 16-QAM points on tones 6 to 63, forms their samples by inverse DFT with a 64-sample cyclic prefix, and passes them through a fixed 128-tap echo path. Five downstream tones and a little noise are added to give the receive samples.
+- The AFE model offers one sample pair every eight afe_clk cycles. The receive sample follows its transmit sample by a random phase of 0 to 7 afe_clk cycles, drawn again at each stop and AFE reset. On request it drops ``afe_tx_first`` at position 0 or adds one on a receive boundary (framing errors). The bench can also stop afe_clk.
+- The transmitter sends X(n) on ``tx_tone_*`` a set number of samples ahead of transmit symbol n (300, or 24 in ``test=collisions``), or, in its late mode, only while an echo band is passing.
+- The FFT model collects the corrected samples of every receive symbol that the bench saw whole, takes their FFT and delivers the burst 40 to 400 core cycles after its last sample. A symbol cut by a gap still gives a burst, from zeros, which the block must flag.
+
+The APB master makes single transfers, and chained transfers in which each setup phase follows the previous access phase with no idle cycle. A read drives a random PWDATA, since PWDATA means nothing on a read.
+
+Three scoreboards check the outputs.
+
+- The sample scoreboard pairs each ``dmt_sample_*`` transfer with the AFE pair that it came from, lets the model compute y(s) for every unflagged sample and compares it. It also checks the gap flag: it may not clear inside a receive symbol, may not sit on a receive boundary, may not appear without a gap cause in the 2.4 symbols before it, and a lost sample must be flagged.
+- The tone scoreboard compares every unflagged tone with the model's Z(k), and checks index, symbol and ``last``. Every tone of a burst must be flagged when its receive symbol was cut by a gap or its constellation did not arrive. After tone TONE_HI of a burst without a flagged echo-band tone it runs the model's LMS update, so the model adapts exactly when the block should.
+- Memory and register checks read echo_tap, tail_coef and sine_tab back over APB and compare them with the model, and read COUNTS and UPDATE_CYCLES.
+
+In every run the bench also checks that no ready or valid of a domain is high while that domain's reset port is asserted, measures the tone and sample latencies (``FIGURE tone_latency``, ``FIGURE sample_latency``), fails an APB access that waits more than 20,000 cycles, and stops at a watchdog of 40 symbols. A run passes when its last line is ``BENCH PASS``. The RTL's own assertions (the synthesizer's error buffer and output queue) fail a run too.
+
+Every run but ``test=scan_mode`` starts with the same power-up. All three resets are asserted together, released once, asserted again, and released in the order core, AFE, APB with random gaps of up to 40 ns. The bench then checks the registers' reset values, writes the configuration, sets RUN and loads the sine table as one chain of 256 back-to-back MEM_DATA writes.
+
+Runs
+----
+
+The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 10 8
+
+   * - Run
+     - What it does and checks
+     - Simulated
+     - CPU
+   * - ``test=workload``
+     - OFFSET 256, tones 6 to 63, both adaptations on. Two clusters of 11 core stops (0.5 to 4 µs) and 11 afe_clk stops (1.2 to 4 µs), then a core stop of 3.2 symbols that leaves stale constellations in both tx_const slots. The residual echo on the echo band must fall by 6 dB. The final taps are read back with adaptation off and compared with the model, and at least 8,000 samples and 4,000 tones must have been checked. Prints ``update_cycles``, ``core_restarts`` (24) and ``afe_restarts`` (22), and fails below 20 of either.
+     - 5.98 ms
+     - 5.39 s
+   * - ``test=throughput +core_ns=8.387``
+     - core_clk at 8.387 ns, so that the AFE gives exactly one sample per 27 core cycles. Over 1,100 samples from the first exact receive boundary no gap may be counted, no AFE sample dropped and no sample take more than 60 cycles. Prints ``sample_cycles`` (26.996).
+     - 0.75 ms
+     - 0.63 s
+   * - ``test=core_reset``
+     - Two core resets alone (200 and 260 ns) in mid-traffic, each with a tone on ``dmt_fft_*`` and a constellation on ``tx_tone_*`` waiting in the first cycle after the reset. The core must start again by itself, and echo_tap, tail_coef and COUNTS must read as cleared.
+     - 2.07 ms
+     - 1.67 s
+   * - ``test=afe_reset``
+     - Two AFE resets alone (200 and 250 ns) in mid-traffic, each with a sample pair waiting in the first cycle after the reset. The echo taps must be kept, and each reset counted as a gap.
+     - 1.86 ms
+     - 1.34 s
+   * - ``test=apb_reset``
+     - An APB reset alone (200 ns) in mid-traffic, with an ID read in the first cycle after it. The registers must read their reset values, the core must stop and keep its taps, and the next start must copy the new register values. Then an APB reset during an indirect sine_tab write of a different value, after which the word must hold either value.
+     - 1.89 ms
+     - 1.37 s
+   * - ``test=min_resets``
+     - Every reset at the specification's minimum of 120 ns, power-up included: an AFE reset in each of the eight afe_clk cycles of a sample slot, a core reset in each of ten core_clk cycles from the AFE's write of a receive sample to the tail FIR's take, the three resets together twice and each pair once, an AFE reset while afe_clk is stopped, an APB reset in each of twelve apb_clk cycles of an indirect read or write, and a core reset in each of twelve apb_clk cycles of two back-to-back indirect reads. An interrupted read must end with PSLVERR or return its word, and the sine table must be whole at the end.
+     - 7.21 ms
+     - 5.41 s
+   * - ``test=overflow``
+     - The sample output is stalled for 16 samples, twice, until both AFE FIFOs overflow, and each overflow must be counted as a gap. Then a missing ``afe_tx_first`` at transmit position 0, and an extra one on a receive boundary: the receive symbol that ends just before it stays complete, so its burst may have flagged tones only in the echo band (late tones).
+     - 2.51 ms
+     - 2.97 s
+   * - ``test=apb``
+     - Register rules with ``dmt_tone_ready`` toggling at random: unmapped addresses, a partial PSTRB, configuration writes while running (every register must read back unchanged, twice), RO* and RW* registers while stopped, field limits and reserved bits, a write to ID, STATUS during a core and an AFE reset, auto-increment and wrap of MEM_ADDR, MEM_WDATA_HIGH kept across other writes and used by two echo_tap writes, twelve back-to-back sine_tab reads, and an RW* read right behind a stop request.
+     - 0.67 ms
+     - 0.79 s
+   * - ``test=limits``
+     - OFFSET at 31 (the lowest), 512, 200 and 300, with single-tone echo bands at 63 and at 6. The circular update runs alone at CIRC_SHIFT 3 and the tail update alone at TAIL_SHIFT 0. In the last part every tail tap is loaded over APB with tap 5 near 0.25, and each transmit symbol carries differences of 40,000, 65,535 (whose halved value saturates in grad_snap) and −65,535, with full-scale receive samples that saturate the corrected sample both ways.
+     - 3.35 ms
+     - 2.64 s
+   * - ``test=collisions``
+     - OFFSET 512 with the transmitter 24 samples ahead of ``afe_tx_first``, with ``dmt_tone_ready`` held high and every tone held to a latency of 8 cycles. After each of four adapted bursts six back-to-back echo_tap reads meet the circular update, H is read back and compared, and six more reads meet the next burst. One burst is then delivered 0.88 symbol late, so that its error writes meet the tail FIR's window writes on grad_snap. A core stop falls inside a burst, and the transmitter then writes constellations only while an echo band is passing.
+     - 3.12 ms
+     - 2.51 s
+   * - ``test=scan_mode``
+     - test_mode 1 with scan_en 0 and afe_clk still: every domain must run on scan_clk, the core must start and the flush must finish.
+     - 2 µs
+     - 0.00 s
+
+Where each bench runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Bench
+     - RTL
+     - Synthesized netlist
+     - Final netlist
+   * - Sign-off bench, all eleven runs
+     - sign-off ``bench``, ``coverage`` and ``mutants`` (``make bench``, ``make coverage``, ``make mutants``, CI)
+     - sign-off ``gatesim``, from three random starts and from all ones
+     - sign-off ``gatesim``, from three random starts and from all ones
+   * - Stop-restart bench (``tests/stop_restart_tb.sv``)
+     - ``make test-stop-restart`` (Icarus)
+     - not run
+     - ``make test-stop-restart-netlist`` (Icarus, flop outputs delayed 0.1 ns)
+   * - Four-state check (``tests/xprop_tb.sv``)
+     - ``make test-xprop`` (Icarus)
+     - not run
+     - not run
+
+Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. We ran gatesim again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists come from the RTL before commit ece66bb, so gatesim has not yet run on a netlist of the current RTL.
+
+The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. In the project's own checks of the release run it passed on the RTL and on the final netlist, with 50.0% as the shortest high and low phase on both.
+
+Resets and the sustained workload
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Case
+     - Where
+     - RTL
+     - Final netlist
+   * - Each reset alone, in mid-traffic
+     - ``test=core_reset``, ``test=afe_reset``, ``test=apb_reset``
+     - yes
+     - yes (gatesim)
+   * - An access in the first cycle after each reset ends
+     - ``test=core_reset`` (a tone and a constellation), ``test=afe_reset`` (a sample pair), ``test=apb_reset`` (an ID read)
+     - yes
+     - yes (gatesim)
+   * - Each reset at its minimum length (120 ns), alone
+     - ``test=min_resets``
+     - yes
+     - yes (gatesim)
+   * - The resets together at minimum length
+     - ``test=min_resets``: all three twice and each pair once, and the power-up of the same run
+     - yes
+     - yes (gatesim)
+   * - From a random start state
+     - power-up of every run in gatesim, from three random starts and from all ones
+     - no, see below
+     - yes (gatesim)
+   * - In each cycle of a transfer between clocks
+     - ``test=min_resets``: AFE reset in each afe_clk cycle of a sample slot, core reset in each core_clk cycle of a sample crossing, APB reset and core reset in each apb_clk cycle of an indirect access
+     - yes
+     - yes (gatesim)
+   * - Sustained workload, at least 20 stops and restarts of each clock, no mismatch outside flagged gaps
+     - ``test=workload``
+     - yes
+     - yes (gatesim)
+   * - Gated-clock phases at least 45% of a period
+     - stop-restart bench
+     - yes
+     - yes
+
+A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. We ran ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` once by hand on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep places a reset in each cycle of the flush handshake or of a STATUS bit's crossing.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The release run (runs/12_release.rst) left nine survivors, and one mutant in each draw was set aside by sign-off's rule (14 and 105, a clock gate's test pin and an SRAM pin while idle). We read each survivor against the specification and either added a test or found that it cannot change an output.
+
+The mutant run (``build/tests_dev/mutants``, 551 s on four CPUs) used this bench and the RTL of commit ece66bb, then still uncommitted and differing from it in one comment. Commit ece66bb turned the lane's tap arrays into packed vectors and took the east start token from the first tap select. Those edits removed the register behind release mutant 101 (``east_start_out``, caught then), so the control mutants from 101 on are numbered one lower and a new one, 110, is drawn.
+
+===============  ========================  ==========================
+Draw             Release run               This bench, RTL of ece66bb
+===============  ========================  ==========================
+All modules      26 of 30 caught (86.7%)   26 of 30 caught (86.7%)
+Control logic    15 of 20 caught (75%)     19 of 20 caught (95%)
+===============  ========================  ==========================
+
+In both runs mutant 5 (``resync_pending`` never reset) was proved equivalent by sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 44 10
+
+   * - Release number
+     - Draw
+     - Mutation
+     - Disposition
+     - Now
+   * - 18
+     - all
+     - ``operand_first`` of lane 3 is never reset (``rtl/fir_lane.sv``)
+     - Cannot change an output. A core reset closes the root gate, so a stale value passes at the first gated edge after the reset only into ``product_first``, which clears the accumulator of a lane that holds no sample (none arrives before the flush and the resynchronization at the next ``afe_tx_first``), and each sample's own first product clears it again.
+     - survives
+   * - 23
+     - all
+     - ``chain_add`` of lane 3 stuck at 0
+     - Cannot change an output. Lane 3 is the west end of the sum chain and its sum input is tied to zero. In its chain cycle the product register holds the product of the idle cycle after tap 23, which is zero because the issue pacing keeps tokens at least 25 cycles apart, so the lane adds zero either way.
+     - survives
+   * - 29
+     - all
+     - ``chain_upper`` of lane 3 stuck at 0
+     - Cannot change an output, for the reason given for 23: one cycle later the upper half adds the upper bits of that zero product instead of the zero sum input.
+     - survives
+   * - 30
+     - all
+     - ``AFE_WAIT`` becomes ``AFE_HALT`` while the AFE side sees the core in reset (``rtl/afe_bridge.sv``)
+     - Cannot change an output. The two states differ only in ``overflow_flag``, and both are left only through ``AFE_FLUSH``. The flag falls on the same afe_clk edge that raises the flush acknowledge, both cross through two-stage ``bit_sync``, and the core reads the flag only in ``CORE_RELEASE`` and ``CORE_RUN``, which it reaches only after it has seen the acknowledge. By then the flag reads zero.
+     - survives
+   * - 93
+     - control
+     - the enable of the ``acc_select`` copy inverted (``rtl/apb_core_port.sv``)
+     - Cannot change an output. ``hold_select`` changes only on the apb_clk edge that raises the request and then holds until the core has answered and dropped busy. The two-stage request synchronizer lets the mutant register take the new value at least one edge before the capture edge, and it keeps that value through the access, so each access sees the same select.
+     - survives
+   * - 94
+     - control
+     - CIRC_SHIFT written whenever a transfer to STEP is not a local write (``rtl/apb_bank.sv``)
+     - Killed by ``test=apb``. A STEP write while running, unlike the held value in every field, must end with PSLVERR and change nothing, and every configuration register is read back twice after it. Reads drive a random PWDATA, so a register that takes PWDATA on a read also shows.
+     - caught, ``test=apb``
+   * - 98
+     - control
+     - TAIL_SHIFT written on every transfer to STEP
+     - Killed by ``test=apb``, as 94.
+     - caught, ``test=apb``
+   * - 99
+     - control
+     - ``WAIT_FREE`` moves to ``WAIT_DONE`` without raising the request
+     - Killed by back-to-back RW* transfers. The sine table is loaded as one chain of 256 MEM_DATA writes in every run, and ``test=apb`` reads twelve sine_tab words back to back. A transfer set up in the cycle after the one before completes finds the core port still busy, for one or two cycles. With the mutant the second cycle takes the bank to ``WAIT_DONE`` with no request, and the transfer hangs.
+     - hung, ``test=apb``
+   * - 103
+     - control
+     - MEM_WDATA_HIGH written by every local register write
+     - Killed by ``test=apb``. MEM_WDATA_HIGH is written before MEM_ADDR, then two echo_tap words are written with it. Both words and the register are read back.
+     - caught as 102, ``test=apb``
+
+Mutants 14 (a load gate's test pin) and 105 (now 104, ``window_write_q`` with no request) are still set aside by sign-off's rule, and the new control mutant 110 (``afe_in_reset`` inverted) is caught by ``test=afe_reset``.
+
+Coverage
+--------
+
+The coverage run at commit ece66bb with this bench (``build/tests_dev/coverage``) reached 99.66% of lines (1460 of 1465) and 99.54% of branches (655 of 658), against 98.11% and 97.26% in the release run. The tests added for this are listed below with the branches they reach. Line numbers are those of the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Branch, now reached
+     - Test
+   * - ``rtl/apb_bank.sv:308``, ``:312`` (else), ``:324``: an RW* transfer ended by a core reset while it waits for a free port, waits a second cycle for it, or waits for the answer
+     - ``test=min_resets``, core reset in each apb_clk cycle of two back-to-back indirect reads, and the back-to-back transfers of every run
+   * - ``rtl/synthesizer.sv:799``, ``:805``: the second entry of the error write buffer
+     - ``test=collisions``, the burst delivered into the gradient window
+   * - ``rtl/synthesizer.sv:472`` (else): a tone that breaks the index sequence
+     - ``test=collisions``, the core stop inside a burst. The release run reached it only by the chance timing of a stop.
+   * - ``rtl/tail_fir.sv:226``, ``:232`` (else): a framing error and the gap that follows it right after the last sample of a receive symbol
+     - ``test=overflow``, the extra ``afe_tx_first`` on a receive boundary
+   * - ``rtl/tail_fir.sv:353``: d' saturated
+     - ``test=limits``, a transmit difference of 65,535
+   * - ``rtl/tail_fir.sv:505``, ``:507``: corrected sample saturated high and low
+     - ``test=limits``, full-scale receive samples against a tap near 0.25
+   * - ``rtl/update_engine.sv:646``, ``:670`` (else): tail update alone, circular update alone
+     - ``test=limits``
+   * - ``rtl/update_engine.sv:876``, ``:877``: CIRC_SHIFT above 0, TAIL_SHIFT of 0
+     - ``test=limits``
+   * - ``rtl/update_engine.sv:910``: a circular update result held while an APB read has echo_tap
+     - ``test=collisions``, back-to-back echo_tap reads during the circular update
+
+The three branches that remain cannot be reached by any input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Not reached
+     - Reason
+   * - ``rtl/afe_bridge.sv:134-135``, overflow in ``AFE_HUNT``
+     - Both FIFOs are empty in ``AFE_HUNT``. The flush has just cleared them, the AFE side sees the cleared read pointers no later than the end of the request, and the one pair written in ``AFE_HUNT`` moves the state to ``AFE_RUN`` in the same cycle. A ready is therefore never low in ``AFE_HUNT``, and an overflow needs a low ready.
+   * - ``rtl/apb_bank.sv:399``, ``default`` of the register write case
+     - A local write reaches the case only for a mapped, writable register without a local error, and the case lists all six such registers. ID, STATUS, UPDATE_CYCLES, COUNTS and MEM_RDATA_HIGH are read-only, MEM_DATA needs the core, and every other index is unmapped.
+   * - ``rtl/run_control.sv:187-188``, ``default`` of the state case
+     - The state register is only ever given the seven named codes, so code 7 never occurs. The arm returns the sequence to ``STOPPED`` if it did.
+
+Sign-off leaves out 8 points that it finds in constant functions or in code that constants switch off. Among the points that show no count in the same run and are not in its list are both saturation arms of ``saturate`` in ``rtl/synthesizer.sv`` and of ``saturate_32`` and ``saturate_16`` in ``rtl/update_engine.sv``. We have not checked by other means whether the runs reach them.
