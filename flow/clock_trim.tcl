@@ -46,53 +46,67 @@ if {$mean > $target + 0.05} {
 }
 
 # PADS
-# Each step puts in the largest cell that does not overshoot the target by more than the tolerance. The
-# new nets are short and have no parasitics yet, so each step reads a little early.
+# Each step tries every cell and keeps the one that brings the mean nearest the target, while that is
+# nearer than before. The new nets are short and have no parasitics yet, so each step reads a little early.
 set port_bterm [$block findBTerm core_clk]
 set port_net [$port_bterm getNet]
 set box [[lindex [$port_bterm getBPins] 0] getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [[$block getCoreArea] yMin]
-set tolerance 0.02
 set pads {}
 set changed [list $port_net]
-global_route -start_incremental
-while {$mean < $target - $tolerance && [llength $pads] < 20} {
-  set placed 0
-  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_16} {
-    set name clock_pad_[llength $pads]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    foreach iterm $loads {
+
+proc ::trim_insert {master name net x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect $out
     }
-    [$cell findITerm A] connect $port_net
-    [$cell findITerm X] connect $net
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set trial [::trim_mean]
-    if {$trial <= $target + $tolerance} {
-      lappend pads $cell
-      lappend changed $net
-      set mean $trial
-      set port_net $net
-      set placed 1
-      puts [format "clock_trim: %s %s, mean %.3f ns" $name $master $mean]
-      break
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
   }
-  if {!$placed} break
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc ::trim_remove {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+global_route -start_incremental
+while {[llength $pads] < 20} {
+  set name clock_pad_[llength $pads]
+  set best ""
+  set best_mean $mean
+  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} {
+    set cell [::trim_insert $master $name $port_net $x $y]
+    set trial [::trim_mean]
+    ::trim_remove $cell
+    if {abs($trial - $target) < abs($best_mean - $target)} {
+      set best $master
+      set best_mean $trial
+    }
+  }
+  if {$best eq ""} break
+  set cell [::trim_insert $best $name $port_net $x $y]
+  lappend pads $cell
+  set port_net [[$cell findITerm X] getNet]
+  lappend changed $port_net
+  set mean [::trim_mean]
+  puts [format "clock_trim: %s %s, mean %.3f ns" $name $best $mean]
 }
 puts "clock_trim: [llength $pads] delay cells after the core_clk pin"
 
