@@ -87,7 +87,19 @@ while {[llength $work] > 0} {
     }
   }
 }
-set held_cells [lsort -unique $held_cells]
+# Gates and muxes stay free, since their enables and selects are data that repair may buffer, and
+# their outputs are held nets.
+set cells {}
+foreach inst [lsort -unique $held_cells] {
+  set clock_only 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![info exists seen([[$iterm getNet] getId])]} {
+      set clock_only 0
+    }
+  }
+  if {$clock_only} { lappend cells $inst }
+}
+set held_cells $cells
 foreach net $held_nets { $net setDoNotTouch 1 }
 foreach inst $held_cells { $inst setDoNotTouch 1 }
 puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells held"
