@@ -122,14 +122,12 @@ detailed_placement
 check_placement -verbose
 puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
 
+
 # ROUTING
+# The detailed route of the round runs in a session of its own from the saved guides (flow/eco_route.tcl).
+# Handed the incremental global route in this session, the router met straight pieces from the new
+# buffers' pins at the ports and SRAM edges and stopped (DRT-1010).
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$mode.rpt -or_seed 7 -verbose 1
-if {$mode eq "shift"} {
-  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-}
-global_connect
-check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
