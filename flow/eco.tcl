@@ -122,6 +122,40 @@ detailed_placement
 check_placement -verbose
 puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
 
+# PIN EXTENSIONS
+# The flow's router ends a wire at a port or an SRAM pin with an extended point after a short jog, and
+# read back from the database the router takes the jog's corner out and refuses the diagonal that is
+# left (DRT-1010). Every such wire is taken off and its net touched, so that the incremental route takes
+# it again.
+set dec [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} continue
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set edge 1 }
+  }
+  if {!$edge} continue
+  $dec begin $wire
+  set found 0
+  while {1} {
+    set op [$dec next]
+    if {$op == 12} break
+    if {$op == 5} { set found 1 ; break }
+  }
+  if {!$found} continue
+  odb::dbWire_destroy $wire
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+  incr extended
+}
+puts "eco: $extended wires with extended pin ends taken off"
 
 # ROUTING
 # The detailed route of the round runs in a session of its own from the saved guides (flow/eco_route.tcl).
