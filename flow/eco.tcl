@@ -126,7 +126,7 @@ puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
 # The flow's router ends a wire at a port or an SRAM pin with an extended point after a short jog, and
 # read back from the database the router takes the jog's corner out and refuses the diagonal that is
 # left (DRT-1010). Every such wire is taken off and its net touched, so that the incremental route takes
-# it again.
+# it again. A held clock net is only routed again, never buffered.
 set dec [odb::dbWireDecoder]
 set extended 0
 foreach net [$block getNets] {
@@ -145,6 +145,8 @@ foreach net [$block getNets] {
     if {$op == 5} { set found 1 ; break }
   }
   if {!$found} continue
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   odb::dbWire_destroy $wire
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -153,6 +155,7 @@ foreach net [$block getNets] {
       break
     }
   }
+  $net setDoNotTouch $held
   incr extended
 }
 puts "eco: $extended wires with extended pin ends taken off"
