@@ -150,8 +150,12 @@ foreach net [$block getNets] {
   odb::dbWire_destroy $wire
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
+      set cell [$iterm getInst]
+      set cell_held [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $cell setDoNotTouch $cell_held
       break
     }
   }
