@@ -165,10 +165,23 @@ foreach net [$block getNets] {
 puts "eco: $extended wires with extended pin ends taken off"
 
 # ROUTING
-# The detailed route of the round runs in a session of its own from the saved guides (flow/eco_route.tcl).
-# Handed the incremental global route in this session, the router met straight pieces from the new
-# buffers' pins at the ports and SRAM edges and stopped (DRT-1010).
 global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$mode.rpt -or_seed 7 -verbose 1
+
+# ANTENNAS
+# The last round repairs antennas in the same session, since a router started afresh on the database
+# routes every net again (669,634 violations after its first pass, against 17,958 in the flow's route).
+if {$mode eq "shift"} {
+  set round 0
+  while {$round < 3 && [repair_antennas]} {
+    detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_antenna.rpt -or_seed 7 -verbose 1
+    incr round
+  }
+  check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+}
+global_connect
+check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min

@@ -93,7 +93,7 @@ place-timing: place
 # flow's report and GDS as the variant eco, and the final layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
 # The rounds' detailed routing takes most of their time, and nothing else runs beside them.
 ECO_THREADS = 14
 ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
@@ -109,17 +109,13 @@ eco: final
 	else \
 	  rm -f $(FLOW_STAMPS)/eco && \
 	  flow/extract.sh $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_base && \
-	  ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_func_grt.odb ECO_MODE=func \
+	  ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_func.odb ECO_MODE=func \
 	    ECO_SPEF=$(ECO_RESULTS)/6_final_base ECO_SDC=constraints/shiso_ec_func.sdc FLOW_SCAN_ENABLE_FREE=1 \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func_grt.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_func.odb ECO_MODE=func \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_route.tcl > $(ECO_LOGS)/6_0_eco_func_route.log 2>&1 && \
 	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_func.odb $(ECO_RESULTS)/6_0_eco_func && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift_grt.odb ECO_MODE=shift \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=shift \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_grt.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=shift \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_route.tcl > $(ECO_LOGS)/6_0_eco_shift_route.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
 	  $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
