@@ -8,21 +8,15 @@ set block [ord::get_db_block]
 set work $::env(RESULTS_DIR)/clock_trim
 file mkdir $work
 
+# The extraction runs in a session of its own on a copy of the database, because extract_parasitics drops
+# the router's patches from the wires it reads (16,291 Metal2 minimum-area markers when it ran here).
+set ::trim_script [file join [file dirname [info script]] extract.sh]
 proc ::trim_extract {work} {
-  set tech [ord::get_db_tech]
-  set saved {}
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    lappend saved $layer [[$tech findLayer $layer] getResistance]
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $work/trim.spef
-  foreach {layer ohms} $saved { [$tech findLayer $layer] setResistance $ohms }
-  exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $work/trim.spef > $work/trim_slow.spef
-  exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 0.88 PF/} $work/trim.spef > $work/trim_fast.spef
-  read_spef -corner slow $work/trim_slow.spef
-  read_spef -corner fast $work/trim_fast.spef
+  write_db $work/trim.odb
+  exec $::trim_script $work/trim.odb $work/trim
+  file delete $work/trim.odb
+  read_spef -corner slow $work/trim.slow.spef
+  read_spef -corner fast $work/trim.fast.spef
 }
 
 proc ::trim_mean {} {
@@ -119,8 +113,6 @@ if {[llength $pads] > 0} {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  ::trim_extract $work
-  puts [format "clock_trim: core_clk mean %.3f ns after routing the delay cells" [::trim_mean]]
 } else {
   global_route -end_incremental
 }
