@@ -165,7 +165,9 @@ foreach net [$block getNets] {
 puts "eco: $extended wires with extended pin ends taken off"
 
 # ROUTING
-global_route -end_incremental
+# The shift round's incremental global route ended with congestion (GRT-0116) after its hold buffers at
+# the APB inputs, with or without the pin ends above, and the detailed route cleared it.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$mode.rpt -or_seed 7 -verbose 1
 
 # ANTENNAS
