@@ -19,8 +19,10 @@ afe_clk and apb_clk are asynchronous to core_clk and to each other, and the bloc
 
 Each domain has an active-low reset port (``core_rst_n`` at the middle of the south edge, ``afe_rst_n`` on the north edge and ``apb_rst_n`` on the west edge). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. It must stay low for at least 120 ns. The release is taken only while the domain's clock runs, so a reset asserted while its clock is stopped takes effect at once and ends two clock edges after the clock returns. At power-up all three are asserted together. In shift mode each reset goes straight from its port to the registers.
 
-Pins
-----
+Outline and pins
+----------------
+
+The block is a 3,837.24 x 786.24 um die with a 3,814.1 x 763.6 um core (5.00:1). The outline and every pin position are frozen: each pin stays on the layer, at the centre and with the size that were handed over with the pin orders (``flow/pin_positions.tcl``).
 
 ===============  ===========================================================================
 Edge             Ports
@@ -31,7 +33,7 @@ West             ``apb_clk``, ``apb_rst_n``, ``apb_p*``, ``scan_clk``, ``test_mo
                  ``scan_in[15:0]``, ``scan_out[15:0]``
 ===============  ===========================================================================
 
-Pins are on Metal2 and Metal3. The order along each edge is produced by the flow and handed over with the views below.
+Pins are on Metal2 and Metal3. The order along the north and south edges is in ``constraints/pins_north.txt`` and ``constraints/pins_south.txt``, held to the final layout by ``make check-pin-order``.
 
 Port budgets
 ------------

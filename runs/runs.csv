@@ -15,3 +15,9 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 11_clock_tree_O,db84f00,4_cts (placement estimate),,,,,,,
 12_release_base,db84f00,6_final base (GDS; sign-off stopped in DRC),-0.247,-1.208,-0.163 (shift slow),0,,1736379,
 12_release_eco,4830077,6_final eco (GDS; full sign-off),0.023,0.00,-0.142 (shift fast),0,0,1740610,79579
+13_first_try,2827f0c + working tree,5_1_grt (GRT repair),0.05,,0.052 (margin 0.08),0,,,80126
+13_second_try,2827f0c + working tree,5_1_grt (GRT repair),0.001,,0.080,0,,,
+13_third_try_lane_fences,2827f0c + working tree,3_5_place_dp (failed: DPL-0033),,,,,,,
+15_closing_base,1a90636 to 865dbf8,6_final base (GDS; routed trim; sign-off routing and rtl only),,,,0,0,,
+15_closing_eco_func,abe2e55,6_0_eco_func (ECO functional round; estimate on sign-off's extraction),0.11,,0.03,,0,,
+15_closing_eco_shift,abe2e55,shift round stopped in antenna repair (DRT-0352),,,0.05 (shift margin),,,,
