@@ -126,7 +126,8 @@ puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
 # The flow's router ends a wire at a port or an SRAM pin with an extended point after a short jog, and
 # read back from the database the router takes the jog's corner out and refuses the diagonal that is
 # left (DRT-1010). Every such wire is taken off and its net touched, so that the incremental route takes
-# it again. A held clock net is only routed again, never buffered.
+# it again. A held clock net is only routed again, never buffered. The refused wires were seen on a layout
+# whose patches an extraction in the route stage had dropped, and that was probably their cause.
 set dec [odb::dbWireDecoder]
 set extended 0
 foreach net [$block getNets] {
@@ -170,16 +171,7 @@ puts "eco: $extended wires with extended pin ends taken off"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$mode.rpt -or_seed 7 -verbose 1
 
-# ANTENNAS
-# The last round repairs antennas in the same session, since a router started afresh on the database
-# routes every net again (669,634 violations after its first pass, against 17,958 in the flow's route).
 if {$mode eq "shift"} {
-  set round 0
-  while {$round < 3 && [repair_antennas]} {
-    detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_antenna.rpt -or_seed 7 -verbose 1
-    incr round
-  }
-  check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 }
 global_connect

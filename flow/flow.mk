@@ -88,12 +88,12 @@ place-timing: place
 	  openroad -no_init -threads 8 -exit scripts/report_placed_timing.tcl
 
 # ECO
-# Scripted rounds on the routed database: functional repair, then shift hold repair with antenna repair,
-# each with its incremental routing and each timed on the layout extracted as sign-off extracts it. Then the
+# Scripted rounds on the routed database: functional repair, shift hold repair and antenna repair, each
+# with its routing, and the first two timed on the layout extracted as sign-off extracts it. Then the
 # flow's report and GDS as the variant eco, and the final layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
-ECO_INPUTS = flow/eco.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
 # The rounds' detailed routing takes most of their time, and nothing else runs beside them.
 ECO_THREADS = 14
 ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
@@ -113,9 +113,11 @@ eco: final
 	    ECO_SPEF=$(ECO_RESULTS)/6_final_base ECO_SDC=constraints/shiso_ec_func.sdc FLOW_SCAN_ENABLE_FREE=1 \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1 && \
 	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_func.odb $(ECO_RESULTS)/6_0_eco_func && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=shift \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_MODE=shift \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
 	  $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
