@@ -15,7 +15,22 @@ apb_clk     50 MHz      west            system bus
 scan_clk    25 MHz      west            shift mode only
 ==========  ==========  ==============  ==========================================================
 
-afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The routed layout of the release run reads a mean of 2.74 ns, with the registers between 2.40 and 3.02 ns (flow extraction, runs/12_release.rst). The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
+afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
+
+The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The closing layout measures as follows with sign-off's extraction (``make clock-report``, runs/15_closing_layout.rst). The core_clk figures miss the specification and are listed as open in the README.
+
+==========  ======  ===========  ===========  ===========  ==========
+Clock       Corner  Earliest     Mean         Latest       Skew
+==========  ======  ===========  ===========  ===========  ==========
+core_clk    slow    2.361 ns     2.788 ns     3.030 ns     0.669 ns
+core_clk    fast    1.074 ns     1.227 ns     1.331 ns     0.257 ns
+afe_clk     slow    0.939 ns     0.958 ns     0.984 ns     0.046 ns
+afe_clk     fast    0.390 ns     0.408 ns     0.432 ns     0.042 ns
+apb_clk     slow    0.811 ns     0.820 ns     0.836 ns     0.025 ns
+apb_clk     fast    0.343 ns     0.349 ns     0.358 ns     0.014 ns
+==========  ======  ===========  ===========  ===========  ==========
+
+The hand-off SDC files give each port's reference arrival as a number for each corner, so a top that balances to them reads the same budgets as the block.
 
 Each domain has an active-low reset port (``core_rst_n`` at the middle of the south edge, ``afe_rst_n`` on the north edge and ``apb_rst_n`` on the west edge). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. It must stay low for at least 120 ns. The release is taken only while the domain's clock runs, so a reset asserted while its clock is stopped takes effect at once and ends two clock edges after the clock returns. At power-up all three are asserted together. In shift mode each reset goes straight from its port to the registers.
 
@@ -123,7 +138,9 @@ In shift mode (``test_mode`` 1, ``scan_en`` 1) scan_clk drives all three domains
 Power
 -----
 
-The block's supply pins are TopMetal1 straps across the strip. It uses no TopMetal2, which is left to the chip. Inside the block the grid has Metal1 rails and Metal5 straps, and its static IR drop is at most 3% on each rail. The chip's own drop up to the TopMetal1 pins adds to this.
+The block's supply pins are VDD and VSS straps on TopMetal1 across the strip (51 and 52 pin shapes). Inside the block the grid has Metal1 rails and Metal5 straps, with Metal5 crossing the SRAMs' Metal4 supply pins. The block uses no TopMetal2, which is left to the chip.
+
+The specification allows 3% static IR drop on each rail from the chip's supply to the cells. The block's own share, measured from its TopMetal1 pins with every pin shape held at the ideal supply, is 0.108% on VDD (1.3 mV) and 0.086% on VSS (1.0 mV) with the workload's activity at the typical corner, 47.6 mW in all (sign-off's ir and power on the closing layout). That leaves about 2.89% on VDD and 2.91% on VSS for the chip's grid up to those pins. Since the block was fed at every pin shape, the figure is an estimate; a pin that the chip does not reach shifts current to its neighbours.
 
 Hand-off views
 --------------

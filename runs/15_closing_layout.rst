@@ -45,3 +45,38 @@ Latency trim
 ------------
 
 On the rehearsal the routed core_clk mean was 2.554 ns before the trim and 2.669 ns after one ``sg13g2_buf_2``. On the closing layout's first route it was 2.640 ns, and the trim's best cell, a ``sg13g2_buf_2``, read 2.738 ns before and 2.753 ns after its nets were routed, since the new nets have no parasitics while the cells are chosen.
+
+The shift round
+---------------
+
+The functional round then ran clean: repair on sign-off's extraction (951 nets rewired, 1,665 pin ends routed again), detailed route to 0 violations, setup +0.11 ns and hold +0.03 ns on the flow's reading. The shift round repaired hold at 138 endpoints to its 0.05 ns margin, and its incremental global route ended with congestion::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+It did so with the pin ends routed again and without them, so the hold buffers caused it. Allowed to end with congestion, the detailed route cleared it to 0 violations, but the antenna repair that followed in the same session stopped, with its diodes put in after the route or before it::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The shift round was therefore run to its detailed route and fill (21 nets over the antenna ratio), and the antenna round by the first full pass's script in a session of its own, which repaired them in three passes to 0 with 0 routing violations. A router started afresh on this database worked as it should (868 violations after its first pass), which points again at the trim's extraction as the cause of the earlier refusals. The committed ECO (4bce856) now runs exactly these three steps. The closing layout below is the shift round's output before the antenna round, finished by the flow's report and GDS steps by hand (variant ``closing``), because that is the one that sign-off and the own checks read in this session.
+
+Sign-off and own checks on the closing layout
+----------------------------------------------
+
+``signoff run -D variant=closing`` with every check but DRC, coverage and mutants: 21 passed; failed rtl, antenna and slack; electrical open.
+
+======================  =====================================================================================
+Check                   Result
+======================  =====================================================================================
+slack                   func setup −0.528 ns slow (dmt_tone_ready to u_synthesizer.out_q, 50 endpoints); hold
+                        met in both modes (func +0.069 ns fast); recovery +2.542 ns, removal +0.272 ns
+electrical              3 slew pins (tx_const A_DIN[41] 0.830 ns), 3 capacitance pins (grad_snap A_DOUT[21]
+                        79.2 fF); 31 and 18 pins on the rehearsal's flow layout before its ECO
+antenna                 21 nets (repaired to 0 by the antenna round afterwards)
+rtl                     196 of 10,622 registers not proved; macros 1,200 of 1,200
+clocks, sdc, and more   clocks 16 of 16, routing 6 of 6, LVS 13 of 13, gatesim 22 of 22, equiv 6 of 6,
+                        crossings 8 of 8, IR 0.108%, power 47.6 mW, goals 8 of 8 (die 3.017 mm²)
+======================  =====================================================================================
+
+``make signoff-own`` on the same layout: 21 of 22 passed. The clock report missed: core_clk mean 2.788 ns, 2.361 to 3.030 ns, skew 0.669 ns at the slow corner (0.257 ns fast), afe_clk skew 0.046 ns. The gated phase was at least 4.050 ns (slow) over 10,613 pins, every scan chain shifted, recovery and removal were met, the outline, TopMetal2, pin orders, broadcast (+1.515 ns) and the hand-off views with their read-back passed.
+
+The func setup miss came from the shift round. Sign-off's setup on the functional round's layout was not measured, but the round's own reading on sign-off's extraction was +0.11 ns, and the failing paths run from an input port whose shift-mode hold the shift round repaired. A session reads one mode, so the shift round could not see func setup.

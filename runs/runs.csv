@@ -21,3 +21,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 15_closing_base,1a90636 to 865dbf8,6_final base (GDS; routed trim; sign-off routing and rtl only),,,,0,0,,
 15_closing_eco_func,abe2e55,6_0_eco_func (ECO functional round; estimate on sign-off's extraction),0.11,,0.03,,0,,
 15_closing_eco_shift,abe2e55,shift round stopped in antenna repair (DRT-0352),,,0.05 (shift margin),,,,
+15_closing,abe2e55 + shift round of 4bce856 less antennas,6_final closing (GDS; sign-off all but DRC coverage mutants),-0.528,-13.99,0.069 (func fast),0,0,1438300,82753

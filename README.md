@@ -2,42 +2,44 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. Our upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Routed shiso_ec of the first full pass: SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; update engine blue; synthesizer green; APB bank purple; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
+![Routed shiso_ec after the functional ECO round of the closing layout: SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **not signed off**. The first full pass (runs/12_release.rst, the picture above) reached GDS and a full `signoff run`: SIGNOFF FAIL on rtl, slack and electrical. The closure work since then changed the RTL, the floorplan, the parasitics that every repair step sees, the clock roots and the ECO, and built a new routed layout from a clean clone (runs/13 to runs/15). That layout's functional ECO round routed clean, but the shift round stopped in its antenna repair (DRT-0352, congested guides), so no complete ECO layout and no full sign-off run exist for it yet. The figures below say which layout and run each comes from.
+The design is **not signed off**. The closing layout (runs/15_closing_layout.rst) passes every check of sign-off's that has run on it except four: setup in func at the slow corner (−0.528 ns on one input port's paths), three slew and three capacitance pins, the RTL comparison (196 merged registers), and the antenna ratio of 21 nets, which the ECO's antenna round then repaired. DRC has not run on it, and no `make signoff` from a clean checkout has been made of it. The own checks pass but for the core_clk latency and skew.
 
 The RTL is frozen at commit ece66bb (every file in `rtl/` is unchanged since). The change from the first freeze (10a14d2) has sign-off's RTL comparison as its reason (runs/14_rtl_register_names.rst): the lanes' tap arrays are packed vectors, and two registers that synthesis merged with an equal one were taken out.
 
 ## Targets and measured results
 
-Function figures come from the function run of the closing clone (commit 9884ba4, with the RTL and bench as at d9e0bdd). Layout figures come from the closing layout where it got that far: its flow layout (variant `base`, built by `make eco` in a clean clone at 1a90636 to 865dbf8, runs/15_closing_layout.rst), and otherwise from the first full pass (runs/12_release.rst), as each row says. Figures that rest on a single run of the flow's own estimate are marked as such.
+Function figures come from the function run of the closing clone (commit 9884ba4, RTL and bench as at d9e0bdd). Layout figures come from the closing layout: the flow at 865dbf8 and the ECO's functional round at abe2e55 run by `make eco` in a clean clone, then its shift round run by hand with the script of 4bce856 less its antenna loop, because the round as committed then stopped in that loop (runs/15_closing_layout.rst). Sign-off ran every check but DRC, coverage and mutants on it (`signoff run -D variant=closing`, 21 passed, failed rtl, antenna and slack, electrical open), and the own checks of `make signoff-own` ran beside it (21 of 22 passed). No `make signoff` from a clean checkout has run on it.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
-| Receive sample rate | 1 per 27 core cycles | 26.996 cycles a sample (line rate, core_clk 8.387 ns) | sign-off's bench, run `test=throughput`, function run |
-| LMS update | ≤ 29,565 cycles | 18,780 cycles (LANES = 4) | sign-off's bench, run `test=workload`, function run |
-| Tone latency | ≤ 8 cycles | 8 | sign-off's bench, all runs, function run |
-| Sample latency | ≤ 400 cycles | 49 | sign-off's bench, all runs, function run |
-| Core and AFE stops and restarts in the workload | ≥ 20 each | 24 and 22, zero mismatches outside flagged gaps | sign-off's bench, run `test=workload`, function run |
-| Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL (zero delay); on the layout of the first full pass 4.073 ns high and 4.037 ns low at the slow corner, 4.137 and 4.113 ns at the fast (limit 3.75 ns); not yet measured on the closing layout | `make test-stop-restart`; `make gated-phase` on the first full pass's ECO layout with sign-off's parasitics |
-| Coverage of the RTL | 90% of lines and branches | 99.66% of lines, 99.54% of branches; the three branches left are unreachable (doc/testbench.rst) | sign-off's coverage, function run |
+| Receive sample rate | 1 per 27 core cycles | 26.996 cycles a sample (line rate, core_clk 8.387 ns) | sign-off's bench and goals, `test=throughput` |
+| LMS update | ≤ 29,565 cycles | 18,780 cycles (LANES = 4) | sign-off's bench and goals, `test=workload` |
+| Tone latency | ≤ 8 cycles | 8 | sign-off's bench and goals |
+| Sample latency | ≤ 400 cycles | 49 | sign-off's bench and goals |
+| Core and AFE stops and restarts in the workload | ≥ 20 each | 24 and 22, zero mismatches outside flagged gaps | sign-off's bench and goals, `test=workload` |
+| Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL and the final netlist (zero delay); on the layout, worst high 4.133 ns and low 4.050 ns at the slow corner, 4.157 and 4.120 ns at the fast, over 10,613 gated pins (limit 3.75 ns) | `make test-stop-restart`, `make test-stop-restart-netlist`, `make gated-phase` |
+| Coverage of the RTL | 90% of lines and branches | 99.66% of lines, 99.54% of branches; the three branches left cannot be reached (doc/testbench.rst) | sign-off's coverage, function run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 (95%); each survivor's reason is in doc/testbench.rst | sign-off's mutants, function run |
-| Setup | WNS ≥ 0 in both modes | closing layout: met in both modes at every corner on the rehearsal's flow layout before its ECO; the functional ECO round read +0.11 ns after repair (flow's estimate on sign-off's extraction). First full pass: func +0.023 ns slow | sign-off's slack on the rehearsal flow layout (runs/15); ECO log |
-| Hold | ≥ 0 in both modes | **open**: the closing layout's functional ECO round repaired func hold to +0.03 ns (estimate) and its shift round to the 0.05 ns margin at 138 endpoints, but that round did not finish. First full pass: shift −0.142 ns fast | ECO logs (runs/15); sign-off's slack, runs/12 |
-| Recovery and removal | ≥ 0 at every reset endpoint | first full pass: least recovery +2.50 ns, least removal +0.24 ns; not yet run on the closing layout | `make reset-timing`, runs/12 |
-| core_clk insertion | mean 2.7 ns at the slow corner, every sink within 2.4 to 3.0 ns | **missed** on the closing flow layout: mean 2.789 ns, 2.357 to 3.033 ns (147 update-engine sinks before 2.4 ns, 36 lane sinks after 3.0 ns) | `make clock-report` at the slow corner on the base layout, sign-off's extraction |
-| core_clk skew | ≤ 0.6 ns | **missed**: 0.676 ns at the slow corner on the closing flow layout | as above |
-| afe_clk skew | ≤ 0.8 ns | 0.046 ns at the slow corner on the closing flow layout | as above |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | **open**: on the rehearsal's flow layout before its ECO, 31 slew pins at tx_const's inputs (1.089 ns against 0.595) and 18 capacitance pins (`u_core_port.answer` up to 384 fF against 300, SRAM data outputs, four logic cells), which the functional ECO round repairs; no APB port net misses | sign-off's electrical on the rehearsal's flow layout (runs/15) |
-| Routing | clean | closing flow layout: passed, 6 of 6 items | sign-off's routing, `-D variant=base` |
-| Equivalence and structure | pass | closing flow layout: final to synthesized netlist 6 of 6, structure 7 of 7, size passed; **RTL comparison missed**: 196 of 10,622 registers not proved (merged registers, see Open items), macros passed | sign-off's equiv, structure, size and rtl, `-D variant=base` |
-| Gate-level simulation | pass | first full pass's netlists with the current bench: 88 of 88 runs; not yet run on the closing layout | gatesim by hand (doc/testbench.rst) |
-| IR drop, power | ≤ 3% | first full pass: 0.09% on VDD, 0.08% on VSS (an estimate: fed from every TopMetal1 strap); power 46.7 mW on the workload | sign-off's ir and power, runs/12 |
-| DRC, LVS, antennas | clean | first full pass: DRC 3 of 3 (0 errors, density not checked), LVS 13 of 13, antenna clean; not yet run on the closing layout | sign-off's drc, lvs and antenna, runs/12 |
-| Scan chains | 16, none over 1,000 flip-flops | 16 chains of 247 to 719 flip-flops, 10,643 flip-flops, all on a chain (closing placement); shifted through on the first full pass's layout | `make check-floorplan` in CI; `make scan-shift`, runs/12 |
-| Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 52.1% at the floorplan; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | the floorplan log and `make check-floorplan`, closing flow |
-| TopMetal2 | none | first full pass: 0 shapes | `make tm2-spacing`, runs/12 |
-| Cells | about 32,000 (estimate); 64,000 planned in the limits | about 60,000 logic cells and 10,642 flip-flops after synthesis (118,268 cells with ABC's buffers) | the synthesis log; runs/lanes.rst, runs/14 |
+| Setup | WNS ≥ 0 in both modes | **missed** in func at the slow corner: −0.528 ns from `dmt_tone_ready` into the synthesizer's output queue (50 endpoints, −13.99 ns in all), met at typical (+1.226 ns) and fast (+2.210 ns); shift met (+14.9 ns slow) | sign-off's slack |
+| Hold | ≥ 0 in both modes | met: func +0.069 ns fast, +0.131 ns typical, +0.224 ns slow; shift met at every corner | sign-off's slack |
+| Recovery and removal | ≥ 0 at every reset endpoint | met: least recovery +2.542 ns (func, slow), least removal +0.272 ns (func, fast), 4,415 endpoints | sign-off's slack, and `make reset-timing` |
+| core_clk insertion | mean 2.7 ns at the slow corner, every sink within 2.4 to 3.0 ns | **missed**: mean 2.788 ns, 2.361 to 3.030 ns (147 update-engine sinks before 2.4 ns, 36 lane sinks after 3.0 ns) | `make clock-report`, sign-off's extraction |
+| core_clk skew | ≤ 0.6 ns | **missed**: 0.669 ns slow; 0.257 ns fast | `make clock-report` |
+| afe_clk skew | ≤ 0.8 ns | 0.046 ns slow, 0.042 ns fast | `make clock-report` |
+| Shift: every register within 1.2 ns of the scan_clk mean | ≤ 1.2 ns | core, AFE and APB means 4.369, 4.093 and 4.515 ns around 4.364 ns (slow); sign-off's port skew in shift 0.388 ns | `make clock-report`; sign-off's clocks |
+| Sign-off's clock and port-skew checks | pass | passed, 16 of 16 | sign-off's clocks |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | **open**: 3 slew pins at tx_const's inputs (worst A_DIN[41] 0.830 ns against 0.595) and 3 capacitance pins at the slow corner (grad_snap A_DOUT[21] 79.2 fF against 64, one gate 311 fF against 300); fanout met; no APB port net misses | sign-off's electrical |
+| IR drop, power | ≤ 3% | 0.108% on VDD, 0.086% on VSS (an estimate: fed from every TopMetal1 strap); 47.6 mW on the workload (typical) | sign-off's ir and power |
+| Routing, antennas | clean | routing passed, 6 of 6; **antenna**: 21 nets over the ratio before the antenna round, which then repaired them to 0 (runs/15) | sign-off's routing and antenna; the ECO's antenna round |
+| DRC, LVS | clean | LVS passed, 13 of 13; DRC not run on this layout (first full pass: 0 errors) | sign-off's lvs; runs/12 |
+| Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 1,200 of 1,200 inputs; **RTL comparison missed**: 196 of 10,622 registers not proved (see Open items) | sign-off's equiv, structure, crossings and rtl |
+| Gate-level simulation | pass | passed, 22 of 22 (synthesized and final netlists, three random starts and all ones) | sign-off's gatesim |
+| Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains of 247 to 719 flip-flops, 10,642 flip-flops, every chain shifts a pattern through | `make check-floorplan`; `make scan-shift` on the layout |
+| Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 52.06% at the floorplan, 60.9% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`; sign-off's goals |
+| TopMetal2 | none | 0 shapes | `make tm2-spacing` |
+| Cells | about 32,000 (estimate); 64,000 planned in the limits | 59,792 logic cells and 10,642 registers after synthesis; 82,753 placed cells in the final layout | sign-off's size and placement |
 
 ## Layout of the repository
 
@@ -84,13 +86,13 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-- **The closing run.** The closing layout's shift ECO round stopped in its antenna repair: after its hold buffers at the APB inputs, the incremental global route ended with congestion (GRT-0116), the detailed route cleared it to 0 violations, and the antenna repair's detailed route then refused the congested guides (DRT-0352). So there is no complete ECO layout, no `make signoff` on it, and no `runs/signoff.csv` from it. The next step is the antenna repair of that round, then one `make signoff` from a clean checkout (about five hours with DRC).
-- **core_clk latency and skew.** On the closing flow layout the core_clk mean is 2.789 ns against 2.7 (the routed trim aimed at 2.7 with one `sg13g2_buf_2`, from 2.640 ns), and 183 sinks lie outside 2.4 to 3.0 ns (skew 0.676 ns): 147 early registers of the update engine's multiplier and error path, and 36 late lane registers. The trim measures in a two-corner session and the clock report in a one-corner session, as sign-off does, and they differ by about 0.05 ns. In `signoff/pending` as `clock-report`.
+- **Setup in func at the slow corner**, −0.528 ns from `dmt_tone_ready` into `u_synthesizer.out_q` (50 endpoints). The functional round left func setup at +0.11 ns on the flow's estimate. The shift round then repaired shift hold on the same input paths with no view of func setup, since a session reads one mode, and its delay broke them. Next: repair shift hold with these paths' func slack held (or at the registers rather than on the shared enable net), and check func setup after the shift round.
+- **Slew and capacitance**: tx_const's A_DIN[41] and two more inputs (0.830 ns against 0.595) and three capacitance pins, among them grad_snap's A_DOUT[21] (79.2 fF against 64). The functional round's repair on sign-off's extraction took the misses from 31 and 18 pins to 3 and 3.
+- **core_clk latency and skew.** Mean 2.788 ns against 2.7, 183 of 10,053 sinks outside 2.4 to 3.0 ns (skew 0.669 ns): 147 early registers of the update engine's multiplier and error path, and 36 late lane registers. The routed trim put one `sg13g2_buf_2` after the core_clk pin (2.640 ns before it); it reads the mean in a two-corner session, about 0.05 ns below the one-corner reading of the clock report and sign-off. Next: balance the update engine's early branches above their gates at the tree stage, and trim in a one-corner session.
 - **Sign-off's RTL comparison.** 196 of 10,622 registers are not proved, each fed by a register that synthesis merged with an equal register elsewhere, which sign-off leaves without a partner although its help says that merged registers are handled. Listed with a `tool:` reason in `signoff/pending`. No own check stands in; the equivalence of the final to the synthesized netlist and the bench on both netlists pass.
-- **Hold in shift and slew and capacitance** stay in `signoff/pending` with the first full pass's figures until a sign-off run on a complete closing layout reads them.
+- **The closing run.** The shift round as committed now (4bce856) ends without its antenna loop, and the antenna round runs in a session of its own; that split produced the layout above and its repaired antennas, but `make eco` has not yet run it end to end, and DRC and a full `make signoff` from a clean checkout (about five hours with DRC) are still to run.
 - **Lane order.** The lanes are not in the order of the sample shift register (lane 0 at the east, then 3, 2, 1 going west). Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
-- The gated-clock phase, recovery and removal, scan shift, IR drop, DRC, LVS and gate-level simulation have not run on the closing layout. Their figures above are from the first full pass.
-- The IR drop figure assumes the grid is fed from every TopMetal1 strap. The chip's real supply points are not known to the block, so the 0.09% is an estimate.
+- The IR drop figure assumes the grid is fed from every TopMetal1 strap. The chip's real supply points are not known to the block, so the 0.108% is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - The own stop-restart and four-state benches (Icarus) print the synthesizer's assertion errors at 4.167 ns, before reset, and pass, since they look only for their PASS line.
 - No release has been made. `signoff run --release` needs nothing open.
