@@ -4,13 +4,13 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. Our upstream t
 
 ![Routed shiso_ec after the functional ECO round of the closing layout: SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **not signed off**. The closing layout (runs/15_closing_layout.rst) passes every check of sign-off's that has run on it except four: setup in func at the slow corner (−0.528 ns on one input port's paths), three slew and three capacitance pins, the RTL comparison (196 merged registers), and the antenna ratio of 21 nets, which the ECO's antenna round then repaired. DRC has not run on it, and no `make signoff` from a clean checkout has been made of it. The own checks pass but for the core_clk latency and skew.
+The design is **not signed off**. The closing layout (runs/15_closing_layout.rst) passes every check of sign-off's that has run on it except three: setup in func at the slow corner (−0.528 ns on one input port's paths), three slew and three capacitance pins, and the RTL comparison (196 merged registers). DRC has not run on it, and no `make signoff` from a clean checkout has been made of it. The own checks pass but for the core_clk latency and skew.
 
 The RTL is frozen at commit ece66bb (every file in `rtl/` is unchanged since). The change from the first freeze (10a14d2) has sign-off's RTL comparison as its reason (runs/14_rtl_register_names.rst): the lanes' tap arrays are packed vectors, and two registers that synthesis merged with an equal one were taken out.
 
 ## Targets and measured results
 
-Function figures come from the function run of the closing clone (commit 9884ba4, RTL and bench as at d9e0bdd). Layout figures come from the closing layout: the flow at 865dbf8 and the ECO's functional round at abe2e55 run by `make eco` in a clean clone, then its shift round run by hand with the script of 4bce856 less its antenna loop, because the round as committed then stopped in that loop (runs/15_closing_layout.rst). Sign-off ran every check but DRC, coverage and mutants on it (`signoff run -D variant=closing`, 21 passed, failed rtl, antenna and slack, electrical open), and the own checks of `make signoff-own` ran beside it (21 of 22 passed). No `make signoff` from a clean checkout has run on it.
+Function figures come from the function run of the closing clone (commit 9884ba4, RTL and bench as at d9e0bdd). Layout figures come from the closing layout: the flow at 865dbf8 and the ECO's functional round at abe2e55 run by `make eco` in a clean clone, then its shift round run by hand with the script of 4bce856 less its antenna loop, because the round as committed then stopped in that loop (runs/15_closing_layout.rst). Sign-off ran every check but DRC, coverage and mutants on it (`signoff run -D variant=closing`, 21 passed, failed rtl, antenna and slack, electrical open), and the own checks of `make signoff-own` ran beside it (21 of 22 passed). The ECO's antenna round then ran on it by its own script, and sign-off's antenna, routing, slack and electrical checks and the own clock report ran again on the result: antenna and routing passed, and the other figures moved by at most 3 ps (setup −0.525 ns, core_clk mean 2.789 ns, skew 0.669 ns). No `make signoff` from a clean checkout has run on it.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Function figures come from the function run of the closing clone (commit 9884ba4
 | Sign-off's clock and port-skew checks | pass | passed, 16 of 16 | sign-off's clocks |
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | **open**: 3 slew pins at tx_const's inputs (worst A_DIN[41] 0.830 ns against 0.595) and 3 capacitance pins at the slow corner (grad_snap A_DOUT[21] 79.2 fF against 64, one gate 311 fF against 300); fanout met; no APB port net misses | sign-off's electrical |
 | IR drop, power | ≤ 3% | 0.108% on VDD, 0.086% on VSS (an estimate: fed from every TopMetal1 strap); 47.6 mW on the workload (typical) | sign-off's ir and power |
-| Routing, antennas | clean | routing passed, 6 of 6; **antenna**: 21 nets over the ratio before the antenna round, which then repaired them to 0 (runs/15) | sign-off's routing and antenna; the ECO's antenna round |
+| Routing, antennas | clean | routing passed, 6 of 6; antenna passed after the ECO's antenna round (21 nets over the ratio before it) | sign-off's routing and antenna, before and after the antenna round |
 | DRC, LVS | clean | LVS passed, 13 of 13; DRC not run on this layout (first full pass: 0 errors) | sign-off's lvs; runs/12 |
 | Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 1,200 of 1,200 inputs; **RTL comparison missed**: 196 of 10,622 registers not proved (see Open items) | sign-off's equiv, structure, crossings and rtl |
 | Gate-level simulation | pass | passed, 22 of 22 (synthesized and final netlists, three random starts and all ones) | sign-off's gatesim |
