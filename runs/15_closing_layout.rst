@@ -80,3 +80,8 @@ clocks, sdc, and more   clocks 16 of 16, routing 6 of 6, LVS 13 of 13, gatesim 2
 ``make signoff-own`` on the same layout: 21 of 22 passed. The clock report missed: core_clk mean 2.788 ns, 2.361 to 3.030 ns, skew 0.669 ns at the slow corner (0.257 ns fast), afe_clk skew 0.046 ns. The gated phase was at least 4.050 ns (slow) over 10,613 pins, every scan chain shifted, recovery and removal were met, the outline, TopMetal2, pin orders, broadcast (+1.515 ns) and the hand-off views with their read-back passed.
 
 The func setup miss came from the shift round. Sign-off's setup on the functional round's layout was not measured, but the round's own reading on sign-off's extraction was +0.11 ns, and the failing paths run from an input port whose shift-mode hold the shift round repaired. A session reads one mode, so the shift round could not see func setup.
+
+After the antenna round
+-----------------------
+
+The antenna round's result was finished the same way and read again by sign-off (antenna, routing, slack, electrical, parasitics, corners) and the own clock report. Antenna passed (1 of 1) and routing 6 of 6. Func setup read −0.525 ns on the same paths (−0.528 before), the electrical misses were the same six pins, and the core_clk mean 2.789 ns with a skew of 0.669 ns at the slow corner.
