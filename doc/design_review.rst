@@ -3,6 +3,8 @@ Design review
 
 The plan's review findings are listed below (rows R1 to R12, then S1 to S4), each with its fix and the test or run that covers it.
 
+The bench rows passed in the function run of the closing clone (commit 9884ba4: 17 of 17 runs) and on the synthesized and final netlists in sign-off's gatesim on the closing layout (22 of 22). The layout rows were measured on the closing layout (runs/15_closing_layout.rst): R4 with every domain's shift arrival within 0.388 ns of the scan_clk mean, R7 at 52.06% at the floorplan, R8 with 16 chains of at most 719 flip-flops shifted through, R11 with recovery and removal met but the 2.4 to 3.0 ns window missed by 183 sinks (listed as open), and R12 with the broadcast's worst setup slack +1.515 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
