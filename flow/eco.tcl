@@ -1,9 +1,11 @@
 # LIBRARIES
-# Both corners in one session, each with its own parasitics from the routed layout.
+# Both corners in one session, each with its own parasitics from the routed layout. The standard cells'
+# Liberty is the flow's copy, which sign-off reads too (the kit's later revision differs in pin capacitance
+# ranges and footprints).
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 define_corners slow fast
 foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
   foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
   }
@@ -103,6 +105,38 @@ set held_cells $cells
 foreach net $held_nets { $net setDoNotTouch 1 }
 foreach inst $held_cells { $inst setDoNotTouch 1 }
 puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells held"
+
+# FUNCTIONAL GUARD
+# The shift round sees only the shift constraints, so its hold repair would put delay anywhere on a path
+# that func needs. The nets of the pins that flow/func_guard.tcl found on func's critical paths are held;
+# a name that no longer matches the database stops the round.
+if {[info exists ::env(ECO_GUARD)] && $::env(ECO_GUARD) ne ""} {
+  set guard_file [open $::env(ECO_GUARD)]
+  set guarded 0
+  foreach name [split [read $guard_file] "\n"] {
+    if {$name eq "" || [string index $name 0] eq "#"} continue
+    if {[regexp {^(.+)/([^/]+)$} $name -> inst_name term_name]} {
+      set inst [$block findInst $inst_name]
+      # The database keeps the brackets of a register's name escaped, and the timer's names drop them.
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+      if {$inst eq "NULL"} { error "eco: guarded pin $name: no instance $inst_name" }
+      set iterm [$inst findITerm $term_name]
+      if {$iterm eq "NULL"} { error "eco: guarded pin $name: no pin $term_name" }
+      set net [$iterm getNet]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]] }
+      if {$bterm eq "NULL"} { error "eco: guarded port $name not found" }
+      set net [$bterm getNet]
+    }
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    incr guarded
+  }
+  close $guard_file
+  puts "eco: $guarded nets on func's critical paths held (from $::env(ECO_GUARD))"
+}
 ::eco_snapshot
 
 # REPAIR

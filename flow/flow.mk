@@ -93,9 +93,12 @@ place-timing: place
 # flow's report and GDS as the variant eco, and the final layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
-ECO_INPUTS = flow/eco.tcl flow/eco_antenna.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/func_guard.tcl flow/eco_antenna.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
 # The rounds' detailed routing takes most of their time, and nothing else runs beside them.
 ECO_THREADS = 14
+# The shift round holds the nets of func paths with less setup slack than this (flow/func_guard.tcl): a hold
+# buffer at the slow corner adds up to about 1 ns.
+ECO_GUARD_SLACK = 1.0
 ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
@@ -113,8 +116,11 @@ eco: final
 	    ECO_SPEF=$(ECO_RESULTS)/6_final_base ECO_SDC=constraints/shiso_ec_func.sdc FLOW_SCAN_ENABLE_FREE=1 \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1 && \
 	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_func.odb $(ECO_RESULTS)/6_0_eco_func && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_func.sdc \
+	    ECO_GUARD=$(ECO_RESULTS)/6_0_eco_func.guard ECO_GUARD_SLACK=$(ECO_GUARD_SLACK) \
+	    openroad -no_init -threads 8 -exit flow/func_guard.tcl > $(ECO_LOGS)/6_0_eco_guard.log 2>&1 && \
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_MODE=shift \
-	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc \
+	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc ECO_GUARD=$(ECO_RESULTS)/6_0_eco_func.guard \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
 	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna.log 2>&1 && \
