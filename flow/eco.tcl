@@ -110,9 +110,10 @@ puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells
 # The shift round sees only the shift constraints, so its hold repair would put delay anywhere on a path
 # that func needs. The nets of the pins that flow/func_guard.tcl found on func's critical paths are held;
 # a name that no longer matches the database stops the round.
-if {[info exists ::env(ECO_GUARD)] && $::env(ECO_GUARD) ne ""} {
-  set guard_file [open $::env(ECO_GUARD)]
-  set guarded 0
+proc ::eco_guard {path} {
+  set block [ord::get_db_block]
+  set guard_file [open $path]
+  set guarded {}
   foreach name [split [read $guard_file] "\n"] {
     if {$name eq "" || [string index $name 0] eq "#"} continue
     if {[regexp {^(.+)/([^/]+)$} $name -> inst_name term_name]} {
@@ -131,13 +132,100 @@ if {[info exists ::env(ECO_GUARD)] && $::env(ECO_GUARD) ne ""} {
     }
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
     $net setDoNotTouch 1
-    lappend held_nets $net
-    incr guarded
+    lappend guarded $net
   }
   close $guard_file
-  puts "eco: $guarded nets on func's critical paths held (from $::env(ECO_GUARD))"
+  puts "eco: [llength $guarded] nets on func's critical paths held (from $path)"
+  return $guarded
 }
+
 ::eco_snapshot
+
+# ELECTRICAL TOUCH-UP
+# repair_design reads its own estimates for the nets it works on (EST-0027) and left slew and capacitance
+# misses that the extracted wires show (an SRAM output at 79 fF against 64, an SRAM input at 0.61 ns
+# against 0.595). Here each pin that the timer reports from the loaded parasitics is mended directly: an
+# SRAM output gets a buf_4 beside it, and a standard cell that drives a miss is made at least twice as
+# strong (four times for slew), or, where it is the largest, a buf_4 goes in beside the pin it drives.
+proc ::eco_stronger {inst factor} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $name -> base size]} { return "" }
+  foreach bigger {2 4 8 16} {
+    if {$bigger < $size * $factor} continue
+    set master [[ord::get_db] findMaster ${base}_$bigger]
+    if {$master ne "NULL"} { return $master }
+  }
+  return ""
+}
+
+proc ::eco_pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc ::eco_electrical {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set misses {}
+  set kind ""
+  foreach line $lines {
+    if {[regexp {^\s*$|^-+$|^Pin\s+Limit} $line]} continue
+    if {[regexp {^max (slew|capacitance)$} $line -> kind]} continue
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin] && $kind ne ""} {
+      dict set misses $pin $kind
+      continue
+    }
+    error "eco: unparsed line in $report: $line"
+  }
+  set block [ord::get_db_block]
+  set count 0
+  set changed {}
+  dict for {pin kind} $misses {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} { error "eco: $pin is no instance pin" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      puts "eco: $kind miss at $pin left alone, on a held clock net"
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set driver ""
+      foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+      if {$driver eq ""} { puts "eco: $kind miss at $pin left alone, driven by a port" ; continue }
+    }
+    set driver_inst [$driver getInst]
+    set factor [expr {$kind eq "slew" ? 4 : 2}]
+    set stronger [expr {[[$driver_inst getMaster] isBlock] ? "" : [::eco_stronger $driver_inst $factor]}]
+    set sta_pin [sta::find_pin $pin]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} { error "eco: the timer has no pin $pin" }
+    if {$stronger ne ""} {
+      puts "eco: $kind miss at $pin: [$driver_inst getName] [[$driver_inst getMaster] getName] to [$stronger getName]"
+      $driver_inst swapMaster $stronger
+      foreach term [$driver_inst getITerms] {
+        if {[$term getNet] ne "NULL" && [$term getNet] ne ""} { lappend changed [$term getNet] }
+      }
+    } elseif {[$driver isOutputSignal] && $driver eq $iterm} {
+      puts "eco: $kind miss at $pin: buf_4 after it"
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $sta_pin] \
+        -location [::eco_pin_location $iterm] -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
+    } else {
+      puts "eco: $kind miss at $pin: buf_4 before it"
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sta_pin \
+        -location [::eco_pin_location $iterm] -buffer_name eco_electrical_$count -net_name eco_electrical_net_$count
+    }
+    incr count
+  }
+  puts "eco: $count slew and capacitance misses mended of [dict size $misses]"
+  return $changed
+}
 
 # REPAIR
 remove_fillers
@@ -147,14 +235,27 @@ if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-} else {
+} elseif {$mode eq "shift"} {
+  lappend held_nets {*}[::eco_guard $::env(ECO_GUARD)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+} else {
+  # The last timing round reads the shift round's layout as sign-off extracts it. Setup repair here keeps
+  # every buffer, since shift hold buffers are not seen in func.
+  set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical.rpt]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
 source flow/fences.tcl
 ::shiso_fence_update
 detailed_placement
 check_placement -verbose
 puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
+# A stronger cell has its pins elsewhere, so its nets are routed again even where it did not move.
+if {$mode eq "touchup"} {
+  foreach net [lsort -unique $resized_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+  }
+}
 
 # PIN EXTENSIONS
 # The flow's router ends a wire at a port or an SRAM pin with an extended point after a short jog, and
@@ -205,7 +306,7 @@ puts "eco: $extended wires with extended pin ends taken off"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc_$mode.rpt -or_seed 7 -verbose 1
 
-if {$mode eq "shift"} {
+if {$mode ne "func"} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 }
 global_connect

@@ -88,9 +88,10 @@ place-timing: place
 	  openroad -no_init -threads 8 -exit scripts/report_placed_timing.tcl
 
 # ECO
-# Scripted rounds on the routed database: functional repair, shift hold repair and antenna repair, each
-# with its routing, and the first two timed on the layout extracted as sign-off extracts it. Then the
-# flow's report and GDS as the variant eco, and the final layout's extraction for the own checks.
+# Scripted rounds on the routed database: functional repair, shift hold repair, a touch-up of slew,
+# capacitance and func setup, and antenna repair, each with its routing, and the first three timed on the
+# layout extracted as sign-off extracts it. Then the flow's report and GDS as the variant eco, and the final
+# layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
 ECO_INPUTS = flow/eco.tcl flow/func_guard.tcl flow/eco_antenna.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
@@ -122,7 +123,11 @@ eco: final
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_MODE=shift \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc ECO_GUARD=$(ECO_RESULTS)/6_0_eco_func.guard \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
+	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_shift.odb $(ECO_RESULTS)/6_0_eco_shift && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_touchup.odb ECO_MODE=touchup \
+	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_shift ECO_SDC=constraints/shiso_ec_func.sdc \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_touchup.log 2>&1 && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_touchup.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
 	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \

@@ -143,7 +143,7 @@ if {[catch {
 
   # LIBRARIES
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_db $odb_file
   set block [ord::get_db_block]
   set ::dbu [$block getDbUnitsPerMicron]

@@ -1,5 +1,6 @@
 # LIBRARIES
-# One corner a session, so that every arrival is that corner's own.
+# One corner a session, so that every arrival is that corner's own. The standard cells' Liberty is the
+# flow's copy, which sign-off reads; the kit's later revision read core_clk arrivals 0.036 ns later.
 set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -10,7 +11,7 @@ switch $corner {
 }
 define_corners $corner
 read_db $::env(CLOCK_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$stdcell_lib.lib
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend masters [[$inst getMaster] getName] }

@@ -14,7 +14,7 @@ switch $corner {
   default { error "gated_phase: unknown corner $corner" }
 }
 read_db $::env(PHASE_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$stdcell_lib.lib
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend masters [[$inst getMaster] getName] }

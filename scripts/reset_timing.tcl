@@ -60,7 +60,7 @@ if {[catch {
 
   # LIBRARIES
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/[lindex $views 0].lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[lindex $views 0].lib
   read_db $::env(FINAL_ODB)
   set block [ord::get_db_block]
   set masters {}
