@@ -1,7 +1,7 @@
 // Four signed 16x16 multipliers of the update engine, with the complex sums of the circular update.
 module engine_multiplier (
     input  logic        clock,
-    input  logic [63:0] multiplicand,   // four 16-bit operands, operand i in bits 16i+15:16i
+    input  logic [47:0] multiplicand,   // 16-bit operands of multiplier 0, multipliers 1 and 2, and multiplier 3
     input  logic [63:0] multiplier,
     input  logic        combine,        // form the complex product sums of the circular update
     input  logic [33:0] round_const,
@@ -12,7 +12,7 @@ module engine_multiplier (
 );
 
     // STAGE 1 OPERANDS
-    logic [63:0] multiplicand_q;
+    logic [47:0] multiplicand_q;
     logic [63:0] multiplier_q;
     logic        combine_1;
 
@@ -24,15 +24,22 @@ module engine_multiplier (
 
     // STAGE 2 PARTIAL PRODUCTS
     // Each multiplier operand is split into bytes, the upper one signed and
-    // the lower one unsigned.
+    // the lower one unsigned. Multipliers 1 and 2 always take the same
+    // multiplicand, so it is registered once.
+    logic [15:0]        factor [4];
     logic signed [23:0] high_product [4];
     logic signed [23:0] low_product [4];
     logic               combine_2;
 
+    assign factor[0] = multiplicand_q[15:0];
+    assign factor[1] = multiplicand_q[31:16];
+    assign factor[2] = multiplicand_q[31:16];
+    assign factor[3] = multiplicand_q[47:32];
+
     always_ff @(posedge clock) begin
         for (int i = 0; i < 4; i++) begin
-            high_product[i] <= 24'($signed(multiplicand_q[16*i +: 16]) * $signed(multiplier_q[16*i+8 +: 8]));
-            low_product[i] <= 24'($signed(multiplicand_q[16*i +: 16]) * $signed({1'b0, multiplier_q[16*i +: 8]}));
+            high_product[i] <= 24'($signed(factor[i]) * $signed(multiplier_q[16*i+8 +: 8]));
+            low_product[i] <= 24'($signed(factor[i]) * $signed({1'b0, multiplier_q[16*i +: 8]}));
         end
         combine_2 <= combine_1;
     end

@@ -27,6 +27,12 @@ module fir_lane #(
     output logic        east_first_out,
     output logic        east_swap_out,
 
+    // FIRST-TAP FLAGS
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [2:0]  first_tap_in,      // east lane's flags, not read in lane 0
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [2:0]  first_tap_out,
+
     // DIFFERENCE SHIFT REGISTER
     input  logic [16:0] sample_in,
     input  logic        sample_in_valid,
@@ -55,7 +61,6 @@ module fir_lane #(
     logic [TAPS-1:0]    filled;            // taps whose sample belongs to the current receive symbol
     logic [TAPS-1:0]    coef_pick;         // one-hot tap select
     logic [TAPS-1:0]    sample_pick;       // one-hot tap select, cleared past the filled taps
-    logic               pick_first;
     logic [TAPS-1:0]    sample_column [17];
     logic [TAPS-1:0]    coef_column [16];
     logic [16:0]        select_sample;
@@ -185,18 +190,30 @@ module fir_lane #(
     // Two one-hot registers walk the taps, so each select bit drives one column of the
     // and-or tree instead of a 24-way mux. The sample select stops at the first tap
     // that is not filled, since the filled taps come first.
-    assign pick_first = east_first_in ? HEAD : (sample_in_valid | filled[0]);
-
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             coef_pick <= '0;
-            sample_pick <= '0;
+            sample_pick[TAPS-1:1] <= '0;
         end else if (east_start_in) begin
             coef_pick <= TAPS'(1);
-            sample_pick <= TAPS'(pick_first);
+            sample_pick[TAPS-1:1] <= '0;
         end else begin
             coef_pick <= {coef_pick[TAPS-2:0], 1'b0};
-            sample_pick <= {sample_pick[TAPS-2:0] & filled[TAPS-1:1], 1'b0};
+            sample_pick[TAPS-1:1] <= sample_pick[TAPS-2:0] & filled[TAPS-1:1];
+        end
+    end
+
+    // Lane 0 takes a sample with every token, so its first sample select is the first
+    // coefficient select. A register of its own would only be merged with it by synthesis.
+    if (HEAD) begin : g_first_pick
+        assign sample_pick[0] = coef_pick[0];
+    end else begin : g_first_pick
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                sample_pick[0] <= 1'b0;
+            end else begin
+                sample_pick[0] <= east_start_in & ~east_first_in & (sample_in_valid | filled[0]);
+            end
         end
     end
 
@@ -216,24 +233,42 @@ module fir_lane #(
         assign select_coef[b] = |coef_column[b];
     end
 
+    // FIRST-TAP FLAGS
+    // The east lane takes the token one cycle later, so its flag of one stage is this lane's
+    // flag of the next stage. Lanes 1 and up take their flags from it, and only lane 0 keeps
+    // registers of its own.
+    assign first_tap_out = {partial_first, operand_first, coef_pick[0]};
+
+    if (HEAD) begin : g_first_tap
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                operand_first <= 1'b0;
+                partial_first <= 1'b0;
+                product_first <= 1'b0;
+            end else begin
+                operand_first <= coef_pick[0];
+                partial_first <= operand_first;
+                product_first <= partial_first;
+            end
+        end
+    end else begin : g_first_tap
+        assign operand_first = first_tap_in[0];
+        assign partial_first = first_tap_in[1];
+        assign product_first = first_tap_in[2];
+    end
+
     // MULTIPLY-ACCUMULATE
     // An idle cycle multiplies by zero, so the accumulator needs no enable.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            operand_first <= 1'b0;
             operand_last <= 1'b0;
-            partial_first <= 1'b0;
             partial_last <= 1'b0;
-            product_first <= 1'b0;
             product_last <= 1'b0;
             chain_add <= 1'b0;
             sum_valid <= 1'b0;
         end else begin
-            operand_first <= coef_pick[0];
             operand_last <= coef_pick[TAPS - 1];
-            partial_first <= operand_first;
             partial_last <= operand_last;
-            product_first <= partial_first;
             product_last <= partial_last;
             chain_add <= product_last;
             sum_valid <= chain_add;

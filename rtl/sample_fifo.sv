@@ -24,7 +24,8 @@ module sample_fifo #(
     logic [WIDTH-1:0] words [DEPTH];
 
     logic [3:0] write_binary;
-    logic [3:0] write_gray;
+    logic [2:0] write_gray;        // the top Gray bit is the top binary bit
+    logic [3:0] write_gray_pointer;
     logic [3:0] write_binary_next;
     logic [3:0] read_copy_synced;
     logic [3:0] read_copy;
@@ -32,26 +33,31 @@ module sample_fifo #(
     logic [3:0] write_fill;
 
     logic [3:0] read_binary;
-    logic [3:0] read_gray;
+    logic [2:0] read_gray;         // the top Gray bit is the top binary bit
+    logic [3:0] read_gray_pointer;
     logic [3:0] read_binary_step;
-    logic [3:0] read_gray_step;
+    logic [2:0] read_gray_step;
     logic [3:0] write_copy_synced;
     logic [3:0] write_copy;
 
     // POINTER CROSSINGS
-    // Pointers move by one Gray step at a time, so each bit is synchronized on its own.
+    // Pointers move by one Gray step at a time, so each bit is synchronized on its own. Every
+    // bit comes straight from a register.
+    assign write_gray_pointer = {write_binary[3], write_gray};
+    assign read_gray_pointer = {read_binary[3], read_gray};
+
     for (genvar b = 0; b < 4; b++) begin : g_pointer_sync
         bit_sync u_read_sync (
             .clock   (write_clock),
             .reset_n (write_reset_n),
-            .data    (read_gray[b]),
+            .data    (read_gray_pointer[b]),
             .synced  (read_copy_synced[b])
         );
 
         bit_sync u_write_sync (
             .clock   (read_clock),
             .reset_n (read_reset_n),
-            .data    (write_gray[b]),
+            .data    (write_gray_pointer[b]),
             .synced  (write_copy_synced[b])
         );
     end
@@ -64,11 +70,11 @@ module sample_fifo #(
     always_ff @(posedge write_clock) begin
         if (write_clear) begin
             write_binary <= 4'd0;
-            write_gray <= 4'd0;
+            write_gray <= 3'd0;
             read_copy <= 4'd0;
         end else begin
             write_binary <= write_binary_next;
-            write_gray <= write_binary_next ^ (write_binary_next >> 1);
+            write_gray <= write_binary_next[2:0] ^ write_binary_next[3:1];
             read_copy <= read_copy_synced;
         end
     end
@@ -92,12 +98,12 @@ module sample_fifo #(
     // READ POINTER
     // The next pointer is formed ahead of the read enable, which arrives late in the cycle.
     assign read_binary_step = read_binary + 4'd1;
-    assign read_gray_step = read_binary_step ^ (read_binary_step >> 1);
+    assign read_gray_step = read_binary_step[2:0] ^ read_binary_step[3:1];
 
     always_ff @(posedge read_clock) begin
         if (read_clear) begin
             read_binary <= 4'd0;
-            read_gray <= 4'd0;
+            read_gray <= 3'd0;
             write_copy <= 4'd0;
         end else begin
             if (read_enable) begin
@@ -108,7 +114,7 @@ module sample_fifo #(
         end
     end
 
-    assign read_empty = read_gray == write_copy;
+    assign read_empty = read_gray_pointer == write_copy;
     assign read_data = words[read_binary[2:0]];
 
 endmodule

@@ -135,7 +135,7 @@ module shiso_ec #(
     logic [8:0]  dwin_address;
     logic [31:0] dwin_data;
     logic [3:0]  rx_symbol;
-    logic [10:0] rx_position;
+    logic [10:6] rx_position;
     logic        rx_locked;
     logic [15:0] complete_mask;
 

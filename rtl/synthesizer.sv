@@ -39,7 +39,7 @@ module synthesizer (
     // RECEIVE STATUS
     input  logic [15:0] complete_mask,
     input  logic [3:0]  rx_symbol,
-    input  logic [10:0] rx_position,
+    input  logic [10:6] rx_position,
     input  logic        rx_locked,
 
     // UPDATE ENGINE
@@ -436,7 +436,7 @@ module synthesizer (
     assign complete_now = s1_first ? complete_mask[s1_symbol] : burst_complete;
 
     // Late when the tail FIR has left the first 192 positions of the next receive symbol.
-    assign late_eval = ~(rx_locked & (rx_symbol == burst_sym + 4'd1) & (rx_position < 11'd192));
+    assign late_eval = ~(rx_locked & (rx_symbol == burst_sym + 4'd1) & ({rx_position, 6'd0} < 11'd192));
     assign late_now = s1_at_lo ? late_eval : burst_late;
 
     assign s1_gap = ~s1_seq_ok | ~complete_now | ~present_now | (s1_in_band & (late_now | ~s1_read));
@@ -560,7 +560,6 @@ module synthesizer (
     logic [45:0] s3_tone;
     logic        s3_gap;
     logic        s3_compute;
-    logic        s3_slot;
     logic        s3_adapt;
     logic [7:0]  s3_slot_copy;     // one per partial product
 
@@ -573,12 +572,12 @@ module synthesizer (
         s3_tone <= s2_tone;
         s3_gap <= s2_gap;
         s3_compute <= s2_compute;
-        s3_slot <= s2_slot;
         s3_adapt <= s2_adapt;
     end
 
     // Each copy is a separate register with the keep attribute, because
-    // synthesis otherwise merges registers that have the same input.
+    // synthesis otherwise merges registers that have the same input. The
+    // first copy also carries the slot down the pipeline.
     for (genvar p = 0; p < 8; p++) begin : g_slot_copy
         (* keep *)
         always_ff @(posedge pipe_clock) begin
@@ -642,7 +641,7 @@ module synthesizer (
         s4_gap <= s3_gap;
         s4_compute <= s3_compute;
         s4_adapt <= s3_adapt;
-        s4_slot <= s3_slot;
+        s4_slot <= s3_slot_copy[0];
     end
 
     // STAGE 6 PRODUCT SUMS

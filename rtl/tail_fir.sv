@@ -45,7 +45,7 @@ module tail_fir #(
 
     // RECEIVE STATUS
     output logic [3:0]  rx_symbol,
-    output logic [10:0] rx_position,
+    output logic [10:6] rx_position,      // receive position in steps of 64
     output logic        rx_locked,
     output logic [15:0] complete_mask
 );
@@ -137,6 +137,7 @@ module tail_fir #(
     logic [SUM_BITS-1:0] lane_sum [LANES+1];
     /* verilator lint_off UNUSEDSIGNAL */
     logic [LANES:0]     east_first;            // lane 0's copy goes nowhere
+    logic [2:0]         first_tap [LANES+1];   // the west lane's flags go nowhere
     logic [LANES:0]     lane_full;             // the west lane's goes nowhere
     logic [LANES-1:0]   lane_sum_valid;        // only lane 0's marks the total
     /* verilator lint_on UNUSEDSIGNAL */
@@ -376,10 +377,10 @@ module tail_fir #(
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             rx_symbol <= 4'd0;
-            rx_position <= 11'd0;
+            rx_position <= 5'd0;
         end else if (step_issue) begin
             rx_symbol <= sample_symbol;
-            rx_position <= sample_receive;
+            rx_position <= sample_receive[10:6];
         end
     end
 
@@ -418,6 +419,7 @@ module tail_fir #(
     assign lane_sample[0] = difference;
     assign lane_full[0] = 1'b1;
     assign lane_sum[LANES] = '0;
+    assign first_tap[0] = 3'd0;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         fir_lane #(
@@ -441,6 +443,8 @@ module tail_fir #(
             .east_start_out   (east_start[l]),
             .east_first_out   (east_first[l]),
             .east_swap_out    (east_swap[l]),
+            .first_tap_in     (first_tap[l]),
+            .first_tap_out    (first_tap[l + 1]),
             .sample_in        (lane_sample[l]),
             .sample_in_valid  (lane_full[l]),
             .sample_out       (lane_sample[l + 1]),

@@ -796,7 +796,7 @@ module update_engine #(
     logic [15:0] window_next [4];
     logic [15:0] held_sample;
     logic [15:0] error_value;
-    logic [63:0] multiplicand;
+    logic [47:0] multiplicand;
     logic [63:0] multiplier;
     logic [33:0] circ_round_q;
     logic [33:0] result_0;
@@ -827,13 +827,13 @@ module update_engine #(
 
     always_comb begin
         if (phase == CIRC) begin
-            multiplicand = {z_real, z_imag, z_imag, z_real};
+            multiplicand = {z_real, z_imag, z_real};
             multiplier = {x_imag, x_real, x_imag, x_real};
         end else if (phase == IDFT) begin
-            multiplicand = {48'd0, tag_3.imaginary ? z_imag : z_real};
+            multiplicand = {32'd0, tag_3.imaginary ? z_imag : z_real};
             multiplier = {48'd0, sine_rdata_q};
         end else begin
-            multiplicand = {4{error_value}};
+            multiplicand = {3{error_value}};
             multiplier = {window_next[3], window_next[2], window_next[1], window_next[0]};
         end
     end
@@ -969,16 +969,17 @@ module update_engine #(
 
     // ERROR SAMPLE
     // A finished error sum is rounded in one stage and shifted and saturated
-    // in the next, then written to err_win.
+    // in the next, then written to err_win. The shift is at least 15, so
+    // only bits 38 to 15 of the rounded sum are kept.
     logic               error_round_valid;
     logic               error_shift_valid;
     logic [6:0]         error_round_index;
     logic [6:0]         error_shift_index;
-    logic signed [38:0] error_rounded;
+    logic signed [23:0] error_rounded;
 
     always_ff @(posedge datapath_clock) begin
-        error_rounded <= add_39(accumulator[1], error_round_q, 1'b0);
-        error_sample <= saturate_16(error_rounded >>> error_shift);
+        error_rounded <= 24'(add_39(accumulator[1], error_round_q, 1'b0) >> 15);
+        error_sample <= saturate_16(39'(error_rounded) >>> cfg_err_shift);
     end
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
