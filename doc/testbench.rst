@@ -173,6 +173,8 @@ Control logic    15 of 20 caught (75%)     19 of 20 caught (95%)
 
 In both runs mutant 5 (``resync_pending`` never reset) was proved equivalent by sign-off.
 
+Commit 32bb38e then took out the registers that synthesis merged with an equal one (runs/16_rtl_merged_registers.rst). Lanes 1 to 3 now take ``operand_first`` from the east lane, so the register behind release mutant 18 exists only in lane 0. The mutant run on that RTL (``build/rtl_merge/mutants_2``, same bench) caught 27 of 30 and 19 of 20 in control logic, and the other survivors below are the same.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 9 30 44 10
@@ -186,7 +188,7 @@ In both runs mutant 5 (``resync_pending`` never reset) was proved equivalent by 
      - all
      - ``operand_first`` of lane 3 is never reset (``rtl/fir_lane.sv``)
      - Cannot change an output. A core reset closes the root gate, so a stale value passes at the first gated edge after the reset only into ``product_first``, which clears the accumulator of a lane that holds no sample (none arrives before the flush and the resynchronization at the next ``afe_tx_first``), and each sample's own first product clears it again.
-     - survives
+     - survived; since 32bb38e lane 3 has no such register
    * - 23
      - all
      - ``chain_add`` of lane 3 stuck at 0

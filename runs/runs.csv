@@ -22,3 +22,6 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 15_closing_eco_func,abe2e55,6_0_eco_func (ECO functional round; estimate on sign-off's extraction),0.11,,0.03,,0,,
 15_closing_eco_shift,abe2e55,shift round stopped in antenna repair (DRT-0352),,,0.05 (shift margin),,,,
 15_closing,abe2e55 + shift round of 4bce856 less antennas,6_final closing (GDS; sign-off all but DRC coverage mutants),-0.528,-13.99,0.069 (func fast),0,0,1438300,82753
+16_rtl_merged_registers,32bb38e,1_synth (sign-off rtl on the synthesized netlist: 0 of 10642 unproved),,,,,,,118047
+17_closing_run_guard,bb14d36,6_final eco (make signoff; SIGNOFF OPEN; DRC clean),-0.106,-0.106,0.038 (func fast),0,0,1435290,
+18_closing_run,b7c697a,6_final eco (make signoff; all but gatesim and DRC read),-0.179,-0.276,0.043 (func fast),0,,1434846,82558

@@ -2,15 +2,15 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. Our upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Routed shiso_ec after the functional ECO round of the closing layout: SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
+![Routed shiso_ec of the closing run (runs/18_closing_run.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **not signed off**. The closing layout (runs/15_closing_layout.rst) passes every check of sign-off's that has run on it except three: setup in func at the slow corner (−0.528 ns on one input port's paths), three slew and three capacitance pins, and the RTL comparison (196 merged registers). DRC has not run on it, and no `make signoff` from a clean checkout has been made of it. The own checks pass but for the core_clk latency and skew.
+The design is **not signed off**. The closing run (`make signoff` from a clean checkout of b7c697a, runs/18_closing_run.rst) passes every check of sign-off's that has finished on it but two: setup in func at the slow corner (−0.179 ns on the gradient SRAM's read path, 2 endpoints) and electrical (three SRAM output pins over their capacitance limit, and the core_clk pin driving its muxes with no buffer). The RTL comparison now passes. Gate-level simulation and DRC were still running on that layout when this was written. The own checks pass, 22 of 22, the clock report among them. The run before it (runs/17, the RTL of ece66bb with the same floorplan) is the last `make signoff` that ran to its end: SIGNOFF OPEN, 25 passed, DRC clean, with rtl, slack and electrical open.
 
-The RTL is frozen at commit ece66bb (every file in `rtl/` is unchanged since). The change from the first freeze (10a14d2) has sign-off's RTL comparison as its reason (runs/14_rtl_register_names.rst): the lanes' tap arrays are packed vectors, and two registers that synthesis merged with an equal one were taken out.
+The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
 ## Targets and measured results
 
-Function figures come from the function run of the closing clone (commit 9884ba4, RTL and bench as at d9e0bdd). Layout figures come from the closing layout: the flow at 865dbf8 and the ECO's functional round at abe2e55 run by `make eco` in a clean clone, then its shift round run by hand with the script of 4bce856 less its antenna loop, because the round as committed then stopped in that loop (runs/15_closing_layout.rst). Sign-off ran every check but DRC, coverage and mutants on it (`signoff run -D variant=closing`, 21 passed, failed rtl, antenna and slack, electrical open), and the own checks of `make signoff-own` ran beside it (21 of 22 passed). The ECO's antenna round then ran on it by its own script, and sign-off's antenna, routing, slack and electrical checks and the own clock report ran again on the result: antenna and routing passed, and the other figures moved by at most 3 ps (setup −0.525 ns, core_clk mean 2.789 ns, skew 0.669 ns). No `make signoff` from a clean checkout has run on it.
+Function figures come from sign-off's bench, coverage and mutants in the closing run (RTL of 32bb38e; the bench's logs match those of ece66bb, whose figures are quoted). Layout figures come from the closing run: `make signoff` in a clean clone of b7c697a with an empty build folder (flow, ECO rounds, `signoff run --record` and the own checks, runs/18_closing_run.rst). Its sign-off run had finished every check but gatesim and DRC when the figures were read.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
@@ -19,27 +19,27 @@ Function figures come from the function run of the closing clone (commit 9884ba4
 | Tone latency | ≤ 8 cycles | 8 | sign-off's bench and goals |
 | Sample latency | ≤ 400 cycles | 49 | sign-off's bench and goals |
 | Core and AFE stops and restarts in the workload | ≥ 20 each | 24 and 22, zero mismatches outside flagged gaps | sign-off's bench and goals, `test=workload` |
-| Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL and the final netlist (zero delay); on the layout, worst high 4.133 ns and low 4.050 ns at the slow corner, 4.157 and 4.120 ns at the fast, over 10,613 gated pins (limit 3.75 ns) | `make test-stop-restart`, `make test-stop-restart-netlist`, `make gated-phase` |
-| Coverage of the RTL | 90% of lines and branches | 99.66% of lines, 99.54% of branches; the three branches left cannot be reached (doc/testbench.rst) | sign-off's coverage, function run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 (95%); each survivor's reason is in doc/testbench.rst | sign-off's mutants, function run |
-| Setup | WNS ≥ 0 in both modes | **missed** in func at the slow corner: −0.528 ns from `dmt_tone_ready` into the synthesizer's output queue (50 endpoints, −13.99 ns in all), met at typical (+1.226 ns) and fast (+2.210 ns); shift met (+14.9 ns slow) | sign-off's slack |
-| Hold | ≥ 0 in both modes | met: func +0.069 ns fast, +0.131 ns typical, +0.224 ns slow; shift met at every corner | sign-off's slack |
-| Recovery and removal | ≥ 0 at every reset endpoint | met: least recovery +2.542 ns (func, slow), least removal +0.272 ns (func, fast), 4,415 endpoints | sign-off's slack, and `make reset-timing` |
-| core_clk insertion | mean 2.7 ns at the slow corner, every sink within 2.4 to 3.0 ns | **missed**: mean 2.788 ns, 2.361 to 3.030 ns (147 update-engine sinks before 2.4 ns, 36 lane sinks after 3.0 ns) | `make clock-report`, sign-off's extraction |
-| core_clk skew | ≤ 0.6 ns | **missed**: 0.669 ns slow; 0.257 ns fast | `make clock-report` |
-| afe_clk skew | ≤ 0.8 ns | 0.046 ns slow, 0.042 ns fast | `make clock-report` |
-| Shift: every register within 1.2 ns of the scan_clk mean | ≤ 1.2 ns | core, AFE and APB means 4.369, 4.093 and 4.515 ns around 4.364 ns (slow); sign-off's port skew in shift 0.388 ns | `make clock-report`; sign-off's clocks |
+| Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL and the final netlist (zero delay); on the layout, worst high 4.153 ns and low 4.051 ns at the slow corner, 4.167 and 4.120 ns at the fast, over 10,611 gated pins (limit 3.75 ns) | `make test-stop-restart`, `make test-stop-restart-netlist`, `make gated-phase` |
+| Coverage of the RTL | 90% of lines and branches | passed (sign-off's coverage, 3 of 3); 99.66% of lines and 99.55% of branches on this RTL in the coverage run of runs/16; the three branches left cannot be reached (doc/testbench.rst) | sign-off's coverage, closing run; runs/16 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); each survivor's reason is in doc/testbench.rst | sign-off's mutants, closing run |
+| Setup | WNS ≥ 0 in both modes | **missed** in func at the slow corner: −0.179 ns from the gradient SRAM's outputs into `grad_rdata_q` (2 endpoints, −0.276 ns in all); met at typical (+1.769 ns) and fast (+2.561 ns); shift met (+14.97 ns slow) | sign-off's slack |
+| Hold | ≥ 0 in both modes | met: func +0.043 ns fast, +0.086 ns typical, +0.161 ns slow; shift +0.022 ns fast, +0.104 ns typical, +0.064 ns slow | sign-off's slack |
+| Recovery and removal | ≥ 0 at every reset endpoint | met: least recovery +2.568 ns (func, slow), least removal +0.281 ns (func, fast), 4,415 endpoints | `make reset-timing`; sign-off's slack |
+| core_clk insertion | mean 2.7 ns at the slow corner, every sink within 2.4 to 3.0 ns | met: mean 2.695 ns, 2.436 to 2.984 ns over 10,051 sinks | `make clock-report`, sign-off's extraction |
+| core_clk skew | ≤ 0.6 ns | met: 0.548 ns slow, 0.196 ns fast | `make clock-report` |
+| afe_clk skew | ≤ 0.8 ns | 0.034 ns slow, 0.038 ns fast | `make clock-report` |
+| Shift: every register within 1.2 ns of the scan_clk mean | ≤ 1.2 ns | core, AFE and APB means 4.574, 4.921 and 4.876 ns around 4.592 ns (slow), every register 4.314 to 4.935 ns | `make clock-report`; sign-off's clocks |
 | Sign-off's clock and port-skew checks | pass | passed, 16 of 16 | sign-off's clocks |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | **open**: 3 slew pins at tx_const's inputs (worst A_DIN[41] 0.830 ns against 0.595) and 3 capacitance pins at the slow corner (grad_snap A_DOUT[21] 79.2 fF against 64, one gate 311 fF against 300); fanout met; no APB port net misses | sign-off's electrical |
-| IR drop, power | ≤ 3% | 0.108% on VDD, 0.086% on VSS (an estimate: fed from every TopMetal1 strap); 47.6 mW on the workload (typical) | sign-off's ir and power |
-| Routing, antennas | clean | routing passed, 6 of 6; antenna passed after the ECO's antenna round (21 nets over the ratio before it) | sign-off's routing and antenna, before and after the antenna round |
-| DRC, LVS | clean | LVS passed, 13 of 13; DRC not run on this layout (first full pass: 0 errors) | sign-off's lvs; runs/12 |
-| Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 1,200 of 1,200 inputs; **RTL comparison missed**: 196 of 10,622 registers not proved (see Open items) | sign-off's equiv, structure, crossings and rtl |
-| Gate-level simulation | pass | passed, 22 of 22 (synthesized and final netlists, three random starts and all ones) | sign-off's gatesim |
-| Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains of 247 to 719 flip-flops, 10,642 flip-flops, every chain shifts a pattern through | `make check-floorplan`; `make scan-shift` on the layout |
-| Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 52.06% at the floorplan, 60.9% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`; sign-off's goals |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | **missed**: 3 capacitance pins at the slow corner, all SRAM outputs (grad_snap A_DOUT[17] 74.7 fF and echo_tap A_DOUT[13] 67.8 fF against 64); core_clk meets its muxes with no buffer (port_buffers); slew and fanout met | sign-off's electrical |
+| IR drop, power | ≤ 3% | 0.08% on VDD (0.97 mV), 1.03 mV on VSS (an estimate: fed from every TopMetal1 pin shape); 48.4 mW on the workload (typical) | sign-off's ir and power |
+| Routing, antennas | clean | routing passed, 6 of 6; antenna passed | sign-off's routing and antenna |
+| DRC, LVS | clean | LVS passed, 13 of 13; DRC still running when this was written; on the layout of runs/17 DRC passed, 3 of 3 (density not checked) | sign-off's lvs and drc; runs/17 |
+| Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, RTL comparison 6 of 6 (every register proved) | sign-off's equiv, structure, crossings, macros and rtl |
+| Gate-level simulation | pass | still running when this was written; passed 22 of 22 on the layout of the old RTL (runs/17) | sign-off's gatesim |
+| Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains, 10,640 flip-flops, every chain shifts a pattern through on the final layout | `make scan-shift` on the layout; `make check-floorplan` |
+| Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 51.98% at the floorplan, 60.80% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`, `make check-pin-order`; sign-off's goals |
 | TopMetal2 | none | 0 shapes | `make tm2-spacing` |
-| Cells | about 32,000 (estimate); 64,000 planned in the limits | 59,792 logic cells and 10,642 registers after synthesis; 82,753 placed cells in the final layout | sign-off's size and placement |
+| Cells | about 32,000 (estimate); 64,000 planned in the limits | 118,047 cells after synthesis with ABC's buffers, which the floorplan stage removes; 10,640 registers; 82,558 cells in the final layout without fill | flow's synthesis report; final layout |
 
 ## Layout of the repository
 
@@ -54,7 +54,7 @@ Function figures come from the function run of the closing clone (commit 9884ba4
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2 and broadcast checks, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the release run) |
+| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the run of runs/17, the last `make signoff` that ran to its end) |
 
 ## Tools and commands
 
@@ -86,13 +86,11 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-- **Setup in func at the slow corner**, −0.528 ns from `dmt_tone_ready` into `u_synthesizer.out_q` (50 endpoints). The functional round left func setup at +0.11 ns on the flow's estimate. The shift round then repaired shift hold on the same input paths with no view of func setup, since a session reads one mode, and its delay broke them. Next: repair shift hold with these paths' func slack held (or at the registers rather than on the shared enable net), and check func setup after the shift round.
-- **Slew and capacitance**: tx_const's A_DIN[41] and two more inputs (0.830 ns against 0.595) and three capacitance pins, among them grad_snap's A_DOUT[21] (79.2 fF against 64). The functional round's repair on sign-off's extraction took the misses from 31 and 18 pins to 3 and 3.
-- **core_clk latency and skew.** Mean 2.788 ns against 2.7, 183 of 10,053 sinks outside 2.4 to 3.0 ns (skew 0.669 ns): 147 early registers of the update engine's multiplier and error path, and 36 late lane registers. The routed trim put one `sg13g2_buf_2` after the core_clk pin (2.640 ns before it); it reads the mean in a two-corner session, about 0.05 ns below the one-corner reading of the clock report and sign-off. Next: balance the update engine's early branches above their gates at the tree stage, and trim in a one-corner session.
-- **Sign-off's RTL comparison.** 196 of 10,622 registers are not proved, each fed by a register that synthesis merged with an equal register elsewhere, which sign-off leaves without a partner although its help says that merged registers are handled. Listed with a `tool:` reason in `signoff/pending`. No own check stands in; the equivalence of the final to the synthesized netlist and the bench on both netlists pass.
-- **The closing run.** The shift round as committed now (4bce856) ends without its antenna loop, and the antenna round runs in a session of its own; that split produced the layout above and its repaired antennas, but `make eco` has not yet run it end to end, and DRC and a full `make signoff` from a clean checkout (about five hours with DRC) are still to run.
-- **Lane order.** The lanes are not in the order of the sample shift register (lane 0 at the east, then 3, 2, 1 going west). Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
-- The IR drop figure assumes the grid is fed from every TopMetal1 strap. The chip's real supply points are not known to the block, so the 0.108% is an estimate.
+- **Setup in func at the slow corner**, −0.179 ns on two endpoints of the gradient SRAM's read path (`u_grad_snap` A_DOUT into `grad_rdata_q`). The SRAM's access takes 6.81 ns at the slow corner, its capture logic sits far from its pins, and the routed trim put three branch delays (0.34 ns) above its clock to bring early registers beside it into the window. The touch-up round could not repair it. Next: place the registers that take each SRAM's outputs beside it, and give the gradient capture registers a later clock within the window. The old RTL with the same ECO met setup (+0.035 ns) on a tree that the trim had delayed differently (runs/18).
+- **Electrical.** Three SRAM outputs over 64 fF (grad_snap A_DOUT[17] 74.7 fF), for the same placement reason; the touch-up round buffered the ones that the extracted layout showed before its own routing. The core_clk pin drove its two muxes with no buffer, because the trim put no pad there; the trim of 2ac4cf9 always puts a buf_4 on the pin and takes the tree builder's delay buffers out above late branches for the mean. That trim ran only in a trial on the routed tree (2.494 to 2.936 ns, mean 2.681 ns before routing), not yet in a full run.
+- **Gate-level simulation and DRC** of the closing run were still running when this was written. The layout of the old RTL (runs/17) passed gatesim 22 of 22.
+- **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
+- The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - The own stop-restart and four-state benches (Icarus) print the synthesizer's assertion errors at 4.167 ns, before reset, and pass, since they look only for their PASS line.
 - No release has been made. `signoff run --release` needs nothing open.
