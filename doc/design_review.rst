@@ -3,7 +3,7 @@ Design review
 
 The plan's review findings are listed below (rows R1 to R12, then S1 to S4), each with its fix and the test or run that covers it.
 
-The bench rows passed in the function run of the closing clone (commit 9884ba4: 17 of 17 runs) and on the synthesized and final netlists in sign-off's gatesim on the closing layout (22 of 22). The layout rows were measured on the closing layout (runs/15_closing_layout.rst): R4 with every domain's shift arrival within 0.388 ns of the scan_clk mean, R7 at 52.06% at the floorplan, R8 with 16 chains of at most 719 flip-flops shifted through, R11 with recovery and removal met but the 2.4 to 3.0 ns window missed by 183 sinks (listed as open), and R12 with the broadcast's worst setup slack +1.515 ns.
+The bench rows passed in sign-off's bench in the closing run (runs/18_closing_run.rst, RTL of 32bb38e: 17 of 17 runs), and on the synthesized and final netlists in sign-off's gatesim on the layout of the RTL before it (runs/17_closing_run_guard.rst, 22 of 22). The layout rows were measured on the closing run's layout: R4 with every domain's shift arrival mean within 0.33 ns of the scan_clk mean, R7 at 51.98% at the floorplan, R8 with 16 chains of at most 718 flip-flops (the CI run's placement of the same RTL) shifted through on the final layout, R11 with recovery and removal met and every core_clk sink within 2.436 to 2.984 ns, and R12 with the broadcast's worst setup slack +0.600 ns.
 
 .. list-table::
    :header-rows: 1

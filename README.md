@@ -36,7 +36,7 @@ Function figures come from sign-off's bench, coverage and mutants in the closing
 | DRC, LVS | clean | LVS passed, 13 of 13; DRC still running when this was written; on the layout of runs/17 DRC passed, 3 of 3 (density not checked) | sign-off's lvs and drc; runs/17 |
 | Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, RTL comparison 6 of 6 (every register proved) | sign-off's equiv, structure, crossings, macros and rtl |
 | Gate-level simulation | pass | still running when this was written; passed 22 of 22 on the layout of the old RTL (runs/17) | sign-off's gatesim |
-| Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains, 10,640 flip-flops, every chain shifts a pattern through on the final layout | `make scan-shift` on the layout; `make check-floorplan` |
+| Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains of 247 to 718 flip-flops (placement of the CI run at 2ac4cf9), 10,640 flip-flops, every chain shifts a pattern through on the closing run's final layout | `make check-floorplan`; `make scan-shift` on the layout |
 | Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 51.98% at the floorplan, 60.80% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`, `make check-pin-order`; sign-off's goals |
 | TopMetal2 | none | 0 shapes | `make tm2-spacing` |
 | Cells | about 32,000 (estimate); 64,000 planned in the limits | 118,047 cells after synthesis with ABC's buffers, which the floorplan stage removes; 10,640 registers; 82,558 cells in the final layout without fill | flow's synthesis report; final layout |
