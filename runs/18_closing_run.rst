@@ -54,6 +54,6 @@ own checks                             21 of 22                    not run      
 
 The setup miss is the gradient SRAM's read path: the macro's clock arrives at 2.599 ns and its access takes 6.81 ns at the slow corner, and the data then crosses a long wire and two gates to ``grad_rdata_q``, which is clocked at 2.434 ns. The SRAM's clock passes three of the trim's branch delays (``clock_branch_2``, ``_5`` and ``_6``, 0.10 to 0.13 ns each), which the trim put in for the early registers around it, so the trim cost this path about 0.34 ns. On the closing layout the same clock pin arrived at 2.396 ns. The touch-up round could not repair it (``RSZ-0062``, -0.199 ns on its own reading). The capacitance misses are outputs of the same SRAMs, whose capture logic is placed far from their pins. Both point to the same fix, which has not been made: place the registers that take an SRAM's outputs beside the SRAM, and give the capture registers of the gradient read a later clock within the window.
 
-Passed: design, size, placement, structure, antenna, bench, coverage, equiv, grid, parasitics, corners, crossings, constrained, clocks, exceptions, sdc, routing, power (48.4 mW on the workload), macros, rtl, LVS (13 of 13), IR (0.08% on VDD, an estimate with every TopMetal1 pin shape as a source) and mutants (27 of 30, 19 of 20 in control). The own checks passed 22 of 22: clock report, gated phase (4.051 ns worst low phase at the slow corner, 4.120 ns at the fast), reset timing (least recovery 2.568 ns, least removal 0.281 ns), scan shift through all 16 chains, four-state and stop-restart on the RTL and the final netlist, outline (51.98% at the floorplan, 60.80% final), TopMetal2, pin orders, broadcast and the hand-off views, each with its fault case.
+Passed: design, size, placement, structure, antenna, bench, coverage, equiv, grid, parasitics, corners, crossings, constrained, clocks, exceptions, sdc, routing, power (48.4 mW on the workload), macros, rtl, LVS (13 of 13), gatesim (22 of 22), IR (0.08% on VDD, an estimate with every TopMetal1 pin shape as a source) and mutants (27 of 30, 19 of 20 in control). The own checks passed 22 of 22: clock report, gated phase (4.051 ns worst low phase at the slow corner, 4.120 ns at the fast), reset timing (least recovery 2.568 ns, least removal 0.281 ns), scan shift through all 16 chains, four-state and stop-restart on the RTL and the final netlist, outline (51.98% at the floorplan, 60.80% final), TopMetal2, pin orders, broadcast and the hand-off views, each with its fault case.
 
-What is not in this record: sign-off's gatesim and DRC on this layout had not finished when it was written, and the trim of 2ac4cf9 has run only in the trial above.
+What is not in this record: sign-off's DRC on this layout had not finished when it was written, and the trim of 2ac4cf9 has run only in the trial above.
