@@ -95,9 +95,10 @@ puts [format "clock_trim: clock_pad_0 sg13g2_buf_4 on the core_clk pin, mean %.3
 set early_limit [expr {$target - 0.22}]
 set late_limit [expr {$target + 0.25}]
 
-# The new nets have no parasitics until they are routed, so each step reads early: the routed mean came
-# out 0.006 to 0.04 ns above the trim's figure on three layouts, and the steps aim 0.02 ns under the target.
-set aim [expr {$target - 0.02}]
+# The steps aim 0.04 ns under the target. The new nets have no parasitics until they are routed, so each
+# step reads early (the routed mean came out 0.006 to 0.04 ns above the trim's figure on three layouts),
+# and the registers spread about 0.3 ns above the mean against 0.2 below, so the 3.0 ns limit binds first.
+set aim [expr {$target - 0.04}]
 
 proc ::trim_chains {} {
   set chains {}
@@ -144,6 +145,85 @@ proc ::trim_branch_delay {buffer index} {
   return [list $net $out]
 }
 
+# LATE BRANCHES
+# A register later than the late limit, and then the mean while it is over the aim, are brought forward by
+# taking out one of the tree builder's delay buffers (about 0.1 ns) above branches later than the mean.
+# Only a buffer of the tree builder that is the sole load of its input net goes (the free-running branch's
+# delay buffers stay, since they set its shift arrival), and only where every register below it stays
+# over the early limit (0.05 ns less for a register over the late limit). This runs before and after the
+# early branches are delayed.
+proc ::trim_series {buffer} {
+  set loads 0
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  set name [$buffer getName]
+  return [expr {$loads == 1 && [string match delaybuf_* $name] && ![string match delaybuf_free_* $name]}]
+}
+
+proc ::trim_late {early_limit late_limit aim} {
+  set nets {}
+  set sinks [llength [all_registers -clock_pins -clock core_clk]]
+  set mean [::trim_mean]
+  for {set step 0} {$step < 16} {incr step} {
+    set chains [::trim_chains]
+    set lowest {}
+    set total {}
+    set count {}
+    set buffers {}
+    set latest ""
+    dict for {pin entry} $chains {
+      lassign $entry arrival chain
+      if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $chain] }
+      foreach buffer $chain {
+        set name [$buffer getName]
+        if {![dict exists $lowest $name] || $arrival < [dict get $lowest $name]} { dict set lowest $name $arrival }
+        dict incr count $name
+        if {[dict exists $total $name]} { set arrival_sum [expr {[dict get $total $name] + $arrival}] } else { set arrival_sum $arrival }
+        dict set total $name $arrival_sum
+        dict set buffers $name $buffer
+      }
+    }
+    set best ""
+    if {[lindex $latest 0] > $late_limit} {
+      foreach buffer [lindex $latest 1] {
+        if {[::trim_series $buffer] && [dict get $lowest [$buffer getName]] - 0.1 >= $early_limit - 0.05} {
+          set best [$buffer getName]
+          break
+        }
+      }
+    }
+    if {$best eq "" && $mean > $aim + 0.005} {
+      set excess [expr {$mean - $aim}]
+      set best_error ""
+      dict for {name n} $count {
+        set buffer [dict get $buffers $name]
+        if {![::trim_series $buffer]} continue
+        if {[dict get $total $name] / $n < $mean || [dict get $lowest $name] - 0.1 < $early_limit} continue
+        if {0.1 * $n / $sinks > $excess + 0.005} continue
+        set error [expr {abs(0.1 * $n / $sinks - $excess)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $name
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq ""} break
+    set buffer [dict get $buffers $best]
+    lappend nets [[$buffer findITerm A] getNet]
+    set registers [dict get $count $best]
+    ::trim_remove $buffer
+    set mean [::trim_mean]
+    puts [format "clock_trim: %s taken out (%d registers), mean %.3f ns" $best $registers $mean]
+  }
+  return $nets
+}
+
+set late_nets [::trim_late $early_limit $late_limit $aim]
+set removed [llength $late_nets]
+lappend changed {*}$late_nets
+
+# EARLY BRANCHES
 set branch_cells 0
 for {set round 0} {$round < 3} {incr round} {
   set chains [::trim_chains]
@@ -185,73 +265,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set mean [::trim_mean]
 puts [format "clock_trim: %d branch delay cells, mean %.3f ns" $branch_cells $mean]
-
-# LATE BRANCHES
-# A register later than the late limit, and then the mean while it is over the aim, are brought forward by
-# taking out one of the tree builder's delay buffers (about 0.1 ns) above branches later than the mean. Only a
-# buffer that is the sole load of its input net goes, and only where every register below it stays over
-# the early limit.
-proc ::trim_series {buffer} {
-  set loads 0
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  return [expr {$loads == 1 && [string match delaybuf_* [$buffer getName]]}]
-}
-
-set removed 0
-for {set step 0} {$step < 16} {incr step} {
-  set chains [::trim_chains]
-  set lowest {}
-  set total {}
-  set count {}
-  set buffers {}
-  set latest ""
-  dict for {pin entry} $chains {
-    lassign $entry arrival chain
-    if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $chain] }
-    foreach buffer $chain {
-      set name [$buffer getName]
-      if {![dict exists $lowest $name] || $arrival < [dict get $lowest $name]} { dict set lowest $name $arrival }
-      dict incr count $name
-      if {[dict exists $total $name]} { set arrival_sum [expr {[dict get $total $name] + $arrival}] } else { set arrival_sum $arrival }
-      dict set total $name $arrival_sum
-      dict set buffers $name $buffer
-    }
-  }
-  set best ""
-  if {[lindex $latest 0] > $late_limit} {
-    foreach buffer [lindex $latest 1] {
-      if {[::trim_series $buffer] && [dict get $lowest [$buffer getName]] - 0.1 >= $early_limit} {
-        set best [$buffer getName]
-        break
-      }
-    }
-  } elseif {$mean > $aim + 0.005} {
-    set sinks [llength [all_registers -clock_pins -clock core_clk]]
-    set excess [expr {$mean - $aim}]
-    set best_error ""
-    dict for {name n} $count {
-      set buffer [dict get $buffers $name]
-      if {![::trim_series $buffer]} continue
-      if {[dict get $total $name] / $n < $mean || [dict get $lowest $name] - 0.1 < $early_limit} continue
-      if {0.1 * $n / $sinks > $excess + 0.005} continue
-      set error [expr {abs(0.1 * $n / $sinks - $excess)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $name
-        set best_error $error
-      }
-    }
-  }
-  if {$best eq ""} break
-  set buffer [dict get $buffers $best]
-  lappend changed [[$buffer findITerm A] getNet]
-  set registers [dict get $count $best]
-  ::trim_remove $buffer
-  incr removed
-  set mean [::trim_mean]
-  puts [format "clock_trim: %s taken out (%d registers), mean %.3f ns" $best $registers $mean]
-}
+set late_nets [::trim_late $early_limit $late_limit $aim]
+incr removed [llength $late_nets]
+lappend changed {*}$late_nets
+set mean [::trim_mean]
 
 # PADS
 # Further pads between the core_clk pin and its muxes move every register by about 0.1 ns, so they are
