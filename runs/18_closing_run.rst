@@ -24,7 +24,12 @@ On the old RTL the trim put seven delay cells above early branches and twelve mo
 
 The own clock report passed on the final layout: core_clk 2.436 to 2.984 ns, mean 2.695 ns, skew 0.548 ns at the slow corner and 0.196 ns at the fast; afe_clk skew 0.034 and 0.038 ns.
 
-With no pad after the core_clk pin, the pin drove the two clock muxes directly, and sign-off's electrical check failed ``port_buffers`` on core_clk. The trim of 2ac4cf9 always puts a buf_4 on the pin and brings the mean back by taking out the tree builder's delay buffers above late branches. In a trial on this run's routed tree, with this run's branch cells left in, it read 2.494 to 2.936 ns and a 2.681 ns mean before routing. In its own run from this run's tree it did worse (2.361 to 3.041 ns, mean 2.802 ns): with the pad in, no early branch could take a delay under the late limit, and the step that takes delay buffers out stopped at the latest register, which had none to lose. That run was stopped. The trim of 251efa0 takes buffers out before and after the early branches and goes on to the mean when the latest register has none; in a trial on this run's tree with its branch cells taken out it read 2.492 to 3.000 ns and a 2.687 ns mean before routing.
+With no pad after the core_clk pin, the pin drove the two clock muxes directly, and sign-off's electrical check failed ``port_buffers`` on core_clk. The trim of 2ac4cf9 always puts a buf_4 on the pin and brings the mean back by taking out the tree builder's delay buffers above late branches. In a trial on this run's routed tree, with this run's branch cells left in, it read 2.494 to 2.936 ns and a 2.681 ns mean before routing. In its own run from this run's tree it did worse (2.361 to 3.041 ns, mean 2.802 ns): with the pad in, no early branch could take a delay under the late limit, and the step that takes delay buffers out stopped at the latest register, which had none to lose. That run was stopped. The trim of 251efa0 takes buffers out before and after the early branches and goes on to the mean when the latest register has none; in a trial on this run's tree with its branch cells taken out it read 2.492 to 3.000 ns and a 2.687 ns mean before routing. Run in the route stage from this run's tree (``make eco`` in a clean clone of 1b0d05c), it read::
+
+    clock_trim: core_clk 2.361 to 3.000 ns, mean 2.689 ns, before routing the trim
+    clock_trim: routed core_clk 2.533 to 3.020 ns, mean 2.719 ns
+
+so the latest registers miss the 3.0 ns limit by 0.02 ns with the pad in.
 
 Sign-off
 --------
@@ -56,4 +61,4 @@ The setup miss is the gradient SRAM's read path: the macro's clock arrives at 2.
 
 Passed: design, size, placement, structure, antenna, bench, coverage, equiv, grid, parasitics, corners, crossings, constrained, clocks, exceptions, sdc, routing, power (48.4 mW on the workload), macros, rtl, LVS (13 of 13), gatesim (22 of 22), IR (0.08% on VDD, an estimate with every TopMetal1 pin shape as a source) and mutants (27 of 30, 19 of 20 in control). The own checks passed 22 of 22: clock report, gated phase (4.051 ns worst low phase at the slow corner, 4.120 ns at the fast), reset timing (least recovery 2.568 ns, least removal 0.281 ns), scan shift through all 16 chains, four-state and stop-restart on the RTL and the final netlist, outline (51.98% at the floorplan, 60.80% final), TopMetal2, pin orders, broadcast and the hand-off views, each with its fault case.
 
-What is not in this record: sign-off's DRC on this layout had not finished when it was written, and the trim of 251efa0 has run only in the trial above.
+What is not in this record: sign-off's DRC on this layout had not finished when it was written, and the layout of the trim of 251efa0 had not been through the ECO or sign-off.
