@@ -61,4 +61,10 @@ The setup miss is the gradient SRAM's read path: the macro's clock arrives at 2.
 
 Passed: design, size, placement, structure, antenna, bench, coverage, equiv, grid, parasitics, corners, crossings, constrained, clocks, exceptions, sdc, routing, power (48.4 mW on the workload), macros, rtl, LVS (13 of 13), gatesim (22 of 22), IR (0.08% on VDD, an estimate with every TopMetal1 pin shape as a source) and mutants (27 of 30, 19 of 20 in control). The own checks passed 22 of 22: clock report, gated phase (4.051 ns worst low phase at the slow corner, 4.120 ns at the fast), reset timing (least recovery 2.568 ns, least removal 0.281 ns), scan shift through all 16 chains, four-state and stop-restart on the RTL and the final netlist, outline (51.98% at the floorplan, 60.80% final), TopMetal2, pin orders, broadcast and the hand-off views, each with its fault case.
 
-What is not in this record: sign-off's DRC on this layout had not finished when it was written, and the layout of the trim of 251efa0 had not been through the ECO or sign-off.
+DRC passed, 3 of 3 (9,749 s; density was not checked). The run ended::
+
+    SIGNOFF FAIL shiso_ec (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It is FAIL and not OPEN because the pending rows for slack and electrical had been taken out of the checkout ahead of the run, on the expectation that the touch-up round would close them. They are back with this run's figures. Its ``--record`` wrote ``runs/signoff.csv``.
+
+What is not in this record: the layout of the trim of 251efa0 had not been through the ECO or sign-off.

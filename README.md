@@ -4,13 +4,13 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. Our upstream t
 
 ![Routed shiso_ec of the closing run (runs/18_closing_run.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **not signed off**. The closing run (`make signoff` from a clean checkout of b7c697a, runs/18_closing_run.rst) passes every check of sign-off's that has finished on it but two: setup in func at the slow corner (−0.179 ns on the gradient SRAM's read path, 2 endpoints) and electrical (three SRAM output pins over their capacitance limit, and the core_clk pin driving its muxes with no buffer). The RTL comparison now passes. Gate-level simulation passed on it (22 of 22); DRC was still running when this was written. The own checks pass, 22 of 22, the clock report among them. The run before it (runs/17, the RTL of ece66bb with the same floorplan) is the last `make signoff` that ran to its end: SIGNOFF OPEN, 25 passed, DRC clean, with rtl, slack and electrical open.
+The design is **not signed off**. The closing run (`make signoff` from a clean checkout of b7c697a, runs/18_closing_run.rst) passes every check of sign-off's but two (SIGNOFF FAIL, 26 passed, DRC clean): setup in func at the slow corner (−0.179 ns on the gradient SRAM's read path, 2 endpoints) and electrical (three SRAM output pins over their capacitance limit, and the core_clk pin driving its muxes with no buffer). The RTL comparison now passes. The verdict is FAIL rather than OPEN because the pending rows for slack and electrical had been taken out of its checkout ahead of the run; they are back in `signoff/pending` with its figures. The own checks pass, 22 of 22, the clock report among them. The run before it (runs/17, the RTL of ece66bb with the same floorplan) gave SIGNOFF OPEN, 25 passed, DRC clean, with rtl, slack and electrical open.
 
 The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
 ## Targets and measured results
 
-Function figures come from sign-off's bench, coverage and mutants in the closing run (RTL of 32bb38e; the bench's logs match those of ece66bb, whose figures are quoted). Layout figures come from the closing run: `make signoff` in a clean clone of b7c697a with an empty build folder (flow, ECO rounds, `signoff run --record` and the own checks, runs/18_closing_run.rst). Its sign-off run had finished every check but DRC when the figures were read.
+Function figures come from sign-off's bench, coverage and mutants in the closing run (RTL of 32bb38e; the bench's logs match those of ece66bb, whose figures are quoted). Layout figures come from the closing run: `make signoff` in a clean clone of b7c697a with an empty build folder (flow, ECO rounds, `signoff run --record` and the own checks, runs/18_closing_run.rst). Its sign-off run ended SIGNOFF FAIL with 26 checks passed and slack and electrical failed.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Function figures come from sign-off's bench, coverage and mutants in the closing
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | **missed**: 3 capacitance pins at the slow corner, all SRAM outputs (grad_snap A_DOUT[17] 74.7 fF and echo_tap A_DOUT[13] 67.8 fF against 64); core_clk meets its muxes with no buffer (port_buffers); slew and fanout met | sign-off's electrical |
 | IR drop, power | ≤ 3% | 0.08% on VDD (0.97 mV), 1.03 mV on VSS (an estimate: fed from every TopMetal1 pin shape); 48.4 mW on the workload (typical) | sign-off's ir and power |
 | Routing, antennas | clean | routing passed, 6 of 6; antenna passed | sign-off's routing and antenna |
-| DRC, LVS | clean | LVS passed, 13 of 13; DRC still running when this was written; on the layout of runs/17 DRC passed, 3 of 3 (density not checked) | sign-off's lvs and drc; runs/17 |
+| DRC, LVS | clean | DRC passed, 3 of 3 (density not checked; the SRAMs are black boxes); LVS passed, 13 of 13 | sign-off's drc and lvs |
 | Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, RTL comparison 6 of 6 (every register proved) | sign-off's equiv, structure, crossings, macros and rtl |
 | Gate-level simulation | pass | passed, 22 of 22 (synthesized and final netlists, three random starts and all ones) | sign-off's gatesim |
 | Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains of 247 to 718 flip-flops (placement of the CI run at 2ac4cf9), 10,640 flip-flops, every chain shifts a pattern through on the closing run's final layout | `make check-floorplan`; `make scan-shift` on the layout |
@@ -54,7 +54,7 @@ Function figures come from sign-off's bench, coverage and mutants in the closing
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2 and broadcast checks, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the run of runs/17, the last `make signoff` that ran to its end) |
+| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the closing run of runs/18) |
 
 ## Tools and commands
 
@@ -88,7 +88,6 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 - **Setup in func at the slow corner**, −0.179 ns on two endpoints of the gradient SRAM's read path (`u_grad_snap` A_DOUT into `grad_rdata_q`). The SRAM's access takes 6.81 ns at the slow corner, its capture logic sits far from its pins, and the routed trim put three branch delays (0.34 ns) above its clock to bring early registers beside it into the window. The touch-up round could not repair it. Next: place the registers that take each SRAM's outputs beside it, and give the gradient capture registers a later clock within the window. The old RTL with the same ECO met setup (+0.035 ns) on a tree that the trim had delayed differently (runs/18).
 - **Electrical.** Three SRAM outputs over 64 fF (grad_snap A_DOUT[17] 74.7 fF), for the same placement reason; the touch-up round buffered the ones that the extracted layout showed before its own routing. The core_clk pin drove its two muxes with no buffer, because the trim put no pad there. Since 2ac4cf9 the trim always puts a buf_4 on the pin (about 0.12 ns on every register) and takes the tree builder's delay buffers out above late branches to bring the mean back. Its first version left 2.361 to 3.041 ns in a run of its own; the version of 251efa0, run in the route stage from the closing run's tree (`make eco` in a clean clone of 1b0d05c), read 2.533 to 3.020 ns and a 2.719 ns mean once routed and extracted (skew 0.487 ns), so the 3.0 ns limit still binds by 0.02 ns. Its ECO rounds were running when this was written.
-- **DRC** of the closing run was still running when this was written. The layout of the old RTL (runs/17) passed DRC, 3 of 3.
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
