@@ -67,4 +67,4 @@ DRC passed, 3 of 3 (9,749 s; density was not checked). The run ended::
 
 It is FAIL and not OPEN because the pending rows for slack and electrical had been taken out of the checkout ahead of the run, on the expectation that the touch-up round would close them. They are back with this run's figures. Its ``--record`` wrote ``runs/signoff.csv``.
 
-What is not in this record: the layout of the trim of 251efa0 had not been through the ECO or sign-off.
+After its ECO rounds that layout read, in sign-off's slack and electrical checks alone and the own clock report: func setup -0.268 ns (3 endpoints on the same SRAM path), shift hold -0.023 ns (``u_busy_sync``), 19 slew pins on ``u_run_control.u_afe_mux`` select (2.715 ns against 2.507), one SRAM output at 68.8 fF, and 28 core_clk sinks after 3.0 ns (2.537 to 3.024 ns, mean 2.723 ns). It is worse than this run's layout in every one of these, and the other checks were not run on it.

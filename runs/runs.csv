@@ -25,4 +25,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 16_rtl_merged_registers,32bb38e,1_synth (sign-off rtl on the synthesized netlist: 0 of 10642 unproved),,,,,,,118047
 17_closing_run_guard,bb14d36,6_final eco (make signoff; SIGNOFF OPEN; DRC clean),-0.106,-0.106,0.038 (func fast),0,0,1435290,
 18_closing_run,b7c697a,6_final eco (make signoff; SIGNOFF FAIL slack electrical; DRC clean),-0.179,-0.276,0.043 (func fast),0,,1434846,82558
-19_trim_port_pad,1b0d05c,5_route (routed trim: core_clk 2.533-3.020 ns mean 2.719),,,,,,,
+19_trim_port_pad,1b0d05c,6_final eco (trim 2.537-3.024 ns mean 2.723; sign-off slack and electrical only),-0.268,-0.577,-0.023 (shift fast),,,,

@@ -87,7 +87,7 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 ## Open items
 
 - **Setup in func at the slow corner**, −0.179 ns on two endpoints of the gradient SRAM's read path (`u_grad_snap` A_DOUT into `grad_rdata_q`). The SRAM's access takes 6.81 ns at the slow corner, its capture logic sits far from its pins, and the routed trim put three branch delays (0.34 ns) above its clock to bring early registers beside it into the window. The touch-up round could not repair it. Next: place the registers that take each SRAM's outputs beside it, and give the gradient capture registers a later clock within the window. The old RTL with the same ECO met setup (+0.035 ns) on a tree that the trim had delayed differently (runs/18).
-- **Electrical.** Three SRAM outputs over 64 fF (grad_snap A_DOUT[17] 74.7 fF), for the same placement reason; the touch-up round buffered the ones that the extracted layout showed before its own routing. The core_clk pin drove its two muxes with no buffer, because the trim put no pad there. Since 2ac4cf9 the trim always puts a buf_4 on the pin (about 0.12 ns on every register) and takes the tree builder's delay buffers out above late branches to bring the mean back. Its first version left 2.361 to 3.041 ns in a run of its own; the version of 251efa0, run in the route stage from the closing run's tree (`make eco` in a clean clone of 1b0d05c), read 2.533 to 3.020 ns and a 2.719 ns mean once routed and extracted (skew 0.487 ns), so the 3.0 ns limit still binds by 0.02 ns. Its ECO rounds were running when this was written.
+- **Electrical.** Three SRAM outputs over 64 fF (grad_snap A_DOUT[17] 74.7 fF), for the same placement reason; the touch-up round buffered the ones that the extracted layout showed before its own routing. The core_clk pin drove its two muxes with no buffer, because the trim put no pad there. Since 2ac4cf9 the trim always puts a buf_4 on the pin (about 0.12 ns on every register) and takes the tree builder's delay buffers out above late branches to bring the mean back. Its first version left 2.361 to 3.041 ns in a run of its own; the version of 251efa0, run in the route stage from the closing run's tree (`make eco` in a clean clone of 1b0d05c), read 2.533 to 3.020 ns and a 2.719 ns mean once routed and extracted (skew 0.487 ns), so the 3.0 ns limit still binds by 0.02 ns. After its ECO rounds that layout is worse than the closing run's, and is no candidate: 28 core_clk sinks after 3.0 ns (`make clock-report`), func setup −0.268 ns, shift hold −0.023 ns, and 19 slew pins on the AFE clock mux's select net (sign-off's slack and electrical only, `--out build/signoff/run4_timing`).
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
