@@ -161,6 +161,59 @@ proc ::trim_series {buffer} {
   return [expr {$loads == 1 && [string match delaybuf_* $name] && ![string match delaybuf_free_* $name]}]
 }
 
+# A tree buffer above the latest registers may also feed early registers that would fall under the
+# early limit without it: a leaf cluster held a lane's gated branch (arriving at 2.98 ns behind its gate
+# and sub-tree) beside plain registers at 2.46 ns. Such early registers are split off their leaf net onto
+# a buf_16 of their own (about 0.1 ns), so that they keep their arrival while the buffer above goes. It is
+# done only where every one of them is a register on a net below the buffer that keeps other loads, and
+# stays under the late limit with the split.
+set ::trim_split_count 0
+proc ::trim_split_plan {chains buffer floor late_limit} {
+  set plan {}
+  set name [$buffer getName]
+  dict for {pin entry} $chains {
+    lassign $entry arrival chain
+    if {[lsearch -exact $chain $buffer] < 0} continue
+    if {$arrival - 0.1 >= $floor} continue
+    if {$arrival + 0.12 > $late_limit} { return {} }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    set net [$iterm getNet]
+    dict lappend plan $net $iterm
+  }
+  if {[dict size $plan] == 0 || [dict size $plan] > 8} { return {} }
+  dict for {net iterms} $plan {
+    set others 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $iterms $load] < 0} { incr others }
+    }
+    if {$others == 0} { return {} }
+  }
+  return $plan
+}
+
+proc ::trim_split {net iterms} {
+  set block [ord::get_db_block]
+  set index $::trim_split_count
+  incr ::trim_split_count
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_split_$index]
+  set out [odb::dbNet_create $block clock_split_net_$index]
+  $out setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $cell setPlacementStatus PLACED
+  return [list $net $out]
+}
+
 proc ::trim_late {early_limit late_limit aim} {
   set nets {}
   set sinks [llength [all_registers -clock_pins -clock core_clk]]
@@ -185,9 +238,16 @@ proc ::trim_late {early_limit late_limit aim} {
       }
     }
     set best ""
+    set splits {}
     if {[lindex $latest 0] > $late_limit} {
       foreach buffer [lindex $latest 1] {
-        if {[::trim_series $buffer] && [dict get $lowest [$buffer getName]] - 0.1 >= $early_limit - 0.05} {
+        if {![::trim_series $buffer]} continue
+        if {[dict get $lowest [$buffer getName]] - 0.1 >= $early_limit - 0.05} {
+          set best [$buffer getName]
+          break
+        }
+        set splits [::trim_split_plan $chains $buffer [expr {$early_limit - 0.05}] $late_limit]
+        if {[dict size $splits] > 0} {
           set best [$buffer getName]
           break
         }
@@ -210,6 +270,11 @@ proc ::trim_late {early_limit late_limit aim} {
     }
     if {$best eq ""} break
     set buffer [dict get $buffers $best]
+    dict for {net pins} $splits {
+      lappend nets {*}[::trim_split $net $pins]
+      puts [format "clock_trim: clock_split_%d on %s keeps %d early registers where %s goes" \
+        [expr {$::trim_split_count - 1}] [$net getName] [llength $pins] $best]
+    }
     lappend nets [[$buffer findITerm A] getNet]
     set registers [dict get $count $best]
     ::trim_remove $buffer

@@ -68,6 +68,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fence_update.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fence_update.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
+# Registers that capture an SRAM's outputs go beside its pins where their own outputs have this much to
+# spare (flow/sram_capture.tcl).
+export SRAM_CAPTURE_SLACK = 4.0
+export SRAM_CAPTURE_DISTANCE = 60
 export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
 

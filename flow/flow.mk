@@ -11,7 +11,8 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/set_rc.tcl flow/place_pins.tcl flow/pin_positions.tcl \
   flow/fences.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/post_place.tcl flow/fence_update.tcl flow/fences.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/post_place.tcl flow/sram_capture.tcl flow/fence_update.tcl \
+  flow/fences.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/clone_gates.tcl flow/post_cts.tcl flow/fences.tcl $(FLOW_SDC)
 FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/clock_trim.tcl $(FLOW_SDC)
 FLOW_FINAL_INPUTS = flow/config.mk

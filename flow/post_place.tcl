@@ -18,6 +18,7 @@ foreach {port cells} {
     $inst setPlacementStatus PLACED
   }
 }
+source [file join [file dirname [info script]] sram_capture.tcl]
 source [file join [file dirname [info script]] fences.tcl]
 ::shiso_fence_update
 detailed_placement
