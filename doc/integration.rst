@@ -181,9 +181,9 @@ Each model is written by ``write_timing_model`` in an OpenROAD session of its ow
 Constraints
 ~~~~~~~~~~~
 
-Our SDC count most port budgets from the register nearest the mean clock arrival, which sign-off's helper finds on the layout at each corner. The hand-off copies source no script. Each has that register's early and late arrival at its corner written in as numbers (``core_clk_early``, ``core_clk_late`` and so on), and the budgets are expressed from the clock edge. An input budget adds the late arrival for ``-max`` and the early arrival for ``-min``, and an output budget subtracts them, which is how OpenSTA times a delay with a reference pin. The budgets that count from the afe_clk pin are copied unchanged. Each copy ends with ``set_propagated_clock [all_clocks]``, so it must be read with the SPEF and model of its own corner.
+The project's SDC count most port budgets from the register nearest the mean clock arrival, which sign-off's helper finds on the layout at each corner. The hand-off copies source no script. Each has that register's early and late arrival at its corner written in as numbers (``core_clk_early``, ``core_clk_late`` and so on), and the budgets are expressed from the clock edge. An input budget adds the late arrival for ``-max`` and the early arrival for ``-min``, and an output budget subtracts them, which is how OpenSTA times a delay with a reference pin. The budgets that count from the afe_clk pin are copied unchanged. Each copy ends with ``set_propagated_clock [all_clocks]``, so it must be read with the SPEF and model of its own corner.
 
-``make views`` reads every copy back in plain OpenSTA (``sta``) on the hand-off netlist, the SPEF and the kit's libraries of its corner, and then reads the corner's model. A warning while the netlist is linked or the SDC or model is read fails the set, as does a port whose setup or hold slack is more than 2 ps from the slack under our own SDC on the same layout.
+``make views`` reads every copy back in plain OpenSTA (``sta``) on the hand-off netlist, the SPEF and the kit's libraries of its corner, and then reads the corner's model. A warning while the netlist is linked or the SDC or model is read fails the set, as does a port whose setup or hold slack is more than 2 ps from the slack under the project's own SDC on the same layout.
 
 Abstract
 ~~~~~~~~

@@ -1,7 +1,7 @@
 Shiso-EC specification
 ======================
 
-Shiso-EC removes the echo of our upstream transmit (tones 6 to 63) from the downstream receive path of a single-line ADSL2+ CPE modem. It is one flat block, ``shiso_ec``, in IHP SG13G2, laid out as a strip between the AFE (north) and the receive DMT datapath (south).
+Shiso-EC removes the echo of the modem's own upstream transmit (tones 6 to 63) from the downstream receive path of a single-line ADSL2+ CPE modem. It is one flat block, ``shiso_ec``, in IHP SG13G2, laid out as a strip between the AFE (north) and the receive DMT datapath (south).
 
 The receive path gets two corrections. The tail FIR subtracts the intersymbol part of the echo from every receive sample before the FFT. The circular synthesizer then subtracts H(k)·X(k) from every echo-band tone that the FFT returns. Once per symbol the update engine adapts both tap sets by LMS from the echo-band errors, the tail taps through a 128-sample time-domain error.
 
@@ -14,7 +14,7 @@ Samples run at 4.416 MS/s in both directions. A DMT symbol is 1088 samples, a 64
 
 The AFE delivers transmit samples x(s) (``afe_tx_*``) and receive samples r(s) (``afe_rx_*``). Receive sample s is paired with transmit sample s, so one index s counts both streams. ``afe_tx_first`` marks transmit position 0, the first sample of a transmit symbol's prefix, and ``afe_tx_symbol`` carries the transmit symbol number (4 bits, counting modulo 16) on every sample of that symbol.
 
-We write T(n) for the index of the first sample of transmit symbol n and p = s − T(n) for the transmit position (0 to 1087). The receive symbol boundary lies ``OFFSET`` samples after the transmit boundary, R(n) = T(n) + OFFSET. Receive symbol n is the 1088 samples from R(n), and its receive position is q = s − R(n). A sample with p ≥ OFFSET belongs to receive symbol n of the transmit symbol that holds it, and a sample with p < OFFSET to receive symbol n − 1. The FFT window of receive symbol n is q = 64 to 1087.
+T(n) is the index of the first sample of transmit symbol n and p = s − T(n) for the transmit position (0 to 1087). The receive symbol boundary lies ``OFFSET`` samples after the transmit boundary, R(n) = T(n) + OFFSET. Receive symbol n is the 1088 samples from R(n), and its receive position is q = s − R(n). A sample with p ≥ OFFSET belongs to receive symbol n of the transmit symbol that holds it, and a sample with p < OFFSET to receive symbol n − 1. The FFT window of receive symbol n is q = 64 to 1087.
 
 Framing is checked on the core side. A transmit sample with ``afe_tx_first`` set at a position other than 0, or a sample at position 0 without it, is a framing error and starts a gap. The symbol number is taken as given at each ``afe_tx_first``, so a skipped or repeated number only renames the symbols that follow.
 
@@ -311,7 +311,7 @@ The configuration registers (CONTROL bits 1 and 2, TONE_RANGE, OFFSET, STEP) can
 Port budgets
 ------------
 
-The neighbours' clock trees are balanced to the same 2.7 ns insertion delay as ours, so every budget counts from the mean clock arrival at our registers, except on the AFE ports. The AFE sources afe_clk and launches its data with it, so those budgets count from the afe_clk pin. Inputs are driven by ``sg13g2_buf_4``, outputs see 10 fF, and the minimum delay outside is 0 ns everywhere.
+The neighbours' clock trees are balanced to the same 2.7 ns insertion delay as this block's, so every budget counts from the mean clock arrival at its registers, except on the AFE ports. The AFE sources afe_clk and launches its data with it, so those budgets count from the afe_clk pin. Inputs are driven by ``sg13g2_buf_4``, outputs see 10 fF, and the minimum delay outside is 0 ns everywhere.
 
 ======================================  =========  ===============================
 Ports                                   Clock      Delay outside, in and out

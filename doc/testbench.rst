@@ -107,7 +107,7 @@ Where each bench runs
      - not run
      - not run
 
-Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. We ran gatesim again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists come from the RTL before commit ece66bb, so gatesim has not yet run on a netlist of the current RTL.
+Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. Gatesim ran again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists come from the RTL before commit ece66bb, so gatesim has not yet run on a netlist of the current RTL.
 
 The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. In the project's own checks of the release run it passed on the RTL and on the final netlist, with 50.0% as the shortest high and low phase on both.
 
@@ -155,12 +155,12 @@ Resets and the sustained workload
      - yes
      - yes
 
-A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. We ran ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` once by hand on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep places a reset in each cycle of the flush handshake or of a STATUS bit's crossing.
+A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` ran once outside the bench's list on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep places a reset in each cycle of the flush handshake or of a STATUS bit's crossing.
 
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The release run (runs/12_release.rst) left nine survivors, and one mutant in each draw was set aside by sign-off's rule (14 and 105, a clock gate's test pin and an SRAM pin while idle). We read each survivor against the specification and either added a test or found that it cannot change an output.
+Sign-off draws 30 mutants over all modules and 20 in control logic. The release run (runs/12_release.rst) left nine survivors, and one mutant in each draw was set aside by sign-off's rule (14 and 105, a clock gate's test pin and an SRAM pin while idle). Each survivor was read against the specification, and either a test was added or the mutant was found unable to change an output.
 
 The mutant run (``build/tests_dev/mutants``, 551 s on four CPUs) used this bench and the RTL of commit ece66bb, then still uncommitted and differing from it in one comment. Commit ece66bb turned the lane's tap arrays into packed vectors and took the east start token from the first tap select. Those edits removed the register behind release mutant 101 (``east_start_out``, caught then), so the control mutants from 101 on are numbered one lower and a new one, 110, is drawn.
 
@@ -277,4 +277,4 @@ The three branches that remain cannot be reached by any input.
    * - ``rtl/run_control.sv:187-188``, ``default`` of the state case
      - The state register is only ever given the seven named codes, so code 7 never occurs. The arm returns the sequence to ``STOPPED`` if it did.
 
-Sign-off leaves out 8 points that it finds in constant functions or in code that constants switch off. Among the points that show no count in the same run and are not in its list are both saturation arms of ``saturate`` in ``rtl/synthesizer.sv`` and of ``saturate_32`` and ``saturate_16`` in ``rtl/update_engine.sv``. We have not checked by other means whether the runs reach them.
+Sign-off leaves out 8 points that it finds in constant functions or in code that constants switch off. Among the points that show no count in the same run and are not in its list are both saturation arms of ``saturate`` in ``rtl/synthesizer.sv`` and of ``saturate_32`` and ``saturate_16`` in ``rtl/update_engine.sv``. Whether the runs reach them has not been checked by other means.

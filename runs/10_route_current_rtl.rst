@@ -7,7 +7,7 @@ The placement of run 08 (RTL of commit 10a14d2) was taken on through the clock t
     detailedroute__route__drc_errors__iter:6: 0
     detailedroute__route__drc_errors: 0
 
-We then timed ``6_final.odb`` with the flow's own ``6_final.spef`` and ``6_final.sdc`` (the flow's reading of the functional constraints), propagated clocks, one corner a session. These are estimates, not sign-off: the extraction is the flow's, not sign-off's, and the shift mode was not timed.
+``6_final.odb`` was then timed with the flow's own ``6_final.spef`` and ``6_final.sdc`` (the flow's reading of the functional constraints), propagated clocks, one corner a session. These are estimates, not sign-off: the extraction is the flow's, not sign-off's, and the shift mode was not timed.
 
 ===================  ==========  ==========
 Figure               slow        fast

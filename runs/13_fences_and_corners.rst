@@ -1,7 +1,7 @@
 Fixed outline, APB fence and corner parasitics
 =============================================
 
-The outline and every pin were frozen at the release layout's positions, and the flow was changed so that each repair step sees what sign-off measures. We then ran the flow from synthesis to global route twice (``build/flow_try`` and ``build/flow_try2``, eight threads, the working tree's RTL with the lanes' arrays packed).
+The outline and every pin were frozen at the release layout's positions, and the flow was changed so that each repair step sees what sign-off measures. The flow then ran from synthesis to global route twice (``build/flow_try`` and ``build/flow_try2``, eight threads, the working tree's RTL with the lanes' arrays packed).
 
 Changes ahead of the first try:
 
@@ -38,7 +38,7 @@ The lanes still lay out of order along the shift register: lane 0 at 3,703 um, l
 Third try: lane fences
 ----------------------
 
-To put the lanes in order we gave each lane an exclusive fence across the band, lane 0 at the east beside the AFE bridge, each as wide as its cells need at a density of 0.6 under the north row, with 20 um channels between them (``build/flow_try3``). The four fences took 6,000 cells each and lay from 3,352 to 3,703 um (lane 0) down to 2,241 to 2,591 um (lane 3). Global placement ended with each lane group still at an overflow of 0.52 to 0.60, and detailed placement failed::
+To put the lanes in order, each lane was given an exclusive fence across the band, lane 0 at the east beside the AFE bridge, each as wide as its cells need at a density of 0.6 under the north row, with 20 um channels between them (``build/flow_try3``). The four fences took 6,000 cells each and lay from 3,352 to 3,703 um (lane 0) down to 2,241 to 2,591 um (lane 3). Global placement ended with each lane group still at an overflow of 0.52 to 0.60, and detailed placement failed::
 
     [WARNING DPL-0008] Region placement check failed (304).
     [ERROR DPL-0033] detailed placement checks failed.

@@ -1,7 +1,7 @@
 RTL comparison: register names through synthesis
 =================================================
 
-Sign-off's ``rtl`` check on the release layout could not prove 1,714 of 9,521 registers, because 1,357 RTL and 966 netlist registers found no partner by name. We ran the check on the synthesized netlist of each RTL change below (``build/rtl_fix``, the synthesized database linked as the layout, ``signoff run --only lock,design,rtl``), so that each try took about ten minutes.
+Sign-off's ``rtl`` check on the release layout could not prove 1,714 of 9,521 registers, because 1,357 RTL and 966 netlist registers found no partner by name. The check ran on the synthesized netlist of each RTL change below (``build/rtl_fix``, the synthesized database linked as the layout, ``signoff run --only lock,design,rtl``), so that each try took about ten minutes.
 
 Reading the points that were not proved (``rtl/points.txt``) showed two causes, not the one first assumed.
 

@@ -1,7 +1,7 @@
 RTL comparison: registers that synthesis merges
 ===============================================
 
-After the naming fixes of run 14, sign-off's ``rtl`` check on the synthesized netlist still left 196 of 10,622 registers unproved, and 47 registers of the RTL had no partner. Each unproved register is fed by a register that holds the same value as another one, which synthesis keeps only once. We changed the RTL so that each of these states exists once, and ran the check on the synthesized netlist of each step (``make synth FLOW_WORK=...`` under ``build/rtl_merge``, ``1_synth.odb`` linked as the layout of variant ``synth``, ``signoff run --only design,rtl``). The steps were cumulative.
+After the naming fixes of run 14, sign-off's ``rtl`` check on the synthesized netlist still left 196 of 10,622 registers unproved, and 47 registers of the RTL had no partner. Each unproved register is fed by a register that holds the same value as another one, which synthesis keeps only once. The RTL was changed so that each of these states exists once, and the check ran on the synthesized netlist of each step (``make synth FLOW_WORK=...`` under ``build/rtl_merge``, ``1_synth.odb`` linked as the layout of variant ``synth``, ``signoff run --only design,rtl``). The steps were cumulative.
 
 The points that were not proved (``rtl/points.txt``) fell into these groups:
 
@@ -38,9 +38,9 @@ plus unread bits                            0 of 10,642           0             
 
 From the lane 0 step on, the check passed. Until the ``s3_slot`` step, 18 registers (``error_round_q``, ``circ_round_q[31]`` and ``tail_round_q[31]``) were not proved and rested on sign-off's 64 random runs of 20,000 cycles, which found no difference. Flip-flops and cells are from the flow's ``synth_stat.txt``. The flip-flop counts vary only in which unread bits of ``error_rounded`` synthesis keeps. The other registers differ in name only, because synthesis had already merged each pair. The cells changed by up to 0.5% either way from step to step, nearly all in ABC buffers, which the floorplan stage removes. At the last step there were 114 fewer buffers and 107 fewer other cells than at ece66bb, and the area was 0.48% smaller.
 
-The two lane changes were enough for the check to pass. The multiplier operand, the Gray top bits and ``s3_slot`` were still merged in that netlist, and sign-off paired them itself. We did not isolate which of the lane merges had kept it from doing so. We kept the other changes, so that each state exists once in the RTL as in the netlist, the proof needs no random runs, and every register of the RTL has a partner.
+The two lane changes were enough for the check to pass. The multiplier operand, the Gray top bits and ``s3_slot`` were still merged in that netlist, and sign-off paired them itself. Which of the lane merges had kept it from doing so was not isolated. The other changes stay, so that each state exists once in the RTL as in the netlist, the proof needs no random runs, and every register of the RTL has a partner.
 
-We also ran the check with the new RTL against the synthesized netlist of ece66bb. Every register of the lanes, the FIFOs and the synthesizer was proved, so those changes keep the function of the old netlist. The 91 registers that were not proved are the bits of ``multiplicand_q`` and ``error_rounded`` whose positions changed and the registers that they feed (``high_product``, ``low_product`` and ``error_sample``).
+The check also ran with the new RTL against the synthesized netlist of ece66bb. Every register of the lanes, the FIFOs and the synthesizer was proved, so those changes keep the function of the old netlist. The 91 registers that were not proved are the bits of ``multiplicand_q`` and ``error_rounded`` whose positions changed and the registers that they feed (``high_product``, ``low_product`` and ``error_sample``).
 
 The bench (17 of 17 runs) passed, and its eleven run logs were identical to those of ece66bb, apart from paths and wall times. Coverage reached 99.66% of lines (1,466 of 1,471) and 99.55% of branches (657 of 660), with the same three unreachable branches as before. Mutants: 27 of 30 and 19 of 20 in control were caught. The survivor ``operand_first of lane 3 is never reset`` is gone with that register, and the other survivors are the same as before. The stop-restart and four-state checks passed, and both failed on their fault patches, as they must. Sign-off's crossings check passed on the new synthesized netlist (10 of 10).
 

@@ -1,14 +1,14 @@
 Closing run with the functional guard
 =====================================
 
-We ran ``make signoff`` in a clean clone of bb14d36 (``/var/cache/shiso_ec/run1``). Its build folder was the one of the closing layout (runs/15), so the flow's stages were found up to date by their content stamps and the run began at the ECO. The ECO took 45 minutes on fourteen threads, and sign-off's run and the own checks went side by side after it.
+``make signoff`` ran in a clean clone of bb14d36 (``/var/cache/shiso_ec/run1``). Its build folder was the one of the closing layout (runs/15), so the flow's stages were found up to date by their content stamps and the run began at the ECO. The ECO took 45 minutes on fourteen threads, and sign-off's run and the own checks went side by side after it.
 
 Cause and fix
 -------------
 
 On the closing layout, func setup missed by 0.528 ns on the paths from ``dmt_tone_ready`` into the synthesizer's output queue. The shift round's hold repair sees only the shift constraints, and it had put a ``sg13g2_dlygate4sd3_1`` (``hold34874``, 1.03 ns at the slow corner) right after the port. The endpoints behind that port met shift hold by 0.09 ns on the functional round's layout, so the cell was not needed there at all.
 
-We first tried to give the shift round both modes in one session. OpenROAD's scene commands read both SDCs, but a reference pin in an input delay of a second mode crashed the timer (``sta::ArrivalVisitor::enqueueRefPinInputDelays``), and with the arrivals written as numbers only one mode's paths were reported. We dropped that. Instead, ``flow/func_guard.tcl`` times the functional round's layout in func, as sign-off extracts it, and lists every pin on the worst path to each endpoint with less than 1.0 ns of setup slack. The shift round holds those pins' nets (2,030 nets here), so its hold repair puts its cells elsewhere. It inserted 53 hold buffers and met shift hold with its 0.05 ns margin.
+The first try gave the shift round both modes in one session. OpenROAD's scene commands read both SDCs, but a reference pin in an input delay of a second mode crashed the timer (``sta::ArrivalVisitor::enqueueRefPinInputDelays``), and with the arrivals written as numbers only one mode's paths were reported. That was dropped. Instead, ``flow/func_guard.tcl`` times the functional round's layout in func, as sign-off extracts it, and lists every pin on the worst path to each endpoint with less than 1.0 ns of setup slack. The shift round holds those pins' nets (2,030 nets here), so its hold repair puts its cells elsewhere. It inserted 53 hold buffers and met shift hold with its 0.05 ns margin.
 
 The same commit made the ECO read the flow's copy of the standard-cell Liberty, which sign-off reads. The kit's later revision (0.1.4) differs in pin capacitance ranges and footprints, and it had read shift hold 0.06 ns worse and the core_clk arrivals 0.036 ns later.
 
