@@ -122,7 +122,7 @@ proc ::trim_chains {} {
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend chain $inst }
       set net [$input getNet]
     }
-    dict set chains [get_full_name $pin] [list [get_property $pin arrival_max_rise] [lreverse $chain]]
+    dict set chains [get_full_name $pin] [list [get_property $pin arrival_max_rise] [lreverse $chain] $iterm]
   }
   return $chains
 }
@@ -148,8 +148,11 @@ proc ::trim_branch_delay {buffer index} {
 # LATE BRANCHES
 # A register later than the late limit, and then the mean while it is over the aim, are brought forward by
 # taking out one of the tree builder's delay buffers (about 0.1 ns) above branches later than the mean.
-# Only a buffer of the tree builder that is the sole load of its input net goes (the free-running branch's
-# delay buffers stay, since they set its shift arrival), and only where every register below it stays
+# A delay buffer of the tree builder goes whose input net has at most four loads; its own loads then hang
+# on that net. The tree builder hangs its delay buffers beside leaf buffers: on one layout the latest
+# registers (a lane's gated branch at 3.03 ns) sat below six delay buffers, none of them the sole load of
+# its net, so a rule that took only sole loads found nothing to take. The free-running branch's delay
+# buffers stay, since they set its shift arrival. A buffer goes only where every register below it stays
 # over the early limit (0.05 ns less for a register over the late limit). This runs before and after the
 # early branches are delayed.
 proc ::trim_series {buffer} {
@@ -158,7 +161,7 @@ proc ::trim_series {buffer} {
     if {[$iterm isInputSignal]} { incr loads }
   }
   set name [$buffer getName]
-  return [expr {$loads == 1 && [string match delaybuf_* $name] && ![string match delaybuf_free_* $name]}]
+  return [expr {$loads <= 4 && [string match delaybuf_* $name] && ![string match delaybuf_free_* $name]}]
 }
 
 # A tree buffer above the latest registers may also feed early registers that would fall under the
@@ -172,13 +175,12 @@ proc ::trim_split_plan {chains buffer floor late_limit} {
   set plan {}
   set name [$buffer getName]
   dict for {pin entry} $chains {
-    lassign $entry arrival chain
+    lassign $entry arrival chain iterm
     if {[lsearch -exact $chain $buffer] < 0} continue
     if {$arrival - 0.1 >= $floor} continue
     if {$arrival + 0.12 > $late_limit} { return {} }
-    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
-    set net [$iterm getNet]
-    dict lappend plan $net $iterm
+    dict lappend plan [$iterm getNet] $iterm
+    if {[dict size $plan] > 8} { return {} }
   }
   if {[dict size $plan] == 0 || [dict size $plan] > 8} { return {} }
   dict for {net iterms} $plan {
