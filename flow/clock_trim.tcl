@@ -38,6 +38,7 @@ set mean [::trim_mean]
 puts [format "clock_trim: core_clk mean %.3f ns on the routed layout, target %.3f ns" $mean $target]
 global_route -start_incremental
 set changed {}
+array unset ::trim_destroyed
 
 # PORT BUFFER
 # Sign-off wants a buffer between every input port and its logic, so the core_clk pin always drives one
@@ -77,6 +78,7 @@ proc ::trim_remove {cell} {
     $iterm connect $input
   }
   odb::dbInst_destroy $cell
+  set ::trim_destroyed($output) 1
   odb::dbNet_destroy $output
 }
 
@@ -95,10 +97,12 @@ puts [format "clock_trim: clock_pad_0 sg13g2_buf_4 on the core_clk pin, mean %.3
 set early_limit [expr {$target - 0.22}]
 set late_limit [expr {$target + 0.25}]
 
-# The steps aim 0.04 ns under the target. The new nets have no parasitics until they are routed, so each
-# step reads early (the routed mean came out 0.006 to 0.04 ns above the trim's figure on three layouts),
-# and the registers spread about 0.3 ns above the mean against 0.2 below, so the 3.0 ns limit binds first.
-set aim [expr {$target - 0.04}]
+# The steps aim 0.02 ns under the target. The new nets have no parasitics until they are routed, so each
+# step reads early (the routed mean came out 0.005 to 0.04 ns above the trim's figure on four layouts).
+# With delay buffers of shared nets free to go, the latest register read 2.907 ns on a trial of the
+# closing tree at a 2.659 ns mean, so the 3.0 ns limit no longer binds first, and the aim was 0.04 ns
+# under the target while it did.
+set aim [expr {$target - 0.02}]
 
 proc ::trim_chains {} {
   set chains {}
@@ -420,7 +424,10 @@ puts [format "clock_trim: core_clk %.3f to %.3f ns, mean %.3f ns, before routing
 if {[llength $pads] + $branch_cells + $removed > 0} {
   global_connect
   detailed_placement
-  foreach net $changed {
+  # A net listed here may have been destroyed by a later removal (the output net of a delay buffer that
+  # fed a removed one); its handle is then stale and is skipped, since touching it crashed the router.
+  foreach net [lsort -unique $changed] {
+    if {[info exists ::trim_destroyed($net)]} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental

@@ -238,11 +238,18 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   lappend held_nets {*}[::eco_guard $::env(ECO_GUARD)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-} else {
+} elseif {$mode eq "touchup"} {
   # The last timing round reads the shift round's layout as sign-off extracts it. Setup repair here keeps
   # every buffer, since shift hold buffers are not seen in func.
-  set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical.rpt]
+  set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_touchup.rpt]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+} elseif {$mode eq "electrical"} {
+  # The touch-up round's own repair and routing, and the antenna round's diodes and routing, left new
+  # slew and capacitance misses behind them (three pins on each of two layouts), so the misses of the
+  # layout after the antenna round are mended once more, with no timing repair.
+  set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_last.rpt]
+} else {
+  error "eco: unknown ECO_MODE $mode"
 }
 source flow/fences.tcl
 ::shiso_fence_update
@@ -250,7 +257,7 @@ detailed_placement
 check_placement -verbose
 puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
 # A stronger cell has its pins elsewhere, so its nets are routed again even where it did not move.
-if {$mode eq "touchup"} {
+if {$mode in {touchup electrical}} {
   foreach net [lsort -unique $resized_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
