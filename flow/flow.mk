@@ -14,7 +14,8 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/f
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/post_place.tcl flow/sram_capture.tcl flow/fence_update.tcl \
   flow/fences.tcl
 FLOW_CTS_INPUTS = flow/config.mk flow/clone_gates.tcl flow/post_cts.tcl flow/fences.tcl $(FLOW_SDC)
-FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/clock_trim.tcl $(FLOW_SDC)
+FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/clock_trim.tcl flow/clock_trim_body.tcl \
+  flow/clock_trim_run.tcl flow/set_rc.tcl flow/extract.sh flow/extract.tcl $(FLOW_SDC)
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # A stage is run again when the content of its inputs or of the stage before it changes, whatever
