@@ -33,7 +33,12 @@ The trim of 251efa0 puts a buf_4 on the core_clk pin, which sign-off's ``port_bu
 
 ead2d0d lets a delay buffer go whose input net has up to four loads, and splits off early registers that a removal would take under the early limit. A trial of it on variant N's routed tree (its pad and removals on top, its routing left out) read 2.477 to 2.907 ns, mean 2.659 ns. Run in the route stage, the trim read 2.362 to 2.901 ns, mean 2.664 ns before routing, and then the router crashed in pin access (signal 11 in ``FlexGCWorker::initDesign``). The likely cause, found by reading the script and not reproduced: the trim had taken out delay buffers in series (delaybuf_47 and delaybuf_48, both above the same 1,736 registers), and the net that it records for one removal can be the output net that a later removal destroys, which the loop that takes wires off then touches through a stale handle. d369d1e skips destroyed nets there; the same trial as above, now with its routing, finished with 0 violations and no crash. d369d1e also aims the trim 0.02 ns under the target in place of 0.04, since the late limit no longer bound first in either trial.
 
-The route stage of d369d1e crashed the same way, at the same place, after its trim read 2.362 to 2.906 ns, mean 2.677 ns before routing. So the stale handle was not the cause, or not the only one. What the two crashes share, and the successful trial lacks, is a detailed route earlier in the same session: the trial started from a database read fresh, while the hook runs inside the route stage's session right after its detailed route. The trim of 251efa0, which took out only sole-load buffers, had routed in that session without a crash (runs/19). 07d4e52 therefore runs the trim in a session of its own: the hook writes the routed layout, ``flow/clock_trim_run.tcl`` reads it with the flow's Liberty and routing settings, runs the trim (now ``flow/clock_trim_body.tcl``) and its routing, checks antennas and that every net is routed, and writes the stage's database. That version was started in the main build folder (route stage onward, at a lower priority than the closing run); its result is recorded below when it has one.
+The route stage of d369d1e crashed the same way, at the same place, after its trim read 2.362 to 2.906 ns, mean 2.677 ns before routing. So the stale handle was not the cause, or not the only one. What the two crashes share, and the successful trial lacks, is a detailed route earlier in the same session: the trial started from a database read fresh, while the hook runs inside the route stage's session right after its detailed route. The trim of 251efa0, which took out only sole-load buffers, had routed in that session without a crash (runs/19). 07d4e52 therefore runs the trim in a session of its own: the hook writes the routed layout, ``flow/clock_trim_run.tcl`` reads it with the flow's Liberty and routing settings, runs the trim (now ``flow/clock_trim_body.tcl``) and its routing, checks antennas and that every net is routed, and writes the stage's database. That version was started in the main build folder (route stage onward, at a lower priority than the closing run). Its route stage ran to its end without a crash, and the trim read::
+
+    clock_trim: core_clk 2.362 to 2.906 ns, mean 2.677 ns, before routing the trim
+    clock_trim: routed core_clk 2.523 to 3.012 ns, mean 2.744 ns
+
+Routing the trim moved the mean up by 0.067 ns and the latest register by 0.106 ns, against 0.005 to 0.04 ns before. The loads of each removed buffer hang on the net above it, and those wires have no parasitics until they are routed, so every removal reads about 0.1 ns more than it gives. The latest registers miss the 3.0 ns limit by 0.012 ns, and the mean is 0.006 ns inside its upper bound. A trim that measures again after its routing and corrects once more, as the step that follows it here, is the next try; it was not run in this session.
 
 ECO: a last electrical round
 ----------------------------
