@@ -38,7 +38,7 @@ The route stage of d369d1e crashed the same way, at the same place, after its tr
     clock_trim: core_clk 2.362 to 2.906 ns, mean 2.677 ns, before routing the trim
     clock_trim: routed core_clk 2.523 to 3.012 ns, mean 2.744 ns
 
-Routing the trim moved the mean up by 0.067 ns and the latest register by 0.106 ns, against 0.005 to 0.04 ns before. The loads of each removed buffer hang on the net above it, and those wires have no parasitics until they are routed, so every removal reads about 0.1 ns more than it gives. The latest registers miss the 3.0 ns limit by 0.012 ns, and the mean is 0.006 ns inside its upper bound. A trim that measures again after its routing and corrects once more, as the step that follows it here, is the next try; it was not run in this session.
+Routing the trim moved the mean up by 0.067 ns and the latest register by 0.106 ns, against 0.005 to 0.04 ns before. The loads of each removed buffer hang on the net above it, and those wires have no parasitics until they are routed, so before routing each removal reads as taking off more delay than it does once routed. The latest registers miss the 3.0 ns limit by 0.012 ns, and the mean is 0.006 ns inside its upper bound. A trim that measures again after its routing and corrects once more, as the step that follows it here, is the next try; it was not run in this session.
 
 ECO: a last electrical round
 ----------------------------
