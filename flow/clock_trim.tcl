@@ -2,9 +2,9 @@
 # The core registers' mean arrival must land within 0.05 ns of CORE_CLOCK_LATENCY at the slow corner, and
 # every register within 2.4 to 3.0 ns, while placement estimates of the tree were 0.3 to 0.8 ns off the
 # routed figure. So the routed layout is extracted as sign-off extracts it. Branches that arrive early get
-# a delay cell at their buffer's input, late ones lose one of the tree builder's delay buffers, and the
-# mean is set by pads between the core_clk pin and its two muxes, above every gate, and by further branch
-# moves. scan_clk enters the muxes on their other leg, so shift is not moved.
+# a delay cell at their buffer's input, and then the mean is set by delay cells between the core_clk pin
+# and its two muxes, above every gate, and by the size of the root buffer. scan_clk enters the muxes on
+# their other leg, so shift is not moved.
 set block [ord::get_db_block]
 set work $::env(RESULTS_DIR)/clock_trim
 file mkdir $work
@@ -36,57 +36,12 @@ set_propagated_clock [all_clocks]
 set target $::env(CORE_CLOCK_LATENCY)
 set mean [::trim_mean]
 puts [format "clock_trim: core_clk mean %.3f ns on the routed layout, target %.3f ns" $mean $target]
+if {$mean > $target + 0.05} {
+  puts "clock_trim: the mean is over the target and only delay can be added here"
+}
+
 global_route -start_incremental
 set changed {}
-
-# PORT BUFFER
-# Sign-off wants a buffer between every input port and its logic, so the core_clk pin always drives one
-# pad, and the muxes hang on it. The pads that follow set the mean.
-set port_bterm [$block findBTerm core_clk]
-set port_net [$port_bterm getNet]
-set box [[lindex [$port_bterm getBPins] 0] getBBox]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [[$block getCoreArea] yMin]
-set pads {}
-lappend changed $port_net
-
-proc ::trim_insert {master name net x y} {
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $out
-    }
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
-proc ::trim_remove {cell} {
-  set input [[$cell findITerm A] getNet]
-  set output [[$cell findITerm X] getNet]
-  [$cell findITerm A] disconnect
-  [$cell findITerm X] disconnect
-  foreach iterm [$output getITerms] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-}
-
-set cell [::trim_insert sg13g2_buf_4 clock_pad_0 $port_net $x $y]
-lappend pads $cell
-set port_net [[$cell findITerm X] getNet]
-lappend changed $port_net
-set mean [::trim_mean]
-puts [format "clock_trim: clock_pad_0 sg13g2_buf_4 on the core_clk pin, mean %.3f ns" $mean]
-
 
 # BRANCHES
 # A register earlier than the target less 0.22 ns is delayed by a buf_16 (about 0.1 ns) at the highest
@@ -94,11 +49,6 @@ puts [format "clock_trim: clock_pad_0 sg13g2_buf_4 on the core_clk pin, mean %.3
 # it with the delay. The update engine's datapath branch had arrived 0.33 ns before the core mean.
 set early_limit [expr {$target - 0.22}]
 set late_limit [expr {$target + 0.25}]
-
-# The steps aim 0.04 ns under the target. The new nets have no parasitics until they are routed, so each
-# step reads early (the routed mean came out 0.006 to 0.04 ns above the trim's figure on three layouts),
-# and the registers spread about 0.3 ns above the mean against 0.2 below, so the 3.0 ns limit binds first.
-set aim [expr {$target - 0.04}]
 
 proc ::trim_chains {} {
   set chains {}
@@ -145,150 +95,6 @@ proc ::trim_branch_delay {buffer index} {
   return [list $net $out]
 }
 
-# LATE BRANCHES
-# A register later than the late limit, and then the mean while it is over the aim, are brought forward by
-# taking out one of the tree builder's delay buffers (about 0.1 ns) above branches later than the mean.
-# Only a buffer of the tree builder that is the sole load of its input net goes (the free-running branch's
-# delay buffers stay, since they set its shift arrival), and only where every register below it stays
-# over the early limit (0.05 ns less for a register over the late limit). This runs before and after the
-# early branches are delayed.
-proc ::trim_series {buffer} {
-  set loads 0
-  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  set name [$buffer getName]
-  return [expr {$loads == 1 && [string match delaybuf_* $name] && ![string match delaybuf_free_* $name]}]
-}
-
-# A tree buffer above the latest registers may also feed early registers that would fall under the
-# early limit without it: a leaf cluster held a lane's gated branch (arriving at 2.98 ns behind its gate
-# and sub-tree) beside plain registers at 2.46 ns. Such early registers are split off their leaf net onto
-# a buf_16 of their own (about 0.1 ns), so that they keep their arrival while the buffer above goes. It is
-# done only where every one of them is a register on a net below the buffer that keeps other loads, and
-# stays under the late limit with the split.
-set ::trim_split_count 0
-proc ::trim_split_plan {chains buffer floor late_limit} {
-  set plan {}
-  set name [$buffer getName]
-  dict for {pin entry} $chains {
-    lassign $entry arrival chain
-    if {[lsearch -exact $chain $buffer] < 0} continue
-    if {$arrival - 0.1 >= $floor} continue
-    if {$arrival + 0.12 > $late_limit} { return {} }
-    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
-    set net [$iterm getNet]
-    dict lappend plan $net $iterm
-  }
-  if {[dict size $plan] == 0 || [dict size $plan] > 8} { return {} }
-  dict for {net iterms} $plan {
-    set others 0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [lsearch -exact $iterms $load] < 0} { incr others }
-    }
-    if {$others == 0} { return {} }
-  }
-  return $plan
-}
-
-proc ::trim_split {net iterms} {
-  set block [ord::get_db_block]
-  set index $::trim_split_count
-  incr ::trim_split_count
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_split_$index]
-  set out [odb::dbNet_create $block clock_split_net_$index]
-  $out setSigType CLOCK
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  $cell setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $cell setPlacementStatus PLACED
-  return [list $net $out]
-}
-
-proc ::trim_late {early_limit late_limit aim} {
-  set nets {}
-  set sinks [llength [all_registers -clock_pins -clock core_clk]]
-  set mean [::trim_mean]
-  for {set step 0} {$step < 16} {incr step} {
-    set chains [::trim_chains]
-    set lowest {}
-    set total {}
-    set count {}
-    set buffers {}
-    set latest ""
-    dict for {pin entry} $chains {
-      lassign $entry arrival chain
-      if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $chain] }
-      foreach buffer $chain {
-        set name [$buffer getName]
-        if {![dict exists $lowest $name] || $arrival < [dict get $lowest $name]} { dict set lowest $name $arrival }
-        dict incr count $name
-        if {[dict exists $total $name]} { set arrival_sum [expr {[dict get $total $name] + $arrival}] } else { set arrival_sum $arrival }
-        dict set total $name $arrival_sum
-        dict set buffers $name $buffer
-      }
-    }
-    set best ""
-    set splits {}
-    if {[lindex $latest 0] > $late_limit} {
-      foreach buffer [lindex $latest 1] {
-        if {![::trim_series $buffer]} continue
-        if {[dict get $lowest [$buffer getName]] - 0.1 >= $early_limit - 0.05} {
-          set best [$buffer getName]
-          break
-        }
-        set splits [::trim_split_plan $chains $buffer [expr {$early_limit - 0.05}] $late_limit]
-        if {[dict size $splits] > 0} {
-          set best [$buffer getName]
-          break
-        }
-      }
-    }
-    if {$best eq "" && $mean > $aim + 0.005} {
-      set excess [expr {$mean - $aim}]
-      set best_error ""
-      dict for {name n} $count {
-        set buffer [dict get $buffers $name]
-        if {![::trim_series $buffer]} continue
-        if {[dict get $total $name] / $n < $mean || [dict get $lowest $name] - 0.1 < $early_limit} continue
-        if {0.1 * $n / $sinks > $excess + 0.005} continue
-        set error [expr {abs(0.1 * $n / $sinks - $excess)}]
-        if {$best eq "" || $error < $best_error} {
-          set best $name
-          set best_error $error
-        }
-      }
-    }
-    if {$best eq ""} break
-    set buffer [dict get $buffers $best]
-    dict for {net pins} $splits {
-      lappend nets {*}[::trim_split $net $pins]
-      puts [format "clock_trim: clock_split_%d on %s keeps %d early registers where %s goes" \
-        [expr {$::trim_split_count - 1}] [$net getName] [llength $pins] $best]
-    }
-    lappend nets [[$buffer findITerm A] getNet]
-    set registers [dict get $count $best]
-    ::trim_remove $buffer
-    set mean [::trim_mean]
-    puts [format "clock_trim: %s taken out (%d registers), mean %.3f ns" $best $registers $mean]
-  }
-  return $nets
-}
-
-set late_nets [::trim_late $early_limit $late_limit $aim]
-set removed [llength $late_nets]
-lappend changed {*}$late_nets
-
-# EARLY BRANCHES
 set branch_cells 0
 for {set round 0} {$round < 3} {incr round} {
   set chains [::trim_chains]
@@ -330,14 +136,51 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set mean [::trim_mean]
 puts [format "clock_trim: %d branch delay cells, mean %.3f ns" $branch_cells $mean]
-set late_nets [::trim_late $early_limit $late_limit $aim]
-incr removed [llength $late_nets]
-lappend changed {*}$late_nets
-set mean [::trim_mean]
 
 # PADS
-# Further pads between the core_clk pin and its muxes move every register by about 0.1 ns, so they are
-# the coarse step and go in only while the mean stays under the aim.
+# Delay cells between the core_clk pin and its muxes move every register by about 0.1 ns, so they are the
+# coarse step and go in only while the mean stays under the aim. The new nets have no parasitics until
+# they are routed, so each step reads a little early: the routed mean came out 0.015 ns above the trim's
+# figure (2.753 against 2.738 ns), and the steps aim that much under the target.
+set aim [expr {$target - 0.015}]
+set port_bterm [$block findBTerm core_clk]
+set port_net [$port_bterm getNet]
+set box [[lindex [$port_bterm getBPins] 0] getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [[$block getCoreArea] yMin]
+set pads {}
+lappend changed $port_net
+
+proc ::trim_insert {master name net x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc ::trim_remove {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  [$cell findITerm A] disconnect
+  [$cell findITerm X] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
 while {[llength $pads] < 20} {
   set name clock_pad_[llength $pads]
   set best ""
@@ -415,7 +258,7 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
 puts [format "clock_trim: core_clk %.3f to %.3f ns, mean %.3f ns, before routing the trim" $lowest $highest $mean]
 
 # ROUTING
-if {[llength $pads] + $branch_cells + $removed > 0} {
+if {[llength $pads] + $branch_cells > 0} {
   global_connect
   detailed_placement
   foreach net $changed {
@@ -429,7 +272,7 @@ if {[llength $pads] + $branch_cells + $removed > 0} {
 
 # ROUTED RESULT
 # The trimmed layout is extracted again and measured, for the log.
-if {[llength $pads] + $branch_cells + $removed > 0} {
+if {[llength $pads] + $branch_cells > 0} {
   ::trim_extract $work
   set lowest ""
   set highest ""
