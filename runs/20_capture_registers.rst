@@ -24,7 +24,11 @@ The clock trim of b7c697a (no port pad), ``make eco`` in a worktree, then ``make
     clock_trim: core_clk 2.437 to 2.995 ns, mean 2.699 ns, before routing the trim
     clock_trim: routed core_clk 2.484 to 3.001 ns, mean 2.704 ns
 
-and the own clock report on the ECO's final layout, extracted as sign-off extracts it, read 2.486 to 2.999 ns, mean 2.706 ns, skew 0.513 ns slow and 0.200 ns fast. Sign-off's figures from that run are in the README's table and ``runs/signoff.csv``.
+and the own clock report on the ECO's final layout, extracted as sign-off extracts it, read 2.486 to 2.999 ns, mean 2.706 ns, skew 0.513 ns slow and 0.200 ns fast. Sign-off's run ended::
+
+    SIGNOFF OPEN shiso_ec (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with DRC clean (3 of 3, 11,200 s), setup +0.111 ns (func, slow; the gradient read path no longer the worst), hold +0.034 ns (func, fast), and electrical open on three capacitance pins (tail_coef A_DOUT[25] 75.37 fF, APB bank answer[61] 310.5 fF and one more APB output) and port_buffers. The own checks passed, 22 of 22. Its figures are in the README's table and ``runs/signoff.csv``.
 
 Variant P: the port pad trim with freer delay buffers (ead2d0d, d369d1e)
 ------------------------------------------------------------------------

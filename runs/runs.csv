@@ -26,3 +26,7 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 17_closing_run_guard,bb14d36,6_final eco (make signoff; SIGNOFF OPEN; DRC clean),-0.106,-0.106,0.038 (func fast),0,0,1435290,
 18_closing_run,b7c697a,6_final eco (make signoff; SIGNOFF FAIL slack electrical; DRC clean),-0.179,-0.276,0.043 (func fast),0,,1434846,82558
 19_trim_port_pad,1b0d05c,6_final eco (trim 2.537-3.024 ns mean 2.723; sign-off slack and electrical only),-0.268,-0.577,-0.023 (shift fast),,,,
+20_capture_registers,3e63cae,6_final eco (make signoff in a clean clone; SIGNOFF OPEN electrical; 27 passed; DRC clean),0.111,0,0.034 (func fast),0,0,1435000,
+20_capture_registers_pad_trim,ead2d0d,5_2_route (trim with pad; router crashed in pin access after the trim),,,,,,,
+20_capture_registers_pad_trim,d369d1e,5_2_route (trim with pad; router crashed in pin access after the trim),,,,,,,
+20_capture_registers_pad_trim,07d4e52,5_2_route (trim in its own session; routed core_clk 2.523-3.012 ns mean 2.744; ECO running at the session's end),,,,,,,
