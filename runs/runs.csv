@@ -29,4 +29,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 20_capture_registers,3e63cae,6_final eco (make signoff in a clean clone; SIGNOFF OPEN electrical; 27 passed; DRC clean),0.111,0,0.034 (func fast),0,0,1435000,
 20_capture_registers_pad_trim,ead2d0d,5_2_route (trim with pad; router crashed in pin access after the trim),,,,,,,
 20_capture_registers_pad_trim,d369d1e,5_2_route (trim with pad; router crashed in pin access after the trim),,,,,,,
-20_capture_registers_pad_trim,07d4e52,5_2_route (trim in its own session; routed core_clk 2.523-3.012 ns mean 2.744; ECO running at the session's end),,,,,,,
+20_capture_registers_pad_trim,07d4e52,5_2_route and ECO to its antenna round (trim in its own session; routed core_clk 2.523-3.012 ns mean 2.744; touch-up left 18 slew misses on a port-driven select net; stopped),,,,,,,
