@@ -44,7 +44,7 @@ The route stage of d369d1e crashed the same way, at the same place, after its tr
 
 Routing the trim moved the mean up by 0.067 ns and the latest register by 0.106 ns, against 0.005 to 0.04 ns before. The loads of each removed buffer hang on the net above it, and those wires have no parasitics until they are routed, so before routing each removal reads as taking off more delay than it does once routed. The latest registers miss the 3.0 ns limit by 0.012 ns, and the mean is 0.006 ns inside its upper bound. A trim that measures again after its routing and corrects once more is the next try; it was not run in this session.
 
-That layout went on into the ECO (with the last electrical round of d369d1e). Its touch-up round saw 30 slew and capacitance misses and mended 12; the other 18 were slew misses on the net that the afe_clk mux's select pin shares with antenna diodes, driven straight from a port, which the round leaves alone (the same net failed slew in runs/19). The ECO was stopped during its antenna round, so that the landing checks could run on an idle machine at the session's end; that layout was not judged by sign-off. Driving the test-mode select through a buffer from its port, as the other ports are, is the fix that it points to.
+That layout went on into the ECO (with the last electrical round of d369d1e). Its touch-up round saw 30 slew and capacitance misses and mended 12; the other 18 were slew misses on nets driven straight from a port, among them the afe_clk mux's select pin and antenna diodes, which the round leaves alone (that select net failed slew in runs/19 too). The ECO was stopped during its antenna round, so that the landing checks could run on an idle machine at the session's end; that layout was not judged by sign-off. A buffer after that port is the fix that it points to.
 
 ECO: a last electrical round
 ----------------------------

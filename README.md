@@ -87,7 +87,7 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 ## Open items
 
 - **Electrical** (listed in `signoff/pending`). On the closing layout one SRAM output exceeds 64 fF at the slow corner (tail_coef A_DOUT[25], 75.37 fF: its capture registers have a live reset, so placement leaves them where they stood) and two APB bank register outputs exceed 300 fF (answer[61] 310.5 fF). All three appeared after the ECO's touch-up round had mended the 15 misses that it saw. Main's ECO (d369d1e) adds a last electrical round after the antenna round; a trial of that round on the closing layout mended all three, but its result was not judged by sign-off.
-- **core_clk port buffer** (part of electrical). The closing run's trim puts no pad on the core_clk pin, so the pin meets its two clock muxes directly (port_buffers). A buf_4 pad adds 0.13 ns to every core_clk register, and bringing the registers back into 2.4 to 3.0 ns with the mean at 2.7 ns has failed three times: the trim of 251efa0 routed to 2.533 to 3.020 ns (runs/19); with delay buffers on shared nets free to go, the router crashed after the trim in the route stage's session twice (ead2d0d, d369d1e); run in a session of its own (07d4e52) it routed without a crash to 2.523 to 3.012 ns, mean 2.744 ns, because the removed buffers' loads hang on routed wires that the trim cannot see before routing (runs/20). Next: measure again after the trim's routing and correct once more. That layout's ECO also showed 18 slew misses on the afe_clk mux's select net, which a port drives with no buffer (runs/19 and runs/20).
+- **core_clk port buffer** (part of electrical). The closing run's trim puts no pad on the core_clk pin, so the pin meets its two clock muxes directly (port_buffers). A buf_4 pad adds 0.13 ns to every core_clk register, and bringing the registers back into 2.4 to 3.0 ns with the mean at 2.7 ns has failed three times: the trim of 251efa0 routed to 2.533 to 3.020 ns (runs/19); with delay buffers on shared nets free to go, the router crashed after the trim in the route stage's session twice (ead2d0d, d369d1e); run in a session of its own (07d4e52) it routed without a crash to 2.523 to 3.012 ns, mean 2.744 ns, because the removed buffers' loads hang on routed wires that the trim cannot see before routing (runs/20). Next: measure again after the trim's routing and correct once more. That layout's ECO also showed 18 slew misses on port-driven nets, among them the afe_clk mux's select pin (runs/19 and runs/20).
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
