@@ -35,7 +35,7 @@ read_sdc $::env(SHISO_SDC)
 set_propagated_clock [all_clocks]
 set target $::env(CORE_CLOCK_LATENCY)
 set mean [::trim_mean]
-puts [format "clock_trim: core_clk mean %.3f ns on the routed layout, target %.3f ns" $mean $target]
+puts [format "clock_trim: pass %d, core_clk mean %.3f ns on the routed layout, target %.3f ns" $::env(TRIM_PASS) $mean $target]
 global_route -start_incremental
 set changed {}
 array unset ::trim_destroyed
@@ -49,7 +49,6 @@ set box [[lindex [$port_bterm getBPins] 0] getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [[$block getCoreArea] yMin]
 set pads {}
-lappend changed $port_net
 
 proc ::trim_insert {master name net x y} {
   set block [ord::get_db_block]
@@ -82,12 +81,21 @@ proc ::trim_remove {cell} {
   odb::dbNet_destroy $output
 }
 
-set cell [::trim_insert sg13g2_buf_4 clock_pad_0 $port_net $x $y]
-lappend pads $cell
-set port_net [[$cell findITerm X] getNet]
-lappend changed $port_net
-set mean [::trim_mean]
-puts [format "clock_trim: clock_pad_0 sg13g2_buf_4 on the core_clk pin, mean %.3f ns" $mean]
+# A second pass finds the pads of the first one in place and goes on after the last of them.
+while {[set cell [$block findInst clock_pad_[llength $pads]]] ne "NULL"} {
+  lappend pads $cell
+  set port_net [[$cell findITerm X] getNet]
+}
+set old_pads [llength $pads]
+if {$old_pads == 0} {
+  lappend changed $port_net
+  set cell [::trim_insert sg13g2_buf_4 clock_pad_0 $port_net $x $y]
+  lappend pads $cell
+  set port_net [[$cell findITerm X] getNet]
+  lappend changed $port_net
+  set mean [::trim_mean]
+  puts [format "clock_trim: clock_pad_0 sg13g2_buf_4 on the core_clk pin, mean %.3f ns" $mean]
+}
 
 
 # BRANCHES
@@ -131,8 +139,15 @@ proc ::trim_chains {} {
   return $chains
 }
 
+# Cells and nets of a second pass are numbered on from the first pass's.
+proc ::trim_unused {prefix index} {
+  set block [ord::get_db_block]
+  while {[$block findInst $prefix$index] ne "NULL" || [$block findNet ${prefix}net_$index] ne "NULL"} { incr index }
+  return $index
+}
 proc ::trim_branch_delay {buffer index} {
   set block [ord::get_db_block]
+  set index [::trim_unused clock_branch_ $index]
   set input [$buffer findITerm A]
   set net [$input getNet]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_branch_$index]
@@ -146,6 +161,7 @@ proc ::trim_branch_delay {buffer index} {
   lassign [$buffer getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
+  set ::trim_last_branch clock_branch_$index
   return [list $net $out]
 }
 
@@ -199,8 +215,8 @@ proc ::trim_split_plan {chains buffer floor late_limit} {
 
 proc ::trim_split {net iterms} {
   set block [ord::get_db_block]
-  set index $::trim_split_count
-  incr ::trim_split_count
+  set index [::trim_unused clock_split_ $::trim_split_count]
+  set ::trim_split_count [expr {$index + 1}]
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_split_$index]
   set out [odb::dbNet_create $block clock_split_net_$index]
   $out setSigType CLOCK
@@ -329,7 +345,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[dict size $chosen] == 0} break
   dict for {name buffer} $chosen {
     lappend changed {*}[::trim_branch_delay $buffer $branch_cells]
-    puts [format "clock_trim: clock_branch_%d above %s (registers %.3f to %.3f ns)" $branch_cells $name \
+    puts [format "clock_trim: %s above %s (registers %.3f to %.3f ns)" $::trim_last_branch $name \
       [dict get $lowest $name] [dict get $highest $name]]
     incr branch_cells
   }
@@ -365,7 +381,7 @@ while {[llength $pads] < 20} {
   set mean [::trim_mean]
   puts [format "clock_trim: %s %s, mean %.3f ns" $name $best $mean]
 }
-puts "clock_trim: [llength $pads] delay cells after the core_clk pin"
+puts "clock_trim: [llength $pads] delay cells after the core_clk pin, [expr {[llength $pads] - $old_pads}] of them new"
 
 # FINE STEP
 # The rest of the way to the aim is made with branch delays, each on a branch that arrives 0.05 ns or more
@@ -406,7 +422,7 @@ for {set step 0} {$step < 12 && $mean < $aim - 0.005} {incr step} {
   lappend changed {*}[::trim_branch_delay [dict get $buffers $best] $branch_cells]
   incr branch_cells
   set mean [::trim_mean]
-  puts [format "clock_trim: clock_branch_%d above %s (%d registers), mean %.3f ns" [expr {$branch_cells - 1}] \
+  puts [format "clock_trim: %s above %s (%d registers), mean %.3f ns" $::trim_last_branch \
     $best [dict get $count $best] $mean]
 }
 
@@ -418,10 +434,10 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
   if {$lowest eq "" || $arrival < $lowest} { set lowest $arrival }
   if {$highest eq "" || $arrival > $highest} { set highest $arrival }
 }
-puts [format "clock_trim: core_clk %.3f to %.3f ns, mean %.3f ns, before routing the trim" $lowest $highest $mean]
+puts [format "clock_trim: pass %d, core_clk %.3f to %.3f ns, mean %.3f ns, before routing the trim" $::env(TRIM_PASS) $lowest $highest $mean]
 
 # ROUTING
-if {[llength $pads] + $branch_cells + $removed > 0} {
+if {[llength $pads] - $old_pads + $branch_cells + $removed > 0} {
   global_connect
   detailed_placement
   # A net listed here may have been destroyed by a later removal (the output net of a delay buffer that
@@ -438,7 +454,7 @@ if {[llength $pads] + $branch_cells + $removed > 0} {
 
 # ROUTED RESULT
 # The trimmed layout is extracted again and measured, for the log.
-if {[llength $pads] + $branch_cells + $removed > 0} {
+if {[llength $pads] - $old_pads + $branch_cells + $removed > 0} {
   ::trim_extract $work
   set lowest ""
   set highest ""
@@ -447,5 +463,5 @@ if {[llength $pads] + $branch_cells + $removed > 0} {
     if {$lowest eq "" || $arrival < $lowest} { set lowest $arrival }
     if {$highest eq "" || $arrival > $highest} { set highest $arrival }
   }
-  puts [format "clock_trim: routed core_clk %.3f to %.3f ns, mean %.3f ns" $lowest $highest [::trim_mean]]
+  puts [format "clock_trim: pass %d, routed core_clk %.3f to %.3f ns, mean %.3f ns" $::env(TRIM_PASS) $lowest $highest [::trim_mean]]
 }

@@ -1,5 +1,5 @@
 # CLOCK TRIM SESSION
-# Reads the routed layout that flow/clock_trim.tcl wrote, with the flow's slow and fast Liberty and
+# Reads the routed layout that flow/clock_trim.tcl wrote (or the first pass wrote), with the flow's slow and fast Liberty and
 # its layer parasitics and routing settings, runs the trim and its routing, and writes the route stage's
 # database.
 set dir [file dirname [info script]]
