@@ -164,6 +164,55 @@ proc ::eco_pin_location {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# REPEATERS ON A PORT'S NET
+# The wire itself limits the slew of a net that spans the strip: with a buf_16 at the test_mode pin its far
+# pins still read 2.57 ns against 2.51 on one layout. So the loads are cut into stretches of
+# ECO_PORT_STRETCH um along the strip, counted from the port buffer, and each stretch past the first gets
+# a buf_8 at its near end, fed by the next stretch's repeater or the port buffer, farthest first.
+set ::eco_port_stretch 1000.0
+proc ::eco_port_repeaters {port_buffer} {
+  set block [ord::get_db_block]
+  set net [[$port_buffer findITerm X] getNet]
+  lassign [$port_buffer getLocation] x0 y0
+  set x0 [ord::dbu_to_microns $x0]
+  set y0 [ord::dbu_to_microns $y0]
+  set stretches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [::eco_pin_location $iterm] x y
+    set index [expr {int(abs($x - $x0) / $::eco_port_stretch)}]
+    dict lappend stretches $index [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $y]
+  }
+  if {[dict size $stretches] == 0} return
+  set last [tcl::mathfunc::max {*}[dict keys $stretches]]
+  set direction [expr {[lindex [::eco_pin_location [lindex [$net getITerms] 0]] 0] >= $x0 ? 1 : -1}]
+  set feed ""
+  for {set index $last} {$index >= 1} {incr index -1} {
+    set pins {}
+    set ys {}
+    if {[dict exists $stretches $index]} {
+      foreach entry [dict get $stretches $index] {
+        set pin [sta::find_pin [lindex $entry 0]]
+        if {$pin eq "NULL" || $pin eq ""} { error "eco: the timer has no pin [lindex $entry 0]" }
+        lappend pins $pin
+        lappend ys [lindex $entry 1]
+      }
+    }
+    if {$feed ne ""} { lappend pins $feed }
+    if {[llength $pins] == 0} continue
+    set y [expr {[llength $ys] > 0 ? [tcl::mathop::+ {*}$ys] / [llength $ys] : $y0}]
+    set x [expr {$x0 + $direction * $index * $::eco_port_stretch}]
+    set sta_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_port_repeater -net_name eco_port_repeater_net]
+    set repeater [$block findInst [get_full_name $sta_buffer]]
+    if {$repeater eq "NULL"} { error "eco: insert_buffer made no repeater on [$net getName]" }
+    set ::eco_port_buffered([[[$repeater findITerm X] getNet] getId]) 1
+    puts [format "eco: %s at x %.0f um drives %d pins" [$repeater getName] $x [llength $pins]]
+    set feed [sta::find_pin [get_full_name $sta_buffer]/A]
+    if {$feed eq "NULL" || $feed eq ""} { error "eco: the timer has no pin [get_full_name $sta_buffer]/A" }
+  }
+}
+
 proc ::eco_electrical {report} {
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
@@ -190,6 +239,8 @@ proc ::eco_electrical {report} {
     if {$inst eq "NULL"} { error "eco: no instance for $pin" }
     set iterm [$inst findITerm $term_name]
     set net [$iterm getNet]
+    # The other misses on a net that a port buffer now drives are left to that buffer.
+    if {[info exists ::eco_port_buffered([$net getId])]} continue
     if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
       puts "eco: $kind miss at $pin left alone, on a held clock net"
       continue
@@ -199,7 +250,35 @@ proc ::eco_electrical {report} {
     } else {
       set driver ""
       foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
-      if {$driver eq ""} { puts "eco: $kind miss at $pin left alone, driven by a port" ; continue }
+      if {$driver eq ""} {
+        # A net driven straight from an input port gets a buf_16 beside the port, once, which drives its
+        # whole wire in place of the port's modelled driver (a buf_4 in the SDC). test_mode crosses the
+        # strip from its west pin to the clock muxes at the middle and east (0.82 pF of wire with its
+        # antenna diodes), and its far pins read a 2.80 ns slew against 2.51 on one layout.
+        set bterms [$net getBTerms]
+        if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} {
+          error "eco: $kind miss at $pin on net [$net getName], which has no driver and is not an input port's"
+        }
+        set ::eco_port_buffered([$net getId]) 1
+        set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        puts "eco: $kind miss at $pin: buf_16 after port [[lindex $bterms 0] getName]"
+        # insert_buffer makes the names unique with a suffix, so the cell is found by what it returns.
+        set sta_buffer [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -location $location \
+          -buffer_name eco_port_$count -net_name eco_port_net_$count]
+        set port_buffer [$block findInst [get_full_name $sta_buffer]]
+        if {$port_buffer eq "NULL"} { error "eco: insert_buffer made no cell for port [[lindex $bterms 0] getName]" }
+        foreach term {A X} {
+          set port_net [[$port_buffer findITerm $term] getNet]
+          if {$port_net eq "NULL"} { error "eco: [$port_buffer getName] has no net on $term" }
+          set ::eco_port_buffered([$port_net getId]) 1
+          puts "eco: [$port_buffer getName] $term on [$port_net getName], [llength [$port_net getITerms]] cell pins"
+        }
+        ::eco_port_repeaters $port_buffer
+        incr count
+        continue
+      }
     }
     set driver_inst [$driver getInst]
     set factor [expr {$kind eq "slew" ? 4 : 2}]
