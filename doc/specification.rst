@@ -369,7 +369,7 @@ The tree is built in the clock tree stage of the flow as follows.
 - The tree builder balances the gated and ungated branches with delay buffers. The run controller's delay sits below its own mux so that it holds in shift as well, and it is trimmed until the branch's mean lies at the mean of the rest of the core tree.
 - The AFE and APB scan_clk legs carry ``sg13g2_dlygate4sd3_1`` cells ahead of their muxes until each domain's shift arrival lies within 0.3 ns of the core's.
 - Each reset port is followed by two delay cells, so that removal at the synchronizers holds in shift, where the port is timed against the scan_clk mean. The functional paths from the reset ports are bounded to a period and have no hold check.
-- After detailed routing the layout is extracted as sign-off extracts it, and delay cells go between the core_clk pin and the two muxes one at a time, each the cell that brings the core registers' mean arrival at the slow corner nearest 2.7 ns (``flow/clock_trim.tcl``). The pad is above every gate and shared by the gated and free-running branches, and scan_clk does not pass it.
+- After detailed routing the layout is extracted as sign-off extracts it and the core tree is trimmed (``flow/clock_trim_body.tcl``, run by ``flow/clock_trim.tcl``). A ``sg13g2_buf_4`` goes on the core_clk pin, so that the pin drives one cell and the two muxes hang on it. Registers later than 2.95 ns, and then the mean while it is over 2.68 ns, lose one of the tree builder's delay buffers above them; branches earlier than 2.48 ns get a ``sg13g2_buf_16`` above their buffer; further cells between the pad and the muxes, and further branch delays, bring the mean to 2.68 ns. The trim runs twice, each pass in a session of its own with its routing, the second measuring the routed first pass, since unrouted changes read early. The pad is above every gate and shared by the gated and free-running branches, and scan_clk does not pass it.
 
 Every repair step of the flow sees both corners with sign-off's parasitics (``flow/set_rc.tcl``): capacitance 1.12 times at the slow corner and 0.88 times at the fast, and 20 ohm for each cut of Via1 to Via4.
 
