@@ -213,22 +213,32 @@ proc ::eco_port_repeaters {port_buffer} {
   }
 }
 
+# A pin counts as a miss when its slack is under ECO_ELECTRICAL_MARGIN of its limit. On the final layout of
+# d514f49 a dozen SRAM outputs and APB bank register outputs stood within 2% of their capacitance limits
+# after the last mending, and two went over with the last rounds' routing and diodes (answer[48] 0.32 pF
+# against 0.30, tx_const A_DOUT[63] 0.07 pF against 0.064).
+set ::eco_electrical_margin 0.10
 proc ::eco_electrical {report} {
-  report_check_types -max_slew -max_capacitance -violators > $report
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
   set misses {}
   set kind ""
+  set near 0
   foreach line $lines {
     if {[regexp {^\s*$|^-+$|^Pin\s+Limit} $line]} continue
     if {[regexp {^max (slew|capacitance)$} $line -> kind]} continue
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin] && $kind ne ""} {
-      dict set misses $pin $kind
+    if {[regexp {^(\S+)\s+(\S+)\s+\S+\s+(\S+)\s+\((VIOLATED|MET)\)$} $line -> pin limit slack status] && $kind ne ""} {
+      if {$slack < $::eco_electrical_margin * $limit} {
+        dict set misses $pin $kind
+        if {$status eq "MET"} { incr near }
+      }
       continue
     }
     error "eco: unparsed line in $report: $line"
   }
+  puts "eco: [dict size $misses] slew and capacitance pins under [expr {round($::eco_electrical_margin * 100)}]% of their limits, $near of them met"
   set block [ord::get_db_block]
   set count 0
   set changed {}
@@ -349,9 +359,12 @@ if {$mode in {touchup electrical}} {
 # left (DRT-1010). Every such wire is taken off and its net touched, so that the incremental route takes
 # it again. A held clock net is only routed again, never buffered. The refused wires were seen on a layout
 # whose patches an extraction in the route stage had dropped, and that was probably their cause.
+# The last electrical round leaves these wires alone: taking them off reroutes about 1,700 SRAM and port
+# nets, and on one layout that rerouting alone took tx_const A_DOUT[63] from 0.0545 to 0.0674 pF (limit
+# 0.064) after the round had mended what it saw. The antenna round routes with these wires in place.
 set dec [odb::dbWireDecoder]
 set extended 0
-foreach net [$block getNets] {
+foreach net [expr {$mode eq "electrical" ? {} : [$block getNets]}] {
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} continue
   set edge [expr {[llength [$net getBTerms]] > 0}]
