@@ -31,3 +31,28 @@ d514f49 mends a port-driven miss with a buf_16 beside the port, once per net, an
     eco: eco_port_repeater34452 at x 2000 um drives 1 pins
     eco: eco_port_repeater34453 at x 1000 um drives 19 pins
 
+Closing run at 4a601af
+----------------------
+
+``make eco`` of d514f49 ran in the main build folder (fourteen threads) after the route and final stages above, and then ``make signoff`` ran in a clean clone of 4a601af (``/work/run6``, its build folder that one, so every flow and ECO stage was found up to date by its content stamps). The touch-up round put a buf_16 after the test_mode pin and three buf_8 repeaters, and mended 14 slew and capacitance pins; the last electrical round mended two more. Sign-off's run ended after 2 h 32 min::
+
+    SIGNOFF OPEN shiso_ec (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+- DRC 3 of 3 (862 KLayout rules with the kit's extra decks, 9,151 s), LVS 13 of 13, routing 0 of 82,490 nets open, antenna, equivalence, RTL comparison (10,642 of 10,642 registers), gate-level simulation 22 of 22, crossings, structure, macros, grid, clocks 16 of 16.
+- Setup func +0.139 ns slow, +1.678 ns typical, +2.524 ns fast; shift +14.444 ns slow. Hold func +0.038 ns slow, +0.034 ns typical, +0.029 ns fast; shift +0.106, +0.115 and +0.058 ns.
+- Electrical open on two capacitance pins at the slow corner (func and shift): ``u_apb_bank.u_core_port.answer[48]`` 323.1 fF against 300, ``u_tx_const`` A_DOUT[63] 67.41 fF against 64. ``port_buffers`` passes, since core_clk drives one pad; slew passes (test_mode included) and fanout passes.
+- Power 48.44 mW on the workload (typical); IR drop 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV), an estimate.
+
+The own checks passed, 22 of 22 (``build/signoff_own.log``): core_clk 2.497 to 2.907 ns, mean 2.681 ns, skew 0.410 ns slow and 0.181 ns fast; afe_clk skew 0.032 and 0.034 ns; in shift the core, AFE and APB means at 4.660, 4.995 and 4.991 ns around 4.678 ns (slow); gated phase worst high 4.116 and low 4.068 ns slow (4.153 and 4.130 ns fast); least recovery +1.612 ns (func, slow), least removal +0.214 ns (shift, fast); utilization 51.98% at the floorplan and 60.79% final; TopMetal2 none; broadcast slack +0.502 ns; both pin orders held; all 16 chains shifted. The own clock report's mean (2.681 ns over every core_clk register and SRAM pin of the ECO's layout) differs from the trim's 2.705 ns, which the trim measured on the route stage's layout over the registers alone.
+
+The two capacitance pins have one cause each, read from the ECO's logs and from trial sessions on its layouts (``/var/cache/shiso_ec/electest``):
+
+- answer[48] read 0.290 pF on the antenna round's layout, under its 0.300 pF limit, so the last electrical round, which mended only pins over their limits, left it; the round's own routing and diodes took it over.
+- A_DOUT[63] read 0.0545 pF on the antenna round's layout and 0.0674 pF after the last electrical round, which had not touched its net. That round took the pin-end wires of 1,696 SRAM and port nets off and routed them again (the ECO's guard against DRT-1010, seen once on a layout whose patches an extraction had dropped), and A_DOUT[63]'s new route was longer.
+
+A sign-off run with ``--release`` ran beside it in a second clean clone of 4a601af (``/work/rel6``, six cores) and ended ``SIGNOFF FAIL`` on the same electrical items, with every other check passed and ``record`` passing against the previous record (21 of 21). In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out (590 rules, 2,161 s).
+
+ECO: mend within 10% of a limit, and leave the pin-end wires in the last round
+-----------------------------------------------------------------------------
+
+b2f1bc5 counts a pin as a miss when its slack is under 10% of its limit, in the touch-up and the last electrical round, and leaves the pin-end wires in place in the last electrical round, so that it routes only the nets that it changed. A trial of the new last round on the antenna round's layout of this run, with the last antenna round and sign-off's extraction after it, mended 12 pins (10 of them under their limits) and read worst capacitance 0.0574 pF against 0.064 pF and no slew or capacitance miss; the router ended with 0 violations and no DRT-1010.

@@ -30,3 +30,6 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 20_capture_registers_pad_trim,ead2d0d,5_2_route (trim with pad; router crashed in pin access after the trim),,,,,,,
 20_capture_registers_pad_trim,d369d1e,5_2_route (trim with pad; router crashed in pin access after the trim),,,,,,,
 20_capture_registers_pad_trim,07d4e52,5_2_route and ECO to its antenna round (trim in its own session; routed core_clk 2.523-3.012 ns mean 2.744; touch-up left 18 slew misses on a port-driven select net; stopped),,,,,,,
+21_two_pass_trim,5c4c8b5,5_2_route (trim in two passes; routed core_clk 2.523-2.934 ns mean 2.705),,,,,,,
+21_two_pass_trim,4a601af,6_final eco (make signoff in a clean clone; SIGNOFF OPEN electrical: 2 capacitance pins; 28 passed; DRC clean; own checks 22 of 22),0.139,0,0.029 (func fast),0,0,1434537,
+21_two_pass_trim_release,4a601af,6_final eco (signoff run --release beside it; SIGNOFF FAIL electrical only; record 21 of 21),0.139,0,0.029 (func fast),0,0,1434537,
