@@ -86,7 +86,7 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-- **Electrical** (listed in `signoff/pending`). On the closing layout (4a601af) two outputs exceed their capacitance limit at the slow corner: the APB bank register answer[48] (323.1 fF against 300) and tx_const A_DOUT[63] (67.41 fF against 64). Both appeared after the ECO's last electrical round, which mended only pins over their limits (answer[48] stood at 0.290 pF) and took the pin-end wires of about 1,700 SRAM and port nets off and routed them again (A_DOUT[63] went from 0.0545 to 0.0674 pF). b2f1bc5 mends every pin within 10% of its limit and routes only what it changed; a trial of that round on the closing layout read worst capacitance 0.0574 pF and no slew or capacitance miss (runs/21_two_pass_trim.rst). @@RELEASE@@
+- **Electrical** (listed in `signoff/pending`). On the closing layout (4a601af) two outputs exceed their capacitance limit at the slow corner: the APB bank register answer[48] (323.1 fF against 300) and tx_const A_DOUT[63] (67.41 fF against 64). Both appeared after the ECO's last electrical round, which mended only pins over their limits (answer[48] stood at 0.290 pF) and took the pin-end wires of about 1,700 SRAM and port nets off and routed them again (A_DOUT[63] went from 0.0545 to 0.0674 pF). b2f1bc5 mends every pin within 10% of its limit and routes only what it changed; a trial of that round on the closing layout read worst capacitance 0.0574 pF and no slew or capacitance miss (runs/21_two_pass_trim.rst). That layout has not been through `make signoff`.
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
