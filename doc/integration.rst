@@ -17,17 +17,17 @@ scan_clk    25 MHz      west            shift mode only
 
 afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
 
-The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The closing run's layout measures as follows with sign-off's extraction (``make clock-report``, runs/21_two_pass_trim.rst), within the specification at both corners.
+The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The layout of release 0325b3e measures as follows with sign-off's extraction (``make clock-report`` beside its release run, runs/21_two_pass_trim.rst), within the specification at both corners.
 
 ==========  ======  ===========  ===========  ===========  ==========
 Clock       Corner  Earliest     Mean         Latest       Skew
 ==========  ======  ===========  ===========  ===========  ==========
-core_clk    slow    2.497 ns     2.681 ns     2.907 ns     0.410 ns
+core_clk    slow    2.497 ns     2.681 ns     2.907 ns     0.411 ns
 core_clk    fast    1.097 ns     1.182 ns     1.278 ns     0.181 ns
 afe_clk     slow    0.913 ns     0.934 ns     0.945 ns     0.032 ns
 afe_clk     fast    0.365 ns     0.383 ns     0.399 ns     0.034 ns
-apb_clk     slow    0.773 ns     0.784 ns     0.797 ns     0.023 ns
-apb_clk     fast    0.320 ns     0.329 ns     0.336 ns     0.017 ns
+apb_clk     slow    0.774 ns     0.784 ns     0.797 ns     0.023 ns
+apb_clk     fast    0.320 ns     0.329 ns     0.337 ns     0.017 ns
 ==========  ======  ===========  ===========  ===========  ==========
 
 The hand-off SDC files give each port's reference arrival as a number for each corner, so a top that balances to them reads the same budgets as the block.
@@ -140,7 +140,7 @@ Power
 
 The block's supply pins are VDD and VSS straps on TopMetal1 across the strip (51 and 52 pin shapes). Inside the block the grid has Metal1 rails and Metal5 straps, with Metal5 crossing the SRAMs' Metal4 supply pins. The block uses no TopMetal2, which is left to the chip.
 
-The specification allows 3% static IR drop on each rail from the chip's supply to the cells. The block's own share, measured from its TopMetal1 pins with every pin shape held at the ideal supply, is 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV) with the workload's activity at the typical corner, 48.4 mW in all (sign-off's ir and power in the closing run, runs/21_two_pass_trim.rst). That leaves about 2.92% on each rail for the chip's grid up to those pins. Since the block was fed at every pin shape, the figure is an estimate; a pin that the chip does not reach shifts current to its neighbours.
+The specification allows 3% static IR drop on each rail from the chip's supply to the cells. The block's own share, measured from its TopMetal1 pins with every pin shape held at the ideal supply, is 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV) with the workload's activity at the typical corner, 48.4 mW in all (sign-off's ir and power in the release run of 0325b3e, runs/21_two_pass_trim.rst). That leaves about 2.92% on each rail for the chip's grid up to those pins. Since the block was fed at every pin shape, the figure is an estimate; a pin that the chip does not reach shifts current to its neighbours.
 
 Hand-off views
 --------------

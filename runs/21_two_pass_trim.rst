@@ -56,3 +56,21 @@ ECO: mend within 10% of a limit, and leave the pin-end wires in the last round
 -----------------------------------------------------------------------------
 
 b2f1bc5 counts a pin as a miss when its slack is under 10% of its limit, in the touch-up and the last electrical round, and leaves the pin-end wires in place in the last electrical round, so that it routes only the nets that it changed. A trial of the new last round on the antenna round's layout of this run, with the last antenna round and sign-off's extraction after it, mended 12 pins (10 of them under their limits) and read worst capacitance 0.0574 pF against 0.064 pF and no slew or capacitance miss; the router ended with 0 violations and no DRT-1010.
+
+Release run of 0325b3e
+----------------------
+
+``make eco`` of b2f1bc5 ran in a copy of the main build folder (``/var/cache/shiso_ec/build8``, the flow stages copied with their stamps, so only the ECO ran; fourteen threads, 57 minutes). Its touch-up round counted 67 pins under 10% of their limits (24 of them met) and mended 32, the other 35 lying on the test_mode net that its port buffer and repeaters drive; the last electrical round counted 4 and mended 4, and routed only the nets that it changed.
+
+0325b3e is b2f1bc5 with the pending row taken out (branch ``rel1``, merged into main). In a clean clone of it (``/work/rel8``, its build folder that copy) ``make eco`` found every stage up to date, and then ``signoff run signoff/shiso_ec.toml --release`` (eight cores) and ``make signoff-own`` ran side by side::
+
+    SIGNOFF PASS shiso_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+- Electrical 19 of 19: worst capacitance 57.58 fF against 64 (echo_tap A_DOUT[32], slow), worst slew 0.528 ns against 0.595 (echo_tap A_DIN[5], slow), fanout at most 8, port_buffers met.
+- Setup func +0.149 ns slow, +1.684 ns typical, +2.528 ns fast; shift +14.438 ns slow. Hold func +0.046, +0.039 and +0.035 ns (slow, typical, fast); shift +0.104, +0.115 and +0.055 ns.
+- DRC 3 of 3 (590 rules: in a release of over 10,000 cells sign-off leaves the kit's extra decks out; they passed on 4a601af's layout above), LVS 13 of 13, routing 0 of 82,503 nets open, RTL comparison 10,642 of 10,642 registers, gate-level simulation 22 of 22, mutants 27 of 30 and 19 of 20, coverage 99.66% and 99.545%, ``record`` 21 of 21 figures within 2% of runs/signoff.csv (the record of 4a601af).
+- Power 48.44 mW; IR drop 0.084% on VDD and 0.083% on VSS, an estimate.
+
+The own checks passed, 22 of 22 (``/var/cache/shiso_ec/build8/signoff_own.log``): core_clk 2.497 to 2.907 ns, mean 2.681 ns, skew 0.411 ns slow and 0.181 ns fast; afe_clk skew 0.032 and 0.034 ns; shift means 4.662 (core), 4.998 (AFE) and 4.989 ns (APB) around 4.681 ns; gated phase worst 4.068 ns (slow); least recovery +1.612 ns and least removal +0.216 ns; utilization 51.98% and 60.80%; no TopMetal2; broadcast slack +0.499 ns; pin orders held; 16 chains shifted; the hand-off views built and read back, their manifest naming 0325b3e.
+
+The recording run of 0325b3e (``make signoff-run`` in the same clone, which runs the kit's extra DRC decks as well) was started beside the release run.

@@ -33,3 +33,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 21_two_pass_trim,5c4c8b5,5_2_route (trim in two passes; routed core_clk 2.523-2.934 ns mean 2.705),,,,,,,
 21_two_pass_trim,4a601af,6_final eco (make signoff in a clean clone; SIGNOFF OPEN electrical: 2 capacitance pins; 28 passed; DRC clean; own checks 22 of 22),0.139,0,0.029 (func fast),0,0,1434537,
 21_two_pass_trim_release,4a601af,6_final eco (signoff run --release beside it; SIGNOFF FAIL electrical only; record 21 of 21),0.139,0,0.029 (func fast),0,0,1434537,
+21_two_pass_trim_release,0325b3e,6_final eco of b2f1bc5 (signoff run --release in a clean clone; SIGNOFF PASS 30 passed; own checks 22 of 22),0.149,0,0.035 (func fast),0,0,1434711,

@@ -2,15 +2,15 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Routed shiso_ec of the closing run (runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
+![Routed shiso_ec of release 0325b3e (runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **not signed off**. The closing run (`make signoff` in a clean clone of 4a601af, runs/21_two_pass_trim.rst) ended **SIGNOFF OPEN** with 28 checks passed, DRC clean, and one check open and listed in `signoff/pending`: electrical, on two output pins over their capacitance limit at the slow corner (the APB bank register answer[48] at 323.1 fF against 300, tx_const A_DOUT[63] at 67.41 fF against 64). The core_clk pin now drives one pad, so `port_buffers` passes, and the clock trim runs in two passes, so every core_clk sink lies within 2.4 to 3.0 ns with the pad in. Setup and hold are met in both modes at every corner, and the own checks pass, 22 of 22. Main's ECO has changed since (b2f1bc5: every pin within 10% of its limit is mended, and the last round routes only what it changed); its layout has not been through `make signoff` (Open items).
+The design is **signed off at 0325b3e**. In a clean clone of that commit (`/work/rel8`), `make eco` found every flow stage and ECO round up to date by its content stamps, `signoff run signoff/shiso_ec.toml --release` ended **SIGNOFF PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults; nothing open, `record` within 2% of runs/signoff.csv), and the own checks on the same layout (`make signoff-own`) passed, 22 of 22 (runs/21_two_pass_trim.rst). In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out (590 of 862 rules run). Those decks ran clean in the closing `make signoff` of 4a601af, whose layout differs from 0325b3e's only in the ECO's last electrical mending; that run ended SIGNOFF OPEN on two capacitance pins, which 0325b3e's ECO mends. The recording run of 0325b3e (`make signoff-run`, with the extra decks) was started beside the release run and had not ended when this was written; `runs/signoff.csv` is still the record of 4a601af.
 
 The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
 ## Targets and measured results
 
-Every figure comes from the closing run: `make signoff` in a clean clone of 4a601af (RTL of 32bb38e), its build folder the one in which `make final` and `make eco` had built that commit's flow stages and ECO rounds, so that they were found up to date by their content stamps; `signoff run --record` (runs/signoff.csv) and the own checks on the same layout (runs/21_two_pass_trim.rst). Its sign-off run ended SIGNOFF OPEN with 28 checks passed and electrical open.
+Every figure comes from the release run of 0325b3e (RTL of 32bb38e) and the own checks beside it in the same clean clone, on the ECO's layout that `make eco` had built in that clone's build folder (runs/21_two_pass_trim.rst), except where a row names the closing `make signoff` of 4a601af.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
@@ -21,23 +21,23 @@ Every figure comes from the closing run: `make signoff` in a clean clone of 4a60
 | Core and AFE stops and restarts in the workload | ≥ 20 each | 24 and 22, zero mismatches outside flagged gaps | sign-off's bench and goals, `test=workload` |
 | Gated core clock phase | ≥ 45% of a period | 50.0% on the RTL and the final netlist (zero delay); on the layout, worst high 4.116 ns and low 4.068 ns at the slow corner, 4.153 and 4.130 ns at the fast, over 10,611 gated pins (limit 3.75 ns) | `make test-stop-restart`, `make test-stop-restart-netlist`, `make gated-phase` |
 | Coverage of the RTL | 90% of lines and branches | 99.66% of lines (1,466 of 1,471) and 99.55% of branches (657 of 660); the branches left cannot be reached (doc/testbench.rst) | sign-off's coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); each survivor's reason is in doc/testbench.rst | sign-off's mutants, closing run |
-| Setup | WNS ≥ 0 in both modes | met: func +0.139 ns slow, +1.678 ns typical, +2.524 ns fast; shift +14.444 ns slow | sign-off's slack |
-| Hold | ≥ 0 in both modes | met: func +0.029 ns fast, +0.034 ns typical, +0.038 ns slow; shift +0.058 ns fast, +0.115 ns typical, +0.106 ns slow | sign-off's slack |
-| Recovery and removal | ≥ 0 at every reset endpoint | met: least recovery +1.612 ns (func, slow), least removal +0.214 ns (shift, fast), 4,415 endpoints | `make reset-timing`; sign-off's slack |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%); each survivor's reason is in doc/testbench.rst | sign-off's mutants |
+| Setup | WNS ≥ 0 in both modes | met: func +0.149 ns slow, +1.684 ns typical, +2.528 ns fast; shift +14.438 ns slow | sign-off's slack |
+| Hold | ≥ 0 in both modes | met: func +0.035 ns fast, +0.039 ns typical, +0.046 ns slow; shift +0.055 ns fast, +0.115 ns typical, +0.104 ns slow | sign-off's slack |
+| Recovery and removal | ≥ 0 at every reset endpoint | met: least recovery +1.612 ns (func, slow), least removal +0.216 ns (shift, fast), 4,415 endpoints | `make reset-timing`; sign-off's slack |
 | core_clk insertion | mean 2.7 ns at the slow corner, every sink within 2.4 to 3.0 ns | met: mean 2.681 ns, 2.497 to 2.907 ns over 10,051 sinks | `make clock-report`, sign-off's extraction |
-| core_clk skew | ≤ 0.6 ns | met: 0.410 ns slow, 0.181 ns fast | `make clock-report` |
+| core_clk skew | ≤ 0.6 ns | met: 0.411 ns slow, 0.181 ns fast | `make clock-report` |
 | afe_clk skew | ≤ 0.8 ns | 0.032 ns slow, 0.034 ns fast | `make clock-report` |
-| Shift: every register within 1.2 ns of the scan_clk mean | ≤ 1.2 ns | core, AFE and APB means 4.660, 4.995 and 4.991 ns around 4.678 ns (slow), every register 4.475 to 5.006 ns | `make clock-report`; sign-off's clocks |
+| Shift: every register within 1.2 ns of the scan_clk mean | ≤ 1.2 ns | core, AFE and APB means 4.662, 4.998 and 4.989 ns around 4.681 ns (slow), every register 4.477 to 5.009 ns | `make clock-report`; sign-off's clocks |
 | Sign-off's clock and port-skew checks | pass | passed, 16 of 16 | sign-off's clocks |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | **open**: 2 capacitance pins at the slow corner (answer[48] 323.1 fF against 300, tx_const A_DOUT[63] 67.41 fF against 64), none at the typical or fast; slew, fanout and port_buffers met | sign-off's electrical |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met: worst capacitance 57.58 fF against 64 (echo_tap A_DOUT[32], slow), worst slew 0.528 ns against 0.595 (echo_tap A_DIN[5], slow), fanout at most 8 of 8; every input port meets one buffer (port_buffers) | sign-off's electrical |
 | IR drop, power | ≤ 3% | 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV), an estimate: fed from every TopMetal1 pin shape; 48.4 mW on the workload (typical) | sign-off's ir and power |
-| Routing, antennas | clean | routing passed, 6 of 6 (0 of 82,490 signal nets open); antenna passed | sign-off's routing and antenna |
-| DRC, LVS | clean | DRC passed, 3 of 3 (862 rules with the kit's extra decks; density not checked; the SRAMs are black boxes); LVS passed, 13 of 13 | sign-off's drc and lvs |
+| Routing, antennas | clean | routing passed, 6 of 6 (0 of 82,503 signal nets open); antenna passed | sign-off's routing and antenna |
+| DRC, LVS | clean | DRC passed, 3 of 3 (590 rules; the kit's extra decks, which sign-off leaves out of a release of over 10,000 cells, passed on 4a601af's layout in its closing `make signoff`, 862 rules; density not checked; the SRAMs are black boxes); LVS passed, 13 of 13 | sign-off's drc and lvs |
 | Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, RTL comparison 6 of 6 (every register proved) | sign-off's equiv, structure, crossings, macros and rtl |
 | Gate-level simulation | pass | passed, 22 of 22 (synthesized and final netlists, three random starts and all ones) | sign-off's gatesim |
 | Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains of 247 to 718 flip-flops, 10,640 flip-flops, every chain shifts a pattern through on the final layout | `make scan-shift` on the layout |
-| Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 51.98% at the floorplan, 60.79% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`, `make check-pin-order`; sign-off's goals |
+| Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 51.98% at the floorplan, 60.80% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`, `make check-pin-order`; sign-off's goals |
 | TopMetal2 | none | 0 shapes | `make tm2-spacing` |
 | Cells | about 32,000 (estimate); 64,000 planned in the limits | 118,040 cells after synthesis with ABC's buffers, which the floorplan stage removes; 10,640 registers; cell area 1.435 mm² in the final layout | sign-off's size and figures |
 
@@ -54,7 +54,7 @@ Every figure comes from the closing run: `make signoff` in a clean clone of 4a60
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2 and broadcast checks, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the closing run of runs/20) |
+| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the closing run of 4a601af, runs/21) |
 
 ## Tools and commands
 
@@ -86,10 +86,10 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-- **Electrical** (listed in `signoff/pending`). On the closing layout (4a601af) two outputs exceed their capacitance limit at the slow corner: the APB bank register answer[48] (323.1 fF against 300) and tx_const A_DOUT[63] (67.41 fF against 64). Both appeared after the ECO's last electrical round, which mended only pins over their limits (answer[48] stood at 0.290 pF) and took the pin-end wires of about 1,700 SRAM and port nets off and routed them again (A_DOUT[63] went from 0.0545 to 0.0674 pF). b2f1bc5 mends every pin within 10% of its limit and routes only what it changed; a trial of that round on the closing layout read worst capacitance 0.0574 pF and no slew or capacitance miss (runs/21_two_pass_trim.rst). That layout has not been through `make signoff`.
+Nothing is open in sign-off: `signoff/pending` has no row.
+
+- **Record of the release.** The recording run of 0325b3e (`make signoff-run`, which also runs the kit's extra DRC decks) had not ended when this was written, so `runs/signoff.csv` holds the closing run of 4a601af; the release run's `record` check passed against it (21 of 21 figures within 2%).
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - The own stop-restart and four-state benches (Icarus) print the synthesizer's assertion errors at 4.167 ns, before reset, and pass, since they look only for their PASS line.
-- `make signoff` from main builds main's ECO (b2f1bc5), which differs from the closing run's (4a601af) in the electrical mending above; 4a601af reproduces the closing run.
-- No release has been made. `signoff run --release` needs nothing open.
