@@ -4,13 +4,13 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 ![Routed shiso_ec of release 0325b3e (runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **signed off at 0325b3e**. In a clean clone of that commit (`/work/rel8`), `make eco` found every flow stage and ECO round up to date by its content stamps, `signoff run signoff/shiso_ec.toml --release` ended **SIGNOFF PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults; nothing open, `record` within 2% of runs/signoff.csv), and the own checks on the same layout (`make signoff-own`) passed, 22 of 22 (runs/21_two_pass_trim.rst). In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out (590 of 862 rules run). Those decks ran clean in the closing `make signoff` of 4a601af, whose layout differs from 0325b3e's only in the ECO's last electrical mending; that run ended SIGNOFF OPEN on two capacitance pins, which 0325b3e's ECO mends. The recording run of 0325b3e (`make signoff-run`, with the extra decks) was started beside the release run and had not ended when this was written; `runs/signoff.csv` is still the record of 4a601af.
+The design is **signed off at 0325b3e**. In a clean clone of that commit (`/work/rel8`), `make eco` found every flow stage and ECO round up to date by its content stamps, `signoff run signoff/shiso_ec.toml --release` ended **SIGNOFF PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults; nothing open, `record` within 2% of runs/signoff.csv), and the own checks on the same layout (`make signoff-own`) passed, 22 of 22 (runs/21_two_pass_trim.rst). In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out (590 of 862 rules run). Those decks ran clean in the closing `make signoff` of 4a601af, whose layout differs from 0325b3e's only in the ECO's slew and capacitance mending (touch-up and last electrical round); that run ended SIGNOFF OPEN on two capacitance pins, which 0325b3e's ECO mends. The recording run of 0325b3e (`make signoff-run`, with the extra decks) was started beside the release run and had not ended when this was written; `runs/signoff.csv` is still the record of 4a601af.
 
 The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
 ## Targets and measured results
 
-Every figure comes from the release run of 0325b3e (RTL of 32bb38e) and the own checks beside it in the same clean clone, on the ECO's layout that `make eco` had built in that clone's build folder (runs/21_two_pass_trim.rst), except where a row names the closing `make signoff` of 4a601af.
+Every figure comes from the release run of 0325b3e (RTL of 32bb38e) and the own checks beside it in the same clean clone, on the layout that `make eco` of b2f1bc5 built in that clone's build folder and that the clone's own `make eco` found up to date (runs/21_two_pass_trim.rst), except where a row names the closing `make signoff` of 4a601af.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
