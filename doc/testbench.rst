@@ -107,9 +107,11 @@ Where each bench runs
      - not run
      - not run
 
-Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. Gatesim ran again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists come from the RTL before commit ece66bb, so gatesim has not yet run on a netlist of the current RTL.
+Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. Gatesim ran again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists came from the RTL before commit ece66bb. On the RTL of 32bb38e, gatesim passed 22 of 22 in the release run of 0325b3e (runs/21_two_pass_trim.rst), on that clone's synthesized netlist and ECO database.
 
 The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. In the project's own checks of the release run it passed on the RTL and on the final netlist, with 50.0% as the shortest high and low phase on both.
+
+Both Icarus benches print a line ``NAME: resets released`` once every reset is high, and ``tests/judge_run_log.sh`` judges their logs. Before that line the synthesizer's two assertions and the update engine's unique case see pipeline registers that have no reset and are still unknown in four-state simulation, so Icarus reports them at the first gated edge, 4.167 ns into the run (three reports); the judge counts and prints them but does not judge them. From the release line on, any ERROR or WARNING that Icarus prints fails the run, as does a missing release line, a missing PASS line or any FAIL line. ``make test-stop-restart-fault`` and ``make test-xprop-fault`` also run each bench on ``tests/faults/assertion_after_reset.patch``, an assertion that fails at every gated edge after the core reset, and must see the run fail and name that assertion. The netlist run has no RTL assertions; its log goes through the same judge.
 
 Resets and the sustained workload
 ---------------------------------

@@ -26,4 +26,4 @@ iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s stop_restart_tb -o "$out/
 
 timeout 600 vvp -n "$out/stop_restart.vvp" > "$out/run.log" 2>&1 || true
 grep -v "^VCD" "$out/run.log" | tail -n 20
-grep -q "^STOP_RESTART PASS$" "$out/run.log" && ! grep -q "STOP_RESTART FAIL" "$out/run.log"
+tests/judge_run_log.sh "$out/run.log" STOP_RESTART

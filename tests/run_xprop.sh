@@ -26,4 +26,4 @@ iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s xprop_tb -o "$out/xprop.v
 
 timeout 600 vvp -n "$out/xprop.vvp" > "$out/run.log" 2>&1 || true
 grep -v "^VCD" "$out/run.log" | tail -n 20
-grep -q "^XPROP PASS$" "$out/run.log" && ! grep -q "XPROP FAIL" "$out/run.log"
+tests/judge_run_log.sh "$out/run.log" XPROP

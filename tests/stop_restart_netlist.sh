@@ -79,4 +79,4 @@ status=0
 timeout "${STOP_RESTART_SECONDS:-900}" vvp -n "$out/stop_restart.vvp" > "$out/run.log" 2>&1 || status=$?
 echo "stop_restart_netlist: vvp exit $status after $(( $(date +%s) - start )) s"
 grep -v "^VCD" "$out/run.log" | tail -n 20
-[ "$status" -eq 0 ] && grep -q "^STOP_RESTART PASS$" "$out/run.log" && ! grep -q "STOP_RESTART FAIL" "$out/run.log"
+[ "$status" -eq 0 ] && tests/judge_run_log.sh "$out/run.log" STOP_RESTART

@@ -230,6 +230,7 @@ module stop_restart_tb;
         core_rst_n = 1'b1;
         afe_rst_n = 1'b1;
         apb_rst_n = 1'b1;
+        $display("stop_restart: resets released");
         repeat (10) @(posedge apb_clk);
 
         for (int cycle = 0; cycle < RESTARTS; cycle++) begin

@@ -157,6 +157,7 @@ module xprop_tb;
         core_rst_n = 1'b1;
         afe_rst_n = 1'b1;
         apb_rst_n = 1'b1;
+        $display("xprop: resets released");
         repeat (20) @(posedge apb_clk);
 
         apb_access(1'b0, 12'h000, 32'd0);

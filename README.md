@@ -92,4 +92,3 @@ Nothing is open in sign-off: `signoff/pending` has no row.
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
-- The own stop-restart and four-state benches (Icarus) print the synthesizer's assertion errors at 4.167 ns, before reset, and pass, since they look only for their PASS line.
