@@ -3,7 +3,7 @@ Design review
 
 The plan's review findings are listed below (rows R1 to R12, then S1 to S4), each with its fix and the test or run that covers it.
 
-The bench rows passed in sign-off's bench and, on the synthesized and final netlists, in sign-off's gatesim (22 of 22) in the release run of 0325b3e (runs/21_two_pass_trim.rst, RTL of 32bb38e: 17 of 17 bench runs). The layout rows were measured on that release's layout by the own checks beside it: R4 with the AFE and APB shift arrival means 0.317 and 0.308 ns after the scan_clk mean of 4.681 ns and the core's 0.019 ns before it, R7 at 51.98% at the floorplan, R8 with 16 chains of at most 718 flip-flops shifted through on the final layout, R11 with recovery and removal met and every core_clk sink within 2.497 to 2.907 ns, and R12 with the broadcast's worst setup slack +0.499 ns.
+The bench rows passed in sign-off's bench and, on the synthesized and final netlists, in sign-off's gatesim (22 of 22) in ``make signoff`` of release 1.0 (72055da, runs/22_release_1_0.rst, RTL of 32bb38e: 17 of 17 bench runs), as in the release run of 0325b3e on the same layout (runs/21_two_pass_trim.rst). The layout rows were measured on that layout by the own checks in the same ``make signoff``: R4 with the AFE and APB shift arrival means 0.317 and 0.308 ns after the scan_clk mean of 4.681 ns and the core's 0.019 ns before it, R7 at 51.98% at the floorplan, R8 with 16 chains of at most 718 flip-flops shifted through on the final layout, R11 with recovery and removal met and every core_clk sink within 2.497 to 2.907 ns, and R12 with the broadcast's worst setup slack +0.499 ns.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ scan_clk    25 MHz      west            shift mode only
 
 afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
 
-The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The layout of release 0325b3e measures as follows with sign-off's extraction (``make clock-report`` beside its release run, runs/21_two_pass_trim.rst), within the specification at both corners.
+The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The layout of release 1.0 (72055da, whose layout is that of 0325b3e) measures as follows with sign-off's extraction (``make clock-report`` in its ``make signoff``, runs/22_release_1_0.rst; the same figures as beside 0325b3e's release run, runs/21), within the specification at both corners.
 
 ==========  ======  ===========  ===========  ===========  ==========
 Clock       Corner  Earliest     Mean         Latest       Skew
@@ -140,7 +140,7 @@ Power
 
 The block's supply pins are VDD and VSS straps on TopMetal1 across the strip (51 and 52 pin shapes). Inside the block the grid has Metal1 rails and Metal5 straps, with Metal5 crossing the SRAMs' Metal4 supply pins. The block uses no TopMetal2, which is left to the chip.
 
-The specification allows 3% static IR drop on each rail from the chip's supply to the cells. The block's own share, measured from its TopMetal1 pins with every pin shape held at the ideal supply, is 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV) with the workload's activity at the typical corner, 48.4 mW in all (sign-off's ir and power in the release run of 0325b3e, runs/21_two_pass_trim.rst). That leaves about 2.92% on each rail for the chip's grid up to those pins. Since the block was fed at every pin shape, the figure is an estimate; a pin that the chip does not reach shifts current to its neighbours.
+The specification allows 3% static IR drop on each rail from the chip's supply to the cells. The block's own share, measured from its TopMetal1 pins with every pin shape held at the ideal supply, is 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV) with the workload's activity at the typical corner, 48.4 mW in all (sign-off's ir and power in ``make signoff`` of release 1.0, 72055da, runs/22_release_1_0.rst). That leaves about 2.92% on each rail for the chip's grid up to those pins. Since the block was fed at every pin shape, the figure is an estimate; a pin that the chip does not reach shifts current to its neighbours.
 
 Hand-off views
 --------------

@@ -107,7 +107,7 @@ Where each bench runs
      - not run
      - not run
 
-Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. Gatesim ran again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists came from the RTL before commit ece66bb. On the RTL of 32bb38e, gatesim passed 22 of 22 in the release run of 0325b3e (runs/21_two_pass_trim.rst), on that clone's synthesized netlist and ECO database.
+Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. Gatesim ran again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists came from the RTL before commit ece66bb. On the RTL of 32bb38e, gatesim passed 22 of 22 in the release run of 0325b3e (runs/21_two_pass_trim.rst) and in ``make signoff`` of release 1.0, 72055da (runs/22_release_1_0.rst), each on its clone's synthesized netlist and ECO database.
 
 The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. In the project's own checks of the release run it passed on the RTL and on the final netlist, with 50.0% as the shortest high and low phase on both.
 
@@ -233,6 +233,8 @@ Commit 32bb38e then took out the registers that synthesis merged with an equal o
      - caught as 102, ``test=apb``
 
 Mutants 14 (a load gate's test pin) and 105 (now 104, ``window_write_q`` with no request) are still set aside by sign-off's rule, and the new control mutant 110 (``afe_in_reset`` inverted) is caught by ``test=afe_reset``.
+
+Sign-off's mutant runs on the RTL of 32bb38e (the release run of 0325b3e and ``make signoff`` of 72055da, runs/21 and runs/22) number the draw over that RTL. Both caught 27 of 30 and 19 of 20 in control logic. Their survivors are 22 (``chain_add`` of lane 3 stuck at 0), 28 (``chain_upper`` of lane 3 stuck at 0), 29 (``AFE_WAIT`` constant bit 2 inverted) and 93 (control, the ``acc_select`` enable inverted), which are rows 23, 29, 30 and 93 above with the dispositions given there; both runs set aside 14 (all) and 105 (control) by rule.
 
 Coverage
 --------

@@ -1,0 +1,30 @@
+Release 1.0: make signoff of 72055da
+====================================
+
+72055da is the release commit. Its RTL is that of 32bb38e, and its flow, constraints, sign-off configuration and ECO are those of 0325b3e (runs/21), so its layout is the one that 0325b3e's release run signed off. It differs from 0325b3e in the own Icarus benches and in documents: both benches now print a line when every reset is released, and ``tests/judge_run_log.sh`` fails a run on any assertion or case report after that line (doc/testbench.rst), with a fault patch that each bench must fail.
+
+Runs of 0325b3e that gave no verdict
+------------------------------------
+
+The recording run of 0325b3e (``make signoff-run`` in ``/work/rel8``, runs/21) had passed every check but DRC when a session stop ended it, during the kit's extra DRC decks. ``make signoff`` of 0325b3e was then started again in the same clone, and 72055da was committed beside it. With both running, the machine's load stood at 37 on 15 cores, so the run of 0325b3e was stopped by hand after 26 minutes, before any verdict, and the run below went on alone.
+
+The run
+-------
+
+``make signoff`` ran once, in a clean clone of 72055da (``/work/rel9``), with its build folder a copy of the flow stages of 0325b3e's clone (``/var/cache/shiso_ec/build9``: the ``flow`` folder of ``build8`` copied with its content stamps, nothing else). ``make eco`` found every flow stage and ECO round up to date; then ``signoff run signoff/shiso_ec.toml --record`` (every check, both modes, every corner, the kit's extra DRC decks included) and ``make signoff-own`` ran side by side. It started at 13:28 UTC and ended at 16:22 UTC::
+
+    SIGNOFF PASS shiso_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+- DRC 3 of 3 (862 KLayout rules with the kit's extra decks, 10,479 s), LVS 13 of 13, routing 6 of 6 (0 of 82,503 signal nets open), antenna, equivalence 6 of 6, RTL comparison 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, grid 7 of 7, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23.
+- Setup func +0.149 ns slow, +1.684 ns typical, +2.528 ns fast; shift +14.438 ns slow. Hold func +0.046, +0.039 and +0.035 ns (slow, typical, fast); shift +0.104, +0.115 and +0.055 ns.
+- Electrical 19 of 19: worst capacitance 57.58 fF against 64 (echo_tap A_DOUT[32], slow), worst slew 0.528 ns against 0.595 (echo_tap A_DIN[5], slow).
+- Bench 17 of 17, coverage 3 of 3, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and 93, doc/testbench.rst), gate-level simulation 22 of 22.
+- Power 48.44 mW on the workload (typical); IR drop 0.084% on VDD and 0.083% on VSS, an estimate (every TopMetal1 pin shape held at the ideal supply).
+- ``record`` is not applicable in a recording run: the run wrote its 19 figures into the clone's ``runs/signoff.csv``, committed as ``runs/signoff.csv``.
+
+The own checks passed, 22 of 22 (``build/signoff_own.log``, ended 14:13 UTC), with the same figures as beside 0325b3e's release run: core_clk 2.497 to 2.907 ns, mean 2.681 ns, skew 0.411 ns slow and 0.181 ns fast; afe_clk skew 0.032 and 0.034 ns; gated phase worst high 4.116 and low 4.068 ns (slow), 4.153 and 4.130 ns (fast), 10,611 pins; 4,415 reset endpoints with recovery and removal met in both modes at both corners; utilization 51.98% at the floorplan and 60.80% final; no TopMetal2; broadcast worst setup slack +0.499 ns; both pin orders held; all 16 chains shifted through (10,640 flip-flops). The Icarus benches, judged by the new log judge: the stop-restart bench on the RTL and on the final netlist passed (24 restarts, shortest high and low phase 50.0%), the four-state check passed, each with three reports before the release on the RTL and none after; the fault patches failed each bench and named the assertion. ``make views`` built the hand-off views, read them back and wrote a manifest naming 72055da.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 72055da with an empty HOME (``/var/cache/shiso_ec/ci9``): 9 passed, 0 failed, 17.2 minutes.

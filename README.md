@@ -2,15 +2,15 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Routed shiso_ec of release 0325b3e (runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
+![Routed shiso_ec of release 1.0 (72055da, the layout of 0325b3e, runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **signed off at 0325b3e**. In a clean clone of that commit (`/work/rel8`), `make eco` found every flow stage and ECO round up to date by its content stamps, `signoff run signoff/shiso_ec.toml --release` ended **SIGNOFF PASS** (30 checks passed; not applicable: frozen, rebuilt, levels, faults; nothing open, `record` within 2% of runs/signoff.csv), and the own checks on the same layout (`make signoff-own`) passed, 22 of 22 (runs/21_two_pass_trim.rst). In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out (590 of 862 rules run). Those decks ran clean in the closing `make signoff` of 4a601af, whose layout differs from 0325b3e's only in the ECO's slew and capacitance mending (touch-up and last electrical round); that run ended SIGNOFF OPEN on two capacitance pins, which 0325b3e's ECO mends. The recording run of 0325b3e (`make signoff-run`, with the extra decks) was started beside the release run and had not ended when this was written; `runs/signoff.csv` is still the record of 4a601af.
+The design is **signed off at 72055da, release 1.0**. `make signoff` ran once in a clean clone of that commit (`/work/rel9`, its build folder holding a copy of the flow stages of 0325b3e's clone with their content stamps): `make eco` found every flow stage and ECO round up to date, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner, the kit's extra DRC decks included) ended **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks; not applicable: frozen, rebuilt, levels, faults, and record, which a recording run writes rather than compares), and the own checks beside it (`make signoff-own`) passed, 22 of 22 (runs/22_release_1_0.rst). 72055da has the RTL of 32bb38e and the flow, constraints, sign-off configuration and ECO of 0325b3e, whose release run (`signoff run --release`) ended SIGNOFF PASS on the same layout (runs/21_two_pass_trim.rst); it adds only the own Icarus benches' log judge and documents. CI (`.ci/run`) on a clean clone of 72055da with an empty HOME passed, 9 of 9, in 17.2 minutes.
 
 The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
 ## Targets and measured results
 
-Every figure comes from the release run of 0325b3e (RTL of 32bb38e) and the own checks beside it in the same clean clone, on the layout that `make eco` of b2f1bc5 built in that clone's build folder and that the clone's own `make eco` found up to date (runs/21_two_pass_trim.rst), except where a row names the closing `make signoff` of 4a601af.
+Every figure comes from that `make signoff` of 72055da (RTL of 32bb38e): sign-off's recording run and the own checks beside it, on the layout that `make eco` of b2f1bc5 built and that the clone's own `make eco` found up to date (runs/22_release_1_0.rst).
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
@@ -33,13 +33,13 @@ Every figure comes from the release run of 0325b3e (RTL of 32bb38e) and the own 
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | met: worst capacitance 57.58 fF against 64 (echo_tap A_DOUT[32], slow), worst slew 0.528 ns against 0.595 (echo_tap A_DIN[5], slow), fanout at most 8 of 8; every input port meets one buffer (port_buffers) | sign-off's electrical |
 | IR drop, power | ≤ 3% | 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV), an estimate: fed from every TopMetal1 pin shape; 48.4 mW on the workload (typical) | sign-off's ir and power |
 | Routing, antennas | clean | routing passed, 6 of 6 (0 of 82,503 signal nets open); antenna passed | sign-off's routing and antenna |
-| DRC, LVS | clean | DRC passed, 3 of 3 (590 rules; the kit's extra decks, which sign-off leaves out of a release of over 10,000 cells, passed on 4a601af's layout in its closing `make signoff`, 862 rules; density not checked; the SRAMs are black boxes); LVS passed, 13 of 13 | sign-off's drc and lvs |
+| DRC, LVS | clean | DRC passed, 3 of 3 (862 rules, the kit's extra decks included; density not checked; the SRAMs are black boxes); LVS passed, 13 of 13 | sign-off's drc and lvs |
 | Equivalence and structure | pass | final to synthesized netlist 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, RTL comparison 6 of 6 (every register proved) | sign-off's equiv, structure, crossings, macros and rtl |
 | Gate-level simulation | pass | passed, 22 of 22 (synthesized and final netlists, three random starts and all ones) | sign-off's gatesim |
 | Scan chains | 16, none over 1,000 flip-flops, shifted through | 16 chains of 247 to 718 flip-flops, 10,640 flip-flops, every chain shifts a pattern through on the final layout | `make scan-shift` on the layout |
 | Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 51.98% at the floorplan, 60.80% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`, `make check-pin-order`; sign-off's goals |
 | TopMetal2 | none | 0 shapes | `make tm2-spacing` |
-| Cells | about 32,000 (estimate); 64,000 planned in the limits | 118,040 cells after synthesis with ABC's buffers, which the floorplan stage removes; 10,640 registers; cell area 1.435 mm² in the final layout | sign-off's size and figures |
+| Cells | about 32,000 (estimate); 64,000 planned in the limits | 118,040 cells after synthesis, of which 58,329 are ABC's buffers that the floorplan stage removes, leaving 59,711 (about twice the estimate, runs/lanes.rst; the floorplan log of the release's build); 10,640 registers; cell area 1.435 mm² in the final layout | sign-off's size and figures |
 
 ## Layout of the repository
 
@@ -54,7 +54,7 @@ Every figure comes from the release run of 0325b3e (RTL of 32bb38e) and the own 
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2 and broadcast checks, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by the closing run of 4a601af, runs/21) |
+| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by `make signoff` of 72055da, runs/22) |
 
 ## Tools and commands
 
@@ -88,7 +88,8 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 Nothing is open in sign-off: `signoff/pending` has no row.
 
-- **Record of the release.** The recording run of 0325b3e (`make signoff-run`, which also runs the kit's extra DRC decks) had not ended when this was written, so `runs/signoff.csv` holds the closing run of 4a601af; the release run's `record` check passed against it (21 of 21 figures within 2%).
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
+- **Reset sweeps.** No test places a reset in each cycle of the flush handshake between the core and the AFE bridge, or of a STATUS bit's crossing; the sweeps cover the AFE sample crossing and the APB indirect access (doc/testbench.rst).
+- **Random start on the RTL.** The bench's RTL runs start every register at zero (Verilator); a random start is in gatesim's runs on both netlists, and on the RTL only in one run outside the bench's list (doc/testbench.rst).
