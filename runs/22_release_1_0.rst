@@ -24,6 +24,15 @@ The run
 
 The own checks passed, 22 of 22 (``build/signoff_own.log``, ended 14:13 UTC), with the same figures as beside 0325b3e's release run: core_clk 2.497 to 2.907 ns, mean 2.681 ns, skew 0.411 ns slow and 0.181 ns fast; afe_clk skew 0.032 and 0.034 ns; gated phase worst high 4.116 and low 4.068 ns (slow), 4.153 and 4.130 ns (fast), 10,611 pins; 4,415 reset endpoints with recovery and removal met in both modes at both corners; utilization 51.98% at the floorplan and 60.80% final; no TopMetal2; broadcast worst setup slack +0.499 ns; both pin orders held; all 16 chains shifted through (10,640 flip-flops). The Icarus benches, judged by the new log judge: the stop-restart bench on the RTL and on the final netlist passed (24 restarts, shortest high and low phase 50.0%), the four-state check passed, each with three reports before the release on the RTL and none after; the fault patches failed each bench and named the assertion. ``make views`` built the hand-off views, read them back and wrote a manifest naming 72055da.
 
+Release run against the record
+------------------------------
+
+043f6dc commits this run's record as ``runs/signoff.csv`` and changes only documents and ``runs/``. In a clean clone of it (``/work/rel10``, its build folder the same ``build9``, where ``make eco`` again found every stage up to date), ``signoff run signoff/shiso_ec.toml --release --out build/signoff/release`` ran from 16:27 to 16:50 UTC::
+
+    SIGNOFF PASS shiso_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` passed 21 of 21 figures against the record above, with none missing either way. In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out: DRC ran 590 rules (1,094 s) and passed, as the 862 rules did in the recording run. Setup slack +0.149 ns and hold slack +0.035 ns, as recorded.
+
 CI
 --
 
