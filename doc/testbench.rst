@@ -157,7 +157,7 @@ Resets and the sustained workload
      - yes
      - yes
 
-A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` ran once outside the bench's list on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep places a reset in each cycle of the flush handshake or of a STATUS bit's crossing.
+A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` ran once outside the bench's list on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep in the bench places a reset in each cycle of the flush handshake or of a STATUS bit's crossing. A probe outside the bench (``runs/probes/flush_sweep.sh``, a copy of the bench with the test ``flush_sweep`` added by ``runs/probes/flush_sweep.patch``, runs/22_release_1_0.rst) placed an AFE reset in each of 16 afe_clk cycles after a core reset ends, a core reset in each of 128 core_clk cycles after an AFE reset ends and in each of 48 after a core reset ends. The resets met the bridge's core side in each of its five handshake states and the AFE side in WAIT, FLUSH and HUNT, and the run passed, with the bench's traffic checks after every gap. The probe reads the handshake state from inside the design, which the bench may not, so it is not in ``design.json``; the STATUS bits' crossings have no such sweep.
 
 Mutants
 -------

@@ -33,7 +33,22 @@ Release run against the record
 
 ``record`` passed 21 of 21 figures against the record above, with none missing either way. In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out: DRC ran 590 rules (1,094 s) and passed, as the 862 rules did in the recording run. Setup slack +0.149 ns and hold slack +0.035 ns, as recorded.
 
+Probe: resets across the flush handshake
+----------------------------------------
+
+The bench's reset sweeps cover the AFE sample crossing and the APB indirect access, not the flush handshake between the core and the AFE side of the bridge (doc/testbench.rst). A probe outside the bench, on the RTL and bench of 72055da, placed resets across it. ``runs/probes/flush_sweep.patch`` adds a test ``flush_sweep`` to a copy of the bench: after ``start_system`` it places an AFE reset in each of 16 afe_clk cycles after a core reset ends, a core reset in each of 128 core_clk cycles after an AFE reset ends, and a core reset in each of 48 core_clk cycles after a core reset ends, each after the traffic has resumed from the gap before, and then checks the traffic of five symbols. It prints the bridge's ``core_state`` and ``afe_state`` as each reset begins, which the bench itself may not read, so the test is not in ``design.json``; its watchdog is 400 symbols in place of 40.
+
+The first try (``/var/cache/shiso_ec/probe_flush``, 64 phases in the second sweep) hit the 40-symbol watchdog, and its resets in the second sweep up to phase 23 all met the WAIT states. The second, with 128 phases and the longer watchdog, was rerun from the committed files by ``runs/probes/flush_sweep.sh`` (Verilator at -O0, seed 1, with the SRAM models of sign-off's bench build; 6 min 37 s)::
+
+    flush_sweep: afe-after-core, resets by core/AFE state: 0/0 x7 1/0 x3 3/1 x2 4/2 x4
+    flush_sweep: core-after-afe, resets by core/AFE state: 0/0 x24 1/0 x7 1/1 x3 2/1 x3 3/1 x7 3/2 x1 4/2 x83
+    flush_sweep: core-after-core, resets by core/AFE state: 0/0 x20 1/0 x11 1/1 x2 2/1 x1 3/1 x8 3/2 x2 4/2 x4
+    flush_sweep: 4357 samples checked, 2043 flagged; 1536 tones checked, 512 flagged; 3 adapted bursts, 2 swaps
+    BENCH PASS
+
+Core states 0 to 4 are WAIT, REQUEST, CLEAR, RELEASE and RUN; AFE states 0 to 2 are WAIT, FLUSH and HUNT. Every core state and those three AFE states met a reset, and no check of the bench failed. The script fails when a core state meets no reset or the run has no ``BENCH PASS``; given a log without the CLEAR resets, and one whose last line is ``BENCH FAIL``, it failed on each (``FLUSH_SWEEP_LOG``, logs in ``build/probes/faults``). The probe shows the handshake state at the start of each reset, not at every edge inside it, and the STATUS bits' crossings have no such sweep.
+
 CI
 --
 
-``.ci/run`` on a clean clone of 72055da with an empty HOME (``/var/cache/shiso_ec/ci9``): 9 passed, 0 failed, 17.2 minutes.
+``.ci/run`` on a clean clone of 72055da with an empty HOME (``/var/cache/shiso_ec/ci9``): 9 passed, 0 failed, 17.2 minutes. On a clean clone of e62e1f9 (the record and the release run committed): 9 passed, 0 failed, 16.4 minutes.

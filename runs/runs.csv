@@ -38,3 +38,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 22_release_1_0,0325b3e,6_final eco of b2f1bc5 (make signoff again in the same clone; stopped by hand after 26 minutes to free the cores for the run of 72055da; no verdict),,,,,,,
 22_release_1_0,72055da,6_final eco of b2f1bc5 (make signoff in a clean clone; SIGNOFF PASS 29 passed; DRC 862 rules clean; own checks 22 of 22; runs/signoff.csv from it),0.149,0,0.035 (func fast),0,0,1434711,
 22_release_1_0_release,043f6dc,6_final eco of b2f1bc5 (signoff run --release in a clean clone; SIGNOFF PASS 30 passed; record 21 of 21 against the record of 72055da),0.149,0,0.035 (func fast),0,0,1434711,
+22_probe_flush_sweep,72055da,RTL bench copy with test flush_sweep (resets across the core-AFE flush handshake; first try hit the 40-symbol watchdog; rerun by runs/probes/flush_sweep.sh: BENCH PASS; every core handshake state met a reset),,,,,,,

@@ -91,5 +91,5 @@ Nothing is open in sign-off: `signoff/pending` has no row.
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
-- **Reset sweeps.** No test places a reset in each cycle of the flush handshake between the core and the AFE bridge, or of a STATUS bit's crossing; the sweeps cover the AFE sample crossing and the APB indirect access (doc/testbench.rst).
+- **Reset sweeps.** The bench's sweeps cover the AFE sample crossing and the APB indirect access. Resets in each cycle of the core-AFE flush handshake ran only in a probe outside the bench, on the RTL, and passed (runs/probes/flush_sweep.sh, runs/22_release_1_0.rst); no test places a reset in each cycle of a STATUS bit's crossing (doc/testbench.rst).
 - **Random start on the RTL.** The bench's RTL runs start every register at zero (Verilator); a random start is in gatesim's runs on both netlists, and on the RTL only in one run outside the bench's list (doc/testbench.rst).
