@@ -6,7 +6,7 @@ Release 1.0: make signoff of 72055da
 Runs of 0325b3e that gave no verdict
 ------------------------------------
 
-The recording run of 0325b3e (``make signoff-run`` in ``/work/rel8``, runs/21) had passed every check but DRC when a session stop ended it, during the kit's extra DRC decks. ``make signoff`` of 0325b3e was then started again in the same clone, and 72055da was committed beside it. With both running, the machine's load stood at 37 on 15 cores, so the run of 0325b3e was stopped by hand after 26 minutes, before any verdict, and the run below went on alone.
+The recording run of 0325b3e (``make signoff-run`` in ``/work/rel8``, runs/21) had passed every check but DRC when a session stop ended it, during the kit's extra DRC decks. ``make signoff`` of 0325b3e was then started again in the same clone, and 72055da was committed beside it. With both running, the machine's load stood at 37 on 15 cores, so the run of 0325b3e was stopped after 26 minutes, before any verdict, and the run below went on alone.
 
 The run
 -------

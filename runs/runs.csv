@@ -35,7 +35,7 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 21_two_pass_trim_release,4a601af,6_final eco (signoff run --release beside it; SIGNOFF FAIL electrical only; record 21 of 21),0.139,0,0.029 (func fast),0,0,1434537,
 21_two_pass_trim_release,0325b3e,6_final eco of b2f1bc5 (signoff run --release in a clean clone; SIGNOFF PASS 30 passed; own checks 22 of 22),0.149,0,0.035 (func fast),0,0,1434711,
 21_two_pass_trim_record,0325b3e,6_final eco of b2f1bc5 (make signoff-run --record in the clean clone of the release run; every check but DRC passed; ended by a session stop while the kit's extra DRC decks ran; no verdict),,,,,,,
-22_release_1_0,0325b3e,6_final eco of b2f1bc5 (make signoff again in the same clone; stopped by hand after 26 minutes to free the cores for the run of 72055da; no verdict),,,,,,,
+22_release_1_0,0325b3e,6_final eco of b2f1bc5 (make signoff again in the same clone; stopped after 26 minutes to free the cores for the run of 72055da; no verdict),,,,,,,
 22_release_1_0,72055da,6_final eco of b2f1bc5 (make signoff in a clean clone; SIGNOFF PASS 29 passed; DRC 862 rules clean; own checks 22 of 22; runs/signoff.csv from it),0.149,0,0.035 (func fast),0,0,1434711,
 22_release_1_0_release,043f6dc,6_final eco of b2f1bc5 (signoff run --release in a clean clone; SIGNOFF PASS 30 passed; record 21 of 21 against the record of 72055da),0.149,0,0.035 (func fast),0,0,1434711,
 22_probe_flush_sweep,72055da,RTL bench copy with test flush_sweep (resets across the core-AFE flush handshake; first try hit the 40-symbol watchdog; rerun by runs/probes/flush_sweep.sh: BENCH PASS; every core handshake state met a reset),,,,,,,
