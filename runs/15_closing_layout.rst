@@ -1,7 +1,7 @@
 Closing layout: flow, latency trim and ECO
 ==========================================
 
-The closing layout was built by ``make eco`` in a clean clone (``/var/cache/shiso_ec/release``) on eight threads for the flow and fourteen for the ECO rounds. A second copy of the working tree (the rehearsal) ran the same flow about 40 minutes ahead, so that each stage's failures showed there first. This record lists what failed on the way and the fixes, in the order they were found.
+The closing layout was built by ``make eco`` in a clean clone on eight threads for the flow and fourteen for the ECO rounds. A second copy of the working tree (the rehearsal) ran the same flow about 40 minutes ahead, so that each stage's failures showed there first. This record lists what failed on the way and the fixes, in the order they were found.
 
 ECO repair stopped on a held clock gate
 ---------------------------------------

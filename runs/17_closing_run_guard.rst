@@ -1,7 +1,7 @@
 Closing run with the functional guard
 =====================================
 
-``make signoff`` ran in a clean clone of bb14d36 (``/var/cache/shiso_ec/run1``). Its build folder was the one of the closing layout (runs/15), so the flow's stages were found up to date by their content stamps and the run began at the ECO. The ECO took 45 minutes on fourteen threads, and sign-off's run and the own checks went side by side after it.
+``make signoff`` ran in a clean clone of bb14d36. Its build folder was the one of the closing layout (runs/15), so the flow's stages were found up to date by their content stamps and the run began at the ECO. The ECO took 45 minutes on fourteen threads, and sign-off's run and the own checks went side by side after it.
 
 Cause and fix
 -------------

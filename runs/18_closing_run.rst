@@ -1,7 +1,7 @@
 Closing run of the RTL of 32bb38e
 =================================
 
-``make signoff`` ran in a clean clone of b7c697a (``/var/cache/shiso_ec/run3``) with an empty build folder, so every stage ran: synthesis to the routed GDS in 62 minutes on eight threads, the ECO rounds in 61 minutes on fourteen, then sign-off's run and the own checks side by side. A second clone of c19c23d (the old RTL, its build folder copied from the closing layout's up to the tree) ran the route stage and the ECO about 40 minutes ahead, so that the new trim and the touch-up round showed their results there first. It was stopped once sign-off had timed it.
+``make signoff`` ran in a clean clone of b7c697a with an empty build folder, so every stage ran: synthesis to the routed GDS in 62 minutes on eight threads, the ECO rounds in 61 minutes on fourteen, then sign-off's run and the own checks side by side. A second clone of c19c23d (the old RTL, its build folder copied from the closing layout's up to the tree) ran the route stage and the ECO about 40 minutes ahead, so that the new trim and the touch-up round showed their results there first. It was stopped once sign-off had timed it.
 
 What changed
 ------------

@@ -14,12 +14,12 @@ Its two misses had one cause each, read from its layout (``probe`` sessions on i
 Placement
 ---------
 
-``flow/sram_capture.tcl`` follows each SRAM output through at most six gates to the first registers. A register whose reset is tied off, whose outputs have more than ``SRAM_CAPTURE_SLACK`` (4.0 ns) of setup slack at the placement estimate, and that stands more than 60 um from the spot goes just outside the SRAM's halo below (or above) the pin, with each gate on the way whose output has no other load. Registers with a live reset stay: on a first trial that moved them too (93 registers, threshold 2.0 ns), the reset buffers that placement had set for them gave recovery −1.74 ns at the placement estimate (``/var/cache/shiso_ec/probe``, not a flow run). As committed it moves 43 registers and 101 gates (30 of ``grad_rdata_q``, 12 of ``error_value``, one of ``ring_captured``). At the placement estimate the gradient read path went from −0.33 to +0.45 ns and the design's TNS from −0.62 to −0.08 ns.
+``flow/sram_capture.tcl`` follows each SRAM output through at most six gates to the first registers. A register whose reset is tied off, whose outputs have more than ``SRAM_CAPTURE_SLACK`` (4.0 ns) of setup slack at the placement estimate, and that stands more than 60 um from the spot goes just outside the SRAM's halo below (or above) the pin, with each gate on the way whose output has no other load. Registers with a live reset stay: on a first trial that moved them too (93 registers, threshold 2.0 ns), the reset buffers that placement had set for them gave recovery −1.74 ns at the placement estimate (a trial session, not a flow run). As committed it moves 43 registers and 101 gates (30 of ``grad_rdata_q``, 12 of ``error_value``, one of ``ring_captured``). At the placement estimate the gradient read path went from −0.33 to +0.45 ns and the design's TNS from −0.62 to −0.08 ns.
 
 Variant N: the closing run's trim (3e63cae, branch varN)
 --------------------------------------------------------
 
-The clock trim of b7c697a (no port pad), ``make eco`` in a worktree, then ``make signoff`` in a clean clone of 3e63cae (``/var/cache/shiso_ec/run5``) whose build folder was that worktree's, so the flow and ECO stages were found up to date by their content stamps. The trim read::
+The clock trim of b7c697a (no port pad), ``make eco`` in a worktree, then ``make signoff`` in a clean clone of 3e63cae whose build folder was that worktree's, so the flow and ECO stages were found up to date by their content stamps. The trim read::
 
     clock_trim: core_clk 2.437 to 2.995 ns, mean 2.699 ns, before routing the trim
     clock_trim: routed core_clk 2.484 to 3.001 ns, mean 2.704 ns
@@ -33,7 +33,7 @@ with DRC clean (3 of 3, 11,200 s), setup +0.111 ns (func, slow; the gradient rea
 Variant P: the port pad trim with freer delay buffers (ead2d0d, d369d1e)
 ------------------------------------------------------------------------
 
-The trim of 251efa0 puts a buf_4 on the core_clk pin, which sign-off's ``port_buffers`` wants, and takes tree delay buffers out to bring the registers back. On the new placement, run in the route stage of 616cd75, it read 2.490 to 3.017 ns before routing and 2.516 to 3.032 ns, mean 2.727 ns routed. The latest registers (lane 2 and 3 ``active`` bits behind their swap gates) had six delay buffers above them, and none could go: the trim took only a buffer that was the sole load of its input net, and the tree builder had hung each of them beside leaf buffers on a shared net (``/var/cache/shiso_ec/trimtest``). That run's ECO was stopped.
+The trim of 251efa0 puts a buf_4 on the core_clk pin, which sign-off's ``port_buffers`` wants, and takes tree delay buffers out to bring the registers back. On the new placement, run in the route stage of 616cd75, it read 2.490 to 3.017 ns before routing and 2.516 to 3.032 ns, mean 2.727 ns routed. The latest registers (lane 2 and 3 ``active`` bits behind their swap gates) had six delay buffers above them, and none could go: the trim took only a buffer that was the sole load of its input net, and the tree builder had hung each of them beside leaf buffers on a shared net (a trial session). That run's ECO was stopped.
 
 ead2d0d lets a delay buffer go whose input net has up to four loads, and splits off early registers that a removal would take under the early limit. A trial of it on variant N's routed tree (its pad and removals on top, its routing left out) read 2.477 to 2.907 ns, mean 2.659 ns. Run in the route stage, the trim read 2.362 to 2.901 ns, mean 2.664 ns before routing, and then the router crashed in pin access (signal 11 in ``FlexGCWorker::initDesign``). The likely cause, found by reading the script and not reproduced: the trim had taken out delay buffers in series (delaybuf_47 and delaybuf_48, both above the same 1,736 registers), and the net that it records for one removal can be the output net that a later removal destroys, which the loop that takes wires off then touches through a stale handle. d369d1e skips destroyed nets there; the same trial as above, now with its routing, finished with 0 violations and no crash. d369d1e also aims the trim 0.02 ns under the target in place of 0.04, since the late limit no longer bound first in either trial.
 
@@ -49,4 +49,4 @@ That layout went on into the ECO (with the last electrical round of d369d1e). It
 ECO: a last electrical round
 ----------------------------
 
-On variant N the touch-up round mended 15 slew and capacitance misses, and three new ones stood on the final layout (tail_coef A_DOUT[25] 75.37 fF, two APB bank register outputs at 310.5 fF and over). d369d1e adds an ``electrical`` round after the antenna round: the layout is extracted again, the misses are mended as in the touch-up (a stronger driver, or a buf_4 after an SRAM output) with no timing repair, the changed nets are routed, and the antenna round runs again. A trial of that round on variant N's final layout mended all three (``/var/cache/shiso_ec/elec_test``) and routed with worst setup +0.11 ns and hold +0.01 ns at its own reading; its result was not extracted and judged by sign-off.
+On variant N the touch-up round mended 15 slew and capacitance misses, and three new ones stood on the final layout (tail_coef A_DOUT[25] 75.37 fF, two APB bank register outputs at 310.5 fF and over). d369d1e adds an ``electrical`` round after the antenna round: the layout is extracted again, the misses are mended as in the touch-up (a stronger driver, or a buf_4 after an SRAM output) with no timing repair, the changed nets are routed, and the antenna round runs again. A trial of that round on variant N's final layout mended all three and routed with worst setup +0.11 ns and hold +0.01 ns at its own reading; its result was not extracted and judged by sign-off.

@@ -6,12 +6,12 @@ Release 1.0: make signoff of 72055da
 Runs of 0325b3e that gave no verdict
 ------------------------------------
 
-The recording run of 0325b3e (``make signoff-run`` in ``/work/rel8``, runs/21) had passed every check but DRC when a session stop ended it, during the kit's extra DRC decks. ``make signoff`` of 0325b3e was then started again in the same clone, and 72055da was committed beside it. With both running, the machine's load stood at 37 on 15 cores, so the run of 0325b3e was stopped after 26 minutes, before any verdict, and the run below went on alone.
+The recording run of 0325b3e (``make signoff-run`` in a clean clone, runs/21) had passed every check but DRC when a session stop ended it, during the kit's extra DRC decks. ``make signoff`` of 0325b3e was then started again in the same clone, and 72055da was committed beside it. With both running, the machine's load stood at 37 on 15 cores, so the run of 0325b3e was stopped after 26 minutes, before any verdict, and the run below went on alone.
 
 The run
 -------
 
-``make signoff`` ran once, in a clean clone of 72055da (``/work/rel9``), with its build folder a copy of the flow stages of 0325b3e's clone (``/var/cache/shiso_ec/build9``: the ``flow`` folder of ``build8`` copied with its content stamps, nothing else). ``make eco`` found every flow stage and ECO round up to date; then ``signoff run signoff/shiso_ec.toml --record`` (every check, both modes, every corner, the kit's extra DRC decks included) and ``make signoff-own`` ran side by side. It started at 13:28 UTC and ended at 16:22 UTC::
+``make signoff`` ran once, in a clean clone of 72055da, with its build folder a copy of the flow stages of 0325b3e's clone (``build/flow`` copied with its content stamps, nothing else). ``make eco`` found every flow stage and ECO round up to date; then ``signoff run signoff/shiso_ec.toml --record`` (every check, both modes, every corner, the kit's extra DRC decks included) and ``make signoff-own`` ran side by side. It started at 13:28 UTC and ended at 16:22 UTC::
 
     SIGNOFF PASS shiso_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -27,7 +27,7 @@ The own checks passed, 22 of 22 (``build/signoff_own.log``, ended 14:13 UTC), wi
 Release run against the record
 ------------------------------
 
-043f6dc commits this run's record as ``runs/signoff.csv`` and changes only documents and ``runs/``. In a clean clone of it (``/work/rel10``, its build folder the same ``build9``, where ``make eco`` again found every stage up to date), ``signoff run signoff/shiso_ec.toml --release --out build/signoff/release`` ran from 16:27 to 16:50 UTC::
+043f6dc commits this run's record as ``runs/signoff.csv`` and changes only documents and ``runs/``. In a clean clone of it (its build folder the same one, where ``make eco`` again found every stage up to date), ``signoff run signoff/shiso_ec.toml --release --out build/signoff/release`` ran from 16:27 to 16:50 UTC::
 
     SIGNOFF PASS shiso_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
@@ -38,7 +38,7 @@ Probe: resets across the flush handshake
 
 The bench's reset sweeps cover the AFE sample crossing and the APB indirect access, not the flush handshake between the core and the AFE side of the bridge (doc/testbench.rst). A probe outside the bench, on the RTL and bench of 72055da, placed resets across it. ``runs/probes/flush_sweep.patch`` adds a test ``flush_sweep`` to a copy of the bench: after ``start_system`` it places an AFE reset in each of 16 afe_clk cycles after a core reset ends, a core reset in each of 128 core_clk cycles after an AFE reset ends, and a core reset in each of 48 core_clk cycles after a core reset ends, each after the traffic has resumed from the gap before, and then checks the traffic of five symbols. It prints the bridge's ``core_state`` and ``afe_state`` as each reset begins, which the bench itself may not read, so the test is not in ``design.json``; its watchdog is 400 symbols in place of 40.
 
-The first try (``/var/cache/shiso_ec/probe_flush``, 64 phases in the second sweep) hit the 40-symbol watchdog, and its resets in the second sweep up to phase 23 all met the WAIT states. The second, with 128 phases and the longer watchdog, was rerun from the committed files by ``runs/probes/flush_sweep.sh`` (Verilator at -O0, seed 1, with the SRAM models of sign-off's bench build; 6 min 37 s)::
+The first try (64 phases in the second sweep) hit the 40-symbol watchdog, and its resets in the second sweep up to phase 23 all met the WAIT states. The second, with 128 phases and the longer watchdog, was rerun from the committed files by ``runs/probes/flush_sweep.sh`` (Verilator at -O0, seed 1, with the SRAM models of sign-off's bench build; 6 min 37 s)::
 
     flush_sweep: afe-after-core, resets by core/AFE state: 0/0 x7 1/0 x3 3/1 x2 4/2 x4
     flush_sweep: core-after-afe, resets by core/AFE state: 0/0 x24 1/0 x7 1/1 x3 2/1 x3 3/1 x7 3/2 x1 4/2 x83
@@ -51,4 +51,4 @@ Core states 0 to 4 are WAIT, REQUEST, CLEAR, RELEASE and RUN; AFE states 0 to 2 
 CI
 --
 
-``.ci/run`` on a clean clone of 72055da with an empty HOME (``/var/cache/shiso_ec/ci9``): 9 passed, 0 failed, 17.2 minutes. On a clean clone of e62e1f9 (the record and the release run committed): 9 passed, 0 failed, 16.4 minutes.
+``.ci/run`` on a clean clone of 72055da with an empty HOME: 9 passed, 0 failed, 17.2 minutes. On a clean clone of e62e1f9 (the record and the release run committed): 9 passed, 0 failed, 16.4 minutes.

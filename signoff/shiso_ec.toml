@@ -1,6 +1,12 @@
 include = "signoff/shiso_ec.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC decks run flat on one thread each, and their longest part took about
+# 175 of the 180 minutes allowed (10,479 s for all of DRC); a slower host of the same kind ran
+# past 180 minutes (11,632 s). Doubling every time-out gives 360 minutes, about twice the
+# measured time.
+patience = 2
+
 # The layout is the flow's (base) or the routed ECO's (eco); the synthesized netlist is always the flow's.
 [vars]
 variant = "eco"

@@ -4,7 +4,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 ![Routed shiso_ec of release 1.0 (72055da, the layout of 0325b3e, runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **signed off at 72055da, release 1.0**. `make signoff` ran once in a clean clone of that commit (`/work/rel9`, its build folder holding a copy of the flow stages of 0325b3e's clone with their content stamps): `make eco` found every flow stage and ECO round up to date, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner, the kit's extra DRC decks included) ended **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks; not applicable: frozen, rebuilt, levels, faults, and record, which a recording run writes rather than compares), and the own checks beside it (`make signoff-own`) passed, 22 of 22 (runs/22_release_1_0.rst). 72055da has the RTL of 32bb38e and the flow, constraints, sign-off configuration and ECO of 0325b3e, whose release run (`signoff run --release`) ended SIGNOFF PASS on the same layout (runs/21_two_pass_trim.rst); it adds only the own Icarus benches' log judge and documents. With that record committed (043f6dc, documents only), `signoff run signoff/shiso_ec.toml --release` in a clean clone of 043f6dc on the same layout ended **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults; `record` 21 of 21 figures within 2% of the release's record; sign-off leaves the kit's extra DRC decks out of a release of over 10,000 cells, 590 rules). CI (`.ci/run`) on a clean clone of 72055da with an empty HOME passed, 9 of 9, in 17.2 minutes. Commits after 72055da change only documents and `runs/` (the record, the records of these runs, and a probe that runs outside the bench).
+The design is **signed off at 72055da, release 1.0**. `make signoff` ran once in a clean clone of that commit (its build folder holding a copy of the flow stages of 0325b3e's clone with their content stamps): `make eco` found every flow stage and ECO round up to date, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner, the kit's extra DRC decks included) ended **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks; not applicable: frozen, rebuilt, levels, faults, and record, which a recording run writes rather than compares), and the own checks beside it (`make signoff-own`) passed, 22 of 22 (runs/22_release_1_0.rst). 72055da has the RTL of 32bb38e and the flow, constraints, sign-off configuration and ECO of 0325b3e, whose release run (`signoff run --release`) ended SIGNOFF PASS on the same layout (runs/21_two_pass_trim.rst); it adds only the own Icarus benches' log judge and documents. With that record committed (043f6dc, documents only), `signoff run signoff/shiso_ec.toml --release` in a clean clone of 043f6dc on the same layout ended **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults; `record` 21 of 21 figures within 2% of the release's record; sign-off leaves the kit's extra DRC decks out of a release of over 10,000 cells, 590 rules). CI (`.ci/run`) on a clean clone of 72055da with an empty HOME passed, 9 of 9, in 17.2 minutes. Commits after 72055da change only documents and `runs/` (the record, the records of these runs, and a probe that runs outside the bench).
 
 The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
