@@ -34,3 +34,4 @@ function:
 -include tests/signoff.mk
 -include tests/broadcast.mk
 -include flow/views.mk
+-include eco/eco.mk

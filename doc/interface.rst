@@ -105,7 +105,10 @@ Address       Name              Access  Fields
 0x024         MEM_WDATA_HIGH    RW      31:0 bits 63:32 of the next echo_tap write
 0x028         MEM_DATA          RW*     memory word at MEM_ADDR, bits 31:0
 0x02C         MEM_RDATA_HIGH    RO      31:0 bits 63:32 of the last echo_tap read
+0x030         GAP_CAUSE         RW1C    0 CLOCK_LOST, 1 OVERFLOW, 2 FRAMING, 3 STOPPED, 4 CORE_RESET, 5 AFE_RESET
 ============  ================  ======  ========================================================================
+
+GAP_CAUSE is present from release 1.1. Release 1.0 has no register at 0x030, so an access to it there is unmapped and ends with PSLVERR. In an RW1C register a write of 1 clears a bit and a write of 0 leaves it.
 
 RO* and RW* registers need the core. An access to them waits (PREADY low) until the core has served it, and ends with PSLVERR when the core is stopped (STATUS.RUNNING clear) or in reset when the access starts, or enters reset before serving it.
 
@@ -120,6 +123,7 @@ CIRC_SHIFT                12            0 to 31
 TAIL_SHIFT                16            0 to 31
 ERR_SHIFT                 4             0 to 15
 MEM_ADDR                  0             WORD below the memory's size, SELECT 0 to 2
+GAP_CAUSE                 0             bits 5:0 written with 1 are cleared
 ========================  ============  =====================================================================
 
 A write to TONE_RANGE, OFFSET, STEP or CONTROL bits 2:1 while RUN or RUNNING is set ends with PSLVERR and changes nothing. A CONTROL write at that time that leaves bits 2:1 unchanged is accepted and writes RUN. A write whose value breaks a rule in the table ends with PSLVERR and changes nothing.
@@ -130,6 +134,42 @@ Indirect memory access
 ~~~~~~~~~~~~~~~~~~~~~~
 
 MEM_DATA reaches the word at MEM_ADDR. A write stores pwdata (sine_tab takes bits 15:0, tail_coef all 32) or, for echo_tap, {MEM_WDATA_HIGH, pwdata}. A read returns bits 31:0 of the word, or bits 15:0 with 31:16 zero for sine_tab, and latches bits 63:32 of an echo_tap word in MEM_RDATA_HIGH. WORD then advances by one, wrapping at the memory's size, so a table is loaded by one MEM_ADDR write and a run of MEM_DATA writes.
+
+Gap cause register
+~~~~~~~~~~~~~~~~~~
+
+GAP_CAUSE tells software why the sample stream broke, so that bring-up firmware can decide whether to retrain. A bit is set by its cause and stays set until software writes 1 to it or apb_rst_n is asserted. One gap can set several bits, and no cause sets another cause's bit. The register sits in the APB domain, so a read or a clear needs no core. It works with the core stopped, in reset or without afe_clk, and takes two cycles (setup and access) like the other local registers.
+
+===  ==========  ==================================================================  ===============================
+Bit  Name        Set by                                                              Set at
+===  ==========  ==================================================================  ===============================
+0    CLOCK_LOST  the core declaring afe_clk lost (16 core cycles without a toggle),  third apb_clk edge after the
+                 except while the core sees the AFE reset                            core's request
+1    OVERFLOW    an AFE overflow seen while the bridge's core side runs. An          third apb_clk edge after the
+                 overflow during a stop or another gap is no cause                   core's request
+2    FRAMING     a framing error while the sample stream runs                        third apb_clk edge after the
+                                                                                     core's request
+3    STOPPED     a write that clears CONTROL.RUN                                     apb_clk edge that ends the
+                                                                                     write's access cycle
+4    CORE_RESET  core_rst_n asserted                                                 third apb_clk edge after the
+                                                                                     port falls
+5    AFE_RESET   afe_rst_n asserted                                                  third apb_clk edge after the
+                                                                                     port falls
+===  ==========  ==================================================================  ===============================
+
+The core registers a request one core_clk cycle after its cause. A bit set at the third apb_clk edge follows the request or the port by two to three apb_clk cycles (40 to 60 ns). The three core causes are detected on the gated core clock, so they are seen only while the core clock runs. A second cause of the same kind that comes before the core has seen the first one acknowledged is merged with it. One that comes later is sent once the first handshake has returned to idle, and reaches the bit within about 170 ns, or after the restart if the core clock stops first.
+
+- A cause that sets a bit at the same apb_clk edge as a write of 1 to that bit leaves it set, so no cause is lost.
+- A read returns the register as it was before the edge that ends the setup cycle. A bit set at that edge shows in the next read.
+- A write whose PSTRB is not 1111 ends with PSLVERR, reads 0 and clears nothing. A read ignores PSTRB. Bits 31:6 read 0 and ignore writes.
+- An ordinary stop reads STOPPED alone, since the overflow of the AFE FIFOs during the stop is not a cause. A core reset alone reads CORE_RESET alone and an AFE reset alone AFE_RESET alone.
+- A core reset drops a core request that the APB side has not yet taken, so a core cause less than about 60 ns before a core reset can be lost. The core reset itself is recorded.
+
+While the core is stopped its clock is off, so the core causes are not detected. An afe_clk loss during a stop is recorded after the restart if afe_clk is still absent and the AFE is not in reset. CLOCK_LOST is then set about 20 core_clk cycles and three apb_clk edges after the root gate opens (170 to 220 ns at 120 and 50 MHz). A clock that returns before the restart is not recorded. An AFE reset during a stop sets AFE_RESET from the port as in operation, and CLOCK_LOST is not set, whether the reset ends before the restart or not.
+
+An APB reset alone clears every bit, so the causes recorded before it are lost. It records no STOPPED, although it clears RUN and stops the core, whatever the core was doing (idle or in mid-update). A core request that is still high when apb_rst_n is released is taken again and sets its bit at the fifth apb_clk edge after apb_rst_n is released, and a core or AFE reset still asserted then is recorded again at the same edge. A request that the APB side had already taken and the core had already dropped is not repeated. A core or AFE reset that starts and ends while apb_rst_n is asserted is not recorded.
+
+At power-up all three resets are asserted together. GAP_CAUSE reads 0 if core_rst_n and afe_rst_n are released no later than apb_rst_n. A core or AFE reset that is still asserted at the third apb_clk edge after apb_rst_n is released is recorded (CORE_RESET or AFE_RESET), so the result depends on the release order only when apb_rst_n is released first.
 
 Access that meets other requests
 --------------------------------

@@ -193,6 +193,8 @@ synthesizer         tone path, transmit constellations, E writes, tone flags    
 update_engine       circular update, error IDFT, gradient, tail update, broadcast               grad_snap, err_win, sine_tab, tail_coef
 apb_bank            registers, indirect memory access, configuration and status crossing        none
 run_control         stop and restart, root gate, configuration shadows, clock muxes, resets     none
+gap_cause           GAP_CAUSE register from release 1.1, its decode and response, cause         none
+                    detection and the crossings of the causes into apb_clk
 ==================  ==========================================================================  =======================================
 
 Lanes
@@ -226,7 +228,7 @@ Clock      Period     Enters         Clocks
 =========  =========  =============  ====================================================================
 core_clk   8.333 ns   south, middle  everything except the AFE capture side and the APB bank
 afe_clk    28.306 ns  north          AFE capture side of the two FIFOs and the clock-presence toggle
-apb_clk    20 ns      west           APB bank
+apb_clk    20 ns      west           APB bank and the APB side of gap_cause
 scan_clk   40 ns      west           every register, in shift mode only
 =========  =========  =============  ====================================================================
 
@@ -302,6 +304,31 @@ A gap ends with a flush of both FIFOs through a four-phase handshake, once both 
 Samples are output again from the resynchronizing sample on. Those from there to the next receive boundary belong to a receive symbol whose start was lost, and carry ``dmt_sample_gap``. From that boundary on the output is exact again, because the ring has captured the needed transmit body by then.
 
 A receive symbol is complete when it was processed from its position 0 to 1087 without a gap. The block keeps one bit per symbol number. Bursts of incomplete symbols are flagged, as described under the synthesizer, and so adaptation is suspended for every symbol that a gap touches.
+
+Gap causes
+~~~~~~~~~~
+
+From release 1.1 the block records why a gap happened in GAP_CAUSE, whose behaviour at the register is given in :doc:`interface`. Each cause is taken where it cannot be confused with another, so one cause never sets another's bit:
+
+- OVERFLOW is the bridge's synchronized overflow level while its core side is in CORE_RUN (``gap_active`` low). During a stop or another gap the FIFOs fill by design, and that overflow is not a cause.
+- FRAMING is the tail FIR's framing pulse while ``gap_active`` is low.
+- CLOCK_LOST is ``afe_clock_present`` falling, masked while the core sees the AFE reset (``afe_alive_seen`` low), because a reset alone also stops the toggle. A core reset clears the flag and its history together, so it is no fall.
+- STOPPED is CONTROL.RUN falling in the APB domain. RUN and its history are both cleared by apb_rst_n, so only a software write can make RUN fall.
+- CORE_RESET and AFE_RESET come from the reset ports themselves, each through a ``bit_sync`` of its own on apb_clk, and are set when the synchronized level shows the reset asserted. STATUS is not used, because a core reset forces its levels and a stop freezes them.
+
+The three core causes are detected on the gated core clock. Each crosses to apb_clk as a four-phase request level of its own, held until the core sees the APB side's acknowledge, and the bit is set on the synchronized request's rising edge. A cause that comes while the request waits for its acknowledge joins it, and one that comes after the acknowledge is held and sent as a new request. A core reset can then only drop a request, and an APB reset only makes the APB side take a request that is still high once more. Toggles are not used, because resetting a toggle looks like an event.
+
+The module ``gap_cause`` holds all of this logic together with the register and the decode of 0x030. The bank still answers 0x030 as an unmapped address, with PREADY in the access cycle, PSLVERR and data 0. gap_cause takes the same setup cycle and replaces PSLVERR and PRDATA bits 5:0 with its own response, while bits 31:6 stay the bank's. The crossings that it adds are these:
+
+==============================  ============  ========  ============================================
+Signal                          From          Into      Scheme
+==============================  ============  ========  ============================================
+request of each core cause      core_clk      apb_clk   four-phase request level into a ``bit_sync``
+its acknowledge                 apb_clk       core_clk  ``bit_sync``
+core_rst_n, afe_rst_n           port, async   apb_clk   ``bit_sync`` with reset value 1 on each port
+==============================  ============  ========  ============================================
+
+They fall under the existing bounds of the functional constraints (core_clk to apb_clk and back, and the reset ports). The AFE reset reaches the APB domain from its port, so no path from afe_clk to apb_clk is added.
 
 Configuration
 -------------

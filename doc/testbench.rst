@@ -19,16 +19,18 @@ Three scoreboards check the outputs.
 
 - The sample scoreboard pairs each ``dmt_sample_*`` transfer with the AFE pair that it came from, lets the model compute y(s) for every unflagged sample and compares it. It also checks the gap flag: it may not clear inside a receive symbol, may not sit on a receive boundary, may not appear without a gap cause in the 2.4 symbols before it, and a lost sample must be flagged.
 - The tone scoreboard compares every unflagged tone with the model's Z(k), and checks index, symbol and ``last``. Every tone of a burst must be flagged when its receive symbol was cut by a gap or its constellation did not arrive. After tone TONE_HI of a burst without a flagged echo-band tone it runs the model's LMS update, so the model adapts exactly when the block should.
-- Memory and register checks read echo_tap, tail_coef and sine_tab back over APB and compare them with the model, and read COUNTS and UPDATE_CYCLES.
+- Memory and register checks read echo_tap, tail_coef and sine_tab back over APB and compare them with the model, and read COUNTS and UPDATE_CYCLES. GAP_CAUSE is compared with the model's copy, as described under Gap cause register.
 
 In every run the bench also checks that no ready or valid of a domain is high while that domain's reset port is asserted, measures the tone and sample latencies (``FIGURE tone_latency``, ``FIGURE sample_latency``), fails an APB access that waits more than 20,000 cycles, and stops at a watchdog of 40 symbols. A run passes when its last line is ``BENCH PASS``. The RTL's own assertions (the synthesizer's error buffer and output queue) fail a run too.
 
-Every run but ``test=scan_mode`` starts with the same power-up. All three resets are asserted together, released once, asserted again, and released in the order core, AFE, APB with random gaps of up to 40 ns. The bench then checks the registers' reset values, writes the configuration, sets RUN and loads the sine table as one chain of 256 back-to-back MEM_DATA writes.
+Every run but ``test=scan_mode`` starts with the same power-up. All three resets are asserted together, released once, asserted again, and released in the order core, AFE, APB with random gaps of up to 40 ns. The bench then checks the registers' reset values (GAP_CAUSE included), writes the configuration, sets RUN and loads the sine table as one chain of 256 back-to-back MEM_DATA writes.
 
 Runs
 ----
 
 The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
+
+Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs).
 
 .. list-table::
    :header-rows: 1
@@ -39,37 +41,37 @@ The figures are from the bench stage of the coverage run at commit ece66bb with 
      - Simulated
      - CPU
    * - ``test=workload``
-     - OFFSET 256, tones 6 to 63, both adaptations on. Two clusters of 11 core stops (0.5 to 4 µs) and 11 afe_clk stops (1.2 to 4 µs), then a core stop of 3.2 symbols that leaves stale constellations in both tx_const slots. The residual echo on the echo band must fall by 6 dB. The final taps are read back with adaptation off and compared with the model, and at least 8,000 samples and 4,000 tones must have been checked. Prints ``update_cycles``, ``core_restarts`` (24) and ``afe_restarts`` (22), and fails below 20 of either.
-     - 5.98 ms
-     - 5.39 s
+     - OFFSET 256, tones 6 to 63, both adaptations on. Two clusters of 11 core stops (0.5 to 4 µs) and 11 afe_clk stops (1.2 to 4 µs), then a core stop of 3.2 symbols that leaves stale constellations in both tx_const slots. The residual echo on the echo band must fall by 6 dB. The final taps are read back with adaptation off and compared with the model, and at least 8,000 samples and 4,000 tones must have been checked. Prints ``update_cycles``, ``core_restarts`` (24) and ``afe_restarts`` (22), and fails below 20 of either. GAP_CAUSE must read 0 after 5 symbols of steady traffic, STOPPED alone after every core stop and CLOCK_LOST alone after every afe_clk stop, and is cleared each time.
+     - 5.97 ms
+     - 5.20 s
    * - ``test=throughput +core_ns=8.387``
      - core_clk at 8.387 ns, so that the AFE gives exactly one sample per 27 core cycles. Over 1,100 samples from the first exact receive boundary no gap may be counted, no AFE sample dropped and no sample take more than 60 cycles. Prints ``sample_cycles`` (26.996).
      - 0.75 ms
      - 0.63 s
    * - ``test=core_reset``
-     - Two core resets alone (200 and 260 ns) in mid-traffic, each with a tone on ``dmt_fft_*`` and a constellation on ``tx_tone_*`` waiting in the first cycle after the reset. The core must start again by itself, and echo_tap, tail_coef and COUNTS must read as cleared.
+     - Two core resets alone (200 and 260 ns) in mid-traffic, each with a tone on ``dmt_fft_*`` and a constellation on ``tx_tone_*`` waiting in the first cycle after the reset. The core must start again by itself, echo_tap, tail_coef and COUNTS must read as cleared, and GAP_CAUSE must read CORE_RESET alone.
      - 2.07 ms
-     - 1.67 s
+     - 2.11 s
    * - ``test=afe_reset``
-     - Two AFE resets alone (200 and 250 ns) in mid-traffic, each with a sample pair waiting in the first cycle after the reset. The echo taps must be kept, and each reset counted as a gap.
+     - Two AFE resets alone (200 and 250 ns) in mid-traffic, each with a sample pair waiting in the first cycle after the reset. The echo taps must be kept, each reset counted as a gap, and GAP_CAUSE must read AFE_RESET alone after each reset (no CLOCK_LOST, although the toggle stops for more than 16 core cycles).
      - 1.86 ms
-     - 1.34 s
+     - 1.87 s
    * - ``test=apb_reset``
-     - An APB reset alone (200 ns) in mid-traffic, with an ID read in the first cycle after it. The registers must read their reset values, the core must stop and keep its taps, and the next start must copy the new register values. Then an APB reset during an indirect sine_tab write of a different value, after which the word must hold either value.
+     - An APB reset alone (200 ns) in mid-traffic, with an ID read in the first cycle after it. The registers must read their reset values, the core must stop and keep its taps, and the next start must copy the new register values. Then an APB reset during an indirect sine_tab write of a different value, after which the word must hold either value. After each APB reset GAP_CAUSE must read 0 once the core has stopped.
      - 1.89 ms
-     - 1.37 s
+     - 1.71 s
    * - ``test=min_resets``
      - Every reset at the specification's minimum of 120 ns, power-up included: an AFE reset in each of the eight afe_clk cycles of a sample slot, a core reset in each of ten core_clk cycles from the AFE's write of a receive sample to the tail FIR's take, the three resets together twice and each pair once, an AFE reset while afe_clk is stopped, an APB reset in each of twelve apb_clk cycles of an indirect read or write, and a core reset in each of twelve apb_clk cycles of two back-to-back indirect reads. An interrupted read must end with PSLVERR or return its word, and the sine table must be whole at the end.
      - 7.21 ms
      - 5.41 s
    * - ``test=overflow``
-     - The sample output is stalled for 16 samples, twice, until both AFE FIFOs overflow, and each overflow must be counted as a gap. Then a missing ``afe_tx_first`` at transmit position 0, and an extra one on a receive boundary: the receive symbol that ends just before it stays complete, so its burst may have flagged tones only in the echo band (late tones).
-     - 2.51 ms
-     - 2.97 s
+     - The sample output is stalled for 16 samples, twice, until both AFE FIFOs overflow, and each overflow must be counted as a gap and read OVERFLOW alone. Then a missing ``afe_tx_first`` at transmit position 0, which must read FRAMING alone, and after the clear a core reset alone (200 ns), which must read CORE_RESET alone. Then an extra ``afe_tx_first`` on a receive boundary, FRAMING alone again: the receive symbol that ends just before it stays complete, so its burst may have flagged tones only in the echo band (late tones).
+     - 2.59 ms
+     - 2.24 s
    * - ``test=apb``
-     - Register rules with ``dmt_tone_ready`` toggling at random: unmapped addresses, a partial PSTRB, configuration writes while running (every register must read back unchanged, twice), RO* and RW* registers while stopped, field limits and reserved bits, a write to ID, STATUS during a core and an AFE reset, auto-increment and wrap of MEM_ADDR, MEM_WDATA_HIGH kept across other writes and used by two echo_tap writes, twelve back-to-back sine_tab reads, and an RW* read right behind a stop request.
+     - Register rules with ``dmt_tone_ready`` toggling at random: unmapped addresses (0x030 is GAP_CAUSE from release 1.1, so 0x03C took its place in the list), a partial PSTRB, configuration writes while running (every register must read back unchanged, twice), RO* and RW* registers while stopped, field limits and reserved bits, a write to ID, STATUS during a core and an AFE reset, auto-increment and wrap of MEM_ADDR, MEM_WDATA_HIGH kept across other writes and used by two echo_tap writes, twelve back-to-back sine_tab reads, and an RW* read right behind a stop request.
      - 0.67 ms
-     - 0.79 s
+     - 0.59 s
    * - ``test=limits``
      - OFFSET at 31 (the lowest), 512, 200 and 300, with single-tone echo bands at 63 and at 6. The circular update runs alone at CIRC_SHIFT 3 and the tail update alone at TAIL_SHIFT 0. In the last part every tail tap is loaded over APB with tap 5 near 0.25, and each transmit symbol carries differences of 40,000, 65,535 (whose halved value saturates in grad_snap) and −65,535, with full-scale receive samples that saturate the corrected sample both ways.
      - 3.35 ms
@@ -82,6 +84,10 @@ The figures are from the bench stage of the coverage run at commit ece66bb with 
      - test_mode 1 with scan_en 0 and afe_clk still: every domain must run on scan_clk, the core must start and the flush must finish.
      - 2 µs
      - 0.00 s
+   * - ``test=gap_cause``
+     - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core and in mid-update, causes while the core is stopped, and an ordinary stop of 3 µs with the stream running.
+     - 0.76 ms
+     - 0.73 s
 
 Where each bench runs
 ---------------------
@@ -94,7 +100,7 @@ Where each bench runs
      - RTL
      - Synthesized netlist
      - Final netlist
-   * - Sign-off bench, all eleven runs
+   * - Sign-off bench, all twelve runs
      - sign-off ``bench``, ``coverage`` and ``mutants`` (``make bench``, ``make coverage``, ``make mutants``, CI)
      - sign-off ``gatesim``, from three random starts and from all ones
      - sign-off ``gatesim``, from three random starts and from all ones
@@ -158,6 +164,100 @@ Resets and the sustained workload
      - yes
 
 A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` ran once outside the bench's list on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep in the bench places a reset in each cycle of the flush handshake or of a STATUS bit's crossing. A probe outside the bench (``runs/probes/flush_sweep.sh``, a copy of the bench with the test ``flush_sweep`` added by ``runs/probes/flush_sweep.patch``, runs/22_release_1_0.rst) placed an AFE reset in each of 16 afe_clk cycles after a core reset ends, a core reset in each of 128 core_clk cycles after an AFE reset ends and in each of 48 after a core reset ends. The resets met the bridge's core side in each of its five handshake states and the AFE side in WAIT, FLUSH and HUNT, and the run passed, with the bench's traffic checks after every gap. The probe reads the handshake state from inside the design, which the bench may not, so it is not in ``design.json``; the STATUS bits' crossings have no such sweep.
+
+Gap cause register
+------------------
+
+Release 1.1 adds GAP_CAUSE at 0x030. The model keeps the value that the register must read. The bench tells it each cause that it makes, together with what decides whether the cause counts (the core clock running, the stream in CORE_RUN, the AFE reset seen by the core), and each accepted write and APB reset. A check reads GAP_CAUSE, compares all 32 bits with the model and then clears the bits that it read, so a cause that arrives after the read stays for the next check. An unexpected bit is therefore seen at the latest by the next check of the same run.
+
+``test=gap_cause`` holds the cases that the traffic runs cannot reach. Its parts run in the order below. The sample stream starts only at the first transmit boundary after the core starts, about 250 µs in, so every part before the APB reset in mid-update runs with the AFE side still hunting for ``afe_tx_first``. The findings E1 to E6 are those of the ECO round of :doc:`design_review`. E4 and E5 concern the physical ECO and have no bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Part of ``test=gap_cause``
+     - Must read
+     - Finding
+   * - Power-up with apb_rst_n released first, afe_rst_n 100 ns and core_rst_n 200 ns later
+     - CORE_RESET and AFE_RESET
+     - E2
+   * - Writes of all ones with PSTRB 0111, 1110, 0001 and 0000, then a full write of bit 4 with bits 31:6 set
+     - PSLVERR and PRDATA 0 for each partial write, nothing cleared. Then AFE_RESET alone, and the register reset values.
+     - none, register rule
+   * - afe_clk stopped for 1.5 µs while the core runs, read and cleared during the stop
+     - CLOCK_LOST alone, then 0 during the stop and after the clock returns
+     - E2
+   * - Core reset alone (600 ns), read and cleared during the reset
+     - CORE_RESET alone, then 0 during the reset and after the core has started again. CLOCK_LOST was recorded and cleared just before, so a toggle left at 1 would show here.
+     - E2, E3
+   * - Core reset (300 ns) 60 ns after afe_clk stops, before the loss is declared
+     - CORE_RESET alone, and 0 after the clock returns
+     - E3
+   * - AFE reset alone (400 ns)
+     - AFE_RESET alone
+     - E6
+   * - AFE reset (300 ns) 40 ns after afe_clk stops
+     - AFE_RESET alone, and 0 after the clock returns
+     - E6
+   * - APB reset alone (200 ns) with an idle core, after the acknowledged CLOCK_LOST above
+     - 0 after the release and 0 after the core has stopped
+     - E3, E6
+   * - Software stop, GAP_CAUSE read in the setup cycle right after the CONTROL write's access cycle, then read and cleared while stopped
+     - STOPPED alone, already in that first read
+     - E2
+   * - Set meets clear: with the core stopped, an AFE reset falls between two apb_clk edges and a read or a clear of AFE_RESET is taken 1 to 7 edges later, once with a read and once with a clear at each delay
+     - At every delay exactly one of the read and the clear sees the bit, and from the fourth edge on the read sees it. Both outcomes must occur. No other bit is set.
+     - E2, and the register rule
+   * - afe_clk stopped for 2 µs while the core is stopped and back before the restart
+     - 0 during the stop and after the restart
+     - none, stopped core
+   * - afe_clk stopped while the core is stopped and still absent at the restart
+     - STOPPED alone after the stop, 0 during it, CLOCK_LOST alone 2 µs after the restart
+     - none, stopped core
+   * - APB reset (400 ns) 2 µs after the first adapted burst, with afe_clk stopped 20 ns before it, so that the CLOCK_LOST request is raised during the reset and still waits at the release. A read is taken at the sixth apb_clk edge after the release and a clear of CLOCK_LOST is chained behind it, at the eighth, where the request falls. STATUS.RUNNING must still be set after that, which shows that the drain waits for the update.
+     - CLOCK_LOST alone in the read at the sixth edge (the specification sets it at the fifth), then 0, and 0 after the core has stopped (no STOPPED)
+     - E3, E6
+   * - Ordinary stop of 3 µs with the stream running. The AFE must be refused at least once during the stop, which shows that the FIFOs filled.
+     - STOPPED alone 5 µs after the restart
+     - E1
+
+The other findings are covered in the traffic runs:
+
+- E1: every one of the 24 core stops of ``test=workload`` (22 of 0.5 to 4 µs, one of 3.2 symbols and the last one) must read STOPPED alone, and each stall of ``test=overflow`` OVERFLOW alone. In the clusters the stops come every few microseconds, and after each gap the AFE side hunts for the next ``afe_tx_first`` (up to one symbol), so most of these stops meet an AFE side that is not writing. Only a few of them fill the FIFOs (three, with the edit below that counts every overflow).
+- E2: each core reset of ``test=core_reset`` must read CORE_RESET alone, and each afe_clk stop of ``test=workload`` CLOCK_LOST alone.
+- E3: in ``test=overflow`` a framing error is read and cleared, and the core reset that follows must read CORE_RESET alone. It is the first of the run's two framing errors, so a toggle would be left at 1 there.
+- E6: each AFE reset of ``test=afe_reset`` must read AFE_RESET alone, and the APB resets of ``test=apb_reset`` must leave 0 once the core has stopped.
+
+We checked that the tests fail on a wrong register by editing one or two lines of a copy of ``rtl/gap_cause.sv`` at a time and running the sign-off bench on that copy (all twelve runs). None of these edits is in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edit in ``rtl/gap_cause.sv``
+     - Runs that failed
+   * - STOPPED set when RUN rises (``~run_last & run``), a polarity error
+     - ``test=workload``, ``test=core_reset``, ``test=afe_reset``, ``test=overflow`` and ``test=gap_cause``: STOPPED appears after the first start
+   * - OVERFLOW and FRAMING events swapped (bits 1 and 2)
+     - ``test=overflow`` alone: each stall reads FRAMING. ``test=gap_cause`` makes neither cause.
+   * - A clear wins over a set at the same edge (``(cause | set) & ~clear``)
+     - ``test=gap_cause`` alone, at the access taken at the third edge after the AFE reset falls, where neither the read nor the clear sees the bit
+   * - CLOCK_LOST without the mask of the AFE reset
+     - ``test=afe_reset`` and ``test=gap_cause``: an AFE reset alone reads CLOCK_LOST and AFE_RESET
+   * - OVERFLOW without ``gap_active`` (the failing case of E1)
+     - ``test=workload`` (three of its stops), ``test=apb_reset`` and ``test=gap_cause``, both after the drain of an APB reset and after the ordinary stop of 3 µs
+   * - A bit set on both edges of the synchronized request (``request_seen ^ ack``)
+     - ``test=gap_cause`` alone, at the clear chained behind the read at the sixth edge after the APB reset. Every run passed before that part was added, because the second set comes 60 to 80 ns after the first and no other check clears so soon.
+
+Some parts of ``gap_cause`` are not reached by the bench.
+
+- A second cause of the same kind that comes while the first one's request is still in its handshake (about 170 ns) joins it or waits in ``pending``. No run makes one. A second CLOCK_LOST needs four toggles and 16 quiet core cycles after the first (more than 250 ns), and OVERFLOW and FRAMING are masked by ``gap_active`` until the flush after the first one ends.
+- A core reset that drops a request before the APB side has taken it is not placed on purpose. The outcome depends on the cycle (the specification allows the cause to be lost), so the bench could only accept both.
+- The APB reset with a request pending raises the request during the reset. An APB reset that starts after the APB side has seen a request but before the core has dropped it is not placed on purpose.
+- The lags of the core causes are checked only as set by the next read, at least 1 µs after the cause. The lags of STOPPED (one edge) and AFE_RESET (third edge) are checked to the edge, as is the fifth edge at which a pending request is taken after an APB reset. The lag of CORE_RESET is not.
+- Whether each core stop of ``test=workload`` filled the AFE FIFOs is not checked, and most did not. Only the last part of ``test=gap_cause`` shows it, from the AFE's refused transfers.
+- The reads in the new checks draw a random PWDATA, so ``test=workload`` now takes different random stop lengths and phases from the release 1.0 bench. Its figures stayed the same (``update_cycles`` 18780, 24 and 22 restarts).
 
 Mutants
 -------
@@ -236,10 +336,12 @@ Mutants 14 (a load gate's test pin) and 105 (now 104, ``window_write_q`` with no
 
 Sign-off's mutant runs on the RTL of 32bb38e (the release run of 0325b3e and ``make signoff`` of 72055da, runs/21 and runs/22) number the draw over that RTL. Both caught 27 of 30 and 19 of 20 in control logic. Their survivors are 22 (``chain_add`` of lane 3 stuck at 0), 28 (``chain_upper`` of lane 3 stuck at 0), 29 (``AFE_WAIT`` constant bit 2 inverted) and 93 (control, the ``acc_select`` enable inverted), which are rows 23, 29, 30 and 93 above with the dispositions given there; both runs set aside 14 (all) and 105 (control) by rule.
 
+The function run on the release 1.1 RTL with this bench caught 27 of 30 and 19 of 20 in control logic. Its survivors are again 23, 29, 30 and 93 of the table above, and it set aside 15 (all) and 105 (control) by rule. One mutant of the draw lies in ``gap_cause`` (7, bit 1 of ``request`` stuck at 0 in its hold term), and ``test=overflow`` caught it.
+
 Coverage
 --------
 
-The coverage run at commit ece66bb with this bench (``build/tests_dev/coverage``) reached 99.66% of lines (1460 of 1465) and 99.54% of branches (655 of 658), against 98.11% and 97.26% in the release run. The tests added for this are listed below with the branches they reach. Line numbers are those of the current RTL.
+The coverage run at commit ece66bb with this bench (``build/tests_dev/coverage``) reached 99.66% of lines (1460 of 1465) and 99.54% of branches (655 of 658), against 98.11% and 97.26% in the release run. On the release 1.1 RTL the function run reached 99.67% of lines (1494 of 1499) and 99.55% of branches (667 of 670). Every line and branch of ``rtl/gap_cause.sv`` was reached, and the points not reached are the ones listed at the end of this section. The tests added for this are listed below with the branches they reach. Line numbers are those of the current RTL.
 
 .. list-table::
    :header-rows: 1
