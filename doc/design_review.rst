@@ -94,3 +94,48 @@ The bench rows passed in sign-off's bench and, on the synthesized and final netl
      - medium
      - The crossing's address and data holding registers have no reset and are held until the core has finished. Only the request is reset, so an interrupted access is made completely or not at all.
      - ``test=apb_reset``, which reads the sine table back.
+
+ECO round: gap cause register
+-----------------------------
+
+Release 1.1 adds GAP_CAUSE by a functional ECO on release 1.0's routed layout. The plan's section for it was reviewed once more in the same way, and its findings E1 to E6 are below. The bench rows are parts of the release 1.1 bench (``eco/tb.patch``), which passed 18 of 18 in sign-off's bench on the patched copy (``make eco-bench``). The layout rows are judged by sign-off's run of ``signoff/shiso_ec_eco.toml`` on the ECO's layout (runs/24_gap_cause_eco.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Software clears CONTROL.RUN with afe_clk running. The core side waits in CORE_WAIT, the AFE side stays in AFE_RUN and the 8-word FIFO fills in about 1.8 µs, so nearly every stop would also read OVERFLOW.
+     - serious
+     - OVERFLOW counts only an overflow seen while the bridge's core side runs (``gap_active`` low), sent as a core-side request.
+     - ``test=gap_cause``, an ordinary stop of 3 µs with the stream running and the AFE refused at least once, which must read STOPPED alone; ``test=overflow``, two FFT stalls that overflow a running stream, each OVERFLOW alone; ``test=workload``, STOPPED alone after each of 24 core stops.
+   * - E2
+     - A core reset alone forces STATUS to CORE_RESET, AFE_RESET, AFE_CLOCK 0 and RUNNING 0, so edge detectors on STATUS would also set AFE_RESET, CLOCK_LOST and STOPPED. With the core stopped, an AFE reset would never be seen.
+     - serious
+     - CORE_RESET and AFE_RESET come from the reset ports' levels through synchronizers of their own on apb_clk, STOPPED from CONTROL.RUN falling, CLOCK_LOST from the core's loss declaration.
+     - ``test=gap_cause``: each cause alone, a read and a clear during a core reset and without afe_clk, an AFE reset while the core is stopped, and a set meeting a clear at 1 to 7 apb_clk edges; ``test=core_reset``, CORE_RESET alone.
+   * - E3
+     - A framing toggle at 1 cleared by a later core reset sets FRAMING again, and an APB reset alone clears the edge detector's previous value, so a toggle left at 1 sets its bit after the release.
+     - serious
+     - Each core cause crosses as a four-phase request level held until the APB side acknowledges it. A bit is set on the synchronized request's rising edge.
+     - ``test=overflow``, a framing error, a clear and then a core reset alone, which must read CORE_RESET alone; ``test=gap_cause``, a core reset after an acknowledged CLOCK_LOST, an APB reset with a request pending (read at the exact edge) and one with none.
+   * - E4
+     - The flow's synthesis renames every cell, so a netlist difference against release 1.0 marks nearly all cells as new and the changed decode cannot be found.
+     - serious
+     - The new logic is the module ``gap_cause``, synthesized alone (``make gap-cause-module``) and inserted under ``u_gap_cause`` by ``eco/gap_cause.tcl``, with its reconnections at pins found by query. The whole patched RTL is synthesized only as the reference (``make eco-reference``).
+     - sign-off's equiv and rtl checks on the ECO's layout, and the frozen check's cells_added.
+   * - E5
+     - New loads on ``apb_pwdata``, ``apb_paddr``, ``apb_psel`` and ``apb_pwrite`` make repair upsize drivers, remove buffers and legalize the whole block, which moves neighbours.
+     - serious
+     - Every existing cell is locked and held before the module goes in, and every existing net before repair. A tap that would overfill a net gets a buffer of its own, and only new cells are legalized.
+     - sign-off's frozen check (placement kept) with the goals cells_moved 0 and cells_removed 0; the ECO script stops on any moved or removed cell.
+   * - E6
+     - An AFE reset alone also stops the toggle, so CLOCK_LOST would follow. An APB reset alone clears RUN, and a recorded stop would depend on the drain. New registers all on the APB chain would mix domains in one chain.
+     - minor
+     - The loss declaration is masked while the AFE reset is seen. An APB reset alone records no STOPPED. Each new register joins a chain of its own domain (APB chain 15, a core chain).
+     - ``test=afe_reset`` and ``test=gap_cause``, AFE_RESET alone; ``test=gap_cause`` and ``test=apb_reset``, APB resets with an idle core and in mid-update; ``make scan-shift`` on the ECO's layout and sign-off's crossings.
