@@ -196,3 +196,12 @@ Pin orders
 The pin orders are ``constraints/pins_north.txt`` and ``constraints/pins_south.txt``. ``make views`` runs ``make check-pin-order`` on the same database before it copies them, so the handed-over orders match the final layout.
 
 ``make views-fault`` runs on a finished set and shows each of these checks failing on a bad input: an SDC that names a port the block does not have, a copy whose core_clk arrival is 20 ps late, an abstract without its Metal4 obstruction, and a slow SPEF given for the fast corner.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the register GAP_CAUSE at 0x030 (:doc:`interface`) and changes nothing else that integration sees. It is release 1.0's routed layout with the gap cause module inserted (runs/24_gap_cause_eco.rst), so the outline, the pins, their positions and both pin orders are those of release 1.0, and no existing cell has moved.
+
+- Software can read GAP_CAUSE after each gap (STATUS.GAP or a new COUNTS value) to tell a lost afe_clk, an overflow, a framing error, a stop and each reset apart, and clears the bits it has read by writing them back. The register needs no core, so it can be read while the core is stopped, in reset or without afe_clk. An access to 0x030 no longer ends with PSLVERR.
+- ``apb_prdata[5:0]`` and ``apb_pslverr`` now pass one gate of the module after the bank's registers, and ``core_rst_n`` and ``afe_rst_n`` each drive one more synchronizer, in the APB domain. The port budgets are unchanged.
+- The views must be taken again, from ``make views-eco`` (``build/views_eco/``), which builds the same files as ``make views`` from the ECO's layout. Release 1.0's views do not have the register.
