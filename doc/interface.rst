@@ -162,6 +162,7 @@ The core registers a request one core_clk cycle after its cause. A bit set at th
 - A cause that sets a bit at the same apb_clk edge as a write of 1 to that bit leaves it set, so no cause is lost.
 - A read returns the register as it was before the edge that ends the setup cycle. A bit set at that edge shows in the next read.
 - A write whose PSTRB is not 1111 ends with PSLVERR, reads 0 and clears nothing. A read ignores PSTRB. Bits 31:6 read 0 and ignore writes.
+- PRDATA and PSLVERR are 0 in every apb_clk cycle in which PREADY is low, as for every register of the bank. An access cycle that apb_rst_n cuts short is such a cycle, because the response registers are cleared as soon as the reset is asserted.
 - An ordinary stop reads STOPPED alone, since the overflow of the AFE FIFOs during the stop is not a cause. A core reset alone reads CORE_RESET alone and an AFE reset alone AFE_RESET alone.
 - A core reset drops a core request that the APB side has not yet taken, so a core cause less than about 60 ns before a core reset can be lost. The core reset itself is recorded.
 

@@ -21,7 +21,7 @@ Three scoreboards check the outputs.
 - The tone scoreboard compares every unflagged tone with the model's Z(k), and checks index, symbol and ``last``. Every tone of a burst must be flagged when its receive symbol was cut by a gap or its constellation did not arrive. After tone TONE_HI of a burst without a flagged echo-band tone it runs the model's LMS update, so the model adapts exactly when the block should.
 - Memory and register checks read echo_tap, tail_coef and sine_tab back over APB and compare them with the model, and read COUNTS and UPDATE_CYCLES. GAP_CAUSE is compared with the model's copy, as described under Gap cause register.
 
-In every run the bench also checks that no ready or valid of a domain is high while that domain's reset port is asserted, measures the tone and sample latencies (``FIGURE tone_latency``, ``FIGURE sample_latency``), fails an APB access that waits more than 20,000 cycles, and stops at a watchdog of 40 symbols. A run passes when its last line is ``BENCH PASS``. The RTL's own assertions (the synthesizer's error buffer and output queue) fail a run too.
+In every run the bench also checks that no ready or valid of a domain is high while that domain's reset port is asserted, that PRDATA and PSLVERR are 0 at every apb_clk edge where PREADY is low (test_mode 0), measures the tone and sample latencies (``FIGURE tone_latency``, ``FIGURE sample_latency``), fails an APB access that waits more than 20,000 cycles, and stops at a watchdog of 40 symbols. A run passes when its last line is ``BENCH PASS``. The RTL's own assertions (the synthesizer's error buffer and output queue) fail a run too.
 
 Every run but ``test=scan_mode`` starts with the same power-up. All three resets are asserted together, released once, asserted again, and released in the order core, AFE, APB with random gaps of up to 40 ns. The bench then checks the registers' reset values (GAP_CAUSE included), writes the configuration, sets RUN and loads the sine table as one chain of 256 back-to-back MEM_DATA writes.
 
@@ -30,7 +30,7 @@ Runs
 
 The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
 
-Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs).
+Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +85,9 @@ Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs
      - 2 µs
      - 0.00 s
    * - ``test=gap_cause``
-     - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core and in mid-update, causes while the core is stopped, and an ordinary stop of 3 µs with the stream running.
-     - 0.76 ms
-     - 0.73 s
+     - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core (one inside a read) and in mid-update, causes while the core is stopped, an ordinary stop of 3 µs with the stream running, and two afe_clk losses against one CLOCK_LOST handshake.
+     - 1.49 ms
+     - 1.20 s
 
 Where each bench runs
 ---------------------
@@ -198,11 +198,11 @@ Release 1.1 adds GAP_CAUSE at 0x030. The model keeps the value that the register
      - AFE_RESET alone
      - E6
    * - AFE reset (300 ns) 40 ns after afe_clk stops
-     - AFE_RESET alone, and 0 after the clock returns
+     - AFE_RESET alone, which is left set, and AFE_RESET alone again after the clock returns
      - E6
-   * - APB reset alone (200 ns) with an idle core, after the acknowledged CLOCK_LOST above
-     - 0 after the release and 0 after the core has stopped
-     - E3, E6
+   * - APB reset alone (200 ns) with an idle core, after the acknowledged CLOCK_LOST above. It is asserted 2 ns into the access cycle of a GAP_CAUSE read, whose response register then holds AFE_RESET.
+     - PREADY, PRDATA and PSLVERR 0 at the edge that would have ended the read. Then 0 after the release and 0 after the core has stopped.
+     - E3, E6, and the register rule
    * - Software stop, GAP_CAUSE read in the setup cycle right after the CONTROL write's access cycle, then read and cleared while stopped
      - STOPPED alone, already in that first read
      - E2
@@ -221,6 +221,12 @@ Release 1.1 adds GAP_CAUSE at 0x030. The model keeps the value that the register
    * - Ordinary stop of 3 µs with the stream running. The AFE must be refused at least once during the stop, which shows that the FIFOs filled.
      - STOPPED alone 5 µs after the restart
      - E1
+   * - afe_clk lost twice in one APB reset (about 830 ns). ``dmt_sample_ready`` is held low from 300 ns before the reset, so the drain that the reset starts cannot end and the core clock runs on. afe_clk stops 20 ns before the reset, runs again from 300 ns to 500 ns into it and stops again, so the request of the first loss is still waiting when the second is declared. Read at the sixth edge after the release and clear at the eighth, as above.
+     - CLOCK_LOST alone at the sixth edge, then 0 after 500 ns, with STATUS.RUNNING still set
+     - none, handshake
+   * - afe_clk lost in an APB reset (about 620 ns) and again in the return of its handshake. As above, but the second stop follows the afe_clk rise that comes 12 to 41 ns after an apb_clk fall, and the release is placed 60.5 ns after that fall. The second loss is then declared between 20 and 57 ns after the fifth edge after the release, while the core sees the acknowledge high.
+     - CLOCK_LOST alone at the sixth edge, cleared at the eighth, and CLOCK_LOST alone again 500 ns later
+     - none, handshake
 
 The other findings are covered in the traffic runs:
 
@@ -252,12 +258,49 @@ We checked that the tests fail on a wrong register by editing one or two lines o
 
 Some parts of ``gap_cause`` are not reached by the bench.
 
-- A second cause of the same kind that comes while the first one's request is still in its handshake (about 170 ns) joins it or waits in ``pending``. No run makes one. A second CLOCK_LOST needs four toggles and 16 quiet core cycles after the first (more than 250 ns), and OVERFLOW and FRAMING are masked by ``gap_active`` until the flush after the first one ends.
+- A second cause of the same kind that comes while the first one's request is still in its handshake joins it or waits in ``pending``. Only the two APB resets at the end of ``test=gap_cause`` make one, for CLOCK_LOST. Without an APB reset two declared losses are at least 20 core_clk edges apart (four toggles to be present again, then 16 quiet cycles), while the core sees the handshake return at most 18 edges after the edge that raised its request. FRAMING is worked through under mutant 22 below. OVERFLOW and FRAMING are masked by ``gap_active`` from the drain that an APB reset starts, so no test holds one of their requests with an APB reset.
 - A core reset that drops a request before the APB side has taken it is not placed on purpose. The outcome depends on the cycle (the specification allows the cause to be lost), so the bench could only accept both.
 - The APB reset with a request pending raises the request during the reset. An APB reset that starts after the APB side has seen a request but before the core has dropped it is not placed on purpose.
 - The lags of the core causes are checked only as set by the next read, at least 1 µs after the cause. The lags of STOPPED (one edge) and AFE_RESET (third edge) are checked to the edge, as is the fifth edge at which a pending request is taken after an APB reset. The lag of CORE_RESET is not.
 - Whether each core stop of ``test=workload`` filled the AFE FIFOs is not checked, and most did not. Only the last part of ``test=gap_cause`` shows it, from the AFE's refused transfers.
 - The reads in the new checks draw a random PWDATA, so ``test=workload`` now takes different random stop lengths and phases from the release 1.0 bench. Its figures stayed the same (``update_cycles`` 18780, 24 and 22 restarts).
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/shiso_ec_eco_mutants.toml`` keeps every module of release 1.0 as written, so its draw falls in ``gap_cause``, its synchronizers and the top's new wiring. The first run of that draw left nine survivors. We added the last three parts of ``test=gap_cause``, the reset inside a GAP_CAUSE read and the monitor of PRDATA and PSLVERR while PREADY is low, and ran the draw again on a scratch checkout with the patches made from this bench (``signoff run signoff/shiso_ec_eco_mutants.toml --only lock,design,bench,mutants -j 4``, 626 s on four CPUs).
+
+=============  ===============  =================
+Draw           First run        This bench
+=============  ===============  =================
+All modules    21 of 30 (70%)   24 of 30 (80%)
+Control logic  19 of 20 (95%)   19 of 20 (95%)
+=============  ===============  =================
+
+The draw still misses the bar of 26 of 30. Mutants 27 and 103 were proved equivalent by sign-off in both runs. Mutant 3 (``own_rdata`` never reset) is now caught by the monitor at the edge after the reset inside the read (PRDATA 0x20 with PREADY low), 9 by the check after two afe_clk losses in one APB reset (CLOCK_LOST set a second time) and 19 by the check after the loss in the handshake's return (CLOCK_LOST missing). The seven survivors cannot change an output at the specified clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Mutation
+     - Why no test at the ports sees it
+   * - 10
+     - ``run_last`` is never reset
+     - Its D input is ``run``, which apb_rst_n clears at once. In function mode ``apb_reset_n`` comes from ``reset_sync``, whose second stage stays low until the second apb_clk edge after the port is released, and apb_clk never stops, so every APB reset spans at least two edges. ``run_last`` is therefore 0 after the first of them. Before that edge ``run_last & ~run`` can be 1, but ``cause`` is held at 0 by the same reset. In shift mode the reset comes straight from its port, but the specification gives no function in that mode.
+   * - 26, 29
+     - ``request_seen`` of FRAMING and of CLOCK_LOST is never reset (second stage of the APB-side ``bit_sync``)
+     - The same two edges load it from the first stage, which is reset, so it is 0 before the release. Until then ``cause`` and ``ack`` are held at 0 by the reset, so the stale value sets nothing.
+   * - 100 (control)
+     - ``own_response`` is never reset
+     - It can stay 1 from the reset's assertion to the first edge after the release, and can load 1 in the reset when PSEL is high at 0x030. It only chooses which of ``own_error`` and the bank's PSLVERR drives PSLVERR. Both are reset registers, so both are 0 from the assertion to that first edge, and PRDATA does not use it.
+   * - 15, 18
+     - ``ack_seen`` of OVERFLOW and of FRAMING is never reset (second stage of the core-side ``bit_sync``)
+     - A core reset clears ``gate_enable`` at once, so ``core_gclock`` has no edge until the gate opens after the reset. At that first edge the stale value is replaced by the reset first stage. At that same edge ``request`` and ``pending`` are 0, and so is every event, because ``overflow_seen``, ``framing_error`` and ``present_last`` are cleared by the same reset and have not yet been clocked. With nothing to send, the next values of ``request`` and ``pending`` do not depend on ``ack_seen``.
+   * - 22
+     - ``ack_seen`` of FRAMING stuck at 0 in ``raise``
+     - It changes ``raise`` only while FRAMING's request is low and ``ack_seen`` is still high, the return of a handshake. Worked through over every phase of apb_clk against core_clk (8.334 and 20 ns), the core sees the acknowledge at most 9 core_clk edges after the edge that raised the request, and sees it fall at most 18 edges after that edge. A framing error starts a gap, and the next one needs ``gap_active`` low again and a second pair written after the flush. The AFE side acknowledges the flush request no earlier than three afe_clk edges after it rises, and it writes the first pair no earlier than four edges after the request falls, so the second pair comes at least 25 core_clk edges after the first error. An APB reset can hold the first request until its release, but it also clears RUN, and the core leaves the gap only after software has started it again and a full flush has run. That is at least 240 ns after the earliest RUN write, while the return ends no later than 137 ns after it. A core stop only removes core_clk edges from both counts.
 
 Mutants
 -------

@@ -1,5 +1,5 @@
 diff --git a/tb/shiso_ec_tb.sv b/tb/shiso_ec_tb.sv
-index 155182e..820c65c 100644
+index 155182e..4a93536 100644
 --- a/tb/shiso_ec_tb.sv
 +++ b/tb/shiso_ec_tb.sv
 @@ -28,6 +28,7 @@ module shiso_ec_tb;
@@ -24,7 +24,20 @@ index 155182e..820c65c 100644
    function automatic void afe_new_sample();
      int x;
      longint s;
-@@ -1001,6 +1009,8 @@ module shiso_ec_tb;
+@@ -902,6 +910,12 @@ module shiso_ec_tb;
+     if (checks_armed && !apb_rst_n && apb_pready)
+       fail("apb_pready high while apb_rst_n is asserted");
+ 
++  // Sampled before the edge, so an APB reset asserted inside an access cycle is judged with the
++  // values that it left on the outputs
++  always @(posedge apb_clk)
++    if (checks_armed && !test_mode && !apb_pready && (apb_prdata != 32'h0 || apb_pslverr))
++      fail($sformatf("PRDATA 0x%08h, PSLVERR %0d while apb_pready is low", apb_prdata, apb_pslverr));
++
+   task automatic apb_lock();
+     while (apb_busy)
+       @(negedge apb_clk);
+@@ -1001,6 +1015,8 @@ module shiso_ec_tb;
  
    task automatic core_stop();
      disturb();
@@ -33,7 +46,7 @@ index 155182e..820c65c 100644
      reg_control[0] = 0;
      apb_write(ADDR_CONTROL, reg_control);
      wait_running(0);
-@@ -1055,6 +1065,8 @@ module shiso_ec_tb;
+@@ -1055,6 +1071,8 @@ module shiso_ec_tb;
      @(negedge afe_clk);
      afe_clock_run = 0;
      #(stopped_ns);
@@ -42,7 +55,7 @@ index 155182e..820c65c 100644
      if (stopped_ns > 1000.0) begin
        read_status(status);
        if (status[4])
-@@ -1074,6 +1086,7 @@ module shiso_ec_tb;
+@@ -1074,6 +1092,7 @@ module shiso_ec_tb;
      #1;
      disturb();
      core_rst_n = 0;
@@ -50,7 +63,7 @@ index 155182e..820c65c 100644
      model.core_reset();
      model.set_config(register_config());
      tones_in_flight.delete();
-@@ -1111,6 +1124,7 @@ module shiso_ec_tb;
+@@ -1111,6 +1130,7 @@ module shiso_ec_tb;
      #1;
      disturb();
      afe_rst_n = 0;
@@ -58,7 +71,7 @@ index 155182e..820c65c 100644
      #(length_ns);
      // A sample pair waits in the first cycle after the reset
      afe_force_slot = 1;
-@@ -1132,6 +1146,7 @@ module shiso_ec_tb;
+@@ -1132,6 +1152,7 @@ module shiso_ec_tb;
      apb_abort = 1;
      apb_rst_n = 0;
      registers_to_reset();
@@ -66,7 +79,7 @@ index 155182e..820c65c 100644
      #(length_ns);
      @(negedge apb_clk);
      apb_abort = 0;
-@@ -1150,13 +1165,17 @@ module shiso_ec_tb;
+@@ -1150,13 +1171,17 @@ module shiso_ec_tb;
      // STATUS shows the core again only after its synchronizers have refilled
      repeat (4)
        @(negedge apb_clk);
@@ -85,7 +98,7 @@ index 155182e..820c65c 100644
      #1;
      core_rst_n = 0;
      afe_rst_n = 0;
-@@ -1172,13 +1191,22 @@ module shiso_ec_tb;
+@@ -1172,13 +1197,22 @@ module shiso_ec_tb;
      #1;
      judging = 1;
      #(length_ns - 1.0);
@@ -113,7 +126,7 @@ index 155182e..820c65c 100644
      checks_armed = 1;
    endtask
  
-@@ -1189,6 +1217,38 @@ module shiso_ec_tb;
+@@ -1189,6 +1223,38 @@ module shiso_ec_tb;
      apb_check(ADDR_OFFSET, 32'd256, "OFFSET reset value");
      apb_check(ADDR_STEP, 32'h0004_100C, "STEP reset value");
      apb_check(ADDR_MEM_ADDR, 32'h0, "MEM_ADDR reset value");
@@ -152,7 +165,7 @@ index 155182e..820c65c 100644
    endtask
  
    // The table goes in as one burst of back-to-back transfers, so each write but the first
-@@ -1375,20 +1435,25 @@ module shiso_ec_tb;
+@@ -1375,20 +1441,25 @@ module shiso_ec_tb;
      int clean_before;
      start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
      wait_symbols(5.0);
@@ -178,7 +191,7 @@ index 155182e..820c65c 100644
      wait_symbols(5.0);
      if (clean_bursts.size() == clean_before)
        fail("no exact burst after a stop of several symbols");
-@@ -1402,6 +1467,7 @@ module shiso_ec_tb;
+@@ -1402,6 +1473,7 @@ module shiso_ec_tb;
      apb_write(ADDR_CONTROL, reg_control);
      core_start();
      core_restarts++;
@@ -186,7 +199,7 @@ index 155182e..820c65c 100644
      check_echo_taps(0, 63);
      check_tail_taps();
      check_traffic(8000, 4000);
-@@ -1445,6 +1511,7 @@ module shiso_ec_tb;
+@@ -1445,6 +1517,7 @@ module shiso_ec_tb;
        wait_running(1);
        #3000;
        check_counts(0);
@@ -194,7 +207,7 @@ index 155182e..820c65c 100644
        check_echo_taps(0, 63);
        check_tail_taps();
        core_restarts++;
-@@ -1458,9 +1525,11 @@ module shiso_ec_tb;
+@@ -1458,9 +1531,11 @@ module shiso_ec_tb;
      start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
      for (int i = 0; i < 2; i++) begin
        wait_symbols(2.2 + 0.41 * i);
@@ -206,7 +219,7 @@ index 155182e..820c65c 100644
      check_echo_taps(0, 63);
      check_counts(2);
      check_traffic(3000, 2000);
-@@ -1477,6 +1546,7 @@ module shiso_ec_tb;
+@@ -1477,6 +1552,7 @@ module shiso_ec_tb;
      apb_reset_pulse(200.0);
      check_registers_at_reset();
      wait_running(0);
@@ -214,7 +227,7 @@ index 155182e..820c65c 100644
      // The next start copies the reset values
      core_start();
      wait_symbols(1.5);
-@@ -1496,6 +1566,7 @@ module shiso_ec_tb;
+@@ -1496,6 +1572,7 @@ module shiso_ec_tb;
        end
      join
      wait_running(0);
@@ -222,7 +235,7 @@ index 155182e..820c65c 100644
      write_config(256, 6, 63, 0, 7, 2, 1, 1);
      core_start();
      check_sine(100, 32'h1234);
-@@ -1650,6 +1721,7 @@ module shiso_ec_tb;
+@@ -1650,6 +1727,7 @@ module shiso_ec_tb;
        apb_read(ADDR_COUNTS, counts_before);
        disturb();
        sample_backpressure = 1;
@@ -230,7 +243,7 @@ index 155182e..820c65c 100644
        #(16.0 * SAMPLE_NS);
        sample_backpressure = 0;
        apb_read(ADDR_COUNTS, counts_after);
-@@ -1658,18 +1730,31 @@ module shiso_ec_tb;
+@@ -1658,18 +1736,31 @@ module shiso_ec_tb;
        disturb();
        bench_gaps++;
        wait_resync();
@@ -262,7 +275,7 @@ index 155182e..820c65c 100644
      check_counts(bench_gaps);
      check_traffic(3000, 1000);
    endtask
-@@ -1679,7 +1764,7 @@ module shiso_ec_tb;
+@@ -1679,7 +1770,7 @@ module shiso_ec_tb;
      bit slverr;
      bit done;
      bit [11:0] unmapped[5];
@@ -271,7 +284,7 @@ index 155182e..820c65c 100644
      start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
      tone_backpressure = 1;
  
-@@ -1910,6 +1995,244 @@ module shiso_ec_tb;
+@@ -1910,6 +2001,354 @@ module shiso_ec_tb;
      check_traffic(2000, 2000);
    endtask
  
@@ -363,14 +376,30 @@ index 155182e..820c65c 100644
 +    #300;
 +    afe_rst_n = 1;
 +    #1000;
-+    check_gap_cause("after an AFE reset during an afe_clk loss");
++    check_gap_cause("after an AFE reset during an afe_clk loss", 0);
 +    restart_afe_clock();
 +    #3000;
 +    check_gap_cause("after afe_clk returned", 0);
 +
-+    // APB reset alone with an idle core, after a CLOCK_LOST request that was acknowledged
-+    note("APB reset alone, idle core");
-+    apb_reset_pulse(200.0);
++    // APB reset alone with an idle core, after a CLOCK_LOST request that was acknowledged. It is
++    // asserted inside the access cycle of a read that returns AFE_RESET, and the monitor of the
++    // APB outputs sees PRDATA return to 0 with PREADY.
++    note("APB reset alone, idle core, inside a GAP_CAUSE read");
++    apb_lock();
++    fork
++      begin
++        apb_access(ADDR_GAP_CAUSE, 0, 0, 4'h0, data, slverr, done, 1);
++        apb_busy = 0;
++      end
++      begin
++        @(negedge apb_clk);
++        @(negedge apb_clk);
++        #2;
++        apb_reset_pulse(200.0);
++      end
++    join
++    if (done)
++      fail("the GAP_CAUSE read ended although an APB reset was asserted in its access cycle");
 +    check_gap_cause("after an APB reset alone", 0);
 +    wait_running(0);
 +    #2000;
@@ -510,13 +539,107 @@ index 155182e..820c65c 100644
 +    core_restarts++;
 +    #5000;
 +    check_gap_cause("after an ordinary stop of 3 us");
++
++    // Second afe_clk loss against the CLOCK_LOST handshake
++    clock_lost_in_apb_reset(0);
++    clock_lost_in_apb_reset(1);
++    wait_resync();
 +    check_traffic(500, 0);
++  endtask
++
++  // An APB reset holds a CLOCK_LOST request up, and sample backpressure holds the drain that the
++  // reset starts, so the core clock runs through the reset and afe_clk can be lost twice. A second
++  // loss inside the reset joins the request, which then sets CLOCK_LOST once. With
++  // second_after_release set, the second loss is timed to reach the core after it has seen the
++  // acknowledge and before the acknowledge falls, so it is sent as a new request after the clear.
++  task automatic clock_lost_in_apb_reset(input bit second_after_release);
++    bit [31:0] data;
++    bit [31:0] later;
++    bit [31:0] status;
++    bit slverr;
++    bit done;
++    real edge_before;
++    real release_at;
++    wait_resync();
++    check_gap_cause("before an APB reset with the drain held");
++    note(second_after_release ? "afe_clk lost in an APB reset and again in the handshake's return"
++                              : "afe_clk lost twice in one APB reset");
++    disturb();
++    sample_backpressure = 1;
++    #300;
++    @(negedge afe_clk);
++    afe_clock_run = 0;
++    #20;
++    apb_abort = 1;
++    apb_rst_n = 0;
++    registers_to_reset();
++    model.apb_reset(6'h00);
++    model.afe_clock_lost(1, 0);
++    #300;
++    restart_afe_clock();
++
++    // The release goes 0.5 ns after the apb_clk fall at edge_before + 60 ns, so the request is taken
++    // at edge_before + 150 ns and the core sees the acknowledge by edge_before + 167 ns. The
++    // acknowledge falls no earlier than edge_before + 210 ns. The loss is declared at the 19th
++    // core_clk edge after the first one behind the last afe_clk rise (a two-stage synchronizer and
++    // 16 quiet cycles), so a rise from edge_before + 12 ns to + 41 ns puts it in between.
++    if (second_after_release) begin
++      #250;
++      @(negedge apb_clk);
++      edge_before = $realtime;
++      #12;
++      @(posedge afe_clk);
++      afe_clock_run = 0;
++      release_at = edge_before + 60.5;
++    end else begin
++      #200;
++      @(negedge afe_clk);
++      afe_clock_run = 0;
++      #300;
++      @(negedge apb_clk);
++      release_at = $realtime + 0.5;
++    end
++    #(release_at - $realtime);
++    apb_abort = 0;
++    apb_rst_n = 1;
++    repeat (4)
++      @(negedge apb_clk);
++    disturb();
++    bench_gaps++;
++
++    // Read at the sixth edge after the release and clear at the eighth, ahead of any second request
++    apb_lock();
++    @(negedge apb_clk);
++    apb_access(ADDR_GAP_CAUSE, 0, 0, 4'h0, data, slverr, done, 1, 1, 1);
++    apb_access(ADDR_GAP_CAUSE, 1, CAUSE_CLOCK_LOST, 4'hF, later, slverr, done, 1, 1, 0);
++    apb_busy = 0;
++    if (data != {26'd0, model.gap_cause})
++      fail($sformatf("GAP_CAUSE read at the sixth apb_clk edge after an APB reset with afe_clk lost: 0x%08h (%s), expected %s",
++                     data, cause_names(data[5:0]), cause_names(model.gap_cause)));
++    model.gap_cause_write(CAUSE_CLOCK_LOST, 4'hF);
++    if (second_after_release)
++      model.afe_clock_lost(1, 0);
++    #500;
++    read_status(status);
++    if (!status[0])
++      fail("STATUS.RUNNING clear after an APB reset with sample backpressure, so the drain was not held");
++    check_gap_cause(second_after_release ? "after a second afe_clk loss in the handshake's return"
++                                         : "after two afe_clk losses in one APB reset");
++
++    sample_backpressure = 0;
++    restart_afe_clock();
++    wait_running(0);
++    disturb();
++    check_gap_cause("after the held drain", 0);
++    write_config(256, 6, 63, 0, 7, 2, 1, 1);
++    core_start();
++    core_restarts++;
 +  endtask
 +
    // ---------------------------------------------------------------------------
    // MAIN
    // ---------------------------------------------------------------------------
-@@ -1939,6 +2262,7 @@ module shiso_ec_tb;
+@@ -1939,6 +2378,7 @@ module shiso_ec_tb;
        "limits": test_limits();
        "collisions": test_collisions();
        "scan_mode": test_scan_mode();
@@ -524,7 +647,7 @@ index 155182e..820c65c 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -1969,6 +2293,7 @@ module shiso_ec_tb;
+@@ -1969,6 +2409,7 @@ module shiso_ec_tb;
      $display("%s: %0d samples checked, %0d flagged; %0d tones checked, %0d flagged; %0d adapted bursts, %0d swaps",
               test_name, samples_checked, samples_flagged, tones_checked, tones_flagged,
               model.adapted_bursts, model.swaps);
