@@ -18,14 +18,17 @@ ECO_STAMPS = build/eco/stamps
   signoff-eco views-eco
 
 # PATCHED COPY
-# A patch that does not apply exactly stops the build.
+# A patch that does not apply exactly stops the build. The copy is replaced only when its content
+# changes, so that a run reading it is never left without its files.
 eco-source:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl model tb constraints $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	@cp -r rtl model tb constraints $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $$patch \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC).new < $$patch \
 	    || { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	done
+	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then rm -rf $(ECO_SRC).new; \
+	else rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
 	@echo "eco-source: $(ECO_SRC) from release 1.0 and $(ECO_PATCHES)"
 
 eco-bench: eco-source

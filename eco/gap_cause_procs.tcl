@@ -158,7 +158,8 @@ proc ::gap_register_net {pattern} {
 # TREES
 # A tree is followed from the outputs of its root cells through buffers only. Every net of it with room
 # under the fanout limit of 8 is a place to hang a new pin. A leaf net (one that already reaches such
-# pins) ranks first, then the others by their depth below the roots.
+# pins of registers, so that a new register gets the clock arrival of its neighbours) ranks first, then
+# the others by their depth below the roots.
 proc ::gap_tree {roots pin} {
   set work {}
   foreach root $roots {
@@ -178,7 +179,7 @@ proc ::gap_tree {roots pin} {
     set here 0
     foreach iterm $loads {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq $pin} { incr here }
+      if {[[$iterm getMTerm] getName] eq $pin && [::gap_is_flop $inst]} { incr here }
       if {[::gap_is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend work [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
       }
@@ -319,7 +320,9 @@ proc ::gap_insert {taps cuts trees} {
     puts "gap-cause: [$buffer getName]/A from [$net getName]"
   }
 
-  # A tap that would take its net over the fanout limit of 8 gets a buffer of its own for the new loads.
+  # Every tap joins its net through a buffer of its own, which starts beside the net's driver. The existing
+  # net, which repair may not touch, so gains one short branch and one load, and the new wire beyond the
+  # buffer can be repaired.
   set master [$db findMaster sg13g2_buf_2]
   foreach name [dict keys $taps] {
     set net [dict get $taps $name]
@@ -330,7 +333,7 @@ proc ::gap_insert {taps cuts trees} {
     }
     set note ""
     set existing [expr {[llength $loads] - [llength $added]}]
-    if {[llength $loads] > 8 && $existing >= 8} {
+    if {$existing >= 8} {
       # A full net: the same signal on another net of its buffer tree takes the new loads.
       set other [::gap_net_with_room $net [llength $added]]
       foreach iterm $added {
@@ -343,20 +346,17 @@ proc ::gap_insert {taps cuts trees} {
       set existing [expr {[llength $loads] - [llength $added]}]
     }
     # A port's own net takes only a buffer.
-    if {[llength $loads] > 8 || [llength [$net getBTerms]] > 0} {
-      set buffer [odb::dbInst_create $block $master [::gap_escape "u_gap_cause.tap_$name"]]
-      set buffered [odb::dbNet_create $block [::gap_escape "u_gap_cause.tap_$name"]]
-      lappend ::gap_new $buffer
-      foreach iterm $added {
-        $iterm disconnect
-        $iterm connect $buffered
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $buffered
-      append note ", through [$buffer getName]"
+    set buffer [odb::dbInst_create $block $master [::gap_escape "u_gap_cause.tap_$name"]]
+    set buffered [odb::dbNet_create $block [::gap_escape "u_gap_cause.tap_${name}_net"]]
+    lappend ::gap_new $buffer
+    foreach iterm $added {
+      $iterm disconnect
+      $iterm connect $buffered
     }
-    puts [format "gap-cause: tap %-20s on %-40s %d loads, %d of them new%s" $name [$net getName] [llength $loads] \
-      [llength $added] $note]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set ::gap_anchor([$buffer getName]) [::gap_net_source $net]
+    puts [format "gap-cause: tap %-20s on %-40s %d loads before%s" $name [$net getName] $existing $note]
   }
   puts "gap-cause: [llength $::gap_new] cells inserted, [llength $::gap_hang] pins to hang on trees"
 }
@@ -384,6 +384,14 @@ proc ::gap_net_with_room {net need} {
   }
   if {$found eq ""} { error "gap-cause: no net of the signal on [$net getName] has room" }
   return $found
+}
+
+# Where a net's signal comes from: its driver, or its port.
+proc ::gap_net_source {net} {
+  set driver [::gap_driver $net]
+  if {$driver ne ""} { return [::gap_center [[$driver getInst] getBBox]] }
+  set bterm [lindex [$net getBTerms] 0]
+  return [::gap_center [[lindex [$bterm getBPins] 0] getBBox]]
 }
 
 # The buffer that drives an output port.
@@ -458,7 +466,9 @@ proc ::gap_place {} {
       }
     }
     set fixed($id) [list $sx $sy $count]
-    if {$domain($id) eq "apb"} {
+    if {[info exists ::gap_anchor([$inst getName])]} {
+      lassign $::gap_anchor([$inst getName]) x($id) y($id)
+    } elseif {$domain($id) eq "apb"} {
       lassign [::gap_center $fence] x($id) y($id)
     } else {
       set x($id) [expr {$count > 0 ? $sx / $count : 0}]
@@ -469,6 +479,7 @@ proc ::gap_place {} {
   for {set pass 0} {$pass < 40} {incr pass} {
     foreach inst $::gap_new {
       set id [$inst getId]
+      if {[info exists ::gap_anchor([$inst getName])]} continue
       lassign $fixed($id) sx sy count
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -666,17 +677,37 @@ proc ::gap_stitch {} {
     set order [concat {*}$tour]
     if {[llength $order] != [llength $flops]} { error "gap-cause: the $name stretch holds [llength $order] of [llength $flops] registers" }
 
-    # Stitching.
+    # Stitching. A buffer beside the insertion point starts the stretch and another ends it, so that the
+    # existing nets keep short branches and the stretch's own wires can be repaired.
     set scan_in [$target findITerm SCD]
-    set net [$scan_in getNet]
+    set entry [::gap_scan_buffer $target "scan_entry_$name" $name]
+    [$entry findITerm A] connect [$scan_in getNet]
+    set net [[$entry findITerm X] getNet]
     foreach inst $order {
       [$inst findITerm SCD] connect $net
       set net [[$inst findITerm Q] getNet]
     }
-    ::gap_reconnect $scan_in $net
+    set exit [::gap_scan_buffer $target "scan_exit_$name" $name]
+    [$exit findITerm A] connect $net
+    ::gap_reconnect $scan_in [[$exit findITerm X] getNet]
     puts [format "gap-cause: %d %s registers into chain %d before %s, %.1f um from their mean place" [llength $order] \
       $name $index [$target getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
+}
+
+# A buffer of the scan stretch, placed on the insertion point for the detailed placer to move.
+proc ::gap_scan_buffer {target name domain} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] [::gap_escape "u_gap_cause.$name"]]
+  set net [odb::dbNet_create $block [::gap_escape "u_gap_cause.${name}_net"]]
+  [$buffer findITerm X] connect $net
+  lassign [$target getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$domain eq "apb"} { [lindex [[$block findRegion apb_fence] getGroups] 0] addInst $buffer }
+  lappend ::gap_new $buffer
+  set ::gap_domain([$buffer getName]) $domain
+  return $buffer
 }
 
 proc ::gap_distance {a b} {
