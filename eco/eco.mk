@@ -80,9 +80,9 @@ eco-reference: eco-source
 
 # LAYOUT
 # Release 1.0's final layout, as make eco builds it, with its extraction, is the start. The module goes in,
-# is repaired and routed, then the antenna round, the flow's report and GDS as the variant gapcause, and
-# the extraction that the own checks read.
-GAP_INPUTS = eco/gap_cause.tcl eco/gap_cause_procs.tcl eco/gap_cause_antenna.tcl flow/fences.tcl flow/set_rc.tcl \
+# is repaired for func and routed, then a shift round repairs hold on its extraction. The antenna round,
+# the flow's report and GDS as the variant gapcause, and the extraction that the own checks read follow.
+GAP_INPUTS = eco/gap_cause.tcl eco/gap_cause_procs.tcl eco/gap_cause_shift.tcl eco/gap_cause_antenna.tcl flow/fences.tcl flow/set_rc.tcl \
   flow/fastroute.tcl flow/extract.sh flow/extract.tcl
 GAP_SETTINGS = GAP_DIR=$(GAP_RESULTS) GAP_SETUP_MARGIN=0.05 GAP_HOLD_MARGIN=0.05 \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FLOW_SCAN_ENABLE_FREE=1
@@ -90,7 +90,7 @@ GAP_SETTINGS = GAP_DIR=$(GAP_RESULTS) GAP_SETUP_MARGIN=0.05 GAP_HOLD_MARGIN=0.05
 eco-layout: eco gap-cause-module
 	@mkdir -p $(ECO_STAMPS) $(GAP_RESULTS) $(GAP_LOGS)
 	@hash=$$( { cat $(GAP_INPUTS) $(ECO_MODULE_RESULTS)/gap_cause.json $(ECO_SRC)/constraints/shiso_ec_func.sdc \
-	  $(FLOW_STAMPS)/eco; } | sha256sum | cut -d' ' -f1); \
+	  $(ECO_SRC)/constraints/shiso_ec_shift.sdc $(FLOW_STAMPS)/eco; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(GAP_RESULTS)/6_final.gds ] && [ -f $(GAP_RESULTS)/6_final_extracted.slow.spef ] && \
 	   [ "$$(cat $(ECO_STAMPS)/layout 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco-layout: up to date ($(GAP_RESULTS)/6_final.gds)"; \
@@ -100,7 +100,11 @@ eco-layout: eco gap-cause-module
 	    GAP_SDC=$(ECO_SRC)/constraints/shiso_ec_func.sdc GAP_JSON=$(ECO_MODULE_RESULTS)/gap_cause.json \
 	    GAP_OUT=$(GAP_RESULTS)/6_0_gap_cause.odb $(GAP_SETTINGS) \
 	    openroad -no_init -threads $(GAP_THREADS) -exit eco/gap_cause.tcl > $(GAP_LOGS)/6_0_gap_cause.log 2>&1 && \
-	  GAP_IN=$(GAP_RESULTS)/6_0_gap_cause.odb GAP_OUT=$(GAP_RESULTS)/6_1_fill.odb $(GAP_SETTINGS) \
+	  flow/extract.sh $(GAP_RESULTS)/6_0_gap_cause.odb $(GAP_RESULTS)/6_0_gap_cause && \
+	  GAP_IN=$(GAP_RESULTS)/6_0_gap_cause.odb GAP_SPEF=$(GAP_RESULTS)/6_0_gap_cause \
+	    GAP_SDC=$(ECO_SRC)/constraints/shiso_ec_shift.sdc GAP_OUT=$(GAP_RESULTS)/6_0_gap_shift.odb $(GAP_SETTINGS) \
+	    openroad -no_init -threads $(GAP_THREADS) -exit eco/gap_cause_shift.tcl > $(GAP_LOGS)/6_0_gap_shift.log 2>&1 && \
+	  GAP_IN=$(GAP_RESULTS)/6_0_gap_shift.odb GAP_OUT=$(GAP_RESULTS)/6_1_fill.odb $(GAP_SETTINGS) \
 	    openroad -no_init -threads $(GAP_THREADS) -exit eco/gap_cause_antenna.tcl > $(GAP_LOGS)/6_0_gap_antenna.log 2>&1 && \
 	  cp $(ECO_SRC)/constraints/shiso_ec_func.sdc $(GAP_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(GAP_RESULTS)/ && \

@@ -36,6 +36,14 @@ foreach inst [$block getInsts] {
 }
 set existing_nets [$block getNets]
 puts "gap-cause: $frozen_count cells locked and held"
+
+# The names of release 1.0's cells and nets, which the shift round holds in turn.
+set names [open $::env(GAP_DIR)/release_cells.txt w]
+foreach inst [$block getInsts] { puts $names [$inst getName] }
+close $names
+set names [open $::env(GAP_DIR)/release_nets.txt w]
+foreach net $existing_nets { puts $names [$net getName] }
+close $names
 ::eco_snapshot
 source flow/fastroute.tcl
 global_route -start_incremental
@@ -89,8 +97,13 @@ puts "gap-cause: [llength $existing_nets] nets of release 1.0 held"
 
 # REPAIR
 # Only new cells and nets are free. The new nets are mended for slew, capacitance and fanout, then the
-# new paths for setup and hold at both corners.
+# new paths for setup and hold at both corners. The new nets have no extracted wires, so every net is
+# estimated from placement first; without that the resizer saw no wire on the crossing nets, which then
+# routed to 437 fF against 300.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+read_spef -corner slow $::env(GAP_SPEF).slow.spef
+read_spef -corner fast $::env(GAP_SPEF).fast.spef
 repair_timing -setup -setup_margin $::env(GAP_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(GAP_HOLD_MARGIN) -setup_margin $::env(GAP_SETUP_MARGIN) -skip_buffer_removal \
   -skip_pin_swap -skip_gate_cloning -verbose

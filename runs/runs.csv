@@ -39,3 +39,9 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 22_release_1_0,72055da,6_final eco of b2f1bc5 (make signoff in a clean clone; SIGNOFF PASS 29 passed; DRC 862 rules clean; own checks 22 of 22; runs/signoff.csv from it),0.149,0,0.035 (func fast),0,0,1434711,
 22_release_1_0_release,043f6dc,6_final eco of b2f1bc5 (signoff run --release in a clean clone; SIGNOFF PASS 30 passed; record 21 of 21 against the record of 72055da),0.149,0,0.035 (func fast),0,0,1434711,
 22_probe_flush_sweep,72055da,RTL bench copy with test flush_sweep (resets across the core-AFE flush handshake; first try hit the 40-symbol watchdog; rerun by runs/probes/flush_sweep.sh: BENCH PASS; every core handshake state met a reset),,,,,,,
+23_release_1_0_1,2567c7d,6_final eco (make signoff in a clean clone from an empty build folder; SIGNOFF PASS 29 passed; DRC 862 rules clean in 9832 s; own checks 22 of 22; record unchanged),0.149,0,0.035 (func fast),0,0,1434711,
+23_release_1_0_1_release,2567c7d,6_final eco (signoff run --release in a clean clone; SIGNOFF PASS 30 passed; record 21 of 21),0.149,0,0.035 (func fast),0,0,1434711,
+24_gap_cause_eco_1,2a6a5f5,gapcause layout ECO (stopped in repair_design: RSZ-3009 on a net with held loads),,,,,,,
+24_gap_cause_eco_2,2a6a5f5,gapcause layout ECO (routed 0 violations; a cell and a net of one name broke the netlist; ten core_clk sinks early),,,,,,,
+24_gap_cause_eco_3,4f889a2,gapcause layout ECO (routed 0 violations; frozen 7 of 7; electrical: crossing nets 437 fF of 300; shift hold -0.101 ns fast; own checks 22 of 22),,,-0.101 (shift fast),,,,
+24_gap_cause_eco_4,working tree,gapcause layout ECO (stopped in the shift round on its own check: a first-round cell moved),,,,,,,

@@ -1,0 +1,56 @@
+Release 1.1: gap cause register by functional ECO
+=================================================
+
+Release 1.1 adds GAP_CAUSE (0x030) to release 1.0's routed layout. The RTL, model, bench and SDC changes are patches in ``eco/`` that ``make eco-source`` applies to a copy in ``build/eco/src``. The module ``gap_cause`` is synthesized alone by the flow's synthesis (``make gap-cause-module``: 117 cells, 43 of them registers), and ``eco/gap_cause.tcl`` inserts it into release 1.0's final database as ``make eco`` builds it (``build/flow/results/ihp-sg13g2/shiso_ec/eco/6_final.odb``, with its extraction). The whole patched RTL is synthesized only as the reference for equivalence (``make eco-reference``). The ECO's sign-off configuration is ``signoff/shiso_ec_eco.toml``, whose goals are no cell moved, none removed, and at most 234 added (twice the module's count, fixed before the first run).
+
+How the script works
+--------------------
+
+- Fill cells are taken out, and every other cell is locked and held before anything is added.
+- Every input of the module is tapped at a net found from a port or from a register by its name, through a buffer of its own that starts beside the net's driver, so that the existing net gains one short branch. A net that would exceed the fanout limit of 8 gives the signal from another net of its buffer tree.
+- The bank's registered PRDATA bits 5:0 and PSLVERR reach the port buffers through the module, by moving the buffers' inputs.
+- Each new register hangs on the nearest leaf net of its own clock tree that has room under the fanout limit (core registers on the gated core_clk tree), or, where no leaf has room, on the deepest net that has. The APB tree's 32 leaves each drive 8 registers, so the APB registers hang one level up.
+- APB-domain cells join the APB bank's fence. Cells are placed at the mean of their neighbours and legalized into free sites.
+- The 30 APB registers join chain 15 and the 13 core registers a core chain, each as one stretch between two buffers beside the insertion point, with every synchronizer's first stage straight before its second stage.
+- All existing nets are held before repair, so repair buffers only new nets. Then incremental global and detailed routing, fill, a separate antenna round with every placed cell locked, the flow's report and GDS (variant ``gapcause``) and the extraction as sign-off makes it.
+
+Runs
+----
+
+A trial of the script's first half on the tree stage's database of the same build (not a flow run, no parasitics or routing) found three faults before any layout run: a held cell's pin cannot be moved (ODB-0370), so those pins are moved with the hold lifted for the edit alone; the clock trees' nets were taken deepest first, which put core registers on the trim's delay chains 800 µm away; and the core stretch went to a register near the first new one, so the last wire ran 1.4 mm to an existing, held pin.
+
+Layout run 1 (2a6a5f5 with the script as then written) stopped in ``repair_design``::
+
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_gap_cause.g_crossing\[0\].u_ack_sync.synced$_DFF_PN0_/Q'.
+
+Repair may not buffer a net whose loads are held, and the scan stretch ended on an existing register's scan input with a long wire. Every tap and both ends of each scan stretch now pass through buffers of their own.
+
+Layout run 2 routed with no violation and no moved cell, but sign-off and the own checks could not read its netlist::
+
+   ERROR: Cannot add cell `\u_gap_cause.scan_entry_apb' because a signal with the same name was already created
+
+Each buffer and the net that it drives had one name. Its clock report also found ten core_clk sinks at 2.119 ns (limit 2.4 ns) and a skew of 0.790 ns (limit 0.6 ns): the script counted a clock gate's input as a register's, and so hung core registers on the nets ahead of the gates. New nets are now named ``..._net``, and only nets that already clock registers count as leaves.
+
+Layout run 3 (4f889a2, ``make eco-layout``, eight threads, 03:25 to 04:07 UTC, 42 minutes):
+
+- 150 cells inserted (117 of the module and 33 tap buffers) and 4 scan buffers, 43 registers hung on the trees, 114 cells in the APB domain and 36 in the core domain.
+- Repair: 8 buffers on three new nets for fanout, no setup miss, no new hold miss. The three endpoints under the hold margin are release 1.0's (least 0.035 ns at an SRAM input) and are held.
+- ``every cell of release 1.0 in its place (82581 cells)``. The edits took the wires off 82 nets, and the detailed route ended with 0 violations. The antenna round found 6 nets, inserted 13 diodes and left 0.
+- The ECO's own timing view (both corners, the release's extraction on the old nets) read the same worst slacks before and after: setup +0.145 ns slow and +2.525 ns fast, hold +0.046 ns slow and +0.035 ns fast. The six setup endpoints within 0.1 ns of the worst (``u_synthesizer.dmt_fft_ready`` at +0.14 ns, three swap gates of lane 0 and two multiplier registers) are the same before and after, with the same slacks. The module's least slack in that view was +3.03 ns (recovery at ``request[2]``), setup +6.65 ns in core_clk and +8.07 ns in apb_clk, and +7.53 ns on the reset port's bound.
+
+Sign-off and own checks on layout run 3
+---------------------------------------
+
+``make signoff-eco`` started on layout run 3 at 04:10 UTC and was stopped by hand after 10 minutes, once its electrical and slack checks had failed, to leave the cores to release 1.0.1's DRC. Before it was stopped it had passed lock, design, size, structure (7 of 7), placement, parasitics, antenna, crossings (10 of 10), bench (18 of 18), corners, grid, coverage, and **frozen, 7 of 7** (ports, pins, pin order, outline, placement and clock tree kept). It failed::
+
+   FAIL  electrical   11 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_gap_cause.ack[1]$_DFF_PN0_/Q 436.8 fF (at most 300)
+         fail slew/func/slow_1p08V_125C: 20 pins over; worst u_gap_cause.g_crossing[1].u_ack_sync.first_stage$_DFF_PN0_/D 2.843 ns (at most 2.507)
+   FAIL  slack        39 of 42 items passed
+         fail hold/shift/fast_1p32V_m40C: -0.10058 ns (at least 0), apb_paddr[11] to u_gap_cause.own_response$_DFF_PN0_/D
+
+The crossing nets (request and acknowledge levels between the two domains) had no estimated wire when ``repair_design`` ran, since only release 1.0's nets had parasitics, so the resizer saw no miss on them. The hold miss is in shift mode, where the APB inputs count from the scan_clk mean that the APB registers trail; the script repaired func only. The own checks beside it, on the same layout and the patched RTL, passed 22 of 22 (scan shift through all 16 chains, chain 15 with 277 flip-flops and chain 10 with 730; core_clk 2.682 ns mean with no sink outside 2.4 to 3.0 ns; gated phase worst 4.068 ns; recovery and removal met in both modes at both corners).
+
+Two fixes followed: every net is estimated from placement before ``repair_design`` (the extracted parasitics are read again before timing repair), and a second session (``eco/gap_cause_shift.tcl``) repairs hold in shift mode on the first round's extraction, with release 1.0's cells locked and held and its nets held.
+
+Layout run 4 stopped in that shift round, on its own check: a cell of the first round had been moved by the legalizer to make room for a hold buffer, and the check counted every cell. The shift round now locks the first round's cells too, so that only its hold buffers are legalized.

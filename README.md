@@ -4,13 +4,21 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 ![Routed shiso_ec of release 1.0 (72055da, the layout of 0325b3e, runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
 
-The design is **signed off at 72055da, release 1.0**. `make signoff` ran once in a clean clone of that commit (its build folder holding a copy of the flow stages of 0325b3e's clone with their content stamps): `make eco` found every flow stage and ECO round up to date, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner, the kit's extra DRC decks included) ended **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks; not applicable: frozen, rebuilt, levels, faults, and record, which a recording run writes rather than compares), and the own checks beside it (`make signoff-own`) passed, 22 of 22 (runs/22_release_1_0.rst). 72055da has the RTL of 32bb38e and the flow, constraints, sign-off configuration and ECO of 0325b3e, whose release run (`signoff run --release`) ended SIGNOFF PASS on the same layout (runs/21_two_pass_trim.rst); it adds only the own Icarus benches' log judge and documents. With that record committed (043f6dc, documents only), `signoff run signoff/shiso_ec.toml --release` in a clean clone of 043f6dc on the same layout ended **SIGNOFF PASS** (30 passed; not applicable: frozen, rebuilt, levels, faults; `record` 21 of 21 figures within 2% of the release's record; sign-off leaves the kit's extra DRC decks out of a release of over 10,000 cells, 590 rules). CI (`.ci/run`) on a clean clone of 72055da with an empty HOME passed, 9 of 9, in 17.2 minutes. Commits after 72055da change only documents and `runs/` (the record, the records of these runs, and a probe that runs outside the bench).
+## Releases
 
-The RTL is frozen at commit 32bb38e (every file in `rtl/` is unchanged since). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
+| Release | Commit | What it is | Verdict | Record |
+|---|---|---|---|---|
+| 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
+| 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
+| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | STATUS_11 | runs/24_gap_cause_eco.rst |
+
+**Release 1.0.1 is the signed-off design.** It is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
+
+The RTL of releases 1.0 and 1.0.1 is frozen at commit 32bb38e (every file in `rtl/` is unchanged since; release 1.1 changes a copy through `eco/`). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
 ## Targets and measured results
 
-Every figure comes from that `make signoff` of 72055da (RTL of 32bb38e): sign-off's recording run and the own checks beside it, on the layout that `make eco` of b2f1bc5 built and that the clone's own `make eco` found up to date (runs/22_release_1_0.rst).
+These are release 1.0.1's results, which are release 1.0's. Every figure comes from `make signoff` of 72055da (runs/22_release_1_0.rst, RTL of 32bb38e), sign-off's recording run and the own checks beside it. `make signoff` of 2567c7d (release 1.0.1, runs/23_release_1_0_1.rst) rebuilt the same layout from an empty build folder and gave the same figures: sign-off's record equal to the committed one, and the own checks' clock, gated-phase and reset figures unchanged. Release 1.1's figures are under Release 1.1 below.
 
 | Target | Required | Measured | Where it comes from |
 |---|---|---|---|
@@ -52,7 +60,8 @@ Every figure comes from that `make signoff` of 72055da (RTL of 32bb38e): sign-of
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (corner parasitics, fixed pins, macros and the APB fence, grid, scan, clock roots, gate splitting and clock tree, the routed latency trim), the ECO rounds and their extraction, and the hand-off views target |
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2 and broadcast checks, hand-off views and their checks, pin positions, layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | release 1.1: the patches of RTL, model, bench and SDC comments on a copy of release 1.0, the layout ECO scripts and their make targets |
+| `signoff/` | sign-off configurations (release 1.0: `shiso_ec.toml`; release 1.1: `shiso_ec_eco.toml`, and `shiso_ec_eco_mutants.toml` for mutants in the new logic alone) and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
 | `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by `make signoff` of 72055da, runs/22) |
 
@@ -76,6 +85,10 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make pin-orders`, `make check-pin-order` | write, or hold a layout (`PIN_ORDER_ODB`) to, the neighbours' pin orders in `constraints/pins_north.txt` and `constraints/pins_south.txt` |
 | `make views`, `make views-fault` | the hand-off views in `build/views/` (doc/integration.rst), with the abstract check and the SDC read-back in plain OpenSTA, and their fault cases |
 | `make pin-positions` | writes `flow/pin_positions.tcl`, the handed-over pin positions, from a layout (`PIN_ODB`); run once at the outline freeze |
+| `make eco-source`, `make eco-bench`, `make eco-mutants` | release 1.1's patched copy in `build/eco/src`; sign-off's bench on it; sign-off's mutants drawn in the new logic alone |
+| `make gap-cause-module`, `make eco-reference` | the module `gap_cause` synthesized alone for the layout ECO; the whole patched RTL synthesized as the equivalence reference |
+| `make eco-layout` | release 1.0's final layout (`make eco`, found up to date by its stamps) with the module inserted, repaired, routed, shift-hold repaired, antenna-repaired and extracted (variant `gapcause`) |
+| `make signoff-eco`, `make views-eco` | `signoff run signoff/shiso_ec_eco.toml --record` beside the own checks on the ECO's layout and patched RTL; release 1.1's hand-off views in `build/views_eco/` |
 | `make layout-picture` | `doc/layout.png` and `doc/clock_tree.png` from the signed-off database |
 
 Each own check has a `-fault` target that must fail on a planted bad input, and `make signoff` runs them too.
