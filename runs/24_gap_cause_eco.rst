@@ -54,3 +54,10 @@ The crossing nets (request and acknowledge levels between the two domains) had n
 Two fixes followed: every net is estimated from placement before ``repair_design`` (the extracted parasitics are read again before timing repair), and a second session (``eco/gap_cause_shift.tcl``) repairs hold in shift mode on the first round's extraction, with release 1.0's cells locked and held and its nets held.
 
 Layout run 4 stopped in that shift round, on its own check: a cell of the first round had been moved by the legalizer to make room for a hold buffer, and the check counted every cell. The shift round now locks the first round's cells too, so that only its hold buffers are legalized.
+
+Layout run 5 (1f58af8, ``make eco-layout``, eight threads, 04:41 to 05:27 UTC, 46 minutes):
+
+- The same 150 cells and 4 scan buffers as run 3, the same 43 registers on the trees and the same insertion points (chain 15 before ``u_apb_bank.hold_write``, chain 10 before ``u_update_engine.error_round_q[13]``).
+- First round: on the placement estimate the resizer found 6 slew, 3 fanout and 1 capacitance misses on new nets, resized 5 new cells and inserted 14 buffers in 9 nets. No setup miss and no new hold miss. ``every cell of release 1.0 in its place (82581 cells)``; 82 nets lost their wires, and the detailed route ended with 0 violations. The six setup endpoints within 0.1 ns of the worst and their slacks were the same before and after, led by ``u_synthesizer.dmt_fft_ready`` at +0.14 ns.
+- Shift round, on the first round's extraction: hold read -0.023 ns slow and -0.100 ns fast before, 7 hold buffers went in, and +0.104 ns slow and +0.044 ns fast after (the round's own view). Its detailed route ended with 0 violations.
+- Antenna round: 6 nets, 9 diodes, 0 left.
