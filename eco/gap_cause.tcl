@@ -99,9 +99,10 @@ puts "gap-cause: [llength $existing_nets] nets of release 1.0 held"
 # Only new cells and nets are free. The new nets are mended for slew, capacitance and fanout, then the
 # new paths for setup and hold at both corners. The new nets have no extracted wires, so every net is
 # estimated from placement first; without that the resizer saw no wire on the crossing nets, which then
-# routed to 437 fF against 300.
+# routed to 437 fF against 300. The margins leave room for the routed wire and the antenna round's diodes,
+# which took one FRAMING request net from under the estimate to 348 fF with a margin of 10%.
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 read_spef -corner slow $::env(GAP_SPEF).slow.spef
 read_spef -corner fast $::env(GAP_SPEF).fast.spef
 repair_timing -setup -setup_margin $::env(GAP_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
