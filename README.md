@@ -10,7 +10,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 |---|---|---|---|---|
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
-| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | STATUS_11 | runs/24_gap_cause_eco.rst |
+| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | **not signed off**: the layout ECO is built and its sign-off runs without DRC pass but for one capacitance miss; no `make signoff-eco` from a clean checkout yet (see Release 1.1 below) | runs/24_gap_cause_eco.rst |
 
 **Release 1.0.1 is the signed-off design.** It is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -48,6 +48,24 @@ These are release 1.0.1's results, which are release 1.0's. Every figure comes f
 | Utilization and outline | 52% at the floorplan, about 5:1, die 2.99 to 3.05 mm² | 51.98% at the floorplan, 60.80% final; core 3,814.1 × 763.6 µm (5.00:1), die 3,837.24 × 786.24 µm (3.017 mm²), every pin at its handed-over position | `make check-outline`, `make check-pin-order`; sign-off's goals |
 | TopMetal2 | none | 0 shapes | `make tm2-spacing` |
 | Cells | about 32,000 (estimate); 64,000 planned in the limits | 118,040 cells after synthesis, of which 58,329 are ABC's buffers that the floorplan stage removes, leaving 59,711 (about twice the estimate, runs/lanes.rst; the floorplan log of the release's build); 10,640 registers; cell area 1.435 mm² in the final layout | sign-off's size and figures |
+
+## Release 1.1
+
+Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), which records why a gap happened: a lost afe_clk, an overflow of a running stream, a framing error, a software stop, a core reset and an AFE reset. It is built as a functional ECO on release 1.0's routed layout, which stays as it is: `make signoff` still rebuilds and signs off release 1.0.1. The RTL, model, bench and SDC changes are patches in `eco/`, applied to a copy; the module `gap_cause` (117 cells alone) is inserted into release 1.0's final database by `eco/gap_cause.tcl`, and `signoff/shiso_ec_eco.toml` holds the ECO to release 1.0's layout (`[frozen]`) with the goals of no cell moved or removed and at most 234 added. The runs are in runs/24_gap_cause_eco.rst, failed ones included.
+
+**Release 1.1 is not signed off.** Where it stands, from sign-off's run of `signoff/shiso_ec_eco.toml` without DRC on layout run 5 (1f58af8's ECO scripts) and the own checks beside it:
+
+| Target | Required | Measured | Where it comes from |
+|---|---|---|---|
+| Release 1.0's layout kept | ports, pins, pin order, outline, placement and clock trees unchanged but for the new sinks | frozen 7 of 7, 43 new clock sinks (the new registers) | sign-off's frozen |
+| Bench on the patched RTL | pass | 18 of 18, twelve runs (`test=gap_cause` added) | sign-off's bench; `make eco-bench` in CI |
+| Setup and hold | ≥ 0 in both modes | slack 42 of 42 passed | sign-off's slack |
+| Clock-domain crossings | every new crossing constrained and listed | crossings 10 of 10 | sign-off's crossings |
+| Slew, capacitance, fanout | within limits | **missed**: `u_gap_cause.request[2]` drives 347.8 fF against 300 (slow) | sign-off's electrical |
+| Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
+| CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2 with an empty HOME | `.ci/run` |
+
+Layout run 6 (f887ed5, repair margins of 30%) was started for the capacitance miss. DRC, LVS, equivalence, gatesim and the release run of 1.1 have not passed on a finished ECO layout in this project yet, and `make signoff-eco` has not run from a clean checkout.
 
 ## Layout of the repository
 
@@ -99,7 +117,8 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-Nothing is open in sign-off: `signoff/pending` has no row.
+Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: its ECO layout has one capacitance miss on layout run 5, and it has no `make signoff-eco` from a clean checkout, so no DRC, LVS, equivalence or gatesim verdict on a finished ECO layout and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
+
 
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
 - The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
