@@ -150,8 +150,21 @@ proc ::gap_register_net {pattern} {
     if {[string match $pattern [$inst getName]] && [::gap_is_flop $inst]} { lappend found $inst }
   }
   if {[llength $found] != 1} { error "gap-cause: [llength $found] registers match $pattern" }
-  set net [[[lindex $found 0] findITerm Q] getNet]
-  if {$net eq "NULL"} { error "gap-cause: [[lindex $found 0] getName] drives no net" }
+  set flop [lindex $found 0]
+  set net [[$flop findITerm Q] getNet]
+  if {$net eq "NULL"} { error "gap-cause: [$flop getName] drives no net" }
+  # A register that resets to 1 is built as a flip-flop that resets to 0 and holds the inverted value, so
+  # its signal is the output of the inverter behind it. Tapping its Q (gap_active) inverted OVERFLOW and
+  # FRAMING on layout run 5, which sign-off's equivalence check and the netlist workload found.
+  if {[regexp {\$_S?DFFE?_[PN][PN]1} [$flop getName]]} {
+    set inverted ""
+    foreach iterm [::gap_input_loads $net] {
+      if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} { set inverted [[[$iterm getInst] findITerm Y] getNet] }
+    }
+    if {$inverted eq ""} { error "gap-cause: [$flop getName] holds its value inverted and no inverter follows it" }
+    puts "gap-cause: [$flop getName] holds its value inverted, tapped after [[[::gap_driver $inverted] getInst] getName]"
+    set net $inverted
+  }
   return $net
 }
 
