@@ -61,3 +61,13 @@ Layout run 5 (1f58af8, ``make eco-layout``, eight threads, 04:41 to 05:27 UTC, 4
 - First round: on the placement estimate the resizer found 6 slew, 3 fanout and 1 capacitance misses on new nets, resized 5 new cells and inserted 14 buffers in 9 nets. No setup miss and no new hold miss. ``every cell of release 1.0 in its place (82581 cells)``; 82 nets lost their wires, and the detailed route ended with 0 violations. The six setup endpoints within 0.1 ns of the worst and their slacks were the same before and after, led by ``u_synthesizer.dmt_fft_ready`` at +0.14 ns.
 - Shift round, on the first round's extraction: hold read -0.023 ns slow and -0.100 ns fast before, 7 hold buffers went in, and +0.104 ns slow and +0.044 ns fast after (the round's own view). Its detailed route ended with 0 violations.
 - Antenna round: 6 nets, 9 diodes, 0 left.
+
+Sign-off without DRC on layout run 5 (``signoff run signoff/shiso_ec_eco.toml -j 10 --only`` every check but drc and record, from 05:29 UTC) passed lock, design, size, structure, antenna, crossings (10 of 10), placement, parasitics, slack (42 of 42), corners, grid, frozen (7 of 7; ``frozen.except allows 43 changes``, the new registers on the clock trees), bench (18 of 18), constrained, clocks (16 of 16), exceptions, sdc, coverage and routing (6 of 6). The own checks beside it passed 22 of 22. It failed::
+
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_gap_cause.request[2]$_DFF_PN0_/Q 347.8 fF (at most 300)
+   FAIL  equiv        5 of 6 items passed
+         fail registers: 4 of 10684 registers' next states differ from the synthesised netlist: u_gap_cause.pending[1], u_gap_cause.pending[2], u_gap_cause.request[1], u_gap_cause.request[2]
+   ERROR power        the workload test=workload fails on the final netlist: ... GAP_CAUSE after a core stop: read 0x0000000a (OVERFLOW STOPPED), expected STOPPED
+
+``gap_active`` resets to 1, so synthesis built its register as one that resets to 0 and holds the inverted value, with an inverter behind it (``u_afe_bridge.gap_active$_DFF_PN1_``). The script tapped the register's Q, so OVERFLOW and FRAMING were recorded when the stream was not running instead of when it was. The tap of a register that resets to 1 is now the output of the inverter behind it (412e15c). The capacitance miss came after the placement estimate, through routing and the antenna round's diodes, and the new nets are now repaired with margins of 30% (f887ed5). Layout run 7 with both fixes was started at 05:45 UTC.

@@ -10,7 +10,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 |---|---|---|---|---|
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
-| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | **not signed off**: the layout ECO is built and its sign-off runs without DRC pass but for one capacitance miss; no `make signoff-eco` from a clean checkout yet (see Release 1.1 below) | runs/24_gap_cause_eco.rst |
+| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | **not signed off**: on the latest finished ECO layout, sign-off without DRC found an inverted tap (equivalence, 4 registers) and one capacitance miss, both fixed in the scripts and not yet run to the end; no `make signoff-eco` from a clean checkout yet (see Release 1.1 below) | runs/24_gap_cause_eco.rst |
 
 **Release 1.0.1 is the signed-off design.** It is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -62,10 +62,11 @@ Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), 
 | Setup and hold | ≥ 0 in both modes | slack 42 of 42 passed | sign-off's slack |
 | Clock-domain crossings | every new crossing constrained and listed | crossings 10 of 10 | sign-off's crossings |
 | Slew, capacitance, fanout | within limits | **missed**: `u_gap_cause.request[2]` drives 347.8 fF against 300 (slow) | sign-off's electrical |
+| Equivalence with the resynthesized patched RTL | pass | **failed**: 4 of 10,684 registers differ (`request` and `pending` of OVERFLOW and FRAMING), since the script tapped `gap_active`'s flip-flop, which holds the inverted value; the workload on the final netlist read OVERFLOW after a stop (power and ir could not run) | sign-off's equiv, power |
 | Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
 | CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2 with an empty HOME | `.ci/run` |
 
-Layout run 6 (f887ed5, repair margins of 30%) was started for the capacitance miss. DRC, LVS, equivalence, gatesim and the release run of 1.1 have not passed on a finished ECO layout in this project yet, and `make signoff-eco` has not run from a clean checkout.
+Both misses have fixes in the ECO scripts (repair margins of 30% in f887ed5; the tap after the inverter in 412e15c), and layout run 7 with both was started. DRC, LVS, equivalence, gatesim and the release run of 1.1 have not passed on a finished ECO layout in this project yet, and `make signoff-eco` has not run from a clean checkout.
 
 ## Layout of the repository
 
@@ -117,7 +118,7 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: its ECO layout has one capacitance miss on layout run 5, and it has no `make signoff-eco` from a clean checkout, so no DRC, LVS, equivalence or gatesim verdict on a finished ECO layout and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
+Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: layout run 5 failed equivalence (an inverted tap) and has one capacitance miss, both fixed in the scripts but not yet run to the end, and it has no `make signoff-eco` from a clean checkout, so no DRC, LVS, equivalence or gatesim verdict on a finished ECO layout and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
 
 
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
