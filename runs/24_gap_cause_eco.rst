@@ -70,4 +70,6 @@ Sign-off without DRC on layout run 5 (``signoff run signoff/shiso_ec_eco.toml -j
          fail registers: 4 of 10684 registers' next states differ from the synthesised netlist: u_gap_cause.pending[1], u_gap_cause.pending[2], u_gap_cause.request[1], u_gap_cause.request[2]
    ERROR power        the workload test=workload fails on the final netlist: ... GAP_CAUSE after a core stop: read 0x0000000a (OVERFLOW STOPPED), expected STOPPED
 
+The run went on to pass lvs (13 of 13) and macros (19 of 19), and failed rtl (the same cone: 4 of 10,681 registers differ from the RTL) and gatesim (20 of 24: every run on the resynthesized reference passed, and ``test=workload``, ``test=apb_reset`` and ``test=overflow`` failed on the final netlist from every start, for example ``GAP_CAUSE after a missing afe_tx_first: read 0x00000000 (none), expected FRAMING``).
+
 ``gap_active`` resets to 1, so synthesis built its register as one that resets to 0 and holds the inverted value, with an inverter behind it (``u_afe_bridge.gap_active$_DFF_PN1_``). The script tapped the register's Q, so OVERFLOW and FRAMING were recorded when the stream was not running instead of when it was. The tap of a register that resets to 1 is now the output of the inverter behind it (412e15c). The capacitance miss came after the placement estimate, through routing and the antenna round's diodes, and the new nets are now repaired with margins of 30% (f887ed5). Layout run 7 with both fixes was started at 05:45 UTC.

@@ -62,7 +62,8 @@ Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), 
 | Setup and hold | ≥ 0 in both modes | slack 42 of 42 passed | sign-off's slack |
 | Clock-domain crossings | every new crossing constrained and listed | crossings 10 of 10 | sign-off's crossings |
 | Slew, capacitance, fanout | within limits | **missed**: `u_gap_cause.request[2]` drives 347.8 fF against 300 (slow) | sign-off's electrical |
-| Equivalence with the resynthesized patched RTL | pass | **failed**: 4 of 10,684 registers differ (`request` and `pending` of OVERFLOW and FRAMING), since the script tapped `gap_active`'s flip-flop, which holds the inverted value; the workload on the final netlist read OVERFLOW after a stop (power and ir could not run) | sign-off's equiv, power |
+| Equivalence with the resynthesized patched RTL | pass | **failed**: 4 of 10,684 registers differ (`request` and `pending` of OVERFLOW and FRAMING), since the script tapped `gap_active`'s flip-flop, which holds the inverted value; the RTL comparison and three bench runs on the final netlist (gatesim 20 of 24) fail the same way (power and ir could not run) | sign-off's equiv, rtl, gatesim, power |
+| LVS | clean | 13 of 13 | sign-off's lvs |
 | Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
 | CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2 with an empty HOME | `.ci/run` |
 
