@@ -65,7 +65,7 @@ Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), 
 | Equivalence with the resynthesized patched RTL | pass | **failed**: 4 of 10,684 registers differ (`request` and `pending` of OVERFLOW and FRAMING), since the script tapped `gap_active`'s flip-flop, which holds the inverted value; the RTL comparison and three bench runs on the final netlist (gatesim 20 of 24) fail the same way (power and ir could not run) | sign-off's equiv, rtl, gatesim, power |
 | LVS | clean | 13 of 13 | sign-off's lvs |
 | Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
-| CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2 with an empty HOME | `.ci/run` |
+| CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2, and in 24.3 minutes on one of 123eece, each with an empty HOME and other runs beside it | `.ci/run` |
 
 Both misses have fixes in the ECO scripts (repair margins of 30% in f887ed5; the tap after the inverter in 412e15c), and layout run 7 with both was started. DRC, LVS, equivalence, gatesim and the release run of 1.1 have not passed on a finished ECO layout in this project yet, and `make signoff-eco` has not run from a clean checkout.
 
