@@ -73,3 +73,7 @@ Sign-off without DRC on layout run 5 (``signoff run signoff/shiso_ec_eco.toml -j
 The run went on to pass lvs (13 of 13) and macros (19 of 19), and failed rtl (the same cone: 4 of 10,681 registers differ from the RTL) and gatesim (20 of 24: every run on the resynthesized reference passed, and ``test=workload``, ``test=apb_reset`` and ``test=overflow`` failed on the final netlist from every start, for example ``GAP_CAUSE after a missing afe_tx_first: read 0x00000000 (none), expected FRAMING``).
 
 ``gap_active`` resets to 1, so synthesis built its register as one that resets to 0 and holds the inverted value, with an inverter behind it (``u_afe_bridge.gap_active$_DFF_PN1_``). The script tapped the register's Q, so OVERFLOW and FRAMING were recorded when the stream was not running instead of when it was. The tap of a register that resets to 1 is now the output of the inverter behind it (412e15c). The capacitance miss came after the placement estimate, through routing and the antenna round's diodes, and the new nets are now repaired with margins of 30% (f887ed5). Layout run 7 with both fixes was started at 05:45 UTC.
+
+Layout run 7 (412e15c, ``make eco-layout`` in a clean clone whose build folder held a copy of release 1.0's ``build/flow`` with its stamps, 05:45 to 06:39 UTC): ``u_afe_bridge.gap_active$_DFF_PN1_ holds its value inverted, tapped after _165728_``. The resizer inserted 13 buffers in 8 nets at the 30% margins, the shift round 7 hold buffers (hold after it +0.104 ns slow and +0.043 ns fast in its own view), and the antenna round 7 diodes on 4 nets. Every cell of release 1.0 stayed in its place and both detailed routes ended with 0 violations.
+
+Sign-off without DRC on layout run 7 (``--only`` every check but bench, coverage, mutants, drc and record, which do not read the layout or were run on run 5, from 06:41 UTC; size, equiv and gatesim ran again from 06:49 after ``make eco-reference``, which the clone had not built) passed so far: **equiv 6 of 6, rtl 6 of 6, electrical 19 of 19, slack 42 of 42, frozen 7 of 7**, size, structure, crossings (10 of 10), placement, antenna, grid, parasitics, corners, macros, constrained, clocks (16 of 16), exceptions, sdc and routing (6 of 6). The own checks beside it (``make signoff-eco-own``) passed 22 of 22: scan shift through all 16 chains (chain 15 with 277 flip-flops, chain 10 with 730), core_clk 2.497 to 2.909 ns with mean 2.682 ns and skew 0.413 ns slow, 0.191 ns fast, gated phase worst 4.068 ns, recovery and removal met in both modes at both corners.

@@ -10,7 +10,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 |---|---|---|---|---|
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
-| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | **not signed off**: on the latest finished ECO layout, sign-off without DRC found an inverted tap (equivalence, 4 registers) and one capacitance miss, both fixed in the scripts and not yet run to the end; no `make signoff-eco` from a clean checkout yet (see Release 1.1 below) | runs/24_gap_cause_eco.rst |
+| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | **not signed off**: the ECO layout of run 7 passes sign-off without DRC in every check ended so far (equiv, rtl, frozen, slack, electrical) and the own checks; no DRC on it and no `make signoff-eco` from a clean checkout yet (see Release 1.1 below) | runs/24_gap_cause_eco.rst |
 
 **Release 1.0.1 is the signed-off design.** It is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -53,21 +53,23 @@ These are release 1.0.1's results, which are release 1.0's. Every figure comes f
 
 Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), which records why a gap happened: a lost afe_clk, an overflow of a running stream, a framing error, a software stop, a core reset and an AFE reset. It is built as a functional ECO on release 1.0's routed layout, which stays as it is: `make signoff` still rebuilds and signs off release 1.0.1. The RTL, model, bench and SDC changes are patches in `eco/`, applied to a copy; the module `gap_cause` (117 cells alone) is inserted into release 1.0's final database by `eco/gap_cause.tcl`, and `signoff/shiso_ec_eco.toml` holds the ECO to release 1.0's layout (`[frozen]`) with the goals of no cell moved or removed and at most 234 added. The runs are in runs/24_gap_cause_eco.rst, failed ones included.
 
-**Release 1.1 is not signed off.** Where it stands, from sign-off's run of `signoff/shiso_ec_eco.toml` without DRC on layout run 5 (1f58af8's ECO scripts) and the own checks beside it:
+**Release 1.1 is not signed off.** The latest ECO layout, run 7 (412e15c's scripts, runs/24_gap_cause_eco.rst), passed sign-off's run of `signoff/shiso_ec_eco.toml` without DRC in every check that had ended at this writing, and the own checks beside it; the earlier run 5 failed equivalence through an inverted tap and one capacitance miss, both fixed.
 
-| Target | Required | Measured | Where it comes from |
+| Target | Required | Measured on layout run 7 | Where it comes from |
 |---|---|---|---|
-| Release 1.0's layout kept | ports, pins, pin order, outline, placement and clock trees unchanged but for the new sinks | frozen 7 of 7, 43 new clock sinks (the new registers) | sign-off's frozen |
-| Bench on the patched RTL | pass | 18 of 18, twelve runs (`test=gap_cause` added) | sign-off's bench; `make eco-bench` in CI |
+| Release 1.0's layout kept | ports, pins, pin order, outline, placement and clock trees unchanged but for the new sinks | frozen 7 of 7, 43 new clock sinks (the new registers); every cell of release 1.0 in its place | sign-off's frozen; the ECO script's own check |
+| Equivalence | final netlist against the resynthesized patched RTL, and against the RTL | equiv 6 of 6, rtl 6 of 6 | sign-off's equiv and rtl |
 | Setup and hold | ≥ 0 in both modes | slack 42 of 42 passed | sign-off's slack |
+| Slew, capacitance, fanout | within limits | electrical 19 of 19 | sign-off's electrical |
 | Clock-domain crossings | every new crossing constrained and listed | crossings 10 of 10 | sign-off's crossings |
-| Slew, capacitance, fanout | within limits | **missed**: `u_gap_cause.request[2]` drives 347.8 fF against 300 (slow) | sign-off's electrical |
-| Equivalence with the resynthesized patched RTL | pass | **failed**: 4 of 10,684 registers differ (`request` and `pending` of OVERFLOW and FRAMING), since the script tapped `gap_active`'s flip-flop, which holds the inverted value; the RTL comparison and three bench runs on the final netlist (gatesim 20 of 24) fail the same way (power and ir could not run) | sign-off's equiv, rtl, gatesim, power |
-| LVS | clean | 13 of 13 | sign-off's lvs |
+| Clock trees | core_clk 2.4 to 3.0 ns, skew ≤ 0.6 ns | 2.497 to 2.909 ns, mean 2.682 ns, skew 0.413 ns slow and 0.191 ns fast; sign-off's clocks 16 of 16 | `make clock-report` on the ECO layout |
+| Scan | every register on a chain of its own domain, shifted through | 16 chains shift a pattern through; the 30 APB registers on chain 15 (277), the 13 core registers on chain 10 (730) | `make scan-shift` on the ECO layout |
+| Bench on the patched RTL | pass | 18 of 18, twelve runs (`test=gap_cause` added; run on layout run 5's sources, which run 7 shares) | sign-off's bench; `make eco-bench` in CI |
+| Own checks | pass | 22 of 22 (clock report, gated phase, reset timing, scan shift, outline, TopMetal2, pin orders, broadcast, stop-restart on the ECO's final netlist, four-state, and their fault cases) | `make signoff-eco-own` |
 | Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
 | CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2, and in 24.3 minutes on one of 123eece, each with an empty HOME and other runs beside it | `.ci/run` |
 
-Both misses have fixes in the ECO scripts (repair margins of 30% in f887ed5; the tap after the inverter in 412e15c), and layout run 7 with both was started. DRC, LVS, equivalence, gatesim and the release run of 1.1 have not passed on a finished ECO layout in this project yet, and `make signoff-eco` has not run from a clean checkout.
+Not yet run on the ECO layout: DRC with the kit's extra decks, and `make signoff-eco` as one run from a clean checkout, so there is no SIGNOFF PASS and no release run of 1.1; gatesim, lvs, power and ir of run 7 had not ended at this writing.
 
 ## Layout of the repository
 
@@ -119,7 +121,7 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: layout run 5 failed equivalence (an inverted tap) and has one capacitance miss, both fixed in the scripts but not yet run to the end, and it has no `make signoff-eco` from a clean checkout, so no DRC, LVS, equivalence or gatesim verdict on a finished ECO layout and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
+Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: its ECO layout (run 7) has no DRC run yet and no `make signoff-eco` from a clean checkout, and it has no `make signoff-eco` from a clean checkout, so no DRC, LVS, equivalence or gatesim verdict on a finished ECO layout and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
 
 
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
