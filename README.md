@@ -121,7 +121,7 @@ The block hands integration the views from `make views` on the ECO's layout (doc
 
 ## Open items
 
-Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: its ECO layout (run 7) has no DRC run yet and no `make signoff-eco` from a clean checkout, and it has no `make signoff-eco` from a clean checkout, so no DRC, LVS, equivalence or gatesim verdict on a finished ECO layout and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
+Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: its ECO layout (run 7) has no DRC run with the kit's extra decks yet and no `make signoff-eco` from a clean checkout, so no SIGNOFF PASS and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
 
 
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
