@@ -77,3 +77,22 @@ The run went on to pass lvs (13 of 13) and macros (19 of 19), and failed rtl (th
 Layout run 7 (412e15c, ``make eco-layout`` in a clean clone whose build folder held a copy of release 1.0's ``build/flow`` with its stamps, 05:45 to 06:39 UTC): ``u_afe_bridge.gap_active$_DFF_PN1_ holds its value inverted, tapped after _165728_``. The resizer inserted 13 buffers in 8 nets at the 30% margins, the shift round 7 hold buffers (hold after it +0.104 ns slow and +0.043 ns fast in its own view), and the antenna round 7 diodes on 4 nets. Every cell of release 1.0 stayed in its place and both detailed routes ended with 0 violations.
 
 Sign-off without DRC on layout run 7 (``--only`` every check but bench, coverage, mutants, drc and record, which do not read the layout or were run on run 5, from 06:41 UTC; size, equiv and gatesim ran again from 06:49 after ``make eco-reference``, which the clone had not built) passed so far: **equiv 6 of 6, rtl 6 of 6, electrical 19 of 19, slack 42 of 42, frozen 7 of 7**, size, structure, crossings (10 of 10), placement, antenna, grid, parasitics, corners, macros, constrained, clocks (16 of 16), exceptions, sdc and routing (6 of 6). The own checks beside it (``make signoff-eco-own``) passed 22 of 22: scan shift through all 16 chains (chain 15 with 277 flip-flops, chain 10 with 730), core_clk 2.497 to 2.909 ns with mean 2.682 ns and skew 0.413 ns slow, 0.191 ns fast, gated phase worst 4.068 ns, recovery and removal met in both modes at both corners.
+
+The rest of that run: lvs 13 of 13, power 6 of 6 (48.76 mW on the workload, against 48.44 mW), ir 2 of 2, and the goals of the ECO met (``cells_moved 0 (at most 0)``, ``cells_removed 0``, ``cells_added 174 (at most 234)``; 0 cells resized, 580 nets rerouted). The other goals had no bench figure in this partial run. Its slack figures against release 1.0.1's ``make signoff``:
+
+===============  =============  ==============
+Item             Release 1.0.1  ECO, run 7
+===============  =============  ==============
+func setup slow  +0.1486 ns     +0.1483 ns
+func setup typ   +1.6840 ns     +1.6838 ns
+func setup fast  +2.5278 ns     +2.5275 ns
+func hold slow   +0.0459 ns     +0.0460 ns
+func hold typ    +0.0389 ns     +0.0390 ns
+func hold fast   +0.0347 ns     +0.0348 ns
+shift setup slow +14.363 ns     +14.020 ns
+shift hold slow  +0.1037 ns     +0.1038 ns
+shift hold typ   +0.1146 ns     +0.1150 ns
+shift hold fast  +0.0547 ns     +0.0424 ns
+===============  =============  ==============
+
+The worst func setup path of release 1.0 (``dmt_fft_index[6]`` to ``u_synthesizer.dmt_fft_ready``) moved by 0.3 ps, and the other endpoints within 0.1 ns of it kept their slacks in the ECO's own view. The shift hold at the fast corner fell by 12 ps to +0.0424 ns. Not run on layout run 7: DRC, bench, coverage and mutants (the RTL and bench are those of run 5), and a recording run.

@@ -45,3 +45,5 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 24_gap_cause_eco_2,2a6a5f5,gapcause layout ECO (routed 0 violations; a cell and a net of one name broke the netlist; ten core_clk sinks early),,,,,,,
 24_gap_cause_eco_3,4f889a2,gapcause layout ECO (routed 0 violations; frozen 7 of 7; electrical: crossing nets 437 fF of 300; shift hold -0.101 ns fast; own checks 22 of 22),,,-0.101 (shift fast),,,,
 24_gap_cause_eco_4,working tree,gapcause layout ECO (stopped in the shift round on its own check: a first-round cell moved),,,,,,,
+24_gap_cause_eco_5,1f58af8,gapcause layout ECO (sign-off without DRC: equiv and rtl fail on an inverted tap; 1 capacitance miss 347.8 fF; frozen 7 of 7; slack 42 of 42; lvs 13 of 13; own checks 22 of 22),,,,0,,,
+24_gap_cause_eco_7,412e15c,gapcause layout ECO (sign-off without DRC: equiv 6 of 6; rtl 6 of 6; electrical 19 of 19; frozen 7 of 7; 174 cells added; 0 moved; lvs 13 of 13; own checks 22 of 22),0.148,0,0.035 (func fast),0,,1438800,

@@ -59,7 +59,9 @@ Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), 
 |---|---|---|---|
 | Release 1.0's layout kept | ports, pins, pin order, outline, placement and clock trees unchanged but for the new sinks | frozen 7 of 7, 43 new clock sinks (the new registers); every cell of release 1.0 in its place | sign-off's frozen; the ECO script's own check |
 | Equivalence | final netlist against the resynthesized patched RTL, and against the RTL | equiv 6 of 6, rtl 6 of 6 | sign-off's equiv and rtl |
-| Setup and hold | ≥ 0 in both modes | slack 42 of 42 passed | sign-off's slack |
+| ECO goals | none moved, none removed, at most 234 added | 0 moved, 0 removed, 0 resized, 174 added; 580 nets rerouted | sign-off's frozen and goals |
+| Setup and hold | ≥ 0 in both modes, every corner | met, slack 42 of 42. Func setup +0.1483 ns slow (release 1.0.1: +0.1486), +1.6838 typical (+1.6840), +2.5275 fast (+2.5278); func hold +0.0460 slow (+0.0459), +0.0390 typical (+0.0389), +0.0348 fast (+0.0347); shift setup +14.020 slow (+14.363); shift hold +0.1038 slow (+0.1037), +0.1150 typical (+0.1146), +0.0424 fast (+0.0547) | sign-off's slack, against `make signoff` of 2567c7d |
+| Power, IR drop, LVS | ≤ 3% drop; clean | 48.76 mW on the workload (48.44 before); ir 2 of 2 (estimate, as for release 1.0); lvs 13 of 13 | sign-off's power, ir and lvs |
 | Slew, capacitance, fanout | within limits | electrical 19 of 19 | sign-off's electrical |
 | Clock-domain crossings | every new crossing constrained and listed | crossings 10 of 10 | sign-off's crossings |
 | Clock trees | core_clk 2.4 to 3.0 ns, skew ≤ 0.6 ns | 2.497 to 2.909 ns, mean 2.682 ns, skew 0.413 ns slow and 0.191 ns fast; sign-off's clocks 16 of 16 | `make clock-report` on the ECO layout |
@@ -69,7 +71,7 @@ Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), 
 | Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
 | CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2, and in 24.3 minutes on one of 123eece, each with an empty HOME and other runs beside it | `.ci/run` |
 
-Not yet run on the ECO layout: DRC with the kit's extra decks, and `make signoff-eco` as one run from a clean checkout, so there is no SIGNOFF PASS and no release run of 1.1; gatesim, lvs, power and ir of run 7 had not ended at this writing.
+Not yet run on the ECO layout: DRC with the kit's extra decks, and `make signoff-eco` as one run from a clean checkout, so there is no SIGNOFF PASS and no release run of 1.1. Gatesim of run 7 had not ended at this writing (on run 5 every reference run passed and the final netlist failed on the inverted tap).
 
 ## Layout of the repository
 
