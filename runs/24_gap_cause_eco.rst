@@ -95,4 +95,4 @@ shift hold typ   +0.1146 ns     +0.1150 ns
 shift hold fast  +0.0547 ns     +0.0424 ns
 ===============  =============  ==============
 
-The worst func setup path of release 1.0 (``dmt_fft_index[6]`` to ``u_synthesizer.dmt_fft_ready``) moved by 0.3 ps, and the other endpoints within 0.1 ns of it kept their slacks in the ECO's own view. The shift hold at the fast corner fell by 12 ps to +0.0424 ns. Not run on layout run 7: DRC, bench, coverage and mutants (the RTL and bench are those of run 5), and a recording run.
+The worst func setup path of release 1.0 (``dmt_fft_index[6]`` to ``u_synthesizer.dmt_fft_ready``) moved by 0.3 ps, and the other endpoints within 0.1 ns of it kept their slacks in the ECO's own view. The shift hold at the fast corner fell by 12 ps to +0.0424 ns. A second partial run after ``make eco-reference`` passed size, equiv (6 of 6) and gatesim (24 of 24: every run on the reference and on the ECO's final netlist, from random starts and all ones). Not run on layout run 7: DRC, bench, coverage and mutants (the RTL and bench are those of run 5), and a recording run.
