@@ -161,5 +161,17 @@ views-eco: eco-layout
 	  VIEW_GDS=$(GAP_RESULTS)/6_final.gds VIEW_SPEF_SLOW=$(GAP_RESULTS)/6_final_extracted.slow.spef \
 	  VIEW_SPEF_FAST=$(GAP_RESULTS)/6_final_extracted.fast.spef VIEW_SPEF_TYP=$(GAP_RESULTS)/6_final_extracted.typ.spef
 
+# LAYOUT PICTURE OF RELEASE 1.1
+# doc/layout_1_1.png: release 1.0's cells grey, the instances that the ECO added red. Committed with its
+# generator (eco/gap_cause_dump.tcl, eco/gap_cause_picture.py).
+.PHONY: layout-picture-eco
+layout-picture-eco: eco-layout
+	@mkdir -p build/layout_picture
+	START_ODB=$(ECO_RESULTS)/6_final.odb ECO_ODB=$(GAP_RESULTS)/6_final.odb DUMP_FILE=build/layout_picture/gapcause.txt \
+	  openroad -no_init -exit eco/gap_cause_dump.tcl > build/layout_picture/gapcause.log 2>&1 \
+	  || { tail -5 build/layout_picture/gapcause.log; exit 1; }
+	@grep '^gap_cause_dump:' build/layout_picture/gapcause.log
+	DUMP_FILE=build/layout_picture/gapcause.txt PICTURE=doc/layout_1_1.png $(PYTHON_EXE) eco/gap_cause_picture.py
+
 # LANDING CHECK
 CI_STEPS += eco-bench
