@@ -161,6 +161,30 @@ views-eco: eco-layout
 	  VIEW_GDS=$(GAP_RESULTS)/6_final.gds VIEW_SPEF_SLOW=$(GAP_RESULTS)/6_final_extracted.slow.spef \
 	  VIEW_SPEF_FAST=$(GAP_RESULTS)/6_final_extracted.fast.spef VIEW_SPEF_TYP=$(GAP_RESULTS)/6_final_extracted.typ.spef
 
+# NEW PATHS
+# The worst setup and hold slack of the paths that the ECO added, beside the worst of all paths, in each
+# mode at each corner, from the ECO's final layout and extraction (eco/new_paths.tcl). A report: sign-off's
+# slack judges every path.
+NEW_PATHS_DIR = build/eco/new_paths
+.PHONY: eco-new-paths
+eco-new-paths: eco-layout
+	@rm -rf $(NEW_PATHS_DIR) && mkdir -p $(NEW_PATHS_DIR)
+	@status=0; pids=""; \
+	for mode in func shift; do for corner in slow typ fast; do \
+	  MODE=$$mode CORNER=$$corner NEW_PATHS_SDC=$(ECO_SRC)/constraints/shiso_ec_$$mode.sdc START_ODB=$(ECO_RESULTS)/6_final.odb \
+	    ECO_ODB=$(GAP_RESULTS)/6_final.odb ECO_SPEF=$(GAP_RESULTS)/6_final_extracted.$$corner.spef \
+	    openroad -no_init -threads 1 -exit eco/new_paths.tcl > $(NEW_PATHS_DIR)/$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do for corner in slow typ fast; do \
+	  log=$(NEW_PATHS_DIR)/$${mode}_$$corner.log; \
+	  if [ $$(grep -c '^new_paths: \(setup\|hold\) \(all\|new\) ' $$log) -ne 4 ]; then \
+	    grep -i 'error\|signal' $$log | head -3; echo "eco-new-paths: $$log is incomplete"; status=1; fi; \
+	  grep '^new_paths: ' $$log; \
+	done; done; \
+	exit $$status
+
 # LAYOUT PICTURE OF RELEASE 1.1
 # doc/layout_1_1.png: release 1.0's cells grey, the instances that the ECO added red. Committed with its
 # generator (eco/gap_cause_dump.tcl, eco/gap_cause_picture.py).
