@@ -18,3 +18,22 @@ shiso_ec,setup_slack_ns,0.148598
 shiso_ec,synth_cells,118040
 shiso_ec,timed_endpoints,53183
 shiso_ec,wire_length_um,5.16614e+06
+shiso_ec_eco,bench_afe_restarts,22
+shiso_ec_eco,bench_core_restarts,24
+shiso_ec_eco,bench_sample_cycles,26.996
+shiso_ec_eco,bench_sample_latency,49
+shiso_ec_eco,bench_tone_latency,8
+shiso_ec_eco,bench_update_cycles,18780
+shiso_ec_eco,cell_area_um2,1.43876e+06
+shiso_ec_eco,core_area_um2,2.91228e+06
+shiso_ec_eco,die_area_um2,3.01699e+06
+shiso_ec_eco,excepted_endpoints,546
+shiso_ec_eco,exceptions,18
+shiso_ec_eco,hold_slack_ns,0.034757
+shiso_ec_eco,max_delays_ns,56.639
+shiso_ec_eco,period_ns,8.333
+shiso_ec_eco,power_mw,48.7602
+shiso_ec_eco,setup_slack_ns,0.148306
+shiso_ec_eco,synth_cells,118091
+shiso_ec_eco,timed_endpoints,53444
+shiso_ec_eco,wire_length_um,5.20905e+06
