@@ -96,3 +96,93 @@ shift hold fast  +0.0547 ns     +0.0424 ns
 ===============  =============  ==============
 
 The worst func setup path of release 1.0 (``dmt_fft_index[6]`` to ``u_synthesizer.dmt_fft_ready``) moved by 0.3 ps, and the other endpoints within 0.1 ns of it kept their slacks in the ECO's own view. The shift hold at the fast corner fell by 12 ps to +0.0424 ns. A second partial run after ``make eco-reference`` passed size, equiv (6 of 6) and gatesim (24 of 24: every run on the reference and on the ECO's final netlist, from random starts and all ones). Not run on layout run 7: DRC, bench, coverage and mutants (the RTL and bench are those of run 5), and a recording run.
+
+Sign-off of release 1.1: ``make signoff-eco``
+---------------------------------------------
+
+``make signoff-eco`` ran once in a clean clone of 5b20d18, from 07:34 to 10:39 UTC on 27 December. Its build folder was a copy of the folder that held layout run 7, with the content stamps: ``make`` found release 1.0's flow and ECO rounds, the module's synthesis, ``eco-layout`` (412e15c's scripts, which 5b20d18 keeps unchanged) and the reference up to date, and went straight to sign-off's recording run and the own checks beside it. The recording run (``build/signoff_eco_run.log``)::
+
+   PASS  frozen       7 of 7 items passed, 340 s
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  rtl          6 of 6 items passed, 1085 s
+   PASS  gatesim      24 of 24 items passed, 1176 s
+   PASS  slack        42 of 42 items passed, 173 s
+   PASS  drc          3 of 3 items passed, 11068 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, ... (the kit's)
+         note: density was not checked
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS shiso_ec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every other check passed too: lock, design (14 of 14), size, structure (7 of 7), antenna, placement, parasitics, electrical (19 of 19), corners (12 of 12), crossings (10 of 10), grid (7 of 7), bench (18 of 18), coverage (99.67% of lines, 1,494 of 1,499; 99.55% of branches, 667 of 670), exceptions, constrained (19 of 19), clocks (16 of 16), sdc (23 of 23), macros (19 of 19), routing (6 of 6), power (48.76 mW on the workload, typical), lvs (13 of 13), mutants (27 of 30, 90%; 19 of 20 in control logic, 95%; survivors 23, 29, 30 and control 93 of doc/testbench.rst) and ir (0.084% on VDD, 1.01 mV; an estimate, fed from every TopMetal1 pin shape). The goals: ``cells_moved 0 (at most 0)``, ``cells_removed 0 (at most 0)``, ``cells_added 174 (at most 234)``, and the bench and die figures of release 1.0 (26.996 cycles a sample, 18,780 update cycles, 24 core and 22 AFE restarts, tone latency 8, sample latency 49, die 3.017 mm²). Frozen: ports, pins, pin order, outline, placement and clock tree 0 changes each, ``frozen.except allows 43 changes`` (the new registers on the trees), 0 cells resized, 580 nets rerouted.
+
+DRC ran all 862 rules of the kit's decks, the extra decks included, with ``patience = 2``. The decks ran side by side:
+
+==============  ==============  ==========
+Deck            Ended (UTC)     Time
+==============  ==============  ==========
+extra0          10:38:25        10,363 s
+extra4          10:19:54        9,252 s
+extra2          08:05:49        1,207 s
+extra3          08:18:46        1,064 s
+extra1          08:01:01        919 s
+extra5          08:15:02        552 s
+front           08:27:23        516 s
+back            08:29:24        469 s
+wells           08:21:32        389 s
+==============  ==============  ==========
+
+The longest deck took 173 minutes (1.0.1: 155 minutes), under the 360 that ``patience = 2`` allows; the machine also ran a CI run, the hand-off views and the new-path report beside it. The recording run wrote the 19 figures of ``shiso_ec_eco`` into ``runs/signoff.csv`` beside release 1.0's, which it left as they were; among them setup slack +0.148306 ns, hold slack +0.034757 ns, 48.7602 mW, 118,091 synthesized cells of the reference and 53,444 timed endpoints.
+
+The own checks beside it (``build/signoff_eco_own.log``) passed 22 of 22 on the ECO's layout and the patched RTL: the ECO's SDC copies differ from release 1.0's in comments alone; scan shift through all 16 chains of the final layout (chain 10 with 730 flip-flops, chain 15 with 277); the four-state check and the stop-restart bench on the RTL (24 restarts, shortest phases 50.0%) and on the ECO's final netlist (24 restarts, 50.0%); core_clk 2.497 to 2.909 ns, mean 2.682 ns, over 10,064 sinks, skew 0.413 ns slow and 0.191 ns fast; afe_clk skew 0.032 and 0.034 ns; gated phase worst high 4.116 ns and low 4.068 ns slow, 4.153 and 4.130 ns fast, over 10,624 pins; recovery and removal met at all 4,458 reset endpoints in both modes at both corners; utilization 51.98% at the floorplan and 60.94% final; no TopMetal2; both pin orders held; the broadcast's worst setup slack +0.499 ns. Each fault case failed, as it must.
+
+Release 1.1 is 3fe6421: 5b20d18 with the recorded ``runs/signoff.csv`` and nothing else, so its tree is the one that ``make signoff-eco`` signed off, with that run's record.
+
+Margins before and after the ECO
+--------------------------------
+
+Worst slack of all paths from sign-off's slack, release 1.0.1's ``make signoff`` (runs/23_release_1_0_1.rst) against ``make signoff-eco``, and the worst slack of the new paths from ``make eco-new-paths`` (``eco/new_paths.tcl``: paths that start at an added register, end at one, or end at PRDATA[5:0] or PSLVERR, each mode and corner in an OpenROAD session of its own with that corner's libraries and sign-off's extraction of the ECO's layout; run at 2378c19 on a copy of layout run 7's database, the database that sign-off read, SHA-256 684eb457…). The report's all-path figures equal sign-off's in every row.
+
+=================  =============  ==============  ===================================================================
+Item               Release 1.0.1  Release 1.1     New paths, 1.1 (worst, with its path)
+=================  =============  ==============  ===================================================================
+func setup slow    +0.1486 ns     +0.1483 ns      +2.385 ns, recovery, u_core_reset_sync to u_gap_cause.request[2]
+func setup typ     +1.6840 ns     +1.6838 ns      +4.639 ns, the same path
+func setup fast    +2.5278 ns     +2.5275 ns      +5.890 ns, the same path
+func hold slow     +0.0459 ns     +0.0460 ns      +0.484 ns, u_gap_cause's ack synchronizer, first to second stage (scan input)
+func hold typ      +0.0389 ns     +0.0390 ns      +0.277 ns, u_update_engine.accumulator[2][12] to u_gap_cause.request[1] (scan input)
+func hold fast     +0.0347 ns     +0.0348 ns      +0.133 ns, the same path
+shift setup slow   +14.363 ns     +14.020 ns      +14.845 ns, core_rst_n to u_gap_cause.request[2] (recovery)
+shift setup typ    (not listed)   +17.407 ns      +17.942 ns, the same path
+shift setup fast   (not listed)   +19.302 ns      +19.679 ns, the same path
+shift hold slow    +0.1037 ns     +0.1038 ns      +0.438 ns, apb_pstrb[0] to u_gap_cause.cause[1]
+shift hold typ     +0.1146 ns     +0.1150 ns      +0.215 ns, the same path
+shift hold fast    +0.0547 ns     +0.0423 ns      +0.057 ns, the same path
+=================  =============  ==============  ===================================================================
+
+The worst functional setup path of release 1.0, from ``dmt_fft_index[6]`` through the 0.72 ns hold delay cell and eight logic levels into ``u_synthesizer.dmt_fft_ready``, is the worst path after the ECO too, and moved by 0.3 ps (+0.1486 to +0.1483 ns). No path within 0.1 ns of it moved by more: the ECO script's own view, before and after, lists the same six setup endpoints within 0.1 ns of the worst with the same slacks (above, layout run 7).
+
+Existing figures outside that window did move, in the reset tree, the APB clock tree and shift mode:
+
+- ``core_rst_n``'s port net carries 354.6 fF after the ECO, against 197.5 fF before, since the module's tap of the core reset joins it there. The reset arrives 0.36 ns later in shift mode, where the port is timed from scan_clk, and the least shift recovery fell from +14.363 to +14.020 ns (slow). In func the least recovery (``u_core_reset_sync`` to ``u_tail_fir.g_lane[2].u_lane.active[207]``) fell from +1.612 to +1.560 ns, and the least removal rose from +0.970 to +1.002 ns (``make reset-timing``).
+- The APB tree's leaves each drove 8 registers, so the 30 new APB registers hang one level up. They are clocked early (0.669 ns at the slow corner in func), and the tree's added load makes the existing APB registers later, by up to 57 ps (latest 0.797 ns before, 0.854 ns after). apb_clk skew rose from 0.023 to 0.185 ns slow and from 0.017 to 0.078 ns fast (``make clock-report``, which sets no skew limit on apb_clk; the shift rule, every register within 1.2 ns of the scan_clk mean, holds).
+- The shift SDC times every input from the register at the mean scan_clk arrival (``at_mean_arrival``). The 43 new registers move that mean by 21 ps (4.681 to 4.702 ns, slow), so the reference register changed. The least shift hold at the fast corner, ``apb_pwdata[14]`` to ``u_apb_bank.hold_wdata[14]`` in both releases, fell by 12.4 ps to +0.0423 ns (the register's clock 19.5 ps later, the reference 6.4 ps later), and the least shift removal at the fast corner from +0.216 to +0.198 ns.
+
+Every one of them still meets with the margins above, and sign-off's slack passed 42 of 42.
+
+Release run and views
+---------------------
+
+``signoff run signoff/shiso_ec_eco.toml --release`` ran in a clean clone of 3fe6421 whose build folder was a copy of the sign-off clone's ``build/flow`` and ``build/eco`` with their stamps (``make eco-source eco-layout eco-reference`` found every stage up to date), from 10:41 to 11:04 UTC::
+
+   PASS  drc          3 of 3 items passed, 1346 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS shiso_ec_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every other check passed with the recording run's figures (frozen 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, slack 42 of 42, electrical 19 of 19, crossings 10 of 10, lvs 13 of 13, mutants 2 of 2). Its DRC ran the kit's main decks (590 rules); the recording run ran all 862, the extra decks included.
+
+``make views-eco`` in that clone (10:43 to 10:48 UTC) built release 1.1's hand-off views into ``build/views_eco/`` and read each SDC copy back in plain OpenSTA: 330 or 332 ports in each mode and corner, none more than 0.5 ps from the source SDC's slack. Its manifest names commit 3fe6421 and the database SHA-256 684eb457…, the one that sign-off read. Each corner's timing model is written in a session of its own with only that corner's libraries (``flow/views.mk``), and the models carry their own corner's delays: the rise delay of ``apb_prdata[5]`` at the smallest load is 1.436 ns slow, 0.900 ns typical and 0.596 ns fast. ``make views-fault VIEW_DIR=build/views_eco`` then failed each check on its bad input, as it must.
+
+``make layout-picture-eco`` wrote ``doc/layout_1_1.png`` from the same database: 181 instances added (174 cells and 7 antenna diodes; sign-off's goals count the 174 cells), 82,574 of release 1.0's instances kept, none removed.

@@ -47,3 +47,5 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 24_gap_cause_eco_4,working tree,gapcause layout ECO (stopped in the shift round on its own check: a first-round cell moved),,,,,,,
 24_gap_cause_eco_5,1f58af8,gapcause layout ECO (sign-off without DRC: equiv and rtl fail on an inverted tap; 1 capacitance miss 347.8 fF; frozen 7 of 7; slack 42 of 42; lvs 13 of 13; own checks 22 of 22),,,,0,,,
 24_gap_cause_eco_7,412e15c,gapcause layout ECO (sign-off without DRC: equiv 6 of 6; rtl 6 of 6; electrical 19 of 19; frozen 7 of 7; 174 cells added; 0 moved; lvs 13 of 13; own checks 22 of 22),0.148,0,0.035 (func fast),0,,1438800,
+24_gap_cause_eco_signoff,5b20d18,make signoff-eco on layout run 7 (SIGNOFF PASS 30 passed; frozen 7 of 7; equiv 6 of 6; rtl 6 of 6; DRC 862 rules 11068 s; 174 cells added; 0 moved; 0 removed; own checks 22 of 22),0.148,0,0.035 (func fast),,0,1438763,
+24_gap_cause_eco_release,3fe6421,release 1.1 release run (SIGNOFF PASS 31 passed; record 21 of 21; DRC 590 rules 1346 s),0.148,0,0.035 (func fast),,0,1438763,

@@ -8,11 +8,11 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
+| 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
-| 1.1 | not released | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO | **not signed off**: the ECO layout of run 7 passes every sign-off check but DRC (equiv, rtl, gatesim, frozen, slack, electrical, lvs, goals) and the own checks, in partial runs; no DRC on it and no `make signoff-eco` from a clean checkout yet (see Release 1.1 below) | runs/24_gap_cause_eco.rst |
 
-**Release 1.0.1 is the signed-off design.** It is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
+**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off and buildable.** Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
 The RTL of releases 1.0 and 1.0.1 is frozen at commit 32bb38e (every file in `rtl/` is unchanged since; release 1.1 changes a copy through `eco/`). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
 
@@ -53,26 +53,34 @@ These are release 1.0.1's results, which are release 1.0's. Every figure comes f
 
 Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), which records why a gap happened: a lost afe_clk, an overflow of a running stream, a framing error, a software stop, a core reset and an AFE reset. It is built as a functional ECO on release 1.0's routed layout, which stays as it is: `make signoff` still rebuilds and signs off release 1.0.1. The RTL, model, bench and SDC changes are patches in `eco/`, applied to a copy; the module `gap_cause` (117 cells alone) is inserted into release 1.0's final database by `eco/gap_cause.tcl`, and `signoff/shiso_ec_eco.toml` holds the ECO to release 1.0's layout (`[frozen]`) with the goals of no cell moved or removed and at most 234 added. The runs are in runs/24_gap_cause_eco.rst, failed ones included.
 
-**Release 1.1 is not signed off.** The latest ECO layout, run 7 (412e15c's scripts, runs/24_gap_cause_eco.rst), passed every check of sign-off's runs of `signoff/shiso_ec_eco.toml` but DRC (bench, coverage and mutants on the same sources), and the own checks beside them; the earlier run 5 failed equivalence through an inverted tap and one capacitance miss, both fixed.
+![Release 1.1's routed shiso_ec (3fe6421, make layout-picture-eco, runs/24_gap_cause_eco.rst): release 1.0's instances light grey, SRAMs hatched, the 181 instances that the ECO added in red (174 cells and 7 antenna diodes): the module's APB-domain part at the west edge, in the APB bank's fence, and its core-domain part in a cluster near the north edge](doc/layout_1_1.png)
 
-| Target | Required | Measured on layout run 7 | Where it comes from |
+**Release 1.1 is signed off.** `make signoff-eco` ran once in a clean clone of 5b20d18 (07:34 to 10:39 UTC on 27 December), whose build folder held layout run 7 with its content stamps, so `make` found release 1.0's flow, the ECO's synthesis and `eco-layout` up to date and ran sign-off's recording run and the own checks beside it: **SIGNOFF PASS, 30 passed**, own checks 22 of 22. Release 1.1 is 3fe6421, that tree with the recorded `runs/signoff.csv`. Every figure below comes from that run unless its row names another (runs/24_gap_cause_eco.rst).
+
+| Target | Required | Measured, release 1.1 | Where it comes from |
 |---|---|---|---|
-| Release 1.0's layout kept | ports, pins, pin order, outline, placement and clock trees unchanged but for the new sinks | frozen 7 of 7, 43 new clock sinks (the new registers); every cell of release 1.0 in its place | sign-off's frozen; the ECO script's own check |
+| Release 1.0's layout kept | ports, pins, pin order, outline, placement and clock trees unchanged but for the new sinks | frozen 7 of 7: 0 changes each, 43 new clock sinks excepted (the new registers); 0 resized, 580 nets rerouted | sign-off's frozen |
+| ECO goals | none moved, none removed, at most 234 added | 0 moved, 0 removed, 174 added | sign-off's goals |
 | Equivalence | final netlist against the resynthesized patched RTL, and against the RTL | equiv 6 of 6, rtl 6 of 6 | sign-off's equiv and rtl |
-| Gate-level simulation | the bench on both netlists | gatesim 24 of 24 (twelve runs on the resynthesized reference and on the ECO's final netlist, random starts and all ones) | sign-off's gatesim |
-| ECO goals | none moved, none removed, at most 234 added | 0 moved, 0 removed, 0 resized, 174 added; 580 nets rerouted | sign-off's frozen and goals |
-| Setup and hold | ≥ 0 in both modes, every corner | met, slack 42 of 42. Func setup +0.1483 ns slow (release 1.0.1: +0.1486), +1.6838 typical (+1.6840), +2.5275 fast (+2.5278); func hold +0.0460 slow (+0.0459), +0.0390 typical (+0.0389), +0.0348 fast (+0.0347); shift setup +14.020 slow (+14.363); shift hold +0.1038 slow (+0.1037), +0.1150 typical (+0.1146), +0.0424 fast (+0.0547) | sign-off's slack, against `make signoff` of 2567c7d |
-| Power, IR drop, LVS | ≤ 3% drop; clean | 48.76 mW on the workload (48.44 before); ir 2 of 2 (estimate, as for release 1.0); lvs 13 of 13 | sign-off's power, ir and lvs |
-| Slew, capacitance, fanout | within limits | electrical 19 of 19 | sign-off's electrical |
-| Clock-domain crossings | every new crossing constrained and listed | crossings 10 of 10 | sign-off's crossings |
-| Clock trees | core_clk 2.4 to 3.0 ns, skew ≤ 0.6 ns | 2.497 to 2.909 ns, mean 2.682 ns, skew 0.413 ns slow and 0.191 ns fast; sign-off's clocks 16 of 16 | `make clock-report` on the ECO layout |
+| Gate-level simulation | the bench on both netlists | gatesim 24 of 24 (twelve runs on the reference and on the ECO's final netlist, three random starts and all ones) | sign-off's gatesim |
+| Bench, coverage, mutants (whole design) | pass; 90% lines and branches; 85% and 70% | bench 18 of 18; 99.67% of lines (1,494 of 1,499), 99.55% of branches (667 of 670); 27 of 30 and 19 of 20 caught | sign-off's bench, coverage and mutants |
+| Release 1.0's targets | as in the table above | 26.996 cycles a sample, 18,780 update cycles, tone latency 8, sample latency 49, 24 core and 22 AFE restarts with zero mismatches, die 3.017 mm² | sign-off's goals |
+| Setup and hold | ≥ 0 in both modes, every corner | met, slack 42 of 42. Func setup +0.1483 ns slow (release 1.0.1: +0.1486), +1.6838 typical (+1.6840), +2.5275 fast (+2.5278); func hold +0.0460 slow (+0.0459), +0.0390 typical (+0.0389), +0.0348 fast (+0.0347); shift setup +14.020 slow (+14.363); shift hold +0.1038 slow (+0.1037), +0.1150 typical (+0.1146), +0.0423 fast (+0.0547) | sign-off's slack, against `make signoff` of 2567c7d |
+| Margin of the new paths | ≥ 0 | least setup +2.385 ns (func slow, a recovery check at `u_gap_cause.request[2]`), least hold +0.057 ns (shift fast, `apb_pstrb[0]` to `u_gap_cause.cause[1]`); func hold +0.133 ns fast | `make eco-new-paths` at 2378c19 on the same database |
+| Release 1.0's worst path | untouched | `dmt_fft_index[6]` to `u_synthesizer.dmt_fft_ready` moved by 0.3 ps, and no endpoint within 0.1 ns of it changed its slack | sign-off's slack; the ECO script's view before and after |
+| Recovery and removal | ≥ 0 at every reset endpoint | met at 4,458 endpoints; least recovery +1.560 ns (func slow, 1.0.1: +1.612; the core reset's port net carries the module's tap), least removal +0.198 ns (shift fast, 1.0.1: +0.216) | `make reset-timing` on the ECO layout |
+| Clock trees | core_clk 2.4 to 3.0 ns, skew ≤ 0.6 ns; afe_clk skew ≤ 0.8 ns | core_clk 2.497 to 2.909 ns, mean 2.682 ns, skew 0.413 ns slow and 0.191 ns fast; afe_clk skew 0.032 and 0.034 ns; apb_clk skew 0.185 ns slow and 0.078 ns fast (0.023 and 0.017 before: the 30 APB registers hang one level above the full leaves); sign-off's clocks 16 of 16 | `make clock-report` on the ECO layout |
+| Gated core clock phase | ≥ 3.75 ns | worst high 4.116 ns and low 4.068 ns slow, 4.153 and 4.130 ns fast, 10,624 pins | `make gated-phase` on the ECO layout |
 | Scan | every register on a chain of its own domain, shifted through | 16 chains shift a pattern through; the 30 APB registers on chain 15 (277), the 13 core registers on chain 10 (730) | `make scan-shift` on the ECO layout |
-| Bench on the patched RTL | pass | 18 of 18, twelve runs (`test=gap_cause` added; run on layout run 5's sources, which run 7 shares) | sign-off's bench; `make eco-bench` in CI |
-| Own checks | pass | 22 of 22 (clock report, gated phase, reset timing, scan shift, outline, TopMetal2, pin orders, broadcast, stop-restart on the ECO's final netlist, four-state, and their fault cases) | `make signoff-eco-own` |
-| Mutants in the new logic | 26 of 30 | 24 of 30 (`make eco-mutants`), each survivor's reason in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
-| CI | near 20 minutes | 10 of 10 in 22.0 minutes on a clean clone of 4f889a2, and in 24.3 minutes on one of 123eece, each with an empty HOME and other runs beside it | `.ci/run` |
+| Power, IR drop | ≤ 3% drop | 48.76 mW on the workload (48.44 before); 0.084% on VDD (1.01 mV), an estimate as for release 1.0 | sign-off's power and ir |
+| Slew, capacitance, fanout; crossings | within limits; every new crossing constrained and listed | electrical 19 of 19; crossings 10 of 10 | sign-off's electrical and crossings |
+| DRC, LVS, routing, antenna | clean | DRC 3 of 3, all 862 rules with the kit's extra decks, in 11,068 s (longest deck extra0, 10,363 s; density not checked; SRAMs black boxes); lvs 13 of 13; routing 6 of 6; antenna passed | sign-off's drc, lvs, routing, antenna |
+| Own checks | pass | 22 of 22 (the ECO's SDC copies against release 1.0's, clock report, gated phase, reset timing, scan shift, outline, TopMetal2, pin orders, broadcast, stop-restart on the RTL and the ECO's final netlist, four-state, and their fault cases) | `make signoff-eco-own`, beside the recording run |
+| Hand-off views | built and read back | `make views-eco` in a clean clone of 3fe6421: every file, each SDC copy read back within 0.5 ps of the source SDC's port slacks; manifest names 3fe6421 and the signed-off database | `make views-eco`, `make views-fault` |
+| Mutants in the new logic | 26 of 30 | **missed**: 24 of 30 (`make eco-mutants`); each of the seven survivors' reasons in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
+| CI | near 20 minutes | 10 of 10 in 20.8 minutes on a clean clone of 2378c19 with an empty HOME, beside the DRC run | `.ci/run` |
 
-Not yet run on the ECO layout: DRC with the kit's extra decks, and `make signoff-eco` as one run from a clean checkout, so there is no SIGNOFF PASS and no release run of 1.1.
+The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean clone of 3fe6421 whose build folder was a copy of the sign-off clone's `build/flow` and `build/eco` with their stamps (10:41 to 11:04 UTC), ended **SIGNOFF PASS, 31 passed**, `record` 21 of 21 against the committed `shiso_ec_eco` rows; as for any release of over 10,000 cells, its DRC ran the kit's main rules only (590 rules, 1,346 s), and the recording run above ran all 862.
 
 ## Layout of the repository
 
@@ -88,7 +96,7 @@ Not yet run on the ECO layout: DRC with the kit's extra decks, and `make signoff
 | `eco/` | release 1.1: the patches of RTL, model, bench and SDC comments on a copy of release 1.0, the layout ECO scripts and their make targets |
 | `signoff/` | sign-off configurations (release 1.0: `shiso_ec.toml`; release 1.1: `shiso_ec_eco.toml`, and `shiso_ec_eco_mutants.toml` for mutants in the new logic alone) and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`, written by `make signoff` of 72055da, runs/22) |
+| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`: release 1.0's rows written by `make signoff` of 72055da, runs/22; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24) |
 
 ## Tools and commands
 
@@ -114,17 +122,19 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make gap-cause-module`, `make eco-reference` | the module `gap_cause` synthesized alone for the layout ECO; the whole patched RTL synthesized as the equivalence reference |
 | `make eco-layout` | release 1.0's final layout (`make eco`, found up to date by its stamps) with the module inserted, repaired, routed, shift-hold repaired, antenna-repaired and extracted (variant `gapcause`) |
 | `make signoff-eco`, `make views-eco` | `signoff run signoff/shiso_ec_eco.toml --record` beside the own checks on the ECO's layout and patched RTL; release 1.1's hand-off views in `build/views_eco/` |
+| `make eco-new-paths` | the worst setup and hold slack of the ECO's new paths (from or to an added register, or to PRDATA[5:0] and PSLVERR) beside the worst of all paths, each mode and corner in an OpenROAD session of its own, on the ECO's final layout and extraction; a report, logs in `build/eco/new_paths/` |
 | `make layout-picture` | `doc/layout.png` and `doc/clock_tree.png` from the signed-off database |
+| `make layout-picture-eco` | `doc/layout_1_1.png` from the ECO's final database: release 1.0's instances grey, the added ones red |
 
 Each own check has a `-fault` target that must fail on a planted bad input, and `make signoff` runs them too.
 
 ## Hand-off
 
-The block hands integration the views from `make views` on the ECO's layout (doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
+The block hands integration release 1.1's views from `make views-eco` on the GAP_CAUSE ECO's layout (release 1.0.1's from `make views` on its own ECO rounds' layout; doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
 
 ## Open items
 
-Release 1.0.1: nothing is open in sign-off (`signoff/pending` has no row). Release 1.1 is open: its ECO layout (run 7) has no DRC run with the kit's extra decks yet and no `make signoff-eco` from a clean checkout, so no SIGNOFF PASS and no release run; its mutant draw in the new logic catches 24 of 30 against 26, with seven survivors that no test at the ports can reach (doc/testbench.rst).
+Release 1.0.1 and release 1.1: nothing is open in sign-off (`signoff/pending` has no row; both ended SIGNOFF PASS). Release 1.1 keeps one own target missed: its mutant draw in the new logic alone (`make eco-mutants`) catches 24 of 30 against the bar of 26, with seven survivors that no test at the ports can reach at the specified clocks (doc/testbench.rst). The ECO lengthened the core reset's port net and the APB clock tree, so the least recovery, the apb_clk skew and the least shift hold moved (runs/24_gap_cause_eco.rst, all still met). The items below are open in both releases.
 
 
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
