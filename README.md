@@ -53,7 +53,7 @@ These are release 1.0.1's results, which are release 1.0's. Every figure comes f
 
 Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), which records why a gap happened: a lost afe_clk, an overflow of a running stream, a framing error, a software stop, a core reset and an AFE reset. It is built as a functional ECO on release 1.0's routed layout, which stays as it is: `make signoff` still rebuilds and signs off release 1.0.1. The RTL, model, bench and SDC changes are patches in `eco/`, applied to a copy; the module `gap_cause` (117 cells alone) is inserted into release 1.0's final database by `eco/gap_cause.tcl`, and `signoff/shiso_ec_eco.toml` holds the ECO to release 1.0's layout (`[frozen]`) with the goals of no cell moved or removed and at most 234 added. The runs are in runs/24_gap_cause_eco.rst, failed ones included.
 
-![Release 1.1's routed shiso_ec (3fe6421, make layout-picture-eco, runs/24_gap_cause_eco.rst): release 1.0's instances light grey, SRAMs hatched, the 181 instances that the ECO added in red (174 cells and 7 antenna diodes): the module's APB-domain part at the west edge, in the APB bank's fence, and its core-domain part in a cluster near the north edge](doc/layout_1_1.png)
+![Release 1.1's routed shiso_ec (the database signed off as 3fe6421, drawn by make layout-picture-eco at f5b55fc, runs/24_gap_cause_eco.rst): release 1.0's instances light grey, SRAMs hatched, the 181 instances that the ECO added in red (174 cells and 7 antenna diodes): the module's APB-domain part at the west edge, in the APB bank's fence, and its core-domain part in a cluster near the north edge](doc/layout_1_1.png)
 
 **Release 1.1 is signed off.** `make signoff-eco` ran once in a clean clone of 5b20d18 (07:34 to 10:39 UTC on 27 December), whose build folder held layout run 7 with its content stamps, so `make` found release 1.0's flow, the ECO's synthesis and `eco-layout` up to date and ran sign-off's recording run and the own checks beside it: **SIGNOFF PASS, 30 passed**, own checks 22 of 22. Release 1.1 is 3fe6421, that tree with the recorded `runs/signoff.csv`. Every figure below comes from that run unless its row names another (runs/24_gap_cause_eco.rst).
 
