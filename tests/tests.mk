@@ -39,13 +39,43 @@ early: place
 # placement with its floorplan, scan and constraint checks.
 CI_STEPS = function own-tests tm2-spacing-fault place check-floorplan check-floorplan-fault check-pin-order check-pin-order-fault early
 
-ci:
+# The steps run in two lanes side by side: the flow through placement with the checks that read its database,
+# and the rest (sign-off's function run and benches, which do not read it). Each lane runs its steps in
+# order and writes its log and a result line; a lane that leaves no result line counts every step of it
+# as failed. The logs are printed whole, the bench lane first.
+CI_FLOW_STEPS = place check-floorplan check-floorplan-fault check-pin-order check-pin-order-fault early
+CI_DIR = build/ci
+
+.PHONY: ci-lane
+ci-lane:
 	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_LANE_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
+	echo "$$passed $$failed$$missed" > $(CI_DIR)/$(CI_LANE).result
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@flow_steps="$(filter $(CI_FLOW_STEPS),$(CI_STEPS))"; bench_steps="$(filter-out $(CI_FLOW_STEPS),$(CI_STEPS))"; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=flow CI_LANE_STEPS="$$flow_steps" > $(CI_DIR)/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=bench CI_LANE_STEPS="$$bench_steps" > $(CI_DIR)/bench.log 2>&1; \
+	wait $$flow; \
+	passed=0; failed=0; missed=""; \
+	for lane in bench flow; do \
+	  echo "=== lane $$lane"; cat $(CI_DIR)/$$lane.log; \
+	  steps=$$bench_steps; [ $$lane = flow ] && steps=$$flow_steps; \
+	  if [ -s $(CI_DIR)/$$lane.result ]; then \
+	    read lane_passed lane_failed lane_missed < $(CI_DIR)/$$lane.result; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); missed="$$missed $$lane_missed"; \
+	  else \
+	    echo "ci: the $$lane lane left no result"; \
+	    failed=$$((failed + $$(echo $$steps | wc -w))); missed="$$missed $$steps"; \
+	  fi; \
+	done; \
+	if [ $$((passed + failed)) -ne $$(echo $(CI_STEPS) | wc -w) ]; then \
+	  echo "ci: $$((passed + failed)) steps counted, $$(echo $(CI_STEPS) | wc -w) listed"; failed=$$((failed + 1)); fi; \
 	if [ $$failed -gt 0 ]; then echo "failed:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
