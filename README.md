@@ -78,7 +78,7 @@ Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), 
 | Own checks | pass | 22 of 22 (the ECO's SDC copies against release 1.0's, clock report, gated phase, reset timing, scan shift, outline, TopMetal2, pin orders, broadcast, stop-restart on the RTL and the ECO's final netlist, four-state, and their fault cases) | `make signoff-eco-own`, beside the recording run |
 | Hand-off views | built and read back | `make views-eco` in a clean clone of 3fe6421: every file, each SDC copy read back within 0.5 ps of the source SDC's port slacks; manifest names 3fe6421 and the signed-off database | `make views-eco`, `make views-fault` |
 | Mutants in the new logic | 26 of 30 | **missed**: 24 of 30 (`make eco-mutants`); each of the seven survivors' reasons in doc/testbench.rst | sign-off's mutants on `signoff/shiso_ec_eco_mutants.toml` |
-| CI | near 20 minutes | 10 of 10 in 17.9 minutes on a clean clone of b795e6d with an empty HOME, its steps in two lanes side by side; before the lanes, with the same steps one after another, 20.8 minutes on 2378c19 (beside the DRC run) and 31.3 minutes on 46b0e6d (placement and the floorplan checks ran half as fast again on an otherwise idle machine) | `.ci/run` |
+| CI | near 20 minutes | 10 of 10 in 17.9 minutes on a clean clone of b795e6d with an empty HOME, its steps in two lanes side by side; before the lanes, with the same steps one after another, 20.8 minutes on 2378c19 (beside the DRC run) and 31.3 minutes on 46b0e6d (placement and the floorplan checks took about 1.5 times as long as in the run before, on an otherwise idle machine) | `.ci/run` |
 
 The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean clone of 3fe6421 whose build folder was a copy of the sign-off clone's `build/flow` and `build/eco` with their stamps (10:41 to 11:04 UTC), ended **SIGNOFF PASS, 31 passed**, `record` 21 of 21 against the committed `shiso_ec_eco` rows; as for any release of over 10,000 cells, its DRC ran the kit's main rules only (590 rules, 1,346 s), and the recording run above ran all 862.
 
