@@ -34,4 +34,3 @@ function:
 -include tests/signoff.mk
 -include tests/broadcast.mk
 -include flow/views.mk
--include eco/eco.mk

@@ -3,6 +3,7 @@
   "files": [
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/gap_cause.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_1p.sv",
@@ -79,7 +80,8 @@
       "+test=apb",
       "+test=limits",
       "+test=collisions",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=gap_cause"
     ],
     "timescale": "1ns/1ps"
   },

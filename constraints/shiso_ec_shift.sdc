@@ -30,7 +30,8 @@ set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Under test each reset comes straight from its port to every register of its domain, so it is timed
-# as a synchronous input of scan_clk.
+# as a synchronous input of scan_clk. The core and AFE reset ports also feed the data input of a bit_sync
+# for GAP_CAUSE, which the same input delay times.
 set reset_inputs [get_ports {core_rst_n afe_rst_n apb_rst_n}]
 set_input_delay {*}$scan_outside -max 16.0 $reset_inputs
 set_input_delay {*}$scan_outside -min 0.0 $reset_inputs

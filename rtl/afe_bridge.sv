@@ -33,7 +33,9 @@ module afe_bridge (
     output logic        gap_event,
     output logic        gap_active,
     output logic        afe_clock_present,
-    output logic        afe_in_reset
+    output logic        afe_in_reset,
+    output logic        overflow_seen,
+    output logic        afe_alive_seen
 );
 
     localparam logic [2:0] AFE_WAIT = 3'd0;   // stopped until the next flush
@@ -70,9 +72,7 @@ module afe_bridge (
     logic              fifo_write_clear;
 
     // CORE DOMAIN
-    logic              afe_alive_seen;
     logic              ack_seen;
-    logic              overflow_seen;
     logic              toggle_seen;
     logic              toggle_last;
     logic [4:0]        quiet_count;

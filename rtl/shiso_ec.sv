@@ -4,7 +4,9 @@ module shiso_ec #(
 ) (
     // NORTH EDGE
     input  logic        afe_clk,
-    input  logic        afe_rst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic        afe_rst_n,     // also sampled as GAP_CAUSE.AFE_RESET
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [15:0] afe_rx_data,
     input  logic        afe_rx_valid,
     output logic        afe_rx_ready,
@@ -22,7 +24,9 @@ module shiso_ec #(
 
     // SOUTH EDGE
     input  logic        core_clk,
-    input  logic        core_rst_n,
+    /* verilator lint_off SYNCASYNCNET */
+    input  logic        core_rst_n,    // also sampled as GAP_CAUSE.CORE_RESET
+    /* verilator lint_on SYNCASYNCNET */
     output logic [15:0] dmt_sample_data,
     output logic        dmt_sample_first,
     output logic [3:0]  dmt_sample_symbol,
@@ -115,6 +119,12 @@ module shiso_ec #(
     logic        update_done;
     logic [15:0] update_cycles;
     logic        adapted;
+
+    // GAP CAUSE
+    logic [31:0] bank_prdata;
+    logic        bank_pslverr;
+    logic        overflow_seen;
+    logic        afe_alive_seen;
 
     // SAMPLE PATH
     logic        framing_error;
@@ -212,9 +222,9 @@ module shiso_ec #(
         .apb_pwrite        (apb_pwrite),
         .apb_pwdata        (apb_pwdata),
         .apb_pstrb         (apb_pstrb),
-        .apb_prdata        (apb_prdata),
+        .apb_prdata        (bank_prdata),
         .apb_pready        (apb_pready),
-        .apb_pslverr       (apb_pslverr),
+        .apb_pslverr       (bank_pslverr),
         .run_request       (run_request),
         .cfg_control       (cfg_control),
         .cfg_tone_range    (cfg_tone_range),
@@ -265,8 +275,37 @@ module shiso_ec #(
         .gap_event         (gap_event),
         .gap_active        (gap_active),
         .afe_clock_present (afe_clock_present),
-        .afe_in_reset      (afe_in_reset)
+        .afe_in_reset      (afe_in_reset),
+        .overflow_seen     (overflow_seen),
+        .afe_alive_seen    (afe_alive_seen)
     );
+
+    gap_cause u_gap_cause (
+        .apb_clock         (apb_clock),
+        .apb_reset_n       (apb_reset_n),
+        .core_gclock       (core_gclock),
+        .core_reset_n      (core_reset_n),
+        .core_rst_n        (core_rst_n),
+        .afe_rst_n         (afe_rst_n),
+        .apb_psel          (apb_psel),
+        .apb_paddr         (apb_paddr[11:2]),
+        .apb_pwrite        (apb_pwrite),
+        .apb_pwdata        (apb_pwdata[5:0]),
+        .apb_pstrb         (apb_pstrb),
+        .apb_pready        (apb_pready),
+        .run               (run_request),
+        .bank_prdata       (bank_prdata[5:0]),
+        .bank_pslverr      (bank_pslverr),
+        .prdata            (apb_prdata[5:0]),
+        .pslverr           (apb_pslverr),
+        .gap_active        (gap_active),
+        .overflow_seen     (overflow_seen),
+        .framing_error     (framing_error),
+        .afe_clock_present (afe_clock_present),
+        .afe_alive_seen    (afe_alive_seen)
+    );
+
+    assign apb_prdata[31:6] = bank_prdata[31:6];
 
     tail_fir #(
         .LANES (LANES)

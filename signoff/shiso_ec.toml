@@ -59,6 +59,17 @@ from = ["u_afe_bridge.afe_clock_present", "u_afe_bridge.afe_state[3]", "u_afe_br
 reason = "Gray-coded FIFO pointers, request and acknowledge levels and status bits, each into a bit_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "afe_rst_n"]
+to = ["u_gap_cause.*"]
+reason = "the reset ports' asserted levels, recorded in GAP_CAUSE, each into a bit_sync of its own on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_gap_cause.request", "u_gap_cause.ack"]
+reason = "GAP_CAUSE's four-phase request and acknowledge levels, each into a bit_sync"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "afe_rst_n", "apb_rst_n"]
 modes = ["func"]

@@ -1,118 +1,0 @@
-include = "signoff/shiso_ec.limits.toml"
-design = "eco/design.json"
-
-# As release 1.0's configuration: the kit's extra DRC decks took about 175 of 180 minutes.
-patience = 2
-
-# Release 1.1: release 1.0's final layout with the gap cause module inserted by eco/gap_cause.tcl. The
-# reference for equivalence is the whole patched RTL, synthesized by the flow.
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "build/eco/reference/results/ihp-sg13g2/shiso_ec/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/shiso_ec/gapcause/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/shiso_ec/gapcause/6_final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["build/eco/src/constraints/shiso_ec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco/src/constraints/shiso_ec_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are word-aligned, so the two byte-address bits are ignored; the bank takes a transfer on PSEL alone and paces it with PREADY, so that a transfer whose setup cycle fell inside a reset is still answered (interface, APB)"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by placement after synthesis, and the RTL ties the scan outputs low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_afe_bridge.afe_clock_present", "u_afe_bridge.afe_state[3]", "u_afe_bridge.afe_toggle", "u_afe_bridge.flush_request", "u_afe_bridge.gap_active", "u_afe_bridge.overflow_flag", "u_afe_bridge.u_rx_fifo.read_binary[3]", "u_afe_bridge.u_rx_fifo.read_gray", "u_afe_bridge.u_rx_fifo.write_binary[3]", "u_afe_bridge.u_rx_fifo.write_gray", "u_afe_bridge.u_tx_fifo.read_binary[3]", "u_afe_bridge.u_tx_fifo.read_gray", "u_afe_bridge.u_tx_fifo.write_binary[3]", "u_afe_bridge.u_tx_fifo.write_gray", "u_apb_bank.request", "u_apb_bank.run_request", "u_apb_bank.u_core_port.busy", "u_apb_bank.u_core_port.done", "u_apb_bank.u_running_sync.synced", "u_run_control.running"]
-reason = "Gray-coded FIFO pointers, request and acknowledge levels and status bits, each into a bit_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "afe_rst_n"]
-to = ["u_gap_cause.*"]
-reason = "the reset ports' asserted levels, recorded in GAP_CAUSE, each into a bit_sync of its own on apb_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_gap_cause.request", "u_gap_cause.ack"]
-reason = "GAP_CAUSE's four-phase request and acknowledge levels, each into a bit_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "afe_rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "outside reset pins, asserted asynchronously and released through reset_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_afe_bridge.afe_alive", "u_afe_bridge.core_alive", "u_afe_bridge.u_afe_alive_sync.synced", "u_run_control.u_core_reset_sync.second_stage"]
-reason = "each side's reset state clears the other side's synchronizers asynchronously"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bank.tone_lo", "u_apb_bank.tone_hi", "u_apb_bank.tail_shift", "u_apb_bank.cfg_offset", "u_apb_bank.err_shift", "u_apb_bank.circ_shift", "u_apb_bank.cfg_control"]
-reason = "configuration registers, written only while stopped and copied by the shadow gate after the run request is synchronized"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bank.hold_write", "u_apb_bank.hold_wdata", "u_apb_bank.hold_kind", "u_apb_bank.hold_select", "u_apb_bank.hold_address", "u_apb_bank.u_core_port.answer"]
-reason = "indirect access words, held while the request and its acknowledge cross through bit_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_afe_bridge.u_rx_fifo.words", "u_afe_bridge.u_tx_fifo.words"]
-reason = "FIFO words, read only behind the synchronized Gray write pointer"
-
-# FROZEN
-# The start is release 1.0's final layout as make builds it. The new registers are the only new sinks
-# of the clock trees.
-[frozen]
-start = "$flow/results/ihp-sg13g2/shiso_ec/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_gap_cause.*"]
-reason = "the gap cause module's registers hang on leaf nets of the APB and gated core trees, which keep their cells, places and other sinks"
-
-# ECO TARGETS
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# The gap cause module synthesizes alone to 117 cells (make gap-cause-module, 43 of them registers). Twice
-# that, fixed before the ECO's first run, leaves room for the buffers that tap full nets and drive the new
-# resets, and for repair's buffers on the crossing nets and its hold buffers.
-[[goal]]
-figure = "cells_added"
-max = 234
