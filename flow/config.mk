@@ -65,6 +65,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan.tcl
+# The spare cells (flow/spares.tsv) go in after global placement, whose buffer removal would take an
+# unloaded spare buffer, and before legalization.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/fence_update.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fence_update.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl

@@ -15,4 +15,5 @@ check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
+source [file join [file dirname [info script]] spares_lock.tcl]
 write_db $::env(ECO_OUT)

@@ -12,7 +12,7 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/f
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/set_rc.tcl flow/place_pins.tcl flow/pin_positions.tcl \
   flow/fences.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/post_place.tcl flow/sram_capture.tcl flow/fence_update.tcl \
-  flow/fences.tcl
+  flow/fences.tcl flow/spares.tcl flow/spares.tsv
 FLOW_CTS_INPUTS = flow/config.mk flow/clone_gates.tcl flow/post_cts.tcl flow/fences.tcl $(FLOW_SDC)
 FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/clock_trim.tcl flow/clock_trim_body.tcl \
   flow/clock_trim_run.tcl flow/set_rc.tcl flow/extract.sh flow/extract.tcl $(FLOW_SDC)
@@ -97,7 +97,7 @@ place-timing: place
 # layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
-ECO_INPUTS = flow/eco.tcl flow/func_guard.tcl flow/eco_antenna.tcl flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/func_guard.tcl flow/eco_antenna.tcl flow/spares_lock.tcl flow/spares.tsv flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
 # The rounds' detailed routing takes most of their time, and nothing else runs beside them.
 ECO_THREADS = 14
 # The shift round holds the nets of func paths with less setup slack than this (flow/func_guard.tcl): a hold
