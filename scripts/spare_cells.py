@@ -30,6 +30,8 @@ FLOP_ROW = [
 PITCH = 140.0        # group grid (um), so no point of the band is over 100 um from a group
 REACH = 100.0        # reference registers within this distance decide a group's domain
 HALO = 20.0
+# tail_coef's place follows the lanes' synthesized area, so a group keeps this far clear of every halo.
+HALO_CLEARANCE = 30.0
 ROOT_CLEARANCE = 60.0  # kept free round the core clock roots at the core_clk pin
 
 DUMP_FLOORPLAN = r"""
@@ -183,6 +185,8 @@ def main():
         sys.exit("spare_cells: the floorplan dump is incomplete")
     fence = fences["apb_fence"]
     halos = [[box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO] for box in macros]
+    margin = HALO + HALO_CLEARANCE
+    keepout = [[box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin] for box in macros]
 
     # REFERENCE REGISTERS
     registers = []
@@ -208,7 +212,7 @@ def main():
         return None
 
     def legal(domain, x0, y0, x1, y1):
-        if any(overlaps(box, x0, y0, x1, y1) for box in halos):
+        if any(overlaps(box, x0, y0, x1, y1) for box in keepout):
             return False
         in_fence = inside(fence, x0, y0, x1, y1)
         if domain == "apb":
