@@ -130,6 +130,26 @@ proc chain_order {insts} {
   return $order
 }
 
+# CHAIN END
+# A chain that ends on a register driving an output port would put scan_out on the port's net, so that
+# register changes places with the nearest one before it that drives no port and is no synchronizer stage.
+proc drives_port {inst} {
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+proc chain_end {order} {
+  set last [lindex $order end]
+  if {![drives_port $last]} { return $order }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    set name [$inst getName]
+    if {[drives_port $inst] || [string match *first_stage* $name] || [lsearch -exact $::scan_followers $name] >= 0} continue
+    return [lreplace [lreplace $order end end $inst] $index $index $last]
+  }
+  error "scan: every register of a chain drives a port"
+}
+
 set ::scan_follower $follower
 set ::scan_followers $followers
 set chains {}
@@ -145,7 +165,7 @@ foreach {domain count first_port} {core 14 0 afe 1 14 apb 1 15} {
     set to [expr {($band + 1) * $total / $count - 1}]
     set members {}
     foreach entry [lrange $placed $from $to] { lappend members [lindex $entry 0] }
-    lappend chains [list [expr {$first_port + $band}] $domain [chain_order $members]]
+    lappend chains [list [expr {$first_port + $band}] $domain [chain_end [chain_order $members]]]
   }
 }
 
