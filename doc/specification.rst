@@ -385,6 +385,42 @@ The outline was frozen with the RTL at a 3,837.24 x 786.24 um die and a 3,814.1 
 - The core mux, its free-running copy and the root gate stand beside the core_clk pin, and the AFE mux beside the afe_clk pin.
 - The lanes are placed by the placer and are not held in the order of the shift register. Fences for them did not legalize (runs/13_fences_and_corners.rst).
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a later fix can be made in the metal layers alone. They come in groups of twelve cells in two abutted rows. Inputs are tied and outputs are left open.
+
+==================  =====  ====================================================================
+Cell                Count  Pins
+==================  =====  ====================================================================
+sg13g2_nand2_1      2      inputs on the group's tielo
+sg13g2_nor2_1       2      inputs on the group's tielo
+sg13g2_inv_2        2      input on the group's tielo
+sg13g2_a21oi_1      1      inputs on the group's tielo
+sg13g2_mux2_1       1      inputs on the group's tielo
+sg13g2_buf_4        1      input on the group's tielo
+sg13g2_sdfrbpq_1    1      CLK on its domain's clock, D, SCD and SCE on tielo, RESET_B on tiehi
+sg13g2_tielo        1
+sg13g2_tiehi        1
+==================  =====  ====================================================================
+
+A fix should find a group within about 100 um of any point of the logic, so that the wire to a spare is no longer than an ordinary local net. The group centres therefore lie on a grid over the band east of the APB fence, with 27 columns at 138.8 um and 5 lines at 152.7 um, so that no point is more than 103 um from a centre. A point inside a macro or its halo is dropped, and the logic along the halo is served by its neighbours. A point with no register of release 1.1's layout within 100 um is dropped as well. The APB fence has a column of its own, four groups at 156 um.
+
+Each group belongs to the clock domain that has most of release 1.1's registers within 100 um of it, so that a spare flip-flop hangs on its own tree near that domain's logic and no tree is stretched along the strip. The AFE groups lie under and east of tx_ring, where the AFE bridge's afe_clk registers are. Core flip-flops hang on the gated core clock below the root gate (``core_gclock``), the AFE ones on ``afe_clock`` and the APB ones on ``apb_clock``, all ahead of the tree. Only APB groups lie in the APB fence.
+
+=======  ======  =====  ===========  =========
+Domain   Groups  Gates  Flip-flops   Tie cells
+=======  ======  =====  ===========  =========
+core     105     945    105          210
+afe      5       45     5            10
+apb      4       36     4            8
+total    114     1026   114          228
+=======  ======  =====  ===========  =========
+
+The 1,368 spare cells take about 18,600 um2, 0.6% of the core. The 114 spare flip-flops add 1.1% to the 10,683 scan flip-flops on the clock trees, and their clock power is part of the reference run.
+
+The list of spares (``flow/spares.tsv``: name, cell, domain, clock, place, orientation) is written by ``scripts/spare_cells.py`` from the floorplan database and release 1.1's layout, and a later ECO reads it. The flow creates the listed cells after global placement and scan stitching, FIRM at their listed places, so that legalization and repair work round them (``flow/spares.tcl``). They become dont_touch only on the routed layout, at the end of the ECO's antenna round (``flow/spares_lock.tcl``), because the tree builder stops on a dont_touch flip-flop. The floorplan check leaves the listed spare flip-flops out of the scan chain count and checks each spare's cell, place, halo, fence and clock domain.
+
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 

@@ -72,7 +72,8 @@ check-floorplan: place $(FLOW_SETTINGS)
 	  SETTINGS=$(FLOW_SETTINGS) $(FLOW_CHECK)
 
 # The check must fail on a database whose macro has been moved, on one whose APB register has left its
-# fence, and on settings that route signals on TopMetal1.
+# fence, on one with a scan flip-flop off every chain that is not in the spare list, and on settings that
+# route signals on TopMetal1.
 check-floorplan-fault: place $(FLOW_SETTINGS)
 	@if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  SETTINGS=tests/cases/floorplan_top_layer.tcl $(FLOW_CHECK); then \
@@ -83,7 +84,10 @@ check-floorplan-fault: place $(FLOW_SETTINGS)
 	@if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  SETTINGS=$(FLOW_SETTINGS) FAULT=tests/cases/floorplan_moved_fence.tcl $(FLOW_CHECK); then \
 	  echo "check-floorplan-fault: the check passed on an APB register out of its fence"; exit 1; fi
-	@echo "check-floorplan-fault: the check failed on all three bad inputs, as it must"
+	@if FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  SETTINGS=$(FLOW_SETTINGS) FAULT=tests/cases/floorplan_unlisted_spare.tcl $(FLOW_CHECK); then \
+	  echo "check-floorplan-fault: the check passed on an unlisted scan flip-flop off every chain"; exit 1; fi
+	@echo "check-floorplan-fault: the check failed on all four bad inputs, as it must"
 
 place-timing: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb PLACED_SDC=$(FLOW_RESULTS)/3_place.sdc \

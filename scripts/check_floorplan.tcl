@@ -74,8 +74,55 @@ proc net_loads {net} {
   return [list $pins $ports]
 }
 
+# The spare list: name, cell, domain, clock, x, y, orientation.
+proc read_spares {path} {
+  set spares {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "name\t*" $line] || $line eq ""} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]] ||
+        ![string is double -strict [lindex $fields 5]]} {
+      error "unparsed line in $path: $line"
+    }
+    dict set spares [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $handle
+  if {[dict size $spares] == 0} { error "no spare cells in $path" }
+  return $spares
+}
+
+# The clock mux and clock gates that a clock pin is traced back to.
+proc clock_sources {inst} {
+  set sources {}
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      lappend sources [$source getName]
+      set iterm [$source findITerm CLK]
+    } elseif {[is_buffer $source]} {
+      set iterm [$source findITerm A]
+    } else {
+      lappend sources [$source getName]
+      break
+    }
+  }
+  return $sources
+}
+
 if {[catch {
   source $::env(SETTINGS)
+  set spare_list [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : "flow/spares.tsv"}]
+  set spares [read_spares $spare_list]
 
   # FLOW SETTINGS
   figure "signal layers" "$settings(MIN_ROUTING_LAYER)-$settings(MAX_ROUTING_LAYER)" "Metal1 to Metal5" \
@@ -398,7 +445,71 @@ if {[catch {
   }
   figure "shapes on TopMetal2, signals above Metal5" $above 0 [expr {$above == 0}]
 
+  # SPARE CELLS
+  # Every listed spare is at its listed place and FIRM, outside the halos, in the APB fence only if it is
+  # an APB spare, and each spare flip-flop is clocked from its own domain, the core ones under the root gate.
+  set fence_box {}
+  set region [$block findRegion apb_fence]
+  if {$region ne "NULL"} { set fence_box [box_microns [lindex [$region getBoundaries] 0]] }
+  set missing 0
+  set moved 0
+  set in_halo 0
+  set fence_wrong 0
+  set clock_wrong 0
+  set spare_flops 0
+  dict for {name fields} $spares {
+    lassign $fields cell domain clock sx sy orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cell} {
+      incr missing
+      if {$missing <= 3} { puts "  missing spare $name ($cell)" }
+      continue
+    }
+    lassign [$inst getLocation] lx ly
+    if {abs([microns $lx] - $sx) > 0.005 || abs([microns $ly] - $sy) > 0.005 || [$inst getOrient] ne $orient ||
+        [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      incr moved
+      if {$moved <= 3} { puts [format "  spare %s at %.2f %.2f %s %s, listed at %.2f %.2f %s" $name \
+        [microns $lx] [microns $ly] [$inst getOrient] [$inst getPlacementStatus] $sx $sy $orient] }
+    }
+    lassign [box_microns [$inst getBBox]] cx0 cy0 cx1 cy1
+    foreach macro $macros {
+      lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
+      if {$cx1 > $mx0 - $halo && $cx0 < $mx1 + $halo && $cy1 > $my0 - $halo && $cy0 < $my1 + $halo} { incr in_halo }
+    }
+    if {[llength $fence_box] == 4} {
+      lassign $fence_box fx0 fy0 fx1 fy1
+      set inside [expr {$cx0 >= $fx0 - 0.01 && $cx1 <= $fx1 + 0.01 && $cy0 >= $fy0 - 0.01 && $cy1 <= $fy1 + 0.01}]
+      set touches [expr {$cx1 > $fx0 + 0.01 && $cx0 < $fx1 - 0.01 && $cy1 > $fy0 + 0.01 && $cy0 < $fy1 - 0.01}]
+      if {($domain eq "apb" && !$inside) || ($domain ne "apb" && $touches)} {
+        incr fence_wrong
+        if {$fence_wrong <= 3} { puts "  $domain spare $name [expr {$inside ? {inside} : {outside}}] apb_fence" }
+      }
+    } else {
+      incr fence_wrong
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      incr spare_flops
+      set sources [clock_sources $inst]
+      set mux [lindex $sources end]
+      set ok [string match "*u_${domain}_mux*" $mux]
+      if {$domain eq "core" && [lsearch -exact $sources u_run_control.u_root_gate.u_cell] < 0} { set ok 0 }
+      if {!$ok} {
+        incr clock_wrong
+        if {$clock_wrong <= 3} { puts "  $domain spare $name clocked through [join $sources {, }]" }
+      }
+    }
+  }
+  set listed [dict size $spares]
+  puts [format "%-44s %d (%d flip-flops)" "spare cells listed" $listed $spare_flops]
+  figure "spare cells missing or of another cell" $missing 0 [expr {$missing == 0}]
+  figure "spare cells off their listed place" $moved "0, FIRM" [expr {$moved == 0}]
+  figure "spare cells within 20 um of a macro" $in_halo 0 [expr {$in_halo == 0}]
+  figure "spare cells on the wrong side of apb_fence" $fence_wrong 0 [expr {$fence_wrong == 0}]
+  figure "spare flip-flops off their domain's clock" $clock_wrong 0 [expr {$clock_wrong == 0}]
+
   # SCAN CHAINS
+  # Listed spare flip-flops are off every chain by design and are left out of the count.
   set domains {}
   set firsts {}
   set plain 0
@@ -407,6 +518,7 @@ if {[catch {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_dfrbp* $master]} { incr plain }
     if {[string match sg13g2_sdf* $master]} {
+      if {[dict exists $spares [$inst getName]]} continue
       incr scan_flops
       dict set domains [$inst getName] [clock_domain $inst]
     }
@@ -431,7 +543,7 @@ if {[catch {
       }
       set last [[lindex $pins 0] getInst]
       incr length
-      if {[dict get $domains [$last getName]] ne $expected} { incr mixed }
+      if {![dict exists $domains [$last getName]] || [dict get $domains [$last getName]] ne $expected} { incr mixed }
       set net [[$last findITerm Q] getNet]
     }
     incr on_chain $length
