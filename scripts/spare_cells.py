@@ -1,5 +1,3 @@
-"""Spare cell places on the base layout, written to flow/spares.tsv."""
-
 import argparse
 import math
 import os
