@@ -404,7 +404,7 @@ sg13g2_tielo        1
 sg13g2_tiehi        1
 ==================  =====  ====================================================================
 
-A fix should find a group within about 100 um of any point of the logic, so that the wire to a spare is no longer than an ordinary local net. The group centres therefore lie on a grid over the band east of the APB fence, with 27 columns at 138.8 um and 5 lines at 152.7 um, so that no point is more than 103 um from a centre. A point inside a macro or its halo is dropped, and the logic along the halo is served by its neighbours. A point with no register of release 1.1's layout within 100 um is dropped as well. The APB fence has a column of its own, four groups at 156 um.
+A fix should find a group within about 100 um of any point of the logic, so that the wire to a spare is no longer than an ordinary local net. The group centres therefore lie on a grid over the band east of the APB fence, with 27 columns at 138.8 um and 5 lines at 152.7 um, so that no point is more than 103 um from a centre. A point inside a macro or its halo is dropped, and the logic along the halo is served by its neighbours. A group near a macro is moved until it lies 30 um clear of the halo, since tail_coef's place follows the lanes' synthesized area and moved 1.4 um with a change to the SRAM wrapper. A point with no register of release 1.1's layout within 100 um is dropped as well. The APB fence has a column of its own, four groups at 156 um.
 
 Each group belongs to the clock domain that has most of release 1.1's registers within 100 um of it, so that a spare flip-flop hangs on its own tree near that domain's logic and no tree is stretched along the strip. The AFE groups lie under and east of tx_ring, where the AFE bridge's afe_clk registers are. Core flip-flops hang on the gated core clock below the root gate (``core_gclock``), the AFE ones on ``afe_clock`` and the APB ones on ``apb_clock``, all ahead of the tree. Only APB groups lie in the APB fence.
 
