@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set group macro
+  } elseif {[string match spare_* $name]} {
+    set group spare
   } elseif {[regexp {u_tail_fir[./]g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
     set group lane$lane
   } elseif {[regexp {^\\?(u_[a-z_]+)} $name -> unit]} {

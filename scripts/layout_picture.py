@@ -13,7 +13,8 @@ COLOURS = {
     "u_synthesizer": 0x3cb44b,
     "u_update_engine": 0x4363d8,
     "u_apb_bank": 0x911eb4,
-    "u_run_control": 0x000000,
+    "u_run_control": 0x606060,
+    "spare": 0x000000,
     "other": 0xd0d0d0,
 }
 LANE_COLOURS = [0xffe119, 0xbfef45, 0x42d4f4, 0xf032e6, 0xfabed4, 0xdcbeff, 0x9a6324, 0x469990]
@@ -34,7 +35,11 @@ with open(dump) as handle:
             continue
         if group not in layers:
             layers[group] = layout.layer(len(layers) + 1, 0, group)
-        top.shapes(layers[group]).insert(db.DBox(x0, y0, x1, y1))
+        box = db.DBox(x0, y0, x1, y1)
+        # A spare cell is a few pixels wide at this scale, so its mark is drawn larger.
+        if group == "spare":
+            box = box.enlarged(3, 3)
+        top.shapes(layers[group]).insert(box)
 
 outline = layout.layer(100, 0, "outline")
 top.shapes(outline).insert(db.DPath([die.p1, db.DPoint(die.right, die.bottom), die.p2, db.DPoint(die.left, die.top), die.p1], 2.0))
@@ -46,7 +51,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, True)
 view.max_hier()
-for group, layer in list(layers.items()) + [("outline", outline)]:
+order = [group for group in layers if group != "spare"] + [group for group in layers if group == "spare"]
+for group, layer in [(group, layers[group]) for group in order] + [("outline", outline)]:
     props = lay.LayerPropertiesNode()
     props.source = f"{layout.get_info(layer).layer}/0"
     if group.startswith("lane"):
