@@ -33,4 +33,5 @@ function:
 -include tests/layout_checks.mk
 -include tests/signoff.mk
 -include tests/broadcast.mk
+-include tests/feed.mk
 -include flow/views.mk
