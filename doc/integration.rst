@@ -140,7 +140,21 @@ Power
 
 The block's supply pins are VDD and VSS straps on TopMetal1 across the strip (51 and 52 pin shapes). Inside the block the grid has Metal1 rails and Metal5 straps, with Metal5 crossing the SRAMs' Metal4 supply pins. The block uses no TopMetal2, which is left to the chip.
 
-The specification allows 3% static IR drop on each rail from the chip's supply to the cells. The block's own share, measured from its TopMetal1 pins with every pin shape held at the ideal supply, is 0.084% on VDD (1.01 mV) and 0.083% on VSS (0.99 mV) with the workload's activity at the typical corner, 48.4 mW in all (sign-off's ir and power in ``make signoff`` of release 1.0, 72055da, runs/22_release_1_0.rst). That leaves about 2.92% on each rail for the chip's grid up to those pins. Since the block was fed at every pin shape, the figure is an estimate; a pin that the chip does not reach shifts current to its neighbours.
+The chip must feed the block over TopMetal2 straps that run along the strip across the TopMetal1 pins:
+
+==============================  ===============================================================
+Requirement                     Value
+==============================  ===============================================================
+Direction                       along the strip (x), across every TopMetal1 pin
+Width                           at least 10 um
+Pitch, each net                 at most 100 um, VDD and VSS alternating
+Connection                      TopVia2 at every crossing with a pin of the same net
+IR drop, pads to crossings      at most 2.8% on each rail (33.6 mV at 1.2 V)
+==============================  ===============================================================
+
+The specification allows 3% static IR drop on each rail from the chip's supply to the cells, shared between the chip and the block since the drops add. The block's share, from the crossings to the cells, is 0.2%, and the chip's grid has the remaining 2.8% up to the crossings. The block's share was set from sign-off's power and ir on release 1.1's layout, fed only at these crossings at four offsets over one pitch: the worst was 0.092% (1.10 mV on VDD, 48.76 mW at the typical corner). The derivation is in the specification (Power).
+
+At 10 um and 100 um pitch, TM2.bR is met with 40 um between the VDD and VSS straps. The block draws about 40.6 mA on each rail at the typical corner, so each strap carries at most 5.8 mA of it, and a crossing well under 1 mA. The position of the pattern along y is free. The block's share was checked at offsets of 0, 25, 50 and 75 um, and an offset of half a pitch swaps VDD and VSS.
 
 Hand-off views
 --------------
@@ -207,3 +221,8 @@ Release 1.1 adds the register GAP_CAUSE at 0x030 (:doc:`interface`) and changes 
 - The views must be taken again, from ``make views-eco`` (``build/views_eco/``), which builds the same files as ``make views`` from the ECO's layout. Release 1.0's views do not have the register. The set built in a clean clone of release 1.1 (3fe6421) names that commit and the signed-off database in its manifest (runs/24_gap_cause_eco.rst).
 - ``core_rst_n``'s pin capacitance in the timing models rises from 0.198 to 0.355 pF (slow), since the module's tap of the core reset joins the port's net. The parent's driver of ``core_rst_n`` must allow for it.
 - In shift mode the inputs are timed from the register at the mean scan_clk arrival, which the 43 new registers move by 21 ps (4.681 to 4.702 ns, slow). The hand-off SDC copies of release 1.1 carry the new arrivals; copies from release 1.0 must not be mixed with release 1.1's views.
+
+Release 1.2
+-----------
+
+- The block is fed only where the chip's TopMetal2 straps cross its TopMetal1 pins, and no longer at every pin shape. The straps' width, pitch and the chip's 2.8% share of the IR drop (Power) are a new requirement on the chip.

@@ -403,7 +403,45 @@ Every repair step of the flow sees both corners with sign-off's parasitics (``fl
 Power
 -----
 
-Static IR drop is at most 3% on each rail (VDD and VSS). The grid has Metal1 rails, Metal5 straps along the strip and across the SRAMs' Metal4 supply pins, and TopMetal1 straps across the strip as the block's supply pins. TopMetal2 is the chip's, and the block draws none.
+Static IR drop is at most 3% on each rail (VDD and VSS), from the chip's supply to the cells. The grid has Metal1 rails, Metal5 straps along the strip and across the SRAMs' Metal4 supply pins, and TopMetal1 straps across the strip as the block's supply pins. TopMetal2 is the chip's, and the block draws none.
+
+Supply feed
+~~~~~~~~~~~
+
+The TopMetal1 straps are 2.2 um wide and cross the strip at 37.8 um steps, VSS and VDD in turn. VSS straps are centred at x = 25.12 + 75.6k um and VDD straps at x = 62.92 + 75.6k um (51 VSS and 50 VDD over the full height). One further pair, near x = 3,255 um, covers only the top 144 um. Current enters the block where the chip's TopMetal2 straps cross them, through the chip's TopVia2.
+
+The block assumes TopMetal2 straps along the strip, at least 10 um wide, with a pitch of at most 100 um for each net, VDD and VSS alternating half a pitch apart. We chose them as follows:
+
+- At the typical corner the workload draws 48.76 mW, that is 40.6 mA on each rail (release 1.1). Over the 786.24 um height, 7 or 8 straps of each net cross the block, so one strap carries at most 5.8 mA of the block's current.
+- A 10 um strap has 1.45 mohm/um (0.0145 ohm/sq, the kit's value that sign-off uses). Along the 3,837 um strip the block's own current drops 4.0 mV (0.34%) on a strap fed from both ends, and 16.1 mV (1.35%) on one fed from a single end. Both are estimates and lie well inside the chip's share below.
+- The current density is 0.58 mA/um against TopMetal2's DC limit of 16 mA/um.
+- Since the straps are wider than 5 um and VDD and VSS run side by side over the whole strip, TM2.bR asks for 5 um between them. At 100 um pitch they are 40 um apart.
+- Every full TopMetal1 strap meets 7 or 8 straps of its own net, and the short pair meets at least one at any offset, since it is longer than the pitch. A TopMetal1 strap collects at most 1.24 mA (release 1.1 trial below), so a crossing carries well under 1 mA, which one TopVia2 cut (10 mA) could carry.
+
+Where the straps fall along y depends on where the chip places the block. ``scripts/supply_feed.py`` reads the TopMetal1 straps from the database and writes sign-off's feed points (``[power]`` sources, at the centre of each crossing) for a given offset of the VDD pattern from the die's lower edge. ``make supply-feed`` runs sign-off's power and ir at offsets 0, 25, 50 and 75 um and writes the offset with the largest drop to ``signoff/supply_feed.toml``, which the sign-off configuration includes.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The 3% is shared between the chip's grid, from the pads to the TopMetal2 crossings, and the block, from the crossings to the cells, since the two drops add. The block's share was fixed on release 1.1's routed layout (3fe6421) before release 1.2's reference run, with sign-off's power and ir (``--only power,ir``) fed at the crossings at each offset:
+
+==========  ========  ========  ==============================
+Offset      VDD       VSS       Feed points (VDD, VSS)
+==========  ========  ========  ==============================
+0 um        0.0919%   0.0847%   351, 410
+25 um       0.0847%   0.0862%   401, 410
+50 um       0.0873%   0.0882%   402, 358
+75 um       0.0897%   0.0830%   402, 409
+==========  ========  ========  ==============================
+
+The worst is 0.0919% (1.10 mV on VDD, at offset 0). Fed at every TopMetal1 shape the same layout gives 0.084% (release 1.1's sign-off run), so almost all of the drop lies in the Metal1 rails and via stacks between two TopMetal1 straps, and the feed adds less than 0.01%. The worst point is on a rail, so it moves with the placement of the busiest cells, and the power of release 1.2's reference layout with its spare cells is not known yet. We therefore allow twice the worst trial, rounded up:
+
+- block share, crossings to cells: 0.2% (2.4 mV) on each rail
+- chip share, pads to the TopMetal2 crossings: 2.8% (33.6 mV) on each rail
+
+Sign-off holds the block's share as a goal on ``ir_drop_pct`` in ``signoff/shiso_ec.toml``. The locked 3% stays as the limit.
+
+The grid's current density is held to the technology LEF's DC limits (``DCCURRENTDENSITY AVERAGE``, in mA per um of width for wires and mA per cut for vias) by ``make current-density``. It reads sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` and the shapes and via cut counts of the run's layout. On release 1.1's layout at the four offsets the worst is 0.200 of the limit, on VDD Metal1 inside a cell's supply pin, where the check takes the narrower of the pin's two shapes. TopMetal1 reaches 0.0045 of its limit and the via stacks 0.028.
 
 Scan
 ----

@@ -5,7 +5,7 @@ import re
 import subprocess
 import sys
 
-# The chip's TopMetal2 straps that the block assumes, in um (specification, supply feed)
+# Chip TopMetal2 straps assumed, in um
 TM2_PITCH = 100.0
 TM2_WIDTH = 10.0
 FEED_NAME = "supply_feed.toml"

@@ -1,4 +1,4 @@
-include = "signoff/shiso_ec.limits.toml"
+include = ["signoff/shiso_ec.limits.toml", "signoff/supply_feed.toml"]
 design = "design.json"
 
 # The kit's extra DRC decks run flat on one thread each, and their longest part took about
@@ -16,6 +16,14 @@ flow = "build/flow"
 synth = "$flow/results/ihp-sg13g2/shiso_ec/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.gds"
+
+# SUPPLY FEED
+# The feed points are the crossings of the chip's TopMetal2 straps with the TopMetal1 straps, at the
+# worst offset (signoff/supply_feed.toml, make supply-feed). The block's share of the IR drop is held
+# as a goal because the locked limits already set ir_drop_pct, and sign-off refuses a second value.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.2
 
 # MODES
 [[mode]]

@@ -92,7 +92,7 @@ The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean cl
 | `tests/` | own checks and their make targets: stop-restart bench (RTL and netlist), four-state reset check, scan shift, fault patches and cases |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (corner parasitics, fixed pins, macros and the APB fence, grid, scan, clock roots, gate splitting and clock tree, the routed latency trim), the ECO rounds and their extraction, and the hand-off views target |
-| `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2 and broadcast checks, hand-off views and their checks, pin positions, layout picture |
+| `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2, broadcast and current-density checks, the supply feed points, hand-off views and their checks, pin positions, layout picture |
 | `eco/` | release 1.1: the patches of RTL, model, bench and SDC comments on a copy of release 1.0, the layout ECO scripts and their make targets |
 | `signoff/` | sign-off configurations (release 1.0: `shiso_ec.toml`; release 1.1: `shiso_ec_eco.toml`, and `shiso_ec_eco_mutants.toml` for mutants in the new logic alone) and the locked limits |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
