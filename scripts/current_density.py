@@ -109,6 +109,11 @@ def segment_width(boxes, x0, y0, x1, y1):
 
 
 def via_cuts(vias, x0, y0, x1, y1):
+    # A via whose shape holds a node is taken first, the one with the fewest cuts where several do.
+    # Otherwise the nearest one within reach.
+    holding = [box[4] for box in vias if inside(box, x0, y0, TOLERANCE) or inside(box, x1, y1, TOLERANCE)]
+    if holding:
+        return min(holding)
     middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
     best = None
     for box in vias:
