@@ -2,7 +2,8 @@
 
 # SUPPLY FEED
 # Each offset of the chip's TopMetal2 pattern gets its own feed, configuration and power and IR run.
-# The committed feed is then written again at the offset with the largest drop.
+# The committed feed is then written again at the offset with the largest drop. One run took 1,058 s
+# alone on release 1.1's layout, and about 1,850 s with four side by side on four cores (make -j4).
 FEED_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 FEED_OFFSETS ?= 0 25 50 75
 FEED_BASE ?= $(SIGNOFF_CONFIG)
