@@ -119,12 +119,15 @@ signoff-own:
 	test $$failed -eq 0
 
 # Sign-off's run and the own checks go side by side, each with its log.
+# The current-density check reads sign-off's IR run, so it follows the run, which empties its folder first.
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory signoff-own > build/signoff_own.log 2>&1 || status=1; \
 	wait $$run || status=1; \
-	tail -n 3 build/signoff_run.log; tail -n 2 build/signoff_own.log; \
+	$(MAKE) --no-print-directory current-density current-density-fault > build/signoff_current.log 2>&1 \
+	  || { status=1; echo "current density: failed (build/signoff_current.log)"; }; \
+	tail -n 3 build/signoff_run.log; tail -n 2 build/signoff_own.log; tail -n 4 build/signoff_current.log; \
 	exit $$status
 
 # LAYOUT PICTURE
