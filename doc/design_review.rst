@@ -139,3 +139,43 @@ Release 1.1 adds GAP_CAUSE by a functional ECO on release 1.0's routed layout. T
      - minor
      - The loss declaration is masked while the AFE reset is seen. An APB reset alone records no STOPPED. Each new register joins a chain of its own domain (APB chain 15, a core chain).
      - ``test=afe_reset`` and ``test=gap_cause``, AFE_RESET alone; ``test=gap_cause`` and ``test=apb_reset``, APB resets with an idle core and in mid-update; ``make scan-shift`` on the ECO's layout and sign-off's crossings.
+
+Power round: release 1.2
+------------------------
+
+Release 1.2 is release 1.1's function on a new base layout, with power recovered at its causes, spare cells and the chip's supply feed. The plan's section for it was reviewed once in the same way, and its findings P1 to P5 are below. Their results are in runs/27_release_1_2_reference.rst and runs/26_power_attempt_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first places named for power were the lanes' sample shift register, the idle update engine and the synthesizer outside the echo band, which ``u_shift_gate``, ``u_datapath_gate`` and ``u_pipe_gate`` already gate. The first attempts would repeat that gating.
+     - serious
+     - No change before a breakdown. The plan lists the existing gates and looks first where nothing is gated (the multiply-accumulate pipeline and broadcast, SRAM selects, the tree's build, hold cells).
+     - ``make power-breakdown`` on release 1.1's sign-off run (runs/25_power_breakdown.rst) and on the reference; each change's reason and expected saving in runs/26, written before its run.
+   * - P2
+     - A dont_touch spare flip-flop stops the tree builder (ODB-0370), a spare scan flip-flop off every chain fails the floorplan check, and spares spread evenly land in macro halos and the APB fence.
+     - serious
+     - Spares are created FIRM after global placement and become dont_touch only on the routed layout. Each flip-flop hangs on its own domain's clock near that domain's logic, no group lies within 30 um of a halo, and only APB groups lie in the fence. The floorplan check exempts the listed spares by name.
+     - ``make check-floorplan`` with the spare list, and its fault case with one spare flip-flop missing from the list; the tree stage with 114 spare flip-flops; ``make clock-report`` on the final layout.
+   * - P3
+     - Fed only at the chip's TopMetal2 crossings, the block's own drop rises, and a block that takes the whole 3% leaves the chip's grid nothing. Where the crossings fall depends on where the chip places the block.
+     - serious
+     - The block's share is 0.2% and the chip's 2.8% (doc/specification.rst, Power), held as a goal on ``ir_drop_pct``. The integration notes give the chip's TopMetal2 pitch and width as a requirement. The committed feed is the worst of four offsets over one pitch.
+     - sign-off's ir at each offset (``make supply-feed``), and ``make current-density`` with its fault case.
+   * - P4
+     - Release 1.0's closing runs gave 46.7 to 48.4 mW with no logic change, so a comparison against release 1.1's ECO layout cannot show what one change saved.
+     - minor
+     - A reference run of release 1.2 with no power change (the merged RTL, spares and feed) is the baseline.
+     - runs/27 gives the reference, and runs/26 each change's run against it.
+   * - P5
+     - Two multiplier registers and three of lane 0's swap gates lie within 0.1 ns of the worst setup slack, so an isolating gate in an operand path would cost 0.1 to 0.2 ns at the slow corner.
+     - minor
+     - Operands are isolated only by holding or clearing their registers. Attempt 1 changes no operand path.
+     - sign-off's slack at every corner, and the endpoints within 0.1 ns of the worst, before and after (runs/26).
