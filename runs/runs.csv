@@ -49,3 +49,7 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 24_gap_cause_eco_7,412e15c,gapcause layout ECO (sign-off without DRC: equiv 6 of 6; rtl 6 of 6; electrical 19 of 19; frozen 7 of 7; 174 cells added; 0 moved; lvs 13 of 13; own checks 22 of 22),0.148,0,0.035 (func fast),0,,1438800,
 24_gap_cause_eco_signoff,5b20d18,make signoff-eco on layout run 7 (SIGNOFF PASS 30 passed; frozen 7 of 7; equiv 6 of 6; rtl 6 of 6; DRC 862 rules 11068 s; 174 cells added; 0 moved; 0 removed; own checks 22 of 22),0.148,0,0.035 (func fast),,0,1438763,
 24_gap_cause_eco_release,3fe6421,release 1.1 release run (SIGNOFF PASS 31 passed; record 21 of 21; DRC 590 rules 1346 s),0.148,0,0.035 (func fast),,0,1438763,
+27_reference_1,a24d2d5,reference layout of release 1.2 (stopped in the tree stage: the spare list was written again with a halo clearance),,,,,,,
+26_attempt_1_1,4709cef,power attempt 1 (failed in detailed placement: DPL-0033 with spare_core_078_buf off its row; tail_coef 1.44 um west of the reference's place),,,,,,,
+27_reference_2,08e64f7,reference layout of release 1.2 (stopped after placement: scan chain 15 ended on the apb_prdata[13] register),,,,,,,
+26_attempt_1_2,03225d5,power attempt 1 (stopped with reference run 2),,,,,,,
