@@ -16,18 +16,22 @@ module sram_1p #(
     localparam int ADDRESS_BITS = $clog2(WORDS);
 
     logic macro_enable;
+    logic macro_write;
     logic macro_read;
 
     // The macro is kept idle during scan shift, because its inputs toggle at random then.
     assign macro_enable = enable & ~scan_en;
-    assign macro_read = ~write;
+
+    // Both enables are low on an idle cycle, the only state in which a clock edge costs the macro nothing.
+    assign macro_write = macro_enable & write;
+    assign macro_read = macro_enable & ~write;
 
     // MACRO SELECTION
     if (WORDS == 256 && BITS == 32) begin : g_256x32
         RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
             .A_CLK       (clock),
             .A_MEN       (macro_enable),
-            .A_WEN       (write),
+            .A_WEN       (macro_write),
             .A_REN       (macro_read),
             .A_ADDR      (address),
             .A_DIN       (write_data),
@@ -47,7 +51,7 @@ module sram_1p #(
         RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
             .A_CLK       (clock),
             .A_MEN       (macro_enable),
-            .A_WEN       (write),
+            .A_WEN       (macro_write),
             .A_REN       (macro_read),
             .A_ADDR      (address),
             .A_DIN       (write_data),
@@ -67,7 +71,7 @@ module sram_1p #(
         RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
             .A_CLK       (clock),
             .A_MEN       (macro_enable),
-            .A_WEN       (write),
+            .A_WEN       (macro_write),
             .A_REN       (macro_read),
             .A_ADDR      (address),
             .A_DIN       (write_data),
@@ -87,7 +91,7 @@ module sram_1p #(
         RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
             .A_CLK       (clock),
             .A_MEN       (macro_enable),
-            .A_WEN       (write),
+            .A_WEN       (macro_write),
             .A_REN       (macro_read),
             .A_ADDR      (address),
             .A_DIN       (write_data),
