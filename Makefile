@@ -34,4 +34,5 @@ function:
 -include tests/signoff.mk
 -include tests/broadcast.mk
 -include tests/power.mk
+-include tests/feed.mk
 -include flow/views.mk
