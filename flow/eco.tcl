@@ -106,6 +106,59 @@ foreach net $held_nets { $net setDoNotTouch 1 }
 foreach inst $held_cells { $inst setDoNotTouch 1 }
 puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells held"
 
+# CLOCK FANOUT
+# With buf_8 the tree builder gave eight buffers of the core register tree sixteen loads, twice the
+# Liberty's fanout limit. In the mend round each such buffer gets a twin on its input net, placed among
+# the half of its loads east of their median, which move to the twin.
+proc ::eco_split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [lsort -unique $::held_cells] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set placed {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $iterm $x $y]
+    }
+    if {[llength $placed] <= $limit} continue
+    set moved [lrange [lsort -integer -index 1 $placed] [expr {[llength $placed] / 2}] end]
+    set input [[$inst findITerm A] getNet]
+    set twin [odb::dbInst_create $block $master eco_clock_twin_$split]
+    set twin_net [odb::dbNet_create $block eco_clock_twin_net_$split]
+    $twin_net setSigType CLOCK
+    foreach held [list $input $net] { $held setDoNotTouch 0 }
+    [$twin findITerm A] connect $input
+    [$twin findITerm X] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      lassign $entry iterm x y
+      set load [$iterm getInst]
+      set load_held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $twin_net
+      $load setDoNotTouch $load_held
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    foreach held [list $input $net $twin_net] { $held setDoNotTouch 1 }
+    $twin setDoNotTouch 1
+    lappend ::held_nets $twin_net
+    lappend ::held_cells $twin
+    puts "eco: [$inst getName] had [llength $placed] loads, [llength $moved] moved to eco_clock_twin_$split"
+    incr split
+  }
+  global_connect
+  return $split
+}
+
 # FUNCTIONAL GUARD
 # The shift round sees only the shift constraints, so its hold repair would put delay anywhere on a path
 # that func needs. The nets of the pins that flow/func_guard.tcl found on func's critical paths are held;
@@ -332,6 +385,15 @@ if {$mode eq "func"} {
   # every buffer, since shift hold buffers are not seen in func.
   set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_touchup.rpt]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+} elseif {$mode eq "mend"} {
+  # The rounds before left a few misses that their own repair does not see: clock fanout, and hold at an
+  # SRAM input at the slow corner after the touch-up's setup repair.
+  set ::held_nets $held_nets
+  set ::held_cells $held_cells
+  puts "eco: [::eco_split_clock_fanout 8] clock buffers split"
+  set held_nets $::held_nets
+  set held_cells $::held_cells
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 } elseif {$mode eq "electrical"} {
   # The touch-up round's own repair and routing, and the antenna round's diodes and routing, left new
   # slew and capacitance misses behind them (three pins on each of two layouts), so the misses of the
@@ -364,7 +426,7 @@ if {$mode in {touchup electrical}} {
 # 0.064) after the round had mended what it saw. The antenna round routes with these wires in place.
 set dec [odb::dbWireDecoder]
 set extended 0
-foreach net [expr {$mode eq "electrical" ? {} : [$block getNets]}] {
+foreach net [expr {$mode in {electrical mend} ? {} : [$block getNets]}] {
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} continue
   set edge [expr {[llength [$net getBTerms]] > 0}]
