@@ -14,6 +14,7 @@ foreach index {0 1 2 3} {
   [$cell findITerm X] connect $head
 }
 foreach iterm $sinks {
+  [$iterm getInst] setDoNotTouch 0
   $iterm disconnect
   $iterm connect $head
 }

@@ -57,11 +57,29 @@ if {[info exists ::env(SCAN_FAULT)] && $::env(SCAN_FAULT) ne ""} {
   source $::env(SCAN_FAULT)
 }
 
+# SPARES
+# The spare flip-flops listed in flow/spares.tsv are off every chain, and only those are left out.
+set spares [dict create]
+set spare_file [open flow/spares.tsv]
+foreach line [split [read $spare_file] "\n"] {
+  set fields [split $line "\t"]
+  if {[llength $fields] < 2 || [string index $line 0] eq "#" || [lindex $fields 0] eq "name"} continue
+  if {[string match sg13g2_sdf* [lindex $fields 1]]} { dict set spares [lindex $fields 0] 1 }
+}
+close $spare_file
+
 # CHAINS
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flops }
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr flops
+  }
 }
+puts "scan flip-flops: $spare_flops listed spares left out of [dict size $spares] listed"
 set lengths {}
 set seen [dict create]
 set repeated 0
