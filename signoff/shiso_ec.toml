@@ -25,6 +25,17 @@ gds = "$flow/results/ihp-sg13g2/shiso_ec/$variant/6_final.gds"
 figure = "ir_drop_pct"
 max = 0.2
 
+# POWER
+# At least 10% below release 1.2's reference layout (2257dcd: the merged RTL, the spare cells and the
+# feed on release 1.1's floorplan and flow), 51.041 mW and 304,923 nJ on the workload at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 45.93
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 274430
+
 # MODES
 [[mode]]
 name = "func"
