@@ -107,8 +107,8 @@ foreach inst $held_cells { $inst setDoNotTouch 1 }
 puts "eco: [llength $held_nets] clock nets and [llength $held_cells] clock cells held"
 
 # CLOCK FANOUT
-# With buf_8 the tree builder gave eight buffers of the core register tree sixteen loads, twice the
-# Liberty's fanout limit. In the mend round each such buffer gets a twin on its input net, placed among
+# On release 1.2's placement the tree builder gave eight buffers of the core register tree sixteen loads,
+# twice the Liberty's fanout limit, with buf_16 and with buf_8 alike. In the mend round each such buffer gets a twin on its input net, placed among
 # the half of its loads east of their median, which move to the twin.
 proc ::eco_split_clock_fanout {limit} {
   set block [ord::get_db_block]
