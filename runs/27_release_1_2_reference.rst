@@ -67,7 +67,7 @@ func setup                +0.0248 slow, +1.884 typ,   ``g_lane[1].coef_pick[0]``
 func hold                 +0.124 slow, +0.079 typ,
                           +0.041 fast
 shift setup / hold        +12.222 slow / +0.051 fast
-recovery / removal        +1.847 (func slow) / +0.727 (func slow)
+recovery / removal        +1.847 (func slow) / +0.251 (func fast)
 sign-off's clocks         15 of 16                    shift port skew at the slow corner 1.2232 ns (limit 1.2), 4 of 4,996 port registers
 sign-off's electrical     fanout missed               eight core tree buffers (``clkbuf_3_*_0_core_gclock_regs``) with 16 loads (limit 8)
 ========================  ==========================  =======================================================================
