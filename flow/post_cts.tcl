@@ -238,6 +238,45 @@ foreach port {core_rst_n afe_rst_n apb_rst_n} {
   puts "post_cts: two delay cells after $port, ahead of [llength $loads] loads"
 }
 
+# CLOCK FANOUT
+# On release 1.2's placement the tree builder gave eight buffers of the core register tree sixteen loads,
+# twice the Liberty's fanout limit. Each such buffer gets a twin on its input net, placed among the half
+# of its loads east of their median, which move to the twin, so that the trim and the repairs after
+# routing see the tree as it stays.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set placed {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+  }
+  if {[llength $placed] <= 8} continue
+  set moved [lrange [lsort -integer -index 1 $placed] [expr {[llength $placed] / 2}] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] clock_twin_$split]
+  set twin_net [odb::dbNet_create $block clock_twin_net_$split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $moved {
+    lassign $entry iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "post_cts: [$inst getName] had [llength $placed] loads, [llength $moved] moved to clock_twin_$split"
+  incr split
+}
+puts "post_cts: $split clock buffers over eight loads split"
+
 # TIMING REPAIR
 global_connect
 ::shiso_fence_update
