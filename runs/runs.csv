@@ -53,3 +53,7 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 26_attempt_1_1,4709cef,power attempt 1 (failed in detailed placement: DPL-0033 with spare_core_078_buf off its row; tail_coef 1.44 um west of the reference's place),,,,,,,
 27_reference_2,08e64f7,reference layout of release 1.2 (stopped after placement: scan chain 15 ended on the apb_prdata[13] register),,,,,,,
 26_attempt_1_2,03225d5,power attempt 1 (stopped with reference run 2),,,,,,,
+26_attempt_1_3,16529cb,power attempt 1: tree buf_8 and SRAM enables (sign-off without DRC: 26 passed; electrical fanout 16 at eight tree buffers; hold -0.0216 func slow; 41.464 mW),0.076,,-0.0216 (func slow),,0,1409500,
+27_reference_3,2257dcd,reference layout of release 1.2 (sign-off power ir slack clocks electrical: 51.041 mW; slack 42 of 42; fanout 16 at eight tree buffers; shift port skew 1.2232 ns),0.0248,,0.041 (func fast),,,,
+26_attempt_1_mend,d83e345,attempt 1 third run with the mend round on a copy (sign-off without DRC: 27 passed; slack -0.0654 setup func slow 6 endpoints; hold -0.0178 func fast; -0.0049 shift fast; electrical 19 of 19; goals 11 of 11; 41.639 mW; own checks 22 of 22),-0.065,,-0.0178 (func fast),,0,1413958,
+26_attempt_1_4,6326225,attempt 1 with the fanout split in the tree stage (started 17:03),,,,,,,
