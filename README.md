@@ -2,21 +2,52 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Routed shiso_ec of release 1.0 (72055da, the layout of 0325b3e, runs/21_two_pass_trim.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller black), other cells light grey](doc/layout.png)
+![Release 1.2's layout as it stands (attempt 1 with the mend round, the layout of d83e345; runs/26_power_attempt_1.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey](doc/layout_1_2.png)
 
 ## Releases
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
+| 1.2 | not yet | release 1.1's function on a new base layout: power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | **not signed off**: on the current layout sign-off without DRC gives 27 passed and slack failed (func setup -0.065 ns at six SRAM read endpoints, hold -0.018 ns func fast and -0.005 ns shift fast); power 41.64 mW, 18.4% below the reference's 51.04 mW | runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off and buildable.** Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
+**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off.** Main now holds release 1.2, which is not signed off: its power target is met, and its timing closure and `make signoff` from a clean checkout are open (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
-The RTL of releases 1.0 and 1.0.1 is frozen at commit 32bb38e (every file in `rtl/` is unchanged since; release 1.1 changes a copy through `eco/`). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
+Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
-## Targets and measured results
+The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 changed a copy of it through `eco/`. On main, GAP_CAUSE's changes are merged into `rtl/` (2deae27) and the SRAM wrapper drives its enables low when unselected (80e27a1). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
+
+## Release 1.2
+
+Release 1.2 is the block for the chip's next base-layer revision: release 1.1's function exactly, with power recovered at its causes, spare cells in the base layers, and the supply fed where the chip feeds it. The bench, its workload and the model are release 1.1's and are locked, so every power figure is taken on the same activity. `tb/pending` is empty.
+
+- **Reference.** The first layout (2257dcd) has the merged RTL, the spare cells and the feed on release 1.1's floorplan and flow, and no power change. Its sign-off power run gave 51.041 mW (runs/27_release_1_2_reference.rst, with the breakdown by kind of cell, unit, tree level and register group from `make power-breakdown`). The tree buffers take 54.5% of it, every one a `sg13g2_buf_16`.
+- **Attempt 1.** Every tree buffer is a `sg13g2_buf_8`, and `sram_1p` drives the macro's read and write enables low on unselected cycles. The reasons and the expected savings (8.5 to 9.5 mW and 0.5 mW) were written before the run (runs/26_power_attempt_1.rst). The run gave 41.464 mW, 18.8% below the reference: 8.14 mW from the tree and 1.33 mW from the SRAMs.
+- **Spare cells.** 114 groups of twelve cells (nand2, nor2, inv, a21oi, mux2, buf_4, a scan flip-flop and two tie cells), 1,368 cells in all, listed by name, cell, domain, clock and place in `flow/spares.tsv` for a later ECO. The flip-flops hang on their own domain's clock (105 core, 5 AFE, 4 APB), the groups keep 30 um clear of every macro halo, and only APB groups lie in the APB fence. The derivation is in doc/specification.rst (Spare cells).
+- **Supply feed.** Sign-off's `power.sources` are the crossings of the chip's TopMetal2 straps (at least 10 um wide, at most 100 um pitch for each net) with the block's TopMetal1 pins, written by `scripts/supply_feed.py` into `signoff/supply_feed.toml`. The block's share of the 3% is 0.2%, held as a goal on `ir_drop_pct`, and the chip's is 2.8% (doc/specification.rst, Power; doc/integration.rst). On release 1.1's layout with the same feed the drop was 0.092% at the worst of four offsets over one pitch.
+
+**Release 1.2 is not signed off.** The layout as it stands is attempt 1's third run (16529cb) with the ECO round `mend` (d83e345), which splits the eight tree buffers that the tree builder left with 16 loads and repairs the hold misses left. It was built on a copy of the run's build folder, not by `make` from one commit. Its sign-off run without DRC (`--only` every check but `drc` and `record`) failed only on slack. The split now runs in the tree stage (6326225), and that layout was started at 17:03 UTC on 27 December. `make signoff` from a clean checkout, the release run, and the views of the signed-off layout are still to come.
+
+| Target | Required | Measured, release 1.2 layout as it stands | Where it comes from |
+|---|---|---|---|
+| Power | at least 10% below the reference (51.041 mW): at most 45.93 mW and 274,430 nJ | **met**: 41.639 mW and 248,753 nJ (-18.4%); attempt 1 before the mend 41.464 mW; release 1.1 48.760 mW | sign-off's power and goals (11 of 11), runs/26 |
+| Setup | ≥ 0 in both modes | **missed**: func -0.0654 ns slow at six endpoints (grad_snap `A_DOUT[25]` to `grad_rdata_q[25]`); +1.680 typ, +2.507 fast; shift +11.101 slow (reference +0.0248 slow; before the mend +0.0761) | sign-off's slack, runs/26 |
+| Hold | ≥ 0 in both modes | **missed**: func -0.0178 ns fast (`window_address_q[3]` to err_win `A_ADDR[3]`), +0.035 slow, +0.013 typ; shift -0.0049 ns fast (`u_core_port.busy` to `u_busy_sync`), +0.073 typ, +0.120 slow | sign-off's slack |
+| Recovery and removal | ≥ 0 | met: least recovery +2.329 ns (func slow), least removal +0.175 ns (shift fast), 4,458 endpoints | sign-off's slack, `make reset-timing` |
+| core_clk insertion | mean 2.7 ns slow, every sink 2.4 to 3.0 ns | met: mean 2.684 ns, 2.442 to 2.960 ns over 10,169 sinks (spare flip-flops included) | `make clock-report` |
+| Skew | core ≤ 0.6 ns, afe ≤ 0.8 ns | core 0.518 slow, 0.226 fast; afe 0.238 and 0.100; apb 0.176 and 0.081 (release 1.1: 0.185 and 0.078) | `make clock-report` |
+| Gated core clock phase | ≥ 3.75 ns | met: worst high 4.101 and low 4.085 ns slow, 4.151 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
+| Fanout, slew, capacitance | within limits | met, electrical 19 of 19 (16 loads at eight tree buffers before the mend) | sign-off's electrical |
+| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.093% (1.116 mV) at offset 0 (reference 0.1306%); worst current 0.157 of the limit (VDD Metal1) | sign-off's ir and goals; `make current-density` and its fault case |
+| Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains and 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
+| Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10 | sign-off's function and logic checks |
+| Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC not run** on this layout | sign-off's layout checks |
+| core_rst_n pin capacitance | (release 1.1: 0.355 pF slow) | 0.0259 pF in the slow model | `make views` on this layout |
+| Own checks | pass | 22 of 22, views and read-back included | `make signoff-own` on this layout |
+
+## Release 1.0.1: targets and measured results
 
 These are release 1.0.1's results, which are release 1.0's. Every figure comes from `make signoff` of 72055da (runs/22_release_1_0.rst, RTL of 32bb38e), sign-off's recording run and the own checks beside it. `make signoff` of 2567c7d (release 1.0.1, runs/23_release_1_0_1.rst) rebuilt the same layout from an empty build folder and gave the same figures: sign-off's record equal to the committed one, and the own checks' clock, gated-phase and reset figures unchanged. Release 1.1's figures are under Release 1.1 below.
 
@@ -51,7 +82,7 @@ These are release 1.0.1's results, which are release 1.0's. Every figure comes f
 
 ## Release 1.1
 
-Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), which records why a gap happened: a lost afe_clk, an overflow of a running stream, a framing error, a software stop, a core reset and an AFE reset. It is built as a functional ECO on release 1.0's routed layout, which stays as it is: `make signoff` still rebuilds and signs off release 1.0.1. The RTL, model, bench and SDC changes are patches in `eco/`, applied to a copy; the module `gap_cause` (117 cells alone) is inserted into release 1.0's final database by `eco/gap_cause.tcl`, and `signoff/shiso_ec_eco.toml` holds the ECO to release 1.0's layout (`[frozen]`) with the goals of no cell moved or removed and at most 234 added. The runs are in runs/24_gap_cause_eco.rst, failed ones included.
+Release 1.1 adds GAP_CAUSE at 0x030 (doc/interface.rst, doc/specification.rst), which records why a gap happened: a lost afe_clk, an overflow of a running stream, a framing error, a software stop, a core reset and an AFE reset. It was built as a functional ECO on release 1.0's routed layout, which stayed as it was, so at 3fe6421 `make signoff` still rebuilds and signs off release 1.0.1. There, the RTL, model, bench and SDC changes are patches in `eco/`, applied to a copy; the module `gap_cause` (117 cells alone) is inserted into release 1.0's final database by `eco/gap_cause.tcl`, and `signoff/shiso_ec_eco.toml` holds the ECO to release 1.0's layout (`[frozen]`) with the goals of no cell moved or removed and at most 234 added. The runs are in runs/24_gap_cause_eco.rst, failed ones included.
 
 ![Release 1.1's routed shiso_ec (the database signed off as 3fe6421, drawn by make layout-picture-eco at f5b55fc, runs/24_gap_cause_eco.rst): release 1.0's instances light grey, SRAMs hatched, the 181 instances that the ECO added in red (174 cells and 7 antenna diodes): the module's APB-domain part at the west edge, in the APB bank's fence, and its core-domain part in a cluster near the north edge](doc/layout_1_1.png)
 
@@ -91,12 +122,11 @@ The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean cl
 | `tb/` | self-checking top-level testbench, eleven runs (plan in doc/testbench.rst) |
 | `tests/` | own checks and their make targets: stop-restart bench (RTL and netlist), four-state reset check, scan shift, fault patches and cases |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (corner parasitics, fixed pins, macros and the APB fence, grid, scan, clock roots, gate splitting and clock tree, the routed latency trim), the ECO rounds and their extraction, and the hand-off views target |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (corner parasitics, fixed pins, macros and the APB fence, grid, scan, clock roots, gate splitting and clock tree, the routed latency trim), the spare cells and their list `spares.tsv`, the ECO rounds and their extraction, and the hand-off views target |
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2, broadcast and current-density checks, the supply feed points, hand-off views and their checks, pin positions, layout picture |
-| `eco/` | release 1.1: the patches of RTL, model, bench and SDC comments on a copy of release 1.0, the layout ECO scripts and their make targets |
-| `signoff/` | sign-off configurations (release 1.0: `shiso_ec.toml`; release 1.1: `shiso_ec_eco.toml`, and `shiso_ec_eco_mutants.toml` for mutants in the new logic alone) and the locked limits |
+| `signoff/` | sign-off's configuration `shiso_ec.toml` with the power and IR goals, the generated feed `supply_feed.toml`, and the locked limits (release 1.1's `shiso_ec_eco.toml` is at 3fe6421) |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records, and sign-off's recorded figures (`runs/signoff.csv`: release 1.0's rows written by `make signoff` of 72055da, runs/22; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24) |
+| `runs/` | run table, records (release 1.2: 25 to 27, with generated breakdown tables), and sign-off's recorded figures (`runs/signoff.csv`: release 1.0's rows written by `make signoff` of 72055da, runs/22; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24) |
 
 ## Tools and commands
 
@@ -105,7 +135,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, run by `.ci/run` in two lanes side by side (the flow lane, and the bench lane of sign-off's function run and the benches; logs in `build/ci/`): sign-off's lock, design, bench, coverage and mutants; the stop-restart and four-state checks with their fault cases; the TopMetal2 check's fault case; the flow through placement; the floorplan and scan check and the north and south pin-order check, each with its fault cases; `signoff run --early` on the placed database. It ends with a line `N passed, N failed` |
-| `make signoff` | the whole flow to GDS, the ECO rounds, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner) and, beside it, the own checks below on the same layout; logs in `build/signoff_run.log` and `build/signoff_own.log` |
+| `make signoff` | the whole flow to GDS, the ECO rounds, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner) and, beside it, the own checks below on the same layout, then the current-density check on sign-off's IR run; logs in `build/signoff_run.log`, `build/signoff_own.log` and `build/signoff_current.log` |
 | `make place`, `make global-route`, `make final`, `make eco` | the flow to placement, to global route, to the routed GDS (`base`), and the ECO rounds on it (`eco`); a stage is redone when its inputs' content changes |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make clock-report` | core_clk insertion and skew, afe_clk skew and the per-domain scan_clk arrival in shift, at both corners; fails outside 2.4 to 3.0 ns, over 0.6 / 0.8 ns, or outside 1.2 ns of the scan_clk mean |
@@ -118,27 +148,31 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make pin-orders`, `make check-pin-order` | write, or hold a layout (`PIN_ORDER_ODB`) to, the neighbours' pin orders in `constraints/pins_north.txt` and `constraints/pins_south.txt` |
 | `make views`, `make views-fault` | the hand-off views in `build/views/` (doc/integration.rst), with the abstract check and the SDC read-back in plain OpenSTA, and their fault cases |
 | `make pin-positions` | writes `flow/pin_positions.tcl`, the handed-over pin positions, from a layout (`PIN_ODB`); run once at the outline freeze |
-| `make eco-source`, `make eco-bench`, `make eco-mutants` | release 1.1's patched copy in `build/eco/src`; sign-off's bench on it; sign-off's mutants drawn in the new logic alone |
-| `make gap-cause-module`, `make eco-reference` | the module `gap_cause` synthesized alone for the layout ECO; the whole patched RTL synthesized as the equivalence reference |
-| `make eco-layout` | release 1.0's final layout (`make eco`, found up to date by its stamps) with the module inserted, repaired, routed, shift-hold repaired, antenna-repaired and extracted (variant `gapcause`) |
-| `make signoff-eco`, `make views-eco` | `signoff run signoff/shiso_ec_eco.toml --record` beside the own checks on the ECO's layout and patched RTL; release 1.1's hand-off views in `build/views_eco/` |
-| `make eco-new-paths` | the worst setup and hold slack of the ECO's new paths (from or to an added register, or to PRDATA[5:0] and PSLVERR) beside the worst of all paths, each mode and corner in an OpenROAD session of its own, on the ECO's final layout and extraction; a report, logs in `build/eco/new_paths/` |
-| `make layout-picture` | `doc/layout.png` and `doc/clock_tree.png` from the signed-off database |
-| `make layout-picture-eco` | `doc/layout_1_1.png` from the ECO's final database: release 1.0's instances grey, the added ones red |
+| `make layout-picture` | `doc/layout.png` and `doc/clock_tree.png` from the signed-off database (the spare cells in black) |
+| `make power-breakdown` | sign-off's power run (`POWER_RUN`) split by kind of cell, clock tree level, unit and register group, as an RST table (`POWER_TABLE`); `power-breakdown-fault` |
+| `make supply-feed`, `make current-density` | one power and IR run for each offset of the chip's TopMetal2 straps, and the committed feed written at the worst; the grid's current against the technology LEF's DC limits on sign-off's IR run, with `current-density-fault` |
+| `make signoff-eco`, `make views-eco` | release 1.1's sign-off and views; only at 3fe6421 |
 
 Each own check has a `-fault` target that must fail on a planted bad input, and `make signoff` runs them too.
 
 ## Hand-off
 
-The block hands integration release 1.1's views from `make views-eco` on the GAP_CAUSE ECO's layout (release 1.0.1's from `make views` on its own ECO rounds' layout; doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
+Until release 1.2 is signed off, the block hands integration release 1.1's views from `make views-eco` at 3fe6421 on the GAP_CAUSE ECO's layout (release 1.0.1's from `make views` on its own ECO rounds' layout; doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
 
 ## Open items
+
+Release 1.2:
+
+- **Timing closure.** The layout as it stands misses func setup by 0.065 ns at six SRAM read endpoints and hold by 0.018 ns (func fast) and 0.005 ns (shift fast), after the mend round split eight tree buffers on the routed layout. The split now runs in the tree stage (6326225), whose layout run was started at 17:03 UTC on 27 December and has not been judged.
+- **Sign-off.** `make signoff` from a clean checkout, with DRC, has not run on release 1.2. No release run, no recorded `runs/signoff.csv` rows and no views of a signed-off 1.2 layout exist yet. The margins before and after and the endpoints within 0.1 ns of the worst setup slack are given for the layouts above only (runs/26).
+- **Feed offsets on release 1.2.** The committed feed is offset 0, the worst of four on release 1.1's layout. `make supply-feed` has not yet judged the four offsets on a release 1.2 layout.
+- The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
 Release 1.0.1 and release 1.1: nothing is open in sign-off (`signoff/pending` has no row; both ended SIGNOFF PASS). Release 1.1 keeps one own target missed: its mutant draw in the new logic alone (`make eco-mutants`) catches 24 of 30 against the bar of 26, with seven survivors that no test at the ports can reach at the specified clocks (doc/testbench.rst). The ECO lengthened the core reset's port net and the APB clock tree, so the least recovery, the apb_clk skew and the least shift hold moved (runs/24_gap_cause_eco.rst, all still met). The items below are open in both releases.
 
 
 - **Lane order.** The lanes are not in the order of the sample shift register. Fences for the lanes did not legalize (runs/13_fences_and_corners.rst). `make check-floorplan` reports the order and does not hold it.
-- The IR drop figure assumes the grid is fed from every TopMetal1 pin shape. The chip's real supply points are not known to the block, so the figure is an estimate.
+- Releases 1.0.1 and 1.1: the IR drop figure assumes the grid is fed from every TopMetal1 pin shape, so it is an estimate. Release 1.2 is fed at the chip's TopMetal2 crossings, a requirement on the chip (doc/integration.rst).
 - The cell count is about twice the 32,000 estimate at every LANES (runs/lanes.rst). LANES is 4, the nearest.
 - **Reset sweeps.** The bench's sweeps cover the AFE sample crossing and the APB indirect access. Resets in each cycle of the core-AFE flush handshake ran only in a probe outside the bench, on the RTL, and passed (runs/probes/flush_sweep.sh, runs/22_release_1_0.rst); no test places a reset in each cycle of a STATUS bit's crossing (doc/testbench.rst).
 - **Random start on the RTL.** The bench's RTL runs start every register at zero (Verilator); a random start is in gatesim's runs on both netlists, and on the RTL only in one run outside the bench's list (doc/testbench.rst).
