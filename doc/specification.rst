@@ -429,6 +429,7 @@ The tree is built in the clock tree stage of the flow as follows.
 - Each sub-gate of the lanes, the synthesizer and the update engine is split into copies (``flow/clone_gates.tcl``) that share its clock and enables, one for every compact group of at most 16 of its registers. A single gate with several hundred registers across up to 1.5 mm needed a tree of its own eight levels deep below it, and that branch set the latency of the whole core. The copies sit upstream of the leaf window, one or two buffer levels above their registers. The root gate and the shadow gate stay whole.
 - A copy of the core clock mux (``u_core_mux_free``) clocks the run controller's ungated registers and its shadow gate, so that the mux ahead of the root gate drives the gate alone.
 - Every buffer that the tree builder adds is a ``sg13g2_buf_8``. Its own choice was ``sg13g2_buf_16`` throughout, at most eight loads a leaf, and those buffers took more than half of the block's power.
+- A tree buffer that the tree builder leaves with more than eight loads, the Liberty's fanout limit, gets a twin on its input net for the half of its loads east of their median (``flow/post_cts.tcl``). On release 1.2's placement the builder left eight buffers of the core register tree with sixteen loads, with either buffer size.
 - The tree builder's buffers on the core_clk pin net are taken out, since both muxes sit beside the pin, and a ``sg13g2_buf_16`` beside the root gate drives the trunk (``flow/post_cts.tcl``).
 - The tree builder balances the gated and ungated branches with delay buffers. The run controller's delay sits below its own mux so that it holds in shift as well, and it is trimmed until the branch's mean lies at the mean of the rest of the core tree.
 - The AFE and APB scan_clk legs carry ``sg13g2_dlygate4sd3_1`` cells ahead of their muxes until each domain's shift arrival lies within 0.3 ns of the core's.
