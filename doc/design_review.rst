@@ -98,7 +98,7 @@ The bench rows passed in sign-off's bench and, on the synthesized and final netl
 ECO round: gap cause register
 -----------------------------
 
-Release 1.1 adds GAP_CAUSE by a functional ECO on release 1.0's routed layout. The plan's section for it was reviewed once more in the same way, and its findings E1 to E6 are below. The bench rows are parts of the release 1.1 bench (``eco/tb.patch``), which passed 18 of 18 in sign-off's bench on the patched copy (``make eco-bench``). The layout rows are judged by sign-off's run of ``signoff/shiso_ec_eco.toml`` on the ECO's layout (runs/24_gap_cause_eco.rst). In ``make signoff-eco`` of release 1.1 every row's test or run passed: bench 18 of 18 and gatesim 24 of 24 (E1, E2, E3, E6), equiv 6 of 6, rtl 6 of 6 and cells_added 174 of at most 234 (E4), frozen 7 of 7 with cells_moved 0 and cells_removed 0 (E5), crossings 10 of 10 and the scan shift through all 16 chains of the ECO's layout (E6).
+Release 1.1 adds GAP_CAUSE by a functional ECO on release 1.0's routed layout (the targets named below exist at 3fe6421; release 1.2 merged the change into the sources). The plan's section for it was reviewed once more in the same way, and its findings E1 to E6 are below. The bench rows are parts of the release 1.1 bench (``eco/tb.patch``), which passed 18 of 18 in sign-off's bench on the patched copy (``make eco-bench``). The layout rows are judged by sign-off's run of ``signoff/shiso_ec_eco.toml`` on the ECO's layout (runs/24_gap_cause_eco.rst). In ``make signoff-eco`` of release 1.1 every row's test or run passed: bench 18 of 18 and gatesim 24 of 24 (E1, E2, E3, E6), equiv 6 of 6, rtl 6 of 6 and cells_added 174 of at most 234 (E4), frozen 7 of 7 with cells_moved 0 and cells_removed 0 (E5), crossings 10 of 10 and the scan shift through all 16 chains of the ECO's layout (E6).
 
 .. list-table::
    :header-rows: 1

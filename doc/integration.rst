@@ -218,7 +218,7 @@ Release 1.1 adds the register GAP_CAUSE at 0x030 (:doc:`interface`) and changes 
 
 - Software can read GAP_CAUSE after each gap (STATUS.GAP or a new COUNTS value) to tell a lost afe_clk, an overflow, a framing error, a stop and each reset apart, and clears the bits it has read by writing them back. The register needs no core, so it can be read while the core is stopped, in reset or without afe_clk. An access to 0x030 no longer ends with PSLVERR.
 - ``apb_prdata[5:0]`` and ``apb_pslverr`` now pass one gate of the module after the bank's registers, and ``core_rst_n`` and ``afe_rst_n`` each drive one more synchronizer, in the APB domain. The port budgets are unchanged.
-- The views must be taken again, from ``make views-eco`` (``build/views_eco/``), which builds the same files as ``make views`` from the ECO's layout. Release 1.0's views do not have the register. The set built in a clean clone of release 1.1 (3fe6421) names that commit and the signed-off database in its manifest (runs/24_gap_cause_eco.rst).
+- The views must be taken again, from ``make views-eco`` at 3fe6421 (``build/views_eco/``), which builds the same files as ``make views`` from the ECO's layout. Release 1.0's views do not have the register. The set built in a clean clone of release 1.1 (3fe6421) names that commit and the signed-off database in its manifest (runs/24_gap_cause_eco.rst).
 - ``core_rst_n``'s pin capacitance in the timing models rises from 0.198 to 0.355 pF (slow), since the module's tap of the core reset joins the port's net. The parent's driver of ``core_rst_n`` must allow for it.
 - In shift mode the inputs are timed from the register at the mean scan_clk arrival, which the 43 new registers move by 21 ps (4.681 to 4.702 ns, slow). The hand-off SDC copies of release 1.1 carry the new arrivals; copies from release 1.0 must not be mixed with release 1.1's views.
 
