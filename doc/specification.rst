@@ -479,6 +479,8 @@ The worst is 0.0919% (1.10 mV on VDD, at offset 0). Fed at every TopMetal1 shape
 
 Sign-off holds the block's share as a goal on ``ir_drop_pct`` in ``signoff/shiso_ec.toml``. The locked 3% stays as the limit.
 
+On release 1.2's layout as it stands (runs/26_power_attempt_1.rst, 41.64 mW) the four offsets gave 0.0930%, 0.0944%, 0.0966% and 0.0916% at 0, 25, 50 and 75 um, each on VSS. The committed feed is therefore offset 50. The reference layout, at 51.04 mW, gave 0.1306% at offset 0.
+
 The grid's current density is held to the technology LEF's DC limits (``DCCURRENTDENSITY AVERAGE``, in mA per um of width for wires and mA per cut for vias) by ``make current-density``. It reads sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` and the shapes and via cut counts of the run's layout. On release 1.1's layout at the four offsets the worst is 0.200 of the limit, on VDD Metal1 inside a cell's supply pin, where the check takes the narrower of the pin's two shapes. TopMetal1 reaches 0.0045 of its limit and the via stacks 0.028.
 
 Scan

@@ -40,7 +40,7 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 | Skew | core ≤ 0.6 ns, afe ≤ 0.8 ns | core 0.518 slow, 0.226 fast; afe 0.238 and 0.100; apb 0.176 and 0.081 (release 1.1: 0.185 and 0.078) | `make clock-report` |
 | Gated core clock phase | ≥ 3.75 ns | met: worst high 4.101 and low 4.085 ns slow, 4.151 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
 | Fanout, slew, capacitance | within limits | met, electrical 19 of 19 (16 loads at eight tree buffers before the mend) | sign-off's electrical |
-| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.093% (1.116 mV) at offset 0 (reference 0.1306%); worst current 0.157 of the limit (VDD Metal1) | sign-off's ir and goals; `make current-density` and its fault case |
+| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.0966% (1.159 mV, VSS) at offset 50 um, the worst of 0, 25, 50 and 75 um (0.0930, 0.0944, 0.0966, 0.0916%), which the committed feed now uses; reference 0.1306% at offset 0; worst current 0.157 of the limit (VDD Metal1, offset 0) | sign-off's ir and goals; `make current-density` and its fault case |
 | Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains and 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
 | Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10 | sign-off's function and logic checks |
 | Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC not run** on this layout | sign-off's layout checks |
@@ -165,7 +165,7 @@ Release 1.2:
 
 - **Timing closure.** The layout as it stands misses func setup by 0.065 ns at six SRAM read endpoints and hold by 0.018 ns (func fast) and 0.005 ns (shift fast), after the mend round split eight tree buffers on the routed layout. The split now runs in the tree stage (6326225), whose layout run was started at 17:03 UTC on 27 December and has not been judged.
 - **Sign-off.** `make signoff` from a clean checkout, with DRC, has not run on release 1.2. No release run, no recorded `runs/signoff.csv` rows and no views of a signed-off 1.2 layout exist yet. The margins before and after and the endpoints within 0.1 ns of the worst setup slack are given for the layouts above only (runs/26).
-- **Feed offsets on release 1.2.** The committed feed is offset 0, the worst of four on release 1.1's layout. `make supply-feed` has not yet judged the four offsets on a release 1.2 layout.
+- **Feed offsets.** The four offsets were judged on the layout as it stands, and the committed feed moved to offset 50 um. They must be judged again on the layout that is signed off.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
 Release 1.0.1 and release 1.1: nothing is open in sign-off (`signoff/pending` has no row; both ended SIGNOFF PASS). Release 1.1 keeps one own target missed: its mutant draw in the new logic alone (`make eco-mutants`) catches 24 of 30 against the bar of 26, with seven survivors that no test at the ports can reach at the specified clocks (doc/testbench.rst). The ECO lengthened the core reset's port net and the APB clock tree, so the least recovery, the apb_clk skew and the least shift hold moved (runs/24_gap_cause_eco.rst, all still met). The items below are open in both releases.
