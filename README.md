@@ -46,6 +46,7 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 | Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC not run** on this layout | sign-off's layout checks |
 | core_rst_n pin capacitance | (release 1.1: 0.355 pF slow) | 0.0259 pF in the slow model | `make views` on this layout |
 | Own checks | pass | 22 of 22, views and read-back included | `make signoff-own` on this layout |
+| CI | near 20 minutes | 9 of 9 in 19.5 minutes on a clean clone of 8f519af with an empty HOME, beside a layout run and three sign-off runs (later commits change documents and the generated feed only) | `.ci/run` |
 
 ## Release 1.0.1: targets and measured results
 
