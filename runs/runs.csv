@@ -56,4 +56,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 26_attempt_1_3,16529cb,power attempt 1: tree buf_8 and SRAM enables (sign-off without DRC: 26 passed; electrical fanout 16 at eight tree buffers; hold -0.0216 func slow; 41.464 mW),0.076,,-0.0216 (func slow),,0,1409500,
 27_reference_3,2257dcd,reference layout of release 1.2 (sign-off power ir slack clocks electrical: 51.041 mW; slack 42 of 42; fanout 16 at eight tree buffers; shift port skew 1.2232 ns),0.0248,,0.041 (func fast),,,,
 26_attempt_1_mend,d83e345,attempt 1 third run with the mend round on a copy (sign-off without DRC: 27 passed; slack -0.0654 setup func slow 6 endpoints; hold -0.0178 func fast; -0.0049 shift fast; electrical 19 of 19; goals 11 of 11; 41.639 mW; own checks 22 of 22),-0.065,,-0.0178 (func fast),,0,1413958,
-26_attempt_1_4,6326225,attempt 1 with the fanout split in the tree stage (started 17:03 on a copy of run 3's placement; 8 tree buffers split in the tree stage; routed and trimmed (core_clk mean 2.743 ns before the second trim pass); ECO rounds started 18:46; not judged in this session),,,,,,,
+26_attempt_1_4,6326225,attempt 1 with the fanout split in the tree stage (make eco 17:03 to 19:40 on a copy of run 3's placement; mend round found nothing to do; sign-off slack electrical clocks: func setup +0.0697 met; shift hold -0.0103 fast at scan_in[13] to error_rounded[22] SCD; capacitance 323.6 fF against 300 at u_core_port.answer[62] Q; clocks 16 of 16),0.0697,,-0.0103 (shift fast),,,,

@@ -164,7 +164,7 @@ Until release 1.2 is signed off, the block hands integration release 1.1's views
 
 Release 1.2:
 
-- **Timing closure.** The layout as it stands misses func setup by 0.065 ns at six SRAM read endpoints and hold by 0.018 ns (func fast) and 0.005 ns (shift fast), after the mend round split eight tree buffers on the routed layout. The split now runs in the tree stage (6326225), whose layout run was started at 17:03 UTC on 27 December and has not been judged.
+- **Timing closure.** The layout as it stands misses func setup by 0.065 ns at six SRAM read endpoints and hold by 0.018 ns (func fast) and 0.005 ns (shift fast), after the mend round split eight tree buffers on the routed layout. The split now runs in the tree stage (6326225). That layout (run 26_attempt_1_4, `make eco` on a copy of run 3's placement, finished 19:40 UTC) was judged by sign-off's slack, electrical and clocks alone: func setup +0.0697 ns is met and clocks passed 16 of 16, with one shift hold miss (-0.0103 ns fast, `scan_in[13]` to `error_rounded[22]`) and one capacitance miss (323.6 fF against 300 at `u_core_port.answer[62]`) left for an ECO.
 - **Sign-off.** `make signoff` from a clean checkout, with DRC, has not run on release 1.2. No release run, no recorded `runs/signoff.csv` rows and no views of a signed-off 1.2 layout exist yet. The margins before and after and the endpoints within 0.1 ns of the worst setup slack are given for the layouts above only (runs/26).
 - **Feed offsets.** The four offsets were judged on the layout as it stands, and the committed feed moved to offset 50 um. They must be judged again on the layout that is signed off.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
