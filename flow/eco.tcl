@@ -387,13 +387,26 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 } elseif {$mode eq "mend"} {
   # The rounds before left a few misses that their own repair does not see: clock fanout, and hold at an
-  # SRAM input at the slow corner after the touch-up's setup repair.
+  # SRAM input at the slow corner after the touch-up's setup repair. The electrical round's own placement
+  # and routing leave capacitance misses too: on layout run 26_attempt_1_4 it moved two antenna diodes on
+  # u_apb_bank.core_answer[62], a 1.1 mm net, whose new route took it from 0.239 to 0.324 pF (limit 0.3),
+  # so the misses of the electrical round's layout are mended here once more.
   set ::held_nets $held_nets
   set ::held_cells $held_cells
   puts "eco: [::eco_split_clock_fanout 8] clock buffers split"
   set held_nets $::held_nets
   set held_cells $::held_cells
+  set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_mend.rpt]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+} elseif {$mode eq "shift_mend"} {
+  # The rounds after the shift round resize and reroute cells on scan paths with only func loaded: on layout
+  # run 26_attempt_1_4 shift hold ended at -0.0103 ns fast (scan_in[13] to u_update_engine.error_rounded[22]
+  # SCD). So shift hold is repaired once more on the mend round's layout, with the nets of func's
+  # critical paths on that layout held, and the slew and capacitance misses that the mend round's
+  # routing left are mended.
+  set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_shift_mend.rpt]
+  lappend held_nets {*}[::eco_guard $::env(ECO_GUARD)]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 } elseif {$mode eq "electrical"} {
   # The touch-up round's own repair and routing, and the antenna round's diodes and routing, left new
   # slew and capacitance misses behind them (three pins on each of two layouts), so the misses of the
@@ -408,7 +421,7 @@ detailed_placement
 check_placement -verbose
 puts "eco: $mode repair took the wires off [::eco_unwire_changed] nets"
 # A stronger cell has its pins elsewhere, so its nets are routed again even where it did not move.
-if {$mode in {touchup electrical}} {
+if {$mode in {touchup electrical mend shift_mend}} {
   foreach net [lsort -unique $resized_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
@@ -421,12 +434,12 @@ if {$mode in {touchup electrical}} {
 # left (DRT-1010). Every such wire is taken off and its net touched, so that the incremental route takes
 # it again. A held clock net is only routed again, never buffered. The refused wires were seen on a layout
 # whose patches an extraction in the route stage had dropped, and that was probably their cause.
-# The last electrical round leaves these wires alone: taking them off reroutes about 1,700 SRAM and port
+# The electrical, mend and shift mend rounds leave these wires alone: taking them off reroutes about 1,700 SRAM and port
 # nets, and on one layout that rerouting alone took tx_const A_DOUT[63] from 0.0545 to 0.0674 pF (limit
 # 0.064) after the round had mended what it saw. The antenna round routes with these wires in place.
 set dec [odb::dbWireDecoder]
 set extended 0
-foreach net [expr {$mode in {electrical mend} ? {} : [$block getNets]}] {
+foreach net [expr {$mode in {electrical mend shift_mend} ? {} : [$block getNets]}] {
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} continue
   set edge [expr {[llength [$net getBTerms]] > 0}]

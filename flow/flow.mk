@@ -96,7 +96,8 @@ place-timing: place
 # ECO
 # Scripted rounds on the routed database: functional repair, shift hold repair, a touch-up of slew,
 # capacitance and func setup, antenna repair, a last mend of the slew and capacitance misses that those
-# left, a mend of clock fanout and of the hold misses left, and antenna repair again, each with its routing, and the timing rounds run on the layout extracted
+# left, a mend of clock fanout, of the slew, capacitance and hold misses left, a last shift hold repair with
+# func's critical nets held, and antenna repair again, each with its routing, and the timing rounds run on the layout extracted
 # as sign-off extracts it. Then the flow's report and GDS as the variant eco, and the final
 # layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
@@ -144,7 +145,14 @@ eco: final
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_electrical.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_MODE=mend \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_electrical ECO_SDC=constraints/shiso_ec_func.sdc \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_mend.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
+	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_mend.odb $(ECO_RESULTS)/6_0_eco_mend && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_mend ECO_SDC=constraints/shiso_ec_func.sdc \
+	    ECO_GUARD=$(ECO_RESULTS)/6_0_eco_mend.guard ECO_GUARD_SLACK=$(ECO_GUARD_SLACK) \
+	    openroad -no_init -threads 8 -exit flow/func_guard.tcl > $(ECO_LOGS)/6_0_eco_guard_mend.log 2>&1 && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_MODE=shift_mend \
+	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_mend ECO_SDC=constraints/shiso_ec_shift.sdc ECO_GUARD=$(ECO_RESULTS)/6_0_eco_mend.guard \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift_mend.log 2>&1 && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
 	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna_last.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
