@@ -97,6 +97,13 @@ scan-shift-final:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)
 
+# The setup endpoints within 0.1 ns of the worst at each mode and corner, from sign-off's timing facts of
+# the run in NEAR_OUT (a report, no check; it stops on a missing or unreadable file).
+NEAR_OUT ?= $(SIGNOFF_OUT)
+.PHONY: near-critical
+near-critical:
+	$(PYTHON_EXE) scripts/near_critical.py $(NEAR_OUT) 0.1 40
+
 # The own checks read the same layout as sign-off, the ECO's, extracted as sign-off extracts it.
 SIGNOFF_RESULTS = $(ECO_RESULTS)
 SIGNOFF_LAYOUT = FINAL_ODB=$(SIGNOFF_RESULTS)/6_final.odb FINAL_GDS=$(SIGNOFF_RESULTS)/6_final.gds \
