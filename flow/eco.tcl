@@ -369,6 +369,43 @@ proc ::eco_electrical {report} {
   return $changed
 }
 
+# HOLD AT INPUT PORTS
+# repair_timing -hold re-estimates the wire of an input port that it looks at, and then reads the port's
+# path as fixed: on layout run 26_attempt_1_5 it took scan_in[13] from 0.065 to 0.113 ns in its own view,
+# reported u_update_engine.error_rounded[22]'s SCD as met at +0.054 ns, and left it unchanged, and sign-off
+# read -0.0103 ns at the fast corner. So every endpoint that an input port's path reaches with less than
+# the margin of hold slack in the loaded parasitics, at either corner, gets a delay cell in front of it
+# before the repair, and is named in the log.
+proc ::eco_port_hold {margin} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} continue
+    set end [get_property $path endpoint]
+    set end_name [get_full_name $end]
+    if {![regexp {^(.+)/([^/]+)$} $end_name -> inst_name term_name]} {
+      puts "eco: port hold miss at $end_name left alone, no instance pin"
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance for $end_name" }
+    set iterm [$inst findITerm $term_name]
+    if {[[$iterm getNet] isDoNotTouch]} {
+      puts [format "eco: port hold miss at %s (%.4f ns from %s) left alone, on a held net" $end_name \
+        [get_property $path slack] [get_full_name $start]]
+      continue
+    }
+    puts [format "eco: port hold miss at %s, %.4f ns from %s: dlygate4sd3_1 before it" $end_name \
+      [get_property $path slack] [get_full_name $start]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $end -location [::eco_pin_location $iterm] \
+      -buffer_name eco_port_hold_$count -net_name eco_port_hold_net_$count
+    incr count
+  }
+  return $count
+}
+
 # REPAIR
 remove_fillers
 source flow/fastroute.tcl
@@ -406,6 +443,7 @@ if {$mode eq "func"} {
   # routing left are mended.
   set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_shift_mend.rpt]
   lappend held_nets {*}[::eco_guard $::env(ECO_GUARD)]
+  puts "eco: [::eco_port_hold $::env(ECO_HOLD_MARGIN)] delay cells at input ports' hold endpoints"
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 } elseif {$mode eq "electrical"} {
   # The touch-up round's own repair and routing, and the antenna round's diodes and routing, left new
