@@ -138,10 +138,13 @@ signoff: eco
 	exit $$status
 
 # LAYOUT PICTURE
-# doc/layout.png (registers by unit) and doc/clock_tree.png (the flow's picture of the core_clk tree at the slow
-# corner) come from the signed-off database by this target and are committed with it.
+# doc/layout_1_2.png (registers by unit, spare cells in black) and doc/clock_tree.png (the flow's picture of the
+# core_clk tree at the slow corner) come from the signed-off database, the ECO's, by this target and are
+# committed with it. doc/layout.png is release 1.0's picture, drawn by this target at the time.
+LAYOUT_PICTURE ?= doc/layout_1_2.png
+LAYOUT_PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
 layout-picture:
 	@mkdir -p build/layout_picture
-	PLACED_ODB=$(FINAL_ODB) DUMP_FILE=build/layout_picture/final.txt openroad -no_init -exit scripts/dump_placement.tcl
-	DUMP_FILE=build/layout_picture/final.txt PICTURE=doc/layout.png $(PYTHON_EXE) scripts/layout_picture.py
+	PLACED_ODB=$(LAYOUT_PICTURE_ODB) DUMP_FILE=build/layout_picture/final.txt openroad -no_init -exit scripts/dump_placement.tcl
+	DUMP_FILE=build/layout_picture/final.txt PICTURE=$(LAYOUT_PICTURE) $(PYTHON_EXE) scripts/layout_picture.py
 	convert $(FLOW_WORK)/reports/ihp-sg13g2/shiso_ec/eco/cts_slow_core_clk_layout.webp.png -resize 1600x doc/clock_tree.png

@@ -149,7 +149,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make pin-orders`, `make check-pin-order` | write, or hold a layout (`PIN_ORDER_ODB`) to, the neighbours' pin orders in `constraints/pins_north.txt` and `constraints/pins_south.txt` |
 | `make views`, `make views-fault` | the hand-off views in `build/views/` (doc/integration.rst), with the abstract check and the SDC read-back in plain OpenSTA, and their fault cases |
 | `make pin-positions` | writes `flow/pin_positions.tcl`, the handed-over pin positions, from a layout (`PIN_ODB`); run once at the outline freeze |
-| `make layout-picture` | `doc/layout.png` and `doc/clock_tree.png` from the signed-off database (the spare cells in black) |
+| `make layout-picture` | `doc/layout_1_2.png` (the spare cells in black) and `doc/clock_tree.png` from the ECO's final database; `doc/layout.png` is release 1.0's picture |
 | `make power-breakdown` | sign-off's power run (`POWER_RUN`) split by kind of cell, clock tree level, unit and register group, as an RST table (`POWER_TABLE`); `power-breakdown-fault` |
 | `make supply-feed`, `make current-density` | one power and IR run for each offset of the chip's TopMetal2 straps, and the committed feed written at the worst; the grid's current against the technology LEF's DC limits on sign-off's IR run, with `current-density-fault` |
 | `make signoff-eco`, `make views-eco` | release 1.1's sign-off and views; only at 3fe6421 |
