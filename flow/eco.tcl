@@ -369,6 +369,102 @@ proc ::eco_electrical {report} {
   return $changed
 }
 
+# CLOCK WINDOW
+# Every core_clk register and SRAM clock pin must arrive within 2.4 to 3.0 ns at the slow corner. On layout
+# run 26_attempt_1_6 the routed tree reached echo_tap's A_CLK at 3.003 ns, behind five of the tree builder's
+# delay buffers in series, and put a lane's and the synthesizer's registers within 0.03 ns of 3.0: the
+# trim's second pass had read the tree at 2.928 ns at most before routing it, and 3.000 after. So the
+# electrical round, whose layout the mend round's hold repair reads extracted, takes out, for the latest
+# clock pin while it is later than 2.97 ns, the lowest of the tree builder's delay buffers above it
+# whose input net has at most four loads (the trim's rule, flow/clock_trim_body.tcl), where every clock pin
+# below that buffer stays over 2.45 ns without its 0.1 ns. Its loads move to its input net.
+proc ::eco_clock_chains {} {
+  set chains {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "eco: no arrival at [get_full_name $pin]" }
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [llength $chain] < 60} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate ; break }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set input ""
+      foreach name {A CLK} {
+        set term [$inst findITerm $name]
+        if {$term ne "NULL"} { set input $term ; break }
+      }
+      if {$input eq ""} break
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend chain $inst }
+      set net [$input getNet]
+    }
+    dict set chains [get_full_name $pin] [list $arrival $chain]
+  }
+  return $chains
+}
+
+proc ::eco_clock_window {late floor} {
+  set removed 0
+  for {set step 0} {$step < 12} {incr step} {
+    set chains [::eco_clock_chains]
+    set latest ""
+    set lowest {}
+    dict for {pin entry} $chains {
+      lassign $entry arrival chain
+      if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival $chain $pin] }
+      foreach buffer $chain {
+        if {![dict exists $lowest $buffer] || $arrival < [dict get $lowest $buffer]} { dict set lowest $buffer $arrival }
+      }
+    }
+    lassign $latest arrival chain pin
+    if {$arrival <= $late} break
+    set best ""
+    foreach buffer $chain {
+      set name [$buffer getName]
+      if {![string match delaybuf_* $name] || [string match delaybuf_free_* $name]} continue
+      set input [[$buffer findITerm A] getNet]
+      set loads 0
+      foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      if {$loads > 4 || [dict get $lowest $buffer] - 0.1 < $floor} continue
+      set best $buffer
+      break
+    }
+    if {$best eq ""} {
+      puts [format "eco: clock pin %s at %.4f ns has no delay buffer to take out" $pin $arrival]
+      break
+    }
+    set name [$best getName]
+    set input [[$best findITerm A] getNet]
+    set output [[$best findITerm X] getNet]
+    set moved 0
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    $best setDoNotTouch 0
+    [$best findITerm A] disconnect
+    [$best findITerm X] disconnect
+    foreach iterm [$output getITerms] {
+      set cell [$iterm getInst]
+      set held [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $cell setDoNotTouch $held
+      incr moved
+    }
+    $input setDoNotTouch 1
+    set ::held_cells [lsearch -all -inline -not -exact $::held_cells $best]
+    set ::held_nets [lsearch -all -inline -not -exact $::held_nets $output]
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $output
+    incr removed
+    puts [format "eco: clock pin %s at %.4f ns: %s taken out, its %d loads on %s" $pin $arrival $name $moved [$input getName]]
+  }
+  return $removed
+}
+
 # HOLD AT INPUT PORTS
 # repair_timing -hold re-estimates the wire of an input port that it looks at, and then reads the port's
 # path as fixed: on layout run 26_attempt_1_5 it took scan_in[13] from 0.065 to 0.113 ns in its own view,
@@ -449,6 +545,7 @@ if {$mode eq "func"} {
   # The touch-up round's own repair and routing, and the antenna round's diodes and routing, left new
   # slew and capacitance misses behind them (three pins on each of two layouts), so the misses of the
   # layout after the antenna round are mended once more, with no timing repair.
+  puts "eco: [::eco_clock_window 2.97 2.45] delay buffers of the core_clk tree taken out"
   set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_last.rpt]
 } else {
   error "eco: unknown ECO_MODE $mode"
