@@ -2,18 +2,18 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Release 1.2's layout as it stands (attempt 1 with the mend round, the layout of d83e345; runs/26_power_attempt_1.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey](doc/layout_1_2.png)
+![Release 1.2's layout, run 26_attempt_1_7 (the layout that `make signoff` judges; drawn by make layout-picture, runs/28_release_1_2_closing.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey](doc/layout_1_2.png)
 
 ## Releases
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| 1.2 | not yet | release 1.1's function on a new base layout: power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | **not signed off**: on the current layout sign-off without DRC gives 27 passed and slack failed (func setup -0.065 ns at six SRAM read endpoints, hold -0.018 ns func fast and -0.005 ns shift fast); power 41.64 mW, 18.4% below the reference's 51.04 mW | runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
+| 1.2 | not yet | release 1.1's function on a new base layout: power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | **not signed off yet**: `make signoff` runs on layout run 26_attempt_1_7 (slack 42 of 42, electrical and clocks passed, own clock report met); power 41.81 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off.** Main now holds release 1.2, which is not signed off: its power target is met, and its timing closure and `make signoff` from a clean checkout are open (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off.** Main now holds release 1.2, which is not signed off yet: its power target is met and its layout meets timing, and `make signoff` from a clean checkout, the release run and its views are running or open (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -28,25 +28,25 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 - **Spare cells.** 114 groups of twelve cells (nand2, nor2, inv, a21oi, mux2, buf_4, a scan flip-flop and two tie cells), 1,368 cells in all, listed by name, cell, domain, clock and place in `flow/spares.tsv` for a later ECO. The flip-flops hang on their own domain's clock (105 core, 5 AFE, 4 APB), the groups keep 30 um clear of every macro halo, and only APB groups lie in the APB fence. The derivation is in doc/specification.rst (Spare cells).
 - **Supply feed.** Sign-off's `power.sources` are the crossings of the chip's TopMetal2 straps (at least 10 um wide, at most 100 um pitch for each net) with the block's TopMetal1 pins, written by `scripts/supply_feed.py` into `signoff/supply_feed.toml`. The block's share of the 3% is 0.2%, held as a goal on `ir_drop_pct`, and the chip's is 2.8% (doc/specification.rst, Power; doc/integration.rst). On release 1.1's layout with the same feed the drop was 0.092% at the worst of four offsets over one pitch.
 
-**Release 1.2 is not signed off.** The layout as it stands is attempt 1's third run (16529cb) with the ECO round `mend` (d83e345), which splits the eight tree buffers that the tree builder left with 16 loads and repairs the hold misses left. It was built on a copy of the run's build folder, not by `make` from one commit. Its sign-off run without DRC (`--only` every check but `drc` and `record`) failed only on slack. The split now runs in the tree stage (6326225), and that layout was started at 17:03 UTC on 27 December. `make signoff` from a clean checkout, the release run, and the views of the signed-off layout are still to come.
+**Release 1.2 is not signed off yet.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps. `make signoff` runs on it in a clean clone of 824f6e9 whose build folder holds that run (started 00:08 UTC on 28 December; DRC takes about three hours), and the release run, the views and the feed offsets on it follow. The figures below are from sign-off's slack, clocks and electrical on this layout (`--only`), and from the own checks of that `make signoff` as they finished; the run before it (26_attempt_1_6) passed every sign-off check but DRC, which was still running, and missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
 
-| Target | Required | Measured, release 1.2 layout as it stands | Where it comes from |
+| Target | Required | Measured, release 1.2 (layout run 26_attempt_1_7) | Where it comes from |
 |---|---|---|---|
-| Power | at least 10% below the reference (51.041 mW): at most 45.93 mW and 274,430 nJ | **met**: 41.639 mW and 248,753 nJ (-18.4%); attempt 1 before the mend 41.464 mW; release 1.1 48.760 mW | sign-off's power and goals (11 of 11), runs/26 |
-| Setup | ≥ 0 in both modes | **missed**: func -0.0654 ns slow at six endpoints (grad_snap `A_DOUT[25]` to `grad_rdata_q[25]`); +1.680 typ, +2.507 fast; shift +11.101 slow (reference +0.0248 slow; before the mend +0.0761) | sign-off's slack, runs/26 |
-| Hold | ≥ 0 in both modes | **missed**: func -0.0178 ns fast (`window_address_q[3]` to err_win `A_ADDR[3]`), +0.035 slow, +0.013 typ; shift -0.0049 ns fast (`u_core_port.busy` to `u_busy_sync`), +0.073 typ, +0.120 slow | sign-off's slack |
-| Recovery and removal | ≥ 0 | met: least recovery +2.329 ns (func slow), least removal +0.175 ns (shift fast), 4,458 endpoints | sign-off's slack, `make reset-timing` |
-| core_clk insertion | mean 2.7 ns slow, every sink 2.4 to 3.0 ns | met: mean 2.684 ns, 2.442 to 2.960 ns over 10,169 sinks (spare flip-flops included) | `make clock-report` |
-| Skew | core ≤ 0.6 ns, afe ≤ 0.8 ns | core 0.518 slow, 0.226 fast; afe 0.238 and 0.100; apb 0.176 and 0.081 (release 1.1: 0.185 and 0.078) | `make clock-report` |
-| Gated core clock phase | ≥ 3.75 ns | met: worst high 4.101 and low 4.085 ns slow, 4.151 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
-| Fanout, slew, capacitance | within limits | met, electrical 19 of 19 (16 loads at eight tree buffers before the mend) | sign-off's electrical |
-| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.0966% (1.159 mV, VSS) at offset 50 um, the worst of 0, 25, 50 and 75 um (0.0930, 0.0944, 0.0966, 0.0916%), which the committed feed now uses; reference 0.1306% at offset 0; worst current 0.157 of the limit (VDD Metal1, offset 0) | sign-off's ir and goals; `make current-density` and its fault case |
-| Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains and 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
-| Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10 | sign-off's function and logic checks |
-| Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC not run** on this layout | sign-off's layout checks |
-| core_rst_n pin capacitance | (release 1.1: 0.355 pF slow) | 0.0259 pF in the slow model | `make views` on this layout |
-| Own checks | pass | 22 of 22, views and read-back included | `make signoff-own` on this layout |
-| CI | near 20 minutes | 9 of 9 in 19.5 minutes on a clean clone of 8f519af with an empty HOME, beside a layout run and three sign-off runs (later commits change documents and the generated feed only) | `.ci/run` |
+| Power | at least 10% below the reference (51.041 mW): at most 45.93 mW and 274,430 nJ | **met** on run 26_attempt_1_6: 41.808 mW and 249,764 nJ (-18.1%), goals 11 of 11; attempt 1 41.464 mW; release 1.1 48.760 mW | sign-off's power and goals without DRC on run 26_attempt_1_6, runs/28 |
+| Setup | ≥ 0 in both modes | met: func +0.0692 ns slow (eight endpoints within 0.1 ns, all in the update engine: five datapath clock gates' enables from `phase[2]` and three tail_coef reads), +1.869 typ, +2.619 fast; shift +11.302 slow (reference +0.0248 func slow) | sign-off's slack, `make near-critical` |
+| Hold | ≥ 0 in both modes | met: func +0.1094 slow, +0.0758 typ, +0.0485 fast; shift +0.1196 slow, +0.0757 typ, +0.0507 fast (reference: func +0.124, +0.079, +0.041; shift +0.070, +0.099, +0.051) | sign-off's slack |
+| Recovery and removal | ≥ 0 | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints (reference +1.847 and +0.251) | sign-off's slack, `make reset-timing` |
+| core_clk insertion | mean 2.7 ns slow, every sink 2.4 to 3.0 ns | met: mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks (spare flip-flops included); run 26_attempt_1_6 had echo_tap `A_CLK` at 3.003 ns | `make clock-report` |
+| Skew | core ≤ 0.6 ns, afe ≤ 0.8 ns | core 0.448 slow, 0.203 fast; afe 0.244 and 0.092; apb 0.162 and 0.067 (release 1.1: 0.185 and 0.078) | `make clock-report` |
+| Shift arrival | every register within 1.2 ns of the scan_clk mean | met: 3.985 to 5.063 ns around a 4.721 ns mean (slow); sign-off's clocks 16 of 16 | `make clock-report`, sign-off's clocks |
+| Gated core clock phase | ≥ 3.75 ns | met: worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
+| Fanout, slew, capacitance | within limits | met, electrical 19 of 19 | sign-off's electrical |
+| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met on run 26_attempt_1_6: 0.1003% (1.20 mV, VSS) at offset 50 um; on run 26_attempt_1_4, the four offsets gave 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um, so the committed feed stays at 50; reference 0.1306% at offset 0 | sign-off's ir and goals; `make supply-feed` settings by hand on run 4 (runs/28) |
+| Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains, every chain shifted through on the final layout, and the 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
+| Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10 on run 26_attempt_1_6 | sign-off's function and logic checks |
+| Layout | clean | routing, antenna, lvs, grid and macros passed on run 26_attempt_1_6; **DRC still running** on both layouts | sign-off's layout checks |
+| Own checks | pass | run 26_attempt_1_6: 21 of 22 (clock report missed by 3 ps); run 26_attempt_1_7: running | `make signoff-own` |
+| CI | near 20 minutes | 9 of 9 in 19.5 minutes on a clean clone of 8f519af with an empty HOME | `.ci/run` |
 
 ## Release 1.0.1: targets and measured results
 
@@ -164,9 +164,9 @@ Until release 1.2 is signed off, the block hands integration release 1.1's views
 
 Release 1.2:
 
-- **Timing closure.** The layout as it stands misses func setup by 0.065 ns at six SRAM read endpoints and hold by 0.018 ns (func fast) and 0.005 ns (shift fast), after the mend round split eight tree buffers on the routed layout. The split now runs in the tree stage (6326225). That layout (run 26_attempt_1_4, `make eco` on a copy of run 3's placement, finished 19:40 UTC) was judged by sign-off's slack, electrical and clocks alone: func setup +0.0697 ns is met and clocks passed 16 of 16, with one shift hold miss (-0.0103 ns fast, `scan_in[13]` to `error_rounded[22]`) and one capacitance miss (323.6 fF against 300 at `u_core_port.answer[62]`) left for an ECO.
-- **Sign-off.** `make signoff` from a clean checkout, with DRC, has not run on release 1.2. No release run, no recorded `runs/signoff.csv` rows and no views of a signed-off 1.2 layout exist yet. The margins before and after and the endpoints within 0.1 ns of the worst setup slack are given for the layouts above only (runs/26).
-- **Feed offsets.** The four offsets were judged on the layout as it stands, and the committed feed moved to offset 50 um. They must be judged again on the layout that is signed off.
+- **Sign-off.** `make signoff` from a clean checkout runs on layout run 26_attempt_1_7 (runs/28); until it ends with SIGNOFF PASS and every own check passing, release 1.2 is not signed off. No release run, no recorded `runs/signoff.csv` rows of release 1.2 and no views of the signed-off layout exist yet, and the integration notes' release 1.2 figures are from earlier layouts.
+- **Feed offsets.** The four offsets were judged on run 26_attempt_1_4, whose layout differs from run 26_attempt_1_7 only by the last ECO rounds' cells; offset 50 stayed the worst and read the same 0.1003% on run 26_attempt_1_6. They have not been run on run 26_attempt_1_7.
+- **core_clk mean.** The mean insertion is 2.742 ns against the neighbours' 2.7 ns (release 1.1: 2.682). The trim's second pass read 2.681 ns before routing its own changes and 2.745 after, so the trim's estimate reads early by about 0.06 ns on the buf_8 tree (runs/28). Every sink is in the 2.4 to 3.0 ns window, and the port budgets count from the register at the mean.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
 Release 1.0.1 and release 1.1: nothing is open in sign-off (`signoff/pending` has no row; both ended SIGNOFF PASS). Release 1.1 keeps one own target missed: its mutant draw in the new logic alone (`make eco-mutants`) catches 24 of 30 against the bar of 26, with seven survivors that no test at the ports can reach at the specified clocks (doc/testbench.rst). The ECO lengthened the core reset's port net and the APB clock tree, so the least recovery, the apb_clk skew and the least shift hold moved (runs/24_gap_cause_eco.rst, all still met). The items below are open in both releases.
