@@ -15,6 +15,6 @@ Runs
 
 26_attempt_1_6 (f2d71c9, 21:12 to 22:17). In the shift mend round, each hold endpoint that an input port reaches with less than the 0.05 ns margin, in the loaded parasitics at either corner, gets a ``sg13g2_dlygate4sd3_1`` in front of it before the repair (one cell here, at ``error_rounded[22]`` SCD; a probe read +0.222 ns fast and +0.556 ns slow with it, and shift setup +21.05 ns on that path). Sign-off's slack 42 of 42, electrical 19 of 19 and clocks 16 of 16 (``--only slack,clocks,electrical``).
 
-``make signoff`` then ran in a clean clone of f4e172f (flow inputs those of f2d71c9) whose build folder held run 26_attempt_1_6, from 22:24 UTC. Its own checks gave 21 of 22: ``make clock-report`` found one core_clk sink over the 2.4 to 3.0 ns window, echo_tap's ``A_CLK`` at 3.0028 ns, and a mean of 2.743 ns (release 1.1: 2.682). The trim's second pass had read the tree at 2.928 ns at most and a 2.681 ns mean before routing its changes, and 3.000 and 2.745 ns after (route log); the ECO rounds added the last 3 ps. echo_tap's clock passes five of the tree builder's delay buffers in series after its leaf, and 53 more clock pins stood within 0.03 ns of 3.0 (25 registers of lane 3 and 28 of the synthesizer). A sign-off run without DRC on the same layout (``--record --only`` every other check, in the working tree) passed 28 checks, with 41.808 mW and IR 0.1003%; its ``runs/signoff.csv`` was not committed, since the layout changed.
+``make signoff`` then ran in a clean clone of f4e172f (flow inputs those of f2d71c9) whose build folder held run 26_attempt_1_6, from 22:24 UTC. Its own checks gave 21 of 22: ``make clock-report`` found one core_clk sink over the 2.4 to 3.0 ns window, echo_tap's ``A_CLK`` at 3.0028 ns, and a mean of 2.743 ns (release 1.1: 2.682). The trim's second pass had read the tree at 2.928 ns at most and a 2.681 ns mean before routing its changes, and 3.000 and 2.745 ns after (route log); the ECO rounds added the last 3 ps. echo_tap's clock passes five of the tree builder's delay buffers in series after its leaf, and 53 more clock pins stood within 0.03 ns of 3.0 (25 registers of lane 3 and 28 of the synthesizer). Sign-off's recording run beside them passed every check it finished; at 00:21 UTC, with DRC's extra decks about two hours in, it was stopped to free memory for run 26_attempt_1_7's ``make signoff`` (three sign-off runs side by side had left none), so DRC has no verdict on this layout. A sign-off run without DRC on the same layout (``--record --only`` every other check, in the working tree) passed 28 checks, with 41.808 mW and IR 0.1003%; its ``runs/signoff.csv`` was not committed, since the layout changed.
 
 26_attempt_1_7 (76f180a, from 22:41). The electrical round takes out, for the latest core_clk clock pin while it is later than 2.97 ns at the slow corner, the lowest of the tree builder's delay buffers above it whose input net has at most four loads (the trim's rule), where every clock pin below stays over 2.45 ns without its 0.1 ns. It took out ``delaybuf_79_core_clk`` (echo_tap ``A_CLK``, 3.0026 ns), ``delaybuf_25_core_clk`` (two leaf loads of lane 3, 2.9976 ns) and ``delaybuf_81_core_clk`` (``s5_gap``, 2.9840 ns). The mend round's hold repair, which follows on the electrical round's extraction, sees the earlier clocks.
