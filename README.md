@@ -28,24 +28,25 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 - **Spare cells.** 114 groups of twelve cells (nand2, nor2, inv, a21oi, mux2, buf_4, a scan flip-flop and two tie cells), 1,368 cells in all, listed by name, cell, domain, clock and place in `flow/spares.tsv` for a later ECO. The flip-flops hang on their own domain's clock (105 core, 5 AFE, 4 APB), the groups keep 30 um clear of every macro halo, and only APB groups lie in the APB fence. The derivation is in doc/specification.rst (Spare cells).
 - **Supply feed.** Sign-off's `power.sources` are the crossings of the chip's TopMetal2 straps (at least 10 um wide, at most 100 um pitch for each net) with the block's TopMetal1 pins, written by `scripts/supply_feed.py` into `signoff/supply_feed.toml`. The block's share of the 3% is 0.2%, held as a goal on `ir_drop_pct`, and the chip's is 2.8% (doc/specification.rst, Power; doc/integration.rst). On release 1.1's layout with the same feed the drop was 0.092% at the worst of four offsets over one pitch.
 
-**Release 1.2 is not signed off yet.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps. `make signoff` runs on it in a clean clone of 824f6e9 whose build folder holds that run (started 00:08 UTC on 28 December; DRC takes about three hours), and the release run, the views and the feed offsets on it follow. The figures below are from sign-off's slack, clocks and electrical on this layout (`--only`), and from the own checks of that `make signoff` as they finished; the run before it (26_attempt_1_6) passed every sign-off check but DRC, which was still running, and missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
+**Release 1.2 is not signed off yet.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps. `make signoff` runs on it in a clean clone of 824f6e9 whose build folder holds that run, from 00:08 UTC on 28 December: its own checks passed 22 of 22 and its sign-off run every check but DRC (all rules, about three hours), which was still running when this was written. Sign-off's recording run without DRC on the same layout passed 28 checks and wrote release 1.2's rows of `runs/signoff.csv` (e04266f), and the release run (`signoff run --release`, which runs DRC's main rules) runs in a clean clone of e04266f. Every figure below is from these runs on this layout; the run before it (26_attempt_1_6) missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
 
 | Target | Required | Measured, release 1.2 (layout run 26_attempt_1_7) | Where it comes from |
 |---|---|---|---|
-| Power | at least 10% below the reference (51.041 mW): at most 45.93 mW and 274,430 nJ | **met** on run 26_attempt_1_6: 41.808 mW and 249,764 nJ (-18.1%), goals 11 of 11; attempt 1 41.464 mW; release 1.1 48.760 mW | sign-off's power and goals without DRC on run 26_attempt_1_6, runs/28 |
+| Power | at least 10% below the reference (51.041 mW): at most 45.93 mW and 274,430 nJ | **met**: 41.780 mW and 249,597 nJ (-18.1%), goals 11 of 11; attempt 1 41.464 mW; release 1.1 48.760 mW; by group and unit in runs/28 | sign-off's power and goals (recording run without DRC), `make power-breakdown` |
 | Setup | ≥ 0 in both modes | met: func +0.0692 ns slow (eight endpoints within 0.1 ns, all in the update engine: five datapath clock gates' enables from `phase[2]` and three tail_coef reads), +1.869 typ, +2.619 fast; shift +11.302 slow (reference +0.0248 func slow) | sign-off's slack, `make near-critical` |
 | Hold | ≥ 0 in both modes | met: func +0.1094 slow, +0.0758 typ, +0.0485 fast; shift +0.1196 slow, +0.0757 typ, +0.0507 fast (reference: func +0.124, +0.079, +0.041; shift +0.070, +0.099, +0.051) | sign-off's slack |
 | Recovery and removal | ≥ 0 | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints (reference +1.847 and +0.251) | sign-off's slack, `make reset-timing` |
 | core_clk insertion | mean 2.7 ns slow, every sink 2.4 to 3.0 ns | met: mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks (spare flip-flops included); run 26_attempt_1_6 had echo_tap `A_CLK` at 3.003 ns | `make clock-report` |
 | Skew | core ≤ 0.6 ns, afe ≤ 0.8 ns | core 0.448 slow, 0.203 fast; afe 0.244 and 0.092; apb 0.162 and 0.067 (release 1.1: 0.185 and 0.078) | `make clock-report` |
 | Shift arrival | every register within 1.2 ns of the scan_clk mean | met: 3.985 to 5.063 ns around a 4.721 ns mean (slow); sign-off's clocks 16 of 16 | `make clock-report`, sign-off's clocks |
+| core_rst_n pin capacitance | (release 1.1: 0.355 pF slow) | 0.0338 pF in the slow model; afe_rst_n 0.0135, apb_rst_n 0.0240 | `make views` in `make signoff` |
 | Gated core clock phase | ≥ 3.75 ns | met: worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
 | Fanout, slew, capacitance | within limits | met, electrical 19 of 19 | sign-off's electrical |
-| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met on run 26_attempt_1_6: 0.1003% (1.20 mV, VSS) at offset 50 um; on run 26_attempt_1_4, the four offsets gave 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um, so the committed feed stays at 50; reference 0.1306% at offset 0 | sign-off's ir and goals; `make supply-feed` settings by hand on run 4 (runs/28) |
+| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.1003% (1.20 mV, VSS) at offset 50 um; on run 26_attempt_1_4 the four offsets gave 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um, so the committed feed stays at 50; reference 0.1306% at offset 0; current density follows `make signoff`'s IR run | sign-off's ir and goals; the feed's steps by hand on run 4 (runs/28) |
 | Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains, every chain shifted through on the final layout, and the 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
-| Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10 on run 26_attempt_1_6 | sign-off's function and logic checks |
-| Layout | clean | routing, antenna, lvs, grid and macros passed on run 26_attempt_1_6; **DRC still running** on both layouts | sign-off's layout checks |
-| Own checks | pass | run 26_attempt_1_6: 21 of 22 (clock report missed by 3 ps); run 26_attempt_1_7: running | `make signoff-own` |
+| Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10; `tb/pending` empty | sign-off's function and logic checks |
+| Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC running** (`make signoff`, all rules) | sign-off's layout checks |
+| Own checks | pass | 22 of 22 in `make signoff` (views built from this layout and read back within 0.5 ps); run 26_attempt_1_6 had 21 of 22 (clock report missed by 3 ps) | `make signoff-own` |
 | CI | near 20 minutes | 9 of 9 in 19.5 minutes on a clean clone of 8f519af with an empty HOME | `.ci/run` |
 
 ## Release 1.0.1: targets and measured results
