@@ -47,7 +47,7 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 | Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10; `tb/pending` empty | sign-off's function and logic checks |
 | Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC running** (`make signoff`, all rules) | sign-off's layout checks |
 | Own checks | pass | 22 of 22 in `make signoff` (views built from this layout and read back within 0.5 ps); run 26_attempt_1_6 had 21 of 22 (clock report missed by 3 ps) | `make signoff-own` |
-| CI | near 20 minutes | 9 of 9 in 19.5 minutes on a clean clone of 8f519af with an empty HOME | `.ci/run` |
+| CI | near 20 minutes | 9 of 9 in 17.5 minutes (1,049 s) on a clean clone of e04266f with an empty HOME, beside `make signoff`'s DRC and the release run | `.ci/run` |
 
 ## Release 1.0.1: targets and measured results
 
