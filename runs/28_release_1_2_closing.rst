@@ -87,3 +87,8 @@ Supply feed
 -----------
 
 The four offsets were run on run 26_attempt_1_4's layout with the feed written for each (``scripts/supply_feed.py`` feed and config, then ``signoff run ... --only power,ir`` with the flow folder of that run, four side by side from 20:38 to 21:01 UTC): 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um. Offset 50 stayed the worst, so the committed feed did not change. Runs 26_attempt_1_6 and 1_7 read 0.1003% at offset 50 as well. The other offsets were not run on them.
+
+Release run
+-----------
+
+``signoff run signoff/shiso_ec.toml --release`` ran in a clean clone of e04266f (release 1.2's rows of ``runs/signoff.csv`` committed) whose build folder was a copy of run 26_attempt_1_7's ``build/flow`` with its stamps. A first start at 01:06 UTC was ended by the kernel's out-of-memory killer at 01:13, beside ``make signoff``'s DRC and CI. The second, 01:37 to 01:55, ended **SIGNOFF PASS, 30 passed**, with ``record`` 21 of 21 and ``goals`` 11 of 11. Its DRC ran the kit's main rules only, as for any release of over 10,000 cells (3 of 3, 1,011 s; the SRAMs black boxes, density not checked). ``make signoff``'s DRC runs all rules.

@@ -62,3 +62,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 26_attempt_1_7,76f180a,release 1.2 layout: the electrical round takes out the tree builder's delay buffer above each core_clk clock pin later than 2.97 ns (three: echo_tap A_CLK; two lane 3 leaf loads; s5_gap) (make eco 22:41 to 00:01 UTC on a copy of run 26_attempt_1_6's build folder; sign-off slack clocks electrical: slack 42 of 42 (func setup +0.0692 slow; func hold +0.0485 fast; shift hold +0.0507 fast); electrical 19 of 19; clocks 16 of 16; make clock-report: core_clk 2.514 to 2.961 ns; mean 2.742),0.0692,,0.0485 (func fast),,,,
 26_attempt_1_6_signoff,f4e172f,make signoff in a clean clone on layout run 26_attempt_1_6 (22:24 UTC; own checks 21 of 22: clock-report missed; echo_tap A_CLK 3.0028 ns against 3.0; mean 2.743; sign-off passed every check it finished; stopped in DRC at 00:21 to free memory for run 26_attempt_1_7; a sign-off run without DRC passed 28 checks: 41.808 mW; IR 0.1003%),0.0694,,0.0485 (func fast),,,,
 release_1_2_attempt_1,e04266f,signoff run --release in a clean clone of e04266f on layout run 26_attempt_1_7 (01:06 UTC; 15 checks passed; its sign-off process was ended by the kernel's out-of-memory killer at 01:13 beside make signoff's DRC and CI; started again at 01:38),,,,,,,
+release_1_2_attempt_2,e04266f,signoff run --release in a clean clone of e04266f on layout run 26_attempt_1_7 (01:37 to 01:55 UTC): SIGNOFF PASS; 30 passed; record 21 of 21; DRC main rules 3 of 3 in 1011 s,0.0692,,0.0485 (func fast),,,,

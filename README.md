@@ -8,7 +8,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| 1.2 | not yet | release 1.1's function on a new base layout: power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | **not signed off yet**: `make signoff` runs on layout run 26_attempt_1_7 (slack 42 of 42, electrical and clocks passed, own clock report met); power 41.81 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
+| 1.2 | not yet | release 1.1's function on a new base layout: power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | **not signed off yet**: release run **SIGNOFF PASS** (30 passed, record 21 of 21, DRC main rules) in a clean clone of e04266f on layout run 26_attempt_1_7; `make signoff` on it: own checks 22 of 22, sign-off's DRC with all rules still running; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
@@ -28,7 +28,7 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 - **Spare cells.** 114 groups of twelve cells (nand2, nor2, inv, a21oi, mux2, buf_4, a scan flip-flop and two tie cells), 1,368 cells in all, listed by name, cell, domain, clock and place in `flow/spares.tsv` for a later ECO. The flip-flops hang on their own domain's clock (105 core, 5 AFE, 4 APB), the groups keep 30 um clear of every macro halo, and only APB groups lie in the APB fence. The derivation is in doc/specification.rst (Spare cells).
 - **Supply feed.** Sign-off's `power.sources` are the crossings of the chip's TopMetal2 straps (at least 10 um wide, at most 100 um pitch for each net) with the block's TopMetal1 pins, written by `scripts/supply_feed.py` into `signoff/supply_feed.toml`. The block's share of the 3% is 0.2%, held as a goal on `ir_drop_pct`, and the chip's is 2.8% (doc/specification.rst, Power; doc/integration.rst). On release 1.1's layout with the same feed the drop was 0.092% at the worst of four offsets over one pitch.
 
-**Release 1.2 is not signed off yet.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps. `make signoff` runs on it in a clean clone of 824f6e9 whose build folder holds that run, from 00:08 UTC on 28 December: its own checks passed 22 of 22 and its sign-off run every check but DRC (all rules, about three hours), which was still running when this was written. Sign-off's recording run without DRC on the same layout passed 28 checks and wrote release 1.2's rows of `runs/signoff.csv` (e04266f), and the release run (`signoff run --release`, which runs DRC's main rules) runs in a clean clone of e04266f. Every figure below is from these runs on this layout; the run before it (26_attempt_1_6) missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
+**Release 1.2 is not signed off yet.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps. `make signoff` runs on it in a clean clone of 824f6e9 whose build folder holds that run, from 00:08 UTC on 28 December: its own checks passed 22 of 22 and its sign-off run every check but DRC (all rules, about three hours), which was still running when this was written. Sign-off's recording run without DRC on the same layout passed 28 checks and wrote release 1.2's rows of `runs/signoff.csv` (e04266f), The release run, `signoff run signoff/shiso_ec.toml --release` in a clean clone of e04266f whose build folder was a copy of this run's `build/flow` with its stamps (01:37 to 01:55 UTC; a first start at 01:06 was ended by the kernel's out-of-memory killer beside DRC and CI), ended **SIGNOFF PASS, 30 passed**, `record` 21 of 21 against the committed rows; as for any release of over 10,000 cells, its DRC ran the kit's main rules only (1,011 s). Every figure below is from these runs on this layout; the run before it (26_attempt_1_6) missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
 
 | Target | Required | Measured, release 1.2 (layout run 26_attempt_1_7) | Where it comes from |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 | IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.1003% (1.20 mV, VSS) at offset 50 um; on run 26_attempt_1_4 the four offsets gave 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um, so the committed feed stays at 50; reference 0.1306% at offset 0; current density follows `make signoff`'s IR run | sign-off's ir and goals; the feed's steps by hand on run 4 (runs/28) |
 | Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains, every chain shifted through on the final layout, and the 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
 | Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10; `tb/pending` empty | sign-off's function and logic checks |
-| Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; **DRC running** (`make signoff`, all rules) | sign-off's layout checks |
+| Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; DRC 3 of 3 with the kit's main rules (release run); **DRC with all rules running** (`make signoff`) | sign-off's layout checks |
 | Own checks | pass | 22 of 22 in `make signoff` (views built from this layout and read back within 0.5 ps); run 26_attempt_1_6 had 21 of 22 (clock report missed by 3 ps) | `make signoff-own` |
 | CI | near 20 minutes | 9 of 9 in 17.5 minutes (1,049 s) on a clean clone of e04266f with an empty HOME, beside `make signoff`'s DRC and the release run | `.ci/run` |
 
