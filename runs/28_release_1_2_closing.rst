@@ -86,7 +86,7 @@ Hold delay cells: 1,824 cells, 29,785 um2 and 0.052 mW on this layout, against 1
 Supply feed
 -----------
 
-The four offsets were run on run 26_attempt_1_4's layout with the feed written for each (``scripts/supply_feed.py`` feed and config, then ``signoff run ... --only power,ir`` with the flow folder of that run, four side by side from 20:38 to 21:01 UTC): 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um. Offset 50 stayed the worst, so the committed feed did not change. Runs 26_attempt_1_6 and 1_7 read 0.1003% at offset 50 as well. The other offsets were not run on them.
+The four offsets were run on run 26_attempt_1_4's layout with the feed written for each (``scripts/supply_feed.py`` feed and config, then ``signoff run ... --only power,ir`` with the flow folder of that run, four side by side from 20:38 to 21:01 UTC): 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um. Offset 50 stayed the worst, so the committed feed did not change. On run 26_attempt_1_7 the same feeds gave 0.0967, 0.0981 and 0.0952% at 0, 25 and 75 um (``signoff run`` of each with that run's flow folder, 02:03 to 02:22 UTC) and the recording run 0.1003% at 50 um, so offset 50 is the worst on release 1.2's layout too. Run 26_attempt_1_6 read 0.1003% at offset 50.
 
 Release run
 -----------

@@ -42,7 +42,7 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 | core_rst_n pin capacitance | (release 1.1: 0.355 pF slow) | 0.0338 pF in the slow model; afe_rst_n 0.0135, apb_rst_n 0.0240 | `make views` in `make signoff` |
 | Gated core clock phase | ≥ 3.75 ns | met: worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
 | Fanout, slew, capacitance | within limits | met, electrical 19 of 19 | sign-off's electrical |
-| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.1003% (1.20 mV, VSS) at offset 50 um; on run 26_attempt_1_4 the four offsets gave 0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um, so the committed feed stays at 50; reference 0.1306% at offset 0; current density follows `make signoff`'s IR run | sign-off's ir and goals; the feed's steps by hand on run 4 (runs/28) |
+| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.1003% (1.20 mV, VSS) at offset 50 um, the worst of four offsets on this layout (0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um), so the committed feed stays at 50; reference 0.1306% at offset 0; current density follows `make signoff`'s IR run | sign-off's ir and goals; the offsets' runs by the feed's steps by hand (runs/28) |
 | Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains, every chain shifted through on the final layout, and the 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
 | Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10; `tb/pending` empty | sign-off's function and logic checks |
 | Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; DRC 3 of 3 with the kit's main rules (release run); **DRC with all rules running** (`make signoff`) | sign-off's layout checks |
@@ -166,7 +166,6 @@ Until release 1.2 is signed off, the block hands integration release 1.1's views
 Release 1.2:
 
 - **Sign-off.** `make signoff` from a clean checkout runs on layout run 26_attempt_1_7 (runs/28); until it ends with SIGNOFF PASS and every own check passing, release 1.2 is not signed off. No release run, no recorded `runs/signoff.csv` rows of release 1.2 and no views of the signed-off layout exist yet, and the integration notes' release 1.2 figures are from earlier layouts.
-- **Feed offsets.** The four offsets were judged on run 26_attempt_1_4, whose layout differs from run 26_attempt_1_7 only by the last ECO rounds' cells; offset 50 stayed the worst and read the same 0.1003% on run 26_attempt_1_6. They have not been run on run 26_attempt_1_7.
 - **core_clk mean.** The mean insertion is 2.742 ns against the neighbours' 2.7 ns (release 1.1: 2.682). The trim's second pass read 2.681 ns before routing its own changes and 2.745 after, so the trim's estimate reads early by about 0.06 ns on the buf_8 tree (runs/28). Every sink is in the 2.4 to 3.0 ns window, and the port budgets count from the register at the mean.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
