@@ -13,7 +13,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off.** Main now holds release 1.2, which is not signed off yet: its power target is met and its layout meets timing, and `make signoff` from a clean checkout, the release run and its views are running or open (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off.** Main now holds release 1.2, which is not signed off yet: its power target is met, its layout meets timing and passed the release run, and `make signoff` from a clean checkout, whose own checks passed, was still in DRC when this was written (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -165,7 +165,7 @@ Until release 1.2 is signed off, the block hands integration release 1.1's views
 
 Release 1.2:
 
-- **Sign-off.** `make signoff` from a clean checkout runs on layout run 26_attempt_1_7 (runs/28); until it ends with SIGNOFF PASS and every own check passing, release 1.2 is not signed off. No release run, no recorded `runs/signoff.csv` rows of release 1.2 and no views of the signed-off layout exist yet, and the integration notes' release 1.2 figures are from earlier layouts.
+- **Sign-off.** `make signoff` from a clean checkout of 824f6e9 runs on layout run 26_attempt_1_7 (runs/28): its own checks passed 22 of 22 and its sign-off run every check that had finished, and DRC with all of the kit's rules (about three hours) was still running when this was written. Until it ends with SIGNOFF PASS, release 1.2 is not signed off. The release run passed on e04266f with DRC's main rules, and the views that `make signoff` built from this layout (manifest naming 824f6e9) are release 1.2's once it passes; the integration notes give this layout's figures.
 - **core_clk mean.** The mean insertion is 2.742 ns against the neighbours' 2.7 ns (release 1.1: 2.682). The trim's second pass read 2.681 ns before routing its own changes and 2.745 after, so the trim's estimate reads early by about 0.06 ns on the buf_8 tree (runs/28). Every sink is in the 2.4 to 3.0 ns window, and the port budgets count from the register at the mean.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
