@@ -225,11 +225,11 @@ Release 1.1 adds the register GAP_CAUSE at 0x030 (:doc:`interface`) and changes 
 Release 1.2
 -----------
 
-Release 1.2 has release 1.1's function, ports, pin positions, pin orders, outline and layers, and a new base layout. The figures below are from its layout, layout run 26_attempt_1_7 (runs/28_release_1_2_closing.rst), on which ``make signoff`` was running when they were written; release 1.2 is for integration only once that run has ended with SIGNOFF PASS and every own check passing.
+Release 1.2 has release 1.1's function, ports, pin positions, pin orders, outline and layers, and a new base layout. Release 1.2 is e04266f, signed off by ``make signoff`` (SIGNOFF PASS, own checks 22 of 22) and the release run on layout run 26_attempt_1_7 (runs/28_release_1_2_closing.rst), and the figures below are from that layout.
 
 - The block is fed only where the chip's TopMetal2 straps cross its TopMetal1 pins, and no longer at every pin shape. The straps' width, pitch and the chip's 2.8% share of the IR drop (Power) are a new requirement on the chip. The block's own drop is 0.1003% (1.20 mV, VSS) at the worst offset.
 - Power on the workload at the typical corner is 41.78 mW (sign-off's power), against 48.76 mW for release 1.1, which is about 34.8 mA on each rail at 1.2 V. Every clock tree buffer of the tree builder is a ``sg13g2_buf_8``, and the SRAMs idle with their enables low.
 - The base layers carry 1,368 spare cells in 114 groups (two nand2, two nor2, two inv_2, an a21oi, a mux2, a buf_4, a scan flip-flop, a tielo and a tiehi each). ``flow/spares.tsv`` lists each by name, cell, clock domain, clock net and place. Inputs are tied and outputs open, the flip-flops are clocked by their domain's tree and are off every scan chain, and all spares are dont_touch in the routed database. A metal-only fix takes its cells from that list.
 - ``core_rst_n``'s pin capacitance in the slow model is 0.0338 pF (release 1.1: 0.355 pF), since the new layout puts a buffer next to each input port. ``afe_rst_n`` and ``apb_rst_n`` are 0.0135 and 0.0240 pF.
 - apb_clk's skew is 0.162 ns at the slow corner and 0.067 ns at the fast (release 1.1: 0.185 and 0.078). core_clk's mean insertion is 2.742 ns at the slow corner, 42 ps over the neighbours' 2.7 ns (release 1.1: 2.682), with every sink within 2.514 to 2.961 ns; the hand-off SDC copies carry the arrivals of the register at the mean, from which the port budgets count.
-- ``make views`` in the clean clone of 824f6e9 that ran ``make signoff`` built every view from this layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks; its manifest names 824f6e9 and the database's SHA-256. Views from any earlier release 1.2 layout are not for integration.
+- ``make views`` in the clean clone of 824f6e9 that ran ``make signoff`` built every view from the signed-off layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks; its manifest names 824f6e9 and the database's SHA-256 (a9b9eb6b). These are release 1.2's views; views from any earlier release 1.2 layout are not for integration.

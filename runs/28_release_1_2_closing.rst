@@ -18,7 +18,7 @@ Runs
 ``make signoff`` then ran in a clean clone of f4e172f (flow inputs those of f2d71c9) whose build folder held run 26_attempt_1_6, from 22:24 UTC. Its own checks gave 21 of 22: ``make clock-report`` found one core_clk sink over the 2.4 to 3.0 ns window, echo_tap's ``A_CLK`` at 3.0028 ns, and a mean of 2.743 ns (release 1.1: 2.682). The trim's second pass had read the tree at 2.928 ns at most and a 2.681 ns mean before routing its changes, and 3.000 and 2.745 ns after (route log); the ECO rounds added the last 3 ps. echo_tap's clock passes five of the tree builder's delay buffers in series after its leaf, and 53 more clock pins stood within 0.03 ns of 3.0 (25 registers of lane 3 and 28 of the synthesizer). Sign-off's recording run beside them passed every check it finished; at 00:21 UTC, with DRC's extra decks about two hours in, it was stopped to free memory for run 26_attempt_1_7's ``make signoff`` (three sign-off runs side by side had left none), so DRC has no verdict on this layout. A sign-off run without DRC on the same layout (``--record --only`` every other check, in the working tree) passed 28 checks, with 41.808 mW and IR 0.1003%; its ``runs/signoff.csv`` was not committed, since the layout changed.
 
 26_attempt_1_7 (76f180a, from 22:41). The electrical round takes out, for the latest core_clk clock pin while it is later than 2.97 ns at the slow corner, the lowest of the tree builder's delay buffers above it whose input net has at most four loads (the trim's rule), where every clock pin below stays over 2.45 ns without its 0.1 ns. It took out ``delaybuf_79_core_clk`` (echo_tap ``A_CLK``, 3.0026 ns), ``delaybuf_25_core_clk`` (two leaf loads of lane 3, 2.9976 ns) and ``delaybuf_81_core_clk`` (``s5_gap``, 2.9840 ns). The mend round's hold repair, which follows on the electrical round's extraction, sees the earlier clocks.
-Sign-off's slack, clocks and electrical (``--only``) passed on it, 42, 16 and 19 items, and ``make clock-report`` put every core_clk sink within 2.514 to 2.961 ns (mean 2.742 ns). Its recording run without DRC (``signoff run signoff/shiso_ec.toml --record --only`` every check but ``drc``, in a worktree at 76f180a whose build folder held the run, 00:09 to 01:05 UTC) passed 28 checks and wrote release 1.2's rows of ``runs/signoff.csv`` (e04266f). ``make signoff`` runs on it in a clean clone of 824f6e9 from 00:08 UTC; its own checks passed 22 of 22, views and their read-back included, and its sign-off run passed every check but ``drc``, which was still running when this was written, and ``goals`` and ``record``, which follow it.
+Sign-off's slack, clocks and electrical (``--only``) passed on it, 42, 16 and 19 items, and ``make clock-report`` put every core_clk sink within 2.514 to 2.961 ns (mean 2.742 ns). Its recording run without DRC (``signoff run signoff/shiso_ec.toml --record --only`` every check but ``drc``, in a worktree at 76f180a whose build folder held the run, 00:09 to 01:05 UTC) passed 28 checks and wrote release 1.2's rows of ``runs/signoff.csv`` (e04266f). ``make signoff`` ran on it in a clean clone of 824f6e9 from 00:06 to 03:07 UTC, every flow stage and the ECO rounds up to date by their content stamps: sign-off's recording run ended **SIGNOFF PASS, 29 passed**, with DRC 3 of 3 on all 862 rules in 10,669 s, and wrote a ``runs/signoff.csv`` equal to the one committed in e04266f; the own checks beside it passed 22 of 22, views and their read-back included; the current-density check after it passed (worst 0.142 of the DC limit, VDD Metal1). Release 1.2 is e04266f.
 
 Margins
 -------

@@ -63,3 +63,4 @@ run,commit_or_date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 26_attempt_1_6_signoff,f4e172f,make signoff in a clean clone on layout run 26_attempt_1_6 (22:24 UTC; own checks 21 of 22: clock-report missed; echo_tap A_CLK 3.0028 ns against 3.0; mean 2.743; sign-off passed every check it finished; stopped in DRC at 00:21 to free memory for run 26_attempt_1_7; a sign-off run without DRC passed 28 checks: 41.808 mW; IR 0.1003%),0.0694,,0.0485 (func fast),,,,
 release_1_2_attempt_1,e04266f,signoff run --release in a clean clone of e04266f on layout run 26_attempt_1_7 (01:06 UTC; 15 checks passed; its sign-off process was ended by the kernel's out-of-memory killer at 01:13 beside make signoff's DRC and CI; started again at 01:38),,,,,,,
 release_1_2_attempt_2,e04266f,signoff run --release in a clean clone of e04266f on layout run 26_attempt_1_7 (01:37 to 01:55 UTC): SIGNOFF PASS; 30 passed; record 21 of 21; DRC main rules 3 of 3 in 1011 s,0.0692,,0.0485 (func fast),,,,
+release_1_2_signoff,824f6e9,make signoff in a clean clone on layout run 26_attempt_1_7 (00:06 to 03:07 UTC; stages up to date by content stamps): SIGNOFF PASS; 29 passed; DRC 3 of 3 all 862 rules in 10669 s; own checks 22 of 22; current density 0.142 of the limit; runs/signoff.csv equal to e04266f's,0.0692,,0.0485 (func fast),,0,1412990,

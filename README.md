@@ -8,12 +8,12 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| 1.2 | not yet | release 1.1's function on a new base layout: power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | **not signed off yet**: release run **SIGNOFF PASS** (30 passed, record 21 of 21, DRC main rules) in a clean clone of e04266f on layout run 26_attempt_1_7; `make signoff` on it: own checks 22 of 22, sign-off's DRC with all rules still running; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
+| 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.1 (3fe6421) is the latest signed-off release, and 1.0.1 (2567c7d) stays signed off.** Main now holds release 1.2, which is not signed off yet: its power target is met, its layout meets timing and passed the release run, and `make signoff` from a clean checkout, whose own checks passed, was still in DRC when this was written (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2 (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -28,9 +28,9 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 - **Spare cells.** 114 groups of twelve cells (nand2, nor2, inv, a21oi, mux2, buf_4, a scan flip-flop and two tie cells), 1,368 cells in all, listed by name, cell, domain, clock and place in `flow/spares.tsv` for a later ECO. The flip-flops hang on their own domain's clock (105 core, 5 AFE, 4 APB), the groups keep 30 um clear of every macro halo, and only APB groups lie in the APB fence. The derivation is in doc/specification.rst (Spare cells).
 - **Supply feed.** Sign-off's `power.sources` are the crossings of the chip's TopMetal2 straps (at least 10 um wide, at most 100 um pitch for each net) with the block's TopMetal1 pins, written by `scripts/supply_feed.py` into `signoff/supply_feed.toml`. The block's share of the 3% is 0.2%, held as a goal on `ir_drop_pct`, and the chip's is 2.8% (doc/specification.rst, Power; doc/integration.rst). On release 1.1's layout with the same feed the drop was 0.092% at the worst of four offsets over one pitch.
 
-**Release 1.2 is not signed off yet.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps. `make signoff` runs on it in a clean clone of 824f6e9 whose build folder holds that run, from 00:08 UTC on 28 December: its own checks passed 22 of 22 and its sign-off run every check but DRC (all rules, about three hours), which was still running when this was written. Sign-off's recording run without DRC on the same layout passed 28 checks and wrote release 1.2's rows of `runs/signoff.csv` (e04266f), The release run, `signoff run signoff/shiso_ec.toml --release` in a clean clone of e04266f whose build folder was a copy of this run's `build/flow` with its stamps (01:37 to 01:55 UTC; a first start at 01:06 was ended by the kernel's out-of-memory killer beside DRC and CI), ended **SIGNOFF PASS, 30 passed**, `record` 21 of 21 against the committed rows; as for any release of over 10,000 cells, its DRC ran the kit's main rules only (1,011 s). Every figure below is from these runs on this layout; the run before it (26_attempt_1_6) missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
+**Release 1.2 is signed off.** Its layout is run 26_attempt_1_7 (flow inputs of 76f180a; runs/28_release_1_2_closing.rst): attempt 1 with the tree-stage fanout split (6326225) and the ECO rounds as they now stand, which mend the capacitance and shift hold misses of the runs before and take three of the tree builder's delay buffers out above the latest core_clk clock pins. `make eco` built it on a copy of the build folder of the run before, whose stages up to `final` make found up to date by their content stamps; it has not been rebuilt from an empty build folder. `make signoff` ran once in a clean clone of 824f6e9 whose build folder held that run, so `make` found every flow stage and the ECO rounds up to date by their content stamps and ran sign-off's recording run and the own checks beside it (00:06 to 03:07 UTC on 28 December): **SIGNOFF PASS, 29 passed**, DRC 3 of 3 with all 862 rules in 10,669 s (SRAMs black boxes, density not checked), own checks 22 of 22, and the current-density check after it passed (worst 0.142 of the DC limit, VDD Metal1). Its `runs/signoff.csv` equals the one committed in e04266f, which an earlier recording run without DRC on the same layout had written. Release 1.2 is e04266f: the flow inputs of 824f6e9 with those rows. The release run, `signoff run signoff/shiso_ec.toml --release` in a clean clone of e04266f whose build folder was a copy of this run's `build/flow` with its stamps (01:37 to 01:55 UTC; a first start at 01:06 was ended by the kernel's out-of-memory killer beside DRC and CI), ended **SIGNOFF PASS, 30 passed**, `record` 21 of 21; as for any release of over 10,000 cells, its DRC ran the kit's main rules only (1,011 s). Every figure below is from these runs on this layout; the run before it (26_attempt_1_6) missed `make clock-report` by 3 ps at echo_tap's clock pin (runs/28).
 
-| Target | Required | Measured, release 1.2 (layout run 26_attempt_1_7) | Where it comes from |
+| Target | Required | Measured, release 1.2 (e04266f, layout run 26_attempt_1_7) | Where it comes from |
 |---|---|---|---|
 | Power | at least 10% below the reference (51.041 mW): at most 45.93 mW and 274,430 nJ | **met**: 41.780 mW and 249,597 nJ (-18.1%), goals 11 of 11; attempt 1 41.464 mW; release 1.1 48.760 mW; by group and unit in runs/28 | sign-off's power and goals (recording run without DRC), `make power-breakdown` |
 | Setup | ≥ 0 in both modes | met: func +0.0692 ns slow (eight endpoints within 0.1 ns, all in the update engine: five datapath clock gates' enables from `phase[2]` and three tail_coef reads), +1.869 typ, +2.619 fast; shift +11.302 slow (reference +0.0248 func slow) | sign-off's slack, `make near-critical` |
@@ -42,10 +42,10 @@ Release 1.2 is the block for the chip's next base-layer revision: release 1.1's 
 | core_rst_n pin capacitance | (release 1.1: 0.355 pF slow) | 0.0338 pF in the slow model; afe_rst_n 0.0135, apb_rst_n 0.0240 | `make views` in `make signoff` |
 | Gated core clock phase | ≥ 3.75 ns | met: worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast, 10,729 pins | `make gated-phase` |
 | Fanout, slew, capacitance | within limits | met, electrical 19 of 19 | sign-off's electrical |
-| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.1003% (1.20 mV, VSS) at offset 50 um, the worst of four offsets on this layout (0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um), so the committed feed stays at 50; reference 0.1306% at offset 0; current density follows `make signoff`'s IR run | sign-off's ir and goals; the offsets' runs by the feed's steps by hand (runs/28) |
+| IR drop, current density | block's share ≤ 0.2% at the crossings; within the LEF's DC limits | met: 0.1003% (1.20 mV, VSS) at offset 50 um, the worst of four offsets on this layout (0.0967, 0.0981, 0.1003 and 0.0952% at 0, 25, 50 and 75 um), so the committed feed stays at 50; reference 0.1306% at offset 0; worst current 0.142 of the LEF's DC limit (VDD Metal1) | sign-off's ir and goals; the offsets' runs by the feed's steps by hand (runs/28) |
 | Spares | listed, on their own domain's clock, off the chains, outside halos | 1,368 cells at their listed places; 10,683 scan flip-flops on the 16 chains, every chain shifted through on the final layout, and the 114 listed spares off them | `make check-floorplan` (CI), `make scan-shift` |
 | Function | the locked bench | bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, rtl 6 of 6, crossings 10 of 10; `tb/pending` empty | sign-off's function and logic checks |
-| Layout | clean | routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19; DRC 3 of 3 with the kit's main rules (release run); **DRC with all rules running** (`make signoff`) | sign-off's layout checks |
+| Layout | clean | DRC 3 of 3 with all 862 rules (10,669 s; SRAMs black boxes, density not checked), routing 6 of 6, antenna, lvs 13 of 13, grid 7 of 7, macros 19 of 19 | sign-off's layout checks in `make signoff` |
 | Own checks | pass | 22 of 22 in `make signoff` (views built from this layout and read back within 0.5 ps); run 26_attempt_1_6 had 21 of 22 (clock report missed by 3 ps) | `make signoff-own` |
 | CI | near 20 minutes | 9 of 9 in 17.5 minutes (1,049 s) on a clean clone of e04266f with an empty HOME, beside `make signoff`'s DRC and the release run | `.ci/run` |
 
@@ -159,13 +159,12 @@ Each own check has a `-fault` target that must fail on a planted bad input, and 
 
 ## Hand-off
 
-Until release 1.2 is signed off, the block hands integration release 1.1's views from `make views-eco` at 3fe6421 on the GAP_CAUSE ECO's layout (release 1.0.1's from `make views` on its own ECO rounds' layout; doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
+The block hands integration release 1.2's views from `make views` in the clean clone of 824f6e9 that signed it off (manifest naming 824f6e9 and the signed-off database; doc/integration.rst, Release 1.2). Release 1.1's came from `make views-eco` at 3fe6421 on the GAP_CAUSE ECO's layout (release 1.0.1's from `make views` on its own ECO rounds' layout; doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
 
 ## Open items
 
-Release 1.2:
+Release 1.2: nothing is open in sign-off (`signoff/pending` has no row; `make signoff` and the release run ended SIGNOFF PASS). Its layout was built by `make eco` on copies of earlier runs' build folders and has not been rebuilt from an empty build folder.
 
-- **Sign-off.** `make signoff` from a clean checkout of 824f6e9 runs on layout run 26_attempt_1_7 (runs/28): its own checks passed 22 of 22 and its sign-off run every check that had finished, and DRC with all of the kit's rules (about three hours) was still running when this was written. Until it ends with SIGNOFF PASS, release 1.2 is not signed off. The release run passed on e04266f with DRC's main rules, and the views that `make signoff` built from this layout (manifest naming 824f6e9) are release 1.2's once it passes; the integration notes give this layout's figures.
 - **core_clk mean.** The mean insertion is 2.742 ns against the neighbours' 2.7 ns (release 1.1: 2.682). The trim's second pass read 2.681 ns before routing its own changes and 2.745 after, so the trim's estimate reads early by about 0.06 ns on the buf_8 tree (runs/28). Every sink is in the 2.4 to 3.0 ns window, and the port budgets count from the register at the mean.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
