@@ -128,7 +128,7 @@ The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean cl
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2, broadcast and current-density checks, the supply feed points, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off's configuration `shiso_ec.toml` with the power and IR goals, the generated feed `supply_feed.toml`, and the locked limits (release 1.1's `shiso_ec_eco.toml` is at 3fe6421) |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records (release 1.2: 25 to 27, with generated breakdown tables), and sign-off's recorded figures (`runs/signoff.csv`: release 1.0's rows written by `make signoff` of 72055da, runs/22; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24) |
+| `runs/` | run table, records (release 1.2: 25 to 28, with generated breakdown tables), and sign-off's recorded figures (`runs/signoff.csv`: release 1.2's `shiso_ec` rows, written by sign-off's recording run without DRC on layout run 26_attempt_1_7 and written equal by `make signoff` of 824f6e9, runs/28; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24; release 1.0's `shiso_ec` rows are at 72055da) |
 
 ## Tools and commands
 
