@@ -228,7 +228,7 @@ Release 1.2
 Release 1.2 has release 1.1's function, ports, pin positions, pin orders, outline and layers, and a new base layout. Release 1.2 is e04266f, signed off by ``make signoff`` (SIGNOFF PASS, own checks 22 of 22) and the release run on layout run 26_attempt_1_7 (runs/28_release_1_2_closing.rst), and the figures below are from that layout.
 
 - The block is fed only where the chip's TopMetal2 straps cross its TopMetal1 pins, and no longer at every pin shape. The straps' width, pitch and the chip's 2.8% share of the IR drop (Power) are a new requirement on the chip. The block's own drop is 0.1003% (1.20 mV, VSS) at the worst offset.
-- Power on the workload at the typical corner is 41.78 mW (sign-off's power), against 48.76 mW for release 1.1, which is about 34.8 mA on each rail at 1.2 V. Every clock tree buffer of the tree builder is a ``sg13g2_buf_8``, and the SRAMs idle with their enables low.
+- Power on the workload at the typical corner is 41.78 mW (sign-off's power), against 48.76 mW for release 1.1, which is about 34.8 mA on each rail at 1.2 V. The tree builder's root and sink-cluster buffers are ``sg13g2_buf_8`` (its list also holds ``sg13g2_buf_16``, which it takes between them), and the SRAMs idle with their enables low.
 - The base layers carry 1,368 spare cells in 114 groups (two nand2, two nor2, two inv_2, an a21oi, a mux2, a buf_4, a scan flip-flop, a tielo and a tiehi each). ``flow/spares.tsv`` lists each by name, cell, clock domain, clock net and place. Inputs are tied and outputs open, the flip-flops are clocked by their domain's tree and are off every scan chain, and all spares are dont_touch in the routed database. A metal-only fix takes its cells from that list.
 - ``core_rst_n``'s pin capacitance in the slow model is 0.0338 pF (release 1.1: 0.355 pF), since the new layout puts a buffer next to each input port. ``afe_rst_n`` and ``apb_rst_n`` are 0.0135 and 0.0240 pF.
 - apb_clk's skew is 0.162 ns at the slow corner and 0.067 ns at the fast (release 1.1: 0.185 and 0.078). core_clk's mean insertion is 2.742 ns at the slow corner, 42 ps over the neighbours' 2.7 ns (release 1.1: 2.682), with every sink within 2.514 to 2.961 ns; the hand-off SDC copies carry the arrivals of the register at the mean, from which the port budgets count.

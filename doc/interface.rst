@@ -88,7 +88,7 @@ In functional mode test_mode and scan_en are 0 and scan_out is not defined.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore writes. Every access takes at least two cycles (setup and access). An access to an unmapped address, or a write whose PSTRB is not 1111, ends with PSLVERR, changes nothing and reads 0.
+Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore writes. Every access takes at least two cycles (setup and access). An access to an unmapped address, or a write whose PSTRB is not 1111, ends with PSLVERR, changes nothing and reads 0. A write to a read-only register (ID, STATUS, UPDATE_CYCLES, COUNTS, MEM_RDATA_HIGH) also ends with PSLVERR and changes nothing.
 
 ============  ================  ======  ========================================================================
 Address       Name              Access  Fields
@@ -112,6 +112,8 @@ GAP_CAUSE is present from release 1.1. Release 1.0 has no register at 0x030, so 
 
 RO* and RW* registers need the core. An access to them waits (PREADY low) until the core has served it, and ends with PSLVERR when the core is stopped (STATUS.RUNNING clear) or in reset when the access starts, or enters reset before serving it.
 
+COUNTS bits 15:0 count gaps from the first start after a core reset. The stopped time before that start is not counted as a gap, so the count is 0 until then. A burst counts as adapted in bits 31:16 only when an update runs on it, so none counts while CIRC_ADAPT and TAIL_ADAPT are both clear, and UPDATE_CYCLES then keeps its value.
+
 ========================  ============  =====================================================================
 Field                     Reset         Rule
 ========================  ============  =====================================================================
@@ -128,7 +130,7 @@ GAP_CAUSE                 0             bits 5:0 written with 1 are cleared
 
 A write to TONE_RANGE, OFFSET, STEP or CONTROL bits 2:1 while RUN or RUNNING is set ends with PSLVERR and changes nothing. A CONTROL write at that time that leaves bits 2:1 unchanged is accepted and writes RUN. A write whose value breaks a rule in the table ends with PSLVERR and changes nothing.
 
-STATUS bits come from the core and AFE domains through synchronizers, so they lag by up to three apb_clk cycles. GAP is set from the start of a gap to the end of the flush that ends it.
+STATUS bits come from the core and AFE domains through synchronizers, so while the core runs they lag by up to three apb_clk cycles. AFE_RESET, GAP and AFE_CLOCK are taken on the gated core clock, so they hold their values while the core is stopped, and from a core reset to the first start they read 1, 1 and 0. GAP is set from the start of a gap to the end of the flush that ends it.
 
 Indirect memory access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -151,15 +153,16 @@ Bit  Name        Set by                                                         
                                                                                      core's request
 3    STOPPED     a write that clears CONTROL.RUN                                     apb_clk edge that ends the
                                                                                      write's access cycle
-4    CORE_RESET  core_rst_n asserted                                                 third apb_clk edge after the
+4    CORE_RESET  each assertion of core_rst_n                                        third apb_clk edge after the
                                                                                      port falls
-5    AFE_RESET   afe_rst_n asserted                                                  third apb_clk edge after the
+5    AFE_RESET   each assertion of afe_rst_n                                         third apb_clk edge after the
                                                                                      port falls
 ===  ==========  ==================================================================  ===============================
 
 The core registers a request one core_clk cycle after its cause. A bit set at the third apb_clk edge follows the request or the port by two to three apb_clk cycles (40 to 60 ns). The three core causes are detected on the gated core clock, so they are seen only while the core clock runs. A second cause of the same kind that comes before the core has seen the first one acknowledged is merged with it. One that comes later is sent once the first handshake has returned to idle, and reaches the bit within about 170 ns, or after the restart if the core clock stops first.
 
 - A cause that sets a bit at the same apb_clk edge as a write of 1 to that bit leaves it set, so no cause is lost.
+- CORE_RESET and AFE_RESET are set once for each assertion of the port. A clear while the reset is still asserted leaves the bit clear, and only the next assertion sets it again.
 - A read returns the register as it was before the edge that ends the setup cycle. A bit set at that edge shows in the next read.
 - A write whose PSTRB is not 1111 ends with PSLVERR, reads 0 and clears nothing. A read ignores PSTRB. Bits 31:6 read 0 and ignore writes.
 - PRDATA and PSLVERR are 0 in every apb_clk cycle in which PREADY is low, as for every register of the bank. An access cycle that apb_rst_n cuts short is such a cycle, because the response registers are cleared as soon as the reset is asserted.

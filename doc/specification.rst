@@ -104,7 +104,7 @@ A core reset frees both slots.
 Gap flag on tones
 ~~~~~~~~~~~~~~~~~
 
-``dmt_tone_gap`` is set on a tone that the reference model does not check. The tone is still computed by the rules above where X(n) is present, and passed unchanged where it is not. For burst n, every tone is flagged when
+``dmt_tone_gap`` is set on a tone that the reference model does not check. The tone is still computed by the rules above where X(n) is present, and passed unchanged where it is not. The values of echo-band tones after an index break are free, and so are those of every tone of a burst that does not start at tone 0, because the memories are addressed by a tone's position in the burst, not by its index. For burst n, every tone is flagged when
 
 - receive symbol n was not completed without a gap (see Gaps),
 - or X(n) is not present at tone 0.
@@ -283,9 +283,10 @@ Stop:
 Start:
 
 1. The root gate opens.
-2. The configuration shadows copy the APB registers (they are stable, because software can write them only while stopped).
-3. The AFE bridge runs the flush handshake, and the sample path resynchronizes at the next ``afe_tx_first``.
-4. STATUS.RUNNING rises.
+2. The configuration shadows copy the APB registers (they are stable, because software can write them only while stopped), and STATUS.RUNNING rises.
+3. The AFE bridge runs the flush handshake once both clocks run and both resets have ended, and the sample path resynchronizes at the next ``afe_tx_first``.
+
+RUNNING does not wait for the flush. With afe_clk absent it rises at once, and CLOCK_LOST follows.
 
 A stop is a gap cause. The AFE and APB domains keep running meanwhile. The taps, the sine table, tx_const and a pending swap survive.
 
@@ -301,7 +302,7 @@ Both AFE readies are low from an overflow to the end of the flush, while either 
 
 A gap ends with a flush of both FIFOs through a four-phase handshake, once both clocks run and both resets have ended. After the flush the AFE side drops transmit samples up to the next one with ``afe_tx_first``, and pairs it with the first receive sample accepted in that cycle or later. The AFE must present receive sample s no earlier than the cycle in which transmit sample s is accepted and before transmit sample s + 1 is (a phase of 0 to 7 afe_clk cycles).
 
-Samples are output again from the resynchronizing sample on. Those from there to the next receive boundary belong to a receive symbol whose start was lost, and carry ``dmt_sample_gap``. From that boundary on the output is exact again, because the ring has captured the needed transmit body by then.
+Samples already inside the tail FIR when a gap begins still leave, with their own numbers and flags, ahead of the resynchronized stream. Samples are output again from the resynchronizing sample on. Those from there to the next receive boundary belong to a receive symbol whose start was lost, and carry ``dmt_sample_gap``. From that boundary on the output is exact again, because the ring has captured the needed transmit body by then.
 
 A receive symbol is complete when it was processed from its position 0 to 1087 without a gap. The block keeps one bit per symbol number. Bursts of incomplete symbols are flagged, as described under the synthesizer, and so adaptation is suspended for every symbol that a gap touches.
 
@@ -314,7 +315,7 @@ From release 1.1 the block records why a gap happened in GAP_CAUSE, whose behavi
 - FRAMING is the tail FIR's framing pulse while ``gap_active`` is low.
 - CLOCK_LOST is ``afe_clock_present`` falling, masked while the core sees the AFE reset (``afe_alive_seen`` low), because a reset alone also stops the toggle. A core reset clears the flag and its history together, so it is no fall.
 - STOPPED is CONTROL.RUN falling in the APB domain. RUN and its history are both cleared by apb_rst_n, so only a software write can make RUN fall.
-- CORE_RESET and AFE_RESET come from the reset ports themselves, each through a ``bit_sync`` of its own on apb_clk, and are set when the synchronized level shows the reset asserted. STATUS is not used, because a core reset forces its levels and a stop freezes them.
+- CORE_RESET and AFE_RESET come from the reset ports themselves, each through a ``bit_sync`` of its own on apb_clk, and are set when the synchronized level changes to asserted, once for each assertion. A clear while the reset is still asserted stays cleared. STATUS is not used, because a core reset forces its levels and a stop freezes them.
 
 The three core causes are detected on the gated core clock. Each crosses to apb_clk as a four-phase request level of its own, held until the core sees the APB side's acknowledge, and the bit is set on the synchronized request's rising edge. A cause that comes while the request waits for its acknowledge joins it, and one that comes after the acknowledge is held and sent as a new request. A core reset can then only drop a request, and an APB reset only makes the APB side take a request that is still high once more. Toggles are not used, because resetting a toggle looks like an event.
 
@@ -428,7 +429,7 @@ The tree is built in the clock tree stage of the flow as follows.
 
 - Each sub-gate of the lanes, the synthesizer and the update engine is split into copies (``flow/clone_gates.tcl``) that share its clock and enables, one for every compact group of at most 16 of its registers. A single gate with several hundred registers across up to 1.5 mm needed a tree of its own eight levels deep below it, and that branch set the latency of the whole core. The copies sit upstream of the leaf window, one or two buffer levels above their registers. The root gate and the shadow gate stay whole.
 - A copy of the core clock mux (``u_core_mux_free``) clocks the run controller's ungated registers and its shadow gate, so that the mux ahead of the root gate drives the gate alone.
-- Every buffer that the tree builder adds is a ``sg13g2_buf_8``. Its own choice was ``sg13g2_buf_16`` throughout, at most eight loads a leaf, and those buffers took more than half of the block's power.
+- The tree builder roots the tree and drives each sink cluster with a ``sg13g2_buf_8``, and its buffer list holds ``sg13g2_buf_8`` and ``sg13g2_buf_16``, so the levels between take either. With ``sg13g2_buf_16`` throughout, its choice before, the tree buffers took more than half of the block's power. The steps below add further ``sg13g2_buf_16``.
 - A tree buffer that the tree builder leaves with more than eight loads, the Liberty's fanout limit, gets a twin on its input net for the half of its loads east of their median (``flow/post_cts.tcl``). On release 1.2's placement the builder left eight buffers of the core register tree with sixteen loads, with either buffer size.
 - The tree builder's buffers on the core_clk pin net are taken out, since both muxes sit beside the pin, and a ``sg13g2_buf_16`` beside the root gate drives the trunk (``flow/post_cts.tcl``).
 - The tree builder balances the gated and ungated branches with delay buffers. The run controller's delay sits below its own mux so that it holds in shift as well, and it is trimmed until the branch's mean lies at the mean of the rest of the core tree.
@@ -501,12 +502,16 @@ LMS update                      29,565    circular 2 per tone (116), IDFT 58 × 
                                           L / 4 × 136 (4,896 at LANES = 6), tail write-back 2L, broadcast L,
                                           port stalls up to 800. About 21,000 at 6 lanes and 22,900 at 8 (estimate)
 Tone in to cleaned tone out     8         8
-Sample in to corrected out      400       FIFO and synchronizer 6, lanes 24 with 4 pipeline stages, sum chain
-                                          LANES + 2, rounding and output 4, and up to 12 of phase between the
-                                          clocks and the lane cadence: at most 60 at line rate with
-                                          ``dmt_sample_ready`` high, since the array (one sample in 25 cycles) is
-                                          then idle when a sample arrives. A backlog in the 8-word FIFO adds up
-                                          to 7 × 25, so the worst case is about 235
+Sample in to corrected out      400       with the array idle when the sample arrives: FIFO and synchronizer,
+                                          lanes, a sum chain of two cycles a lane (the start goes out and the
+                                          sum comes back one lane a cycle), rounding and output, 49 at
+                                          LANES = 4 (FIGURE sample_latency, constant phase). The receive phase
+                                          may step from 7 to 0 afe_clk cycles between two samples, so a sample
+                                          can follow the one before by 3.4 cycles and then waits up to 22 for
+                                          the array (one sample in 25). At line rate with ``dmt_sample_ready``
+                                          high the bound is 49 + 22 = 71 at LANES = 4 and 79 at LANES = 8. A
+                                          backlog in the 8-word FIFO adds up to 7 × 25, so the worst case is
+                                          about 250
 ==============================  ========  ======================================================================
 
 Timing at the slow corner leaves the south ports 3.9 ns inside the block after their 4.2 ns budget and the 0.25 ns uncertainty, so each is registered next to its pin. SRAM input hold reaches 1.06 ns at the slow corner and needs padding.

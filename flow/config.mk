@@ -87,7 +87,8 @@ export CLONE_GROUP_SIZE = 16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 500
-# Every tree buffer is a buf_8. With the tool's choice, buf_16 throughout, the tree buffers took 26.0 of
+# The root and the sink clusters get buf_8, and the levels between take buf_8 or buf_16 as the builder
+# picks. With the tool's choice, buf_16 throughout, the tree buffers took 26.0 of
 # release 1.1's 48.8 mW. A trial tree of buf_8 on release 1.0's placement kept the core registers' mean
 # arrival within 0.06 ns, where buf_4 leaves added 0.34 ns and a buf_4 tree 0.71 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \

@@ -8,7 +8,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (every tree buffer a buf_8, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
+| 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (buf_8 at the clock tree builder's root and sink clusters, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
@@ -24,7 +24,7 @@ The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 cha
 Release 1.2 is the block for the chip's next base-layer revision: release 1.1's function exactly, with power recovered at its causes, spare cells in the base layers, and the supply fed where the chip feeds it. The bench, its workload and the model are release 1.1's and are locked, so every power figure is taken on the same activity. `tb/pending` is empty.
 
 - **Reference.** The first layout (2257dcd) has the merged RTL, the spare cells and the feed on release 1.1's floorplan and flow, and no power change. Its sign-off power run gave 51.041 mW (runs/27_release_1_2_reference.rst, with the breakdown by kind of cell, unit, tree level and register group from `make power-breakdown`). The tree buffers take 54.5% of it, every one a `sg13g2_buf_16`.
-- **Attempt 1.** Every tree buffer is a `sg13g2_buf_8`, and `sram_1p` drives the macro's read and write enables low on unselected cycles. The reasons and the expected savings (8.5 to 9.5 mW and 0.5 mW) were written before the run (runs/26_power_attempt_1.rst). The run gave 41.464 mW, 18.8% below the reference: 8.14 mW from the tree and 1.33 mW from the SRAMs.
+- **Attempt 1.** The tree builder roots the tree and drives each sink cluster with a `sg13g2_buf_8` (its list keeps `sg13g2_buf_16` for the levels between), and `sram_1p` drives the macro's read and write enables low on unselected cycles. The reasons and the expected savings (8.5 to 9.5 mW and 0.5 mW) were written before the run (runs/26_power_attempt_1.rst). The run gave 41.464 mW, 18.8% below the reference: 8.14 mW from the tree and 1.33 mW from the SRAMs.
 - **Spare cells.** 114 groups of twelve cells (nand2, nor2, inv, a21oi, mux2, buf_4, a scan flip-flop and two tie cells), 1,368 cells in all, listed by name, cell, domain, clock and place in `flow/spares.tsv` for a later ECO. The flip-flops hang on their own domain's clock (105 core, 5 AFE, 4 APB), the groups keep 30 um clear of every macro halo, and only APB groups lie in the APB fence. The derivation is in doc/specification.rst (Spare cells).
 - **Supply feed.** Sign-off's `power.sources` are the crossings of the chip's TopMetal2 straps (at least 10 um wide, at most 100 um pitch for each net) with the block's TopMetal1 pins, written by `scripts/supply_feed.py` into `signoff/supply_feed.toml`. The block's share of the 3% is 0.2%, held as a goal on `ir_drop_pct`, and the chip's is 2.8% (doc/specification.rst, Power; doc/integration.rst). On release 1.1's layout with the same feed the drop was 0.092% at the worst of four offsets over one pitch.
 
@@ -165,7 +165,7 @@ The block hands integration release 1.2's views from `make views` in the clean c
 
 Release 1.2: nothing is open in sign-off (`signoff/pending` has no row; `make signoff` and the release run ended SIGNOFF PASS). Its layout was built by `make eco` on copies of earlier runs' build folders and has not been rebuilt from an empty build folder.
 
-- **core_clk mean.** The mean insertion is 2.742 ns against the neighbours' 2.7 ns (release 1.1: 2.682). The trim's second pass read 2.681 ns before routing its own changes and 2.745 after, so the trim's estimate reads early by about 0.06 ns on the buf_8 tree (runs/28). Every sink is in the 2.4 to 3.0 ns window, and the port budgets count from the register at the mean.
+- **core_clk mean.** The mean insertion is 2.742 ns against the neighbours' 2.7 ns (release 1.1: 2.682). The trim's second pass read 2.681 ns before routing its own changes and 2.745 after, so the trim's estimate reads early by about 0.06 ns on this tree (runs/28). Every sink is in the 2.4 to 3.0 ns window, and the port budgets count from the register at the mean.
 - The reference's shift-mode port skew at the slow corner was 1.2232 ns against 1.2 at four AFE registers (runs/27). The attempt 1 layouts met it (16 of 16).
 
 Release 1.0.1 and release 1.1: nothing is open in sign-off (`signoff/pending` has no row; both ended SIGNOFF PASS). Release 1.1 keeps one own target missed: its mutant draw in the new logic alone (`make eco-mutants`) catches 24 of 30 against the bar of 26, with seven survivors that no test at the ports can reach at the specified clocks (doc/testbench.rst). The ECO lengthened the core reset's port net and the APB clock tree, so the least recovery, the apb_clk skew and the least shift hold moved (runs/24_gap_cause_eco.rst, all still met). The items below are open in both releases.
