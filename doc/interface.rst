@@ -197,6 +197,8 @@ Core reset during an RO* or RW* access            PSLVERR. A write may or may no
 APB reset during an RO* or RW* access             the core completes the access entirely or not at all. The core's copy of
                                                   address and data is taken from registers that the APB reset leaves alone
 A configuration write while running               PSLVERR, nothing changed
-A tx_tone for a symbol that owns a slot           overwrites that slot's tone
-Both tx_const slots busy                          ``tx_tone_ready`` low until a slot is freed
+A tx_tone for a symbol whose slot is open        written to that slot
+A tx_tone with no open slot of its symbol         opens a slot if its index is at or below TONE_LO, and is otherwise
+                                                  dropped
+An opening tx_tone with both tx_const slots busy  ``tx_tone_ready`` low until a slot is freed
 ================================================  ==========================================================================

@@ -14,9 +14,11 @@ Samples run at 4.416 MS/s in both directions. A DMT symbol is 1088 samples, a 64
 
 The AFE delivers transmit samples x(s) (``afe_tx_*``) and receive samples r(s) (``afe_rx_*``). Receive sample s is paired with transmit sample s, so one index s counts both streams. ``afe_tx_first`` marks transmit position 0, the first sample of a transmit symbol's prefix, and ``afe_tx_symbol`` carries the transmit symbol number (4 bits, counting modulo 16) on every sample of that symbol.
 
-T(n) is the index of the first sample of transmit symbol n and p = s − T(n) for the transmit position (0 to 1087). The receive symbol boundary lies ``OFFSET`` samples after the transmit boundary, R(n) = T(n) + OFFSET. Receive symbol n is the 1088 samples from R(n), and its receive position is q = s − R(n). A sample with p ≥ OFFSET belongs to receive symbol n of the transmit symbol that holds it, and a sample with p < OFFSET to receive symbol n − 1. The FFT window of receive symbol n is q = 64 to 1087.
+T(n) is the index of the first sample of transmit symbol n and p = s − T(n) for the transmit position (0 to 1087). The receive symbol boundary lies ``OFFSET`` samples after the transmit boundary, R(n) = T(n) + OFFSET. Receive symbol n is the 1088 samples from R(n), and its receive position is q = s − R(n). The FFT window of receive symbol n is q = 64 to 1087.
 
-Framing is checked on the core side. A transmit sample with ``afe_tx_first`` set at a position other than 0, or a sample at position 0 without it, is a framing error and starts a gap. The symbol number is taken as given at each ``afe_tx_first``, so a skipped or repeated number only renames the symbols that follow.
+A receive symbol takes its number at its boundary, from ``afe_tx_symbol`` of the sample at transmit position OFFSET, and every one of its samples carries that number, including those with p < OFFSET that lie in the next transmit symbol. A skipped or repeated number therefore renames only the receive symbols that start after it: numbers n, n + 2 give receive symbols n and n + 2, and n, n give two receive symbols n. Its burst carries the same number, and by the lateness rule (Gap flag on tones) a burst n is adapted only when the receive symbol after it is numbered n + 1, so the receive symbol just before a skipped or repeated number is not adapted. Samples from a resynchronization inside a receive symbol up to the next boundary carry the number of their transmit symbol for p ≥ OFFSET and that number minus one for p < OFFSET.
+
+Framing is checked on the core side. A transmit sample with ``afe_tx_first`` set at a position other than 0, or a sample at position 0 without it, is a framing error and starts a gap.
 
 Number formats
 --------------
@@ -91,13 +93,24 @@ Z(k) is the cleaned tone on ``dmt_tone_*`` and also the error E(k) that the upda
 Transmit constellations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The transmitter delivers X(k) of each symbol on ``tx_tone_*``, all 64 tones in index order 0 to 63 with ``tx_tone_last`` on tone 63 and the symbol number on ``tx_tone_symbol``. It sends X(n) before the samples of symbol n, so X(n) is in place long before burst n. tx_const holds two symbols in two slots, each with a 4-bit tag. A tone whose symbol already owns a slot is written there. A tone of a new symbol takes a free slot. With no free slot ``tx_tone_ready`` stays low until one is freed. X(n) is present for burst n when a slot is tagged n and has received its last tone.
+The transmitter delivers X(k) of each symbol on ``tx_tone_*`` in increasing index order, up to tone 63 with ``tx_tone_last``, with the symbol number on ``tx_tone_symbol``. It sends X(n) before the samples of symbol n, so X(n) is in place long before burst n. tx_const holds two symbols in two slots, each with a 4-bit tag, and one slot at a time is open for writing.
+
+- A tone at or below TONE_LO whose symbol has no open slot opens one: it takes the open slot of an unfinished constellation, or else a free slot, and tags it. With neither, ``tx_tone_ready`` stays low until a slot is freed. A tone of the open slot's symbol whose index is not above the last one written opens that slot again.
+- Every other tone is written into the open slot when its symbol matches, and is otherwise accepted and dropped.
+- X(n) is complete when its slot has received one unbroken run of indices, each one above the last, from the opening tone to the tone with ``tx_tone_last``. It therefore holds every echo-band tone.
+
+Burst n takes, at its tone 0, the older slot tagged n that no burst has taken, complete or not. X(n) is present for burst n when that slot is complete. From then on no tone is written to the slot, so an update never reads a constellation of a later symbol.
 
 A slot is freed
 
-- when the circular update of its symbol has read it,
-- when the burst of its symbol ends without adaptation,
-- when a burst starts whose symbol number is 1 to 8 ahead of the slot's tag (a stale constellation).
+- when the circular update of the burst that took it has read it,
+- when the burst that took it ends without adaptation, breaks its index sequence, or is cut by the next burst's tone 0 or a restart,
+- when a burst starts whose symbol number is 1 to 8 ahead of the slot's tag (a stale constellation), unless a burst has taken it,
+- when the sample stream unlocks (a gap starts or a framing error is seen), unless a burst has taken it or it is tagged with the number of the last receive symbol completed without a gap, whose burst may still come,
+- when the stream locks again at a resynchronizing sample, unless a burst has taken it or it was opened while the stream was unlocked and is tagged with that sample's transmit symbol number m or with m + 1,
+- at each start, unless a burst has taken it.
+
+The symbol numbers may move by any amount during a gap or a stop, so these rules keep a constellation from before one from being used after it, while the constellation of the symbol at which the stream locks again, sent ahead of that symbol, is kept.
 
 A core reset frees both slots.
 
@@ -109,7 +122,7 @@ Gap flag on tones
 - receive symbol n was not completed without a gap (see Gaps),
 - or X(n) is not present at tone 0.
 
-An echo-band tone is flagged when it is late, that is when at its acceptance the tail FIR is no longer in receive symbol n + 1 below receive position 192. Once one tone is late every later one is, so an adapted burst always ends its echo band before position 192. Every tone accepted after a stop, a restart or a core reset inside the burst, and every tone of a burst whose tone 0 was not accepted since then, is flagged. So is a tone whose index breaks the sequence 0, 1, 2 and so on.
+An echo-band tone is flagged when it is late, that is when at its acceptance the tail FIR is no longer in receive symbol n + 1 below receive position 192. Each tone is judged on the edge that accepts it on the port, against the last sample that the tail FIR has started into its lanes, and the verdict travels with the tone, so a tone held behind a stall keeps it. That sample leaves on ``dmt_sample`` some tens of cycles later, so every tone accepted after sample 192 of receive symbol n + 1 has left is late. Once one echo-band tone is late every later one of the burst is flagged too, so an adapted burst always ends its echo band before position 192. Every tone accepted after a stop, a restart or a core reset inside the burst, and every tone of a burst whose tone 0 was not accepted since then, is flagged. So is a tone whose index breaks the sequence 0, 1, 2 and so on.
 
 A burst is used for adaptation only when none of its echo-band tones is flagged.
 
@@ -288,7 +301,7 @@ Start:
 
 RUNNING does not wait for the flush. With afe_clk absent it rises at once, and CLOCK_LOST follows.
 
-A stop is a gap cause. The AFE and APB domains keep running meanwhile. The taps, the sine table, tx_const and a pending swap survive.
+A stop is a gap cause. The AFE and APB domains keep running meanwhile. The taps, the sine table and a pending swap survive. The tx_const slots are freed at the start.
 
 Gaps
 ----

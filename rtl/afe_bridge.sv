@@ -33,7 +33,6 @@ module afe_bridge (
     output logic        gap_event,
     output logic        gap_active,
     output logic        afe_clock_present,
-    output logic        afe_in_reset,
     output logic        overflow_seen,
     output logic        afe_alive_seen
 );
@@ -230,6 +229,8 @@ module afe_bridge (
         .data    (afe_toggle),
         .synced  (toggle_seen)
     );
+
+    logic afe_in_reset;
 
     assign afe_in_reset = ~afe_alive_seen;
 

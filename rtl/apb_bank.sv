@@ -37,7 +37,7 @@ module apb_bank #(
     input  logic        running,
     input  logic        gap_active,
     input  logic        afe_clock_present,
-    input  logic        afe_in_reset,
+    input  logic        afe_alive_seen,
     input  logic        gap_event,
     input  logic        update_done,
     input  logic [15:0] update_cycles,
@@ -73,7 +73,9 @@ module apb_bank #(
     // STATUS SYNCHRONIZERS
     logic running_seen;
     logic core_reset_seen;
+    logic core_released_seen;
     logic afe_reset_seen;
+    logic afe_alive_synced;
     logic gap_seen;
     logic afe_clock_seen;
     logic busy_seen;
@@ -88,19 +90,28 @@ module apb_bank #(
         .synced  (running_seen)
     );
 
-    bit_sync u_core_reset_sync (
+    // The reset levels cross as they are and are inverted behind the second stage, so that
+    // each first stage sees a register output alone.
+    bit_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_core_reset_sync (
         .clock   (apb_clock),
         .reset_n (apb_reset_n),
-        .data    (~core_reset_n),
-        .synced  (core_reset_seen)
+        .data    (core_reset_n),
+        .synced  (core_released_seen)
     );
 
-    bit_sync u_afe_reset_sync (
+    bit_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_afe_reset_sync (
         .clock   (apb_clock),
         .reset_n (apb_reset_n),
-        .data    (afe_in_reset),
-        .synced  (afe_reset_seen)
+        .data    (afe_alive_seen),
+        .synced  (afe_alive_synced)
     );
+
+    assign core_reset_seen = ~core_released_seen;
+    assign afe_reset_seen = ~afe_alive_synced;
 
     bit_sync u_gap_sync (
         .clock   (apb_clock),

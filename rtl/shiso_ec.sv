@@ -115,7 +115,6 @@ module shiso_ec #(
     logic        gap_event;
     logic        gap_active;
     logic        afe_clock_present;
-    logic        afe_in_reset;
     logic        update_done;
     logic [15:0] update_cycles;
     logic        adapted;
@@ -148,6 +147,8 @@ module shiso_ec #(
     logic [10:6] rx_position;
     logic        rx_locked;
     logic [15:0] complete_mask;
+    logic [3:0]  complete_symbol;
+    logic [3:0]  resync_symbol;
 
     // SYNTHESIZER AND ENGINE
     logic        burst_valid;
@@ -241,7 +242,7 @@ module shiso_ec #(
         .running           (running),
         .gap_active        (gap_active),
         .afe_clock_present (afe_clock_present),
-        .afe_in_reset      (afe_in_reset),
+        .afe_alive_seen    (afe_alive_seen),
         .gap_event         (gap_event),
         .update_done       (update_done),
         .update_cycles     (update_cycles),
@@ -275,7 +276,6 @@ module shiso_ec #(
         .gap_event         (gap_event),
         .gap_active        (gap_active),
         .afe_clock_present (afe_clock_present),
-        .afe_in_reset      (afe_in_reset),
         .overflow_seen     (overflow_seen),
         .afe_alive_seen    (afe_alive_seen)
     );
@@ -343,7 +343,9 @@ module shiso_ec #(
         .rx_symbol         (rx_symbol),
         .rx_position       (rx_position),
         .rx_locked         (rx_locked),
-        .complete_mask     (complete_mask)
+        .complete_mask     (complete_mask),
+        .complete_symbol   (complete_symbol),
+        .resync_symbol     (resync_symbol)
     );
 
     // TONE PATH
@@ -375,6 +377,8 @@ module shiso_ec #(
         .cfg_tone_lo     (cfg_tone_lo),
         .cfg_tone_hi     (cfg_tone_hi),
         .complete_mask   (complete_mask),
+        .complete_symbol (complete_symbol),
+        .resync_symbol   (resync_symbol),
         .rx_symbol       (rx_symbol),
         .rx_position     (rx_position),
         .rx_locked       (rx_locked),

@@ -38,6 +38,8 @@ module synthesizer (
 
     // RECEIVE STATUS
     input  logic [15:0] complete_mask,
+    input  logic [3:0]  complete_symbol,
+    input  logic [3:0]  resync_symbol,
     input  logic [3:0]  rx_symbol,
     input  logic [10:6] rx_position,
     input  logic        rx_locked,
@@ -73,10 +75,14 @@ module synthesizer (
     logic        fft_ready_q;
     logic        fft_in_valid;
     logic [45:0] fft_in_tone;
+    logic [3:0]  accept_rx_symbol;      // tail FIR state on the tone's acceptance
+    logic        accept_rx_early;
+    logic        fft_in_late;
+    logic [46:0] fft_in_word;
     logic [1:0]  skid_count;
-    logic [45:0] skid_first;
-    logic [45:0] skid_second;
-    logic [45:0] head_tone;
+    logic [46:0] skid_first;
+    logic [46:0] skid_second;
+    logic [46:0] head_tone;
     logic        port_take;
     logic        head_valid;
     logic        enter;
@@ -88,7 +94,7 @@ module synthesizer (
 
     assign port_take = dmt_fft_valid & fft_ready_q;
     assign head_valid = (skid_count != 2'd0) | fft_in_valid;
-    assign head_tone = (skid_count != 2'd0) ? skid_first : fft_in_tone;
+    assign head_tone = (skid_count != 2'd0) ? skid_first : fft_in_word;
     assign skid_pop = enter & (skid_count != 2'd0);
     assign skid_push = fft_in_valid & ~(enter & (skid_count == 2'd0));
     assign skid_land = (skid_count - {1'b0, skid_pop}) != 2'd0;
@@ -98,18 +104,26 @@ module synthesizer (
     // a ready cycle brings a tone and that the head does not leave.
     assign skid_space = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~fft_ready_q);
 
+    // A tone is late when, on the edge that accepts it, the tail FIR has left the first 192
+    // positions of the receive symbol after the tone's own. The verdict travels with the tone,
+    // so a stall behind the port cannot change it.
+    assign fft_in_late = ~(accept_rx_early & (accept_rx_symbol == fft_in_tone[44:41] + 4'd1));
+    assign fft_in_word = {fft_in_late, fft_in_tone};
+
     always_ff @(posedge core_gclock) begin
         if (fft_ready_q) begin
             fft_in_tone <= {dmt_fft_last, dmt_fft_symbol, dmt_fft_index, dmt_fft_data};
+            accept_rx_symbol <= rx_symbol;
+            accept_rx_early <= rx_locked & (rx_position < 5'd3);
         end
         if (skid_pop && skid_count == 2'd2) begin
             skid_first <= skid_second;
         end
         if (skid_push && !skid_land) begin
-            skid_first <= fft_in_tone;
+            skid_first <= fft_in_word;
         end
         if (skid_push && skid_land) begin
-            skid_second <= fft_in_tone;
+            skid_second <= fft_in_word;
         end
     end
 
@@ -205,10 +219,12 @@ module synthesizer (
 
     // STAGE 2 ADDRESS REGISTER
     logic [45:0] s1_tone;
+    logic        s1_late;
     logic        s1_read;
 
     always_ff @(posedge pipe_clock) begin
-        s1_tone <= head_tone;
+        s1_tone <= head_tone[45:0];
+        s1_late <= head_tone[46];
         s1_read <= next_in_band;
     end
 
@@ -226,13 +242,15 @@ module synthesizer (
     logic        tx_push;
     logic        tx_land;
     logic [1:0]  tx_count_next;
-    logic        tx_write_request;
+    logic        tx_store;
+    logic        tx_drop;
     logic        tx_write;
+    logic        tx_consume;
 
     assign tx_head_valid = (tx_count != 2'd0) | tx_in_valid;
     assign tx_head = (tx_count != 2'd0) ? tx_first : tx_in_tone;
-    assign tx_pop = tx_write & (tx_count != 2'd0);
-    assign tx_push = tx_in_valid & ~(tx_write & (tx_count == 2'd0));
+    assign tx_pop = tx_consume & (tx_count != 2'd0);
+    assign tx_push = tx_in_valid & ~(tx_consume & (tx_count == 2'd0));
     assign tx_land = (tx_count - {1'b0, tx_pop}) != 2'd0;
     assign tx_count_next = tx_count + {1'b0, tx_push} - {1'b0, tx_pop};
 
@@ -268,20 +286,39 @@ module synthesizer (
     assign tx_tone_ready = tx_ready_q;
 
     // TRANSMIT SLOTS
+    // A constellation opens a slot with a tone at or below TONE_LO and fills it in one unbroken run
+    // of indices up to its last tone. A slot taken by a burst is never written again, and a tone
+    // that has no open slot of its symbol is dropped, so a full slot holds a whole echo band.
     logic [1:0] slot_used;
     logic [1:0] slot_full;
+    logic [1:0] slot_taken;             // by a burst, until the burst ends or its update has read it
     logic [1:0] slot_lock;
+    logic [1:0] slot_recent;            // opened while the stream was unlocked
     logic [3:0] slot_tag [2];
-    logic [1:0] tx_match;
+    logic       last_full;              // slot completed most recently
+    logic [5:0] fill_index;             // last index written to the open slot
+    logic       fill_whole;             // no index missed since the slot was opened
+    logic [1:0] slot_open;
+    logic [5:0] tx_index;
+    logic       tx_open_hit;
+    logic       tx_opens;
+    logic       tx_in_order;
     logic       tx_slot;
     logic [3:0] tx_symbol;
 
     assign tx_symbol = tx_head[41:38];
-    assign tx_match[0] = slot_used[0] & (slot_tag[0] == tx_symbol);
-    assign tx_match[1] = slot_used[1] & (slot_tag[1] == tx_symbol);
-    assign tx_slot = (tx_match != 2'd0) ? tx_match[1] : slot_used[0];
-    assign tx_write_request = tx_head_valid & ((tx_match != 2'd0) | (slot_used != 2'b11));
-    assign tx_write = tx_write_request & ~synth_read;
+    assign tx_index = tx_head[37:32];
+    assign slot_open = slot_used & ~slot_full & ~slot_taken;
+    assign tx_open_hit = (slot_open[0] & (slot_tag[0] == tx_symbol)) | (slot_open[1] & (slot_tag[1] == tx_symbol));
+    assign tx_opens = (~tx_open_hit | (tx_index <= fill_index)) & (tx_index <= cfg_tone_lo);
+    assign tx_in_order = fill_whole & (tx_index == fill_index + 6'd1);
+    assign tx_slot = (slot_open != 2'd0) ? slot_open[1] : slot_used[0];
+
+    // An opening tone waits for a slot, and every other tone is taken at once.
+    assign tx_store = tx_head_valid & (tx_opens ? ((slot_open != 2'd0) | (slot_used != 2'b11)) : tx_open_hit);
+    assign tx_drop = tx_head_valid & ~tx_store & ~tx_opens;
+    assign tx_write = tx_store & ~synth_read;
+    assign tx_consume = tx_write | tx_drop;
 
     // ECHO TAP MEMORY
     logic        tap_enable_q;
@@ -343,7 +380,7 @@ module synthesizer (
     logic [63:0] const_read_data;
     logic [63:0] const_rdata_q;
 
-    assign const_free = ~synth_read & ~tx_write_request;
+    assign const_free = ~synth_read & ~tx_store;
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -397,13 +434,12 @@ module synthesizer (
     logic       s1_first;
     logic       s1_in_band;
     logic       s1_seq_ok;
-    logic       s1_at_lo;
     logic       s1_at_hi;
     logic [1:0] s1_match;
+    logic       s1_pick;
     logic       present_now;
     logic       slot_now;
     logic       complete_now;
-    logic       late_eval;
     logic       late_now;
     logic       s1_gap;
     logic       s1_compute;
@@ -412,7 +448,6 @@ module synthesizer (
 
     logic       burst_live;
     logic [8:0] burst_expect;
-    logic [3:0] burst_sym;
     logic       burst_complete;
     logic       burst_present;
     logic       burst_owns_slot;
@@ -426,31 +461,32 @@ module synthesizer (
     assign s1_first = s1_index == 9'd0;
     assign s1_in_band = (s1_index[8:6] == 3'd0) & (s1_index[5:0] >= cfg_tone_lo) & (s1_index[5:0] <= cfg_tone_hi);
     assign s1_seq_ok = s1_first | (burst_live & (s1_index == burst_expect));
-    assign s1_at_lo = s1_in_band & (s1_index[5:0] == cfg_tone_lo);
     assign s1_at_hi = s1_in_band & (s1_index[5:0] == cfg_tone_hi) & s1_seq_ok;
 
-    assign s1_match[0] = slot_used[0] & slot_full[0] & (slot_tag[0] == s1_symbol);
-    assign s1_match[1] = slot_used[1] & slot_full[1] & (slot_tag[1] == s1_symbol);
-    assign present_now = s1_first ? (s1_match != 2'd0) : burst_present;
-    assign slot_now = s1_first ? s1_match[1] : burst_slot_q;
+    // The burst takes the older slot of its symbol, whole or not, so that it frees that slot when
+    // it ends. Of two whole slots the older is the one not completed last.
+    assign s1_match[0] = slot_used[0] & ~slot_taken[0] & (slot_tag[0] == s1_symbol);
+    assign s1_match[1] = slot_used[1] & ~slot_taken[1] & (slot_tag[1] == s1_symbol);
+    assign s1_pick = (s1_match != 2'b11) ? s1_match[1]
+                   : (slot_full == 2'b11) ? ~last_full : slot_full[1];
+    assign present_now = s1_first ? ((s1_match != 2'd0) & slot_full[s1_pick]) : burst_present;
+    assign slot_now = s1_first ? s1_pick : burst_slot_q;
     assign complete_now = s1_first ? complete_mask[s1_symbol] : burst_complete;
-
-    // Late when the tail FIR has left the first 192 positions of the next receive symbol.
-    assign late_eval = ~(rx_locked & (rx_symbol == burst_sym + 4'd1) & ({rx_position, 6'd0} < 11'd192));
-    assign late_now = s1_at_lo ? late_eval : burst_late;
+    assign late_now = s1_late | (~s1_first & burst_late);
 
     assign s1_gap = ~s1_seq_ok | ~complete_now | ~present_now | (s1_in_band & (late_now | ~s1_read));
     assign s1_compute = s1_in_band & s1_read & present_now;
     assign s1_adapt = s1_at_hi & ~burst_echo_flagged & ~s1_gap;
 
-    // A burst gives up its slot when it ends without adaptation, breaks or is cut by a restart.
-    assign release_slot = burst_owns_slot & (core_start | (s1_valid & ~s1_first & (~s1_seq_ok | (s1_at_hi & ~s1_adapt))));
+    // A burst gives up its slot when it ends without adaptation, breaks, is cut by the next
+    // burst's tone 0 or by a restart.
+    assign release_slot = burst_owns_slot
+                        & (core_start | (s1_valid & (s1_first | ~s1_seq_ok | (s1_at_hi & ~s1_adapt))));
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             burst_live <= 1'b0;
             burst_expect <= 9'd0;
-            burst_sym <= 4'd0;
             burst_complete <= 1'b0;
             burst_present <= 1'b0;
             burst_owns_slot <= 1'b0;
@@ -462,20 +498,17 @@ module synthesizer (
                 if (s1_first) begin
                     burst_live <= 1'b1;
                     burst_expect <= 9'd1;
-                    burst_sym <= s1_symbol;
                     burst_complete <= complete_now;
                     burst_present <= present_now;
-                    burst_owns_slot <= present_now;
+                    burst_owns_slot <= s1_match != 2'd0;
                     burst_slot_q <= slot_now;
-                    burst_late <= 1'b0;
+                    burst_late <= s1_in_band & s1_late;
                     burst_echo_flagged <= 1'b0;
                 end else if (s1_seq_ok) begin
                     burst_expect <= burst_expect + 9'd1;
                     if (s1_in_band) begin
                         burst_echo_flagged <= burst_echo_flagged | s1_gap;
-                    end
-                    if (s1_at_lo) begin
-                        burst_late <= late_eval;
+                        burst_late <= late_now;
                     end
                     if (s1_at_hi) begin
                         burst_owns_slot <= 1'b0;
@@ -496,57 +529,96 @@ module synthesizer (
     end
 
     // SLOT STATE
+    // The symbol numbers may move by any amount during a gap or a stop, so slots that no burst has
+    // taken are freed when the stream unlocks, when it locks again and at a start. The first keeps
+    // the slot of the last completed receive symbol for its burst, and the second keeps slots
+    // opened meanwhile for the symbol at which the stream locks and the one after it.
     logic [3:0] stale_distance [2];
     logic [1:0] stale;
+    logic [1:0] claim;
+    logic [3:0] resync_distance [2];
+    logic [1:0] keep;
+    logic [1:0] gap_free;
+    logic [1:0] free;
+    logic       locked_last;
+    logic       unlocking;
+    logic       locking;
 
     assign stale_distance[0] = s1_symbol - slot_tag[0];
     assign stale_distance[1] = s1_symbol - slot_tag[1];
-    assign stale[0] = s1_valid & s1_first & slot_used[0] & ~slot_lock[0]
+    assign stale[0] = s1_valid & s1_first & slot_used[0] & ~slot_taken[0]
                     & (stale_distance[0] != 4'd0) & (stale_distance[0] <= 4'd8);
-    assign stale[1] = s1_valid & s1_first & slot_used[1] & ~slot_lock[1]
+    assign stale[1] = s1_valid & s1_first & slot_used[1] & ~slot_taken[1]
                     & (stale_distance[1] != 4'd0) & (stale_distance[1] <= 4'd8);
+    assign claim[0] = s1_valid & s1_first & s1_match[0] & ~s1_pick;
+    assign claim[1] = s1_valid & s1_first & s1_match[1] & s1_pick;
+    assign unlocking = locked_last & ~rx_locked;
+    assign locking = ~locked_last & rx_locked;
+    assign resync_distance[0] = slot_tag[0] - resync_symbol;
+    assign resync_distance[1] = slot_tag[1] - resync_symbol;
+    assign keep[0] = unlocking ? (slot_tag[0] == complete_symbol) : (slot_recent[0] & (resync_distance[0] <= 4'd1));
+    assign keep[1] = unlocking ? (slot_tag[1] == complete_symbol) : (slot_recent[1] & (resync_distance[1] <= 4'd1));
+    assign gap_free = ({2{unlocking | locking}} & slot_used & ~slot_taken & ~claim & ~keep)
+                    | ({2{core_start}} & slot_used & ~slot_lock);
+
+    always_comb begin
+        free = stale | gap_free;
+        if (circ_done) begin
+            free = free | slot_lock;
+        end
+        if (release_slot) begin
+            free[burst_slot_q] = 1'b1;
+        end
+    end
 
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             slot_used <= 2'd0;
             slot_full <= 2'd0;
+            slot_taken <= 2'd0;
             slot_lock <= 2'd0;
+            slot_recent <= 2'd0;
             slot_tag[0] <= 4'd0;
             slot_tag[1] <= 4'd0;
+            last_full <= 1'b0;
+            fill_index <= 6'd0;
+            fill_whole <= 1'b0;
+            locked_last <= 1'b0;
             circ_pending <= 1'b0;
         end else begin
+            locked_last <= rx_locked;
             // intake
             if (tx_write) begin
                 slot_used[tx_slot] <= 1'b1;
                 slot_tag[tx_slot] <= tx_symbol;
-                slot_full[tx_slot] <= ((tx_match != 2'd0) & slot_full[tx_slot]) | tx_head[42];
+                slot_full[tx_slot] <= tx_head[42] & (tx_opens | tx_in_order);
+                if (tx_opens) begin
+                    slot_recent[tx_slot] <= ~rx_locked;
+                end
+                fill_index <= tx_index;
+                fill_whole <= tx_opens | tx_in_order;
+                if (tx_head[42] && (tx_opens || tx_in_order)) begin
+                    last_full <= tx_slot;
+                end
             end
 
-            // hand-over to the circular update
+            // taken by a burst, then handed to the circular update
+            slot_taken <= slot_taken | claim;
             if (s1_valid && s1_adapt) begin
                 slot_lock[burst_slot_q] <= 1'b1;
                 circ_pending <= 1'b1;
             end
-
-            // freeing
             if (circ_done) begin
                 slot_lock <= 2'd0;
                 circ_pending <= 1'b0;
             end
-            if (circ_done && slot_lock[0]) begin
-                slot_used[0] <= 1'b0;
-            end
-            if (circ_done && slot_lock[1]) begin
-                slot_used[1] <= 1'b0;
-            end
-            if (release_slot) begin
-                slot_used[burst_slot_q] <= 1'b0;
-            end
-            if (stale[0]) begin
-                slot_used[0] <= 1'b0;
-            end
-            if (stale[1]) begin
-                slot_used[1] <= 1'b0;
+
+            // freeing
+            for (int i = 0; i < 2; i++) begin
+                if (free[i]) begin
+                    slot_used[i] <= 1'b0;
+                    slot_taken[i] <= 1'b0;
+                end
             end
         end
     end

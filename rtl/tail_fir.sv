@@ -47,7 +47,9 @@ module tail_fir #(
     output logic [3:0]  rx_symbol,
     output logic [10:6] rx_position,      // receive position in steps of 64
     output logic        rx_locked,
-    output logic [15:0] complete_mask
+    output logic [15:0] complete_mask,
+    output logic [3:0]  complete_symbol,      // last receive symbol completed without a gap
+    output logic [3:0]  resync_symbol         // transmit symbol of the last resynchronizing sample
 );
 
     localparam int TAPS = LANES * 24;
@@ -182,7 +184,9 @@ module tail_fir #(
     assign admit = take & (pair_resync | (locked & ~framing_bad));
     assign late = pair_resync ? resync_late : position_late;
     assign receive_now = pair_resync ? resync_receive : receive_position;
-    assign symbol_now = late ? pair_symbol : pair_symbol - 4'd1;
+    // A receive symbol keeps the number taken at its boundary, so a renumbered transmit symbol
+    // renames only the receive symbols that start after it.
+    assign symbol_now = (boundary_now | pair_resync) ? (late ? pair_symbol : pair_symbol - 4'd1) : last_symbol;
     assign boundary_now = receive_now == 11'd0;
     assign flagged_now = ~boundary_now & (pair_resync | gap_flagged);
     assign gap_start = gap_active & ~gap_seen;
@@ -203,6 +207,8 @@ module tail_fir #(
             gap_seen <= 1'b1;
             framing_error <= 1'b0;
             complete_mask <= 16'd0;
+            complete_symbol <= 4'd0;
+            resync_symbol <= 4'd0;
         end else begin
             gap_seen <= gap_active;
             framing_error <= take & framing_bad;
@@ -212,6 +218,9 @@ module tail_fir #(
                 receive_position <= (receive_now == 11'(SYMBOL_LENGTH - 1)) ? 11'd0 : receive_now + 11'd1;
                 position_late <= (receive_now == 11'(SYMBOL_LENGTH - 1)) | (late & (position_now != 11'(SYMBOL_LENGTH - 1)));
                 locked <= 1'b1;
+                if (pair_resync) begin
+                    resync_symbol <= pair_symbol;
+                end
                 gap_flagged <= flagged_now;
                 symbol_whole <= boundary_now | (symbol_whole & ~pair_resync);
                 last_symbol <= symbol_now;
@@ -220,6 +229,7 @@ module tail_fir #(
                     complete_mask[symbol_now] <= 1'b0;
                 end else if (receive_now == 11'(SYMBOL_LENGTH - 1) && symbol_whole) begin
                     complete_mask[symbol_now] <= 1'b1;
+                    complete_symbol <= symbol_now;
                 end
             end else if (take & framing_bad) begin
                 locked <= 1'b0;

@@ -95,9 +95,9 @@ modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through reset_sync"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_afe_bridge.afe_alive", "u_afe_bridge.core_alive", "u_afe_bridge.u_afe_alive_sync.synced", "u_run_control.u_core_reset_sync.second_stage"]
-reason = "each side's reset state clears the other side's synchronizers asynchronously"
+reason = "reset state as data: each side's alive level into a bit_sync of the other side, and the synchronized AFE alive level and the released core reset each into a bit_sync on apb_clk for STATUS.AFE_RESET and STATUS.CORE_RESET, inverted behind the second stage"
 
 [[crossing]]
 scheme = "qualified"
