@@ -246,6 +246,19 @@ module synthesizer (
     logic        tx_drop;
     logic        tx_write;
     logic        tx_consume;
+    logic        tx_flush;
+    logic        tx_stale;
+    logic        stale_active;          // tones of stale_symbol offered before the last flush
+    logic [3:0]  stale_symbol;
+    logic        locked_last;
+    logic        unlocking;
+    logic        locking;
+
+    // When the stream unlocks and at a start, the tones taken so far are dropped, and so is the rest
+    // of the constellation offered at that moment, since the symbol numbers may move meanwhile.
+    assign unlocking = locked_last & ~rx_locked;
+    assign locking = ~locked_last & rx_locked;
+    assign tx_flush = unlocking | core_start;
 
     assign tx_head_valid = (tx_count != 2'd0) | tx_in_valid;
     assign tx_head = (tx_count != 2'd0) ? tx_first : tx_in_tone;
@@ -276,10 +289,21 @@ module synthesizer (
             tx_in_valid <= 1'b0;
             tx_count <= 2'd0;
             tx_ready_q <= 1'b0;
+            stale_active <= 1'b0;
+            stale_symbol <= 4'd0;
+        end else if (tx_flush) begin
+            tx_in_valid <= 1'b0;
+            tx_count <= 2'd0;
+            tx_ready_q <= ~core_hold;
+            stale_active <= tx_tone_valid;
+            stale_symbol <= tx_tone_symbol;
         end else begin
             tx_in_valid <= tx_tone_valid & tx_ready_q;
             tx_count <= tx_count_next;
             tx_ready_q <= ~core_hold & ((tx_count_next == 2'd0) | ((tx_count_next == 2'd1) & ~tx_ready_q));
+            if (tx_head_valid && !tx_stale) begin
+                stale_active <= 1'b0;
+            end
         end
     end
 
@@ -315,8 +339,10 @@ module synthesizer (
     assign tx_slot = (slot_open != 2'd0) ? slot_open[1] : slot_used[0];
 
     // An opening tone waits for a slot, and every other tone is taken at once.
-    assign tx_store = tx_head_valid & (tx_opens ? ((slot_open != 2'd0) | (slot_used != 2'b11)) : tx_open_hit);
-    assign tx_drop = tx_head_valid & ~tx_store & ~tx_opens;
+    assign tx_stale = stale_active & (tx_symbol == stale_symbol);
+    assign tx_store = tx_head_valid & ~tx_flush & ~tx_stale
+                    & (tx_opens ? ((slot_open != 2'd0) | (slot_used != 2'b11)) : tx_open_hit);
+    assign tx_drop = tx_head_valid & ~tx_store & (~tx_opens | tx_stale);
     assign tx_write = tx_store & ~synth_read;
     assign tx_consume = tx_write | tx_drop;
 
@@ -540,9 +566,6 @@ module synthesizer (
     logic [1:0] keep;
     logic [1:0] gap_free;
     logic [1:0] free;
-    logic       locked_last;
-    logic       unlocking;
-    logic       locking;
 
     assign stale_distance[0] = s1_symbol - slot_tag[0];
     assign stale_distance[1] = s1_symbol - slot_tag[1];
@@ -552,8 +575,6 @@ module synthesizer (
                     & (stale_distance[1] != 4'd0) & (stale_distance[1] <= 4'd8);
     assign claim[0] = s1_valid & s1_first & s1_match[0] & ~s1_pick;
     assign claim[1] = s1_valid & s1_first & s1_match[1] & s1_pick;
-    assign unlocking = locked_last & ~rx_locked;
-    assign locking = ~locked_last & rx_locked;
     assign resync_distance[0] = slot_tag[0] - resync_symbol;
     assign resync_distance[1] = slot_tag[1] - resync_symbol;
     assign keep[0] = unlocking ? (slot_tag[0] == complete_symbol) : (slot_recent[0] & (resync_distance[0] <= 4'd1));
