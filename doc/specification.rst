@@ -110,7 +110,7 @@ A slot is freed
 - when the stream locks again at a resynchronizing sample, unless a burst has taken it or it was opened while the stream was unlocked and is tagged with that sample's transmit symbol number m or with m + 1,
 - at each start, unless a burst has taken it.
 
-The symbol numbers may move by any amount during a gap or a stop, so these rules keep a constellation from before one from being used after it, while the constellation of the symbol at which the stream locks again, sent ahead of that symbol, is kept.
+When the stream unlocks and at each start, the tones already taken but not yet written are dropped, and so is the rest of the constellation being offered on ``tx_tone_*`` at that moment, up to the first tone of another symbol. The symbol numbers may move by any amount during a gap or a stop, so these rules keep a constellation from before one from being used after it, while the constellation of the symbol at which the stream locks again, sent ahead of that symbol, is kept.
 
 A core reset frees both slots.
 
