@@ -8,6 +8,7 @@ package shiso_ec_model_pkg;
   localparam int ERROR_SAMPLES = 128;
   localparam int ERROR_START = 896;
   localparam int SINE_WORDS = 256;
+  localparam int KEPT_SYMBOLS = 16;
 
   // ROUNDING AND SATURATION
   function automatic longint rshr(longint value, int shift);
@@ -61,6 +62,7 @@ package shiso_ec_model_pkg;
 
   typedef struct {
     int symbol;
+    int absolute;
     int coef[256];
   } broadcast_t;
 
@@ -95,14 +97,16 @@ package shiso_ec_model_pkg;
     int coef_active[256];
     broadcast_t pending[$];
 
-    // Sample path state
+    // Sample path state. Receive symbols and constellations are kept by their absolute count,
+    // since a repeated number names two symbols.
     int ring[RING_ENTRIES];
-    int difference[16][SYMBOL_SAMPLES];
+    int difference[KEPT_SYMBOLS][SYMBOL_SAMPLES];
 
     // Memories loaded from outside
     int sine[SINE_WORDS];
-    int const_re[16][CONST_TONES];
-    int const_im[16][CONST_TONES];
+    int const_re[KEPT_SYMBOLS][CONST_TONES];
+    int const_im[KEPT_SYMBOLS][CONST_TONES];
+    int const_absolute[KEPT_SYMBOLS];
 
     // Gap causes recorded in the APB domain
     bit [5:0] gap_cause;
@@ -128,6 +132,8 @@ package shiso_ec_model_pkg;
         const_re[m][k] = 0;
         const_im[m][k] = 0;
       end
+      foreach (const_absolute[m])
+        const_absolute[m] = -1;
       adapted_bursts = 0;
       swaps = 0;
       gap_cause = 6'h00;
@@ -193,22 +199,28 @@ package shiso_ec_model_pkg;
     endfunction
 
     // RECEIVE FRAMING
-    function void receive_label(int symbol, int position, output int receive_symbol, output int receive_position);
+    // A receive symbol carries the number of the transmit symbol that holds its boundary, so a
+    // sample with p < OFFSET takes the previous transmit symbol's number. Only a stream that
+    // resynchronized after that boundary counts down from its own symbol's number instead.
+    function void receive_label(int symbol, int previous_symbol, bit resynchronized, int position,
+                                output int receive_symbol, output int receive_position);
       if (position >= cfg.offset) begin
         receive_symbol = symbol;
         receive_position = position - cfg.offset;
       end else begin
-        receive_symbol = (symbol + 15) % 16;
+        receive_symbol = resynchronized ? (symbol + 15) % 16 : previous_symbol;
         receive_position = position + SYMBOL_SAMPLES - cfg.offset;
       end
     endfunction
 
     // TAIL FIR
     // One processed sample pair: ring read and capture, swap at the receive boundary, correction.
-    function int sample(int receive_symbol, int receive_position, int position, int x, int r);
+    function int sample(int receive_symbol, int receive_absolute, int receive_position, int position, int x, int r);
       int d;
       longint accumulator;
       int first_tap;
+      int row;
+      row = receive_absolute % KEPT_SYMBOLS;
       d = 0;
       if (position < cfg.offset)
         d = x - ring[position];
@@ -217,26 +229,26 @@ package shiso_ec_model_pkg;
 
       if (receive_position == 0) begin
         for (int q = 0; q < SYMBOL_SAMPLES; q++)
-          difference[receive_symbol][q] = 0;
-        boundary(receive_symbol);
+          difference[row][q] = 0;
+        boundary(receive_symbol, receive_absolute);
       end
-      difference[receive_symbol][receive_position] = d;
+      difference[row][receive_position] = d;
 
       accumulator = 0;
       first_tap = (receive_position < taps - 1) ? receive_position : taps - 1;
       for (int j = 0; j <= first_tap; j++)
-        accumulator += longint'(coef_active[j]) * longint'(difference[receive_symbol][receive_position - j]);
+        accumulator += longint'(coef_active[j]) * longint'(difference[row][receive_position - j]);
       return int'(saturate(longint'(r) - rshr(accumulator, 15), 16));
     endfunction
 
     // Bank swap at a receive boundary. A broadcast of the burst just before this boundary
     // cannot have ended in the block yet, so it stays queued. Of the others only the newest
     // is held by the loading banks.
-    function void boundary(int receive_symbol);
+    function void boundary(int receive_symbol, int receive_absolute);
       int newest;
       newest = -1;
       foreach (pending[e])
-        if (((receive_symbol - pending[e].symbol + 16) % 16) != 1)
+        if (receive_absolute - pending[e].absolute != 1)
           newest = e;
       if (newest < 0)
         return;
@@ -253,34 +265,66 @@ package shiso_ec_model_pkg;
       return coef_active[j];
     endfunction
 
-    function int last_difference(int receive_symbol, int receive_position);
-      return difference[receive_symbol][receive_position];
+    function int last_difference(int receive_absolute, int receive_position);
+      return difference[receive_absolute % KEPT_SYMBOLS][receive_position];
     endfunction
 
     // TRANSMIT CONSTELLATIONS
-    function void constellation(int symbol, int k, int re, int im);
-      const_re[symbol][k] = re;
-      const_im[symbol][k] = im;
+    function void constellation(int absolute, int k, int re, int im);
+      int row;
+      row = absolute % KEPT_SYMBOLS;
+      if (const_absolute[row] != absolute) begin
+        const_absolute[row] = absolute;
+        for (int i = 0; i < CONST_TONES; i++) begin
+          const_re[row][i] = 0;
+          const_im[row][i] = 0;
+        end
+      end
+      const_re[row][k] = re;
+      const_im[row][k] = im;
+    endfunction
+
+    function bit has_constellation(int absolute);
+      return const_absolute[absolute % KEPT_SYMBOLS] == absolute;
     endfunction
 
     // CIRCULAR SYNTHESIZER
-    function void tone(int symbol, int k, int y_re, int y_im, output int z_re, output int z_im);
+    // absolute is the count of the transmit symbol whose constellation the burst uses
+    function void tone(int absolute, int k, int y_re, int y_im, output int z_re, output int z_im);
       longint h_re;
       longint h_im;
       longint p_re;
       longint p_im;
+      int row;
+      row = absolute % KEPT_SYMBOLS;
       z_re = y_re;
       z_im = y_im;
       if (k >= cfg.tone_lo && k <= cfg.tone_hi) begin
         h_re = longint'(echo_re[k]) >>> 14;
         h_im = longint'(echo_im[k]) >>> 14;
-        p_re = h_re * const_re[symbol][k] - h_im * const_im[symbol][k];
-        p_im = h_re * const_im[symbol][k] + h_im * const_re[symbol][k];
+        p_re = h_re * const_re[row][k] - h_im * const_im[row][k];
+        p_im = h_re * const_im[row][k] + h_im * const_re[row][k];
         z_re = int'(saturate(longint'(y_re) - rshr(p_re, 15), 16));
         z_im = int'(saturate(longint'(y_im) - rshr(p_im, 15), 16));
         error_re[k] = z_re;
         error_im[k] = z_im;
       end
+    endfunction
+
+    // Z(k) with the constellation of another transmit symbol, leaving the recorded errors alone
+    function void tone_value(int absolute, int k, int y_re, int y_im, output int z_re, output int z_im);
+      longint h_re;
+      longint h_im;
+      longint p_re;
+      longint p_im;
+      int row;
+      row = absolute % KEPT_SYMBOLS;
+      h_re = longint'(echo_re[k]) >>> 14;
+      h_im = longint'(echo_im[k]) >>> 14;
+      p_re = h_re * const_re[row][k] - h_im * const_im[row][k];
+      p_im = h_re * const_im[row][k] + h_im * const_re[row][k];
+      z_re = int'(saturate(longint'(y_re) - rshr(p_re, 15), 16));
+      z_im = int'(saturate(longint'(y_im) - rshr(p_im, 15), 16));
     endfunction
 
     // SINE TABLE
@@ -296,16 +340,19 @@ package shiso_ec_model_pkg;
     endfunction
 
     // UPDATE ENGINE
-    // Runs once for an adapted burst, with the errors recorded by tone().
-    function void adapt(int symbol);
+    // Runs once for an adapted burst, with the errors recorded by tone(). The burst's receive
+    // symbol and the transmit symbol of its constellation share the absolute count.
+    function void adapt(int symbol, int absolute);
       longint gradient_re;
       longint gradient_im;
       longint accumulator;
       int angle;
       int d_half;
       int q;
+      int row;
       broadcast_t entry;
 
+      row = absolute % KEPT_SYMBOLS;
       if (!cfg.circ_adapt && !cfg.tail_adapt)
         return;
       adapted_bursts++;
@@ -313,8 +360,8 @@ package shiso_ec_model_pkg;
       // Circular update
       if (cfg.circ_adapt) begin
         for (int k = cfg.tone_lo; k <= cfg.tone_hi; k++) begin
-          gradient_re = longint'(error_re[k]) * const_re[symbol][k] + longint'(error_im[k]) * const_im[symbol][k];
-          gradient_im = longint'(error_im[k]) * const_re[symbol][k] - longint'(error_re[k]) * const_im[symbol][k];
+          gradient_re = longint'(error_re[k]) * const_re[row][k] + longint'(error_im[k]) * const_im[row][k];
+          gradient_im = longint'(error_im[k]) * const_re[row][k] - longint'(error_re[k]) * const_im[row][k];
           echo_re[k] = int'(saturate(longint'(echo_re[k]) + rshr(gradient_re, cfg.circ_shift), 32));
           echo_im[k] = int'(saturate(longint'(echo_im[k]) + rshr(gradient_im, cfg.circ_shift), 32));
         end
@@ -339,7 +386,7 @@ package shiso_ec_model_pkg;
         accumulator = 0;
         for (int n = 0; n < ERROR_SAMPLES; n++) begin
           q = PREFIX_SAMPLES + ERROR_START + n - j;
-          d_half = int'(saturate((longint'(difference[symbol][q]) + 1) >>> 1, 16));
+          d_half = int'(saturate((longint'(difference[row][q]) + 1) >>> 1, 16));
           accumulator += longint'(error_window[n]) * d_half;
         end
         tail[j] = int'(saturate(longint'(tail[j]) + rshr(accumulator, cfg.tail_shift), 32));
@@ -347,6 +394,7 @@ package shiso_ec_model_pkg;
 
       // Broadcast to the loading banks
       entry.symbol = symbol;
+      entry.absolute = absolute;
       foreach (entry.coef[j])
         entry.coef[j] = (j < taps) ? (tail[j] >>> 16) : 0;
       pending.push_back(entry);

@@ -4,7 +4,13 @@ module shiso_ec_tb;
   import shiso_ec_model_pkg::*;
   import shiso_ec_tb_pkg::*;
 
+  // Sign-off builds the design as it stands. The project's own run at eight lanes defines
+  // BENCH_LANES (make bench-lanes8).
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int TAPS = LANES * 24;
   localparam int OFFSET_MIN = TAPS - 65;
   localparam real AFE_PERIOD = 28.306;
@@ -88,10 +94,15 @@ module shiso_ec_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+`ifdef BENCH_LANES
+  shiso_ec #(.LANES(LANES)) dut (.*);
+`else
   shiso_ec dut (.*);
+`endif
 
   // RUN SETTINGS
   string test_name;
+  string test_list[$];
   bit    scan_mode_run;
   real core_period;
   bit afe_clock_run;
@@ -100,11 +111,13 @@ module shiso_ec_tb;
 
   real trace_from;
   real trace_to;
+  bit trace_bursts;
 
   initial begin
     real value;
     trace_from = 1.0e12;
     trace_to = 0.0;
+    trace_bursts = $test$plusargs("trace_bursts");
     if ($value$plusargs("trace_us=%f", value)) begin
       trace_from = value * 1000.0;
       trace_to = trace_from + 20000.0;
@@ -113,7 +126,17 @@ module shiso_ec_tb;
       trace_to = value * 1000.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    scan_mode_run = test_name == "scan_mode";
+    // A run may chain several tests, each from its own power-up
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    scan_mode_run = test_list[0] == "scan_mode";
     core_period = 8.333;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
@@ -192,6 +215,7 @@ module shiso_ec_tb;
   bit [31:0] reg_step;
   real disturbance_time;
   real last_core_reset_time;
+  real last_stop_time;
   bit checks_armed;
   bit judging;
   int core_restarts;
@@ -229,6 +253,7 @@ module shiso_ec_tb;
     registers_to_reset();
     disturbance_time = 0.0;
     last_core_reset_time = 0.0;
+    last_stop_time = -1.0;
     checks_armed = 0;
     judging = 0;
     core_restarts = 0;
@@ -250,6 +275,8 @@ module shiso_ec_tb;
   bit h_tx_ok[HIST];
   bit h_rx_ok[HIST];
   real h_rx_time[HIST];
+  real h_tx_time[HIST];
+  int absolute_number[64];          // transmit symbol number by absolute count
   longint afe_next;
   longint afe_slot;
   int afe_cycle;
@@ -269,6 +296,7 @@ module shiso_ec_tb;
   bit extra_first_once;
   int framing_boundary_absolute;
   int afe_current_absolute;
+  int afe_number_move;              // on the next sample the AFE starts a new symbol, renumbered
 
   dmt_symbol tx_queue[$];
 
@@ -290,6 +318,7 @@ module shiso_ec_tb;
     extra_first_once = 0;
     framing_boundary_absolute = -1;
     afe_current_absolute = -1;
+    afe_number_move = -1;
     afe_tx_valid = 0;
     afe_rx_valid = 0;
     afe_tx_data = 0;
@@ -300,6 +329,7 @@ module shiso_ec_tb;
       h_tx_ok[i] = 0;
       h_rx_ok[i] = 0;
       h_rx_time[i] = 0.0;
+      h_tx_time[i] = 0.0;
       h_symbol[i] = -1;
       h_position[i] = -1;
       h_absolute[i] = -1;
@@ -313,6 +343,7 @@ module shiso_ec_tb;
       fail("AFE ready high while afe_rst_n is asserted");
     if (afe_tx_valid && afe_tx_ready) begin
       h_tx_ok[afe_slot % HIST] = 1;
+      h_tx_time[afe_slot % HIST] = $realtime;
       afe_tx_done = 1;
     end
     if (afe_rx_valid && afe_rx_ready) begin
@@ -335,6 +366,12 @@ module shiso_ec_tb;
     longint s;
     if (!afe_tx_done || !afe_rx_done)
       afe_drops++;
+    if (afe_number_move >= 0) begin
+      afe_upcoming.number = (afe_upcoming.number + afe_number_move) % 16;
+      line.next_number = (afe_upcoming.number + 1) % 16;
+      afe_position = SYMBOL_SAMPLES;
+      afe_number_move = -1;
+    end
     if (afe_position >= SYMBOL_SAMPLES) begin
       if (afe_upcoming == null)
         afe_upcoming = line.make_symbol();
@@ -342,6 +379,8 @@ module shiso_ec_tb;
       afe_upcoming = line.make_symbol();
       afe_position = 0;
       afe_current_absolute = afe_current.absolute;
+      absolute_number[afe_current.absolute % 64] = afe_current.number;
+      absolute_number[afe_upcoming.absolute % 64] = afe_upcoming.number;
       // Differences of 40000, 65535 (whose halved value saturates) and -65535
       if (force_difference) begin
         afe_current.samples[force_position] = 20000;
@@ -353,7 +392,7 @@ module shiso_ec_tb;
       end
     end
     if (afe_position == SYMBOL_SAMPLES - tx_lead)
-      tx_queue.push_back(afe_upcoming);
+      tx_queue.push_back(afe_upcoming.copy());
     s = afe_next;
     afe_next++;
     afe_slot = s;
@@ -377,6 +416,7 @@ module shiso_ec_tb;
     if (afe_position == 0 && drop_first_once) begin
       afe_tx_first = 0;
       drop_first_once = 0;
+      mark_unlock();
       disturb();
     end
     // The extra first falls on a receive boundary, once the bench has seen the receive symbol
@@ -385,6 +425,7 @@ module shiso_ec_tb;
       afe_tx_first = 1;
       extra_first_once = 0;
       framing_boundary_absolute = afe_current.absolute - 1;
+      mark_unlock();
       disturb();
     end
     afe_tx_symbol = afe_current.number[3:0];
@@ -422,29 +463,81 @@ module shiso_ec_tb;
   dmt_symbol tx_current;
   int tx_tone;
   bit tx_restart;
+  bit tx_keep_tone;
   bit tx_late_mode;
   bit tx_ready_check;
   int tx_ready_misses;
-  real x_done_time[16];
-  int x_done_absolute[16];
+  int tx_hold_absolute;             // this constellation waits at tone tx_hold_at until burst
+  int tx_hold_at;                   // tx_hold_burst has taken tone tx_hold_tone
+  int tx_hold_burst;
+  int tx_hold_tone;
+  longint tx_wait_cycles;
+  longint tx_wait_longest;
+
+  // Constellations as the bench sent them, by absolute count of their transmit symbol. The
+  // transmitter opens a constellation with tone FIRST_TONE, and it is whole when its tones up to
+  // 63 were taken in one unbroken run from there. The opening tone may wait for a slot in the
+  // port's skid buffer, so the slot opens between its transfer and that of the third tone after it.
+  int x_absolute[64];
+  int x_number[64];
+  int x_next_tone[64];
+  real x_tone0_time[64];
+  real x_open_time[64];
+  real x_done_time[64];
 
   initial begin
     tx_current = null;
     tx_tone = FIRST_TONE;
     tx_restart = 0;
+    tx_keep_tone = 0;
     tx_late_mode = 0;
     tx_ready_check = 0;
     tx_ready_misses = 0;
+    tx_hold_absolute = -1;
+    tx_hold_at = FIRST_TONE;
+    tx_hold_burst = -1;
+    tx_hold_tone = 0;
+    tx_wait_cycles = 0;
+    tx_wait_longest = 0;
     tx_tone_valid = 0;
     tx_tone_data = 0;
     tx_tone_index = 0;
     tx_tone_symbol = 0;
     tx_tone_last = 0;
-    foreach (x_done_time[i]) begin
+    foreach (x_absolute[i]) begin
+      x_absolute[i] = -1;
+      x_number[i] = -1;
+      x_next_tone[i] = -1;
+      x_tone0_time[i] = -1.0;
+      x_open_time[i] = -1.0;
       x_done_time[i] = -1.0;
-      x_done_absolute[i] = -1;
+      absolute_number[i] = -1;
     end
   end
+
+  function automatic void constellation_tone(dmt_symbol symbol, int k);
+    int e;
+    e = symbol.absolute % 64;
+    if (k == FIRST_TONE) begin
+      x_absolute[e] = symbol.absolute;
+      x_number[e] = symbol.number;
+      x_next_tone[e] = k + 1;
+      x_tone0_time[e] = $realtime;
+      x_open_time[e] = 1.0e12;
+      x_done_time[e] = -1.0;
+    end else if (x_absolute[e] == symbol.absolute && x_next_tone[e] == k) begin
+      x_next_tone[e]++;
+      if (k == FIRST_TONE + 3)
+        x_open_time[e] = $realtime;
+      if (k == 63)
+        x_done_time[e] = $realtime;
+    end else if (x_absolute[e] == symbol.absolute)
+      x_next_tone[e] = -1;
+  endfunction
+
+  function automatic bit x_whole(int absolute);
+    return x_absolute[absolute % 64] == absolute && x_done_time[absolute % 64] >= 0.0 && x_next_tone[absolute % 64] == 64;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // FFT MODEL AND TONE SOURCE
@@ -458,13 +551,32 @@ module shiso_ec_tb;
   bit fft_partial_bursts;
   bit fft_late_next;
   tone_burst late_burst;
+  int fft_start_q;
+  int fft_start_delay;
+  tone_burst threshold_burst;
+  tone_burst last_burst_done;
 
   typedef struct {
     tone_burst burst;
     int k;
     longint cycle;
+    bit past;                       // accepted once the tail FIR was surely past position 192 of n + 1
+    bit early;                      // accepted surely before position 188 of n + 1
   } tone_in_t;
   tone_in_t tones_in_flight[$];
+
+  // Tone 0 of the recent bursts, for the stale rule
+  real started_time[$];
+  int started_number[$];
+  bit started_present[$];
+
+  bit late_strict;
+  int tone_stall_tone;
+  real tone_stall_ns;
+  real tone_stall_until;
+  tone_burst stall_burst;
+  longint release_check_cycle;
+  tone_burst release_burst;
 
   initial begin
     fft_current = null;
@@ -475,6 +587,17 @@ module shiso_ec_tb;
     fft_partial_bursts = 1;
     fft_late_next = 0;
     late_burst = null;
+    late_strict = 0;
+    fft_start_q = -1;
+    fft_start_delay = 0;
+    threshold_burst = null;
+    last_burst_done = null;
+    tone_stall_tone = -1;
+    tone_stall_ns = 0.0;
+    tone_stall_until = 0.0;
+    stall_burst = null;
+    release_check_cycle = -1;
+    release_burst = null;
     dmt_fft_valid = 0;
     dmt_fft_data = 0;
     dmt_fft_index = 0;
@@ -488,7 +611,26 @@ module shiso_ec_tb;
   longint out_last;
   bit out_last_flagged;
   int out_last_q;
+  int out_last_label;
   int out_last_receive_absolute;
+  bit out_resynchronized;           // output between a resynchronizing sample and the next boundary
+  real unlock_time;                 // last gap cause
+  real relock_time;                 // AFE transfer of the resynchronizing pair after it
+  real lock_seen_time;              // output of that pair
+  int complete_number;              // last receive symbol seen whole, and when
+  real complete_time;
+
+  // Each gap cause, with the receive symbol last completed before it and the resynchronizing
+  // sample that ends it
+  typedef struct {
+    real unlock;
+    int complete_number;
+    int other_number;               // the symbol that may have completed in the block by then
+    real relock;
+    real relock_seen;
+    int relock_number;
+  } gap_t;
+  gap_t gaps[$];
   int samples_checked;
   int samples_flagged;
   int samples_out;
@@ -511,7 +653,14 @@ module shiso_ec_tb;
     out_last = -1;
     out_last_flagged = 1;
     out_last_q = -1;
+    out_last_label = -1;
     out_last_receive_absolute = -1;
+    out_resynchronized = 0;
+    unlock_time = 0.0;
+    relock_time = -1.0;
+    lock_seen_time = -1.0;
+    complete_number = -1;
+    complete_time = -1.0;
     samples_checked = 0;
     samples_flagged = 0;
     samples_out = 0;
@@ -528,11 +677,25 @@ module shiso_ec_tb;
     dmt_sample_ready = 1;
   end
 
-  function automatic void receive_label(longint s, output int m, output int q, output int absolute);
+  function automatic void mark_unlock();
+    gap_t gap;
+    unlock_time = $realtime;
+    gap.unlock = $realtime;
+    gap.complete_number = complete_number;
+    gap.other_number = (out_last_q >= 1060 || $realtime - complete_time < 2000.0) ? out_last_label : -1;
+    gap.relock = -1.0;
+    gap.relock_seen = -1.0;
+    gap.relock_number = -1;
+    gaps.push_back(gap);
+    if (gaps.size() > 16)
+      void'(gaps.pop_front());
+  endfunction
+
+  function automatic void receive_label(longint s, bit resynchronized, output int m, output int q, output int absolute);
     int p;
     p = h_position[s % HIST];
-    model.receive_label(h_symbol[s % HIST], p, m, q);
     absolute = h_absolute[s % HIST] - ((p < model.cfg.offset) ? 1 : 0);
+    model.receive_label(h_symbol[s % HIST], absolute_number[absolute % 64], resynchronized, p, m, q);
   endfunction
 
   function automatic void schedule_burst(bit partial);
@@ -545,6 +708,18 @@ module shiso_ec_tb;
     burst.late = 0;
     burst.x_present = 0;
     burst.x_missing = 0;
+    burst.x_taken = 0;
+    burst.echo_flag_seen = 0;
+    burst.echo_mismatch = 0;
+    burst.past_tones = 0;
+    burst.early_tones = 0;
+    burst.start_q = fft_start_q;
+    burst.start_delay = fft_start_delay;
+    burst.start_cycle = -1;
+    if (fft_start_q >= 0 && !partial) begin
+      fft_start_q = -1;
+      threshold_burst = burst;
+    end
     burst.echo_clean = 0;
     burst.flagged = 0;
     burst.outputs = 0;
@@ -554,6 +729,10 @@ module shiso_ec_tb;
         if (i >= 0)
           collect_body[i] = 0;
     fft_body(collect_body, line.fft_scale, burst.tone_re, burst.tone_im);
+    if (!partial) begin
+      complete_number = collect_symbol;
+      complete_time = $realtime;
+    end
     burst.ready_time = $realtime + core_period * real'($urandom_range(fft_delay_max, fft_delay_min));
     // A late burst starts while the next receive symbol is near position 950
     if (fft_late_next && !partial) begin
@@ -596,7 +775,7 @@ module shiso_ec_tb;
       candidate++;
     // A flag after exact samples always starts a resynchronized stream
     if (out_last >= 0 && candidate < afe_next && !(gap && !out_last_flagged)) begin
-      receive_label(candidate, m, q, absolute);
+      receive_label(candidate, out_resynchronized, m, q, absolute);
       if (m == symbol && (q == 0) == first)
         found = 1;
     end
@@ -604,7 +783,7 @@ module shiso_ec_tb;
       broken = 1;
       for (candidate = out_last + 1; candidate < afe_next && !found; candidate++)
         if (h_tx_ok[candidate % HIST]) begin
-          receive_label(candidate, m, q, absolute);
+          receive_label(candidate, 1, m, q, absolute);
           if (m == symbol && ((!first && h_position[candidate % HIST] == 0) || (first && q == 0)))
             found = 1;
         end
@@ -630,10 +809,29 @@ module shiso_ec_tb;
     if (!h_rx_ok[s % HIST] && !gap)
       fail($sformatf("unflagged sample at index %0d has no accepted receive sample", s));
 
-    expected = model.sample(m, q, h_position[s % HIST], h_x[s % HIST], h_r[s % HIST]);
+    // The stream is locked again from a resynchronizing sample on
+    if (broken && !first) begin
+      out_resynchronized = 1;
+      relock_time = h_tx_time[s % HIST];
+      lock_seen_time = $realtime;
+      foreach (gaps[i])
+        if (gaps[i].relock < 0.0) begin
+          gaps[i].relock = relock_time;
+          gaps[i].relock_seen = $realtime;
+          gaps[i].relock_number = h_symbol[s % HIST];
+        end
+    end
+    if (q == 0)
+      out_resynchronized = 0;
+    if (first && broken && relock_time < unlock_time) begin
+      relock_time = h_tx_time[s % HIST];
+      lock_seen_time = $realtime;
+    end
+
+    expected = model.sample(m, absolute, q, h_position[s % HIST], h_x[s % HIST], h_r[s % HIST]);
     if (!gap) begin
       samples_checked++;
-      if (q >= 5 && model.last_difference(m, q - 5) == 40000 && model.active_coefficient(5) == 8192)
+      if (q >= 5 && model.last_difference(absolute, q - 5) == 40000 && model.active_coefficient(5) == 8192)
         wide_difference_cases++;
       if (expected != int'($signed(data[15:0])))
         fail($sformatf("sample mismatch at index %0d symbol %0d q %0d: expected %0d got %0d (x %0d r %0d)",
@@ -680,7 +878,100 @@ module shiso_ec_tb;
     out_last = s;
     out_last_flagged = gap;
     out_last_q = q;
+    out_last_label = m;
     out_last_receive_absolute = absolute;
+  endfunction
+
+  // What the block must find for burst n at its tone 0. X(n) surely counts when it was sent whole
+  // since the last reset and start, and no gap, relock or stale burst after its opening tone
+  // freed its slot. It surely does not when it came incomplete, or when one of those surely freed
+  // it. Between the two, as near a gap's edges, the bench does not judge the flags.
+  function automatic void judge_constellation(tone_burst burst);
+    int e;
+    int tag;
+    int distance;
+    real t0;
+    real opened;
+    real opened_by;
+    real done;
+    real margin;
+    real detection;
+    bit stale_between;
+    bit repeat_between;
+    bit freed;
+    bit unsure;
+    e = burst.absolute % 64;
+    t0 = $realtime;
+    margin = 20.0 * core_period;
+    detection = 1000.0;
+    burst.x_present = 0;
+    burst.x_missing = 0;
+    burst.x_taken = 0;
+    if (x_absolute[e] != burst.absolute || x_number[e] != burst.symbol) begin
+      burst.x_missing = 1;
+      return;
+    end
+    tag = x_number[e];
+    opened = x_tone0_time[e];
+    opened_by = x_open_time[e];
+    done = x_done_time[e];
+    stale_between = 0;
+    repeat_between = 0;
+    foreach (started_time[i])
+      if (started_time[i] > opened - margin && started_time[i] < t0 - margin) begin
+        distance = (burst.symbol - started_number[i] + 16) % 16;
+        if (started_time[i] > opened_by + margin && distance >= 8 && distance <= 15)
+          stale_between = 1;
+        if (distance == 0 && !started_present[i])
+          repeat_between = 1;
+      end
+    freed = opened < last_core_reset_time || opened_by < last_stop_time || stale_between;
+    unsure = opened < last_stop_time && !freed;
+    foreach (gaps[i]) begin
+      if (gaps[i].unlock > t0 + margin)
+        continue;
+      if (gaps[i].unlock > t0 - detection) begin
+        unsure = 1;
+        continue;
+      end
+      if (opened_by < gaps[i].unlock - detection) begin
+        // Kept at the unlock only for the last receive symbol completed, and then freed at the relock
+        if (tag == gaps[i].other_number && tag != gaps[i].complete_number)
+          unsure = 1;
+        else if (tag != gaps[i].complete_number)
+          freed = 1;
+        else if (gaps[i].relock >= 0.0 && gaps[i].relock_seen < t0 - margin)
+          freed = 1;
+        else if (gaps[i].relock >= 0.0 && gaps[i].relock < t0 + margin)
+          unsure = 1;
+      end else if (opened > gaps[i].unlock + detection && (gaps[i].relock < 0.0 || opened_by < gaps[i].relock - margin)) begin
+        // Opened while unlocked: kept at the relock only for its symbol m or m + 1
+        if (gaps[i].relock >= 0.0 && gaps[i].relock_seen < t0 - margin) begin
+          if (tag != gaps[i].relock_number && tag != (gaps[i].relock_number + 1) % 16)
+            freed = 1;
+        end else if (gaps[i].relock >= 0.0 && gaps[i].relock < t0 + margin)
+          unsure = 1;
+      end else if (opened <= gaps[i].unlock + detection
+                   || (gaps[i].relock >= 0.0 && opened <= gaps[i].relock_seen + margin))
+        unsure = 1;
+    end
+    if (freed || done < 0.0 || done > t0 + margin || x_next_tone[e] != 64) begin
+      burst.x_missing = 1;
+      return;
+    end
+    burst.x_taken = !unsure && !repeat_between && opened_by < t0 - margin;
+    burst.x_present = burst.x_taken && done < t0 - margin;
+  endfunction
+
+  // A burst that waits for a receive position starts a set number of cycles after that sample
+  // has left on dmt_sample
+  function automatic bit burst_may_start(tone_burst burst);
+    if (burst.start_q < 0)
+      return 1;
+    if (burst.start_cycle < 0 && (out_last_receive_absolute > burst.absolute + 1
+                                  || (out_last_receive_absolute == burst.absolute + 1 && out_last_q >= burst.start_q)))
+      burst.start_cycle = core_cycle + burst.start_delay;
+    return burst.start_cycle >= 0 && core_cycle >= burst.start_cycle;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -740,25 +1031,62 @@ module shiso_ec_tb;
 
     echo = (k >= model.cfg.tone_lo && k <= model.cfg.tone_hi);
     burst.outputs++;
+
+    // Lateness, judged at each echo-band tone's acceptance
+    if (echo && !gap && in.past)
+      fail($sformatf("burst %0d (symbol %0d): echo-band tone %0d unflagged, accepted once the tail FIR had passed position 192 of the next receive symbol or that symbol is not numbered %0d",
+                     burst.absolute, symbol, k, (symbol + 1) % 16));
+    if (echo && !gap && burst.echo_flag_seen)
+      fail($sformatf("burst %0d (symbol %0d): echo-band tone %0d unflagged after a flagged one", burst.absolute, symbol, k));
+    if (echo && gap && in.early && late_strict && !burst.echo_flag_seen && burst.x_present && !burst.partial
+        && disturbance_time < burst.collect_time)
+      fail($sformatf("burst %0d (symbol %0d): echo-band tone %0d flagged, accepted before position 188 of the next receive symbol",
+                     burst.absolute, symbol, k));
+    if (echo && !gap && !(x_whole(burst.absolute) && x_number[burst.absolute % 64] == symbol))
+      fail($sformatf("burst %0d (symbol %0d): echo-band tone %0d computed, but the constellation of its transmit symbol was not sent whole",
+                     burst.absolute, symbol, k));
+    if (echo && gap)
+      burst.echo_flag_seen = 1;
+
     if (gap) begin
       tones_flagged++;
       burst.flagged++;
     end else begin
       tones_checked++;
-      model.tone(symbol, k, burst.tone_re[k], burst.tone_im[k], z_re, z_im);
+      model.tone(burst.absolute, k, burst.tone_re[k], burst.tone_im[k], z_re, z_im);
       if (echo) begin
         burst.echo_clean++;
         burst.residual += real'(z_re) * real'(z_re) + real'(z_im) * real'(z_im);
       end
-      if (z_re != $signed(data[15:0]) || z_im != $signed(data[31:16]))
+      if (z_re != $signed(data[15:0]) || z_im != $signed(data[31:16])) begin
         fail($sformatf("tone mismatch symbol %0d index %0d: expected (%0d, %0d) got (%0d, %0d), Y (%0d, %0d)",
                        symbol, k, z_re, z_im, $signed(data[15:0]), $signed(data[31:16]),
                        burst.tone_re[k], burst.tone_im[k]));
+        // Name the constellation that the block used, if it is another one that was sent
+        if (echo && !burst.echo_mismatch) begin
+          burst.echo_mismatch = 1;
+          for (int other = burst.absolute - 8; other <= burst.absolute + 2; other++)
+            if (other != burst.absolute && other >= 0 && model.has_constellation(other)) begin
+              int other_re;
+              int other_im;
+              model.tone_value(other, k, burst.tone_re[k], burst.tone_im[k], other_re, other_im);
+              if (other_re == $signed(data[15:0]) && other_im == $signed(data[31:16]))
+                fail($sformatf("burst %0d (symbol %0d): tone %0d computed with the constellation of transmit symbol %0d (number %0d)",
+                               burst.absolute, symbol, k, other, x_number[other % 64]));
+            end
+        end
+      end
     end
 
     // Adaptation decision after the last echo-band tone
+    // The slot of an unadapted burst is free at its end, so a tone 0 waiting for one goes in
+    if (k == model.cfg.tone_hi && burst.x_taken && burst.echo_clean != model.cfg.tone_hi - model.cfg.tone_lo + 1) begin
+      release_check_cycle = core_cycle + 16;
+      release_burst = burst;
+    end
+
     if (k == model.cfg.tone_hi && burst.echo_clean == model.cfg.tone_hi - model.cfg.tone_lo + 1) begin
-      model.adapt(symbol);
+      model.adapt(symbol, burst.absolute);
       if (model.cfg.circ_adapt || model.cfg.tail_adapt) begin
         last_adapt_time = $realtime;
         adapt_events++;
@@ -768,6 +1096,11 @@ module shiso_ec_tb;
     end
 
     if (last) begin
+      last_burst_done = burst;
+      if (trace_bursts)
+        $display("%0.3f us: burst %0d symbol %0d, %0d flagged, %0d past, %0d early, partial %0d late %0d x_present %0d x_missing %0d x_taken %0d",
+                 $realtime / 1000.0, burst.absolute, symbol, burst.flagged, burst.past_tones, burst.early_tones,
+                 burst.partial, burst.late, burst.x_present, burst.x_missing, burst.x_taken);
       if ($realtime >= trace_from && $realtime < trace_to)
         $display("trace %0.3f us: burst symbol %0d absolute %0d, %0d flagged, partial %0d late %0d x_present %0d",
                  $realtime / 1000.0, symbol, burst.absolute, burst.flagged, burst.partial, burst.late, burst.x_present);
@@ -807,11 +1140,19 @@ module shiso_ec_tb;
         fail($sformatf("tx_tone_ready low for symbol %0d tone %0d near the transmit boundary",
                        tx_current.number, tx_tone));
     end
+    if (core_cycle == release_check_cycle && tx_tone_valid && tx_tone <= FIRST_TONE + 3 && tx_wait_cycles > 24 && checks_armed)
+      fail($sformatf("tx_tone_ready still low for the opening tone of transmit symbol %0d after burst %0d (symbol %0d) ended unadapted",
+                     tx_current.absolute, release_burst.absolute, release_burst.symbol));
+    if (tx_tone_valid && !tx_tone_ready) begin
+      tx_wait_cycles++;
+      if (tx_wait_cycles > tx_wait_longest)
+        tx_wait_longest = tx_wait_cycles;
+    end else
+      tx_wait_cycles = 0;
     if (judging && tx_tone_valid && tx_tone_ready) begin
-      model.constellation(tx_current.number, tx_tone, tx_current.const_re[tx_tone], tx_current.const_im[tx_tone]);
+      model.constellation(tx_current.absolute, tx_tone, tx_current.const_re[tx_tone], tx_current.const_im[tx_tone]);
+      constellation_tone(tx_current, tx_tone);
       if (tx_tone == LAST_TONE) begin
-        x_done_time[tx_current.number] = $realtime;
-        x_done_absolute[tx_current.number] = tx_current.absolute;
         tx_current = null;
         tx_tone = FIRST_TONE;
       end else
@@ -821,19 +1162,46 @@ module shiso_ec_tb;
     // FFT tones
     if (judging && dmt_fft_valid && dmt_fft_ready) begin
       tone_in_t in;
+      int next;
+      int next_number;
       in.burst = fft_current;
       in.k = fft_tone;
       in.cycle = core_cycle;
-      tones_in_flight.push_back(in);
+      in.past = 0;
+      in.early = 0;
       if (fft_tone == 0) begin
         fft_current.tone0_time = $realtime;
-        fft_current.x_present = (x_done_absolute[fft_current.symbol] == fft_current.absolute)
-                                && x_done_time[fft_current.symbol] > last_core_reset_time;
-        fft_current.x_missing = x_done_time[fft_current.symbol] < last_core_reset_time;
+        judge_constellation(fft_current);
+        started_time.push_back($realtime);
+        started_number.push_back(fft_current.symbol);
+        started_present.push_back(fft_current.x_present);
+        if (started_time.size() > 8) begin
+          void'(started_time.pop_front());
+          void'(started_number.pop_front());
+          void'(started_present.pop_front());
+        end
       end
-      if (fft_tone == model.cfg.tone_lo)
-        fft_current.late = !(out_last_receive_absolute == fft_current.absolute
-                             || (out_last_receive_absolute == fft_current.absolute + 1 && out_last_q < 150));
+      // Where the tail FIR stands, from the last sample out. It has started a sample or two
+      // beyond, and more under output backpressure.
+      next = fft_current.absolute + 1;
+      next_number = (fft_current.symbol + 1) % 16;
+      if (fft_tone >= model.cfg.tone_lo && fft_tone <= model.cfg.tone_hi) begin
+        in.past = out_last_receive_absolute >= next && out_last_q < 1080
+                  && (out_last_q >= 192 || out_last_label != next_number);
+        in.early = (out_last_receive_absolute == fft_current.absolute && absolute_number[next % 64] == next_number)
+                   || (out_last_receive_absolute == next && out_last_q < 188 && out_last_label == next_number);
+        if (!((out_last_receive_absolute == fft_current.absolute && absolute_number[next % 64] == next_number)
+              || (out_last_receive_absolute == next && out_last_q < 150 && out_last_label == next_number)))
+          fft_current.late = 1;
+      end
+      fft_current.past_tones += in.past;
+      fft_current.early_tones += in.early;
+      tones_in_flight.push_back(in);
+      if (tone_stall_tone >= 0 && fft_tone == tone_stall_tone) begin
+        tone_stall_until = $realtime + tone_stall_ns;
+        tone_stall_tone = -1;
+        stall_burst = fft_current;
+      end
       if (fft_tone == 511) begin
         fft_current = null;
         fft_tone = 0;
@@ -851,12 +1219,16 @@ module shiso_ec_tb;
     if (tx_current == null) begin
       while (tx_queue.size() > 0 && tx_queue[0].absolute + 1 < afe_current_absolute)
         void'(tx_queue.pop_front());
-      if (tx_queue.size() > 0 && (!tx_late_mode || (fft_current != null && fft_tone < 40))) begin
+      if (tx_queue.size() > 0 && (!tx_late_mode || (fft_current != null && fft_tone < 40))
+) begin
         tx_current = tx_queue.pop_front();
         tx_tone = FIRST_TONE;
       end
     end
-    tx_tone_valid = (tx_current != null);
+    if (tx_current != null && tx_current.absolute == tx_hold_absolute && tx_tone == tx_hold_at
+        && fft_current != null && fft_current.absolute == tx_hold_burst && fft_tone >= tx_hold_tone)
+      tx_hold_absolute = -1;
+    tx_tone_valid = (tx_current != null) && !(tx_current.absolute == tx_hold_absolute && tx_tone == tx_hold_at);
     if (tx_current != null) begin
       tx_tone_data = {tx_current.const_im[tx_tone][15:0], tx_current.const_re[tx_tone][15:0]};
       tx_tone_index = tx_tone[5:0];
@@ -865,7 +1237,7 @@ module shiso_ec_tb;
     end
 
     // FFT tone source
-    if (fft_current == null && fft_queue.size() > 0 && $realtime >= fft_queue[0].ready_time) begin
+    if (fft_current == null && fft_queue.size() > 0 && $realtime >= fft_queue[0].ready_time && burst_may_start(fft_queue[0])) begin
       fft_current = fft_queue.pop_front();
       fft_tone = 0;
     end
@@ -884,7 +1256,7 @@ module shiso_ec_tb;
       dmt_sample_ready = 1;
     if (!dmt_sample_ready)
       sample_ready_low_time = $realtime + core_period;
-    dmt_tone_ready = !(tone_backpressure && $urandom_range(2) == 0);
+    dmt_tone_ready = !(tone_backpressure && $urandom_range(2) == 0) && $realtime >= tone_stall_until;
     if (!dmt_tone_ready)
       tone_ready_low_cycle = core_cycle + 1;
   end
@@ -1015,6 +1387,8 @@ module shiso_ec_tb;
 
   task automatic core_stop();
     disturb();
+    last_stop_time = $realtime;
+    mark_unlock();
     if (reg_control[0])
       model.stop_written();
     reg_control[0] = 0;
@@ -1070,6 +1444,7 @@ module shiso_ec_tb;
     disturb();
     @(negedge afe_clk);
     afe_clock_run = 0;
+    mark_unlock();
     #(stopped_ns);
     if (stopped_ns > 400.0)
       model.afe_clock_lost(reg_control[0], 0);
@@ -1096,8 +1471,9 @@ module shiso_ec_tb;
     model.core_reset();
     model.set_config(register_config());
     tones_in_flight.delete();
-    tx_restart = 1;
+    tx_restart = !tx_keep_tone;
     last_core_reset_time = $realtime;
+    mark_unlock();
     #(length_ns);
     @(negedge core_clk);
     if (access_after) begin
@@ -1130,6 +1506,7 @@ module shiso_ec_tb;
     #1;
     disturb();
     afe_rst_n = 0;
+    mark_unlock();
     model.afe_reset_asserted();
     #(length_ns);
     // A sample pair waits in the first cycle after the reset
@@ -1149,6 +1526,8 @@ module shiso_ec_tb;
     bit slverr;
     bit done;
     disturb();
+    last_stop_time = $realtime;
+    mark_unlock();
     apb_abort = 1;
     apb_rst_n = 0;
     registers_to_reset();
@@ -1534,7 +1913,7 @@ module shiso_ec_tb;
       check_gap_cause("before an AFE reset");
       afe_reset_pulse(200.0 + 50.0 * i);
     end
-    wait_symbols(2.5);
+    wait_symbols(3.5);
     check_gap_cause("after an AFE reset alone");
     check_echo_taps(0, 63);
     check_counts(2);
@@ -1729,6 +2108,7 @@ module shiso_ec_tb;
       sample_backpressure = 1;
       model.stream_broken(CAUSE_OVERFLOW, 1);
       #(16.0 * SAMPLE_NS);
+      mark_unlock();
       sample_backpressure = 0;
       apb_read(ADDR_COUNTS, counts_after);
       if (counts_after[15:0] == counts_before[15:0])
@@ -2350,6 +2730,299 @@ module shiso_ec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // TONE FLAGS, CONSTELLATIONS AND NUMBERING
+  // ---------------------------------------------------------------------------
+  task automatic read_adapted(output int adapted);
+    bit [31:0] counts;
+    apb_read(ADDR_COUNTS, counts);
+    adapted = counts[31:16];
+  endtask
+
+  task automatic wait_burst_done(input int absolute, input string what);
+    real start;
+    real symbols;
+    start = $realtime;
+    symbols = real'(absolute - afe_current_absolute + 3);
+    while (!(last_burst_done != null && last_burst_done.absolute >= absolute) && $realtime - start < symbols * SYMBOL_NS)
+      #500;
+    if (last_burst_done == null || last_burst_done.absolute < absolute)
+      fail($sformatf("%s: burst %0d never ended", what, absolute));
+  endtask
+
+  // Taps against the model with adaptation off, since an update in progress would race the reads
+  task automatic check_taps_stopped(input bit resume = 0);
+    bit [1:0] adapt;
+    adapt = reg_control[2:1];
+    core_stop();
+    reg_control[2:1] = 2'b00;
+    apb_write(ADDR_CONTROL, reg_control);
+    core_start();
+    check_echo_taps(6, 63);
+    check_tail_taps();
+    core_restarts++;
+    bench_gaps++;
+    if (resume) begin
+      core_stop();
+      reg_control[2:1] = adapt;
+      apb_write(ADDR_CONTROL, reg_control);
+      core_start();
+      core_restarts++;
+      bench_gaps++;
+    end
+  endtask
+
+  // Set the transmit number step of a symbol not yet made by the line model
+  function automatic int number_step_ahead(int ahead, int step);
+    int absolute;
+    absolute = afe_current_absolute + ahead;
+    line.number_step[absolute] = step;
+    return absolute;
+  endfunction
+
+  function automatic bit was_adapted(int absolute);
+    foreach (clean_bursts[i])
+      if (clean_bursts[i].absolute == absolute)
+        return 1;
+    return 0;
+  endfunction
+
+  // The demapper stalls the tone path in mid-band, and bursts start just before and after
+  // position 192 of the next receive symbol
+  task automatic test_late_stall();
+    int adapted_before;
+    int adapted_after;
+    int starts[4];
+    int delays[4];
+    start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
+    fft_delay_min = 1;
+    fft_delay_max = 2;
+    wait_symbols(2.6);
+    late_strict = 1;
+
+    // dmt_tone_ready low for 317 sample periods after tone 10
+    while (!(fft_current == null && last_burst_done != null && last_burst_done.outputs == 512))
+      @(posedge core_clk);
+    read_adapted(adapted_before);
+    tone_stall_ns = 317.0 * SAMPLE_NS;
+    tone_stall_tone = 10;
+    while (!(stall_burst != null))
+      @(posedge core_clk);
+    note($sformatf("demapper stall in burst %0d", stall_burst.absolute));
+    while (!(stall_burst.outputs == 512))
+      @(posedge core_clk);
+    read_adapted(adapted_after);
+    if (stall_burst.past_tones < 40)
+      fail($sformatf("stalled burst %0d: only %0d echo-band tones accepted past position 192", stall_burst.absolute,
+                     stall_burst.past_tones));
+    if (adapted_after != adapted_before)
+      fail($sformatf("stalled burst %0d adapted: COUNTS adapted bursts %0d before it, %0d after", stall_burst.absolute,
+                     adapted_before, adapted_after));
+    wait_symbols(2.0);
+
+    // The echo band taken in one run across position 188 or 192
+    starts = '{186, 187, 190, 191};
+    delays = '{3, 12, 0, 14};
+    for (int i = 0; i < 4; i++) begin
+      fft_start_delay = delays[i];
+      fft_start_q = starts[i];
+      while (!(threshold_burst != null))
+        @(posedge core_clk);
+      while (!(threshold_burst.outputs == 512))
+        @(posedge core_clk);
+      note($sformatf("burst %0d from position %0d: %0d echo-band tones surely early, %0d surely late, %0d flagged",
+                     threshold_burst.absolute, starts[i], threshold_burst.early_tones, threshold_burst.past_tones,
+                     threshold_burst.flagged));
+      if (starts[i] < 188 && threshold_burst.early_tones == 0)
+        fail($sformatf("burst %0d took no echo-band tone before position 188", threshold_burst.absolute));
+      if (starts[i] >= 190 && threshold_burst.past_tones == 0)
+        fail($sformatf("burst %0d took no echo-band tone after position 192", threshold_burst.absolute));
+      threshold_burst = null;
+    end
+    wait_symbols(1.5);
+    check_counts(0);
+    check_taps_stopped();
+    check_traffic(2000, 2000);
+  endtask
+
+  // A core reset in mid-constellation, after which the transmitter goes on with tone 20
+  task automatic test_tx_reset();
+    int absolute;
+    int adapted_before;
+    int adapted_after;
+    start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 0);
+    wait_symbols(2.6);
+    tx_keep_tone = 1;
+    while (!(tx_current != null && tx_tone == 20))
+      @(posedge core_clk);
+    absolute = tx_current.absolute;
+    note($sformatf("core reset after tone 19 of transmit symbol %0d", absolute));
+    core_reset_pulse(150.0, 0);
+    wait_running(1);
+    read_adapted(adapted_before);
+    wait_burst_done(absolute, "constellation cut by a core reset");
+    read_adapted(adapted_after);
+    if (last_burst_done.absolute == absolute) begin
+      if (last_burst_done.partial)
+        fail($sformatf("burst %0d: its receive symbol was cut, so the case was not reached", absolute));
+      if (last_burst_done.flagged != 512)
+        fail($sformatf("burst %0d: %0d of 512 tones flagged after its constellation was cut by a core reset",
+                       absolute, last_burst_done.flagged));
+    end
+    if (adapted_after != adapted_before)
+      fail($sformatf("burst %0d adapted with a constellation cut by a core reset: COUNTS adapted bursts %0d, then %0d",
+                     absolute, adapted_before, adapted_after));
+    tx_keep_tone = 0;
+    wait_symbols(2.2);
+    check_counts(0);
+    check_taps_stopped();
+    check_traffic(2000, 1000);
+  endtask
+
+  // The AFE's numbers jump seven times in 17 symbols while the transmitter sends every
+  // constellation in order. One constellation is held in mid-band until its own burst has begun,
+  // so that it completes just after that burst's tone 0.
+  task automatic test_tx_renumber();
+    int steps[7];
+    int ahead[7];
+    int held;
+    int last_jump;
+    start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
+    wait_symbols(2.6);
+    steps = '{3, 13, 13, 5, 5, 11, 5};
+    ahead = '{2, 4, 5, 7, 9, 12, 15};
+    foreach (steps[i])
+      last_jump = number_step_ahead(ahead[i], steps[i]);
+    held = afe_current_absolute + 3;
+    tx_hold_at = 40;
+    tx_hold_burst = held;
+    tx_hold_tone = 60;
+    tx_hold_absolute = held;
+    tx_wait_longest = 0;
+    wait_burst_done(held, "constellation completed after its burst's tone 0");
+    note($sformatf("burst %0d: %0d of 512 tones flagged, constellation completed %0.2f us after its tone 0",
+                   held, last_burst_done.flagged, (x_done_time[held % 64] - last_burst_done.tone0_time) / 1000.0));
+    if (last_burst_done.absolute == held && (x_done_time[held % 64] < last_burst_done.tone0_time || last_burst_done.flagged != 512))
+      fail($sformatf("burst %0d: its constellation was not cut by its tone 0 as planned", held));
+    wait_burst_done(last_jump + 4, "after the last jump");
+    // Every burst of the last three symbols has its constellation in time again
+    for (int a = last_jump + 2; a <= last_jump + 4; a++)
+      if (!was_adapted(a))
+        fail($sformatf("burst %0d not adapted, %0d symbols after the last jump of the transmit numbers", a, a - last_jump));
+    note($sformatf("longest wait of tx_tone_ready %0d cycles", tx_wait_longest));
+    if (tx_wait_longest > longint'(real'(tx_lead) * SAMPLE_NS / core_period))
+      fail($sformatf("tx_tone_ready low for %0d cycles, longer than the transmitter's lead of %0d samples",
+                     tx_wait_longest, tx_lead));
+    check_counts(0);
+    check_taps_stopped();
+    check_traffic(2000, 2000);
+  endtask
+
+  // A skipped and a repeated transmit number at the largest offset, both tap sets adapting
+  task automatic test_renumber();
+    int skipped;
+    int repeated;
+    start_system(200.0, 512, 6, 63, 0, 14, 2, 1, 1);
+    wait_symbols(2.6);
+    skipped = number_step_ahead(2, 2);
+    while (!(afe_current_absolute > skipped + 1))
+      @(posedge core_clk);
+    wait_symbols(2.2);
+    if (was_adapted(skipped - 1))
+      fail($sformatf("burst %0d adapted, although the next receive symbol skips a number", skipped - 1));
+    check_counts(0);
+    repeated = number_step_ahead(2, 0);
+    while (!(afe_current_absolute > repeated + 1))
+      @(posedge core_clk);
+    wait_symbols(2.2);
+    if (was_adapted(repeated - 1))
+      fail($sformatf("burst %0d adapted, although the next receive symbol repeats its number", repeated - 1));
+    if (!was_adapted(repeated))
+      fail($sformatf("burst %0d, the second of a repeated number, not adapted", repeated));
+    check_counts(0);
+    check_taps_stopped();
+    check_traffic(3000, 2000);
+  endtask
+
+  // A repeated number with a constellation of its own for each symbol: sent ahead as usual,
+  // during the echo band of the first burst, and after it
+  task automatic test_repeat_constellation();
+    int repeated;
+    int hold_tones[3];
+    start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
+    wait_symbols(2.6);
+    hold_tones = '{-1, 30, 100};
+    foreach (hold_tones[i]) begin
+      repeated = number_step_ahead(2, 0);
+      if (hold_tones[i] >= 0) begin
+        tx_hold_at = FIRST_TONE;
+        tx_hold_burst = repeated - 1;
+        tx_hold_tone = hold_tones[i];
+        tx_hold_absolute = repeated;
+      end
+      wait_burst_done(repeated, "repeated number");
+      tx_hold_absolute = -1;
+      note($sformatf("repeated number, second constellation held to tone %0d: burst %0d has %0d flagged tones",
+                     hold_tones[i], repeated, last_burst_done.flagged));
+      if (!was_adapted(repeated))
+        fail($sformatf("burst %0d, the second of a repeated number, not adapted although its constellation came whole",
+                       repeated));
+      wait_symbols(1.0);
+    end
+    check_counts(0);
+    check_taps_stopped();
+    check_traffic(2000, 2000);
+  endtask
+
+  // Wait until both slots hold constellations whose bursts have not come, with the next
+  // constellation's opening tone waiting for a slot
+  task automatic wait_slots_held();
+    real start;
+    start = $realtime;
+    while (!(tx_current != null && tx_tone <= FIRST_TONE + 3 && tx_wait_cycles > 40 && fft_current == null)
+           && $realtime - start < 3.0 * SYMBOL_NS)
+      @(posedge core_clk);
+    if (tx_current == null || tx_wait_cycles <= 40) begin
+      fail("no opening tone waited for a slot in three symbols");
+      return;
+    end
+    note($sformatf("both slots held, the opening tone of transmit symbol %0d waiting", tx_current.absolute));
+  endtask
+
+  // A stop of ten symbols with the AFE running on, then an afe_clk loss after which the AFE
+  // numbers its symbols 14 further on
+  task automatic test_long_stop();
+    int adapted_before;
+    tx_lead = 900;
+    start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
+    fft_partial_bursts = 0;
+    wait_symbols(2.6);
+    wait_slots_held();
+    core_stop();
+    #(10.0 * SYMBOL_NS);
+    core_start();
+    core_restarts++;
+    bench_gaps++;
+    adapted_before = adapt_events;
+    wait_symbols(6.5);
+    if (adapt_events < adapted_before + 3)
+      fail($sformatf("%0d adapted bursts in 6.5 symbols after a long stop", adapt_events - adapted_before));
+    check_counts(bench_gaps);
+    check_taps_stopped(1);
+    wait_symbols(1.0);
+
+    wait_slots_held();
+    afe_number_move = 14;
+    afe_clock_stop(3000.0);
+    adapted_before = adapt_events;
+    wait_symbols(3.5);
+    if (adapt_events < adapted_before + 2)
+      fail($sformatf("%0d adapted bursts in 3.5 symbols after an afe_clk loss", adapt_events - adapted_before));
+    check_counts(bench_gaps);
+    check_taps_stopped();
+    check_traffic(2000, 2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
   initial begin
@@ -2358,7 +3031,7 @@ module shiso_ec_tb;
     afe_rst_n = 1;
     apb_rst_n = 1;
     #0.1;
-    limit_ns = 40.0 * SYMBOL_NS;
+    limit_ns = 40.0 * SYMBOL_NS * real'(test_list.size());
     fork
       begin
         #(limit_ns);
@@ -2366,22 +3039,108 @@ module shiso_ec_tb;
         finish_run();
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "throughput": test_throughput();
-      "core_reset": test_core_reset();
-      "afe_reset": test_afe_reset();
-      "apb_reset": test_apb_reset();
-      "min_resets": test_min_resets();
-      "overflow": test_overflow();
-      "apb": test_apb_rules();
-      "limits": test_limits();
-      "collisions": test_collisions();
-      "scan_mode": test_scan_mode();
-      "gap_cause": test_gap_cause();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[i]) begin
+      if (i > 0)
+        clear_bench();
+      note($sformatf("test %s", test_list[i]));
+      case (test_list[i])
+        "workload": test_workload();
+        "throughput": test_throughput();
+        "core_reset": test_core_reset();
+        "afe_reset": test_afe_reset();
+        "apb_reset": test_apb_reset();
+        "min_resets": test_min_resets();
+        "overflow": test_overflow();
+        "apb": test_apb_rules();
+        "limits": test_limits();
+        "collisions": test_collisions();
+        "scan_mode": test_scan_mode();
+        "gap_cause": test_gap_cause();
+        "late_stall": test_late_stall();
+        "tx_reset": test_tx_reset();
+        "tx_renumber": test_tx_renumber();
+        "renumber": test_renumber();
+        "repeat_constellation": test_repeat_constellation();
+        "long_stop": test_long_stop();
+        default: fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     finish_run();
+  end
+
+  // A chained test starts from the bench's own starting state, with a fresh model. The AFE and
+  // line models run on, and the next power-up resets the block.
+  task automatic clear_bench();
+    checks_armed = 0;
+    judging = 0;
+    #(2.0 * SAMPLE_NS);
+    model = new(LANES);
+    registers_to_reset();
+    tx_lead = 300;
+    force_difference = 0;
+    drop_first_once = 0;
+    extra_first_once = 0;
+    afe_clock_run = 1;
+    tx_current = null;
+    tx_queue.delete();
+    tx_tone = FIRST_TONE;
+    tx_keep_tone = 0;
+    tx_late_mode = 0;
+    tx_ready_check = 0;
+    tx_hold_absolute = -1;
+    tx_hold_at = FIRST_TONE;
+    fft_queue.delete();
+    fft_current = null;
+    fft_tone = 0;
+    fft_gappy = 0;
+    fft_delay_min = 40;
+    fft_delay_max = 400;
+    fft_partial_bursts = 1;
+    fft_late_next = 0;
+    late_burst = null;
+    late_strict = 0;
+    fft_start_q = -1;
+    threshold_burst = null;
+    last_burst_done = null;
+    tone_stall_tone = -1;
+    tone_stall_until = 0.0;
+    stall_burst = null;
+    release_check_cycle = -1;
+    tones_in_flight.delete();
+    started_time.delete();
+    started_number.delete();
+    started_present.delete();
+    collect_symbol = -1;
+    out_last = -1;
+    out_last_flagged = 1;
+    out_resynchronized = 0;
+    lock_seen_time = -1.0;
+    relock_time = -1.0;
+    sample_backpressure = 0;
+    tone_backpressure = 0;
+    tone_latency_strict = 0;
+    measure_on = 0;
+    clean_bursts.delete();
+    adapt_events = 0;
+    core_restarts = 0;
+    afe_restarts = 0;
+    bench_gaps = 0;
+    samples_checked = 0;
+    tones_checked = 0;
+  endtask
+
+  // Every gap cause unlocks the stream, and a core or APB reset also frees the constellations
+  always @(negedge afe_clock_run)
+    mark_unlock();
+  always @(negedge afe_rst_n)
+    mark_unlock();
+  always @(negedge core_rst_n) begin
+    mark_unlock();
+    last_core_reset_time = $realtime;
+  end
+  always @(negedge apb_rst_n) begin
+    mark_unlock();
+    last_stop_time = $realtime;
   end
 
   // Test mode with scan_en low: every domain runs on scan_clk through its clock mux, and each

@@ -24,6 +24,19 @@ package shiso_ec_tb_pkg;
     int const_re[64];
     int const_im[64];
     int samples[SYMBOL_SAMPLES];
+
+    // The transmitter keeps its own copy, so that a later change of the AFE's numbering does
+    // not reach a constellation already queued
+    function dmt_symbol copy();
+      dmt_symbol other;
+      other = new();
+      other.number = number;
+      other.absolute = absolute;
+      other.const_re = const_re;
+      other.const_im = const_im;
+      other.samples = samples;
+      return other;
+    endfunction
   endclass
 
   // LINE MODEL
@@ -37,6 +50,7 @@ package shiso_ec_tb_pkg;
     int history_count;
     int next_number;
     int next_absolute;
+    int number_step[int];          // number increment ahead of a symbol, by absolute count
     int noise_amplitude;
     real downstream_amplitude;
     int downstream_tones[$];
@@ -80,6 +94,8 @@ package shiso_ec_tb_pkg;
       int levels[4];
       levels = '{-12000, -4000, 4000, 12000};
       symbol = new();
+      if (number_step.exists(next_absolute))
+        next_number = (next_number + number_step[next_absolute] + 15) % 16;
       symbol.number = next_number;
       symbol.absolute = next_absolute;
       next_number = (next_number + 1) % 16;
@@ -133,6 +149,14 @@ package shiso_ec_tb_pkg;
     bit late;
     bit x_present;
     bit x_missing;
+    bit x_taken;
+    bit echo_flag_seen;
+    bit echo_mismatch;
+    int past_tones;
+    int early_tones;
+    int start_q;
+    int start_delay;
+    longint start_cycle;
     real tone0_time;
     int echo_clean;
     int flagged;
