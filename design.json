@@ -72,16 +72,16 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput +core_ns=8.387",
-      "+test=core_reset",
-      "+test=afe_reset",
-      "+test=apb_reset",
+      "+test=core_reset,tx_reset",
+      "+test=afe_reset,long_stop",
+      "+test=apb_reset,tx_renumber",
       "+test=min_resets",
       "+test=overflow",
-      "+test=apb",
+      "+test=apb,late_stall",
       "+test=limits",
       "+test=collisions",
       "+test=scan_mode",
-      "+test=gap_cause"
+      "+test=gap_cause,renumber,repeat_constellation"
     ],
     "timescale": "1ns/1ps"
   },
