@@ -79,3 +79,22 @@ ci:
 	if [ $$failed -gt 0 ]; then echo "failed:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF BENCH AT EIGHT LANES
+# The new tone, constellation and numbering tests at LANES = 8, run by sign-off's bench check on
+# a design description made from design.json with BENCH_LANES defined and one run per test.
+LANES8_TESTS = late_stall tx_reset tx_renumber renumber repeat_constellation long_stop
+LANES8_DIR = build/lanes8
+
+.PHONY: bench-lanes8
+bench-lanes8:
+	@mkdir -p $(LANES8_DIR)
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  design["bench"]["defines"] = ["BENCH_LANES=8"]; \
+	  design["bench"]["plusargs"] = ["+test=" + name for name in sys.argv[1:]]; \
+	  json.dump(design, open("$(LANES8_DIR)/design.json", "w"), indent=2)' $(LANES8_TESTS)
+	printf 'include = ["signoff/shiso_ec.limits.toml"]\ndesign = "$(LANES8_DIR)/design.json"\n' > $(LANES8_DIR)/shiso_ec_lanes8.toml
+	for macro in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do \
+	  printf '\n[[macro]]\nname = "%s"\n' $$macro >> $(LANES8_DIR)/shiso_ec_lanes8.toml; done
+	signoff run $(LANES8_DIR)/shiso_ec_lanes8.toml --only bench -j 4 --out $(LANES8_DIR)/signoff
