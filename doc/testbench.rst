@@ -10,18 +10,27 @@ The stimulus comes from four models of the block's neighbours.
 
 - The line model makes upstream DMT symbols with random 16-QAM points on tones 6 to 63, forms their samples by inverse DFT with a 64-sample cyclic prefix, and passes them through a fixed 128-tap echo path. Five downstream tones and a little noise are added to give the receive samples.
 - The AFE model offers one sample pair every eight afe_clk cycles. The receive sample follows its transmit sample by a random phase of 0 to 7 afe_clk cycles, drawn again at each stop and AFE reset. On request it drops ``afe_tx_first`` at position 0 or adds one on a receive boundary (framing errors). The bench can also stop afe_clk.
-- The transmitter sends X(n) on ``tx_tone_*`` a set number of samples ahead of transmit symbol n (300, or 24 in ``test=collisions``), or, in its late mode, only while an echo band is passing.
-- The FFT model collects the corrected samples of every receive symbol that the bench saw whole, takes their FFT and delivers the burst 40 to 400 core cycles after its last sample. A symbol cut by a gap still gives a burst, from zeros, which the block must flag.
+- The transmitter sends tones 6 to 63 of X(n) on ``tx_tone_*`` a set number of samples ahead of transmit symbol n (300, 24 in ``test=collisions`` and 900 in ``test=long_stop``), or, in its late mode, only while an echo band is passing. A test can hold one constellation at a chosen tone until a chosen burst has reached a chosen tone. The transmitter keeps its own copy of each queued constellation, so a later change of the AFE's numbering does not reach it.
+- The line model numbers its symbols modulo 16. A test can make the number of a coming symbol jump by any step (0 repeats a number, 2 skips one), and the AFE model can start a new symbol, renumbered, right after an afe_clk loss.
+- The FFT model collects the corrected samples of every receive symbol that the bench saw whole, takes their FFT and delivers the burst 40 to 400 core cycles after its last sample, or a set number of cycles after a chosen sample of the next receive symbol has left. A symbol cut by a gap still gives a burst, from zeros, which the block must flag, unless a test turns these bursts off. The demapper can hold ``dmt_tone_ready`` low for a set time after a chosen tone.
 
 The APB master makes single transfers, and chained transfers in which each setup phase follows the previous access phase with no idle cycle. A read drives a random PWDATA, since PWDATA means nothing on a read.
 
 Three scoreboards check the outputs.
 
 - The sample scoreboard pairs each ``dmt_sample_*`` transfer with the AFE pair that it came from, lets the model compute y(s) for every unflagged sample and compares it. It also checks the gap flag: it may not clear inside a receive symbol, may not sit on a receive boundary, may not appear without a gap cause in the 2.4 symbols before it, and a lost sample must be flagged.
-- The tone scoreboard compares every unflagged tone with the model's Z(k), and checks index, symbol and ``last``. Every tone of a burst must be flagged when its receive symbol was cut by a gap or its constellation did not arrive. After tone TONE_HI of a burst without a flagged echo-band tone it runs the model's LMS update, so the model adapts exactly when the block should.
+- The tone scoreboard compares every unflagged tone with the model's Z(k), and checks index, symbol and ``last``. Every tone of a burst must be flagged when its receive symbol was cut by a gap or its constellation is surely not present (below). After tone TONE_HI of a burst without a flagged echo-band tone it runs the model's LMS update, so the model adapts exactly when the block should.
+- Lateness is judged for each echo-band tone at its acceptance, from the last sample that had left on ``dmt_sample``. A tone accepted once sample 192 of receive symbol n + 1 had left, or while that symbol carries another number than n + 1, must be flagged. After a flagged echo-band tone every later one of the burst must be flagged. In the runs that set the bench's strict mode, a tone accepted before sample 188 of receive symbol n + 1 had left must not be flagged when nothing else flags the burst.
+- An unflagged echo-band tone needs the whole constellation of its own transmit symbol, sent in one unbroken run from its opening tone. For each burst the bench works out from its own records, at tone 0, whether X(n) is surely present, surely not present, or neither. It is surely not present when it came incomplete, or when a core reset, a start, the stale rule, an unlock (unless it carries the number of the last receive symbol completed) or a relock (unless it was opened while unlocked and carries the resynchronizing symbol's number m or m + 1) freed its slot. It is surely present when it came whole and none of these falls in its time, with margins of 20 core cycles at the ports and 1 µs around each gap cause. Near those edges the bench judges nothing, and the model still checks every unflagged tone.
+- When a burst that took a slot ends without adaptation while the transmitter's opening tone waits, ``tx_tone_ready`` must have risen 16 cycles after the burst's tone TONE_HI.
+
 - Memory and register checks read echo_tap, tail_coef and sine_tab back over APB and compare them with the model, and read COUNTS and UPDATE_CYCLES. GAP_CAUSE is compared with the model's copy, as described under Gap cause register.
 
+The model keeps receive symbols and constellations by their absolute count, so that a repeated number does not mix two symbols. The bench labels each sample with the number of the transmit symbol that holds its receive boundary, and a resynchronized stretch with its own transmit symbol's number minus one, as the specification gives under Symbols and samples.
+
 In every run the bench also checks that no ready or valid of a domain is high while that domain's reset port is asserted, that PRDATA and PSLVERR are 0 at every apb_clk edge where PREADY is low (test_mode 0), measures the tone and sample latencies (``FIGURE tone_latency``, ``FIGURE sample_latency``), fails an APB access that waits more than 20,000 cycles, and stops at a watchdog of 40 symbols. A run passes when its last line is ``BENCH PASS``. The RTL's own assertions (the synthesizer's error buffer and output queue) fail a run too.
+
+A run may chain tests (``+test=apb,late_stall``). Sign-off takes at most twelve runs, so the tests of tone flags, constellations and numbering follow one of the short runs each. Before each chained test the bench returns its own state to the start, takes a fresh model and powers up again, while the AFE and line models run on.
 
 Every run but ``test=scan_mode`` starts with the same power-up. All three resets are asserted together, released once, asserted again, and released in the order core, AFE, APB with random gaps of up to 40 ns. The bench then checks the registers' reset values (GAP_CAUSE included), writes the configuration, sets RUN and loads the sine table as one chain of 256 back-to-back MEM_DATA writes.
 
@@ -30,7 +39,9 @@ Runs
 
 The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
 
-Release 1.2 runs this bench unchanged on its sources (it is locked for the power job), and ``tb/pending`` is empty. Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` (at 3fe6421) with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
+The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts.
+
+Release 1.2 ran this bench unchanged on its sources (it is locked for the power job), and ``tb/pending`` is empty. Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` (at 3fe6421) with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +99,92 @@ Release 1.2 runs this bench unchanged on its sources (it is locked for the power
      - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core (one inside a read) and in mid-update, causes while the core is stopped, an ordinary stop of 3 µs with the stream running, and two afe_clk losses against one CLOCK_LOST handshake.
      - 1.49 ms
      - 1.20 s
+   * - ``late_stall``, after ``test=apb``
+     - A demapper stall in mid-band and four bursts whose echo band crosses position 188 or 192 of the next receive symbol, with lateness judged for every tone. See Tone flags, constellations and numbering.
+     - 2.72 ms
+     - 4.90 s
+   * - ``tx_reset``, after ``test=core_reset``
+     - A core reset in mid-constellation, after which the burst must pass flagged and unadapted.
+     - 1.87 ms
+     - 3.37 s
+   * - ``tx_renumber``, after ``test=apb_reset``
+     - Seven jumps of the transmit numbers and a constellation that completes after its burst's tone 0. Slots must be freed and cancellation must resume.
+     - 5.67 ms
+     - 8.96 s
+   * - ``renumber``, after ``test=gap_cause``
+     - A skipped and a repeated number at OFFSET 512 with both adaptations, checked for numbering, adaptation and taps against the model.
+     - 3.53 ms
+     - 7.07 s
+   * - ``repeat_constellation``, after ``renumber``
+     - Repeated numbers with a constellation for each symbol, the second one sent ahead, inside the first echo band and after it.
+     - 3.69 ms
+     - 8.05 s
+   * - ``long_stop``, after ``test=afe_reset``
+     - A stop of 10 symbols and an afe_clk loss that moves the numbers by 14, with stale constellations in both slots.
+     - 6.45 ms
+     - 9.76 s
+
+Tone flags, constellations and numbering
+----------------------------------------
+
+These tests drive the rules of Gap flag on tones, Transmit constellations and Symbols and samples at the edges where a flag, a slot or a number can go wrong. Each one follows a short run in ``design.json``, and ``make bench-lanes8`` runs each of them alone at LANES = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Test (run)
+     - Drives
+     - Checks, and the fault that it guards against
+   * - ``late_stall`` (``test=apb,late_stall``)
+     - Both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, so that TONE_LO is taken near position 5 of symbol n + 1. The demapper holds ``dmt_tone_ready`` low for 317 sample periods after tone 10, so that the tone path fills and ``dmt_fft_ready`` falls. Then four bursts start 3 to 14 cycles after sample 186, 187, 190 or 191 of symbol n + 1 has left, so that the echo band is taken in one run across position 188 or 192.
+     - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the skid buffer.
+   * - ``tx_reset`` (``test=core_reset,tx_reset``)
+     - CIRC_ADAPT alone. A core reset of 150 ns right after tone 19 of a constellation is taken, with ``tx_tone_valid`` held on tone 20, which the transmitter sends on after the core has started by itself. The stream locks again before T(n), so receive symbol n is complete.
+     - Burst n passes with all 512 tones flagged and COUNTS bits 31:16 unchanged across it. It guards against a constellation whose start was cut by a reset counting as present.
+   * - ``tx_renumber`` (``test=apb_reset,tx_renumber``)
+     - Both adaptations. The transmit numbers jump seven times in 17 symbols (+3, +13, +13, +5, +5, +11, +5). One constellation is held at tone 40 until tone 60 of its own burst, so that it completes just after that burst's tone 0.
+     - That burst is flagged whole. When a burst that took a slot ends unadapted and an opening tone waits, ``tx_tone_ready`` rises within 16 cycles. ``tx_tone_ready`` is never low for longer than the transmitter's lead of 300 samples, the three bursts after the last jump are adapted, and the taps match the model. It guards against a slot that is still being written at tone 0 and is never freed.
+   * - ``renumber`` (``test=gap_cause,renumber,repeat_constellation``)
+     - OFFSET 512, TAIL_SHIFT 14, both adaptations. The transmit numbers skip one (n − 1, n, n + 2), and two symbols later one number is repeated (n, n).
+     - Every sample carries the number of the transmit symbol that holds its receive boundary, the receive symbol before the skip and before the repeat is not adapted (its echo band is late), the second symbol of the repeat is adapted, and the taps read back with adaptation off match the model. At LANES = 8 it guards against the d' window of a renamed symbol being written into the grad_snap half that the previous update is reading.
+   * - ``repeat_constellation`` (same run)
+     - Both adaptations. A repeated number three times, with a constellation of its own for each of the two symbols. The second one is sent ahead as usual, then held until tone 30 of the first burst (inside its echo band), then until tone 100 (after it).
+     - The second burst of each repeat has its constellation and is adapted, and the taps match the model. It guards against the second constellation being written into the slot of the first while the first burst holds it.
+   * - ``long_stop`` (``test=afe_reset,long_stop``)
+     - Both adaptations, a transmitter lead of 900 samples and no bursts for cut symbols. While both slots hold constellations whose bursts have not come and the next opening tone waits, software stops the core for 10 symbols with the AFE running on, so the numbers move by 10. After 6.5 symbols the same state is made again, and afe_clk stops for 3 µs, after which the AFE starts a new symbol numbered 14 further on, the number of the older stale constellation.
+     - No burst is computed with a constellation sent before the stop or the loss: such a burst is flagged whole. At least three bursts are adapted in the 6.5 symbols after the stop and two in the 3.5 symbols after the loss, and the taps match the model after each part. It guards against stale constellations taken for current ones once the numbers have moved by 9 or more.
+
+The tests above were first run on the release 1.2 RTL, where each of them fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - First failures on the release 1.2 RTL (LANES = 4)
+   * - ``late_stall``
+     - ``burst 2 (symbol 2): echo-band tone 13 unflagged, accepted once the tail FIR had passed position 192 of the next receive symbol``, for every tone after the stall, and in the burst started after sample 190 the 11 tones taken after sample 192 are unflagged too. At LANES = 8 the stalled burst fails the same way, while the four bursts across position 188 or 192 pass: there the window of unflagged late tones is 6 cycles wide, and none of the four starts falls in it.
+   * - ``tx_reset``
+     - ``burst of symbol 4 without its constellation has unflagged tones``, ``burst 4 adapted with a constellation cut by a core reset: COUNTS adapted bursts 0, then 1``, and tone mismatches in the next burst, whose H took the step with the wrong X.
+   * - ``tx_renumber``
+     - ``sample lost without gap flag before index 4352 (symbol 5 q 832)`` at each jump (the samples with p < OFFSET carry the next number) and ``tx_tone_ready low for 15615 cycles, longer than the transmitter's lead of 300 samples``. At LANES = 8 the synthesizer's output queue assertion (``synthesizer.sv:827``) stops the run.
+   * - ``renumber``
+     - ``sample lost without gap flag before index 4352 (symbol 4 q 576)`` at the skip and at the repeat, and ``burst 10, the second of a repeated number, not adapted``. At LANES = 8 the samples after the update are one LSB off (``sample mismatch at index 5626 symbol 5 q 762: expected -885 got -884``), from the tail taps of the update that read the overwritten grad_snap half.
+   * - ``repeat_constellation``
+     - ``burst of symbol 3 flagged (512 tones) with no gap cause`` and ``burst 4, the second of a repeated number, not adapted although its constellation came whole``: the second constellation went into the first one's slot, which the first burst then freed.
+   * - ``long_stop``
+     - ``burst 18 (symbol 2): echo-band tone 6 computed, but the constellation of its transmit symbol was not sent whole``: the first burst numbered 2 after the stop is computed with X(2) from before it.
+
+On the RTL of 7e07b0d every one of the six passes at LANES = 4 and 8, except the second part of ``test=long_stop``, which stays in as a miss. There burst 25 (number 7) is computed with the constellation of transmit symbol 23, which the transmitter offered under number 7 before the afe_clk loss (``burst 25 (symbol 7): tone 7 computed with the constellation of transmit symbol 23 (number 7)``, and at LANES = 8 burst 26 with that of 24). Its opening tone waited in the ``tx_tone`` skid buffer through the loss, opened a slot while the stream was unlocked, and was kept at the relock because its number is m + 1. ``tb/pending`` is locked and takes no such row, so sign-off's bench fails on ``test=afe_reset,long_stop`` until the RTL is mended.
+
+What these tests leave out:
+
+- The bench does not judge the flags of a burst whose constellation falls within 20 core cycles of its tone 0, or within 1 µs of a gap cause or of a relock. The model still checks every unflagged tone there.
+- The bench takes the last receive symbol completed before an unlock from its own output, which trails the tail FIR. Near a receive boundary it judges nothing. A core reset does not clear that number in the bench, while the block restarts its own from 0.
+- An older constellation of the same number that may still hold a slot is not part of the present or absent judgement. Only the model's comparison catches a burst that takes it.
+- At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
+- An AFE reset that moves the numbers is not driven, only an afe_clk loss.
 
 Where each bench runs
 ---------------------
@@ -104,6 +201,10 @@ Where each bench runs
      - sign-off ``bench``, ``coverage`` and ``mutants`` (``make bench``, ``make coverage``, ``make mutants``, CI)
      - sign-off ``gatesim``, from three random starts and from all ones
      - sign-off ``gatesim``, from three random starts and from all ones
+   * - The six tests of tone flags, constellations and numbering at LANES = 8
+     - ``make bench-lanes8``: sign-off's ``bench`` check, one run per test, on a design description that ``tests/tests.mk`` writes from ``design.json`` into ``build/lanes8`` with ``BENCH_LANES=8``
+     - not run
+     - not run
    * - Stop-restart bench (``tests/stop_restart_tb.sv``)
      - ``make test-stop-restart`` (Icarus)
      - not run
