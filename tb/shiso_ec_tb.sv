@@ -216,6 +216,8 @@ module shiso_ec_tb;
   real disturbance_time;
   real last_core_reset_time;
   real last_stop_time;
+  real start_begin;                 // last start of the core: RUN written or a core reset released with RUN set
+  real start_end;                   // STATUS.RUNNING seen after it
   bit checks_armed;
   bit judging;
   int core_restarts;
@@ -254,6 +256,8 @@ module shiso_ec_tb;
     disturbance_time = 0.0;
     last_core_reset_time = 0.0;
     last_stop_time = -1.0;
+    start_begin = -1.0;
+    start_end = -1.0;
     checks_armed = 0;
     judging = 0;
     core_restarts = 0;
@@ -927,6 +931,13 @@ module shiso_ec_tb;
       end
     freed = opened < last_core_reset_time || opened_by < last_stop_time || stale_between;
     unsure = opened < last_stop_time && !freed;
+    // A start frees every slot and drops the rest of the constellation offered at that moment
+    if (start_begin >= 0.0 && start_begin < t0) begin
+      if (opened < start_begin - margin)
+        freed = 1;
+      else if (opened <= start_end + margin)
+        unsure = 1;
+    end
     foreach (gaps[i]) begin
       if (gaps[i].unlock > t0 + margin)
         continue;
@@ -1401,8 +1412,11 @@ module shiso_ec_tb;
     disturb();
     model.set_config(register_config());
     reg_control[0] = 1;
+    start_begin = $realtime;
+    start_end = $realtime + SYMBOL_NS;
     apb_write(ADDR_CONTROL, reg_control);
     wait_running(1);
+    start_end = $realtime;
     disturb();
   endtask
 
@@ -1958,7 +1972,8 @@ module shiso_ec_tb;
     apb_write(ADDR_MEM_ADDR, (SELECT_SINE << 12) | 100);
     apb_write(ADDR_MEM_DATA, sine_entry(100));
     model.sine[100] = sine_entry(100);
-    wait_symbols(3.0);
+    // A start drops the constellation offered at that moment, so the first burst after it passes flagged
+    wait_symbols(4.0);
     check_echo_taps(0, 63);
     check_traffic(3000, 2000);
   endtask
@@ -3138,6 +3153,12 @@ module shiso_ec_tb;
     mark_unlock();
     last_core_reset_time = $realtime;
   end
+  // With RUN set the core starts again by itself after its reset
+  always @(posedge core_rst_n)
+    if (reg_control[0]) begin
+      start_begin = $realtime;
+      start_end = $realtime + 2000.0;
+    end
   always @(negedge apb_rst_n) begin
     mark_unlock();
     last_stop_time = $realtime;
