@@ -1236,10 +1236,14 @@ module shiso_ec_tb;
         tx_tone = FIRST_TONE;
       end
     end
-    if (tx_current != null && tx_current.absolute == tx_hold_absolute && tx_tone == tx_hold_at
-        && fft_current != null && fft_current.absolute == tx_hold_burst && fft_tone >= tx_hold_tone)
-      tx_hold_absolute = -1;
-    tx_tone_valid = (tx_current != null) && !(tx_current.absolute == tx_hold_absolute && tx_tone == tx_hold_at);
+    // Nested, since the coverage build of the bench does not short-circuit a null test
+    tx_tone_valid = 0;
+    if (tx_current != null) begin
+      if (tx_current.absolute == tx_hold_absolute && tx_tone == tx_hold_at && fft_current != null)
+        if (fft_current.absolute == tx_hold_burst && fft_tone >= tx_hold_tone)
+          tx_hold_absolute = -1;
+      tx_tone_valid = !(tx_current.absolute == tx_hold_absolute && tx_tone == tx_hold_at);
+    end
     if (tx_current != null) begin
       tx_tone_data = {tx_current.const_im[tx_tone][15:0], tx_current.const_re[tx_tone][15:0]};
       tx_tone_index = tx_tone[5:0];
@@ -2753,14 +2757,27 @@ module shiso_ec_tb;
     adapted = counts[31:16];
   endtask
 
+  // Null tests in functions of their own, since the coverage build does not short-circuit them
+  function automatic bit burst_done_since(input int absolute);
+    if (last_burst_done == null)
+      return 0;
+    return last_burst_done.absolute >= absolute;
+  endfunction
+
+  function automatic bit burst_done_whole();
+    if (fft_current != null || last_burst_done == null)
+      return 0;
+    return last_burst_done.outputs == 512;
+  endfunction
+
   task automatic wait_burst_done(input int absolute, input string what);
     real start;
     real symbols;
     start = $realtime;
     symbols = real'(absolute - afe_current_absolute + 3);
-    while (!(last_burst_done != null && last_burst_done.absolute >= absolute) && $realtime - start < symbols * SYMBOL_NS)
+    while (!burst_done_since(absolute) && $realtime - start < symbols * SYMBOL_NS)
       #500;
-    if (last_burst_done == null || last_burst_done.absolute < absolute)
+    if (!burst_done_since(absolute))
       fail($sformatf("%s: burst %0d never ended", what, absolute));
   endtask
 
@@ -2815,7 +2832,7 @@ module shiso_ec_tb;
     late_strict = 1;
 
     // dmt_tone_ready low for 317 sample periods after tone 10
-    while (!(fft_current == null && last_burst_done != null && last_burst_done.outputs == 512))
+    while (!burst_done_whole())
       @(posedge core_clk);
     read_adapted(adapted_before);
     tone_stall_ns = 317.0 * SAMPLE_NS;
