@@ -176,7 +176,12 @@ The tests above were first run on the release 1.2 RTL, where each of them fails:
    * - ``long_stop``
      - ``burst 18 (symbol 2): echo-band tone 6 computed, but the constellation of its transmit symbol was not sent whole``: the first burst numbered 2 after the stop is computed with X(2) from before it.
 
-On the RTL of 7e07b0d every one of the six passes at LANES = 4 and 8, except the second part of ``test=long_stop``, which stays in as a miss. There burst 25 (number 7) is computed with the constellation of transmit symbol 23, which the transmitter offered under number 7 before the afe_clk loss (``burst 25 (symbol 7): tone 7 computed with the constellation of transmit symbol 23 (number 7)``, and at LANES = 8 burst 26 with that of 24). Its opening tone waited in the ``tx_tone`` skid buffer through the loss, opened a slot while the stream was unlocked, and was kept at the relock because its number is m + 1. ``tb/pending`` is locked and takes no such row, so sign-off's bench fails on ``test=afe_reset,long_stop`` until the RTL is mended.
+On the RTL of 7e07b0d every one of the six passed at LANES = 4 and 8, except the second part of ``test=long_stop``. There burst 25 (number 7) was computed with the constellation of transmit symbol 23, which the transmitter offered under number 7 before the afe_clk loss (``burst 25 (symbol 7): tone 7 computed with the constellation of transmit symbol 23 (number 7)``, and at LANES = 8 burst 26 with that of 24). Its opening tone waited in the ``tx_tone`` skid buffer through the loss, opened a slot while the stream was unlocked, and was kept at the relock because its number is m + 1. The RTL of c93dab8 drops the buffered tones and the constellation on the port at the unlock and at a start, and the bench's judgement of a constellation counts a start the same way (660c2e2). On that RTL sign-off's bench passes 18 of 18 at LANES = 4, and the function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. ``make bench-lanes8`` on that RTL (e4134a3's bench) passed 12 of 12.
+
+Two of the control survivors are in the new logic, and neither test that should catch them exists yet:
+
+- ``u_synthesizer.stale_active`` stuck at 0. It matters only when the tone held on the port through a gap or a stop is an opening tone, so that it would open a slot after the flush. ``test=long_stop`` holds the opening tone in the skid buffer, which the flush empties whatever this register does.
+- The condition of ``last_full`` inverted. It matters only when two complete slots carry the same number at a burst's tone 0, and the burst that takes the wrong one is flagged anyway; the next burst of that number would then be computed with the older constellation. No test yet delivers both constellations of a repeated number before the first burst of it.
 
 What these tests leave out:
 

@@ -1,0 +1,53 @@
+RTL repairs of tone flags, tx_const slots and renumbered symbols
+================================================================
+
+Release 1.2's RTL had five faults at the ports, each seen in simulation at LANES = 4 and 8. We mended each at its cause, with the specification and the model, and added a bench test for each that fails on release 1.2's RTL. The crossing entry of the reset levels into STATUS was made true of the RTL in the same change. This record gives the causes, the mends, the runs and what is still open.
+
+Faults and mends
+----------------
+
+=====================================  ======================================================  ======================================================
+Fault                                  Cause in release 1.2's RTL                              Mend
+=====================================  ======================================================  ======================================================
+Late tones unflagged after a stall     lateness taken once, for TONE_LO, at the address        each tone judged on the edge that accepts it, from the
+                                       stage behind the skid buffer, and inherited by the      tail FIR's state in that cycle; the verdict travels
+                                       later tones                                             with the tone; once one echo-band tone is late, every
+                                                                                               later one of the burst is flagged
+Partial X(n) after a core reset        a slot became full on its last tone, whatever it had    a constellation opens a slot only with a tone at or
+                                       received                                                below TONE_LO and completes only in one unbroken run of
+                                                                                               indices
+Slot left tagged after an unadapted    a burst released only a slot that was complete at its   a burst takes its symbol's slot at tone 0, complete or
+burst                                  tone 0                                                  not, and frees it when it ends unadapted
+Renumbering reaches an earlier         grad_snap half and slot picked by the 4-bit number;     a receive symbol keeps the number taken at its
+symbol                                 the receive number of p < OFFSET samples came from the  boundary; a taken slot is never written again, so a
+                                       next transmit symbol                                    repeated number opens the other slot
+Pre-stop constellations used after a   4-bit tag with a window of 8; tx_const kept across a    untaken slots freed when the stream unlocks (keeping
+stop or a gap                          stop                                                    the last completed symbol's), when it locks again
+                                                                                               (keeping those opened meanwhile for the lock symbol and
+                                                                                               the next) and at each start; the tones buffered and the
+                                                                                               constellation on the port are dropped at those moments
+=====================================  ======================================================  ======================================================
+
+The STATUS synchronizers of CORE_RESET and AFE_RESET now take ``core_reset_n`` and ``afe_alive_seen`` as they are, with reset value 1, and invert behind the second stage. The crossing entry for ``afe_alive``, ``core_alive``, ``u_afe_alive_sync.synced`` and ``u_core_reset_sync.second_stage`` is a synchroniser entry with the reason that holds for each.
+
+Runs
+----
+
+- Sign-off's bench with release 1.2's tests on the first repair (7e07b0d): 16 of 18. The workload, throughput and ten more passed with release 1.2's figures (18,780 update cycles, 26.996 cycles a sample, latencies 49 and 8). test=afe_reset and test=limits failed with a burst flagged "with no gap cause", where the bench still counted a constellation sent before an AFE reset or a stop. Two earlier drafts of the repair failed the same bench more widely: the first opened a slot only with tone 0, and the bench's transmitter sends tones 6 to 63 (the interface asks only for increasing indices); the second dropped every tone while the stream was unlocked, which cost the first complete receive symbol after each gap its constellation (test=overflow's framing case). Neither was committed.
+- The bench's six new tests fail on release 1.2's RTL (doc/testbench.rst lists the failure of each) and ran on 7e07b0d. ``long_stop`` failed there at its afe_clk part: a constellation whose opening tone sat in the tx_tone skid buffer through the loss opened a slot while the stream was unlocked and survived the relock under a moved number, and burst 25 was computed and adapted with X(23) (``ERROR at 6265.831 us: tone mismatch symbol 7 index 7``). c93dab8 empties the input register and skid buffer at the unlock and at a start, and drops the rest of the constellation on the port at that moment.
+- Sign-off's bench on c93dab8 with the new bench (660c2e2): 18 of 18, figures 18,733 update cycles, 24 core and 22 AFE restarts, sample latency 49, tone latency 8, 26.996 cycles a sample. The workload's stimulus is release 1.2's; the largest update time fell by 47 cycles because the bursts that adapt after each start differ. The bench's judgement of X(n) was taught the start rule here, and test=apb_reset waits 4.0 symbols after its last start (3.0 before) to reach its unchanged traffic minimum.
+- Sign-off's crossings check on layout run 29_a's tree database (7e07b0d, 4_cts.odb, ``--only crossings``): 10 of 10. The four crossings above are taken by the synchroniser entry, each into a first stage (crossings.tsv).
+
+Layout runs
+-----------
+
+29_a (7e07b0d, ``make eco`` in a worktree whose build folder began empty, 17:13 to 21:20 UTC on 28 December). Global route read -0.278 ns of setup before routing (estimate, ``5_1_grt.log``). The trim's first pass read core_clk at 2.499 to 2.927 ns with a 2.669 ns mean before routing its changes. On the routed base layout, extracted as sign-off extracts it, the ECO's func round read ``worst slack max 0.08`` and ``worst slack min -0.03``, found no setup violation and 149 hold endpoints, and inserted 134 hold buffers, close to release 1.2's run. The run was pinned to six cores when 29_b started and was ended during the func round at 21:20 to free the machine, since c93dab8 had changed the RTL. Nothing of it is signed off.
+
+29_b (c93dab8, ``make eco`` in a worktree whose build folder began empty, from 19:53 UTC). The layout of main's RTL. When this record landed it was in the clock trim of the route stage, and the ECO rounds, the sign-off run and the own checks had not run. No figure of main's layout exists yet.
+
+Function and CI
+---------------
+
+- Function run (``make function``) in a clean clone of fc37035, inside CI: bench 18 of 18, coverage 99.67% of lines and 99.27% of branches, mutants 27 of 30 and 17 of 20 in control logic. The control survivors in the new logic are ``u_synthesizer.stale_active`` stuck at 0 and the condition of ``last_full`` inverted; doc/testbench.rst gives what each needs, and neither test exists yet.
+- That CI run ended 8 of 9: the own checks' assertion fault case still named the synthesizer's assertion at line 828, where the repairs had moved it to 921 (``assertion-fault: tests/run_stop_restart.sh failed without naming the assertion after the release``). e4134a3 moves the patch and the expected line.
+- ``make bench-lanes8`` on e4134a3: 12 of 12.

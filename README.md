@@ -8,16 +8,23 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
+| main | 660c2e2 and later | release 1.2 with five RTL faults mended (tone lateness, tx_const slots, renumbered symbols; runs/29_rtl_repairs.rst) and the STATUS reset crossings listed as synchroniser crossings | **not signed off**: no layout of this RTL has finished yet (layout run 29_b); sign-off's bench 18 of 18, coverage 99.67% of lines and 99.27% of branches, mutants 27 of 30 and 17 of 20 in control logic, `make bench-lanes8` 12 of 12 | runs/29_rtl_repairs.rst |
 | 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (buf_8 at the clock tree builder's root and sink clusters, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2 (Release 1.2 below). Main builds only release 1.2. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst (Main after release 1.2, below), which are not laid out or signed off yet, so every layout figure in this README is release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
 The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 changed a copy of it through `eco/`. On main, GAP_CAUSE's changes are merged into `rtl/` (2deae27) and the SRAM wrapper drives its enables low when unselected (80e27a1). The change from ece66bb has sign-off's RTL comparison as its reason (runs/16_rtl_merged_registers.rst): each state that synthesis merged with an equal one now exists once, and unread register bits were dropped. The bench logs are identical to those of ece66bb.
+
+## Main after release 1.2
+
+Main mends five faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it. The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the six new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the new tests at LANES = 8 (12 of 12). The function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. Two of the control survivors are in the new slot logic and have no test yet (doc/testbench.rst). The bench's runs now take about 74 s of CPU against sign-off's aim of 40 s, so CI is slower than before (CI row below).
+
+**Not signed off.** Layout run 29_b (c93dab8) was started from an empty build folder and had not finished when this landed; runs/29_rtl_repairs.rst and runs.csv say where each layout run stood. The ECO rounds of `flow/eco.tcl` are the flow's own and run on every layout, so no script or patch of an earlier layout is left out of the build. Release 1.2's targets table below stays release 1.2's.
 
 ## Release 1.2
 
@@ -128,7 +135,7 @@ The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean cl
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2, broadcast and current-density checks, the supply feed points, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off's configuration `shiso_ec.toml` with the power and IR goals, the generated feed `supply_feed.toml`, and the locked limits (release 1.1's `shiso_ec_eco.toml` is at 3fe6421) |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records (release 1.2: 25 to 28, with generated breakdown tables), and sign-off's recorded figures (`runs/signoff.csv`: release 1.2's `shiso_ec` rows, written by sign-off's recording run without DRC on layout run 26_attempt_1_7 and written equal by `make signoff` of 824f6e9, runs/28; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24; release 1.0's `shiso_ec` rows are at 72055da) |
+| `runs/` | run table, records (release 1.2: 25 to 28, with generated breakdown tables; the RTL repairs on main: 29), and sign-off's recorded figures (`runs/signoff.csv`: release 1.2's `shiso_ec` rows, written by sign-off's recording run without DRC on layout run 26_attempt_1_7 and written equal by `make signoff` of 824f6e9, runs/28; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24; release 1.0's `shiso_ec` rows are at 72055da) |
 
 ## Tools and commands
 
@@ -140,6 +147,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make signoff` | the whole flow to GDS, the ECO rounds, `signoff run signoff/shiso_ec.toml --record` (every check, both modes, every corner) and, beside it, the own checks below on the same layout, then the current-density check on sign-off's IR run; logs in `build/signoff_run.log`, `build/signoff_own.log` and `build/signoff_current.log` |
 | `make place`, `make global-route`, `make final`, `make eco` | the flow to placement, to global route, to the routed GDS (`base`), and the ECO rounds on it (`eco`); a stage is redone when its inputs' content changes |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make bench-lanes8` | the bench's tests of tone flags, constellations and numbering at LANES = 8, through sign-off's bench check on a LANES = 8 copy of the design description |
 | `make clock-report` | core_clk insertion and skew, afe_clk skew and the per-domain scan_clk arrival in shift, at both corners; fails outside 2.4 to 3.0 ns, over 0.6 / 0.8 ns, or outside 1.2 ns of the scan_clk mean |
 | `make reset-timing` | recovery and removal at every reset endpoint, func and shift, slow and fast |
 | `make check-outline`, `make tm2-spacing`, `make broadcast-report` | utilization and outline; TopMetal2 shapes and TM2.bR spacing in the GDS; length and slack of the tail coefficient broadcast |
@@ -162,6 +170,14 @@ Each own check has a `-fault` target that must fail on a planted bad input, and 
 The block hands integration release 1.2's views from `make views` in the clean clone of 824f6e9 that signed it off (manifest naming 824f6e9 and the signed-off database; doc/integration.rst, Release 1.2). Release 1.1's came from `make views-eco` at 3fe6421 on the GAP_CAUSE ECO's layout (release 1.0.1's from `make views` on its own ECO rounds' layout; doc/integration.rst lists each file with the corner and parasitics that it holds), the north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`, held to the final layout by `make check-pin-order`), and the frozen pin positions (`flow/pin_positions.tcl`). The hand-off SDC files are standalone copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA on the hand-off netlist, SPEF and Liberty.
 
 ## Open items
+
+Main (after release 1.2): the RTL repairs have no finished layout and no sign-off run, so none of the layout targets is measured on them (runs/29_rtl_repairs.rst). Found by the bench and by reasoning, and left as they are:
+
+- Only the RTL's first five faults were driven at the ports; an AFE reset that moves the symbol numbers is not driven, only an afe_clk loss and a stop (doc/testbench.rst).
+- A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
+- The first burst after each start, and after each gap whose constellation was sent before the gap began, passes flagged, since its constellation is dropped.
+- Two mutants of the new slot logic survive (`stale_active` stuck at 0, the condition of `last_full` inverted) and need tests: an opening tone held on the port through a gap, and both constellations of a repeated number delivered before its first burst (doc/testbench.rst).
+- The STATUS crossing entry was checked by sign-off's crossings on layout run 29_a's tree database only (10 of 10), not on a routed layout of main's RTL.
 
 Release 1.2: nothing is open in sign-off (`signoff/pending` has no row; `make signoff` and the release run ended SIGNOFF PASS). Its layout was built by `make eco` on copies of earlier runs' build folders and has not been rebuilt from an empty build folder.
 
