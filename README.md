@@ -22,7 +22,7 @@ The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 cha
 
 ## Main after release 1.2
 
-Main mends five faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it. The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the six new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the new tests at LANES = 8 (12 of 12). The function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. Two of the control survivors are in the new slot logic and have no test yet (doc/testbench.rst). The bench's runs now take about 74 s of CPU against sign-off's aim of 40 s, so CI is slower than before (CI row below).
+Main mends five faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it. The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the six new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the new tests at LANES = 8 (12 of 12). The function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. Two of the control survivors are in the new slot logic and have no test yet (doc/testbench.rst). The bench's runs now take about 74 s of CPU against sign-off's aim of 40 s, so CI is slower than before: 9 of 9 in 36.4 minutes on a clean clone of e4134a3 with an empty HOME, beside layout run 29_b (release 1.2's row below: 17.5 minutes).
 
 **Not signed off.** Layout run 29_b (c93dab8) was started from an empty build folder and had not finished when this landed; runs/29_rtl_repairs.rst and runs.csv say where each layout run stood. The ECO rounds of `flow/eco.tcl` are the flow's own and run on every layout, so no script or patch of an earlier layout is left out of the build. Release 1.2's targets table below stays release 1.2's.
 
