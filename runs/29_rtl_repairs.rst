@@ -43,7 +43,7 @@ Layout runs
 
 29_a (7e07b0d, ``make eco`` in a worktree whose build folder began empty, 17:13 to 21:20 UTC on 28 December). Global route read -0.278 ns of setup before routing (estimate, ``5_1_grt.log``). The trim's first pass read core_clk at 2.499 to 2.927 ns with a 2.669 ns mean before routing its changes. On the routed base layout, extracted as sign-off extracts it, the ECO's func round read ``worst slack max 0.08`` and ``worst slack min -0.03``, found no setup violation and 149 hold endpoints, and inserted 134 hold buffers, close to release 1.2's run. The run was pinned to six cores when 29_b started and was ended during the func round at 21:20 to free the machine, since c93dab8 had changed the RTL. Nothing of it is signed off.
 
-29_b (c93dab8, ``make eco`` in a worktree whose build folder began empty, from 19:53 UTC). The layout of main's RTL. The trim's second pass read the routed first pass at a 2.750 ns mean and brought it to 2.479 to 2.941 ns, mean 2.684 ns, before routing its changes (the same early reading as release 1.2's). The ECO rounds' own views, at their start: func round setup -0.12 ns and hold -0.05 ns (91 hold endpoints, 102 hold buffers inserted); shift round shift hold -0.75 ns; touch-up round func setup -0.44 ns and hold +0.05 ns, that is after the shift round's hold buffers. At 23:45 UTC the run was in the touch-up round, whose repair and routing decide the func setup; the session's end stops it there. The electrical, mend and antenna rounds, sign-off and the own checks have not run, so no figure of main's final layout exists. Release 1.2's shift round also cost func setup that the touch-up round recovered (runs/28), so the -0.44 ns is a round's start and not a result.
+29_b (c93dab8, ``make eco`` in a worktree whose build folder began empty, from 19:53 UTC). The layout of main's RTL. The trim's second pass read the routed first pass at a 2.750 ns mean and brought it to 2.479 to 2.941 ns, mean 2.684 ns, before routing its changes (the same early reading as release 1.2's). The ECO rounds' own views, at their start: func round setup -0.12 ns and hold -0.05 ns (91 hold endpoints, 102 hold buffers inserted); shift round shift hold -0.75 ns; touch-up round func setup -0.44 ns and hold +0.05 ns, that is after the shift round's hold buffers. At 23:45 UTC the run was in the touch-up round, whose repair and routing decide the func setup; the session's end stops it there. The electrical, mend and antenna rounds, sign-off and the own checks have not run, so no figure of main's final layout exists. The -0.44 ns is the touch-up round's view before its repair, not a result.
 
 Function and CI
 ---------------
