@@ -76,9 +76,9 @@
       "+test=afe_reset,long_stop",
       "+test=apb_reset,tx_renumber",
       "+test=min_resets",
-      "+test=overflow",
+      "+test=overflow,held_opening",
       "+test=apb,late_stall",
-      "+test=limits",
+      "+test=limits,repeat_whole",
       "+test=collisions",
       "+test=scan_mode",
       "+test=gap_cause,renumber,repeat_constellation"

@@ -475,6 +475,7 @@ module shiso_ec_tb;
   int tx_hold_at;                   // tx_hold_burst has taken tone tx_hold_tone
   int tx_hold_burst;
   int tx_hold_tone;
+  int tx_single_absolute;           // this constellation is sent as its tone 63 alone
   longint tx_wait_cycles;
   longint tx_wait_longest;
 
@@ -501,6 +502,7 @@ module shiso_ec_tb;
     tx_hold_at = FIRST_TONE;
     tx_hold_burst = -1;
     tx_hold_tone = 0;
+    tx_single_absolute = -1;
     tx_wait_cycles = 0;
     tx_wait_longest = 0;
     tx_tone_valid = 0;
@@ -522,13 +524,13 @@ module shiso_ec_tb;
   function automatic void constellation_tone(dmt_symbol symbol, int k);
     int e;
     e = symbol.absolute % 64;
-    if (k == FIRST_TONE) begin
+    if (k == FIRST_TONE || symbol.absolute == tx_single_absolute) begin
       x_absolute[e] = symbol.absolute;
       x_number[e] = symbol.number;
       x_next_tone[e] = k + 1;
       x_tone0_time[e] = $realtime;
       x_open_time[e] = 1.0e12;
-      x_done_time[e] = -1.0;
+      x_done_time[e] = (k == LAST_TONE) ? $realtime : -1.0;
     end else if (x_absolute[e] == symbol.absolute && x_next_tone[e] == k) begin
       x_next_tone[e]++;
       if (k == FIRST_TONE + 3)
@@ -1233,7 +1235,7 @@ module shiso_ec_tb;
       if (tx_queue.size() > 0 && (!tx_late_mode || (fft_current != null && fft_tone < 40))
 ) begin
         tx_current = tx_queue.pop_front();
-        tx_tone = FIRST_TONE;
+        tx_tone = (tx_current.absolute == tx_single_absolute) ? LAST_TONE : FIRST_TONE;
       end
     end
     // Nested, since the coverage build of the bench does not short-circuit a null test
@@ -3054,6 +3056,89 @@ module shiso_ec_tb;
     check_traffic(2000, 2000);
   endtask
 
+  function automatic int tx_absolute();
+    if (tx_current == null)
+      return -1;
+    return tx_current.absolute;
+  endfunction
+
+  // The opening tone of a constellation waits on tx_tone through a stop, and the next symbol takes
+  // the number before it. The stream then locks again one number below the held constellation,
+  // which would be kept for the second burst after the start had it not been dropped.
+  task automatic test_held_opening();
+    int held;
+    start_system(200.0, 256, 6, 63, 0, 7, 2, 1, 1);
+    wait_symbols(2.6);
+    while (!(tx_current != null))
+      @(posedge core_clk);
+    held = tx_current.absolute + 1;
+    tx_hold_absolute = held;
+    tx_hold_at = FIRST_TONE;
+    tx_hold_burst = -1;
+    while (!(tx_absolute() == held))
+      @(posedge core_clk);
+    core_stop();
+    if (afe_current_absolute >= held) begin
+      fail($sformatf("stop after transmit symbol %0d had begun, so the case was not reached", held));
+      return;
+    end
+    line.number_step[held + 1] = 15;
+    tx_hold_absolute = -1;
+    wait (afe_current_absolute == held);
+    wait_symbols(0.3);
+    if (!(tx_tone_valid && !tx_tone_ready && tx_tone == FIRST_TONE && tx_absolute() == held))
+      fail($sformatf("opening tone of transmit symbol %0d not waiting on tx_tone at the start", held));
+    note($sformatf("start with the opening tone of transmit symbol %0d (number %0d) on tx_tone, next number %0d",
+                   held, absolute_number[held % 64], absolute_number[(held + 1) % 64]));
+    core_start();
+    core_restarts++;
+    bench_gaps++;
+    // The burst of the receive symbol that the stop cut comes after the start, takes the slot of
+    // transmit symbol held + 1, which has its number, and frees it unadapted.
+    wait_burst_done(held + 2, "after a start with an opening tone held");
+    note($sformatf("after the start: burst %0d adapted %0d, burst %0d adapted %0d",
+                   held + 1, was_adapted(held + 1), held + 2, was_adapted(held + 2)));
+    if (!was_adapted(held + 2))
+      fail($sformatf("burst %0d not adapted after a start with the opening tone of transmit symbol %0d held", held + 2, held));
+    check_counts(bench_gaps);
+    check_taps_stopped();
+    check_traffic(1000, 1000);
+  endtask
+
+  // A repeated number whose second constellation is tone 63 alone, in an echo band of that tone.
+  // Of two whole slots only such a constellation completes with the tone that opened it.
+  task automatic test_repeat_whole();
+    int repeated;
+    real first_tone0;
+    int first_row;
+    int second_row;
+    start_system(200.0, 256, 63, 63, 0, 7, 2, 1, 1);
+    wait_symbols(3.6);
+    repeated = number_step_ahead(2, 0);
+    tx_single_absolute = repeated;
+    wait_burst_done(repeated - 1, "first of a repeated number");
+    first_tone0 = last_burst_done.tone0_time;
+    if (!(x_whole(repeated - 1) && x_whole(repeated) && x_done_time[repeated % 64] < first_tone0))
+      fail($sformatf("constellation of transmit symbol %0d not whole before tone 0 of burst %0d, so the case was not reached",
+                     repeated, repeated - 1));
+    first_row = (repeated - 1) % KEPT_SYMBOLS;
+    second_row = repeated % KEPT_SYMBOLS;
+    if (model.const_re[first_row][63] == model.const_re[second_row][63]
+        && model.const_im[first_row][63] == model.const_im[second_row][63])
+      fail($sformatf("constellations of transmit symbols %0d and %0d agree at tone 63, so the case was not reached",
+                     repeated - 1, repeated));
+    wait_burst_done(repeated, "second of a repeated number");
+    tx_single_absolute = -1;
+    note($sformatf("repeated number, both constellations whole before its first burst: burst %0d has %0d flagged tones",
+                   repeated, last_burst_done.flagged));
+    if (!was_adapted(repeated))
+      fail($sformatf("burst %0d, the second of a repeated number, not adapted although its constellation came whole",
+                     repeated));
+    check_counts(0);
+    check_taps_stopped();
+    check_traffic(1000, 1000);
+  endtask
+
   // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
@@ -3094,6 +3179,8 @@ module shiso_ec_tb;
         "renumber": test_renumber();
         "repeat_constellation": test_repeat_constellation();
         "long_stop": test_long_stop();
+        "held_opening": test_held_opening();
+        "repeat_whole": test_repeat_whole();
         default: fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
@@ -3121,6 +3208,7 @@ module shiso_ec_tb;
     tx_ready_check = 0;
     tx_hold_absolute = -1;
     tx_hold_at = FIRST_TONE;
+    tx_single_absolute = -1;
     fft_queue.delete();
     fft_current = null;
     fft_tone = 0;
