@@ -39,7 +39,7 @@ Runs
 
 The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
 
-The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts.
+The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts. The rows of ``held_opening`` and ``repeat_whole`` give the test's own simulated time and the CPU time of its whole run, from sign-off's bench on the RTL of c93dab8 with this bench (``signoff run --only lock,design,bench -j 4``, a clone of 189aa4b, on four CPUs beside a layout run). There the twelve runs passed 18 of 18, simulated 59.5 ms together and took 103 s of CPU.
 
 Release 1.2 ran this bench unchanged on its sources (it is locked for the power job), and ``tb/pending`` is empty. Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` (at 3fe6421) with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
 
@@ -123,6 +123,14 @@ Release 1.2 ran this bench unchanged on its sources (it is locked for the power 
      - A stop of 10 symbols and an afe_clk loss that moves the numbers by 14, with stale constellations in both slots.
      - 6.45 ms
      - 9.76 s
+   * - ``held_opening``, after ``test=overflow``
+     - A stop while the opening tone of a constellation waits on ``tx_tone_*``, and a start with the next symbol numbered one below it.
+     - 2.09 ms
+     - 8.17 s (run)
+   * - ``repeat_whole``, after ``test=limits``
+     - An echo band of tone 63 alone and a repeated number whose two constellations are both whole before the first burst of it.
+     - 1.70 ms
+     - 8.80 s (run)
 
 Tone flags, constellations and numbering
 ----------------------------------------
@@ -154,6 +162,12 @@ These tests drive the rules of Gap flag on tones, Transmit constellations and Sy
    * - ``long_stop`` (``test=afe_reset,long_stop``)
      - Both adaptations, a transmitter lead of 900 samples and no bursts for cut symbols. While both slots hold constellations whose bursts have not come and the next opening tone waits, software stops the core for 10 symbols with the AFE running on, so the numbers move by 10. After 6.5 symbols the same state is made again, and afe_clk stops for 3 µs, after which the AFE starts a new symbol numbered 14 further on, the number of the older stale constellation.
      - No burst is computed with a constellation sent before the stop or the loss: such a burst is flagged whole. At least three bursts are adapted in the 6.5 symbols after the stop and two in the 3.5 symbols after the loss, and the taps match the model after each part. It guards against stale constellations taken for current ones once the numbers have moved by 9 or more.
+   * - ``held_opening`` (``test=overflow,held_opening``)
+     - Both adaptations. The transmitter holds the opening tone of X(m) until the core is stopped, and the AFE numbers the next symbol one below m, so that the stream locks again at m − 1 and the symbol after it is numbered m again.
+     - The opening tone waits on the port at the start, the burst numbered m after the start is adapted, and every tone matches the model. It guards against the rest of the constellation on the port being written after the start, where its slot would be kept at the relock and the burst numbered m would be computed with it.
+   * - ``repeat_whole`` (``test=limits,repeat_whole``)
+     - TONE_LO = TONE_HI = 63, both adaptations. A repeated number whose second constellation is sent as tone 63 alone, so that it completes on the tone that opened it, with both constellations whole before the first burst of the number.
+     - The two constellations differ at tone 63, the second burst is adapted, and every tone and tap matches the model. It guards against a burst taking the newer of two complete slots of its number.
 
 The tests above were first run on the release 1.2 RTL, where each of them fails:
 
@@ -178,10 +192,23 @@ The tests above were first run on the release 1.2 RTL, where each of them fails:
 
 On the RTL of 7e07b0d every one of the six passed at LANES = 4 and 8, except the second part of ``test=long_stop``. There burst 25 (number 7) was computed with the constellation of transmit symbol 23, which the transmitter offered under number 7 before the afe_clk loss (``burst 25 (symbol 7): tone 7 computed with the constellation of transmit symbol 23 (number 7)``, and at LANES = 8 burst 26 with that of 24). Its opening tone waited in the ``tx_tone`` skid buffer through the loss, opened a slot while the stream was unlocked, and was kept at the relock because its number is m + 1. The RTL of c93dab8 drops the buffered tones and the constellation on the port at the unlock and at a start, and the bench's judgement of a constellation counts a start the same way (660c2e2). On that RTL sign-off's bench passes 18 of 18 at LANES = 4, and the function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. ``make bench-lanes8`` on that RTL (e4134a3's bench) passed 12 of 12.
 
-Two of the control survivors are in the new logic, and neither test that should catch them exists yet:
+Two of the control survivors of that run were in the new logic. ``test=held_opening`` and ``test=repeat_whole`` were written for them, and each was run by hand on the RTL and on a copy with the mutation made in rtl/synthesizer.sv (Verilator at -O0, ``build/dev``, the runs as listed in ``design.json``):
 
-- ``u_synthesizer.stale_active`` stuck at 0. It matters only when the tone held on the port through a gap or a stop is an opening tone, so that it would open a slot after the flush. ``test=long_stop`` holds the opening tone in the skid buffer, which the flush empties whatever this register does.
-- The condition of ``last_full`` inverted. It matters only when two complete slots carry the same number at a burst's tone 0, and the burst that takes the wrong one is flagged anyway; the next burst of that number would then be computed with the older constellation. No test yet delivers both constellations of a repeated number before the first burst of it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Mutation
+     - Run
+     - Result
+   * - ``stale_active`` stuck at 0
+     - ``test=overflow,held_opening``
+     - RTL passes. Mutant fails with 30 errors, the first ``burst 17 (symbol 15): tone 6 computed with the constellation of transmit symbol 15 (number 15)``.
+   * - Condition of ``last_full`` inverted
+     - ``test=limits,repeat_whole``
+     - RTL passes. Mutant fails with 30 errors, the first ``tone mismatch symbol 2 index 63``.
+
+The first version of ``test=held_opening`` also required the burst just after the start (numbered m − 1) to be adapted, and it failed on the RTL. The specification does not give that burst its constellation. The receive symbol cut by the stop was numbered m − 1 too, and its burst comes from the demapper after the start. At its tone 0 it takes the slot of X(m − 1) sent after the start, by the rule that a burst takes the older untaken slot with its number, and frees it unadapted. The test now notes that burst's outcome and requires adaptation from the next one. The README lists this as a weakness.
 
 What these tests leave out:
 

@@ -176,7 +176,7 @@ Main (after release 1.2): the RTL repairs have no finished layout and no sign-of
 - Only the RTL's first five faults were driven at the ports; an AFE reset that moves the symbol numbers is not driven, only an afe_clk loss and a stop (doc/testbench.rst).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
 - The first burst after each start, and after each gap whose constellation was sent before the gap began, passes flagged, since its constellation is dropped.
-- Two mutants of the new slot logic survive (`stale_active` stuck at 0, the condition of `last_full` inverted) and need tests: an opening tone held on the port through a gap, and both constellations of a repeated number delivered before its first burst (doc/testbench.rst).
+- After a stop, the burst of the receive symbol that the stop cut can reach the synthesizer after the start. When the first symbol after the start carries the same number, that burst takes the new constellation's slot and frees it unadapted, so one more burst passes flagged (`test=held_opening`, doc/testbench.rst).
 - The STATUS crossing entry was checked by sign-off's crossings on layout run 29_a's tree database only (10 of 10), not on a routed layout of main's RTL.
 
 Release 1.2: nothing is open in sign-off (`signoff/pending` has no row; `make signoff` and the release run ended SIGNOFF PASS). Its layout was built by `make eco` on copies of earlier runs' build folders and has not been rebuilt from an empty build folder.
