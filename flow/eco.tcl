@@ -465,6 +465,49 @@ proc ::eco_clock_window {late floor} {
   return $removed
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner. On layout run 29_b the tree
+# builder hung u_afe_bridge.u_rx_fifo.read_copy[0] straight on an afe_clk trunk net that spans 1.35 mm, and its
+# clock pin read 214 ps typical and 346 ps slow, where the next worst read 125 and 188. So the clock round
+# gives each register or macro clock pin whose slow-corner slew is over the limit a buf_8 of its own,
+# placed on the pin's cell and fed from the pin's net.
+proc ::eco_clock_pin_slew {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set added 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} { error "eco: no slew at [get_full_name $pin]" }
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set cell [$iterm getInst]
+    set name clkbuf_pin_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    lassign [$cell getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set held [$cell isDoNotTouch]
+    $net setDoNotTouch 0
+    $cell setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $cell setDoNotTouch $held
+    $net setDoNotTouch 1
+    $output setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    lappend ::held_nets $output
+    lappend ::held_cells $buffer
+    incr added
+    puts [format "eco: clock pin %s at %.4f ns slew: %s on %s" [get_full_name $pin] $slew $name [$net getName]]
+  }
+  return $added
+}
+
 # HOLD AT INPUT PORTS
 # repair_timing -hold re-estimates the wire of an input port that it looks at, and then reads the port's
 # path as fixed: on layout run 26_attempt_1_5 it took scan_in[13] from 0.065 to 0.113 ns in its own view,
@@ -547,6 +590,12 @@ if {$mode eq "func"} {
   # layout after the antenna round are mended once more, with no timing repair.
   puts "eco: [::eco_clock_window 2.97 2.45] delay buffers of the core_clk tree taken out"
   set resized_nets [::eco_electrical $::env(ECO_DIR)/eco_electrical_last.rpt]
+} elseif {$mode eq "clock"} {
+  set ::held_nets $held_nets
+  set ::held_cells $held_cells
+  puts "eco: [::eco_clock_pin_slew $::env(ECO_CLOCK_SLEW)] clock pins given a buffer"
+  set held_nets $::held_nets
+  set held_cells $::held_cells
 } else {
   error "eco: unknown ECO_MODE $mode"
 }
@@ -569,12 +618,12 @@ if {$mode in {touchup electrical mend shift_mend}} {
 # left (DRT-1010). Every such wire is taken off and its net touched, so that the incremental route takes
 # it again. A held clock net is only routed again, never buffered. The refused wires were seen on a layout
 # whose patches an extraction in the route stage had dropped, and that was probably their cause.
-# The electrical, mend and shift mend rounds leave these wires alone: taking them off reroutes about 1,700 SRAM and port
+# The electrical, mend, shift mend and clock rounds leave these wires alone: taking them off reroutes about 1,700 SRAM and port
 # nets, and on one layout that rerouting alone took tx_const A_DOUT[63] from 0.0545 to 0.0674 pF (limit
 # 0.064) after the round had mended what it saw. The antenna round routes with these wires in place.
 set dec [odb::dbWireDecoder]
 set extended 0
-foreach net [expr {$mode in {electrical mend shift_mend} ? {} : [$block getNets]}] {
+foreach net [expr {$mode in {electrical mend shift_mend clock} ? {} : [$block getNets]}] {
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} continue
   set edge [expr {[llength [$net getBTerms]] > 0}]

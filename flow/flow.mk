@@ -97,7 +97,7 @@ place-timing: place
 # Scripted rounds on the routed database: functional repair, shift hold repair, a touch-up of slew,
 # capacitance and func setup, antenna repair, a last mend of the slew and capacitance misses that those
 # left, a mend of clock fanout, of the slew, capacitance and hold misses left, a last shift hold repair with
-# func's critical nets held, and antenna repair again, each with its routing, and the timing rounds run on the layout extracted
+# func's critical nets held, a buffer for each clock pin over the slew limit, and antenna repair again, each with its routing, and the timing rounds run on the layout extracted
 # as sign-off extracts it. Then the flow's report and GDS as the variant eco, and the final
 # layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
@@ -108,6 +108,9 @@ ECO_THREADS = 14
 # The shift round holds the nets of func paths with less setup slack than this (flow/func_guard.tcl): a hold
 # buffer at the slow corner adds up to about 1 ns.
 ECO_GUARD_SLACK = 1.0
+# Clock pins over this slew at the slow corner get a buffer of their own in the clock round: sign-off's
+# 150 ps at the typical corner reads about 1.6 times as much at the slow one.
+ECO_CLOCK_SLEW = 0.2
 ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
@@ -152,7 +155,11 @@ eco: final
 	  ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_MODE=shift_mend \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_mend ECO_SDC=constraints/shiso_ec_shift.sdc ECO_GUARD=$(ECO_RESULTS)/6_0_eco_mend.guard \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift_mend.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
+	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_shift_mend.odb $(ECO_RESULTS)/6_0_eco_shift_mend && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_MODE=clock \
+	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_shift_mend ECO_SDC=constraints/shiso_ec_func.sdc ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_clock.log 2>&1 && \
+	  ECO_IN=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
 	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna_last.log 2>&1 && \
 	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
