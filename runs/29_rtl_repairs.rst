@@ -43,7 +43,31 @@ Layout runs
 
 29_a (7e07b0d, ``make eco`` in a worktree whose build folder began empty, 17:13 to 21:20 UTC on 28 December). Global route read -0.278 ns of setup before routing (estimate, ``5_1_grt.log``). The trim's first pass read core_clk at 2.499 to 2.927 ns with a 2.669 ns mean before routing its changes. On the routed base layout, extracted as sign-off extracts it, the ECO's func round read ``worst slack max 0.08`` and ``worst slack min -0.03``, found no setup violation and 149 hold endpoints, and inserted 134 hold buffers, close to release 1.2's run. The run was pinned to six cores when 29_b started and was ended during the func round at 21:20 to free the machine, since c93dab8 had changed the RTL. Nothing of it is signed off.
 
-29_b (c93dab8, ``make eco`` in a worktree whose build folder began empty, from 19:53 UTC). The layout of main's RTL. The trim's second pass read the routed first pass at a 2.750 ns mean and brought it to 2.479 to 2.941 ns, mean 2.684 ns, before routing its changes (the same early reading as release 1.2's). The ECO rounds' own views, at their start: func round setup -0.12 ns and hold -0.05 ns (91 hold endpoints, 102 hold buffers inserted); shift round shift hold -0.75 ns; touch-up round func setup -0.44 ns and hold +0.05 ns, that is after the shift round's hold buffers. At 23:45 UTC the run was in the touch-up round, whose repair and routing decide the func setup; the session's end stops it there. The electrical, mend and antenna rounds, sign-off and the own checks have not run, so no figure of main's final layout exists. The -0.44 ns is the touch-up round's view before its repair, not a result.
+29_b (c93dab8, ``make eco`` in a worktree whose build folder began empty, from 19:53 UTC on 28 December). The layout of main's RTL. The trim's second pass read the routed first pass at a 2.750 ns mean and brought it to 2.479 to 2.941 ns, mean 2.684 ns, before routing its changes (the same early reading as release 1.2's). The ECO rounds' own views:
+
+=============  ==============================  ==============================  ==========================================
+Round          At its start                    At its end                      Changes
+=============  ==============================  ==============================  ==========================================
+func           setup -0.12, hold -0.05         setup +0.29, hold 0.00          102 hold buffers (91 hold endpoints)
+guard          setup -0.45 (func, extracted)                                   func paths under 1.0 ns held for shift
+shift          shift hold -0.75                shift hold +0.05
+touch-up       func setup -0.44, hold +0.05    setup +0.12, hold 0.00          8 setup endpoints, 1 cell resized
+antenna                                                                        74 diodes (34 nets)
+electrical     setup +0.11, hold +0.05         setup +0.11, hold +0.05
+mend           setup +0.11, hold +0.05         setup +0.11, hold +0.05         2 hold buffers
+shift mend     shift hold +0.02                shift hold +0.05                1 hold buffer
+last antenna                                                                   2 diodes (1 net)
+=============  ==============================  ==============================  ==========================================
+
+A round's end view reads its own routing with the parasitics that it loaded, so the func round's +0.29 ns became -0.45 ns once that layout was extracted (the guard's view), and the touch-up round, which reads the shift round's layout extracted, took func setup from -0.44 to +0.12 ns. The session that started the run ended in the antenna round. In the next session the build folder was intact, and the rounds from the antenna round on were run by the ``eco`` recipe's own commands from that round (the rounds before it had finished with the same inputs), and the stamp was written as the recipe writes it.
+
+``make signoff`` in a clean clone of f3b8b55 with that build folder (03:48 UTC on 29 December; make found every stage and the ECO up to date by content): slack 42 of 42, electrical 19 of 19, crossings 10 of 10, equiv 6 of 6, bench 18 of 18, coverage 3 of 3, routing 6 of 6, and the own checks that had run passed (``make clock-report``: core_clk 2.484 to 2.954 ns, mean 2.689 ns). Clocks failed 14 of 16::
+
+    fail slew/func/typ_1p20V_25C: 213.66 ps (at most 150), u_afe_bridge.u_rx_fifo.read_copy[0]$_SDFF_PP0_/CLK; 1 of 10827 pins over
+
+The tree builder had hung that register straight on the afe_clk trunk net ``clknet_3_6__leaf_afe_clock``, whose five leaf buffers span 1.35 mm, where its siblings sit on a leaf net 480 um east. Its clock pin read 346 ps at the slow corner, and the next worst clock pin of the block 188 ps (125 ps typical). The run was stopped after 36 minutes, in DRC, to free the machine for the fix.
+
+29_c (898fbaa, run 29_b's build folder copied). A clock round after the shift mend round gives each clock pin over 0.2 ns of slew at the slow corner a buf_8 of its own, placed on the pin's cell and fed from its net (``flow/eco.tcl``, mode ``clock``). It found only that pin (``eco: clock pin u_afe_bridge.u_rx_fifo.read_copy[0]$_SDFF_PP0_/CLK at 0.3457 ns slew: clkbuf_pin_0 on clknet_3_6__leaf_afe_clock``), rerouted two nets and kept setup +0.11 and hold +0.05 ns in its view. The last antenna round, the report and the GDS followed. The rounds before the clock round were not run again, since the change adds a mode and leaves every other round's code as it was.
 
 Function and CI
 ---------------

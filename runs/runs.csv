@@ -65,4 +65,5 @@ release_1_2_attempt_1,e04266f,signoff run --release in a clean clone of e04266f 
 release_1_2_attempt_2,e04266f,signoff run --release in a clean clone of e04266f on layout run 26_attempt_1_7 (01:37 to 01:55 UTC): SIGNOFF PASS; 30 passed; record 21 of 21; DRC main rules 3 of 3 in 1011 s,0.0692,,0.0485 (func fast),,,,
 release_1_2_signoff,824f6e9,make signoff in a clean clone on layout run 26_attempt_1_7 (00:06 to 03:07 UTC; stages up to date by content stamps): SIGNOFF PASS; 29 passed; DRC 3 of 3 all 862 rules in 10669 s; own checks 22 of 22; current density 0.142 of the limit; runs/signoff.csv equal to e04266f's,0.0692,,0.0485 (func fast),,0,1412990,
 29_a,7e07b0d,layout of the first RTL repair (make eco from an empty build folder 17:13 to 21:20 UTC; ended in the ECO func round to free the machine after c93dab8 changed the RTL; routed base layout in the func round's view: setup +0.08 and hold -0.03; 134 hold buffers),0.08,,-0.03 (func round view),,,,
-29_b,c93dab8,layout of main's RTL (make eco from an empty build folder from 19:53 UTC; in the ECO touch-up round at 23:45 UTC; func round start view setup -0.12 hold -0.05; touch-up start view setup -0.44 after the shift round's hold buffers; not finished),-0.44 (touch-up start view),,-0.05 (func round start view),,,,
+29_b,c93dab8,"layout of main's RTL (make eco from an empty build folder from 19:53 UTC on 28 December; the rounds from the antenna round on run the next session in the same build folder; ECO views: touch-up end setup +0.12 hold 0.00, last timing view setup +0.11 hold +0.05, shift hold +0.05); make signoff of f3b8b55 stopped after 36 min: slack 42 of 42, clocks 14 of 16 (clock pin slew 213.66 ps typ at u_afe_bridge.u_rx_fifo.read_copy[0] CLK, limit 150)",0.11,,0.05 (ECO view),,,,
+29_c,898fbaa,"run 29_b plus the ECO clock round (one clock pin buffered) and the last antenna round, on a copy of 29_b's build folder (05:00 to 05:36 UTC); make signoff in a clean clone of 898fbaa from 05:36 UTC: slack 42 of 42, clocks 16 of 16, electrical 19 of 19 so far",,,,,,,

@@ -138,10 +138,11 @@ signoff: eco
 	exit $$status
 
 # LAYOUT PICTURE
-# doc/layout_1_2.png (registers by unit, spare cells in black) and doc/clock_tree.png (the flow's picture of the
-# core_clk tree at the slow corner) come from the signed-off database, the ECO's, by this target and are
-# committed with it. doc/layout.png is release 1.0's picture, drawn by this target at the time.
-LAYOUT_PICTURE ?= doc/layout_1_2.png
+# doc/layout_1_3.png (registers by unit, spare cells in black) and doc/clock_tree.png (the flow's picture of the
+# core_clk tree at the slow corner) come from the ECO's final database by this target and are committed
+# with it. doc/layout.png and doc/layout_1_2.png are release 1.0's and release 1.2's pictures, drawn by this
+# target at the time.
+LAYOUT_PICTURE ?= doc/layout_1_3.png
 LAYOUT_PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
 layout-picture:
 	@mkdir -p build/layout_picture
