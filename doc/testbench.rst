@@ -210,6 +210,8 @@ Two of the control survivors of that run were in the new logic. ``test=held_open
 
 The first version of ``test=held_opening`` also required the burst just after the start (numbered m − 1) to be adapted, and it failed on the RTL. The specification does not give that burst its constellation. The receive symbol cut by the stop was numbered m − 1 too, and its burst comes from the demapper after the start. At its tone 0 it takes the slot of X(m − 1) sent after the start, by the rule that a burst takes the older untaken slot with its number, and frees it unadapted. The test now notes that burst's outcome and requires adaptation from the next one. The README lists this as a weakness.
 
+Sign-off's mutant draw in the function run of CI on a clean clone of f3b8b55, with both tests, caught 27 of 30 and 19 of 20 in control logic. Its survivors are 23, 29 and 30 of the table below and 93 in control logic, with the dispositions given there.
+
 What these tests leave out:
 
 - The bench does not judge the flags of a burst whose constellation falls within 20 core cycles of its tone 0, or within 1 µs of a gap cause or of a relock. The model still checks every unflagged tone there.

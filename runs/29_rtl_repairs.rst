@@ -69,6 +69,28 @@ The tree builder had hung that register straight on the afe_clk trunk net ``clkn
 
 29_c (898fbaa, run 29_b's build folder copied). A clock round after the shift mend round gives each clock pin over 0.2 ns of slew at the slow corner a buf_8 of its own, placed on the pin's cell and fed from its net (``flow/eco.tcl``, mode ``clock``). It found only that pin (``eco: clock pin u_afe_bridge.u_rx_fifo.read_copy[0]$_SDFF_PP0_/CLK at 0.3457 ns slew: clkbuf_pin_0 on clknet_3_6__leaf_afe_clock``), rerouted two nets and kept setup +0.11 and hold +0.05 ns in its view. The last antenna round, the report and the GDS followed. The rounds before the clock round were not run again, since the change adds a mode and leaves every other round's code as it was.
 
+Sign-off of 29_c
+----------------
+
+``make signoff`` in a clean clone of 898fbaa with a copy of 29_c's build folder, from 05:36 UTC on 29 December. make found every stage and the ECO up to date by their content stamps. Sign-off's checks as they ended, before DRC:
+
+===========  =========  =========================================================
+Check        Result     Figure
+===========  =========  =========================================================
+slack        42 of 42   func setup +0.0845 ns slow, hold +0.0503 ns fast; shift hold +0.0504 ns fast
+clocks       16 of 16   the clock round's buffer took the pin under the slew limit
+electrical   19 of 19
+crossings    10 of 10   STATUS reset levels by the synchroniser entry
+equiv        6 of 6
+gatesim      24 of 24
+mutants      2 of 2     27 of 30, 19 of 20 in control logic
+lvs          13 of 13
+power        6 of 6
+ir           2 of 2     worst 1.27 mV on VSS (0.11% in the IR log)
+===========  =========  =========================================================
+
+The own checks beside it passed 22 of 22: core_clk 2.482 to 2.953 ns with a 2.688 ns mean, core skew 0.470 ns slow, gated phase 4.072 ns at worst, least recovery +2.452 ns and least removal +0.175 ns. DRC with the kit's extra decks started at 05:58 UTC and was running when this was written.
+
 Function and CI
 ---------------
 
@@ -76,3 +98,4 @@ Function and CI
 - That CI run ended 8 of 9: the own checks' assertion fault case still named the synthesizer's assertion at line 828, where the repairs had moved it to 921 (``assertion-fault: tests/run_stop_restart.sh failed without naming the assertion after the release``). e4134a3 moves the patch and the expected line.
 - ``make bench-lanes8`` on e4134a3: 12 of 12.
 - CI (``.ci/run``) on a clean clone of e4134a3 with an empty HOME, beside layout run 29_b: 9 of 9 in 2,184 s (36.4 minutes). Its function run: bench 18 of 18 (504 s), coverage 3 of 3 (714 s), mutants 2 of 2 (1,222 s).
+- CI on a clean clone of f3b8b55 with an empty HOME, beside the layout runs: 9 of 9 in 2,957 s (49.3 minutes). Its function run: bench 18 of 18, coverage 3 of 3 (99.67% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic, with the two new tests in the bench.

@@ -2,13 +2,13 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Release 1.2's layout, run 26_attempt_1_7 (the layout that `make signoff` judges; drawn by make layout-picture, runs/28_release_1_2_closing.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey](doc/layout_1_2.png)
+![Main's layout, run 29_c (898fbaa; drawn by make layout-picture, runs/29_rtl_repairs.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
 
 ## Releases
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| main | 660c2e2 and later | release 1.2 with five RTL faults mended (tone lateness, tx_const slots, renumbered symbols; runs/29_rtl_repairs.rst) and the STATUS reset crossings listed as synchroniser crossings | **not signed off**: no layout of this RTL has finished yet (layout run 29_b); sign-off's bench 18 of 18, coverage 99.67% of lines and 99.27% of branches, mutants 27 of 30 and 17 of 20 in control logic, `make bench-lanes8` 12 of 12 | runs/29_rtl_repairs.rst |
+| main | 898fbaa and later | release 1.2 with five RTL faults mended (tone lateness, tx_const slots, renumbered symbols) and the STATUS reset crossings listed as synchroniser crossings, on a new layout (run 29_c) | **not signed off yet**: `make signoff` of 898fbaa on layout run 29_c had passed every check but DRC when this landed (lock, design, size, structure, placement, antenna, crossings, grid, equiv, macros, parasitics, electrical, slack, corners, clocks, constrained, exceptions, sdc, routing, bench, lvs, coverage, power, gatesim, ir, rtl, mutants), with the own checks 22 of 22; DRC with all rules was running; release 1.2 stays the signed-off release | runs/29_rtl_repairs.rst |
 | 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (buf_8 at the clock tree builder's root and sink clusters, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
@@ -22,9 +22,29 @@ The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 cha
 
 ## Main after release 1.2
 
-Main mends five faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it. The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the six new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the new tests at LANES = 8 (12 of 12). The function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. Two of the control survivors are in the new slot logic and have no test yet (doc/testbench.rst). The bench's runs now take about 74 s of CPU against sign-off's aim of 40 s, so CI is slower than before: 9 of 9 in 36.4 minutes on a clean clone of e4134a3 with an empty HOME, beside layout run 29_b (release 1.2's row below: 17.5 minutes).
+Main mends five faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it. The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the RTL repairs' tests at LANES = 8 (12 of 12 on e4134a3). `test=held_opening` and `test=repeat_whole` were added for the two mutants of the new slot logic that had survived, and the function run of CI on f3b8b55 caught 27 of 30 mutants and 19 of 20 in control logic, with coverage 3 of 3.
 
-**Not signed off.** Layout run 29_b (c93dab8) was started from an empty build folder and had not finished when this landed; runs/29_rtl_repairs.rst and runs.csv say where each layout run stood. The ECO rounds of `flow/eco.tcl` are the flow's own and run on every layout, so no script or patch of an earlier layout is left out of the build. Release 1.2's targets table below stays release 1.2's.
+The layout is run 29_c (runs/29_rtl_repairs.rst): layout run 29_b of c93dab8 (main's RTL, from an empty build folder), whose ECO rounds ran to the end in the same build folder over two sessions, plus the ECO's clock round (898fbaa), which gives a clock pin over the slew limit a buffer of its own. Sign-off on 29_b failed clocks on one such pin (214 ps at the typical corner against 150), so 29_c was built on a copy of 29_b's build folder from the shift mend round on. The ECO rounds of `flow/eco.tcl` are the flow's own and run on every layout, so no script or patch of an earlier layout is left out of the build.
+
+**Not signed off yet.** `make signoff` ran in a clean clone of 898fbaa whose build folder held run 29_c, so `make` found every flow stage and the ECO up to date by their content stamps and ran sign-off's recording run and the own checks beside it (from 05:36 UTC on 29 December). When this landed every check of sign-off but DRC had passed and the own checks had passed 22 of 22 (`make clock-report`, `make gated-phase`, `make reset-timing`, `make scan-shift`, the views and their read-back, the pin orders, the broadcast report, the stop-restart and four-state benches, and their fault cases). DRC with the kit's extra decks takes about three hours, so the verdict, the recorded `runs/signoff.csv` rows, the current-density check and the release run are still to come. The figures below are from that run and its own checks, and power and IR are read from its logs (the recorded figures follow with the verdict).
+
+| Target | Required | Measured, main (898fbaa, layout run 29_c) | Where it comes from |
+|---|---|---|---|
+| Setup | ≥ 0 in both modes | met: func +0.0845 ns slow, +1.758 typ, +2.552 fast; shift +11.158 slow (release 1.2: +0.0692 func slow) | sign-off's slack (42 of 42) |
+| Hold | ≥ 0 in both modes | met: func +0.0878 slow, +0.0692 typ, +0.0503 fast; shift +0.1316 slow, +0.0907 typ, +0.0504 fast | sign-off's slack |
+| Recovery and removal | ≥ 0 | met: least recovery +2.452 ns (func slow), least removal +0.175 ns (shift fast), 4,480 endpoints | `make reset-timing` |
+| core_clk insertion | mean 2.7 ns slow, every sink 2.4 to 3.0 ns | met: mean 2.688 ns, 2.482 to 2.953 ns over 10,199 sinks (release 1.2: 2.742) | `make clock-report` |
+| Skew | core ≤ 0.6 ns, afe ≤ 0.8 ns | core 0.470 slow, 0.255 fast; afe 0.400 and 0.191; apb 0.153 and 0.063 | `make clock-report` |
+| Clock pin slew | at most 150 ps typical | met, sign-off's clocks 16 of 16 (run 29_b: 213.66 ps at one pin, before the clock round) | sign-off's clocks |
+| Shift arrival | every register within 1.2 ns of the scan_clk mean | met: 3.033 to 4.853 ns around a 4.153 ns mean (slow) | `make clock-report` |
+| Gated core clock phase | ≥ 3.75 ns | met: worst high 4.092 and low 4.072 ns slow, 4.145 and 4.130 ns fast, 10,759 pins | `make gated-phase` |
+| Fanout, slew, capacitance | within limits | met, electrical 19 of 19 | sign-off's electrical |
+| Crossings | every crossing by its scheme | crossings 10 of 10, the STATUS reset levels by the synchroniser entry | sign-off's crossings |
+| Function | bench, equivalence, gate-level simulation | bench 18 of 18, equiv 6 of 6, coverage 3 of 3 (99.67% of lines and 99.27% of branches, CI on f3b8b55); gatesim 24 of 24, rtl 7 of 7 | sign-off |
+| Mutants | 85% and 70% | 27 of 30 and 19 of 20 in control logic in `make signoff` of 898fbaa and in CI's function run on f3b8b55; survivors as listed in doc/testbench.rst | sign-off's mutants |
+| Power and IR drop | at most 45.93 mW and 274,430 nJ; block's share ≤ 0.2% | power 6 of 6 and ir 2 of 2 passed; worst drop 1.27 mV (VSS, 0.11% in the IR log); the power figure is written with the recorded rows | sign-off's power, ir and goals |
+| Layout | clean | routing 6 of 6, antenna 1 of 1, grid 7 of 7, macros 19 of 19; lvs 13 of 13; DRC running | sign-off's layout checks |
+| CI | near 20 minutes | 9 of 9 in 49.3 minutes on a clean clone of f3b8b55 with an empty HOME, beside the layout runs and a sign-off run; later commits change the ECO rounds and records, which CI does not run | `.ci/run` |
 
 ## Release 1.2
 
@@ -158,7 +178,7 @@ The project needs the installed `signoff` command (the project's sign-off; only 
 | `make pin-orders`, `make check-pin-order` | write, or hold a layout (`PIN_ORDER_ODB`) to, the neighbours' pin orders in `constraints/pins_north.txt` and `constraints/pins_south.txt` |
 | `make views`, `make views-fault` | the hand-off views in `build/views/` (doc/integration.rst), with the abstract check and the SDC read-back in plain OpenSTA, and their fault cases |
 | `make pin-positions` | writes `flow/pin_positions.tcl`, the handed-over pin positions, from a layout (`PIN_ODB`); run once at the outline freeze |
-| `make layout-picture` | `doc/layout_1_2.png` (the spare cells in black) and `doc/clock_tree.png` from the ECO's final database; `doc/layout.png` is release 1.0's picture |
+| `make layout-picture` | `doc/layout_1_3.png` (the spare cells in black) and `doc/clock_tree.png` from the ECO's final database; `doc/layout.png` and `doc/layout_1_2.png` are release 1.0's and release 1.2's pictures |
 | `make power-breakdown` | sign-off's power run (`POWER_RUN`) split by kind of cell, clock tree level, unit and register group, as an RST table (`POWER_TABLE`); `power-breakdown-fault` |
 | `make supply-feed`, `make current-density` | one power and IR run for each offset of the chip's TopMetal2 straps, and the committed feed written at the worst; the grid's current against the technology LEF's DC limits on sign-off's IR run, with `current-density-fault` |
 | `make signoff-eco`, `make views-eco` | release 1.1's sign-off and views; only at 3fe6421 |
@@ -171,13 +191,12 @@ The block hands integration release 1.2's views from `make views` in the clean c
 
 ## Open items
 
-Main (after release 1.2): the RTL repairs have no finished layout and no sign-off run, so none of the layout targets is measured on them (runs/29_rtl_repairs.rst). Found by the bench and by reasoning, and left as they are:
+Main (after release 1.2): the DRC, verdict and records of `make signoff` on layout run 29_c, the current-density check after it, the release run, and the hand-off views of that layout (runs/29_rtl_repairs.rst). Found by the bench and by reasoning, and left as they are:
 
 - Only the RTL's first five faults were driven at the ports; an AFE reset that moves the symbol numbers is not driven, only an afe_clk loss and a stop (doc/testbench.rst).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
 - The first burst after each start, and after each gap whose constellation was sent before the gap began, passes flagged, since its constellation is dropped.
 - After a stop, the burst of the receive symbol that the stop cut can reach the synthesizer after the start. When the first symbol after the start carries the same number, that burst takes the new constellation's slot and frees it unadapted, so one more burst passes flagged (`test=held_opening`, doc/testbench.rst).
-- The STATUS crossing entry was checked by sign-off's crossings on layout run 29_a's tree database only (10 of 10), not on a routed layout of main's RTL.
 
 Release 1.2: nothing is open in sign-off (`signoff/pending` has no row; `make signoff` and the release run ended SIGNOFF PASS). Its layout was built by `make eco` on copies of earlier runs' build folders and has not been rebuilt from an empty build folder.
 
