@@ -94,7 +94,7 @@ The own checks beside it passed 22 of 22: core_clk 2.482 to 2.953 ns with a 2.68
 Function and CI
 ---------------
 
-- Function run (``make function``) in a clean clone of fc37035, inside CI: bench 18 of 18, coverage 99.67% of lines and 99.27% of branches, mutants 27 of 30 and 17 of 20 in control logic. The control survivors in the new logic are ``u_synthesizer.stale_active`` stuck at 0 and the condition of ``last_full`` inverted; doc/testbench.rst gives what each needs, and neither test exists yet.
+- Function run (``make function``) in a clean clone of fc37035, inside CI: bench 18 of 18, coverage 99.67% of lines and 99.27% of branches, mutants 27 of 30 and 17 of 20 in control logic. The control survivors in the new logic are ``u_synthesizer.stale_active`` stuck at 0 and the condition of ``last_full`` inverted; ``test=held_opening`` and ``test=repeat_whole`` were added for them afterwards (2eec555).
 - That CI run ended 8 of 9: the own checks' assertion fault case still named the synthesizer's assertion at line 828, where the repairs had moved it to 921 (``assertion-fault: tests/run_stop_restart.sh failed without naming the assertion after the release``). e4134a3 moves the patch and the expected line.
 - ``make bench-lanes8`` on e4134a3: 12 of 12.
 - CI (``.ci/run``) on a clean clone of e4134a3 with an empty HOME, beside layout run 29_b: 9 of 9 in 2,184 s (36.4 minutes). Its function run: bench 18 of 18 (504 s), coverage 3 of 3 (714 s), mutants 2 of 2 (1,222 s).

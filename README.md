@@ -14,7 +14,7 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst (Main after release 1.2, below), which are not laid out or signed off yet, so every layout figure in this README is release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 29_c, is not signed off yet, and its figures are in that section; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
