@@ -81,7 +81,7 @@ Transmitter
 
 The transmitter delivers X(n) of each symbol on ``tx_tone_*`` before the symbol's first sample reaches ``afe_tx_*``. Tones come in increasing index order with ``tx_tone_last`` on the final one, and ``tx_tone_symbol`` equals the number that ``afe_tx_symbol`` carries for the symbol. The block uses X(k) only for tones TONE_LO to TONE_HI.
 
-tx_const holds two symbols. ``tx_tone_ready`` can be low while both slots are busy, and the transmitter then holds its tone until it is taken. X(n) must start at or below TONE_LO and run without a missing index to its last tone. If X(n) is not complete when tone 0 of burst n arrives from the FFT, that burst passes unchanged and is flagged. Constellations held from before a gap or a stop are dropped when the stream locks again, except that of the symbol at which it locks, if sent after the gap began.
+tx_const holds two symbols. ``tx_tone_ready`` can be low while both slots are busy, and the transmitter then holds its tone until it is taken. X(n) must start at or below TONE_LO and run without a missing index to its last tone. If X(n) is not complete when tone 0 of burst n arrives from the FFT, that burst passes unchanged and is flagged. Constellations sent before a gap or a stop are dropped, and those sent after it began are kept only for the symbol at which the stream locks and the next one.
 
 FFT and demapper
 ----------------

@@ -195,7 +195,7 @@ Main (after release 1.2): the DRC, verdict and records of `make signoff` on layo
 
 - Only the RTL's first five faults were driven at the ports; an AFE reset that moves the symbol numbers is not driven, only an afe_clk loss and a stop (doc/testbench.rst).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
-- The first burst after each start, and after each gap whose constellation was sent before the gap began, passes flagged, since its constellation is dropped.
+- The bursts whose constellations were sent before a start or a gap, or while the stream was unlocked for a later symbol than m + 1 (m the number of the symbol at which the stream locks), pass flagged, since those constellations are dropped: up to three after each start with a transmitter two symbols ahead.
 - After a stop, the burst of the receive symbol that the stop cut can reach the synthesizer after the start. When the first symbol after the start carries the same number, that burst takes the new constellation's slot and frees it unadapted, so one more burst passes flagged (`test=held_opening`, doc/testbench.rst).
 
 Release 1.2: nothing is open in sign-off (`signoff/pending` has no row; `make signoff` and the release run ended SIGNOFF PASS). Its layout was built by `make eco` on copies of earlier runs' build folders and has not been rebuilt from an empty build folder.
