@@ -16,7 +16,7 @@ The AFE delivers transmit samples x(s) (``afe_tx_*``) and receive samples r(s) (
 
 T(n) is the index of the first sample of transmit symbol n and p = s − T(n) for the transmit position (0 to 1087). The receive symbol boundary lies ``OFFSET`` samples after the transmit boundary, R(n) = T(n) + OFFSET. Receive symbol n is the 1088 samples from R(n), and its receive position is q = s − R(n). The FFT window of receive symbol n is q = 64 to 1087.
 
-A receive symbol takes its number at its boundary, from ``afe_tx_symbol`` of the sample at transmit position OFFSET, and every one of its samples carries that number, including those with p < OFFSET that lie in the next transmit symbol. A skipped or repeated number therefore renames only the receive symbols that start after it: numbers n, n + 2 give receive symbols n and n + 2, and n, n give two receive symbols n. Its burst carries the same number, and by the lateness rule (Gap flag on tones) a burst n is adapted only when the receive symbol after it is numbered n + 1, so the receive symbol just before a skipped or repeated number is not adapted. Samples from a resynchronization inside a receive symbol up to the next boundary carry the number of their transmit symbol for p ≥ OFFSET and that number minus one for p < OFFSET.
+A receive symbol takes its number at its boundary, from ``afe_tx_symbol`` of the sample at transmit position OFFSET, and every one of its samples carries that number, including those with p < OFFSET that lie in the next transmit symbol. A skipped or repeated number therefore renames only the receive symbols that start after it: numbers n, n + 2 give receive symbols n and n + 2, and n, n give two receive symbols n. Its burst carries the same number, and by the lateness rule (Gap flag on tones) a burst n is adapted only when the receive symbol after it is numbered n + 1, so the receive symbol just before a skipped or repeated number is not adapted. Samples from a resynchronization inside a receive symbol up to the next boundary carry the number of their transmit symbol for p ≥ OFFSET and that number minus one for p < OFFSET. They are flagged and write no d' (Tail gradient and update).
 
 Framing is checked on the core side. A transmit sample with ``afe_tx_first`` set at a position other than 0, or a sample at position 0 without it, is a framing error and starts a gap.
 
@@ -120,7 +120,8 @@ Gap flag on tones
 ``dmt_tone_gap`` is set on a tone that the reference model does not check. The tone is still computed by the rules above where X(n) is present, and passed unchanged where it is not. The values of echo-band tones after an index break are free, and so are those of every tone of a burst that does not start at tone 0, because the memories are addressed by a tone's position in the burst, not by its index. For burst n, every tone is flagged when
 
 - receive symbol n was not completed without a gap (see Gaps),
-- or X(n) is not present at tone 0.
+- or X(n) is not present at tone 0,
+- or an update holds grad_snap half n mod 2 at tone 0 (Tail gradient and update).
 
 An echo-band tone is flagged when it is late, that is when at its acceptance the tail FIR is no longer in receive symbol n + 1 below receive position 192. Each tone is judged on the edge that accepts it on the port, against the last sample that the tail FIR has started into its lanes, and the verdict travels with the tone, so a tone held behind a stall keeps it. That sample leaves on ``dmt_sample`` some tens of cycles later, so every tone accepted after sample 192 of receive symbol n + 1 has left is late. Once one echo-band tone is late every later one of the burst is flagged too, so an adapted burst always ends its echo band before position 192. Every tone accepted after a stop, a restart or a core reset inside the burst, and every tone of a burst whose tone 0 was not accepted since then, is flagged. So is a tone whose index breaks the sequence 0, 1, 2 and so on.
 
@@ -155,7 +156,9 @@ S(a) comes from the quarter-wave sine table T[0..255] in sine_tab. With quadrant
 Tail gradient and update
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tail FIR stores d' of receive positions w0 to 1087, w0 = 960 − L, in grad_snap. The gradient reads positions from 961 − L on, and the one extra sample keeps the count even. For each tap j = 0 to L − 1
+The tail FIR stores d' of receive positions w0 to 1087, w0 = 960 − L, in grad_snap. The gradient reads positions from 961 − L on, and the one extra sample keeps the count even. Flagged samples write no d'.
+
+The update of burst n holds grad_snap half n mod 2 from the end of the burst's echo band until the engine has written back its last group of tail taps (with TAIL_ADAPT clear, until its circular update ends). A receive symbol of that parity writes no d' from the sample at which it meets the half held, at its boundary or later, and is then not complete (Gaps). A burst of that parity whose tone 0 meets the half held is flagged as if its receive symbol were incomplete. A burst writes its E words only when its receive symbol is complete and its tone 0 met the half free. So nothing written after the update starts reaches the half that it reads, whatever numbers the AFE gives after a gap. Without a gap, neither case arises: by the timing rule the update ends before receive symbol n + 2 begins. For each tap j = 0 to L − 1
 
 - g(j) = Σ e(n) · d'(q = 960 + n − j) over n = 0 to 127,
 - t(j) ← sat32(t(j) + rshr(g(j), TAIL_SHIFT)).
@@ -317,7 +320,7 @@ A gap ends with a flush of both FIFOs through a four-phase handshake, once both 
 
 Samples already inside the tail FIR when a gap begins still leave, with their own numbers and flags, ahead of the resynchronized stream. Samples are output again from the resynchronizing sample on. Those from there to the next receive boundary belong to a receive symbol whose start was lost, and carry ``dmt_sample_gap``. From that boundary on the output is exact again, because the ring has captured the needed transmit body by then.
 
-A receive symbol is complete when it was processed from its position 0 to 1087 without a gap. The block keeps one bit per symbol number. Bursts of incomplete symbols are flagged, as described under the synthesizer, and so adaptation is suspended for every symbol that a gap touches.
+A receive symbol is complete when it was processed from its position 0 to 1087 without a gap and without meeting its grad_snap half held by an update (Tail gradient and update). The block keeps one bit per symbol number. Bursts of incomplete symbols are flagged, as described under the synthesizer, and so adaptation is suspended for every symbol that a gap touches.
 
 Gap causes
 ~~~~~~~~~~

@@ -3,8 +3,11 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC = constraints/shiso_ec_func.sdc constraints/shiso_ec_shift.sdc
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
+# The stages' thread count. Each stage repeats exactly at a fixed count; a layout run names the count
+# that it used (make route FLOW_THREADS=14).
+FLOW_THREADS ?= 8
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk

@@ -160,6 +160,7 @@ module shiso_ec #(
     logic [8:0]  error_address;
     logic [31:0] error_data;
     logic        error_grant;
+    logic [1:0]  snap_held;
     logic        tap_free;
     logic        tap_valid;
     logic        tap_write;
@@ -338,6 +339,7 @@ module shiso_ec #(
         .swap_symbol       (swap_symbol),
         .swap_done         (swap_done),
         .dwin_valid        (dwin_valid),
+        .snap_held         (snap_held),
         .dwin_address      (dwin_address),
         .dwin_data         (dwin_data),
         .rx_symbol         (rx_symbol),
@@ -391,6 +393,7 @@ module shiso_ec #(
         .error_address   (error_address),
         .error_data      (error_data),
         .error_grant     (error_grant),
+        .snap_held       (snap_held),
         .tap_free        (tap_free),
         .tap_valid       (tap_valid),
         .tap_write       (tap_write),
@@ -447,6 +450,7 @@ module shiso_ec #(
         .error_address  (error_address),
         .error_data     (error_data),
         .error_grant    (error_grant),
+        .snap_held      (snap_held),
         .tap_free       (tap_free),
         .tap_valid      (tap_valid),
         .tap_write      (tap_write),

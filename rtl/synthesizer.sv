@@ -54,6 +54,7 @@ module synthesizer (
     output logic [8:0]  error_address,
     output logic [31:0] error_data,
     input  logic        error_grant,
+    input  logic [1:0]  snap_held,      // grad_snap halves held by the update engine
     output logic        tap_free,
     input  logic        tap_valid,
     input  logic        tap_write,
@@ -466,6 +467,10 @@ module synthesizer (
     logic       present_now;
     logic       slot_now;
     logic       complete_now;
+    logic       snap_block;
+    logic       adapt_hold;
+    logic       adapt_half;
+    logic       s1_store;
     logic       late_now;
     logic       s1_gap;
     logic       s1_compute;
@@ -497,11 +502,15 @@ module synthesizer (
                    : (slot_full == 2'b11) ? ~last_full : slot_full[1];
     assign present_now = s1_first ? ((s1_match != 2'd0) & slot_full[s1_pick]) : burst_present;
     assign slot_now = s1_first ? s1_pick : burst_slot_q;
-    assign complete_now = s1_first ? complete_mask[s1_symbol] : burst_complete;
+    // A burst whose tone 0 meets its grad_snap half held by an update, or by an adapted burst on its
+    // way to the engine, counts as incomplete: it is flagged, not adapted, and writes no E.
+    assign snap_block = snap_held[s1_symbol[0]] | (adapt_hold & (adapt_half == s1_symbol[0]));
+    assign complete_now = s1_first ? complete_mask[s1_symbol] & ~snap_block : burst_complete;
     assign late_now = s1_late | (~s1_first & burst_late);
 
     assign s1_gap = ~s1_seq_ok | ~complete_now | ~present_now | (s1_in_band & (late_now | ~s1_read));
     assign s1_compute = s1_in_band & s1_read & present_now;
+    assign s1_store = s1_compute & complete_now;
     assign s1_adapt = s1_at_hi & ~burst_echo_flagged & ~s1_gap;
 
     // A burst gives up its slot when it ends without adaptation, breaks, is cut by the next
@@ -550,6 +559,22 @@ module synthesizer (
             if (core_start) begin
                 burst_live <= 1'b0;
                 burst_owns_slot <= 1'b0;
+            end
+        end
+    end
+
+    // An adapted burst holds its half from its last echo-band tone until the engine's snap_held
+    // takes over, the cycle after the burst reaches the engine.
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            adapt_hold <= 1'b0;
+            adapt_half <= 1'b0;
+        end else begin
+            if (s1_valid & s1_adapt) begin
+                adapt_hold <= 1'b1;
+                adapt_half <= s1_symbol[0];
+            end else if (burst_valid) begin
+                adapt_hold <= 1'b0;
             end
         end
     end
@@ -648,11 +673,13 @@ module synthesizer (
     logic [45:0] s2_tone;
     logic        s2_gap;
     logic        s2_compute;
+    logic        s2_store;
     logic        s2_slot;
     logic        s2_adapt;
     logic [45:0] s3_tone;
     logic        s3_gap;
     logic        s3_compute;
+    logic        s3_store;
     logic        s3_adapt;
     logic [7:0]  s3_slot_copy;     // one per partial product
 
@@ -660,11 +687,13 @@ module synthesizer (
         s2_tone <= s1_tone;
         s2_gap <= s1_gap;
         s2_compute <= s1_compute;
+        s2_store <= s1_store;
         s2_slot <= slot_now;
         s2_adapt <= s1_adapt;
         s3_tone <= s2_tone;
         s3_gap <= s2_gap;
         s3_compute <= s2_compute;
+        s3_store <= s2_store;
         s3_adapt <= s2_adapt;
     end
 
@@ -705,6 +734,7 @@ module synthesizer (
     logic [45:0]        s4_tone;
     logic               s4_gap;
     logic               s4_compute;
+    logic               s4_store;
     logic               s4_adapt;
     logic               s4_slot;
 
@@ -733,6 +763,7 @@ module synthesizer (
         s4_tone <= s3_tone;
         s4_gap <= s3_gap;
         s4_compute <= s3_compute;
+        s4_store <= s3_store;
         s4_adapt <= s3_adapt;
         s4_slot <= s3_slot_copy[0];
     end
@@ -744,6 +775,7 @@ module synthesizer (
     logic [45:0]        s5_tone;
     logic               s5_gap;
     logic               s5_compute;
+    logic               s5_store;
     logic               s5_adapt;
     logic               s5_slot;
 
@@ -753,6 +785,7 @@ module synthesizer (
         s5_tone <= s4_tone;
         s5_gap <= s4_gap;
         s5_compute <= s4_compute;
+        s5_store <= s4_store;
         s5_adapt <= s4_adapt;
         s5_slot <= s4_slot;
     end
@@ -767,7 +800,7 @@ module synthesizer (
     logic [3:0]         s6_symbol;
     logic               s6_last;
     logic               s6_gap;
-    logic               s6_compute;
+    logic               s6_store;
     logic               s6_adapt;
     logic               s6_slot;
 
@@ -782,7 +815,7 @@ module synthesizer (
         s6_symbol <= s5_tone[44:41];
         s6_last <= s5_tone[45];
         s6_gap <= s5_gap;
-        s6_compute <= s5_compute;
+        s6_store <= s5_store;
         s6_adapt <= s5_adapt;
         s6_slot <= s5_slot;
     end
@@ -884,7 +917,7 @@ module synthesizer (
     logic        error_land;
 
     assign error_new = {s6_symbol[0], 2'd0, s6_index[5:0], s6_data};
-    assign error_push = s6_valid & s6_compute;
+    assign error_push = s6_valid & s6_store;
     assign error_land = (error_count - {1'b0, error_grant}) != 2'd0;
 
     always_ff @(posedge core_gclock) begin

@@ -42,6 +42,7 @@ module tail_fir #(
     output logic        dwin_valid,
     output logic [8:0]  dwin_address,
     output logic [31:0] dwin_data,
+    input  logic [1:0]  snap_held,         // grad_snap halves held by the update engine
 
     // RECEIVE STATUS
     output logic [3:0]  rx_symbol,
@@ -70,6 +71,7 @@ module tail_fir #(
     logic               locked;
     logic               gap_flagged;           // resynchronized inside a receive symbol
     logic               symbol_whole;          // current receive symbol seen from position 0
+    logic               symbol_blocked;        // current receive symbol met its grad_snap half held
     logic [3:0]         last_symbol;
     logic               last_end;
     logic               gap_seen;
@@ -85,6 +87,7 @@ module tail_fir #(
     logic [3:0]         symbol_now;
     logic               boundary_now;
     logic               flagged_now;
+    logic               blocked_now;
     logic               deliver;
 
     // SEQUENCER
@@ -189,6 +192,9 @@ module tail_fir #(
     assign symbol_now = (boundary_now | pair_resync) ? (late ? pair_symbol : pair_symbol - 4'd1) : last_symbol;
     assign boundary_now = receive_now == 11'd0;
     assign flagged_now = ~boundary_now & (pair_resync | gap_flagged);
+    // A receive symbol that meets its grad_snap half held by an update, at its start or later,
+    // writes no more d' and is not complete, so its burst is not adapted.
+    assign blocked_now = ((boundary_now | pair_resync) ? 1'b0 : symbol_blocked) | snap_held[symbol_now[0]];
     assign gap_start = gap_active & ~gap_seen;
     assign deliver = dmt_sample_valid & dmt_sample_ready;
 
@@ -202,6 +208,7 @@ module tail_fir #(
             locked <= 1'b0;
             gap_flagged <= 1'b0;
             symbol_whole <= 1'b0;
+            symbol_blocked <= 1'b0;
             last_symbol <= 4'd0;
             last_end <= 1'b0;
             gap_seen <= 1'b1;
@@ -223,11 +230,12 @@ module tail_fir #(
                 end
                 gap_flagged <= flagged_now;
                 symbol_whole <= boundary_now | (symbol_whole & ~pair_resync);
+                symbol_blocked <= blocked_now;
                 last_symbol <= symbol_now;
                 last_end <= receive_now == 11'(SYMBOL_LENGTH - 1);
                 if (boundary_now | pair_resync) begin
                     complete_mask[symbol_now] <= 1'b0;
-                end else if (receive_now == 11'(SYMBOL_LENGTH - 1) && symbol_whole) begin
+                end else if (receive_now == 11'(SYMBOL_LENGTH - 1) && symbol_whole && !blocked_now) begin
                     complete_mask[symbol_now] <= 1'b1;
                     complete_symbol <= symbol_now;
                 end
@@ -304,7 +312,9 @@ module tail_fir #(
             sample_swap <= boundary_now & swap_pending & ~(4'(symbol_now - swap_symbol) >= 4'd8);
             sample_read <= ~late & ~flagged_now;
             sample_write <= (position_now >= 11'd64) & (position_now < write_end);
-            sample_window <= receive_now >= 11'(WINDOW_START);
+            // Flagged samples, which lie before the first boundary after a resynchronization, and
+            // those of a blocked symbol write no d'.
+            sample_window <= (receive_now >= 11'(WINDOW_START)) & ~flagged_now & ~blocked_now;
         end
     end
 

@@ -54,6 +54,7 @@ module update_engine #(
     input  logic [8:0]  error_address,
     input  logic [31:0] error_data,
     output logic        error_grant,
+    output logic [1:0]  snap_held,      // grad_snap halves that an adapted burst's update will read or reads
     input  logic        tap_free,
     output logic        tap_valid,
     output logic        tap_write,
@@ -763,6 +764,30 @@ module update_engine #(
             end
         end
     end
+
+    // HELD HALVES
+    // A grad_snap half is held from the adapted burst's hand-over to the end of the last tail group,
+    // the last step that reads it. A receive symbol or burst of that parity that begins meanwhile
+    // writes nothing to grad_snap and is not adapted (tail FIR and synthesizer).
+    logic [1:0] snap_held_q;
+    logic       reading;
+
+    assign reading = (phase == CIRC) | (phase == IDFT) | (phase == GRADIENT)
+                   | (phase == TAIL_READ) | (phase == TAIL_WRITE);
+
+    always_ff @(posedge core_gclock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            snap_held_q <= 2'b00;
+        end else begin
+            for (int h = 0; h < 2; h++) begin
+                snap_held_q[h] <= (burst_valid & (burst_symbol[0] == h[0]))
+                                | (start_pending & (start_symbol[0] == h[0]))
+                                | (reading & (run_symbol[0] == h[0]));
+            end
+        end
+    end
+
+    assign snap_held = snap_held_q;
 
     assign run_finish = ((phase == CIRC) & circ_issue_done & (circ_in_flight == 2'd0) & ~cfg_tail_adapt)
                       | ((phase == BROADCAST) & (broadcast_tap == 8'(TAPS)) & pipe_empty);

@@ -640,6 +640,8 @@ module shiso_ec_tb;
   int samples_checked;
   int samples_flagged;
   int samples_out;
+  int flag_start_symbol;            // number and time of the first flagged sample after exact ones
+  real flag_start_time;
   int sample_latency_max;
   int sample_latency_count;
   real sample_ready_low_time;
@@ -670,6 +672,8 @@ module shiso_ec_tb;
     samples_checked = 0;
     samples_flagged = 0;
     samples_out = 0;
+    flag_start_symbol = -1;
+    flag_start_time = -1.0;
     sample_latency_max = 0;
     sample_latency_count = 0;
     sample_ready_low_time = 0.0;
@@ -769,6 +773,10 @@ module shiso_ec_tb;
     samples_out++;
     if (gap)
       samples_flagged++;
+    if (gap && !out_last_flagged) begin
+      flag_start_symbol = symbol;
+      flag_start_time = $realtime;
+    end
     if ($realtime >= trace_from && $realtime < trace_to)
       $display("trace %0.3f us: sample symbol %0d first %0d gap %0d data %0d, last index %0d afe index %0d",
                $realtime / 1000.0, symbol, first, gap, $signed(data[15:0]), out_last, afe_next);
@@ -1521,7 +1529,9 @@ module shiso_ec_tb;
     bench_gaps++;
   endtask
 
-  task automatic afe_reset_pulse(input real length_ns);
+  // With number_move 0 or more, the AFE starts a new transmit symbol on its first sample after the
+  // release, numbered number_move + 1 after the one that the reset cut.
+  task automatic afe_reset_pulse(input real length_ns, input int number_move = -1);
     @(negedge afe_clk);
     #1;
     disturb();
@@ -1531,6 +1541,8 @@ module shiso_ec_tb;
     #(length_ns);
     // A sample pair waits in the first cycle after the reset
     afe_force_slot = 1;
+    if (number_move >= 0)
+      afe_number_move = number_move;
     new_afe_phase();
     if (afe_clock_run)
       @(negedge afe_clk);
@@ -3139,6 +3151,86 @@ module shiso_ec_tb;
     check_traffic(1000, 1000);
   endtask
 
+  // The AFE is reset just after an adapted burst n has handed its update to the engine, and on the
+  // release starts a new transmit symbol at once, numbered n + 1 again. The receive symbol that
+  // the resynchronization cuts carries n, and its flagged samples, at receive positions 886 to
+  // 1087, lie in the gradient window while the update of burst n reads its half of grad_snap.
+  task automatic test_update_reset();
+    real lengths[3];
+    int adapted_seen;
+    int updated;
+    int largest;
+    real adapt_time;
+    lengths = '{150.0, 350.0, 550.0};
+    start_system(200.0, 202, 6, 63, 0, 7, 2, 1, 1);
+    wait_symbols(4.6);
+    foreach (lengths[i]) begin
+      adapted_seen = adapt_events;
+      wait (adapt_events > adapted_seen);
+      updated = clean_bursts[$].symbol;
+      adapt_time = last_adapt_time;
+      afe_reset_pulse(lengths[i], 15);
+      wait (flag_start_time > adapt_time);
+      note($sformatf("AFE reset of %0.0f ns %0.3f us after burst %0d (number %0d) was adapted; the cut receive symbol carries %0d from %0.3f us on",
+                     lengths[i], (flag_start_time - adapt_time) / 1000.0, clean_bursts[$].absolute, updated,
+                     flag_start_symbol, flag_start_time / 1000.0));
+      if (flag_start_symbol != updated)
+        fail($sformatf("cut receive symbol numbered %0d, not %0d as the burst being updated, so the case was not reached",
+                       flag_start_symbol, updated));
+      if (flag_start_time - adapt_time > 20000.0)
+        fail($sformatf("cut receive symbol began %0.3f us after the adaptation, so the case was not reached",
+                       (flag_start_time - adapt_time) / 1000.0));
+      wait_symbols(3.3);
+    end
+    read_update_cycles(largest);
+    // The shortest update's IDFT alone takes 14,848 cycles, past the cut symbol's last sample
+    if (real'(largest) * core_period < 20000.0 + 202.0 * SAMPLE_NS)
+      fail($sformatf("update of %0d cycles ends before the cut receive symbol, so the case was not reached", largest));
+    check_counts(bench_gaps);
+    check_taps_stopped();
+    check_traffic(2000, 2000);
+  endtask
+
+  // The same with OFFSET 0 and the new transmit symbol numbered n, so that the first whole receive
+  // symbol after the resynchronization has the number of the burst being updated. It begins while
+  // the update holds its half of grad_snap, so it writes none of it and its burst is not adapted.
+  // The next one is.
+  task automatic test_update_reset_whole();
+    real lengths[2];
+    int adapted_seen;
+    int updated;
+    int renumbered;
+    lengths = '{150.0, 550.0};
+    start_system(200.0, 0, 6, 63, 0, 7, 2, 1, 1);
+    wait_symbols(4.6);
+    foreach (lengths[i]) begin
+      adapted_seen = adapt_events;
+      wait (adapt_events > adapted_seen);
+      updated = clean_bursts[$].symbol;
+      afe_reset_pulse(lengths[i], 14);
+      renumbered = afe_current_absolute;
+      // The constellation of the renumbered symbol, which the AFE model did not queue ahead
+      tx_queue.push_back(afe_current.copy());
+      note($sformatf("AFE reset of %0.0f ns after burst %0d (number %0d) was adapted; transmit symbol %0d starts with number %0d",
+                     lengths[i], clean_bursts[$].absolute, updated, renumbered, absolute_number[renumbered % 64]));
+      if (absolute_number[renumbered % 64] != updated)
+        fail($sformatf("transmit symbol %0d numbered %0d, not %0d, so the case was not reached",
+                       renumbered, absolute_number[renumbered % 64], updated));
+      wait_burst_done(renumbered + 1, "after an AFE reset inside an update");
+      if (!(x_whole(renumbered) && x_number[renumbered % 64] == updated))
+        fail($sformatf("constellation of transmit symbol %0d not sent whole, so the case was not reached", renumbered));
+      if (was_adapted(renumbered))
+        fail($sformatf("burst %0d adapted, although its receive symbol began while the update of number %0d held its grad_snap half",
+                       renumbered, updated));
+      if (!was_adapted(renumbered + 1))
+        fail($sformatf("burst %0d, the second after an AFE reset inside an update, not adapted", renumbered + 1));
+      wait_symbols(1.5);
+    end
+    check_counts(bench_gaps);
+    check_taps_stopped();
+    check_traffic(2000, 2000);
+  endtask
+
   // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
@@ -3181,6 +3273,8 @@ module shiso_ec_tb;
         "long_stop": test_long_stop();
         "held_opening": test_held_opening();
         "repeat_whole": test_repeat_whole();
+        "update_reset": test_update_reset();
+        "update_reset_whole": test_update_reset_whole();
         default: fail($sformatf("unknown test %s", test_list[i]));
       endcase
     end
