@@ -75,11 +75,11 @@
       "+test=core_reset,tx_reset",
       "+test=afe_reset,long_stop",
       "+test=apb_reset,tx_renumber",
-      "+test=min_resets",
+      "+test=min_resets,update_reset",
       "+test=overflow,held_opening",
       "+test=apb,late_stall",
       "+test=limits,repeat_whole",
-      "+test=collisions",
+      "+test=collisions,update_reset_whole",
       "+test=scan_mode",
       "+test=gap_cause,renumber,repeat_constellation"
     ],

@@ -158,7 +158,7 @@ Tail gradient and update
 
 The tail FIR stores d' of receive positions w0 to 1087, w0 = 960 − L, in grad_snap. The gradient reads positions from 961 − L on, and the one extra sample keeps the count even. Flagged samples write no d'.
 
-The update of burst n holds grad_snap half n mod 2 from the end of the burst's echo band until the engine has written back its last group of tail taps (with TAIL_ADAPT clear, until its circular update ends). A receive symbol of that parity writes no d' from the sample at which it meets the half held, at its boundary or later, and is then not complete (Gaps). A burst of that parity whose tone 0 meets the half held is flagged as if its receive symbol were incomplete. A burst writes its E words only when its receive symbol is complete and its tone 0 met the half free. So nothing written after the update starts reaches the half that it reads, whatever numbers the AFE gives after a gap. Without a gap, neither case arises: by the timing rule the update ends before receive symbol n + 2 begins. For each tap j = 0 to L − 1
+The update of burst n holds grad_snap half n mod 2 from the end of the burst's echo band until the engine has written back its last group of tail taps (with TAIL_ADAPT clear, until its circular update ends). A receive symbol of that parity writes no d' from the first sample of its window (q ≥ w0) that meets the half held, and is then not complete (Gaps). A burst of that parity whose tone 0 meets the half held is flagged as if its receive symbol were incomplete. A burst writes its E words only when its receive symbol is complete and its tone 0 met the half free. So nothing written after the update starts reaches the half that it reads, whatever numbers the AFE gives after a gap. Without a gap, neither case arises: by the timing rule the update ends before receive symbol n + 2 begins. For each tap j = 0 to L − 1
 
 - g(j) = Σ e(n) · d'(q = 960 + n − j) over n = 0 to 127,
 - t(j) ← sat32(t(j) + rshr(g(j), TAIL_SHIFT)).

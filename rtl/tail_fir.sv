@@ -192,9 +192,10 @@ module tail_fir #(
     assign symbol_now = (boundary_now | pair_resync) ? (late ? pair_symbol : pair_symbol - 4'd1) : last_symbol;
     assign boundary_now = receive_now == 11'd0;
     assign flagged_now = ~boundary_now & (pair_resync | gap_flagged);
-    // A receive symbol that meets its grad_snap half held by an update, at its start or later,
-    // writes no more d' and is not complete, so its burst is not adapted.
-    assign blocked_now = ((boundary_now | pair_resync) ? 1'b0 : symbol_blocked) | snap_held[symbol_now[0]];
+    // A receive symbol whose window meets its grad_snap half held by an update writes no more d'
+    // and is not complete, so its burst is not adapted.
+    assign blocked_now = ((boundary_now | pair_resync) ? 1'b0 : symbol_blocked)
+                       | (snap_held[symbol_now[0]] & (receive_now >= 11'(WINDOW_START)));
     assign gap_start = gap_active & ~gap_seen;
     assign deliver = dmt_sample_valid & dmt_sample_ready;
 

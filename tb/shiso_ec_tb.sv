@@ -1529,8 +1529,8 @@ module shiso_ec_tb;
     bench_gaps++;
   endtask
 
-  // With number_move 0 or more, the AFE starts a new transmit symbol on its first sample after the
-  // release, numbered number_move + 1 after the one that the reset cut.
+  // With number_move 0 or more, the AFE starts a new transmit symbol on its next sample after the
+  // one that waits at the release, numbered number_move + 1 after the one that the reset cut.
   task automatic afe_reset_pulse(input real length_ns, input int number_move = -1);
     @(negedge afe_clk);
     #1;
@@ -1541,8 +1541,6 @@ module shiso_ec_tb;
     #(length_ns);
     // A sample pair waits in the first cycle after the reset
     afe_force_slot = 1;
-    if (number_move >= 0)
-      afe_number_move = number_move;
     new_afe_phase();
     if (afe_clock_run)
       @(negedge afe_clk);
@@ -1550,6 +1548,10 @@ module shiso_ec_tb;
     afe_rst_n = 1;
     disturb();
     bench_gaps++;
+    if (number_move >= 0) begin
+      @(negedge afe_clk);
+      afe_number_move = number_move;
+    end
   endtask
 
   // The reset takes the register file back to its reset values and stops the core
@@ -3191,41 +3193,55 @@ module shiso_ec_tb;
     check_traffic(2000, 2000);
   endtask
 
-  // The same with OFFSET 0 and the new transmit symbol numbered n, so that the first whole receive
-  // symbol after the resynchronization has the number of the burst being updated. It begins while
-  // the update holds its half of grad_snap, so it writes none of it and its burst is not adapted.
-  // The next one is.
+  // The same at the smallest OFFSET, L - 65, with the new transmit symbol numbered n, so that the
+  // first whole receive symbol after the resynchronization has the number of the burst being
+  // updated and begins while the update holds its half of grad_snap. Its window begins only after
+  // the update's last tail group, so it is written and that burst is adapted, and so is the next.
   task automatic test_update_reset_whole();
     real lengths[2];
     int adapted_seen;
     int updated;
     int renumbered;
+    int largest;
+    real adapt_time;
+    real whole_time;
     lengths = '{150.0, 550.0};
-    start_system(200.0, 0, 6, 63, 0, 7, 2, 1, 1);
+    start_system(200.0, LANES * 24 - 65, 6, 63, 0, 7, 2, 1, 1);
     wait_symbols(4.6);
     foreach (lengths[i]) begin
       adapted_seen = adapt_events;
       wait (adapt_events > adapted_seen);
       updated = clean_bursts[$].symbol;
+      adapt_time = last_adapt_time;
       afe_reset_pulse(lengths[i], 14);
+      wait (afe_current_absolute > clean_bursts[$].absolute + 1);
       renumbered = afe_current_absolute;
       // The constellation of the renumbered symbol, which the AFE model did not queue ahead
       tx_queue.push_back(afe_current.copy());
-      note($sformatf("AFE reset of %0.0f ns after burst %0d (number %0d) was adapted; transmit symbol %0d starts with number %0d",
-                     lengths[i], clean_bursts[$].absolute, updated, renumbered, absolute_number[renumbered % 64]));
+      // Its receive symbol begins OFFSET samples later
+      whole_time = $realtime + real'(LANES * 24 - 65) * SAMPLE_NS;
+      note($sformatf("AFE reset of %0.0f ns after burst %0d (number %0d) was adapted; transmit symbol %0d starts with number %0d, its receive symbol %0.3f us after the adaptation",
+                     lengths[i], clean_bursts[$].absolute, updated, renumbered, absolute_number[renumbered % 64],
+                     (whole_time - adapt_time) / 1000.0));
       if (absolute_number[renumbered % 64] != updated)
         fail($sformatf("transmit symbol %0d numbered %0d, not %0d, so the case was not reached",
                        renumbered, absolute_number[renumbered % 64], updated));
+      if (whole_time - adapt_time > 20000.0)
+        fail($sformatf("receive symbol %0d began %0.3f us after the adaptation, so the case was not reached",
+                       renumbered, (whole_time - adapt_time) / 1000.0));
       wait_burst_done(renumbered + 1, "after an AFE reset inside an update");
       if (!(x_whole(renumbered) && x_number[renumbered % 64] == updated))
         fail($sformatf("constellation of transmit symbol %0d not sent whole, so the case was not reached", renumbered));
-      if (was_adapted(renumbered))
-        fail($sformatf("burst %0d adapted, although its receive symbol began while the update of number %0d held its grad_snap half",
+      if (!was_adapted(renumbered))
+        fail($sformatf("burst %0d (number %0d) not adapted, although its window came after the update that held its grad_snap half",
                        renumbered, updated));
       if (!was_adapted(renumbered + 1))
         fail($sformatf("burst %0d, the second after an AFE reset inside an update, not adapted", renumbered + 1));
       wait_symbols(1.5);
     end
+    read_update_cycles(largest);
+    if (real'(largest) * core_period < 20000.0)
+      fail($sformatf("update of %0d cycles ends before the renumbered receive symbol begins, so the case was not reached", largest));
     check_counts(bench_gaps);
     check_taps_stopped();
     check_traffic(2000, 2000);

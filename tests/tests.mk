@@ -83,7 +83,8 @@ ci:
 # SIGN-OFF BENCH AT EIGHT LANES
 # The new tone, constellation and numbering tests at LANES = 8, run by sign-off's bench check on
 # a design description made from design.json with BENCH_LANES defined and one run per test.
-LANES8_TESTS = late_stall tx_reset tx_renumber renumber repeat_constellation long_stop
+LANES8_TESTS = late_stall tx_reset tx_renumber renumber repeat_constellation long_stop held_opening repeat_whole \
+  update_reset update_reset_whole
 LANES8_DIR = build/lanes8
 
 .PHONY: bench-lanes8
