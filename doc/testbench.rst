@@ -168,6 +168,12 @@ These tests drive the rules of Gap flag on tones, Transmit constellations and Sy
    * - ``repeat_whole`` (``test=limits,repeat_whole``)
      - TONE_LO = TONE_HI = 63, both adaptations. A repeated number whose second constellation is sent as tone 63 alone, so that it completes on the tone that opened it, with both constellations whole before the first burst of the number.
      - The two constellations differ at tone 63, the second burst is adapted, and every tone and tap matches the model. It guards against a burst taking the newer of two complete slots of its number.
+   * - ``update_reset`` (``test=min_resets,update_reset``)
+     - OFFSET 202, both adaptations. Three times, as soon as a burst n is adapted (its last echo-band tone out unflagged), afe_rst_n is asserted for 150, 350 or 550 ns. The AFE then starts a new transmit symbol on its next sample, numbered n + 1 again, so that the receive symbol cut by the resynchronization carries n and its 202 flagged samples (q = 886 to 1087) fall in the gradient window while the update of burst n runs.
+     - The cut symbol carries n and begins within 20 µs of the adaptation, the update is longer than that symbol, and every unflagged tone and sample after the swap, and the taps read back with adaptation off, match the model. It guards against d' of flagged samples, or of any symbol of the same parity, written into the grad_snap half that an update reads.
+   * - ``update_reset_whole`` (``test=collisions,update_reset_whole``)
+     - The smallest OFFSET, L − 65, both adaptations. Twice, as soon as a burst n is adapted, an AFE reset of 150 or 550 ns, after which the AFE starts a new transmit symbol numbered n, with its constellation sent. The first whole receive symbol after the resynchronization is then numbered n and begins while the update of burst n holds its half; its window (q ≥ w0, 895 samples after the resynchronization) comes after the update's last tail group.
+     - The renumbered symbol's burst and the next one are adapted, and the taps match the model. It guards the mend against blocking a symbol whose window does not meet the held half. It passes on the RTL before the mend as well.
 
 The tests above were first run on the release 1.2 RTL, where each of them fails:
 

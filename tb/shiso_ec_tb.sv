@@ -3201,6 +3201,7 @@ module shiso_ec_tb;
     real lengths[2];
     int adapted_seen;
     int updated;
+    int updated_absolute;
     int renumbered;
     int largest;
     real adapt_time;
@@ -3213,20 +3214,22 @@ module shiso_ec_tb;
       wait (adapt_events > adapted_seen);
       updated = clean_bursts[$].symbol;
       adapt_time = last_adapt_time;
+      updated_absolute = clean_bursts[$].absolute;
       afe_reset_pulse(lengths[i], 14);
-      wait (afe_current_absolute > clean_bursts[$].absolute + 1);
+      wait (afe_current_absolute > updated_absolute + 1);
       renumbered = afe_current_absolute;
       // The constellation of the renumbered symbol, which the AFE model did not queue ahead
       tx_queue.push_back(afe_current.copy());
       // Its receive symbol begins OFFSET samples later
       whole_time = $realtime + real'(LANES * 24 - 65) * SAMPLE_NS;
       note($sformatf("AFE reset of %0.0f ns after burst %0d (number %0d) was adapted; transmit symbol %0d starts with number %0d, its receive symbol %0.3f us after the adaptation",
-                     lengths[i], clean_bursts[$].absolute, updated, renumbered, absolute_number[renumbered % 64],
+                     lengths[i], updated_absolute, updated, renumbered, absolute_number[renumbered % 64],
                      (whole_time - adapt_time) / 1000.0));
       if (absolute_number[renumbered % 64] != updated)
         fail($sformatf("transmit symbol %0d numbered %0d, not %0d, so the case was not reached",
                        renumbered, absolute_number[renumbered % 64], updated));
-      if (whole_time - adapt_time > 20000.0)
+      // Every update takes at least its IDFT, 14,848 cycles (124 us)
+      if (whole_time - adapt_time > 100000.0)
         fail($sformatf("receive symbol %0d began %0.3f us after the adaptation, so the case was not reached",
                        renumbered, (whole_time - adapt_time) / 1000.0));
       wait_burst_done(renumbered + 1, "after an AFE reset inside an update");
@@ -3240,7 +3243,7 @@ module shiso_ec_tb;
       wait_symbols(1.5);
     end
     read_update_cycles(largest);
-    if (real'(largest) * core_period < 20000.0)
+    if (real'(largest) * core_period < 100000.0)
       fail($sformatf("update of %0d cycles ends before the renumbered receive symbol begins, so the case was not reached", largest));
     check_counts(bench_gaps);
     check_taps_stopped();

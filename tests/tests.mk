@@ -25,7 +25,7 @@ assertion-fault:
 	@if $(ASSERTION_RUNNER) tests/faults/assertion_after_reset.patch > build/$(ASSERTION_BENCH)_assertion_fault.log 2>&1; then \
 	  tail -n 3 build/$(ASSERTION_BENCH)_assertion_fault.log; \
 	  echo "assertion-fault: $(ASSERTION_RUNNER) passed an assertion that fails after the release"; exit 1; fi
-	@grep -q '^$(ASSERTION_BENCH): after the release: ERROR: .*synthesizer.sv:921' build/$(ASSERTION_BENCH)_assertion_fault.log \
+	@grep -q '^$(ASSERTION_BENCH): after the release: ERROR: .*synthesizer.sv:954' build/$(ASSERTION_BENCH)_assertion_fault.log \
 	  || { tail -n 5 build/$(ASSERTION_BENCH)_assertion_fault.log; \
 	       echo "assertion-fault: $(ASSERTION_RUNNER) failed without naming the assertion after the release"; exit 1; }
 	@echo "assertion-fault: $(ASSERTION_RUNNER) failed on an assertion after the release, as it must"
