@@ -224,7 +224,9 @@ What these tests leave out:
 - The bench takes the last receive symbol completed before an unlock from its own output, which trails the tail FIR. Near a receive boundary it judges nothing. A core reset does not clear that number in the bench, while the block restarts its own from 0.
 - An older constellation of the same number that may still hold a slot is not part of the present or absent judgement. Only the model's comparison catches a burst that takes it.
 - At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
-- An AFE reset that moves the numbers is not driven, only an afe_clk loss.
+- An AFE reset that moves the numbers is driven only just after an adaptation (``update_reset``, ``update_reset_whole``); elsewhere only an afe_clk loss and a stop move them.
+- No test holds an accepted echo-band tone behind a downstream stall until receive symbol n + 2 has begun its window, the case listed as a weakness in the README.
+- ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there.
 
 Where each bench runs
 ---------------------

@@ -8,13 +8,13 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| main | 898fbaa and later | release 1.2 with five RTL faults mended (tone lateness, tx_const slots, renumbered symbols) and the STATUS reset crossings listed as synchroniser crossings, on a new layout (run 29_c) | **not signed off yet**: `make signoff` of 898fbaa on layout run 29_c had passed every check but DRC when this landed (lock, design, size, structure, placement, antenna, crossings, grid, equiv, macros, parasitics, electrical, slack, corners, clocks, constrained, exceptions, sdc, routing, bench, lvs, coverage, power, gatesim, ir, rtl, mutants), with the own checks 22 of 22; DRC with all rules was running; release 1.2 stays the signed-off release | runs/29_rtl_repairs.rst |
+| main | 84c5ac0 and later | release 1.2 with six RTL faults mended (tone lateness, tx_const slots, renumbered symbols, and grad_snap held for the update that reads it) and the STATUS reset crossings listed as synchroniser crossings; new layout run 30 of 84c5ac0's RTL | **not signed off**: layout run 30 was in detailed routing when this landed; the last layout of the repairs, run 29_c (RTL before the hold), passed every check of `make signoff` but DRC before its session ended | runs/30_grad_snap_hold.rst, runs/29_rtl_repairs.rst |
 | 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (buf_8 at the clock tree builder's root and sink clusters, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 29_c, is not signed off yet, and its figures are in that section; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst and runs/30_grad_snap_hold.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 30, is not finished, and nothing of main is signed off; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -22,13 +22,15 @@ The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 cha
 
 ## Main after release 1.2
 
-Main mends five faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it. The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the RTL repairs' tests at LANES = 8 (12 of 12 on e4134a3). `test=held_opening` and `test=repeat_whole` were added for the two mutants of the new slot logic that had survived, and the function run of CI on f3b8b55 caught 27 of 30 mutants and 19 of 20 in control logic, with coverage 3 of 3.
+Main mends six faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it; and an update holds the grad_snap half that it reads, so that no later receive symbol or burst writes it, whatever numbers the AFE gives after a gap (runs/30_grad_snap_hold.rst). The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the RTL repairs' tests at LANES = 8 (12 of 12 on e4134a3). `test=held_opening` and `test=repeat_whole` were added for the two mutants of the new slot logic that had survived, and the function run of CI on f3b8b55 caught 27 of 30 mutants and 19 of 20 in control logic, with coverage 3 of 3.
 
-The layout is run 29_c (runs/29_rtl_repairs.rst): layout run 29_b of c93dab8 (main's RTL, from an empty build folder), whose ECO rounds ran to the end in the same build folder over two sessions, plus the ECO's clock round (898fbaa), which gives a clock pin over the slew limit a buffer of its own. Sign-off on 29_b failed clocks on one such pin (214 ps at the typical corner against 150), so 29_c was built on a copy of 29_b's build folder from the shift mend round on. The ECO rounds of `flow/eco.tcl` are the flow's own and run on every layout, so no script or patch of an earlier layout is left out of the build.
+**Layout.** Run 30 is `make eco FLOW_THREADS=12` of 84c5ac0 (the RTL with the hold) in a worktree whose build folder began empty, started at 17:55 UTC on 29 December. Global route read no overflow and, after its repair, setup +0.003 ns and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). Detailed routing was running when this landed. The ECO rounds, `make signoff` with the own checks, the release run and the views follow on it; runs/30_grad_snap_hold.rst is its record.
 
-**Not signed off yet.** `make signoff` ran in a clean clone of 898fbaa whose build folder held run 29_c, so `make` found every flow stage and the ECO up to date by their content stamps and ran sign-off's recording run and the own checks beside it (from 05:36 UTC on 29 December). When this landed every check of sign-off but DRC had passed and the own checks had passed 22 of 22 (`make clock-report`, `make gated-phase`, `make reset-timing`, `make scan-shift`, the views and their read-back, the pin orders, the broadcast report, the stop-restart and four-state benches, and their fault cases). DRC with the kit's extra decks takes about three hours, so the verdict, the recorded `runs/signoff.csv` rows, the current-density check and the release run are still to come. The figures below are from that run and its own checks, and power and IR are read from its logs (the recorded figures follow with the verdict).
+**Function on main (277fbce).** Sign-off's bench (`make bench`): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). The two new tests alone, by sign-off's bench check: `test=update_reset` fails on the RTL before the hold at LANES = 4 and 8 and passes on 84c5ac0's; `test=update_reset_whole` passes on both (runs/30). `make bench-lanes8`: 15 of 16, the miss `test=held_opening`, whose own check reports that its case was not reached at LANES = 8 when run alone (runs/30). CI on 277fbce: CI_LINE
 
-| Target | Required | Measured, main (898fbaa, layout run 29_c) | Where it comes from |
+**Run 29_c (previous RTL).** Run 29_c was the layout of the first five repairs (898fbaa). `make signoff` on it passed every check but DRC and the own checks 22 of 22; DRC with the kit's extra decks was still running when its session ended, and that ended the run. Its figures, kept for comparison, are not main's:
+
+| Target | Required | Measured, layout run 29_c (898fbaa, RTL before the hold) | Where it comes from |
 |---|---|---|---|
 | Setup | ≥ 0 in both modes | met: func +0.0845 ns slow, +1.758 typ, +2.552 fast; shift +11.158 slow (release 1.2: +0.0692 func slow) | sign-off's slack (42 of 42) |
 | Hold | ≥ 0 in both modes | met: func +0.0878 slow, +0.0692 typ, +0.0503 fast; shift +0.1316 slow, +0.0907 typ, +0.0504 fast | sign-off's slack |
@@ -191,9 +193,10 @@ The block hands integration release 1.2's views from `make views` in the clean c
 
 ## Open items
 
-Main (after release 1.2): the DRC, verdict and records of `make signoff` on layout run 29_c, the current-density check after it, the release run, and the hand-off views of that layout (runs/29_rtl_repairs.rst). Found by the bench and by reasoning, and left as they are:
+Main (after release 1.2): layout run 30 of the RTL with the hold (in detailed routing when this landed), its ECO rounds, `make signoff` with the own checks and the current-density check, the release run, and the hand-off views of that layout (runs/30_grad_snap_hold.rst). `make bench-lanes8` misses `test=held_opening` at LANES = 8 (its case is not reached there; runs/30). Found by the bench and by reasoning, and left as they are:
 
-- Only the RTL's first five faults were driven at the ports; an AFE reset that moves the symbol numbers is not driven, only an afe_clk loss and a stop (doc/testbench.rst).
+- An AFE reset that moves the symbol numbers is driven only inside an update (`test=update_reset`, `test=update_reset_whole`); elsewhere only an afe_clk loss and a stop move them (doc/testbench.rst).
+- An echo-band tone accepted in time but held by a downstream stall for over about 1,660 sample periods reaches the synthesizer after receive symbol n + 2 has begun its window, so those d' reach half n mod 2 before the update of burst n holds it. The hold begins at the burst's last echo-band tone in the synthesizer, not at its acceptance on the port (runs/30).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
 - The bursts whose constellations were sent before a start or a gap, or while the stream was unlocked for a later symbol than m + 1 (m the number of the symbol at which the stream locks), pass flagged, since those constellations are dropped: up to three after each start with a transmitter two symbols ahead.
 - After a stop, the burst of the receive symbol that the stop cut can reach the synthesizer after the start. When the first symbol after the start carries the same number, that burst takes the new constellation's slot and frees it unadapted, so one more burst passes flagged (`test=held_opening`, doc/testbench.rst).
