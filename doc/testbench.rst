@@ -218,6 +218,8 @@ The first version of ``test=held_opening`` also required the burst just after th
 
 Sign-off's mutant draw in the function run of CI on a clean clone of f3b8b55, with both tests, caught 27 of 30 and 19 of 20 in control logic. Its survivors are 23, 29 and 30 of the table below and 93 in control logic, with the dispositions given there.
 
+CI's function run on a clean clone of 277fbce (the RTL with the grad_snap hold and ``update_reset`` and ``update_reset_whole`` in the bench) caught 27 of 30 and 19 of 20 in control logic. The draw over that RTL numbers the control mutant of row 93 as 94, which survived again; the survivors over all modules are 23, 29 and 30. Control mutants 90 (``s6_store`` inverted in ``error_push``) and 99 (the condition of ``sample_window`` inverted) lie in the new logic, and ``test=apb,late_stall`` caught both.
+
 What these tests leave out:
 
 - The bench does not judge the flags of a burst whose constellation falls within 20 core cycles of its tone 0, or within 1 µs of a gap cause or of a relock. The model still checks every unflagged tone there.

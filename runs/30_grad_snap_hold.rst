@@ -43,6 +43,8 @@ Other bench runs on the mended RTL
 - Sign-off's bench (``make bench``, main at 84c5ac0 with 277fbce's bench, four CPUs beside layout run 30): 18 of 18. The runs took 133 s of CPU together. The workload's figures are those of c93dab8: 18,733 update cycles, 24 core and 22 AFE restarts, sample latency 49, tone latency 8, 26.996 cycles a sample.
 - ``make bench-lanes8`` (the same tree, with ``held_opening``, ``repeat_whole`` and the two new tests added to its list): 15 of 16. ``test=held_opening`` alone at LANES = 8 failed its own case check, ``stop after transmit symbol 5 had begun, so the case was not reached``, and failed the same way on the RTL before the mend, so the miss is the bench's timing there and not the RTL. Run alone at LANES = 4 on the mended RTL it passed. A trial with the transmitter's lead raised from 300 to 600 samples at LANES = 8 failed at the same instant (1232.062 µs), so the lead is not the cause; the cause was not found, and the test stays in ``make bench-lanes8`` as a listed miss.
 
+- CI (``.ci/run``) on a clean clone of 277fbce with an empty HOME, pinned to five cores beside layout run 30: 9 of 9 in 3,178 s. Its function run: bench 18 of 18, coverage 3 of 3 (99.68% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic. Survivors 23, 29, 30 (all) and 94 (control), the last being the mutation numbered 93 in earlier draws (``state == IDLE && request_seen`` inverted in ``rtl/apb_core_port.sv``; its disposition is in doc/testbench.rst). Of the draw, control mutant 90 (``s6_store`` inverted in ``error_push``) and 99 (the condition of ``sample_window`` inverted) lie in the new logic, and ``test=apb,late_stall`` caught both.
+
 What is left out
 ----------------
 

@@ -26,7 +26,7 @@ Main mends six faults of release 1.2's RTL, each with a bench test that fails on
 
 **Layout.** Run 30 is `make eco FLOW_THREADS=12` of 84c5ac0 (the RTL with the hold) in a worktree whose build folder began empty, started at 17:55 UTC on 29 December. Global route read no overflow and, after its repair, setup +0.003 ns and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). Detailed routing was running when this landed. The ECO rounds, `make signoff` with the own checks, the release run and the views follow on it; runs/30_grad_snap_hold.rst is its record.
 
-**Function on main (277fbce).** Sign-off's bench (`make bench`): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). The two new tests alone, by sign-off's bench check: `test=update_reset` fails on the RTL before the hold at LANES = 4 and 8 and passes on 84c5ac0's; `test=update_reset_whole` passes on both (runs/30). `make bench-lanes8`: 15 of 16, the miss `test=held_opening`, whose own check reports that its case was not reached at LANES = 8 when run alone (runs/30). CI on 277fbce: CI_LINE
+**Function on main (277fbce).** Sign-off's bench (`make bench`): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). The two new tests alone, by sign-off's bench check: `test=update_reset` fails on the RTL before the hold at LANES = 4 and 8 and passes on 84c5ac0's; `test=update_reset_whole` passes on both (runs/30). `make bench-lanes8`: 15 of 16, the miss `test=held_opening`, whose own check reports that its case was not reached at LANES = 8 when run alone (runs/30). CI (`.ci/run`) on a clean clone of 277fbce with an empty HOME, pinned to five cores beside layout run 30: 9 of 9 in 3,178 s (53 minutes); its function run: bench 18 of 18, coverage 3 of 3 (99.68% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic. The survivors are 23, 29 and 30 and, in control logic, 94, which is the mutation of row 93 of doc/testbench.rst (the draw gained a control mutant in the new logic); the mutants drawn in the new logic, the inverted ``s6_store`` in E's push and the inverted window condition of ``sample_window``, were caught.
 
 **Run 29_c (previous RTL).** Run 29_c was the layout of the first five repairs (898fbaa). `make signoff` on it passed every check but DRC and the own checks 22 of 22; DRC with the kit's extra decks was still running when its session ended, and that ended the run. Its figures, kept for comparison, are not main's:
 
