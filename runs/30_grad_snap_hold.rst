@@ -54,4 +54,26 @@ What is left out
 Layout run 30
 -------------
 
-LAYOUT_TEXT
+Run 30 is ``make eco FLOW_THREADS=12`` of 84c5ac0 in a worktree whose build folder began empty, from 17:55 UTC on 29 December; the ECO rounds run at their own 14 threads. Stage times: global placement 7.9 min, tree 7.0 min, global route 10.0 min, detailed route with the clock trim 1 h 56 min, report 7.2 min; the base layout was done at 20:40 UTC.
+
+- Global route: no overflow on any layer (Metal2 58.2%, Metal3 61.2% used). Its repair took setup from -0.610 ns (224 endpoints) to +0.003 ns and hold to +0.080 ns in the flow's view (estimate, ``5_1_grt.log``).
+- The clock trim's second pass read core_clk at 2.386 to 2.875 ns, mean 2.679 ns, before routing its changes, and 2.485 to 2.936 ns, mean 2.714 ns, once routed (the same early reading as in runs 28 and 29).
+- The ECO's func round, on the routed base layout extracted as sign-off extracts it, read ``worst slack max 0.15`` and ``worst slack min -0.17`` at its start (run 29_b: -0.12 and -0.05).
+
+The ECO rounds' own views (each at its start and end):
+
+=============  ==============================  ==============================  ==========================================
+Round          At its start                    At its end                      Changes
+=============  ==============================  ==============================  ==========================================
+func           setup +0.15, hold -0.17         setup +0.19, hold +0.03         38 hold buffers
+guard          setup +0.16 (func, extracted)                                   func paths under 1.0 ns held for shift
+shift          shift hold -0.89                shift hold +0.05                24 hold buffers
+touch-up                                       setup +0.20, hold +0.03         30 of 62 slew and capacitance misses
+antenna                                                                        40 diodes
+electrical                                     setup +0.16, hold +0.05         9 of 9 slew and capacitance misses
+mend                                           setup +0.16, hold +0.05         none needed
+shift mend     shift hold +0.04                shift hold +0.05
+clock          setup +0.16, hold +0.05                                         no clock pin over 0.2 ns at the slow corner
+=============  ==============================  ==============================  ==========================================
+
+The last antenna round, the report, the GDS and the extraction were running at 23:35 UTC, when this was written. ``make signoff`` with the own checks, the current-density check and the release run are still to come on this layout; nothing of it is signed off.

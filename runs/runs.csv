@@ -66,4 +66,5 @@ release_1_2_attempt_2,e04266f,signoff run --release in a clean clone of e04266f 
 release_1_2_signoff,824f6e9,make signoff in a clean clone on layout run 26_attempt_1_7 (00:06 to 03:07 UTC; stages up to date by content stamps): SIGNOFF PASS; 29 passed; DRC 3 of 3 all 862 rules in 10669 s; own checks 22 of 22; current density 0.142 of the limit; runs/signoff.csv equal to e04266f's,0.0692,,0.0485 (func fast),,0,1412990,
 29_a,7e07b0d,layout of the first RTL repair (make eco from an empty build folder 17:13 to 21:20 UTC; ended in the ECO func round to free the machine after c93dab8 changed the RTL; routed base layout in the func round's view: setup +0.08 and hold -0.03; 134 hold buffers),0.08,,-0.03 (func round view),,,,
 29_b,c93dab8,"layout of main's RTL (make eco from an empty build folder from 19:53 UTC on 28 December; the rounds from the antenna round on run the next session in the same build folder; ECO views: touch-up end setup +0.12 hold 0.00, last timing view setup +0.11 hold +0.05, shift hold +0.05); make signoff of f3b8b55 stopped after 36 min: slack 42 of 42, clocks 14 of 16 (clock pin slew 213.66 ps typ at u_afe_bridge.u_rx_fifo.read_copy[0] CLK, limit 150)",0.11,,0.05 (ECO view),,,,
-29_c,898fbaa,"run 29_b plus the ECO clock round (one clock pin buffered) and the last antenna round, on a copy of 29_b's build folder (05:00 to 05:36 UTC); make signoff in a clean clone of 898fbaa from 05:36 UTC: slack 42 of 42, clocks 16 of 16, electrical 19 of 19 so far",,,,,,,
+29_c,898fbaa,"run 29_b plus the ECO clock round (one clock pin buffered) and the last antenna round, on a copy of 29_b's build folder (05:00 to 05:36 UTC on 29 December); make signoff in a clean clone of 898fbaa from 05:36 UTC: every check but DRC passed (slack 42 of 42, clocks 16 of 16, electrical 19 of 19, lvs 13 of 13, power 6 of 6, ir 2 of 2) and the own checks 22 of 22; DRC with the extra decks was running when the session ended, which ended the run; superseded by the RTL of 84c5ac0",0.0845,,0.0503 (func fast),,,,
+30,84c5ac0,"layout of main's RTL with the grad_snap hold (make eco FLOW_THREADS=12 from an empty build folder from 17:55 UTC on 29 December; global route: no overflow, setup +0.003 and hold +0.080 after its repair, estimate; ECO rounds to the clock round by 23:35 UTC: func setup +0.16 and hold +0.05, shift hold +0.05 in the rounds' views; 62 hold buffers, 40 diodes; last antenna round, report and GDS running)",0.16 (ECO view),,0.05 (ECO view),0,,,
