@@ -78,8 +78,15 @@ def index(shapes, reach):
     return grid
 
 
-def near(grid, key, x, y):
-    return grid.get(key, {}).get((int(x // BIN), int(y // BIN)), [])
+def near(grid, key, x0, y0, x1, y1):
+    # The shapes in the bins of both nodes: a segment that crosses a bin's edge can have each node on
+    # a shape that lies in one bin only.
+    # A shape in both bins is listed twice, which changes no width or count.
+    bins = grid.get(key, {})
+    first, second = (int(x0 // BIN), int(y0 // BIN)), (int(x1 // BIN), int(y1 // BIN))
+    if first == second:
+        return bins.get(first, [])
+    return bins.get(first, []) + bins.get(second, [])
 
 
 def inside(box, x, y, margin):
@@ -156,7 +163,7 @@ def check_net(net, path, limits, order, kinds, wires, vias):
             if layer0 == layer1:
                 if layer0 not in limits:
                     fail(f"{path} line {number}: the technology LEF gives {layer0} no DC limit")
-                width = segment_width(near(wires, (net, layer0), (x0 + x1) / 2, (y0 + y1) / 2), x0, y0, x1, y1)
+                width = segment_width(near(wires, (net, layer0), x0, y0, x1, y1), x0, y0, x1, y1)
                 if not width:
                     missing.append((number, row))
                     continue
@@ -169,7 +176,7 @@ def check_net(net, path, limits, order, kinds, wires, vias):
                 cut = cuts_between[0]
                 if cut not in limits:
                     fail(f"{path} line {number}: the technology LEF gives {cut} no DC limit")
-                cuts = via_cuts(near(vias, (net, cut), (x0 + x1) / 2, (y0 + y1) / 2), x0, y0, x1, y1)
+                cuts = via_cuts(near(vias, (net, cut), x0, y0, x1, y1), x0, y0, x1, y1)
                 if not cuts:
                     missing.append((number, row))
                     continue

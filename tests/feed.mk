@@ -34,11 +34,11 @@ CURRENT_DENSITY = $(PYTHON_EXE) scripts/current_density.py --odb $(CURRENT_DENSI
 current-density:
 	$(CURRENT_DENSITY) --ir $(CURRENT_DENSITY_IR)
 
-# The check must fail on one VDD current raised to 1 A, on a line that is not a segment, and on a
-# missing file.
+# The check must fail on one VDD current raised to 1 A, on a line that is not a segment, on a
+# segment that lies on no supply shape, and on a missing file.
 current-density-fault:
 	@rm -rf $(CURRENT_DENSITY_DIR)/fault && mkdir -p $(CURRENT_DENSITY_DIR)/fault/raised $(CURRENT_DENSITY_DIR)/fault/broken \
-	  $(CURRENT_DENSITY_DIR)/fault/missing
+	  $(CURRENT_DENSITY_DIR)/fault/missing $(CURRENT_DENSITY_DIR)/fault/astray
 	@awk -F, -v OFS=, 'NR == 2 { $$7 = "1.0" } { print }' $(CURRENT_DENSITY_IR)/VDD.current.csv \
 	  > $(CURRENT_DENSITY_DIR)/fault/raised/VDD.current.csv
 	@cp $(CURRENT_DENSITY_IR)/VSS.current.csv $(CURRENT_DENSITY_DIR)/fault/raised/
@@ -46,8 +46,11 @@ current-density-fault:
 	@awk 'NR == 3 { print "Metal1,12.0000,15.1200,Metal1,14.8800" } { print }' $(CURRENT_DENSITY_IR)/VSS.current.csv \
 	  > $(CURRENT_DENSITY_DIR)/fault/broken/VSS.current.csv
 	@cp $(CURRENT_DENSITY_IR)/VDD.current.csv $(CURRENT_DENSITY_DIR)/fault/missing/
+	@cp $(CURRENT_DENSITY_IR)/VDD.current.csv $(CURRENT_DENSITY_DIR)/fault/astray/
+	@awk 'NR == 3 { print "Metal1,1.0000,1.0000,Metal1,3.0000,1.0000,1.000e-06" } { print }' $(CURRENT_DENSITY_IR)/VSS.current.csv \
+	  > $(CURRENT_DENSITY_DIR)/fault/astray/VSS.current.csv
 	@status=0; \
-	for case in raised broken missing; do \
+	for case in raised broken astray missing; do \
 	  if $(CURRENT_DENSITY) --ir $(CURRENT_DENSITY_DIR)/fault/$$case > $(CURRENT_DENSITY_DIR)/fault/$$case.log 2>&1; then \
 	    echo "current-density-fault: the check passed the $$case case"; status=1; \
 	  else \
@@ -57,4 +60,6 @@ current-density-fault:
 	if [ $$status -ne 0 ]; then exit 1; fi
 	@grep -q '^MISS VDD' $(CURRENT_DENSITY_DIR)/fault/raised.log || \
 	  { echo "current-density-fault: the raised current was not reported as over the limit"; exit 1; }
-	@echo "current-density-fault: the check failed on all three bad inputs, as it must"
+	@grep -q 'lie on no VSS shape' $(CURRENT_DENSITY_DIR)/fault/astray.log || \
+	  { echo "current-density-fault: the segment on no shape was not reported"; exit 1; }
+	@echo "current-density-fault: the check failed on all four bad inputs, as it must"
