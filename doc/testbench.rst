@@ -228,7 +228,7 @@ What these tests leave out:
 - At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
 - An AFE reset that moves the numbers is driven only just after an adaptation (``update_reset``, ``update_reset_whole``); elsewhere only an afe_clk loss and a stop move them.
 - No test holds an accepted echo-band tone behind a downstream stall until receive symbol n + 2 has begun its window, the case listed as a weakness in the README.
-- ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there.
+- ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. In a trial copy, OFFSET 127 reached the case at LANES = 4 and 8 with the outcome described above (runs/30_grad_snap_hold.rst); the test here is unchanged.
 
 Where each bench runs
 ---------------------
