@@ -80,7 +80,7 @@
       "+test=apb,late_stall",
       "+test=limits,repeat_whole",
       "+test=collisions,update_reset_whole",
-      "+test=scan_mode",
+      "+test=scan_mode,band_stall",
       "+test=gap_cause,renumber,repeat_constellation"
     ],
     "timescale": "1ns/1ps"

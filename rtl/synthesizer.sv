@@ -67,12 +67,18 @@ module synthesizer (
     output logic [63:0] const_rdata
 );
 
-    localparam int QUEUE_DEPTH = 7;        // behind the output register
-    localparam int CREDITS = 8;            // tones between entry and output transfer
+    localparam int QUEUE_DEPTH = 9;        // behind the output register
+    localparam int CREDITS = 10;           // tones between the input register and the output transfer
 
-    // STAGE 1 INPUT REGISTER AND SKID BUFFER
+    // STAGE 1 INPUT REGISTER
     // A tone is {last, symbol, index, data}. The port goes straight into the
     // input register, so the entry and memory arbitration see registers only.
+    // Every accepted tone enters the pipeline on the next cycle: the port is
+    // ready only while the output queue has room for every tone accepted and
+    // not yet taken, and for one more. So a tone never waits between its
+    // acceptance and the pipeline, and the adaptation decision, the grad_snap
+    // hold and the update engine's start follow TONE_HI's acceptance by a
+    // fixed number of cycles, whatever dmt_tone_ready does.
     logic        fft_ready_q;
     logic        fft_in_valid;
     logic [45:0] fft_in_tone;
@@ -80,30 +86,15 @@ module synthesizer (
     logic        accept_rx_early;
     logic        fft_in_late;
     logic [46:0] fft_in_word;
-    logic [1:0]  skid_count;
-    logic [46:0] skid_first;
-    logic [46:0] skid_second;
     logic [46:0] head_tone;
     logic        port_take;
-    logic        head_valid;
     logic        enter;
-    logic        skid_pop;
-    logic        skid_push;
-    logic        skid_land;
-    logic [1:0]  skid_count_next;
-    logic        skid_space;
+    logic        port_room;
+    logic [3:0]  pipe_count;            // tones entered and not yet taken at the output
 
     assign port_take = dmt_fft_valid & fft_ready_q;
-    assign head_valid = (skid_count != 2'd0) | fft_in_valid;
-    assign head_tone = (skid_count != 2'd0) ? skid_first : fft_in_word;
-    assign skid_pop = enter & (skid_count != 2'd0);
-    assign skid_push = fft_in_valid & ~(enter & (skid_count == 2'd0));
-    assign skid_land = (skid_count - {1'b0, skid_pop}) != 2'd0;
-    assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-
-    // Ready is decided before the port transfer is known, so it assumes that
-    // a ready cycle brings a tone and that the head does not leave.
-    assign skid_space = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~fft_ready_q);
+    assign head_tone = fft_in_word;
+    assign enter = fft_in_valid;
 
     // A tone is late when, on the edge that accepts it, the tail FIR has left the first 192
     // positions of the receive symbol after the tone's own. The verdict travels with the tone,
@@ -116,15 +107,6 @@ module synthesizer (
             fft_in_tone <= {dmt_fft_last, dmt_fft_symbol, dmt_fft_index, dmt_fft_data};
             accept_rx_symbol <= rx_symbol;
             accept_rx_early <= rx_locked & (rx_position < 5'd3);
-        end
-        if (skid_pop && skid_count == 2'd2) begin
-            skid_first <= skid_second;
-        end
-        if (skid_push && !skid_land) begin
-            skid_first <= fft_in_word;
-        end
-        if (skid_push && skid_land) begin
-            skid_second <= fft_in_word;
         end
     end
 
@@ -152,19 +134,23 @@ module synthesizer (
     assign port_first = dmt_fft_index == 9'd0;
     assign port_hold = port_take ? (~port_first & port_before_lo) : port_at_lo;
 
+    // Ready is decided before the port transfer is known, so it assumes that a
+    // ready cycle brings a tone, and it counts no tone leaving the output.
+    // pipe_count and the input register then never hold more than CREDITS tones,
+    // and the queue with the output register holds them all.
+    assign port_room = ({1'b0, pipe_count} + {4'd0, fft_in_valid} + {4'd0, fft_ready_q}) < 5'(CREDITS);
+
     always_ff @(posedge core_gclock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             fft_in_valid <= 1'b0;
-            skid_count <= 2'd0;
             fft_ready_q <= 1'b0;
             seen_position <= 9'd0;
             seen_position_plus <= 9'd1;
         end else begin
             fft_in_valid <= port_take;
-            skid_count <= skid_count_next;
             seen_position <= port_position;
             seen_position_plus <= port_position_plus;
-            fft_ready_q <= ~core_hold & clear_done & skid_space & ~(circ_pending & port_hold);
+            fft_ready_q <= ~core_hold & clear_done & port_room & ~(circ_pending & port_hold);
         end
     end
 
@@ -175,7 +161,6 @@ module synthesizer (
     // tone field reaches the memory arbitration through a comparator. A tone
     // whose index differs from its position is flagged later.
     logic [8:0] next_position;
-    logic [3:0] pipe_count;
     logic [3:0] pipe_count_more;
     logic [3:0] pipe_count_less;
     logic       next_in_band;
@@ -185,7 +170,6 @@ module synthesizer (
     assign next_in_band = (next_position[8:6] == 3'd0)
                         & (next_position[5:0] >= cfg_tone_lo)
                         & (next_position[5:0] <= cfg_tone_hi);
-    assign enter = head_valid & (pipe_count < 4'(CREDITS));
     assign synth_read = enter & next_in_band;
     assign pipe_count_more = pipe_count + {3'd0, enter};
     assign pipe_count_less = pipe_count_more - 4'd1;
@@ -844,7 +828,7 @@ module synthesizer (
     assign burst_slot = s6_slot;
 
     // STAGE 8 OUTPUT REGISTER AND QUEUE
-    // The pipeline never stalls, so the queue holds every tone that the
+    // The pipeline never stalls, so the queue holds every tone that the port's
     // credit count lets in while dmt_tone_ready is low. Every tone is written
     // at the write pointer, and the output register loads the oldest one not
     // yet loaded, so dmt_tone_ready reaches only the pointers and the output
@@ -854,20 +838,20 @@ module synthesizer (
     logic [46:0] out_q;
     logic        out_valid_q;
     logic [46:0] queue [QUEUE_DEPTH];
-    logic [2:0]  queue_read;
-    logic [2:0]  queue_read_next;
-    logic [2:0]  queue_write;
-    logic [2:0]  queue_count;
-    logic [2:0]  queue_count_more;
+    logic [3:0]  queue_read;
+    logic [3:0]  queue_read_next;
+    logic [3:0]  queue_write;
+    logic [3:0]  queue_count;
+    logic [3:0]  queue_count_more;
     logic        queue_waiting;
     logic        head_free;
     logic        load;
 
     assign s6_out = {s6_gap, s6_last, s6_symbol, s6_index, s6_data};
-    assign queue_waiting = queue_count != 3'd0;
+    assign queue_waiting = queue_count != 4'd0;
     assign next_out = queue_waiting ? queue[queue_read] : s6_out;
-    assign queue_read_next = (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
-    assign queue_count_more = queue_count + {2'd0, s6_valid};
+    assign queue_read_next = (queue_read == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_read + 4'd1;
+    assign queue_count_more = queue_count + {3'd0, s6_valid};
     assign take = out_valid_q & dmt_tone_ready;
     assign head_free = ~out_valid_q | dmt_tone_ready;
     assign load = head_free & (queue_waiting | s6_valid);
@@ -882,9 +866,9 @@ module synthesizer (
         if (!core_reset_n) begin
             out_q <= '0;
             out_valid_q <= 1'b0;
-            queue_read <= 3'd0;
-            queue_write <= 3'd0;
-            queue_count <= 3'd0;
+            queue_read <= 4'd0;
+            queue_write <= 4'd0;
+            queue_count <= 4'd0;
         end else begin
             if (head_free) begin
                 out_valid_q <= queue_waiting | s6_valid;
@@ -894,9 +878,9 @@ module synthesizer (
                 queue_read <= queue_read_next;
             end
             if (s6_valid) begin
-                queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
+                queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_write + 4'd1;
             end
-            queue_count <= load ? queue_count_more - 3'd1 : queue_count_more;
+            queue_count <= load ? queue_count_more - 4'd1 : queue_count_more;
         end
     end
 
@@ -945,13 +929,13 @@ module synthesizer (
     assign error_data = error_first[31:0];
 
     // IDLE
-    assign tone_idle = ~fft_in_valid & (skid_count == 2'd0) & (pipe_count == 4'd0) & (error_count == 2'd0)
+    assign tone_idle = ~fft_in_valid & (pipe_count == 4'd0) & (error_count == 2'd0)
                      & ~tap_enable_q & ~tap_read_q & ~const_enable_q & ~const_read_q;
 
     // ASSERTIONS
     always @(posedge core_gclock) begin
         assert (!(error_push && error_count == 2'd2 && !error_grant));
-        assert (!(s6_valid && queue_count == 3'(QUEUE_DEPTH) && !load));
+        assert (!(s6_valid && queue_count == 4'(QUEUE_DEPTH) && !load));
     end
 
     function automatic logic [15:0] saturate(input logic signed [20:0] value);

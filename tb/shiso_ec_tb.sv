@@ -2892,6 +2892,63 @@ module shiso_ec_tb;
     check_traffic(2000, 2000);
   endtask
 
+  // The demapper holds dmt_tone_ready low for 880 sample periods from the tone before TONE_HI, so
+  // that TONE_HI is accepted in time but its cleaned tone leaves only after the stall. The update
+  // runs after TONE_HI's acceptance, so the swap lands at R(n + 2), the samples of receive symbol
+  // n + 2 are corrected with the new taps, and no constellation waits for a slot.
+  task automatic test_band_stall();
+    int absolute;
+    int adapted_before;
+    int adapted_after;
+    int checked_before;
+    int largest;
+    real hi_time;
+    start_system(200.0, 130, 6, 40, 0, 7, 2, 1, 1);
+    fft_delay_min = 1;
+    fft_delay_max = 2;
+    tx_ready_check = 1;
+    // The first burst after the one under way, so that the stall meets an early update, whose
+    // tail taps change the most
+    while (!burst_done_whole())
+      @(posedge core_clk);
+    read_adapted(adapted_before);
+    tone_stall_ns = 880.0 * SAMPLE_NS;
+    tone_stall_tone = model.cfg.tone_hi - 2;
+    while (!(stall_burst != null))
+      @(posedge core_clk);
+    absolute = stall_burst.absolute;
+    while (fft_current == stall_burst && fft_tone <= model.cfg.tone_hi)
+      @(posedge core_clk);
+    hi_time = $realtime;
+    note($sformatf("demapper stall in burst %0d from tone %0d; TONE_HI accepted %0.3f us before the stall ends",
+                   absolute, model.cfg.tone_hi - 1, (tone_stall_until - hi_time) / 1000.0));
+    if (hi_time >= tone_stall_until)
+      fail($sformatf("burst %0d: TONE_HI accepted after the stall, so the case was not reached", absolute));
+    if (stall_burst.past_tones != 0 || stall_burst.late)
+      fail($sformatf("burst %0d: echo-band tones accepted late, so the case was not reached", absolute));
+    wait_burst_done(absolute, "stalled after the echo band");
+    read_adapted(adapted_after);
+    if (stall_burst.flagged != 0)
+      fail($sformatf("burst %0d: %0d tones flagged, none expected", absolute, stall_burst.flagged));
+    if (!was_adapted(absolute) || adapted_after != adapted_before + 1)
+      fail($sformatf("burst %0d not adapted: COUNTS adapted bursts %0d before it, %0d after", absolute,
+                     adapted_before, adapted_after));
+    // Receive symbol n + 2 leaves before burst n + 2 ends, each sample checked against the model,
+    // which swaps at R(n + 2)
+    checked_before = samples_checked;
+    wait_burst_done(absolute + 2, "two after the stalled burst");
+    if (samples_checked - checked_before < 1000)
+      fail($sformatf("only %0d samples checked after burst %0d, so receive symbol %0d was not checked",
+                     samples_checked - checked_before, absolute, absolute + 2));
+    if (model.swaps == 0)
+      fail("the model made no swap");
+    wait_symbols(1.5);
+    tx_ready_check = 0;
+    read_update_cycles(largest);
+    check_counts(0);
+    check_traffic(2000, 2000);
+  endtask
+
   // A core reset in mid-constellation, after which the transmitter goes on with tone 20
   task automatic test_tx_reset();
     int absolute;
@@ -3285,6 +3342,7 @@ module shiso_ec_tb;
         "scan_mode": test_scan_mode();
         "gap_cause": test_gap_cause();
         "late_stall": test_late_stall();
+        "band_stall": test_band_stall();
         "tx_reset": test_tx_reset();
         "tx_renumber": test_tx_renumber();
         "renumber": test_renumber();

@@ -25,7 +25,7 @@ assertion-fault:
 	@if $(ASSERTION_RUNNER) tests/faults/assertion_after_reset.patch > build/$(ASSERTION_BENCH)_assertion_fault.log 2>&1; then \
 	  tail -n 3 build/$(ASSERTION_BENCH)_assertion_fault.log; \
 	  echo "assertion-fault: $(ASSERTION_RUNNER) passed an assertion that fails after the release"; exit 1; fi
-	@grep -q '^$(ASSERTION_BENCH): after the release: ERROR: .*synthesizer.sv:954' build/$(ASSERTION_BENCH)_assertion_fault.log \
+	@grep -q '^$(ASSERTION_BENCH): after the release: ERROR: .*synthesizer.sv:938' build/$(ASSERTION_BENCH)_assertion_fault.log \
 	  || { tail -n 5 build/$(ASSERTION_BENCH)_assertion_fault.log; \
 	       echo "assertion-fault: $(ASSERTION_RUNNER) failed without naming the assertion after the release"; exit 1; }
 	@echo "assertion-fault: $(ASSERTION_RUNNER) failed on an assertion after the release, as it must"
@@ -83,7 +83,7 @@ ci:
 # SIGN-OFF BENCH AT EIGHT LANES
 # The new tone, constellation and numbering tests at LANES = 8, run by sign-off's bench check on
 # a design description made from design.json with BENCH_LANES defined and one run per test.
-LANES8_TESTS = late_stall tx_reset tx_renumber renumber repeat_constellation long_stop held_opening repeat_whole \
+LANES8_TESTS = late_stall band_stall tx_reset tx_renumber renumber repeat_constellation long_stop held_opening repeat_whole \
   update_reset update_reset_whole
 LANES8_DIR = build/lanes8
 
