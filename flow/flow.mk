@@ -118,6 +118,10 @@ ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
 .PHONY: eco
+# Each round, and each extraction between rounds, has a stamp of its own: the hash of the rounds' inputs,
+# of the final stage's stamp and of the round's name. A round whose stamp and product are in place is
+# not run again, so a run stopped between rounds goes on from the first round without one; once a
+# round runs, every later one runs too.
 eco: final
 	@mkdir -p $(FLOW_STAMPS) $(ECO_RESULTS) $(ECO_LOGS)
 	@hash=$$( { cat $(ECO_INPUTS) $(FLOW_STAMPS)/final; } | sha256sum | cut -d' ' -f1); \
@@ -125,49 +129,76 @@ eco: final
 	   [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: up to date ($(ECO_RESULTS)/6_final.gds)"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/eco && \
-	  flow/extract.sh $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_base && \
-	  ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_func.odb ECO_MODE=func \
+	  rm -f $(FLOW_STAMPS)/eco; rerun=0; \
+	  round() { \
+	    stamp=$$(echo "$$hash $$1" | sha256sum | cut -d' ' -f1); \
+	    if [ $$rerun = 0 ] && [ -f "$$2" ] && [ "$$(cat $(FLOW_STAMPS)/eco_$$1 2>/dev/null)" = "$$stamp" ]; then \
+	      echo "eco round $$1: up to date ($$2)"; return 0; fi; \
+	    rerun=1; rm -f $(FLOW_STAMPS)/eco_$$1; echo "eco round $$1: $$(date -u +%H:%M:%S)"; \
+	    eval "$$3" && test -f "$$2" && echo $$stamp > $(FLOW_STAMPS)/eco_$$1; \
+	  }; \
+	  round base_spef $(ECO_RESULTS)/6_final_base.slow.spef \
+	    'flow/extract.sh $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_base' && \
+	  round func $(ECO_RESULTS)/6_0_eco_func.odb \
+	    'ECO_IN=$(FLOW_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_func.odb ECO_MODE=func \
 	    ECO_SPEF=$(ECO_RESULTS)/6_final_base ECO_SDC=constraints/shiso_ec_func.sdc FLOW_SCAN_ENABLE_FREE=1 \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1 && \
-	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_func.odb $(ECO_RESULTS)/6_0_eco_func && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_func.sdc \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_func.log 2>&1' && \
+	  round func_spef $(ECO_RESULTS)/6_0_eco_func.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_func.odb $(ECO_RESULTS)/6_0_eco_func' && \
+	  round guard $(ECO_RESULTS)/6_0_eco_func.guard \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_func.sdc \
 	    ECO_GUARD=$(ECO_RESULTS)/6_0_eco_func.guard ECO_GUARD_SLACK=$(ECO_GUARD_SLACK) \
-	    openroad -no_init -threads 8 -exit flow/func_guard.tcl > $(ECO_LOGS)/6_0_eco_guard.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_MODE=shift \
+	    openroad -no_init -threads 8 -exit flow/func_guard.tcl > $(ECO_LOGS)/6_0_eco_guard.log 2>&1' && \
+	  round shift $(ECO_RESULTS)/6_0_eco_shift.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_func.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_MODE=shift \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_func ECO_SDC=constraints/shiso_ec_shift.sdc ECO_GUARD=$(ECO_RESULTS)/6_0_eco_func.guard \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1 && \
-	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_shift.odb $(ECO_RESULTS)/6_0_eco_shift && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_touchup.odb ECO_MODE=touchup \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1' && \
+	  round shift_spef $(ECO_RESULTS)/6_0_eco_shift.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_shift.odb $(ECO_RESULTS)/6_0_eco_shift' && \
+	  round touchup $(ECO_RESULTS)/6_0_eco_touchup.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_touchup.odb ECO_MODE=touchup \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_shift ECO_SDC=constraints/shiso_ec_func.sdc \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_touchup.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_touchup.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_antenna.odb ECO_DIR=$(ECO_RESULTS) \
-	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna.log 2>&1 && \
-	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_antenna.odb $(ECO_RESULTS)/6_0_eco_antenna && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_antenna.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_electrical.odb ECO_MODE=electrical \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_touchup.log 2>&1' && \
+	  round antenna $(ECO_RESULTS)/6_0_eco_antenna.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_touchup.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_antenna.odb ECO_DIR=$(ECO_RESULTS) \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna.log 2>&1' && \
+	  round antenna_spef $(ECO_RESULTS)/6_0_eco_antenna.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_antenna.odb $(ECO_RESULTS)/6_0_eco_antenna' && \
+	  round electrical $(ECO_RESULTS)/6_0_eco_electrical.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_antenna.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_electrical.odb ECO_MODE=electrical \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_antenna ECO_SDC=constraints/shiso_ec_func.sdc \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_electrical.log 2>&1 && \
-	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_electrical.odb $(ECO_RESULTS)/6_0_eco_electrical && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_electrical.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_MODE=mend \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_electrical.log 2>&1' && \
+	  round electrical_spef $(ECO_RESULTS)/6_0_eco_electrical.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_electrical.odb $(ECO_RESULTS)/6_0_eco_electrical' && \
+	  round mend $(ECO_RESULTS)/6_0_eco_mend.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_electrical.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_MODE=mend \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_electrical ECO_SDC=constraints/shiso_ec_func.sdc \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_mend.log 2>&1 && \
-	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_mend.odb $(ECO_RESULTS)/6_0_eco_mend && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_mend ECO_SDC=constraints/shiso_ec_func.sdc \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_mend.log 2>&1' && \
+	  round mend_spef $(ECO_RESULTS)/6_0_eco_mend.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_mend.odb $(ECO_RESULTS)/6_0_eco_mend' && \
+	  round guard_mend $(ECO_RESULTS)/6_0_eco_mend.guard \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_SPEF=$(ECO_RESULTS)/6_0_eco_mend ECO_SDC=constraints/shiso_ec_func.sdc \
 	    ECO_GUARD=$(ECO_RESULTS)/6_0_eco_mend.guard ECO_GUARD_SLACK=$(ECO_GUARD_SLACK) \
-	    openroad -no_init -threads 8 -exit flow/func_guard.tcl > $(ECO_LOGS)/6_0_eco_guard_mend.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_MODE=shift_mend \
+	    openroad -no_init -threads 8 -exit flow/func_guard.tcl > $(ECO_LOGS)/6_0_eco_guard_mend.log 2>&1' && \
+	  round shift_mend $(ECO_RESULTS)/6_0_eco_shift_mend.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_MODE=shift_mend \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_mend ECO_SDC=constraints/shiso_ec_shift.sdc ECO_GUARD=$(ECO_RESULTS)/6_0_eco_mend.guard \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift_mend.log 2>&1 && \
-	  flow/extract.sh $(ECO_RESULTS)/6_0_eco_shift_mend.odb $(ECO_RESULTS)/6_0_eco_shift_mend && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_MODE=clock \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_shift_mend.log 2>&1' && \
+	  round shift_mend_spef $(ECO_RESULTS)/6_0_eco_shift_mend.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_shift_mend.odb $(ECO_RESULTS)/6_0_eco_shift_mend' && \
+	  round clock $(ECO_RESULTS)/6_0_eco_clock.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_MODE=clock \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_shift_mend ECO_SDC=constraints/shiso_ec_func.sdc ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_clock.log 2>&1 && \
-	  ECO_IN=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
-	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna_last.log 2>&1 && \
-	  cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
-	  $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
-	  flow/extract.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_extracted && \
+	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_clock.log 2>&1' && \
+	  round antenna_last $(ECO_RESULTS)/6_1_fill.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna_last.log 2>&1' && \
+	  round report $(ECO_RESULTS)/6_final.gds \
+	    'cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	    cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
+	    rm -f $(ECO_RESULTS)/6_final.gds && $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds' && \
+	  round final_spef $(ECO_RESULTS)/6_final_extracted.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_extracted' && \
 	  test -f $(ECO_RESULTS)/6_final.gds && echo $$hash > $(FLOW_STAMPS)/eco; \
 	fi
 
