@@ -90,7 +90,7 @@ Corrected samples leave on ``dmt_sample_*`` with ``dmt_sample_first`` on receive
 
 The FFT returns one burst per receive symbol, tones 0 to 511 in order with ``dmt_fft_last`` on tone 511, and the symbol number that it received on ``dmt_sample_symbol`` on ``dmt_fft_symbol``. Tone TONE_LO of burst n must be accepted before the tail FIR has passed receive position 192 of symbol n + 1, which leaves about 192 sample periods (43 µs) after the last sample of symbol n. A later burst has its echo-band tones flagged and is not adapted. ``dmt_fft_ready`` can be held low at the first echo-band tone of a burst until the circular update of the previous burst has ended.
 
-Cleaned tones leave on ``dmt_tone_*`` 8 cycles after the FFT tone is accepted, with ``dmt_tone_ready`` high. Tones outside the echo band pass unchanged. ``dmt_tone_gap`` marks a tone that must not be trusted, and its burst is not adapted.
+Cleaned tones leave on ``dmt_tone_*`` 8 cycles after the FFT tone is accepted, with ``dmt_tone_ready`` high. While ``dmt_tone_ready`` is low the block takes up to 10 tones beyond the last one taken and then holds ``dmt_fft_ready`` low. A burst whose echo-band tones were all accepted in time is adapted, and its taps take effect at R(n + 2), however long ``dmt_tone_ready`` stays low after its last echo-band tone. Tones outside the echo band pass unchanged. ``dmt_tone_gap`` marks a tone that must not be trusted, and its burst is not adapted.
 
 Software
 --------

@@ -223,7 +223,7 @@ Tone path
 
 The tone path has eight stages, so the latency from an accepted FFT tone to its cleaned tone is 8 cycles with ``dmt_tone_ready`` high:
 
-1. input register beside the pins, ahead of the two-entry skid buffer
+1. input register beside the pins
 2. address register of echo_tap and tx_const, with the arbitration mux ahead of it
 3. SRAM read
 4. SRAM output register
@@ -234,7 +234,7 @@ The tone path has eight stages, so the latency from an accepted FFT tone to its 
 
 Every SRAM output goes straight into a register beside the macro, and every SRAM input comes straight from a register, because the SRAM access time at the slow corner (5.0 to 6.45 ns) leaves no room for logic.
 
-Ports toward the neighbours are registered next to the pins. A ready output comes from a register, so each input stream has a two-entry skid buffer.
+Ports toward the neighbours are registered next to the pins. A ready output comes from a register, so it is decided one cycle ahead of the transfer that it allows. The ``tx_tone`` stream has a two-entry skid buffer behind its input register. ``dmt_fft_ready`` is high only while the output queue has room for every FFT tone accepted and not yet taken on ``dmt_tone_*``, and for one more: the queue holds 9 tones behind the output register, and 10 tones at most are between the input register and the output transfer. So every accepted tone enters stage 2 on the next cycle, whatever ``dmt_tone_ready`` does, and the adaptation decision, the hold of grad_snap and the update engine's start follow the acceptance of TONE_HI by a fixed number of cycles. A stall of ``dmt_tone_ready`` holds tones only at the output, and ``dmt_fft_ready`` falls once the queue is full.
 
 Clocks, resets and modes
 ------------------------

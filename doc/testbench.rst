@@ -39,7 +39,7 @@ Runs
 
 The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
 
-The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts. The rows of ``held_opening`` and ``repeat_whole`` give the test's own simulated time and the CPU time of its whole run, from sign-off's bench on the RTL of c93dab8 with this bench (``signoff run --only lock,design,bench -j 4``, a clone of 189aa4b, on four CPUs beside a layout run). There the twelve runs passed 18 of 18, simulated 59.5 ms together and took 103 s of CPU.
+The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts. The rows of ``held_opening`` and ``repeat_whole`` give the test's own simulated time and the CPU time of its whole run, from sign-off's bench on the RTL of c93dab8 with this bench (``signoff run --only lock,design,bench -j 4``, a clone of 189aa4b, on four CPUs beside a layout run). There the twelve runs passed 18 of 18, simulated 59.5 ms together and took 103 s of CPU. The row of ``band_stall`` gives the test run alone on the RTL of 3f2598c by sign-off's bench check (the simulated time and Verilator's CPU time of that run).
 
 Release 1.2 ran this bench unchanged on its sources (it is locked for the power job), and ``tb/pending`` is empty. Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` (at 3fe6421) with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
 
@@ -95,6 +95,10 @@ Release 1.2 ran this bench unchanged on its sources (it is locked for the power 
      - test_mode 1 with scan_en 0 and afe_clk still: every domain must run on scan_clk, the core must start and the flush must finish.
      - 2 µs
      - 0.00 s
+   * - ``band_stall``, after ``test=scan_mode``
+     - A demapper stall of 880 sample periods from the tone before TONE_HI, with the swap and the samples of receive symbol n + 2 checked. See Tone flags, constellations and numbering.
+     - 1.64 ms
+     - 1.93 s
    * - ``test=gap_cause``
      - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core (one inside a read) and in mid-update, causes while the core is stopped, an ordinary stop of 3 µs with the stream running, and two afe_clk losses against one CLOCK_LOST handshake.
      - 1.49 ms
@@ -146,7 +150,10 @@ These tests drive the rules of Gap flag on tones, Transmit constellations and Sy
      - Checks, and the fault that it guards against
    * - ``late_stall`` (``test=apb,late_stall``)
      - Both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, so that TONE_LO is taken near position 5 of symbol n + 1. The demapper holds ``dmt_tone_ready`` low for 317 sample periods after tone 10, so that the tone path fills and ``dmt_fft_ready`` falls. Then four bursts start 3 to 14 cycles after sample 186, 187, 190 or 191 of symbol n + 1 has left, so that the echo band is taken in one run across position 188 or 192.
-     - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the skid buffer.
+     - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the tone has waited behind a stall.
+   * - ``band_stall`` (``test=scan_mode,band_stall``)
+     - OFFSET 130, TONE_LO 6, TONE_HI 40, both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, ``tx_tone_ready`` watched from the start. After the first burst has ended, the demapper holds ``dmt_tone_ready`` low for 880 sample periods from the acceptance of tone 38, so that tone 39 is offered into the stall and TONE_HI is accepted in time but its cleaned tone leaves only after the stall.
+     - TONE_HI must be accepted before the stall ends and no echo-band tone late (else the case was not reached). The stalled burst has no tone flagged and is adapted (COUNTS bits 31:16 up by one), at least 1,000 samples are checked against the model from the stalled burst's end to the end of burst n + 2, so every unflagged sample of receive symbol n + 2 is compared with the model, which swaps at R(n + 2), and ``tx_tone_ready`` is never low while a transmit tone waits. UPDATE_CYCLES stays within 24,192 cycles. It guards against an update, a grad_snap hold or a swap that follows TONE_HI's passage through the tone path instead of its acceptance.
    * - ``tx_reset`` (``test=core_reset,tx_reset``)
      - CIRC_ADAPT alone. A core reset of 150 ns right after tone 19 of a constellation is taken, with ``tx_tone_valid`` held on tone 20, which the transmitter sends on after the core has started by itself. The stream locks again before T(n), so receive symbol n is complete.
      - Burst n passes with all 512 tones flagged and COUNTS bits 31:16 unchanged across it. It guards against a constellation whose start was cut by a reset counting as present.
@@ -185,6 +192,8 @@ The tests above were first run on the release 1.2 RTL, where each of them fails:
      - First failures on the release 1.2 RTL (LANES = 4)
    * - ``late_stall``
      - ``burst 2 (symbol 2): echo-band tone 13 unflagged, accepted once the tail FIR had passed position 192 of the next receive symbol``, for every tone after the stall, and in the burst started after sample 190 the 11 tones taken after sample 192 are unflagged too. At LANES = 8 the stalled burst fails the same way, while the four bursts across position 188 or 192 pass: there the window of unflagged late tones is 6 cycles wide, and none of the four starts falls in it.
+   * - ``band_stall`` (on the RTL of 59ab5a6, where the other tests of this table pass)
+     - ``tx_tone_ready low for symbol 4 tone 8 near the transmit boundary`` (three times, the bench's limit of reports), then ``sample mismatch at index 5440 symbol 4 q 958: expected -30 got -27`` and on through receive symbol 4 (n + 2 for the stalled burst 2): the swap came one symbol late. The same at LANES = 8. On the RTL of 3f2598c it passes at LANES = 4 and 8 (runs/31).
    * - ``tx_reset``
      - ``burst of symbol 4 without its constellation has unflagged tones``, ``burst 4 adapted with a constellation cut by a core reset: COUNTS adapted bursts 0, then 1``, and tone mismatches in the next burst, whose H took the step with the wrong X.
    * - ``tx_renumber``
@@ -227,7 +236,7 @@ What these tests leave out:
 - An older constellation of the same number that may still hold a slot is not part of the present or absent judgement. Only the model's comparison catches a burst that takes it.
 - At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
 - An AFE reset that moves the numbers is driven only just after an adaptation (``update_reset``, ``update_reset_whole``); elsewhere only an afe_clk loss and a stop move them.
-- No test holds an accepted echo-band tone behind a downstream stall until receive symbol n + 2 has begun its window, the case listed as a weakness in the README.
+- ``band_stall`` drives one stall, of 880 sample periods, at one TONE_HI (40) and one OFFSET (130). Longer stalls, which also delay the next burst, are not driven.
 - ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. In a trial copy, OFFSET 127 reached the case at LANES = 4 and 8 with the outcome described above (runs/30_grad_snap_hold.rst); the test here is unchanged.
 
 Where each bench runs
