@@ -77,10 +77,10 @@
       "+test=apb_reset,tx_renumber",
       "+test=min_resets,update_reset",
       "+test=overflow,held_opening",
-      "+test=apb,late_stall",
+      "+test=apb,late_stall,band_stall",
       "+test=limits,repeat_whole",
       "+test=collisions,update_reset_whole",
-      "+test=scan_mode,band_stall",
+      "+test=scan_mode",
       "+test=gap_cause,renumber,repeat_constellation"
     ],
     "timescale": "1ns/1ps"

@@ -95,10 +95,6 @@ Release 1.2 ran this bench unchanged on its sources (it is locked for the power 
      - test_mode 1 with scan_en 0 and afe_clk still: every domain must run on scan_clk, the core must start and the flush must finish.
      - 2 µs
      - 0.00 s
-   * - ``band_stall``, after ``test=scan_mode``
-     - A demapper stall of 880 sample periods from the tone before TONE_HI, with the swap and the samples of receive symbol n + 2 checked. See Tone flags, constellations and numbering.
-     - 1.64 ms
-     - 1.93 s
    * - ``test=gap_cause``
      - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core (one inside a read) and in mid-update, causes while the core is stopped, an ordinary stop of 3 µs with the stream running, and two afe_clk losses against one CLOCK_LOST handshake.
      - 1.49 ms
@@ -107,6 +103,10 @@ Release 1.2 ran this bench unchanged on its sources (it is locked for the power 
      - A demapper stall in mid-band and four bursts whose echo band crosses position 188 or 192 of the next receive symbol, with lateness judged for every tone. See Tone flags, constellations and numbering.
      - 2.72 ms
      - 4.90 s
+   * - ``band_stall``, after ``test=apb,late_stall``
+     - A demapper stall of 880 sample periods from the tone before TONE_HI, with the swap and the samples of receive symbol n + 2 checked. See Tone flags, constellations and numbering.
+     - 1.64 ms
+     - 1.93 s
    * - ``tx_reset``, after ``test=core_reset``
      - A core reset in mid-constellation, after which the burst must pass flagged and unadapted.
      - 1.87 ms
@@ -151,7 +151,7 @@ These tests drive the rules of Gap flag on tones, Transmit constellations and Sy
    * - ``late_stall`` (``test=apb,late_stall``)
      - Both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, so that TONE_LO is taken near position 5 of symbol n + 1. The demapper holds ``dmt_tone_ready`` low for 317 sample periods after tone 10, so that the tone path fills and ``dmt_fft_ready`` falls. Then four bursts start 3 to 14 cycles after sample 186, 187, 190 or 191 of symbol n + 1 has left, so that the echo band is taken in one run across position 188 or 192.
      - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the tone has waited behind a stall.
-   * - ``band_stall`` (``test=scan_mode,band_stall``)
+   * - ``band_stall`` (``test=apb,late_stall,band_stall``)
      - OFFSET 130, TONE_LO 6, TONE_HI 40, both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, ``tx_tone_ready`` watched from the start. After the first burst has ended, the demapper holds ``dmt_tone_ready`` low for 880 sample periods from the acceptance of tone 38, so that tone 39 is offered into the stall and TONE_HI is accepted in time but its cleaned tone leaves only after the stall.
      - TONE_HI must be accepted before the stall ends and no echo-band tone late (else the case was not reached). The stalled burst has no tone flagged and is adapted (COUNTS bits 31:16 up by one), at least 1,000 samples are checked against the model from the stalled burst's end to the end of burst n + 2, so every unflagged sample of receive symbol n + 2 is compared with the model, which swaps at R(n + 2), and ``tx_tone_ready`` is never low while a transmit tone waits. UPDATE_CYCLES stays within 24,192 cycles. It guards against an update, a grad_snap hold or a swap that follows TONE_HI's passage through the tone path instead of its acceptance.
    * - ``tx_reset`` (``test=core_reset,tx_reset``)
