@@ -236,7 +236,7 @@ What these tests leave out:
 - An older constellation of the same number that may still hold a slot is not part of the present or absent judgement. Only the model's comparison catches a burst that takes it.
 - At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
 - An AFE reset that moves the numbers is driven only just after an adaptation (``update_reset``, ``update_reset_whole``); elsewhere only an afe_clk loss and a stop move them.
-- ``band_stall`` drives one stall, of 880 sample periods, at one TONE_HI (40) and one OFFSET (130). Longer stalls, which also delay the next burst, are not driven.
+- ``band_stall`` drives one stall, of 880 sample periods, at one TONE_HI (40) and one OFFSET (130). The bench runs the model's update when TONE_HI's cleaned tone leaves, so it cannot judge the swap when a stall holds that tone past R(n + 2): trials of 1,700 sample periods at TONE_HI 40 and 63 failed on receive symbol n + 2 only, because the model swapped one symbol after the block (runs/31_band_stall.rst).
 - ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. In a trial copy, OFFSET 127 reached the case at LANES = 4 and 8 with the outcome described above (runs/30_grad_snap_hold.rst); the test here is unchanged.
 
 Where each bench runs

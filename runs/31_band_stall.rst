@@ -1,0 +1,34 @@
+Update on TONE_HI's acceptance after a demapper stall
+=====================================================
+
+The RTL of runs/30_grad_snap_hold.rst let a stall of ``dmt_tone_ready`` after the echo band delay the update of an adapted burst. This record gives the cause, the mend, the bench runs and the layout run that carries it.
+
+Cause
+-----
+
+``rtl/synthesizer.sv`` let an accepted FFT tone into its pipeline only while fewer than 8 tones were between the pipeline's entry and the output transfer (``pipe_count < CREDITS``). While ``dmt_tone_ready`` was low, the output register and the queue of 7 filled, and the last tones accepted waited in the input register and the two-entry skid buffer. ``adapt_hold`` was set from ``s1_adapt`` and ``burst_valid`` (``s6_valid & s6_adapt``) started the update engine, so both followed TONE_HI's passage into the pipeline after the stall, not its acceptance. With TONE_HI accepted just before a long stall, the broadcast ended after R(n + 2), the swap waited for R(n + 3), receive symbol n + 2 was corrected with the older taps, and the next burst's circular update waited behind the late update, so its tx_const slot stayed taken and ``tx_tone_ready`` stayed low for the opening tone of X(n + 3).
+
+Mend
+----
+
+- The FFT port is credit-based. ``dmt_fft_ready`` (a register) is set only while the tones in the input register, in the pipeline and in the output queue and register, with one more for the cycle in which ready is already high, number fewer than ``CREDITS`` = 10. Ready assumes that a ready cycle brings a tone and counts no tone leaving, so at most 10 tones are ever between the input register and the output transfer.
+- Every tone in the input register enters stage 2 on the next cycle (``enter = fft_in_valid``). The skid buffer behind the FFT input register is gone, and the queue behind the output register holds 9 tones. The tone registers of a stall are the same eleven as before: input register, queue of 9 and output register (before: input register, skid buffer of 2, queue of 7, output register).
+- The adaptation decision (``s1_adapt``) and the grad_snap hold (``adapt_hold``) therefore come on fixed edges after TONE_HI's acceptance, whatever ``dmt_tone_ready`` does: the tone is in stage 2 after the first edge, ``adapt_hold`` is set on the second and the update engine takes ``burst_valid`` on the seventh. The latency with ``dmt_tone_ready`` high stays 8 cycles, and back-to-back tones are still taken at one a cycle (8 tones in flight, plus the ready cycle, against 10 credits).
+- doc/specification.rst (Tone path) and doc/integration.rst say so. The README's open item on a stall of over about 1,660 sample periods, which was this fault, is gone with the mend.
+
+Bench
+-----
+
+New test ``band_stall`` (doc/testbench.rst): OFFSET 130, TONE_LO 6, TONE_HI 40, both adaptations, bursts 1 or 2 cycles after their receive symbol, ``tx_tone_ready`` watched. After the first burst has ended, ``dmt_tone_ready`` goes low for 880 sample periods from the acceptance of tone 38. The test requires TONE_HI accepted before the stall ends and no late echo-band tone (else the case was not reached), the burst adapted with no tone flagged, at least 1,000 samples checked by the model from the burst's end to the end of burst n + 2, and ``tx_tone_ready`` never low while a transmit tone waits.
+
+All runs below are sign-off's bench check (``signoff run ... --only bench``, Verilator 5.046) on a design description made from design.json with the run list replaced, on four CPUs beside the layout run.
+
+- The test alone on the RTL of 59ab5a6 (before the mend, with 3f2598c's bench): fails at LANES = 4 and 8. The stall met burst 2, TONE_HI was accepted 199.249 µs before the stall ended, then ``tx_tone_ready low for symbol 4 tone 8 near the transmit boundary`` at 917.620 µs (three reports, the bench's limit) and ``sample mismatch at index 5440 symbol 4 q 958: expected -30 got -27`` and on through receive symbol 4, which is n + 2 for burst 2. LANES = 8 fails with the same first reports.
+- The test alone on the RTL of 3f2598c: passes at LANES = 4 and 8 (6,006 samples and 2,560 tones checked, 5 adapted bursts, 4 swaps, 1.636 ms simulated).
+- Sign-off's bench with ``band_stall`` chained after ``test=scan_mode`` (3f2598c): 17 of 18. That run's ``band_stall`` never started a burst and ended on the watchdog after 19.7 ms, because a run that begins with ``scan_mode`` stays in test mode throughout (``scan_mode_run``). The test now follows ``test=apb,late_stall`` (081a3d1); that run alone passes (5.085 ms simulated, 6.1 s of CPU), the stall meeting burst 16.
+- ``make bench-lanes8`` (081a3d1's tree, ``band_stall`` added to its list): 16 of 17. ``band_stall`` passed at LANES = 8; the miss is ``test=held_opening``, the listed miss of runs/30 (``stop after transmit symbol 5 had begun, so the case was not reached`` at 1232.062 µs).
+
+Trials of longer stalls
+-----------------------
+
+Two copies of ``band_stall`` in a trial copy of the tree outside the repository, each alone at LANES = 4 on 3f2598c's RTL by sign-off's bench check: a stall of 1,700 sample periods at TONE_HI 40, and the same at TONE_HI 63. Both failed, with 30 sample mismatches each, all in receive symbol 4 (n + 2 for the stalled burst 2) at q = 958 to 988, where the transmit difference gives the tail taps their weight (``sample mismatch at index 5441 symbol 4 q 959: expected 56 got 55``). Receive symbol 5 and later matched. The bench runs the model's update when TONE_HI's cleaned tone leaves on ``dmt_tone_*``, which after a stall of 1,700 sample periods is about 612 samples into receive symbol n + 2; the model therefore had no broadcast pending at R(n + 2) and swapped at R(n + 3), while the block, whose update started on TONE_HI's acceptance, swapped at R(n + 2) as the specification requires. These failures are the bench's: its model cannot judge the swap once a stall holds TONE_HI's cleaned tone past R(n + 2). The committed test's stall of 880 sample periods ends before R(n + 2), where the model's timing holds. This is listed as a weakness of the bench (doc/testbench.rst, README). The later burst of those trials had its echo band flagged late (35 and 58 tones), as the specification requires of a burst taken after position 192.

@@ -8,13 +8,13 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| main | 84c5ac0 and later | release 1.2 with six RTL faults mended (tone lateness, tx_const slots, renumbered symbols, and grad_snap held for the update that reads it) and the STATUS reset crossings listed as synchroniser crossings; new layout run 30 of 84c5ac0's RTL | **not signed off**: `make signoff` on layout run 30 (clean clone of 83823b9) passed every check that had ended (27 checks, slack 42 of 42, bench 18 of 18, gatesim 24 of 24, lvs 13 of 13) and the own checks 22 of 22; DRC with the extra decks was still running when this landed | runs/30_grad_snap_hold.rst, runs/29_rtl_repairs.rst |
+| main | 3f2598c and later | release 1.2 with seven RTL faults mended (tone lateness, tx_const slots, renumbered symbols, grad_snap held for the update that reads it, and the update started on TONE_HI's acceptance whatever `dmt_tone_ready` does) and the STATUS reset crossings listed as synchroniser crossings; new layout run 31 of 3f2598c's RTL, in progress | **not signed off**: layout run 31 was still running when this landed (STATUS_31); the sign-off of run 30 (84c5ac0's RTL, before the last mend) is kept in its record | runs/31_band_stall.rst, runs/30_grad_snap_hold.rst, runs/29_rtl_repairs.rst |
 | 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (buf_8 at the clock tree builder's root and sink clusters, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst and runs/30_grad_snap_hold.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 30, is built and in sign-off, with DRC still running, and nothing of main is signed off; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst, runs/30_grad_snap_hold.rst and runs/31_band_stall.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 31, was still being built when this landed, and nothing of main is signed off; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -22,11 +22,15 @@ The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 cha
 
 ## Main after release 1.2
 
-Main mends six faults of release 1.2's RTL, each with a bench test that fails on release 1.2's RTL (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it; and an update holds the grad_snap half that it reads, so that no later receive symbol or burst writes it, whatever numbers the AFE gives after a gap (runs/30_grad_snap_hold.rst). The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the RTL repairs' tests at LANES = 8 (12 of 12 on e4134a3). `test=held_opening` and `test=repeat_whole` were added for the two mutants of the new slot logic that had survived, and the function run of CI on f3b8b55 caught 27 of 30 mutants and 19 of 20 in control logic, with coverage 3 of 3.
+Main mends seven faults of release 1.2's RTL, each with a bench test that fails on the RTL before its mend (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it; and an update holds the grad_snap half that it reads, so that no later receive symbol or burst writes it, whatever numbers the AFE gives after a gap (runs/30_grad_snap_hold.rst); and every accepted FFT tone enters the tone path's pipeline on the next cycle, since `dmt_fft_ready` is high only while the output queue has room for it, so the update, the grad_snap hold and the swap follow TONE_HI's acceptance whatever `dmt_tone_ready` does (runs/31_band_stall.rst, `test=band_stall`). The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the RTL repairs' tests at LANES = 8 (12 of 12 on e4134a3). `test=held_opening` and `test=repeat_whole` were added for the two mutants of the new slot logic that had survived, and the function run of CI on f3b8b55 caught 27 of 30 mutants and 19 of 20 in control logic, with coverage 3 of 3.
 
-**Layout.** Run 30 is `make eco FLOW_THREADS=12` of 84c5ac0 (the RTL with the hold) in a worktree whose build folder began empty, started at 17:55 UTC on 29 December. Global route read no overflow and, after its repair, setup +0.003 ns and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). The routed base layout read core_clk at 2.485 to 2.936 ns with a 2.714 ns mean, and the ECO's func round read setup +0.15 and hold -0.17 ns at its start. The ECO rounds kept func setup at +0.16 ns and hold at +0.05 ns in their own views, shift hold at +0.05 ns, with 38 + 24 hold buffers and 40 diodes, and the clock round found no clock pin over its limit. `make eco` ended at 00:14 UTC on 30 December. `make signoff` ran in a clean clone of 83823b9 on that build folder from 01:58 UTC, with every flow stage up to date by its content stamps. By 07:20 UTC every check that had ended had passed: lock, design, size, structure, crossings 10 of 10, placement, parasitics, electrical 19 of 19, slack 42 of 42, corners, antenna, equiv 6 of 6, exceptions, constrained, clocks 16 of 16, sdc, grid, bench 18 of 18, coverage, macros, routing, rtl 6 of 6, lvs 13 of 13, power 6 of 6, ir 2 of 2 (1.21 mV, 0.10%), mutants 2 of 2, gatesim 24 of 24. DRC's deck `extra0` had run for 5 h 01 min, so there is no verdict yet. The own checks beside it passed 22 of 22 (core_clk mean 2.688 ns, 2.456 to 2.908 ns, skew 0.452 ns; gated phase 4.071 ns worst; least removal +0.167 ns; views read back within 0.5 ps). The current-density check of 83823b9 could not place two VSS Metal1 rows that cross the edge of its search bins. 7b8f801 mends its search and adds a fault case; with it, the check passes on the same IR run (worst 0.1438 of the DC limit). runs/30_grad_snap_hold.rst is the record. The release run and the table of targets for run 30 follow once sign-off ends.
+**Layout.** LAYOUT_31
 
-**Function on main (277fbce).** Sign-off's bench (`make bench`): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). The two new tests alone, by sign-off's bench check: `test=update_reset` fails on the RTL before the hold at LANES = 4 and 8 and passes on 84c5ac0's; `test=update_reset_whole` passes on both (runs/30). `make bench-lanes8`: 15 of 16, the miss `test=held_opening`, whose own check reports that its case was not reached at LANES = 8 when run alone (runs/30). CI (`.ci/run`) on a clean clone of 277fbce with an empty HOME, pinned to five cores beside layout run 30: 9 of 9 in 3,178 s (53 minutes); its function run: bench 18 of 18, coverage 3 of 3 (99.68% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic. The survivors are 23, 29 and 30 and, in control logic, 94, which is the mutation of row 93 of doc/testbench.rst (the draw gained a control mutant in the new logic); the mutants drawn in the new logic, the inverted ``s6_store`` in E's push and the inverted window condition of ``sample_window``, were caught.
+**Run 30 (84c5ac0's RTL, before the last mend).** Run 30 is `make eco FLOW_THREADS=12` of 84c5ac0 (the RTL with the hold) in a worktree whose build folder began empty, started at 17:55 UTC on 29 December. Global route read no overflow and, after its repair, setup +0.003 ns and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). The routed base layout read core_clk at 2.485 to 2.936 ns with a 2.714 ns mean, and the ECO's func round read setup +0.15 and hold -0.17 ns at its start. The ECO rounds kept func setup at +0.16 ns and hold at +0.05 ns in their own views, shift hold at +0.05 ns, with 38 + 24 hold buffers and 40 diodes, and the clock round found no clock pin over its limit. `make eco` ended at 00:14 UTC on 30 December. `make signoff` ran in a clean clone of 83823b9 on that build folder from 01:58 UTC, with every flow stage up to date by its content stamps. By 07:20 UTC every check that had ended had passed: lock, design, size, structure, crossings 10 of 10, placement, parasitics, electrical 19 of 19, slack 42 of 42, corners, antenna, equiv 6 of 6, exceptions, constrained, clocks 16 of 16, sdc, grid, bench 18 of 18, coverage, macros, routing, rtl 6 of 6, lvs 13 of 13, power 6 of 6, ir 2 of 2 (1.21 mV, 0.10%), mutants 2 of 2, gatesim 24 of 24. DRC's deck `extra0` had run for 5 h 01 min, so there is no verdict yet. The own checks beside it passed 22 of 22 (core_clk mean 2.688 ns, 2.456 to 2.908 ns, skew 0.452 ns; gated phase 4.071 ns worst; least removal +0.167 ns; views read back within 0.5 ps). The current-density check of 83823b9 could not place two VSS Metal1 rows that cross the edge of its search bins. 7b8f801 mends its search and adds a fault case; with it, the check passes on the same IR run (worst 0.1438 of the DC limit). runs/30_grad_snap_hold.rst is the record. The release run and the table of targets for run 30 follow once sign-off ends.
+
+**Function on main (3f2598c's RTL).** FUNCTION_31
+
+**Function on 277fbce (run 30's RTL).** Sign-off's bench (`make bench`): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). The two new tests alone, by sign-off's bench check: `test=update_reset` fails on the RTL before the hold at LANES = 4 and 8 and passes on 84c5ac0's; `test=update_reset_whole` passes on both (runs/30). `make bench-lanes8`: 15 of 16, the miss `test=held_opening`, whose own check reports that its case was not reached at LANES = 8 when run alone (runs/30). CI (`.ci/run`) on a clean clone of 277fbce with an empty HOME, pinned to five cores beside layout run 30: 9 of 9 in 3,178 s (53 minutes); its function run: bench 18 of 18, coverage 3 of 3 (99.68% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic. The survivors are 23, 29 and 30 and, in control logic, 94, which is the mutation of row 93 of doc/testbench.rst (the draw gained a control mutant in the new logic); the mutants drawn in the new logic, the inverted ``s6_store`` in E's push and the inverted window condition of ``sample_window``, were caught.
 
 **Run 29_c (previous RTL).** Run 29_c was the layout of the first five repairs (898fbaa). `make signoff` on it passed every check but DRC and the own checks 22 of 22; DRC with the kit's extra decks was still running when its session ended, and that ended the run. Its figures, kept for comparison, are not main's:
 
@@ -157,7 +161,7 @@ The release run, `signoff run signoff/shiso_ec_eco.toml --release` in a clean cl
 | `scripts/` | floorplan and scan check, clock, gated-phase and reset-timing reports, outline, TopMetal2, broadcast and current-density checks, the supply feed points, hand-off views and their checks, pin positions, layout picture |
 | `signoff/` | sign-off's configuration `shiso_ec.toml` with the power and IR goals, the generated feed `supply_feed.toml`, and the locked limits (release 1.1's `shiso_ec_eco.toml` is at 3fe6421) |
 | `doc/` | specification, interface, testbench plan, design review, integration notes, layout and clock tree pictures |
-| `runs/` | run table, records (release 1.2: 25 to 28, with generated breakdown tables; the RTL repairs on main: 29), and sign-off's recorded figures (`runs/signoff.csv`: release 1.2's `shiso_ec` rows, written by sign-off's recording run without DRC on layout run 26_attempt_1_7 and written equal by `make signoff` of 824f6e9, runs/28; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24; release 1.0's `shiso_ec` rows are at 72055da) |
+| `runs/` | run table, records (release 1.2: 25 to 28, with generated breakdown tables; the RTL repairs on main: 29 to 31), and sign-off's recorded figures (`runs/signoff.csv`: release 1.2's `shiso_ec` rows, written by sign-off's recording run without DRC on layout run 26_attempt_1_7 and written equal by `make signoff` of 824f6e9, runs/28; release 1.1's rows, `shiso_ec_eco`, by `make signoff-eco`, runs/24; release 1.0's `shiso_ec` rows are at 72055da) |
 
 ## Tools and commands
 
@@ -193,10 +197,10 @@ The block hands integration release 1.2's views from `make views` in the clean c
 
 ## Open items
 
-Main (after release 1.2): the end of `make signoff` on layout run 30 (DRC running at landing; every other check passed), the current-density check inside `make signoff` (7b8f801's check passes on the same IR run; the run's own call uses 83823b9's check), the release run, and the README's table of targets for run 30 (runs/30_grad_snap_hold.rst). The views of run 30 were built and read back in `make signoff` (manifest naming 83823b9). `make bench-lanes8` misses `test=held_opening` at LANES = 8. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. OFFSET 127 reached the case at both LANES in a trial copy (runs/30), and the test is unchanged. Found by the bench and by reasoning, and left as they are:
+Main (after release 1.2): layout run 31 of 3f2598c's RTL (OPEN_31), then `make signoff` on it in both modes at both corners with the own checks, the release run, and the README's table of targets for run 31. Run 30's sign-off (84c5ac0's RTL) had no DRC verdict when its session ended, and its layout no longer carries main's RTL. `make bench-lanes8` misses `test=held_opening` at LANES = 8. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. OFFSET 127 reached the case at both LANES in a trial copy (runs/30), and the test is unchanged. Found by the bench and by reasoning, and left as they are:
 
 - An AFE reset that moves the symbol numbers is driven only inside an update (`test=update_reset`, `test=update_reset_whole`); elsewhere only an afe_clk loss and a stop move them (doc/testbench.rst).
-- An echo-band tone accepted in time but held by a downstream stall for over about 1,660 sample periods reaches the synthesizer after receive symbol n + 2 has begun its window, so those d' reach half n mod 2 before the update of burst n holds it. The hold begins at the burst's last echo-band tone in the synthesizer, not at its acceptance on the port (runs/30).
+- `test=band_stall` drives one demapper stall, of 880 sample periods, at one TONE_HI and one OFFSET. The bench runs the model's update when TONE_HI's cleaned tone leaves, so it cannot judge the swap after a stall that holds that tone past R(n + 2): trials of 1,700 sample periods failed on receive symbol n + 2 because the model swapped a symbol after the block (runs/31_band_stall.rst, doc/testbench.rst).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
 - The bursts whose constellations were sent before a start or a gap, or while the stream was unlocked for a later symbol than m + 1 (m the number of the symbol at which the stream locks), pass flagged, since those constellations are dropped: up to three after each start with a transmitter two symbols ahead.
 - After a stop, the burst of the receive symbol that the stop cut can reach the synthesizer after the start. When the first symbol after the start carries the same number, that burst takes the new constellation's slot and frees it unadapted, so one more burst passes flagged (`test=held_opening`, doc/testbench.rst).
