@@ -18,7 +18,7 @@ The APB master makes single transfers, and chained transfers in which each setup
 
 Three scoreboards check the outputs.
 
-- The sample scoreboard pairs each ``dmt_sample_*`` transfer with the AFE pair that it came from, lets the model compute y(s) for every unflagged sample and compares it. It also checks the gap flag: it may not clear inside a receive symbol, may not sit on a receive boundary, may not appear without a gap cause in the 2.4 symbols before it, and a lost sample must be flagged.
+- The sample scoreboard pairs each ``dmt_sample_*`` transfer with the AFE pair that it came from, lets the model compute y(s) for every unflagged sample and compares it. The model's update runs when a burst's TONE_HI leaves adapted, while the block's starts on its acceptance, so while the TONE_HI of a burst n has been accepted and has not left, the model's check of the samples of receive symbol n + 2 and later waits, in order, until it leaves (or a core reset drops it). A run that ends with samples still waiting fails. It also checks the gap flag: it may not clear inside a receive symbol, may not sit on a receive boundary, may not appear without a gap cause in the 2.4 symbols before it, and a lost sample must be flagged.
 - The tone scoreboard compares every unflagged tone with the model's Z(k), and checks index, symbol and ``last``. Every tone of a burst must be flagged when its receive symbol was cut by a gap or its constellation is surely not present (below). After tone TONE_HI of a burst without a flagged echo-band tone it runs the model's LMS update, so the model adapts exactly when the block should.
 - Lateness is judged for each echo-band tone at its acceptance, from the last sample that had left on ``dmt_sample``. A tone accepted once sample 192 of receive symbol n + 1 had left, or while that symbol carries another number than n + 1, must be flagged. After a flagged echo-band tone every later one of the burst must be flagged. In the runs that set the bench's strict mode, a tone accepted before sample 188 of receive symbol n + 1 had left must not be flagged when nothing else flags the burst.
 - An unflagged echo-band tone needs the whole constellation of its own transmit symbol, sent in one unbroken run from its opening tone. For each burst the bench works out from its own records, at tone 0, whether X(n) is surely present, surely not present, or neither. It is surely not present when it came incomplete, or when a core reset, a start, the stale rule, an unlock (unless it carries the number of the last receive symbol completed) or a relock (unless it was opened while unlocked and carries the resynchronizing symbol's number m or m + 1) freed its slot. It is surely present when it came whole and none of these falls in its time, with margins of 20 core cycles at the ports and 1 µs around each gap cause. Near those edges the bench judges nothing, and the model still checks every unflagged tone.
@@ -39,7 +39,7 @@ Runs
 
 The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
 
-The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts. The rows of ``held_opening`` and ``repeat_whole`` give the test's own simulated time and the CPU time of its whole run, from sign-off's bench on the RTL of c93dab8 with this bench (``signoff run --only lock,design,bench -j 4``, a clone of 189aa4b, on four CPUs beside a layout run). There the twelve runs passed 18 of 18, simulated 59.5 ms together and took 103 s of CPU. The row of ``band_stall`` gives the test run alone on the RTL of 3f2598c by sign-off's bench check (the simulated time and Verilator's CPU time of that run).
+The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts. The rows of ``held_opening`` and ``repeat_whole`` give the test's own simulated time and the CPU time of its whole run, from sign-off's bench on the RTL of c93dab8 with this bench (``signoff run --only lock,design,bench -j 4``, a clone of 189aa4b, on four CPUs beside a layout run). There the twelve runs passed 18 of 18, simulated 59.5 ms together and took 103 s of CPU. The row of ``band_stall`` gives the test's own simulated time at LANES = 8 (``make bench-lanes8``) and the CPU time of the whole run ``test=apb,late_stall,band_stall`` (6.07 ms simulated) in sign-off's bench, both on the RTL of 3f2598c with the bench that holds samples back for an accepted TONE_HI; there the twelve runs passed 18 of 18 and took 96 s of CPU.
 
 Release 1.2 ran this bench unchanged on its sources (it is locked for the power job), and ``tb/pending`` is empty. Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` (at 3fe6421) with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
 
@@ -104,9 +104,9 @@ Release 1.2 ran this bench unchanged on its sources (it is locked for the power 
      - 2.72 ms
      - 4.90 s
    * - ``band_stall``, after ``test=apb,late_stall``
-     - A demapper stall of 880 sample periods from the tone before TONE_HI, with the swap and the samples of receive symbol n + 2 checked. See Tone flags, constellations and numbering.
-     - 1.64 ms
-     - 1.93 s
+     - Demapper stalls of 880 and 1,700 sample periods from the tone before TONE_HI, with the swap and the samples of receive symbol n + 2 checked. See Tone flags, constellations and numbering.
+     - 2.62 ms
+     - 8.24 s (whole run)
    * - ``tx_reset``, after ``test=core_reset``
      - A core reset in mid-constellation, after which the burst must pass flagged and unadapted.
      - 1.87 ms
@@ -152,8 +152,8 @@ These tests drive the rules of Gap flag on tones, Transmit constellations and Sy
      - Both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, so that TONE_LO is taken near position 5 of symbol n + 1. The demapper holds ``dmt_tone_ready`` low for 317 sample periods after tone 10, so that the tone path fills and ``dmt_fft_ready`` falls. Then four bursts start 3 to 14 cycles after sample 186, 187, 190 or 191 of symbol n + 1 has left, so that the echo band is taken in one run across position 188 or 192.
      - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the tone has waited behind a stall.
    * - ``band_stall`` (``test=apb,late_stall,band_stall``)
-     - OFFSET 130, TONE_LO 6, TONE_HI 40, both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, ``tx_tone_ready`` watched from the start. After the first burst has ended, the demapper holds ``dmt_tone_ready`` low for 880 sample periods from the acceptance of tone 38, so that tone 39 is offered into the stall and TONE_HI is accepted in time but its cleaned tone leaves only after the stall.
-     - TONE_HI must be accepted before the stall ends and no echo-band tone late (else the case was not reached). The stalled burst has no tone flagged and is adapted (COUNTS bits 31:16 up by one), at least 1,000 samples are checked against the model from the stalled burst's end to the end of burst n + 2, so every unflagged sample of receive symbol n + 2 is compared with the model, which swaps at R(n + 2), and ``tx_tone_ready`` is never low while a transmit tone waits. UPDATE_CYCLES stays within 24,192 cycles. It guards against an update, a grad_snap hold or a swap that follows TONE_HI's passage through the tone path instead of its acceptance.
+     - OFFSET 130, TONE_LO 6, TONE_HI 40, both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, ``tx_tone_ready`` watched from the start. After the first burst has ended, the demapper holds ``dmt_tone_ready`` low for 880 sample periods from the acceptance of tone 38, so that tone 39 is offered into the stall and TONE_HI is accepted in time but its cleaned tone leaves only after the stall. 1.5 symbols after that burst's n + 2, a second stall of 1,700 sample periods from the same tone holds TONE_HI's cleaned tone until about 612 samples into receive symbol n + 2, and the next burst's echo band is then taken late.
+     - TONE_HI must be accepted before the stall ends and no echo-band tone late (else the case was not reached). Each stalled burst has no tone flagged and is adapted (COUNTS bits 31:16 up by one), and at least 1,000 samples of receive symbol n + 2 are checked against the model, which swaps at R(n + 2). After the second stall some samples must have waited for their check (else the case was not reached). From the start to 1.5 symbols after the first stalled burst's n + 2, ``tx_tone_ready`` is never low while a transmit tone waits. UPDATE_CYCLES stays within 24,192 cycles. It guards against an update, a grad_snap hold or a swap that follows TONE_HI's passage through the tone path instead of its acceptance.
    * - ``tx_reset`` (``test=core_reset,tx_reset``)
      - CIRC_ADAPT alone. A core reset of 150 ns right after tone 19 of a constellation is taken, with ``tx_tone_valid`` held on tone 20, which the transmitter sends on after the core has started by itself. The stream locks again before T(n), so receive symbol n is complete.
      - Burst n passes with all 512 tones flagged and COUNTS bits 31:16 unchanged across it. It guards against a constellation whose start was cut by a reset counting as present.
@@ -236,7 +236,7 @@ What these tests leave out:
 - An older constellation of the same number that may still hold a slot is not part of the present or absent judgement. Only the model's comparison catches a burst that takes it.
 - At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
 - An AFE reset that moves the numbers is driven only just after an adaptation (``update_reset``, ``update_reset_whole``); elsewhere only an afe_clk loss and a stop move them.
-- ``band_stall`` drives one stall, of 880 sample periods, at one TONE_HI (40) and one OFFSET (130). The bench runs the model's update when TONE_HI's cleaned tone leaves, so it cannot judge the swap when a stall holds that tone past R(n + 2): trials of 1,700 sample periods at TONE_HI 40 and 63 failed on receive symbol n + 2 only, because the model swapped one symbol after the block (runs/31_band_stall.rst).
+- ``band_stall`` drives two stalls, of 880 and 1,700 sample periods, at one TONE_HI (40) and one OFFSET (130). Before the scoreboard's samples waited for an accepted TONE_HI, trials of 1,700 sample periods failed on receive symbol n + 2 only, because the model swapped one symbol after the block (runs/31_band_stall.rst).
 - ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. In a trial copy, OFFSET 127 reached the case at LANES = 4 and 8 with the outcome described above (runs/30_grad_snap_hold.rst); the test here is unchanged.
 
 Where each bench runs

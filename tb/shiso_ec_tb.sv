@@ -652,6 +652,27 @@ module shiso_ec_tb;
   real collect_time;
   int collect_body[BODY_SAMPLES];
   int wide_difference_cases;
+
+  // The model's update runs when a burst's TONE_HI leaves adapted, while the block's starts on its
+  // acceptance. While the TONE_HI of a burst n has been accepted and has not left, the samples of
+  // receive symbol n + 2 and later wait in order for their model check, so that a stall behind
+  // the tone path cannot make the model swap after the block.
+  typedef struct {
+    longint s;
+    int m;
+    int absolute;
+    int q;
+    int position;
+    int x;
+    int r;
+    int data;
+    bit gap;
+  } sample_check_t;
+  sample_check_t samples_waiting[$];
+  int hi_waiting[$];                // bursts whose TONE_HI was accepted and has not left
+  int samples_deferred;
+  int watch_absolute;               // a receive symbol whose checked samples are counted
+  int watch_checked;
   longint measure_first_cycle;
   longint measure_last_cycle;
   int measure_count;
@@ -672,6 +693,9 @@ module shiso_ec_tb;
     samples_checked = 0;
     samples_flagged = 0;
     samples_out = 0;
+    samples_deferred = 0;
+    watch_absolute = -1;
+    watch_checked = 0;
     flag_start_symbol = -1;
     flag_start_time = -1.0;
     sample_latency_max = 0;
@@ -759,13 +783,51 @@ module shiso_ec_tb;
     collect_symbol = -1;
   endfunction
 
+  function automatic void check_sample(sample_check_t check);
+    int expected;
+    expected = model.sample(check.m, check.absolute, check.q, check.position, check.x, check.r);
+    if (!check.gap) begin
+      samples_checked++;
+      if (check.absolute == watch_absolute)
+        watch_checked++;
+      if (check.q >= 5 && model.last_difference(check.absolute, check.q - 5) == 40000 && model.active_coefficient(5) == 8192)
+        wide_difference_cases++;
+      if (expected != int'($signed(check.data[15:0])))
+        fail($sformatf("sample mismatch at index %0d symbol %0d q %0d: expected %0d got %0d (x %0d r %0d)",
+                       check.s, check.m, check.q, expected, $signed(check.data[15:0]), check.x, check.r));
+    end
+  endfunction
+
+  // Checks the waiting samples that no accepted TONE_HI still holds back, in order
+  function automatic void release_samples();
+    bit hold;
+    while (samples_waiting.size() > 0) begin
+      hold = 0;
+      foreach (hi_waiting[i])
+        if (samples_waiting[0].absolute >= hi_waiting[i] + 2)
+          hold = 1;
+      if (hold)
+        return;
+      check_sample(samples_waiting.pop_front());
+    end
+  endfunction
+
+  // A burst's TONE_HI has left, or will not leave
+  function automatic void hi_left(int absolute);
+    foreach (hi_waiting[i])
+      if (hi_waiting[i] == absolute) begin
+        hi_waiting.delete(i);
+        break;
+      end
+    release_samples();
+  endfunction
+
   function automatic void sample_out(int data, bit first, int symbol, bit gap);
     longint s;
     longint candidate;
     int m;
     int q;
     int absolute;
-    int expected;
     int latency;
     bit found;
     bit broken;
@@ -842,14 +904,27 @@ module shiso_ec_tb;
       lock_seen_time = $realtime;
     end
 
-    expected = model.sample(m, absolute, q, h_position[s % HIST], h_x[s % HIST], h_r[s % HIST]);
-    if (!gap) begin
-      samples_checked++;
-      if (q >= 5 && model.last_difference(absolute, q - 5) == 40000 && model.active_coefficient(5) == 8192)
-        wide_difference_cases++;
-      if (expected != int'($signed(data[15:0])))
-        fail($sformatf("sample mismatch at index %0d symbol %0d q %0d: expected %0d got %0d (x %0d r %0d)",
-                       s, m, q, expected, $signed(data[15:0]), h_x[s % HIST], h_r[s % HIST]));
+    begin
+      sample_check_t check;
+      bit wait_check;
+      check.s = s;
+      check.m = m;
+      check.absolute = absolute;
+      check.q = q;
+      check.position = h_position[s % HIST];
+      check.x = h_x[s % HIST];
+      check.r = h_r[s % HIST];
+      check.data = data;
+      check.gap = gap;
+      wait_check = samples_waiting.size() > 0;
+      foreach (hi_waiting[i])
+        if (absolute >= hi_waiting[i] + 2)
+          wait_check = 1;
+      if (wait_check) begin
+        samples_waiting.push_back(check);
+        samples_deferred++;
+      end else
+        check_sample(check);
     end
 
     // Latency, with dmt_sample_ready held high since the sample came in
@@ -1115,6 +1190,8 @@ module shiso_ec_tb;
       burst.residual = burst.residual / real'(model.cfg.tone_hi - model.cfg.tone_lo + 1);
       clean_bursts.push_back(burst);
     end
+    if (k == model.cfg.tone_hi)
+      hi_left(burst.absolute);
 
     if (last) begin
       last_burst_done = burst;
@@ -1218,6 +1295,8 @@ module shiso_ec_tb;
       fft_current.past_tones += in.past;
       fft_current.early_tones += in.early;
       tones_in_flight.push_back(in);
+      if (fft_tone == model.cfg.tone_hi)
+        hi_waiting.push_back(fft_current.absolute);
       if (tone_stall_tone >= 0 && fft_tone == tone_stall_tone) begin
         tone_stall_until = $realtime + tone_stall_ns;
         tone_stall_tone = -1;
@@ -1495,6 +1574,10 @@ module shiso_ec_tb;
     #1;
     disturb();
     core_rst_n = 0;
+    // Tones in flight are lost, so no waiting TONE_HI leaves; the samples that waited are checked
+    // against the model as it stands before the reset
+    hi_waiting.delete();
+    release_samples();
     model.core_reset_asserted();
     model.core_reset();
     model.set_config(register_config());
@@ -2892,58 +2975,72 @@ module shiso_ec_tb;
     check_traffic(2000, 2000);
   endtask
 
-  // The demapper holds dmt_tone_ready low for 880 sample periods from the tone before TONE_HI, so
-  // that TONE_HI is accepted in time but its cleaned tone leaves only after the stall. The update
-  // runs after TONE_HI's acceptance, so the swap lands at R(n + 2), the samples of receive symbol
-  // n + 2 are corrected with the new taps, and no constellation waits for a slot.
+  // The demapper holds dmt_tone_ready low from the tone before TONE_HI, so that TONE_HI is accepted
+  // in time but its cleaned tone leaves only after the stall: first for 880 sample periods, then for
+  // 1,700, which holds it past R(n + 2). The update runs after TONE_HI's acceptance, so the swap
+  // lands at R(n + 2) and the samples of receive symbol n + 2 are corrected with the new taps. After
+  // the first stall no constellation may wait for a slot; the second one delays the next burst
+  // past position 192, so that burst's echo band is late and its slot is freed at its end.
   task automatic test_band_stall();
+    real stalls[2];
     int absolute;
     int adapted_before;
     int adapted_after;
-    int checked_before;
+    int deferred_before;
     int largest;
     real hi_time;
+    stalls = '{880.0, 1700.0};
     start_system(200.0, 130, 6, 40, 0, 7, 2, 1, 1);
     fft_delay_min = 1;
     fft_delay_max = 2;
     tx_ready_check = 1;
-    // The first burst after the one under way, so that the stall meets an early update, whose
-    // tail taps change the most
-    while (!burst_done_whole())
-      @(posedge core_clk);
-    read_adapted(adapted_before);
-    tone_stall_ns = 880.0 * SAMPLE_NS;
-    tone_stall_tone = model.cfg.tone_hi - 2;
-    while (!(stall_burst != null))
-      @(posedge core_clk);
-    absolute = stall_burst.absolute;
-    while (fft_current == stall_burst && fft_tone <= model.cfg.tone_hi)
-      @(posedge core_clk);
-    hi_time = $realtime;
-    note($sformatf("demapper stall in burst %0d from tone %0d; TONE_HI accepted %0.3f us before the stall ends",
-                   absolute, model.cfg.tone_hi - 1, (tone_stall_until - hi_time) / 1000.0));
-    if (hi_time >= tone_stall_until)
-      fail($sformatf("burst %0d: TONE_HI accepted after the stall, so the case was not reached", absolute));
-    if (stall_burst.past_tones != 0 || stall_burst.late)
-      fail($sformatf("burst %0d: echo-band tones accepted late, so the case was not reached", absolute));
-    wait_burst_done(absolute, "stalled after the echo band");
-    read_adapted(adapted_after);
-    if (stall_burst.flagged != 0)
-      fail($sformatf("burst %0d: %0d tones flagged, none expected", absolute, stall_burst.flagged));
-    if (!was_adapted(absolute) || adapted_after != adapted_before + 1)
-      fail($sformatf("burst %0d not adapted: COUNTS adapted bursts %0d before it, %0d after", absolute,
-                     adapted_before, adapted_after));
-    // Receive symbol n + 2 leaves before burst n + 2 ends, each sample checked against the model,
-    // which swaps at R(n + 2)
-    checked_before = samples_checked;
-    wait_burst_done(absolute + 2, "two after the stalled burst");
-    if (samples_checked - checked_before < 1000)
-      fail($sformatf("only %0d samples checked after burst %0d, so receive symbol %0d was not checked",
-                     samples_checked - checked_before, absolute, absolute + 2));
-    if (model.swaps == 0)
-      fail("the model made no swap");
-    wait_symbols(1.5);
-    tx_ready_check = 0;
+    foreach (stalls[part]) begin
+      // The first burst after the one under way, so that the first stall meets an early update,
+      // whose tail taps change the most
+      while (!burst_done_whole())
+        @(posedge core_clk);
+      read_adapted(adapted_before);
+      deferred_before = samples_deferred;
+      stall_burst = null;
+      watch_absolute = -1;
+      tone_stall_ns = stalls[part] * SAMPLE_NS;
+      tone_stall_tone = model.cfg.tone_hi - 2;
+      while (!(stall_burst != null))
+        @(posedge core_clk);
+      absolute = stall_burst.absolute;
+      watch_absolute = absolute + 2;
+      watch_checked = 0;
+      while (fft_current == stall_burst && fft_tone <= model.cfg.tone_hi)
+        @(posedge core_clk);
+      hi_time = $realtime;
+      note($sformatf("demapper stall of %0.0f sample periods in burst %0d from tone %0d; TONE_HI accepted %0.3f us before the stall ends",
+                     stalls[part], absolute, model.cfg.tone_hi - 1, (tone_stall_until - hi_time) / 1000.0));
+      if (hi_time >= tone_stall_until)
+        fail($sformatf("burst %0d: TONE_HI accepted after the stall, so the case was not reached", absolute));
+      if (stall_burst.past_tones != 0 || stall_burst.late)
+        fail($sformatf("burst %0d: echo-band tones accepted late, so the case was not reached", absolute));
+      wait_burst_done(absolute, "stalled after the echo band");
+      read_adapted(adapted_after);
+      if (stall_burst.flagged != 0)
+        fail($sformatf("burst %0d: %0d tones flagged, none expected", absolute, stall_burst.flagged));
+      if (!was_adapted(absolute) || adapted_after != adapted_before + 1)
+        fail($sformatf("burst %0d not adapted: COUNTS adapted bursts %0d before it, %0d after", absolute,
+                       adapted_before, adapted_after));
+      // Receive symbol n + 2 leaves before burst n + 2 ends, each sample checked against the model,
+      // which swaps at R(n + 2)
+      wait_burst_done(absolute + 2, "two after the stalled burst");
+      if (watch_checked < 1000)
+        fail($sformatf("only %0d samples of receive symbol %0d checked, so the swap after burst %0d was not judged",
+                       watch_checked, absolute + 2, absolute));
+      note($sformatf("%0d samples waited for their model check until burst %0d's TONE_HI had left",
+                     samples_deferred - deferred_before, absolute));
+      if (part == 1 && samples_deferred == deferred_before)
+        fail($sformatf("burst %0d: TONE_HI left before R(n + 2), so the case was not reached", absolute));
+      if (model.swaps == 0)
+        fail("the model made no swap");
+      wait_symbols(1.5);
+      tx_ready_check = 0;
+    end
     read_update_cycles(largest);
     check_counts(0);
     check_traffic(2000, 2000);
@@ -3364,6 +3461,9 @@ module shiso_ec_tb;
     checks_armed = 0;
     judging = 0;
     #(2.0 * SAMPLE_NS);
+    // The last test's waiting samples are checked against its own model
+    hi_waiting.delete();
+    release_samples();
     model = new(LANES);
     registers_to_reset();
     tx_lead = 300;
@@ -3462,6 +3562,8 @@ module shiso_ec_tb;
     if (finished)
       return;
     finished = 1;
+    if (samples_waiting.size() > 0)
+      fail($sformatf("%0d samples never checked: a TONE_HI was accepted and never left", samples_waiting.size()));
     $display("%s: %0d samples checked, %0d flagged; %0d tones checked, %0d flagged; %0d adapted bursts, %0d swaps",
              test_name, samples_checked, samples_flagged, tones_checked, tones_flagged,
              model.adapted_bursts, model.swaps);

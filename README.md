@@ -200,7 +200,7 @@ The block hands integration release 1.2's views from `make views` in the clean c
 Main (after release 1.2): layout run 31 of 3f2598c's RTL (OPEN_31), then `make signoff` on it in both modes at both corners with the own checks, the release run, and the README's table of targets for run 31. Run 30's sign-off (84c5ac0's RTL) had no DRC verdict when its session ended, and its layout no longer carries main's RTL. `make bench-lanes8` misses `test=held_opening` at LANES = 8. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. OFFSET 127 reached the case at both LANES in a trial copy (runs/30), and the test is unchanged. Found by the bench and by reasoning, and left as they are:
 
 - An AFE reset that moves the symbol numbers is driven only inside an update (`test=update_reset`, `test=update_reset_whole`); elsewhere only an afe_clk loss and a stop move them (doc/testbench.rst).
-- `test=band_stall` drives one demapper stall, of 880 sample periods, at one TONE_HI and one OFFSET. The bench runs the model's update when TONE_HI's cleaned tone leaves, so it cannot judge the swap after a stall that holds that tone past R(n + 2): trials of 1,700 sample periods failed on receive symbol n + 2 because the model swapped a symbol after the block (runs/31_band_stall.rst, doc/testbench.rst).
+- `test=band_stall` drives two demapper stalls, of 880 and 1,700 sample periods, at one TONE_HI and one OFFSET (doc/testbench.rst).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
 - The bursts whose constellations were sent before a start or a gap, or while the stream was unlocked for a later symbol than m + 1 (m the number of the symbol at which the stream locks), pass flagged, since those constellations are dropped: up to three after each start with a transmitter two symbols ahead.
 - After a stop, the burst of the receive symbol that the stop cut can reach the synthesizer after the start. When the first symbol after the start carries the same number, that burst takes the new constellation's slot and frees it unadapted, so one more burst passes flagged (`test=held_opening`, doc/testbench.rst).
