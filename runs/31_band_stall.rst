@@ -28,7 +28,13 @@ All runs below are sign-off's bench check (``signoff run ... --only bench``, Ver
 - Sign-off's bench with ``band_stall`` chained after ``test=scan_mode`` (3f2598c): 17 of 18. That run's ``band_stall`` never started a burst and ended on the watchdog after 19.7 ms, because a run that begins with ``scan_mode`` stays in test mode throughout (``scan_mode_run``). The test now follows ``test=apb,late_stall`` (081a3d1); that run alone passes (5.085 ms simulated, 6.1 s of CPU), the stall meeting burst 16.
 - ``make bench-lanes8`` (081a3d1's tree, ``band_stall`` added to its list): 16 of 17. ``band_stall`` passed at LANES = 8; the miss is ``test=held_opening``, the listed miss of runs/30 (``stop after transmit symbol 5 had begun, so the case was not reached`` at 1232.062 µs).
 
-Trials of longer stalls
------------------------
+Trials of longer stalls, and the bench's sample check
+-----------------------------------------------------
 
-Two copies of ``band_stall`` in a trial copy of the tree outside the repository, each alone at LANES = 4 on 3f2598c's RTL by sign-off's bench check: a stall of 1,700 sample periods at TONE_HI 40, and the same at TONE_HI 63. Both failed, with 30 sample mismatches each, all in receive symbol 4 (n + 2 for the stalled burst 2) at q = 958 to 988, where the transmit difference gives the tail taps their weight (``sample mismatch at index 5441 symbol 4 q 959: expected 56 got 55``). Receive symbol 5 and later matched. The bench runs the model's update when TONE_HI's cleaned tone leaves on ``dmt_tone_*``, which after a stall of 1,700 sample periods is about 612 samples into receive symbol n + 2; the model therefore had no broadcast pending at R(n + 2) and swapped at R(n + 3), while the block, whose update started on TONE_HI's acceptance, swapped at R(n + 2) as the specification requires. These failures are the bench's: its model cannot judge the swap once a stall holds TONE_HI's cleaned tone past R(n + 2). The committed test's stall of 880 sample periods ends before R(n + 2), where the model's timing holds. This is listed as a weakness of the bench (doc/testbench.rst, README). The later burst of those trials had its echo band flagged late (35 and 58 tones), as the specification requires of a burst taken after position 192.
+Two copies of ``band_stall`` in a trial copy of the tree outside the repository, each alone at LANES = 4 on 3f2598c's RTL by sign-off's bench check: a stall of 1,700 sample periods at TONE_HI 40, and the same at TONE_HI 63. Both failed, with 30 sample mismatches each, all in receive symbol 4 (n + 2 for the stalled burst 2) at q = 958 to 988, where the transmit difference gives the tail taps their weight (``sample mismatch at index 5441 symbol 4 q 959: expected 56 got 55``). Receive symbol 5 and later matched. The bench ran the model's update when TONE_HI's cleaned tone left on ``dmt_tone_*``, which after a stall of 1,700 sample periods is about 612 samples into receive symbol n + 2; the model therefore had no broadcast pending at R(n + 2) and swapped at R(n + 3), while the block, whose update started on TONE_HI's acceptance, swapped at R(n + 2) as the specification requires. The later burst of those trials had its echo band flagged late (35 and 58 tones), as the specification requires of a burst taken after position 192.
+
+The bench was mended for it (84069dd): while the TONE_HI of a burst n has been accepted and has not left, the model's check of the samples of receive symbol n + 2 and later waits, in order, until it leaves; a core reset, which drops the tones in flight, releases them, and a run that ends with samples waiting fails. ``band_stall`` then stalls a second time, for 1,700 sample periods, requires at least 1,000 checked samples of receive symbol n + 2 after each stall (a count of that symbol's own checked samples, since after the second stall 613 of them are checked when TONE_HI leaves) and some samples that waited after the second.
+
+- ``band_stall`` alone on the RTL of 59ab5a6 with this bench: fails at LANES = 4 (261 errors) and 8 (378 errors), first ``tx_tone_ready low for symbol 4 tone 8 near the transmit boundary`` at 917.620 µs.
+- Sign-off's bench on the RTL of 3f2598c with this bench (``signoff run ... --only lock,design,bench -j 3``, beside the layout run and CI): 18 of 18, the runs 96 s of CPU in all. The workload's figures are unchanged: 18,733 update cycles, 24 core and 22 AFE restarts, latencies 49 and 8, 26.996 cycles a sample. In ``test=apb,late_stall,band_stall`` the stalls met bursts 16 and 20; 0 samples waited after the first and 613 after the second; 8 bursts adapted, 7 swaps, 6.071 ms simulated.
+- ``make bench-lanes8`` with this bench: 16 of 17, ``band_stall`` passing (bursts 2 and 6, 613 samples waited after the second stall, 2.622 ms simulated) and the listed miss ``test=held_opening``.
