@@ -529,6 +529,8 @@ Commit 32bb38e then took out the registers that synthesis merged with an equal o
      - Killed by ``test=apb``. MEM_WDATA_HIGH is written before MEM_ADDR, then two echo_tap words are written with it. Both words and the register are read back.
      - caught as 102, ``test=apb``
 
+CI's function run on a clean clone of a19f1ca (the credit-based FFT port of 3f2598c, and ``band_stall`` with the waiting sample check in the bench) caught 27 of 30 and 19 of 20 in control logic, with coverage at 99.68% of lines and 99.26% of branches. Its survivors are numbered as in the draw over 32bb38e: 22 (``chain_add`` of lane 3), 28 (``chain_upper`` of lane 3), 29 (``AFE_WAIT`` bit 2) and 94 in control logic (the ``acc_select`` condition), the mutations of rows 23, 29, 30 and 93 above.
+
 Mutants 14 (a load gate's test pin) and 105 (now 104, ``window_write_q`` with no request) are still set aside by sign-off's rule, and the new control mutant 110 (``afe_in_reset`` inverted) is caught by ``test=afe_reset``.
 
 Sign-off's mutant runs on the RTL of 32bb38e (the release run of 0325b3e and ``make signoff`` of 72055da, runs/21 and runs/22) number the draw over that RTL. Both caught 27 of 30 and 19 of 20 in control logic. Their survivors are 22 (``chain_add`` of lane 3 stuck at 0), 28 (``chain_upper`` of lane 3 stuck at 0), 29 (``AFE_WAIT`` constant bit 2 inverted) and 93 (control, the ``acc_select`` enable inverted), which are rows 23, 29, 30 and 93 above with the dispositions given there; both runs set aside 14 (all) and 105 (control) by rule.

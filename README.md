@@ -28,7 +28,7 @@ Main mends seven faults of release 1.2's RTL, each with a bench test that fails 
 
 **Run 30 (84c5ac0's RTL, before the last mend).** Run 30 is `make eco FLOW_THREADS=12` of 84c5ac0 (the RTL with the hold) in a worktree whose build folder began empty, started at 17:55 UTC on 29 December. Global route read no overflow and, after its repair, setup +0.003 ns and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). The routed base layout read core_clk at 2.485 to 2.936 ns with a 2.714 ns mean, and the ECO's func round read setup +0.15 and hold -0.17 ns at its start. The ECO rounds kept func setup at +0.16 ns and hold at +0.05 ns in their own views, shift hold at +0.05 ns, with 38 + 24 hold buffers and 40 diodes, and the clock round found no clock pin over its limit. `make eco` ended at 00:14 UTC on 30 December. `make signoff` ran in a clean clone of 83823b9 on that build folder from 01:58 UTC, with every flow stage up to date by its content stamps. By 07:20 UTC every check that had ended had passed: lock, design, size, structure, crossings 10 of 10, placement, parasitics, electrical 19 of 19, slack 42 of 42, corners, antenna, equiv 6 of 6, exceptions, constrained, clocks 16 of 16, sdc, grid, bench 18 of 18, coverage, macros, routing, rtl 6 of 6, lvs 13 of 13, power 6 of 6, ir 2 of 2 (1.21 mV, 0.10%), mutants 2 of 2, gatesim 24 of 24. DRC's deck `extra0` had run for 5 h 01 min, so there is no verdict yet. The own checks beside it passed 22 of 22 (core_clk mean 2.688 ns, 2.456 to 2.908 ns, skew 0.452 ns; gated phase 4.071 ns worst; least removal +0.167 ns; views read back within 0.5 ps). The current-density check of 83823b9 could not place two VSS Metal1 rows that cross the edge of its search bins. 7b8f801 mends its search and adds a fault case; with it, the check passes on the same IR run (worst 0.1438 of the DC limit). runs/30_grad_snap_hold.rst is the record. The release run and the table of targets for run 30 follow once sign-off ends.
 
-**Function on main (3f2598c's RTL).** FUNCTION_31
+**Function on main (3f2598c's RTL).** Sign-off's bench (`signoff run ... --only lock,design,bench`, a19f1ca's bench): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). `test=band_stall` (two demapper stalls from the tone before TONE_HI, 880 and 1,700 sample periods) fails on the RTL before the mend at LANES = 4 and 8 and passes on 3f2598c's. The bench's model check of a sample of receive symbol n + 2 now waits while burst n's TONE_HI is accepted and has not left, since the model updates on TONE_HI's output and the block on its acceptance. `make bench-lanes8`: 16 of 17, the miss `test=held_opening` as on run 30's RTL (runs/31_band_stall.rst). CI (`.ci/run`) on a clean clone of a19f1ca with an empty HOME, pinned to five cores beside layout run 31: 9 of 9 in 2,312 s (38.5 minutes); its function run: bench 18 of 18, coverage 3 of 3 (99.68% of lines, 99.26% of branches), mutants 27 of 30 and 19 of 20 in control logic. The survivors are the mutations that survived every draw since 32bb38e, each with its disposition in doc/testbench.rst: 22 and 28 (`chain_add` and `chain_upper` of lane 3 stuck at 0), 29 (bit 2 of `AFE_WAIT` inverted) and, in control logic, 94 (the `acc_select` condition in `rtl/apb_core_port.sv`).
 
 **Function on 277fbce (run 30's RTL).** Sign-off's bench (`make bench`): 18 of 18, with the workload's figures unchanged (18,733 update cycles, latencies 49 and 8, 26.996 cycles a sample). The two new tests alone, by sign-off's bench check: `test=update_reset` fails on the RTL before the hold at LANES = 4 and 8 and passes on 84c5ac0's; `test=update_reset_whole` passes on both (runs/30). `make bench-lanes8`: 15 of 16, the miss `test=held_opening`, whose own check reports that its case was not reached at LANES = 8 when run alone (runs/30). CI (`.ci/run`) on a clean clone of 277fbce with an empty HOME, pinned to five cores beside layout run 30: 9 of 9 in 3,178 s (53 minutes); its function run: bench 18 of 18, coverage 3 of 3 (99.68% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic. The survivors are 23, 29 and 30 and, in control logic, 94, which is the mutation of row 93 of doc/testbench.rst (the draw gained a control mutant in the new logic); the mutants drawn in the new logic, the inverted ``s6_store`` in E's push and the inverted window condition of ``sample_window``, were caught.
 
