@@ -38,3 +38,13 @@ The bench was mended for it (84069dd): while the TONE_HI of a burst n has been a
 - ``band_stall`` alone on the RTL of 59ab5a6 with this bench: fails at LANES = 4 (261 errors) and 8 (378 errors), first ``tx_tone_ready low for symbol 4 tone 8 near the transmit boundary`` at 917.620 µs.
 - Sign-off's bench on the RTL of 3f2598c with this bench (``signoff run ... --only lock,design,bench -j 3``, beside the layout run and CI): 18 of 18, the runs 96 s of CPU in all. The workload's figures are unchanged: 18,733 update cycles, 24 core and 22 AFE restarts, latencies 49 and 8, 26.996 cycles a sample. In ``test=apb,late_stall,band_stall`` the stalls met bursts 16 and 20; 0 samples waited after the first and 613 after the second; 8 bursts adapted, 7 swaps, 6.071 ms simulated.
 - ``make bench-lanes8`` with this bench: 16 of 17, ``band_stall`` passing (bursts 2 and 6, 613 samples waited after the second stall, 2.622 ms simulated) and the listed miss ``test=held_opening``.
+
+Layout run 31
+-------------
+
+This machine had none of the earlier runs' build folders, so run 31 began from an empty build folder. ``make final FLOW_THREADS=12`` ran in a clean clone of 3f2598c from 18:55 UTC on 30 December. The clone then moved to a19f1ca, which changes no flow input (8bb3c3e gives each ECO round and each extraction between rounds a stamp of its own, so that a run stopped between rounds goes on from the first round without one), and ``make eco FLOW_THREADS=12`` ran in the same build folder from 21:00 UTC, finding every base stage up to date by its content stamp.
+
+- Stage times: synthesis 1.7 min, global placement 4.5 min, detailed placement 1.1 min, tree 5.4 min, global route 7.5 min, detailed route with the clock trim 1 h 36 min, report 5 min; the base layout was done at 21:00 UTC.
+- Global route: no overflow (Metal2 56.8%, Metal3 61.5% of resources). Its repair left setup at -0.031 ns at one endpoint, ``u_synthesizer.rr_low[23]`` (the tone path's first multiply stage), and hold at +0.080 ns with 136 hold buffers, in the flow's view (estimate, ``5_1_grt.log``).
+- Detailed route: 0 violations after its fifth iteration. The clock trim took four tree delay buffers out and put three branch delay cells in; its pass 2 read the routed core_clk at 2.505 to 2.940 ns, mean 2.703 ns.
+- ECO func round, on the base layout extracted as sign-off extracts it: setup -0.42 and hold -0.05 ns at its start, setup +0.156 and hold +0.050 ns after its repair (190 hold buffers). Shift round: shift hold -0.60 ns at its start.
