@@ -46,5 +46,5 @@ This machine had none of the earlier runs' build folders, so run 31 began from a
 
 - Stage times: synthesis 1.7 min, global placement 4.5 min, detailed placement 1.1 min, tree 5.4 min, global route 7.5 min, detailed route with the clock trim 1 h 36 min, report 5 min; the base layout was done at 21:00 UTC.
 - Global route: no overflow (Metal2 56.8%, Metal3 61.5% of resources). Its repair left setup at -0.031 ns at one endpoint, ``u_synthesizer.rr_low[23]`` (the tone path's first multiply stage), and hold at +0.080 ns with 136 hold buffers, in the flow's view (estimate, ``5_1_grt.log``).
-- Detailed route: 0 violations after its fifth iteration. The clock trim took four tree delay buffers out and put three branch delay cells in; its pass 2 read the routed core_clk at 2.505 to 2.940 ns, mean 2.703 ns.
+- Detailed route: each of its routings, the first and those after each step of the clock trim, ended with 0 violations. The trim's pass 1 read the routed core_clk mean at 2.381 ns against the 2.700 ns target, put in 28 branch delay cells and read 2.604 to 2.971 ns (mean 2.732) after routing them; pass 2 took four tree delay buffers out, kept 3 branch delay cells, and read the routed core_clk at 2.505 to 2.940 ns, mean 2.703 ns.
 - ECO func round, on the base layout extracted as sign-off extracts it: setup -0.42 and hold -0.05 ns at its start, setup +0.156 and hold +0.050 ns after its repair (190 hold buffers). Shift round: shift hold -0.60 ns at its start.
