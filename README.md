@@ -200,6 +200,7 @@ The block hands integration release 1.2's views from `make views` in the clean c
 Main (after release 1.2): layout run 31 of 3f2598c's RTL (ECO rounds running at landing), then `make signoff` on it in both modes at both corners with the own checks, the release run, and the README's table of targets for run 31. Run 30's sign-off (84c5ac0's RTL) had no DRC verdict when its session ended, and its layout no longer carries main's RTL. `make bench-lanes8` misses `test=held_opening` at LANES = 8. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. OFFSET 127 reached the case at both LANES in a trial copy (runs/30), and the test is unchanged. Found by the bench and by reasoning, and left as they are:
 
 - An AFE reset that moves the symbol numbers is driven only inside an update (`test=update_reset`, `test=update_reset_whole`); elsewhere only an afe_clk loss and a stop move them (doc/testbench.rst).
+- Between the synthesizer's adaptation decision and the tail FIR's view of `snap_held` there are six cycles, and a sample admitted takes five more to its d' write. Only a receive symbol whose window sample falls in those eleven cycles could write the half that the update will read; the flag rule covers a resynchronization there, and no test reaches that window (runs/30_grad_snap_hold.rst).
 - `test=band_stall` drives two demapper stalls, of 880 and 1,700 sample periods, at one TONE_HI and one OFFSET (doc/testbench.rst).
 - A constellation that a transmitter offers after a gap began but numbered in the old count is kept at the relock when its number is the lock symbol's or the next; the core cannot tell such a constellation from the current one.
 - The bursts whose constellations were sent before a start or a gap, or while the stream was unlocked for a later symbol than m + 1 (m the number of the symbol at which the stream locks), pass flagged, since those constellations are dropped: up to three after each start with a transmitter two symbols ahead.
