@@ -48,3 +48,5 @@ This machine had none of the earlier runs' build folders, so run 31 began from a
 - Global route: no overflow (Metal2 56.8%, Metal3 61.5% of resources). Its repair left setup at -0.031 ns at one endpoint, ``u_synthesizer.rr_low[23]`` (the tone path's first multiply stage), and hold at +0.080 ns with 136 hold buffers, in the flow's view (estimate, ``5_1_grt.log``).
 - Detailed route: each of its routings, the first and those after each step of the clock trim, ended with 0 violations. The trim's pass 1 read the routed core_clk mean at 2.381 ns against the 2.700 ns target, put in 28 branch delay cells and read 2.604 to 2.971 ns (mean 2.732) after routing them; pass 2 took four tree delay buffers out, kept 3 branch delay cells, and read the routed core_clk at 2.505 to 2.940 ns, mean 2.703 ns.
 - ECO func round, on the base layout extracted as sign-off extracts it: setup -0.42 and hold -0.05 ns at its start, setup +0.156 and hold +0.050 ns after its repair (190 hold buffers). Shift round: shift hold -0.60 ns at its start.
+- Shift round: hold +0.05 ns at its end. Touch-up: setup -0.53 and hold +0.04 ns at its start, +0.07 and +0.01 ns at its end. Antenna round: 0 net and 0 pin violations. Electrical round: setup +0.06, hold +0.01 at its start. Mend round: setup +0.06 and hold +0.05 ns after it (2 hold buffers); the last shift hold round: shift hold +0.05 ns (1 hold buffer); clock round: setup +0.06 and hold +0.05 ns; the last antenna round: 0 net and 0 pin violations. All of these are the rounds' own views (estimates).
+- ``make eco`` ended with status 0 at 23:31 UTC on 30 December, every round's stamp and the ``eco`` stamp written (2 h 31 min for the rounds). ``make signoff`` on it did not fit in the session; run 31 has no sign-off figures yet.

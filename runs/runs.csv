@@ -68,4 +68,4 @@ release_1_2_signoff,824f6e9,make signoff in a clean clone on layout run 26_attem
 29_b,c93dab8,"layout of main's RTL (make eco from an empty build folder from 19:53 UTC on 28 December; the rounds from the antenna round on run the next session in the same build folder; ECO views: touch-up end setup +0.12 hold 0.00, last timing view setup +0.11 hold +0.05, shift hold +0.05); make signoff of f3b8b55 stopped after 36 min: slack 42 of 42, clocks 14 of 16 (clock pin slew 213.66 ps typ at u_afe_bridge.u_rx_fifo.read_copy[0] CLK, limit 150)",0.11,,0.05 (ECO view),,,,
 29_c,898fbaa,"run 29_b plus the ECO clock round (one clock pin buffered) and the last antenna round, on a copy of 29_b's build folder (05:00 to 05:36 UTC on 29 December); make signoff in a clean clone of 898fbaa from 05:36 UTC: every check but DRC passed (slack 42 of 42, clocks 16 of 16, electrical 19 of 19, lvs 13 of 13, power 6 of 6, ir 2 of 2) and the own checks 22 of 22; DRC with the extra decks was running when the session ended, which ended the run; superseded by the RTL of 84c5ac0",0.0845,,0.0503 (func fast),,,,
 30,84c5ac0,"layout of main's RTL with the grad_snap hold (make eco FLOW_THREADS=12 from an empty build folder, 17:55 UTC on 29 December to 00:14 UTC on 30 December; global route: no overflow, setup +0.003 and hold +0.080 after its repair, estimate; ECO views func setup +0.16 and hold +0.05, shift hold +0.05; 62 hold buffers, 40 diodes); make signoff in a clean clone of 83823b9 from 01:58 UTC: every check that had ended by 07:20 passed (slack 42 of 42, clocks 16 of 16, electrical 19 of 19, lvs 13 of 13, power 6 of 6, ir 2 of 2 at 0.10%, gatesim 24 of 24, bench 18 of 18), own checks 22 of 22; DRC extra0 running after 5 h 01 min at landing; current density with 7b8f801's check 0.1438 of the limit",0.16 (ECO view),,0.05 (ECO view),0,,,
-31,3f2598c,"layout of main's RTL with the credit-based FFT port, from an empty build folder (make final FLOW_THREADS=12 from 18:55 UTC on 30 December, base done 21:00; global route: no overflow, setup -0.031 at one endpoint and hold +0.080 after its repair, estimate; routed core_clk 2.505 to 2.940 ns, mean 2.703); make eco from 21:00 at a19f1ca (same flow inputs): func round setup +0.156 and hold +0.050 in its view; ECO rounds running at landing, not signed off",,,,0,,,
+31,3f2598c,"layout of main's RTL with the credit-based FFT port, from an empty build folder (make final FLOW_THREADS=12 from 18:55 UTC on 30 December, base done 21:00; global route: no overflow, setup -0.031 at one endpoint and hold +0.080 after its repair, estimate; routed core_clk 2.505 to 2.940 ns, mean 2.703); make eco from 21:00 at a19f1ca (same flow inputs): func round setup +0.156 and hold +0.050 in its view; make eco ended with status 0 at 23:31 UTC, last views func setup +0.06 and hold +0.05, shift hold +0.05, antenna 0; not signed off",0.06 (ECO view),,0.05 (ECO view),0,,,

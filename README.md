@@ -8,13 +8,13 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 | Release | Commit | What it is | Verdict | Record |
 |---|---|---|---|---|
-| main | 3f2598c and later | release 1.2 with seven RTL faults mended (tone lateness, tx_const slots, renumbered symbols, grad_snap held for the update that reads it, and the update started on TONE_HI's acceptance whatever `dmt_tone_ready` does) and the STATUS reset crossings listed as synchroniser crossings; new layout run 31 of 3f2598c's RTL, in progress | **not signed off**: layout run 31's ECO rounds were still running when this landed; the sign-off of run 30 (84c5ac0's RTL, before the last mend) is kept in its record | runs/31_band_stall.rst, runs/30_grad_snap_hold.rst, runs/29_rtl_repairs.rst |
+| main | 3f2598c and later | release 1.2 with seven RTL faults mended (tone lateness, tx_const slots, renumbered symbols, grad_snap held for the update that reads it, and the update started on TONE_HI's acceptance whatever `dmt_tone_ready` does) and the STATUS reset crossings listed as synchroniser crossings; new layout run 31 of 3f2598c's RTL, in progress | **not signed off**: layout run 31 is built (`make eco` ended with status 0 at 23:31 UTC on 30 December) and has not been through `make signoff`; the sign-off of run 30 (84c5ac0's RTL, before the last mend) is kept in its record | runs/31_band_stall.rst, runs/30_grad_snap_hold.rst, runs/29_rtl_repairs.rst |
 | 1.2 | e04266f | release 1.1's function on a new base layout (layout run 26_attempt_1_7): power recovered at its causes (buf_8 at the clock tree builder's root and sink clusters, SRAM enables low when unselected), 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` in a clean clone of 824f6e9: **SIGNOFF PASS** (29 passed; DRC with all 862 rules in 10,669 s), own checks 22 of 22, current density passed; release run **SIGNOFF PASS** (30 passed, record 21 of 21) on e04266f; power 41.78 mW, 18.1% below the reference's 51.04 mW | runs/28_release_1_2_closing.rst, runs/26_power_attempt_1.rst, runs/27_release_1_2_reference.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with the register GAP_CAUSE (0x030) added by a functional ECO (174 cells added, none moved or removed) | `make signoff-eco`: **SIGNOFF PASS** (30 passed, frozen, equiv and rtl among them; DRC with all 862 rules in 11,068 s, longest deck 10,363 s), own checks 22 of 22 on the ECO's layout; release run **SIGNOFF PASS** (31 passed, record 21 of 21) | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's design and layout; sign-off's time-outs doubled (`patience = 2`) | `make signoff`: **SIGNOFF PASS** (29 passed, DRC with all 862 rules of the kit's decks in 9,832 s, longest deck 9,321 s), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release | `make signoff` ended SIGNOFF PASS on the build machine (DRC 10,479 s), and the release run SIGNOFF PASS (30 passed, record 21 of 21); **on a slower host of the same kind its `make signoff` timed out in DRC** (the kit's extra decks, 180-minute time-out, 11,632 s) and ended SIGNOFF FAIL, so release 1.0 is replaced by 1.0.1 | runs/22_release_1_0.rst, runs/23_release_1_0_1.rst |
 
-**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst, runs/30_grad_snap_hold.rst and runs/31_band_stall.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 31, was still being built when this landed, and nothing of main is signed off; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
+**Release 1.2 (e04266f) is the latest signed-off release; 1.1 (3fe6421) and 1.0.1 (2567c7d) stay signed off.** Main holds release 1.2's flow and floorplan with the RTL repairs of runs/29_rtl_repairs.rst, runs/30_grad_snap_hold.rst and runs/31_band_stall.rst and the ECO's clock round (Main after release 1.2, below). Its layout, run 31, is built and not yet through sign-off, and nothing of main is signed off; the Release 1.2 section's figures are release 1.2's, on e04266f's RTL. Main builds only that design. GAP_CAUSE's RTL, model, bench and constraint changes are merged into the sources, and the ECO machinery of release 1.1 (`eco/`, `signoff/shiso_ec_eco.toml`) is no longer on main. Each earlier release is rebuilt from its own commit in a clean clone: `make signoff` at 2567c7d for release 1.0.1, and `make signoff-eco` at 3fe6421 for release 1.1 (which builds release 1.0's layout first, then the ECO).
 
 Release 1.1 is release 1.0's routed layout with GAP_CAUSE inserted by a functional ECO; `make signoff-eco` signed it off in a clean clone (below and runs/24_gap_cause_eco.rst). Release 1.0.1 is release 1.0's RTL, constraints, flow and layout; only sign-off's configuration changed (`patience = 2` in `signoff/shiso_ec.toml`, which doubles every tool's time-out, so each DRC deck may take 360 minutes, about twice the longest measured), and the run records no longer name the build machine's folders. `make signoff` ran once in a clean clone of 2567c7d whose empty build folder the flow had filled (the clone moved from b364a82 to 2567c7d during the flow, changing no input of it, so `make` found every flow stage and ECO round up to date by its content stamps), from 02:28 to 05:12 UTC on 27 December: **SIGNOFF PASS**, 29 passed, and the own checks beside it 22 of 22. The recording run wrote a `runs/signoff.csv` equal to the committed one. `signoff run signoff/shiso_ec.toml --release` in a second clean clone of 2567c7d (build folder a copy of `build/flow` with its stamps) ended **SIGNOFF PASS**, 30 passed, `record` 21 of 21 (runs/23_release_1_0_1.rst).
 
@@ -24,7 +24,7 @@ The RTL of releases 1.0 and 1.0.1 is that of commit 32bb38e, and release 1.1 cha
 
 Main mends seven faults of release 1.2's RTL, each with a bench test that fails on the RTL before its mend (doc/testbench.rst) and with the specification and model: tone lateness is judged for each tone at its acceptance; a constellation completes only in one unbroken run of indices from at or below TONE_LO; a burst takes and frees its symbol's slot whether complete or not, and a taken slot is never written; a receive symbol keeps the number of its boundary; constellations from before a gap or a stop are never used after it; and an update holds the grad_snap half that it reads, so that no later receive symbol or burst writes it, whatever numbers the AFE gives after a gap (runs/30_grad_snap_hold.rst); and every accepted FFT tone enters the tone path's pipeline on the next cycle, since `dmt_fft_ready` is high only while the output queue has room for it, so the update, the grad_snap hold and the swap follow TONE_HI's acceptance whatever `dmt_tone_ready` does (runs/31_band_stall.rst, `test=band_stall`). The APB synchronizers of STATUS.CORE_RESET and AFE_RESET take register outputs and invert behind the second stage, and sign-off's crossing entry for them is a synchroniser entry. Sign-off's bench passes 18 of 18 (the new tests chained behind short runs, since sign-off takes at most twelve runs), and `make bench-lanes8` runs the RTL repairs' tests at LANES = 8 (12 of 12 on e4134a3). `test=held_opening` and `test=repeat_whole` were added for the two mutants of the new slot logic that had survived, and the function run of CI on f3b8b55 caught 27 of 30 mutants and 19 of 20 in control logic, with coverage 3 of 3.
 
-**Layout.** Run 31 is the layout of 3f2598c's RTL, built from an empty build folder on this machine (the build folders of earlier runs were not on it): `make final FLOW_THREADS=12` in a clean clone of 3f2598c from 18:55 UTC on 30 December, then, in the same build folder with the clone moved to a19f1ca (no flow input changed; 8bb3c3e gives each ECO round a stamp of its own), `make eco FLOW_THREADS=12` from 21:00 UTC. Stage times: synthesis 1.7 min, global placement 4.5 min, tree 5.4 min, global route 7.5 min, detailed route with the clock trim 1 h 36 min, report 5 min. Global route read no overflow and, after its repair, setup -0.031 ns at one endpoint (`u_synthesizer.rr_low[23]`, the tone path's multiplier) and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). The detailed route ended with 0 violations, and the trim's pass 2 read the routed core_clk at 2.505 to 2.940 ns with a 2.703 ns mean. The ECO's func round read setup -0.42 and hold -0.05 ns at its start on the layout extracted as sign-off extracts it, and setup +0.156 and hold +0.050 ns after its repair (190 hold buffers); the shift round read shift hold -0.60 ns at its start. The ECO rounds were still running when this landed, so run 31 has no final layout figures and no sign-off yet. runs/31_band_stall.rst is the record.
+**Layout.** Run 31 is the layout of 3f2598c's RTL, built from an empty build folder on this machine (the build folders of earlier runs were not on it): `make final FLOW_THREADS=12` in a clean clone of 3f2598c from 18:55 UTC on 30 December, then, in the same build folder with the clone moved to a19f1ca (no flow input changed; 8bb3c3e gives each ECO round a stamp of its own), `make eco FLOW_THREADS=12` from 21:00 UTC. Stage times: synthesis 1.7 min, global placement 4.5 min, tree 5.4 min, global route 7.5 min, detailed route with the clock trim 1 h 36 min, report 5 min. Global route read no overflow and, after its repair, setup -0.031 ns at one endpoint (`u_synthesizer.rr_low[23]`, the tone path's multiplier) and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). The detailed route ended with 0 violations, and the trim's pass 2 read the routed core_clk at 2.505 to 2.940 ns with a 2.703 ns mean. The ECO's func round read setup -0.42 and hold -0.05 ns at its start on the layout extracted as sign-off extracts it, and setup +0.156 and hold +0.050 ns after its repair (190 hold buffers); the shift round read shift hold -0.60 ns at its start. The later rounds kept func setup at +0.06 ns and hold at +0.05 ns in their own views (estimates), and shift hold at +0.05 ns; the last antenna round found 0 net and 0 pin violations, the clock round ended with setup +0.06 and hold +0.05 ns, and `make eco` ended with status 0 at 23:31 UTC (2 h 31 min for the rounds). `make signoff` (3 to 5.5 hours with DRC's extra decks) did not fit in the session after it, so run 31 has no sign-off figures yet. runs/31_band_stall.rst is the record.
 
 **Run 30 (84c5ac0's RTL, before the last mend).** Run 30 is `make eco FLOW_THREADS=12` of 84c5ac0 (the RTL with the hold) in a worktree whose build folder began empty, started at 17:55 UTC on 29 December. Global route read no overflow and, after its repair, setup +0.003 ns and hold +0.080 ns in the flow's view (estimate, `5_1_grt.log`). The routed base layout read core_clk at 2.485 to 2.936 ns with a 2.714 ns mean, and the ECO's func round read setup +0.15 and hold -0.17 ns at its start. The ECO rounds kept func setup at +0.16 ns and hold at +0.05 ns in their own views, shift hold at +0.05 ns, with 38 + 24 hold buffers and 40 diodes, and the clock round found no clock pin over its limit. `make eco` ended at 00:14 UTC on 30 December. `make signoff` ran in a clean clone of 83823b9 on that build folder from 01:58 UTC, with every flow stage up to date by its content stamps. By 07:20 UTC every check that had ended had passed: lock, design, size, structure, crossings 10 of 10, placement, parasitics, electrical 19 of 19, slack 42 of 42, corners, antenna, equiv 6 of 6, exceptions, constrained, clocks 16 of 16, sdc, grid, bench 18 of 18, coverage, macros, routing, rtl 6 of 6, lvs 13 of 13, power 6 of 6, ir 2 of 2 (1.21 mV, 0.10%), mutants 2 of 2, gatesim 24 of 24. DRC's deck `extra0` had run for 5 h 01 min, so there is no verdict yet. The own checks beside it passed 22 of 22 (core_clk mean 2.688 ns, 2.456 to 2.908 ns, skew 0.452 ns; gated phase 4.071 ns worst; least removal +0.167 ns; views read back within 0.5 ps). The current-density check of 83823b9 could not place two VSS Metal1 rows that cross the edge of its search bins. 7b8f801 mends its search and adds a fault case; with it, the check passes on the same IR run (worst 0.1438 of the DC limit). runs/30_grad_snap_hold.rst is the record. The release run and the table of targets for run 30 follow once sign-off ends.
 
@@ -197,7 +197,7 @@ The block hands integration release 1.2's views from `make views` in the clean c
 
 ## Open items
 
-Main (after release 1.2): layout run 31 of 3f2598c's RTL (ECO rounds running at landing), then `make signoff` on it in both modes at both corners with the own checks, the release run, and the README's table of targets for run 31. Run 30's sign-off (84c5ac0's RTL) had no DRC verdict when its session ended, and its layout no longer carries main's RTL. `make bench-lanes8` misses `test=held_opening` at LANES = 8. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. OFFSET 127 reached the case at both LANES in a trial copy (runs/30), and the test is unchanged. Found by the bench and by reasoning, and left as they are:
+Main (after release 1.2): `make signoff` on layout run 31 (built, 3f2598c's RTL) in both modes at both corners with the own checks, the release run, and the README's table of targets for run 31. Run 30's sign-off (84c5ac0's RTL) had no DRC verdict when its session ended, and its layout no longer carries main's RTL. `make bench-lanes8` misses `test=held_opening` at LANES = 8. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. OFFSET 127 reached the case at both LANES in a trial copy (runs/30), and the test is unchanged. Found by the bench and by reasoning, and left as they are:
 
 - An AFE reset that moves the symbol numbers is driven only inside an update (`test=update_reset`, `test=update_reset_whole`); elsewhere only an afe_clk loss and a stop move them (doc/testbench.rst).
 - Between the synthesizer's adaptation decision and the tail FIR's view of `snap_held` there are six cycles, and a sample admitted takes five more to its d' write. Only a receive symbol whose window sample falls in those eleven cycles could write the half that the update will read; the flag rule covers a resynchronization there, and no test reaches that window (runs/30_grad_snap_hold.rst).
