@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan's review findings are listed below (rows R1 to R12, then S1 to S4), each with its fix and the test or run that covers it.
+The plan's review findings are listed below (rows R1 to R12, then S1 to S4), each with its fix and the test or run that covers it. Later changes of the architecture were reviewed in the same way, with their findings in the sections after the table.
 
-The bench rows passed in sign-off's bench and, on the synthesized and final netlists, in sign-off's gatesim (22 of 22) in ``make signoff`` of release 1.0 (72055da, runs/22_release_1_0.rst, RTL of 32bb38e: 17 of 17 bench runs), as in the release run of 0325b3e on the same layout (runs/21_two_pass_trim.rst). The layout rows were measured on that layout by the own checks in the same ``make signoff``: R4 with the AFE and APB shift arrival means 0.317 and 0.308 ns after the scan_clk mean of 4.681 ns and the core's 0.019 ns before it, R7 at 51.98% at the floorplan, R8 with 16 chains of at most 718 flip-flops shifted through on the final layout, R11 with recovery and removal met and every core_clk sink within 2.497 to 2.907 ns, and R12 with the broadcast's worst setup slack +0.499 ns.
+The results of rows R1 to S4 are those of ``make signoff`` of release 1.2 (824f6e9 on layout run 26_attempt_1_7, runs/28_release_1_2_closing.rst), except R9, which rests on runs/lanes.rst. The bench rows passed in sign-off's bench (18 of 18) and, on the synthesized and final netlists, in its gatesim (24 of 24). The layout rows passed in the own checks (22 of 22) and in sign-off's clocks (16 of 16). Main's RTL (3f2598c) passes sign-off's bench 18 of 18 (runs/31_band_stall.rst) and is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ The bench rows passed in sign-off's bench and, on the synthesized and final netl
      - An AFE reset alone moves the write pointer from Gray 1011 to 0000 under a live synchronizer. The core samples 1001, reads a consumed slot again and then two stale ones, and no gap is flagged. A core reset alone makes the core see 13 words in an 8-word FIFO.
      - high
      - A core or AFE reset alone is a gap cause. Each side's reset state reaches the other through ``bit_sync``, the running side stops at once, and the pointers are cleared only by the flush handshake after both resets have ended.
-     - ``test=core_reset``, ``test=afe_reset`` and ``test=min_resets``, each reset at its minimum length. ``test=min_resets`` starts a core reset in each of the 10 core_clk cycles after the AFE writes a receive sample into the FIFO; the read side is not swept cycle by cycle. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold. The runs pass on the RTL and, in sign-off's gatesim, on the synthesized and final netlists.
+     - ``test=core_reset``, ``test=afe_reset`` and ``test=min_resets``, each reset at its minimum length. ``test=min_resets`` starts a core reset in each of the 10 core_clk cycles after the AFE writes a receive sample into the FIFO. The read side is not swept cycle by cycle. No sample may be delivered twice or lost unflagged, and the transmit and receive pairing must hold.
    * - R4
      - In shift mode every register ends a path from a reset port and must arrive within 1.2 ns of the scan_clk mean, but the core registers arrive at about 3.3 ns and the APB bank at about 0.8 ns.
      - high
@@ -47,7 +47,7 @@ The bench rows passed in sign-off's bench and, on the synthesized and final netl
    * - R7
      - The area estimate used a flip-flop without scan. At 63.5 µm² (the smallest scan flip-flop) the 8,800 flip-flops give 0.79 mm² of cells, which with the SRAMs fills a 3,160 × 630 µm core to about 57%.
      - medium
-     - Utilization is counted after scan replacement. The first outline is about 3,290 × 660 µm and is derived again from the first synthesis.
+     - Utilization is counted after scan replacement. The outline is derived again from the first synthesis, in place of the plan's 3,290 × 660 µm.
      - ``make check-floorplan`` in CI, reading utilization from the placed, scan-replaced database, and ``make check-outline`` on the final database in ``make signoff``.
    * - R8
      - At least 9,000 core flip-flops over 8 chains give 1,125 a chain, over the planned 1,100, and at LANES = 8 the lanes alone hold 9,216.
@@ -57,8 +57,8 @@ The bench rows passed in sign-off's bench and, on the synthesized and final netl
    * - R9
      - The kit has no full-adder cell, so a 16x16 multiplier costs about 930 cells. The four gradient multipliers alone exceed the update engine's 3,500-cell estimate, and the design comes to about 34,300 cells at six lanes.
      - medium
-     - The unit estimates are raised (update engine 5,600, synthesizer 3,100, lane 3,700). LANES is set to the value whose measured count is nearest 32,000, and the README gives the count for each value tried.
-     - Cell count per module from the first synthesis, entered in the run table.
+     - The unit estimates are raised (update engine 5,600, synthesizer 3,100, lane 3,700). LANES is set to the value whose measured count is nearest 32,000, and runs/lanes.rst gives the count for each value tried.
+     - Cell count per unit and per LANES from the first synthesis (runs/lanes.rst).
    * - R10
      - With registers on both sides of each SRAM a read takes two edges, so the tone path has 7 stages. An arbitration register ahead of echo_tap or tx_const makes it 8, and a lost arbitration 9.
      - medium
@@ -98,7 +98,7 @@ The bench rows passed in sign-off's bench and, on the synthesized and final netl
 ECO round: gap cause register
 -----------------------------
 
-Release 1.1 adds GAP_CAUSE by a functional ECO on release 1.0's routed layout (the targets named below exist at 3fe6421; release 1.2 merged the change into the sources). The plan's section for it was reviewed once more in the same way, and its findings E1 to E6 are below. The bench rows are parts of the release 1.1 bench (``eco/tb.patch``), which passed 18 of 18 in sign-off's bench on the patched copy (``make eco-bench``). The layout rows are judged by sign-off's run of ``signoff/shiso_ec_eco.toml`` on the ECO's layout (runs/24_gap_cause_eco.rst). In ``make signoff-eco`` of release 1.1 every row's test or run passed: bench 18 of 18 and gatesim 24 of 24 (E1, E2, E3, E6), equiv 6 of 6, rtl 6 of 6 and cells_added 174 of at most 234 (E4), frozen 7 of 7 with cells_moved 0 and cells_removed 0 (E5), crossings 10 of 10 and the scan shift through all 16 chains of the ECO's layout (E6).
+GAP_CAUSE was added in release 1.1 by a functional ECO on release 1.0's routed layout, and release 1.2 merged it into the sources. The plan's section for it has findings E1 to E6. Every row's test or run passed in ``make signoff-eco`` of release 1.1 (3fe6421, runs/24_gap_cause_eco.rst). The ECO's targets and scripts named in E4 and E5 exist only at 3fe6421. The bench tests of E1, E2, E3 and E6 are part of the bench and passed again in release 1.2's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -113,37 +113,37 @@ Release 1.1 adds GAP_CAUSE by a functional ECO on release 1.0's routed layout (t
      - Software clears CONTROL.RUN with afe_clk running. The core side waits in CORE_WAIT, the AFE side stays in AFE_RUN and the 8-word FIFO fills in about 1.8 µs, so nearly every stop would also read OVERFLOW.
      - serious
      - OVERFLOW counts only an overflow seen while the bridge's core side runs (``gap_active`` low), sent as a core-side request.
-     - ``test=gap_cause``, an ordinary stop of 3 µs with the stream running and the AFE refused at least once, which must read STOPPED alone; ``test=overflow``, two FFT stalls that overflow a running stream, each OVERFLOW alone; ``test=workload``, STOPPED alone after each of 24 core stops.
+     - ``test=gap_cause`` makes an ordinary stop of 3 µs with the stream running and the AFE refused at least once, which must read STOPPED alone. ``test=overflow`` has two FFT stalls that overflow a running stream, each reading OVERFLOW alone. ``test=workload`` reads STOPPED alone after each of 24 core stops.
    * - E2
      - A core reset alone forces STATUS to CORE_RESET, AFE_RESET, AFE_CLOCK 0 and RUNNING 0, so edge detectors on STATUS would also set AFE_RESET, CLOCK_LOST and STOPPED. With the core stopped, an AFE reset would never be seen.
      - serious
      - CORE_RESET and AFE_RESET come from the reset ports' levels through synchronizers of their own on apb_clk, STOPPED from CONTROL.RUN falling, CLOCK_LOST from the core's loss declaration.
-     - ``test=gap_cause``: each cause alone, a read and a clear during a core reset and without afe_clk, an AFE reset while the core is stopped, and a set meeting a clear at 1 to 7 apb_clk edges; ``test=core_reset``, CORE_RESET alone.
+     - ``test=gap_cause`` covers each cause alone, a read and a clear during a core reset and without afe_clk, an AFE reset while the core is stopped, and a set meeting a clear at 1 to 7 apb_clk edges. ``test=core_reset`` reads CORE_RESET alone.
    * - E3
      - A framing toggle at 1 cleared by a later core reset sets FRAMING again, and an APB reset alone clears the edge detector's previous value, so a toggle left at 1 sets its bit after the release.
      - serious
      - Each core cause crosses as a four-phase request level held until the APB side acknowledges it. A bit is set on the synchronized request's rising edge.
-     - ``test=overflow``, a framing error, a clear and then a core reset alone, which must read CORE_RESET alone; ``test=gap_cause``, a core reset after an acknowledged CLOCK_LOST, an APB reset with a request pending (read at the exact edge) and one with none.
+     - ``test=overflow`` makes a framing error, a clear and then a core reset alone, which must read CORE_RESET alone. ``test=gap_cause`` makes a core reset after an acknowledged CLOCK_LOST, an APB reset with a request pending (read at the exact edge) and one with none.
    * - E4
      - The flow's synthesis renames every cell, so a netlist difference against release 1.0 marks nearly all cells as new and the changed decode cannot be found.
      - serious
      - The new logic is the module ``gap_cause``, synthesized alone (``make gap-cause-module``) and inserted under ``u_gap_cause`` by ``eco/gap_cause.tcl``, with its reconnections at pins found by query. The whole patched RTL is synthesized only as the reference (``make eco-reference``).
-     - sign-off's equiv and rtl checks on the ECO's layout, and the frozen check's cells_added.
+     - Sign-off's equiv and rtl checks on the ECO's layout, and the frozen check's cells_added.
    * - E5
      - New loads on ``apb_pwdata``, ``apb_paddr``, ``apb_psel`` and ``apb_pwrite`` make repair upsize drivers, remove buffers and legalize the whole block, which moves neighbours.
      - serious
      - Every existing cell is locked and held before the module goes in, and every existing net before repair. A tap that would overfill a net gets a buffer of its own, and only new cells are legalized.
-     - sign-off's frozen check (placement kept) with the goals cells_moved 0 and cells_removed 0; the ECO script stops on any moved or removed cell.
+     - Sign-off's frozen check (placement kept) with the goals cells_moved 0 and cells_removed 0. The ECO script stops on any moved or removed cell.
    * - E6
      - An AFE reset alone also stops the toggle, so CLOCK_LOST would follow. An APB reset alone clears RUN, and a recorded stop would depend on the drain. New registers all on the APB chain would mix domains in one chain.
      - minor
      - The loss declaration is masked while the AFE reset is seen. An APB reset alone records no STOPPED. Each new register joins a chain of its own domain (APB chain 15, a core chain).
-     - ``test=afe_reset`` and ``test=gap_cause``, AFE_RESET alone; ``test=gap_cause`` and ``test=apb_reset``, APB resets with an idle core and in mid-update; ``make scan-shift`` on the ECO's layout and sign-off's crossings.
+     - ``test=afe_reset`` and ``test=gap_cause`` read AFE_RESET alone. ``test=gap_cause`` and ``test=apb_reset`` make APB resets with an idle core and in mid-update. The chains are checked by ``make scan-shift`` on the ECO's layout, and the crossings by sign-off's crossings check.
 
 Power round: release 1.2
 ------------------------
 
-Release 1.2 is release 1.1's function on a new base layout, with power recovered at its causes, spare cells and the chip's supply feed. The plan's section for it was reviewed once in the same way, and its findings P1 to P5 are below. Their results are in runs/27_release_1_2_reference.rst and runs/26_power_attempt_1.rst.
+Release 1.2 recovers power at its causes on a new base layout, with spare cells and the chip's supply feed. The plan's section for it has findings P1 to P5. The runs that answer them are the reference (runs/27_release_1_2_reference.rst), attempt 1 (runs/26_power_attempt_1.rst) and release 1.2's closing runs (runs/28_release_1_2_closing.rst).
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +158,17 @@ Release 1.2 is release 1.1's function on a new base layout, with power recovered
      - The first places named for power were the lanes' sample shift register, the idle update engine and the synthesizer outside the echo band, which ``u_shift_gate``, ``u_datapath_gate`` and ``u_pipe_gate`` already gate. The first attempts would repeat that gating.
      - serious
      - No change before a breakdown. The plan lists the existing gates and looks first where nothing is gated (the multiply-accumulate pipeline and broadcast, SRAM selects, the tree's build, hold cells).
-     - ``make power-breakdown`` on release 1.1's sign-off run (runs/25_power_breakdown.rst) and on the reference; each change's reason and expected saving in runs/26, written before its run.
+     - ``make power-breakdown`` on release 1.1's sign-off run (runs/25_power_breakdown.rst) and on the reference. runs/26 gives each change's reason and expected saving, written before its run.
    * - P2
      - A dont_touch spare flip-flop stops the tree builder (ODB-0370), a spare scan flip-flop off every chain fails the floorplan check, and spares spread evenly land in macro halos and the APB fence.
      - serious
      - Spares are created FIRM after global placement and become dont_touch only on the routed layout. Each flip-flop hangs on its own domain's clock near that domain's logic, no group lies within 30 um of a halo, and only APB groups lie in the fence. The floorplan check exempts the listed spares by name.
-     - ``make check-floorplan`` with the spare list, and its fault case with one spare flip-flop missing from the list; the tree stage with 114 spare flip-flops; ``make clock-report`` on the final layout.
+     - ``make check-floorplan`` with the spare list, and its fault case with one spare flip-flop missing from the list. The tree stage with 114 spare flip-flops, and ``make clock-report`` on the final layout.
    * - P3
      - Fed only at the chip's TopMetal2 crossings, the block's own drop rises, and a block that takes the whole 3% leaves the chip's grid nothing. Where the crossings fall depends on where the chip places the block.
      - serious
-     - The block's share is 0.2% and the chip's 2.8% (doc/specification.rst, Power), held as a goal on ``ir_drop_pct``. The integration notes give the chip's TopMetal2 pitch and width as a requirement. The committed feed is the worst of four offsets over one pitch.
-     - sign-off's ir at each offset (``make supply-feed``), and ``make current-density`` with its fault case.
+     - The block's share is 0.2% and the chip's 2.8% (:doc:`specification`, Power), held as a goal on ``ir_drop_pct``. The integration notes give the chip's TopMetal2 pitch and width as a requirement. The committed feed is the worst of four offsets over one pitch.
+     - Sign-off's ir at each offset (``make supply-feed``), and ``make current-density`` with its fault case (runs/28).
    * - P4
      - Release 1.0's closing runs gave 46.7 to 48.4 mW with no logic change, so a comparison against release 1.1's ECO layout cannot show what one change saved.
      - minor
@@ -178,4 +178,4 @@ Release 1.2 is release 1.1's function on a new base layout, with power recovered
      - Two multiplier registers and three of lane 0's swap gates lie within 0.1 ns of the worst setup slack, so an isolating gate in an operand path would cost 0.1 to 0.2 ns at the slow corner.
      - minor
      - Operands are isolated only by holding or clearing their registers. Attempt 1 changes no operand path.
-     - sign-off's slack at every corner, and the endpoints within 0.1 ns of the worst, before and after (runs/26).
+     - Sign-off's slack at every corner, and the endpoints within 0.1 ns of the worst, before and after (runs/26, runs/28).

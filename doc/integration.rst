@@ -3,6 +3,8 @@ Shiso-EC integration
 
 Shiso-EC is a strip between the AFE to the north and the receive DMT datapath to the south, with the APB bus and scan entering from the west. Receive samples from the AFE pass through its tail FIR on their way to the FFT, and the FFT's tones pass through its circular synthesizer on their way to the demapper. To do this the block needs the transmit samples and transmit constellations of the same symbols, and software must load its sine table and configuration. Ports and registers are listed in :doc:`interface`.
 
+The block handed to integration is release 1.2 (Release 1.2, below). Figures in these notes are from its layout unless they name another run. Main differs from it as listed under Main.
+
 Clocks and resets
 -----------------
 
@@ -17,27 +19,24 @@ scan_clk    25 MHz      west            shift mode only
 
 afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
 
-The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. The layout of release 1.0 (72055da, whose layout is that of 0325b3e) measures as follows with sign-off's extraction (``make clock-report`` in its ``make signoff``, runs/22_release_1_0.rst; the same figures as beside 0325b3e's release run, runs/21), within the specification at both corners.
+The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. ``make clock-report`` in release 1.2's ``make signoff`` measured the trees with sign-off's extraction (runs/28_release_1_2_closing.rst).
 
-==========  ======  ===========  ===========  ===========  ==========
-Clock       Corner  Earliest     Mean         Latest       Skew
-==========  ======  ===========  ===========  ===========  ==========
-core_clk    slow    2.497 ns     2.681 ns     2.907 ns     0.411 ns
-core_clk    fast    1.097 ns     1.182 ns     1.278 ns     0.181 ns
-afe_clk     slow    0.913 ns     0.934 ns     0.945 ns     0.032 ns
-afe_clk     fast    0.365 ns     0.383 ns     0.399 ns     0.034 ns
-apb_clk     slow    0.774 ns     0.784 ns     0.797 ns     0.023 ns
-apb_clk     fast    0.320 ns     0.329 ns     0.337 ns     0.017 ns
-==========  ======  ===========  ===========  ===========  ==========
+==========  ================================  ==========  ==========
+Clock       Insertion, slow corner            Skew, slow  Skew, fast
+==========  ================================  ==========  ==========
+core_clk    2.514 to 2.961 ns, mean 2.742 ns  0.448 ns    0.203 ns
+afe_clk                                       0.244 ns    0.092 ns
+apb_clk                                       0.162 ns    0.067 ns
+==========  ================================  ==========  ==========
 
-The hand-off SDC files give each port's reference arrival as a number for each corner, so a top that balances to them reads the same budgets as the block.
+The core_clk mean lies 42 ps after the specified 2.7 ns. The hand-off SDC files give the arrival of the register at the mean, from which the port budgets count, as a number for each corner, so a top that balances to them reads the same budgets as the block.
 
 Each domain has an active-low reset port (``core_rst_n`` at the middle of the south edge, ``afe_rst_n`` on the north edge and ``apb_rst_n`` on the west edge). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. It must stay low for at least 120 ns. The release is taken only while the domain's clock runs, so a reset asserted while its clock is stopped takes effect at once and ends two clock edges after the clock returns. At power-up all three are asserted together. In shift mode each reset goes straight from its port to the registers.
 
 Outline and pins
 ----------------
 
-The block is a 3,837.24 x 786.24 um die with a 3,814.1 x 763.6 um core (5.00:1). The outline and every pin position are frozen: each pin stays on the layer, at the centre and with the size that were handed over with the pin orders (``flow/pin_positions.tcl``).
+The block is a 3,837.24 x 786.24 um die with a 3,814.1 x 763.6 um core (5.00:1). The outline and every pin position are frozen. Each pin stays on the layer, at the centre and with the size that were handed over with the pin orders (``flow/pin_positions.tcl``).
 
 ===============  ===========================================================================
 Edge             Ports
@@ -81,16 +80,16 @@ Transmitter
 
 The transmitter delivers X(n) of each symbol on ``tx_tone_*`` before the symbol's first sample reaches ``afe_tx_*``. Tones come in increasing index order with ``tx_tone_last`` on the final one, and ``tx_tone_symbol`` equals the number that ``afe_tx_symbol`` carries for the symbol. The block uses X(k) only for tones TONE_LO to TONE_HI.
 
-tx_const holds two symbols. ``tx_tone_ready`` can be low while both slots are busy, and the transmitter then holds its tone until it is taken. X(n) must start at or below TONE_LO and run without a missing index to its last tone. If X(n) is not complete when tone 0 of burst n arrives from the FFT, that burst passes unchanged and is flagged. Constellations sent before a gap or a stop are dropped, and those sent after it began are kept only for the symbol at which the stream locks and the next one.
+tx_const holds two symbols. ``tx_tone_ready`` can be low while both slots are busy, and the transmitter then holds its tone until it is taken. X(n) must start at or below TONE_LO and run without a missing index to its last tone. If X(n) is not complete when tone 0 of burst n arrives from the FFT, that burst passes unchanged and is flagged.
 
 FFT and demapper
 ----------------
 
 Corrected samples leave on ``dmt_sample_*`` with ``dmt_sample_first`` on receive position 0 and the receive symbol number on ``dmt_sample_symbol``. The FFT window is receive positions 64 to 1087. ``dmt_sample_gap`` marks samples of a receive symbol whose start was lost in a gap. The FFT should keep ``dmt_sample_ready`` high, because a long stall fills the 8-word AFE FIFOs and the overflow is a gap.
 
-The FFT returns one burst per receive symbol, tones 0 to 511 in order with ``dmt_fft_last`` on tone 511, and the symbol number that it received on ``dmt_sample_symbol`` on ``dmt_fft_symbol``. Tone TONE_LO of burst n must be accepted before the tail FIR has passed receive position 192 of symbol n + 1, which leaves about 192 sample periods (43 µs) after the last sample of symbol n. A later burst has its echo-band tones flagged and is not adapted. ``dmt_fft_ready`` can be held low at the first echo-band tone of a burst until the circular update of the previous burst has ended.
+The FFT returns one burst per receive symbol, tones 0 to 511 in order with ``dmt_fft_last`` on tone 511, and the symbol number that it received on ``dmt_sample_symbol`` on ``dmt_fft_symbol``. The echo band of burst n must be accepted before the tail FIR has passed receive position 192 of symbol n + 1, which leaves about 192 sample periods (43 µs) after the last sample of symbol n. A later burst has its echo-band tones flagged and is not adapted. ``dmt_fft_ready`` can be held low at the first echo-band tone of a burst until the circular update of the previous burst has ended.
 
-Cleaned tones leave on ``dmt_tone_*`` 8 cycles after the FFT tone is accepted, with ``dmt_tone_ready`` high. While ``dmt_tone_ready`` is low the block takes up to 10 tones beyond the last one taken and then holds ``dmt_fft_ready`` low. A burst whose echo-band tones were all accepted in time is adapted, and its taps take effect at R(n + 2), however long ``dmt_tone_ready`` stays low after its last echo-band tone. Tones outside the echo band pass unchanged. ``dmt_tone_gap`` marks a tone that must not be trusted, and its burst is not adapted.
+Cleaned tones leave on ``dmt_tone_*`` 8 cycles after the FFT tone is accepted, with ``dmt_tone_ready`` high. Tones outside the echo band pass unchanged. ``dmt_tone_gap`` marks a tone that must not be trusted, and its burst is not adapted.
 
 Software
 --------
@@ -108,7 +107,7 @@ The sine table is never written by the core and survives every reset, so it is l
 
 Taps are read back while the core runs. Write MEM_ADDR with SELECT 1 (echo_tap, words 6 to 63 in use) or SELECT 2 (tail_coef, words 0 to LANES × 24 − 1), then read MEM_DATA repeatedly. For echo_tap MEM_DATA returns Hr and MEM_RDATA_HIGH then holds Hi of the same word. Each half of an echo_tap word stands for H / 2^29, and a tail_coef word for t / 2^31. Taps are written the same way, with MEM_WDATA_HIGH written before each echo_tap word, but only while adaptation is off, because the engine's write-back overwrites a word written during its update.
 
-STATUS and COUNTS report gaps and the presence of afe_clk, and UPDATE_CYCLES gives the update engine's time per symbol.
+STATUS and COUNTS report gaps and the presence of afe_clk, and UPDATE_CYCLES gives the update engine's time per symbol. After a gap (STATUS.GAP or a new COUNTS value) software can read GAP_CAUSE to tell a lost afe_clk, an overflow, a framing error, a stop and each reset apart, and clears the bits that it has read by writing them back. GAP_CAUSE needs no core, so it can be read while the core is stopped, in reset or without afe_clk.
 
 Resets alone
 ------------
@@ -152,9 +151,16 @@ Connection                      TopVia2 at every crossing with a pin of the same
 IR drop, pads to crossings      at most 2.8% on each rail (33.6 mV at 1.2 V)
 ==============================  ===============================================================
 
-The specification allows 3% static IR drop on each rail from the chip's supply to the cells, shared between the chip and the block since the drops add. The block's share, from the crossings to the cells, is 0.2%, and the chip's grid has the remaining 2.8% up to the crossings. The block's share was set from sign-off's power and ir on release 1.1's layout, fed only at these crossings at four offsets over one pitch: the worst was 0.092% (1.10 mV on VDD, 48.76 mW at the typical corner). The derivation is in the specification (Power).
+The specification allows 3% static IR drop on each rail from the chip's supply to the cells, shared between the chip and the block since the drops add. The block's share, from the crossings to the cells, is 0.2%, and the chip's grid has the remaining 2.8% up to the crossings. The specification (Power) derives the shares and the straps' width and pitch.
 
-At 10 um and 100 um pitch, TM2.bR is met with 40 um between the VDD and VSS straps. The block draws about 40.6 mA on each rail at the typical corner, so each strap carries at most 5.8 mA of it, and a crossing well under 1 mA. The position of the pattern along y is free. The block's share was checked at offsets of 0, 25, 50 and 75 um, and an offset of half a pitch swaps VDD and VSS.
+At 10 um and 100 um pitch, TM2.bR is met with 40 um between the VDD and VSS straps. The position of the pattern along y is free, and an offset of half a pitch swaps VDD and VSS. The block's drop is measured at offsets of 0, 25, 50 and 75 um.
+
+Release 1.2 draws 41.78 mW on the workload at the typical corner (sign-off's power), about 34.8 mA on each rail at 1.2 V. Its own drop is at most 0.1003% (1.20 mV on VSS), at offset 50 um (runs/28_release_1_2_closing.rst).
+
+Spare cells
+-----------
+
+The base layers carry 1,368 spare cells in 114 groups of twelve, whose mix is given in the specification (Spare cells). ``flow/spares.tsv`` lists each by name, cell, clock domain, clock net and place. Inputs are tied and outputs open, the flip-flops are clocked by their domain's tree and are off every scan chain, and all spares are dont_touch in the routed database. A metal-only fix takes its cells from that list.
 
 Hand-off views
 --------------
@@ -211,25 +217,50 @@ The pin orders are ``constraints/pins_north.txt`` and ``constraints/pins_south.t
 
 ``make views-fault`` runs on a finished set and shows each of these checks failing on a bad input: an SDC that names a port the block does not have, a copy whose core_clk arrival is 20 ps late, an abstract without its Metal4 obstruction, and a slow SPEF given for the fast corner.
 
-Release 1.1
------------
-
-Release 1.1 adds the register GAP_CAUSE at 0x030 (:doc:`interface`) and changes nothing else that integration sees. It is release 1.0's routed layout with the gap cause module inserted (runs/24_gap_cause_eco.rst), so the outline, the pins, their positions and both pin orders are those of release 1.0, and no existing cell has moved.
-
-- Software can read GAP_CAUSE after each gap (STATUS.GAP or a new COUNTS value) to tell a lost afe_clk, an overflow, a framing error, a stop and each reset apart, and clears the bits it has read by writing them back. The register needs no core, so it can be read while the core is stopped, in reset or without afe_clk. An access to 0x030 no longer ends with PSLVERR.
-- ``apb_prdata[5:0]`` and ``apb_pslverr`` now pass one gate of the module after the bank's registers, and ``core_rst_n`` and ``afe_rst_n`` each drive one more synchronizer, in the APB domain. The port budgets are unchanged.
-- The views must be taken again, from ``make views-eco`` at 3fe6421 (``build/views_eco/``), which builds the same files as ``make views`` from the ECO's layout. Release 1.0's views do not have the register. The set built in a clean clone of release 1.1 (3fe6421) names that commit and the signed-off database in its manifest (runs/24_gap_cause_eco.rst).
-- ``core_rst_n``'s pin capacitance in the timing models rises from 0.198 to 0.355 pF (slow), since the module's tap of the core reset joins the port's net. The parent's driver of ``core_rst_n`` must allow for it.
-- In shift mode the inputs are timed from the register at the mean scan_clk arrival, which the 43 new registers move by 21 ps (4.681 to 4.702 ns, slow). The hand-off SDC copies of release 1.1 carry the new arrivals; copies from release 1.0 must not be mixed with release 1.1's views.
-
 Release 1.2
 -----------
 
-Release 1.2 has release 1.1's function, ports, pin positions, pin orders, outline and layers, and a new base layout. Release 1.2 is e04266f, signed off by ``make signoff`` (SIGNOFF PASS, own checks 22 of 22) and the release run on layout run 26_attempt_1_7 (runs/28_release_1_2_closing.rst), and the figures below are from that layout.
+Release 1.2 is e04266f, on layout run 26_attempt_1_7. ``make signoff`` in a clean clone of 824f6e9 on that layout ended SIGNOFF PASS with the own checks 22 of 22, and the release run on e04266f ended SIGNOFF PASS (runs/28_release_1_2_closing.rst).
 
-- The block is fed only where the chip's TopMetal2 straps cross its TopMetal1 pins, and no longer at every pin shape. The straps' width, pitch and the chip's 2.8% share of the IR drop (Power) are a new requirement on the chip. The block's own drop is 0.1003% (1.20 mV, VSS) at the worst offset.
-- Power on the workload at the typical corner is 41.78 mW (sign-off's power), against 48.76 mW for release 1.1, which is about 34.8 mA on each rail at 1.2 V. The tree builder's root and sink-cluster buffers are ``sg13g2_buf_8`` (its list also holds ``sg13g2_buf_16``, which it takes between them), and the SRAMs idle with their enables low.
-- The base layers carry 1,368 spare cells in 114 groups (two nand2, two nor2, two inv_2, an a21oi, a mux2, a buf_4, a scan flip-flop, a tielo and a tiehi each). ``flow/spares.tsv`` lists each by name, cell, clock domain, clock net and place. Inputs are tied and outputs open, the flip-flops are clocked by their domain's tree and are off every scan chain, and all spares are dont_touch in the routed database. A metal-only fix takes its cells from that list.
-- ``core_rst_n``'s pin capacitance in the slow model is 0.0338 pF (release 1.1: 0.355 pF), since the new layout puts a buffer next to each input port. ``afe_rst_n`` and ``apb_rst_n`` are 0.0135 and 0.0240 pF.
-- apb_clk's skew is 0.162 ns at the slow corner and 0.067 ns at the fast (release 1.1: 0.185 and 0.078). core_clk's mean insertion is 2.742 ns at the slow corner, 42 ps over the neighbours' 2.7 ns (release 1.1: 2.682), with every sink within 2.514 to 2.961 ns; the hand-off SDC copies carry the arrivals of the register at the mean, from which the port budgets count.
-- ``make views`` in the clean clone of 824f6e9 that ran ``make signoff`` built every view from the signed-off layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks; its manifest names 824f6e9 and the database's SHA-256 (a9b9eb6b). These are release 1.2's views; views from any earlier release 1.2 layout are not for integration.
+``make views`` in that clone built every view from the signed-off layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks. Its manifest names 824f6e9 and the database's SHA-256 (a9b9eb6b). This is the set for integration.
+
+The layout has a buffer next to each input port, so the reset ports present small loads in the slow timing model:
+
+==============  ======================
+Port            Pin capacitance, slow
+==============  ======================
+``core_rst_n``  0.0338 pF
+``afe_rst_n``   0.0135 pF
+``apb_rst_n``   0.0240 pF
+==============  ======================
+
+Main
+----
+
+Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its layout, run 31, is built and has no sign-off figures yet (runs/31_band_stall.rst). Its RTL behaves differently at the ports in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - Release 1.2
+     - Main
+   * - ``dmt_tone_ready`` low
+     - A tone enters the pipeline only while fewer than 8 tones lie between the pipeline's entry and the output transfer, and the tones accepted beyond them wait in the input register and a two-entry skid buffer. The update of a burst starts when its TONE_HI enters the pipeline, so a long stall after the echo band delays it.
+     - ``dmt_fft_ready`` is high only while the output queue has room for every FFT tone accepted and not yet taken, and for one more. The block takes up to 10 tones beyond the last one taken and then holds ``dmt_fft_ready`` low. Every accepted tone enters the pipeline on the next cycle, so a burst whose echo band was accepted in time is adapted and its taps take effect at R(n + 2), however long ``dmt_tone_ready`` stays low (runs/31_band_stall.rst).
+   * - Late echo-band tones
+     - Lateness is judged once, for TONE_LO, at the address stage behind the skid buffer, and the later tones of the burst inherit it.
+     - Each tone is judged on the edge that accepts it. Once one echo-band tone is late, every later one of the burst is flagged (runs/29_rtl_repairs.rst).
+   * - Constellation slots
+     - A slot is complete on its last tone, whatever it has received. A burst frees only a slot that was complete at its tone 0.
+     - A constellation opens a slot only with a tone at or below TONE_LO and is complete only after one unbroken run of indices. A burst takes its symbol's slot at tone 0, complete or not, and frees it if it ends unadapted (runs/29_rtl_repairs.rst).
+   * - Constellations across a gap or a stop
+     - Slots carry the 4-bit number with a window of 8 and are kept across a stop, so a constellation from before a gap or a stop can be used after it.
+     - Constellations sent before a gap or a stop are dropped, together with the rest of the constellation on ``tx_tone_*`` at that moment. Those sent after it began are kept only for the symbol at which the stream locks and the next one (runs/29_rtl_repairs.rst).
+   * - A skipped or repeated symbol number
+     - Samples at transmit positions below OFFSET take the next transmit symbol's number minus one, so the change also renames the end of the receive symbol before it.
+     - Every sample of a receive symbol carries the number taken at its boundary, so the change renames only the receive symbols that start after it (runs/29_rtl_repairs.rst).
+   * - Renumbering after a gap
+     - A later receive symbol or burst can write the grad_snap half that a running update reads.
+     - An update holds the half that it reads. A receive symbol or burst of that parity that meets the half held is flagged and not adapted (runs/30_grad_snap_hold.rst).

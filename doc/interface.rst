@@ -108,7 +108,7 @@ Address       Name              Access  Fields
 0x030         GAP_CAUSE         RW1C    0 CLOCK_LOST, 1 OVERFLOW, 2 FRAMING, 3 STOPPED, 4 CORE_RESET, 5 AFE_RESET
 ============  ================  ======  ========================================================================
 
-GAP_CAUSE is present from release 1.1. Release 1.0 has no register at 0x030, so an access to it there is unmapped and ends with PSLVERR. In an RW1C register a write of 1 clears a bit and a write of 0 leaves it.
+In an RW1C register a write of 1 clears a bit and a write of 0 leaves it.
 
 RO* and RW* registers need the core. An access to them waits (PREADY low) until the core has served it, and ends with PSLVERR when the core is stopped (STATUS.RUNNING clear) or in reset when the access starts, or enters reset before serving it.
 
@@ -197,7 +197,7 @@ Core reset during an RO* or RW* access            PSLVERR. A write may or may no
 APB reset during an RO* or RW* access             the core completes the access entirely or not at all. The core's copy of
                                                   address and data is taken from registers that the APB reset leaves alone
 A configuration write while running               PSLVERR, nothing changed
-A tx_tone for a symbol whose slot is open        written to that slot
+A tx_tone for a symbol whose slot is open         written to that slot
 A tx_tone with no open slot of its symbol         opens a slot if its index is at or below TONE_LO, and is otherwise
                                                   dropped
 An opening tx_tone with both tx_const slots busy  ``tx_tone_ready`` low until a slot is freed

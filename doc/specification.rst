@@ -175,7 +175,7 @@ After a core reset the engine clears echo_tap (64 words) and the L words of tail
 Memories
 --------
 
-All memories are single-port IHP macros behind ``sram_1p``. The sizes are fixed, and none is merged, split or replaced by registers. The wrapper drives the macro's read and write enables low on every cycle on which it is not selected, since the macro's Liberty charges a clock edge nothing only with its select and both enables low. An idle macro with its read enable high was charged about 1% of a read on every edge, which made up most of the power of the two memories selected on 0.3% of the workload's cycles.
+All memories are single-port IHP macros behind ``sram_1p``. The sizes are fixed, and none is merged, split or replaced by registers. The wrapper drives the macro's read and write enables low on every cycle on which it is not selected, since the macro's Liberty charges a clock edge nothing only with its select and both enables low. With the read enable high it charges an idle macro about 1% of a read on every edge, which is most of the power of a memory selected on 0.3% of the workload's cycles (runs/26_power_attempt_1.rst).
 
 ===========  ================================  =============================================  =============================================
 Memory       Macro                             Word layout                                    Users, highest priority first
@@ -209,8 +209,8 @@ synthesizer         tone path, transmit constellations, E writes, tone flags    
 update_engine       circular update, error IDFT, gradient, tail update, broadcast               grad_snap, err_win, sine_tab, tail_coef
 apb_bank            registers, indirect memory access, configuration and status crossing        none
 run_control         stop and restart, root gate, configuration shadows, clock muxes, resets     none
-gap_cause           GAP_CAUSE register from release 1.1, its decode and response, cause         none
-                    detection and the crossings of the causes into apb_clk
+gap_cause           GAP_CAUSE register, its decode and response, cause detection and the         none
+                    crossings of the causes into apb_clk
 ==================  ==========================================================================  =======================================
 
 Lanes
@@ -234,7 +234,7 @@ The tone path has eight stages, so the latency from an accepted FFT tone to its 
 
 Every SRAM output goes straight into a register beside the macro, and every SRAM input comes straight from a register, because the SRAM access time at the slow corner (5.0 to 6.45 ns) leaves no room for logic.
 
-Ports toward the neighbours are registered next to the pins. A ready output comes from a register, so it is decided one cycle ahead of the transfer that it allows. The ``tx_tone`` stream has a two-entry skid buffer behind its input register. ``dmt_fft_ready`` is high only while the output queue has room for every FFT tone accepted and not yet taken on ``dmt_tone_*``, and for one more: the queue holds 9 tones behind the output register, and 10 tones at most are between the input register and the output transfer. So every accepted tone enters stage 2 on the next cycle, whatever ``dmt_tone_ready`` does, and the adaptation decision, the hold of grad_snap and the update engine's start follow the acceptance of TONE_HI by a fixed number of cycles. A stall of ``dmt_tone_ready`` holds tones only at the output, and ``dmt_fft_ready`` falls once the queue is full.
+Ports toward the neighbours are registered next to the pins. A ready output comes from a register, so it is decided one cycle ahead of the transfer that it allows. The ``tx_tone`` stream has a two-entry skid buffer behind its input register. ``dmt_fft_ready`` is high only while the output queue has room for every FFT tone accepted and not yet taken on ``dmt_tone_*``, and for one more. The queue holds 9 tones behind the output register, and 10 tones at most are between the input register and the output transfer. So every accepted tone enters stage 2 on the next cycle, whatever ``dmt_tone_ready`` does, and the adaptation decision, the hold of grad_snap and the update engine's start follow the acceptance of TONE_HI by a fixed number of cycles. A stall of ``dmt_tone_ready`` holds tones only at the output, and ``dmt_fft_ready`` falls once the queue is full.
 
 Clocks, resets and modes
 ------------------------
@@ -325,7 +325,7 @@ A receive symbol is complete when it was processed from its position 0 to 1087 w
 Gap causes
 ~~~~~~~~~~
 
-From release 1.1 the block records why a gap happened in GAP_CAUSE, whose behaviour at the register is given in :doc:`interface`. Each cause is taken where it cannot be confused with another, so one cause never sets another's bit:
+The block records why a gap happened in GAP_CAUSE, whose behaviour at the register is given in :doc:`interface`. Each cause is taken where it cannot be confused with another, so one cause never sets another's bit:
 
 - OVERFLOW is the bridge's synchronized overflow level while its core side is in CORE_RUN (``gap_active`` low). During a stop or another gap the FIFOs fill by design, and that overflow is not a cause.
 - FRAMING is the tail FIR's framing pulse while ``gap_active`` is low.
@@ -335,7 +335,7 @@ From release 1.1 the block records why a gap happened in GAP_CAUSE, whose behavi
 
 The three core causes are detected on the gated core clock. Each crosses to apb_clk as a four-phase request level of its own, held until the core sees the APB side's acknowledge, and the bit is set on the synchronized request's rising edge. A cause that comes while the request waits for its acknowledge joins it, and one that comes after the acknowledge is held and sent as a new request. A core reset can then only drop a request, and an APB reset only makes the APB side take a request that is still high once more. Toggles are not used, because resetting a toggle looks like an event.
 
-The module ``gap_cause`` holds all of this logic together with the register and the decode of 0x030. The bank still answers 0x030 as an unmapped address, with PREADY in the access cycle, PSLVERR and data 0. gap_cause takes the same setup cycle and replaces PSLVERR and PRDATA bits 5:0 with its own response, while bits 31:6 stay the bank's. The crossings that it adds are these:
+The module ``gap_cause`` holds all of this logic together with the register and the decode of 0x030. The bank itself answers 0x030 as an unmapped address, with PREADY in the access cycle, PSLVERR and data 0. gap_cause takes the same setup cycle and replaces PSLVERR and PRDATA bits 5:0 with its own response, while bits 31:6 stay the bank's. The crossings that it adds are these:
 
 ==============================  ============  ========  ============================================
 Signal                          From          Into      Scheme
@@ -396,7 +396,7 @@ The core_clk trunk runs along the strip from the middle of the south edge. The m
 Floorplan as placed
 ~~~~~~~~~~~~~~~~~~~
 
-The outline was frozen with the RTL at a 3,837.24 x 786.24 um die and a 3,814.1 x 763.6 um core (5.00:1, 52% at the floorplan), and every pin stays at the position handed over to the neighbours (``flow/pin_positions.tcl``). The macro script places the north row from the west (sine_tab, err_win, grad_snap), tx_ring against the AFE bridge, and tail_coef at the centre of the lane row. The lane row is taken as wide as the lanes' cells need at a density of 0.6 under the north row, west of the AFE bridge, which puts tail_coef at 2,810 um. The south row sits either side of the core_clk and dmt pins.
+The die is 3,837.24 x 786.24 um around the frozen core (Budgets, Area and outline), and every pin stays at the position handed over to the neighbours (``flow/pin_positions.tcl``). The macro script places the north row from the west (sine_tab, err_win, grad_snap), tx_ring against the AFE bridge, and tail_coef at the centre of the lane row. The lane row is taken as wide as the lanes' cells need at a density of 0.6 under the north row, west of the AFE bridge, which puts tail_coef at 2,810 um. The south row sits either side of the core_clk and dmt pins.
 
 - An exclusive fence of 67 x 625 um at the west edge holds the APB bank's own registers and every cell that feeds only them (about 1,300 cells at 58%). The core side of its crossings (``u_core_port``) stays free beside the update engine.
 - The core mux, its free-running copy and the root gate stand beside the core_clk pin, and the AFE mux beside the afe_clk pin.
@@ -421,9 +421,9 @@ sg13g2_tielo        1
 sg13g2_tiehi        1
 ==================  =====  ====================================================================
 
-A fix should find a group within about 100 um of any point of the logic, so that the wire to a spare is no longer than an ordinary local net. The group centres therefore lie on a grid over the band east of the APB fence, with 27 columns at 138.8 um and 5 lines at 152.7 um, so that no point is more than 103 um from a centre. A point inside a macro or its halo is dropped, and the logic along the halo is served by its neighbours. A group near a macro is moved until it lies 30 um clear of the halo, since tail_coef's place follows the lanes' synthesized area and moved 1.4 um with a change to the SRAM wrapper. A point with no register of release 1.1's layout within 100 um is dropped as well. The APB fence has a column of its own, four groups at 156 um.
+A fix should find a group within about 100 um of any point of the logic, so that the wire to a spare is no longer than an ordinary local net. The group centres therefore lie on a grid over the band east of the APB fence, with 27 columns at 138.8 um and 5 lines at 152.7 um, so that no point is more than 103 um from a centre. A point inside a macro or its halo is dropped, and the logic along the halo is served by its neighbours. A group near a macro is moved until it lies 30 um clear of the halo, because tail_coef's place follows the lanes' synthesized area, which the SRAM wrapper's enable change moved by 1.44 um (runs/27_release_1_2_reference.rst). The APB fence has a column of its own, four groups at 156 um.
 
-Each group belongs to the clock domain that has most of release 1.1's registers within 100 um of it, so that a spare flip-flop hangs on its own tree near that domain's logic and no tree is stretched along the strip. The AFE groups lie under and east of tx_ring, where the AFE bridge's afe_clk registers are. Core flip-flops hang on the gated core clock below the root gate (``core_gclock``), the AFE ones on ``afe_clock`` and the APB ones on ``apb_clock``, all ahead of the tree. Only APB groups lie in the APB fence.
+The registers that place the groups are those of release 1.1's layout (runs/24_gap_cause_eco.rst). A point with no register within 100 um is dropped, and each group belongs to the clock domain that has most registers within 100 um of it, so that a spare flip-flop hangs on its own tree near that domain's logic and no tree is stretched along the strip. The AFE groups lie under and east of tx_ring, where the AFE bridge's afe_clk registers are. Core flip-flops hang on the gated core clock below the root gate (``core_gclock``), the AFE ones on ``afe_clock`` and the APB ones on ``apb_clock``, all ahead of the tree. Only APB groups lie in the APB fence.
 
 =======  ======  =====  ===========  =========
 Domain   Groups  Gates  Flip-flops   Tie cells
@@ -434,19 +434,19 @@ apb      4       36     4            8
 total    114     1026   114          228
 =======  ======  =====  ===========  =========
 
-The 1,368 spare cells take about 18,600 um2, 0.6% of the core. The 114 spare flip-flops add 1.1% to the 10,683 scan flip-flops on the clock trees, and their clock power is part of the reference run.
+The 1,368 spare cells take about 18,600 um2, 0.6% of the core. The 114 spare flip-flops add 1.1% to the 10,683 scan flip-flops on the clock trees, and their clock power is part of the reference run (runs/27_release_1_2_reference.rst).
 
-The list of spares (``flow/spares.tsv``: name, cell, domain, clock, place, orientation) is written by ``scripts/spare_cells.py`` from the floorplan database and release 1.1's layout, and a later ECO reads it. The flow creates the listed cells after global placement and scan stitching, FIRM at their listed places, so that legalization and repair work round them (``flow/spares.tcl``). They become dont_touch only on the routed layout, at the end of the ECO's antenna round (``flow/spares_lock.tcl``), because the tree builder stops on a dont_touch flip-flop. The floorplan check leaves the listed spare flip-flops out of the scan chain count and checks each spare's cell, place, halo, fence and clock domain.
+The list of spares (``flow/spares.tsv``: name, cell, domain, clock, place, orientation) is written by ``scripts/spare_cells.py`` from the floorplan database and that layout, and a later ECO reads it. The flow creates the listed cells after global placement and scan stitching, FIRM at their listed places, so that legalization and repair work round them (``flow/spares.tcl``). They become dont_touch only on the routed layout, at the end of the ECO's antenna round (``flow/spares_lock.tcl``), because the tree builder stops on a dont_touch flip-flop. The floorplan check leaves the listed spare flip-flops out of the scan chain count and checks each spare's cell, place, halo, fence and clock domain.
 
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
 The tree is built in the clock tree stage of the flow as follows.
 
-- Each sub-gate of the lanes, the synthesizer and the update engine is split into copies (``flow/clone_gates.tcl``) that share its clock and enables, one for every compact group of at most 16 of its registers. A single gate with several hundred registers across up to 1.5 mm needed a tree of its own eight levels deep below it, and that branch set the latency of the whole core. The copies sit upstream of the leaf window, one or two buffer levels above their registers. The root gate and the shadow gate stay whole.
+- Each sub-gate of the lanes, the synthesizer and the update engine is split into copies (``flow/clone_gates.tcl``) that share its clock and enables, one for every compact group of at most 16 of its registers. A single gate with several hundred registers across up to 1.5 mm would need a tree of its own eight levels deep below it, and that branch would set the latency of the whole core. The copies sit upstream of the leaf window, one or two buffer levels above their registers. The root gate and the shadow gate stay whole.
 - A copy of the core clock mux (``u_core_mux_free``) clocks the run controller's ungated registers and its shadow gate, so that the mux ahead of the root gate drives the gate alone.
-- The tree builder roots the tree and drives each sink cluster with a ``sg13g2_buf_8``, and its buffer list holds ``sg13g2_buf_8`` and ``sg13g2_buf_16``, so the levels between take either. With ``sg13g2_buf_16`` throughout, its choice before, the tree buffers took more than half of the block's power. The steps below add further ``sg13g2_buf_16``.
-- A tree buffer that the tree builder leaves with more than eight loads, the Liberty's fanout limit, gets a twin on its input net for the half of its loads east of their median (``flow/post_cts.tcl``). On release 1.2's placement the builder left eight buffers of the core register tree with sixteen loads, with either buffer size.
+- The tree builder roots the tree and drives each sink cluster with a ``sg13g2_buf_8``, and its buffer list holds ``sg13g2_buf_8`` and ``sg13g2_buf_16``, so the levels between take either. With ``sg13g2_buf_16`` throughout, the tree buffers took 54.5% of the block's power (runs/27_release_1_2_reference.rst). The steps below add further ``sg13g2_buf_16``.
+- A tree buffer that the tree builder leaves with more than eight loads, the Liberty's fanout limit, gets a twin on its input net for the half of its loads east of their median (``flow/post_cts.tcl``). On release 1.2's placement the builder left eight buffers of the core register tree with sixteen loads, with either buffer size (runs/26_power_attempt_1.rst).
 - The tree builder's buffers on the core_clk pin net are taken out, since both muxes sit beside the pin, and a ``sg13g2_buf_16`` beside the root gate drives the trunk (``flow/post_cts.tcl``).
 - The tree builder balances the gated and ungated branches with delay buffers. The run controller's delay sits below its own mux so that it holds in shift as well, and it is trimmed until the branch's mean lies at the mean of the rest of the core tree.
 - The AFE and APB scan_clk legs carry ``sg13g2_dlygate4sd3_1`` cells ahead of their muxes until each domain's shift arrival lies within 0.3 ns of the core's.
@@ -467,38 +467,25 @@ The TopMetal1 straps are 2.2 um wide and cross the strip at 37.8 um steps, VSS a
 
 The block assumes TopMetal2 straps along the strip, at least 10 um wide, with a pitch of at most 100 um for each net, VDD and VSS alternating half a pitch apart. We chose them as follows:
 
-- At the typical corner the workload draws 48.76 mW, that is 40.6 mA on each rail (release 1.1). Over the 786.24 um height, 7 or 8 straps of each net cross the block, so one strap carries at most 5.8 mA of the block's current.
+- At the typical corner the workload draws 48.76 mW on release 1.1's layout (runs/24_gap_cause_eco.rst), that is 40.6 mA on each rail. Over the 786.24 um height, 7 or 8 straps of each net cross the block, so one strap carries at most 5.8 mA of the block's current.
 - A 10 um strap has 1.45 mohm/um (0.0145 ohm/sq, the kit's value that sign-off uses). Along the 3,837 um strip the block's own current drops 4.0 mV (0.34%) on a strap fed from both ends, and 16.1 mV (1.35%) on one fed from a single end. Both are estimates and lie well inside the chip's share below.
 - The current density is 0.58 mA/um against TopMetal2's DC limit of 16 mA/um.
 - Since the straps are wider than 5 um and VDD and VSS run side by side over the whole strip, TM2.bR asks for 5 um between them. At 100 um pitch they are 40 um apart.
-- Every full TopMetal1 strap meets 7 or 8 straps of its own net, and the short pair meets at least one at any offset, since it is longer than the pitch. A TopMetal1 strap collects at most 1.24 mA (release 1.1 trial below), so a crossing carries well under 1 mA, which one TopVia2 cut (10 mA) could carry.
+- Every full TopMetal1 strap meets 7 or 8 straps of its own net, and the short pair meets at least one at any offset, since it is longer than the pitch. A TopMetal1 strap collects at most 1.24 mA on release 1.1's layout (runs/25_power_breakdown.rst, Supply feed trial), so a crossing carries well under 1 mA, which one TopVia2 cut (10 mA) could carry.
 
-Where the straps fall along y depends on where the chip places the block. ``scripts/supply_feed.py`` reads the TopMetal1 straps from the database and writes sign-off's feed points (``[power]`` sources, at the centre of each crossing) for a given offset of the VDD pattern from the die's lower edge. ``make supply-feed`` runs sign-off's power and ir at offsets 0, 25, 50 and 75 um and writes the offset with the largest drop to ``signoff/supply_feed.toml``, which the sign-off configuration includes.
+Where the straps fall along y depends on where the chip places the block. ``scripts/supply_feed.py`` reads the TopMetal1 straps from the database and writes sign-off's feed points (``[power]`` sources, at the centre of each crossing) for a given offset of the VDD pattern from the die's lower edge. ``make supply-feed`` runs sign-off's power and ir at offsets 0, 25, 50 and 75 um and writes the offset with the largest drop to ``signoff/supply_feed.toml``, which the sign-off configuration includes. The committed feed is at offset 50, the worst of the four on release 1.2's layout (runs/28_release_1_2_closing.rst).
 
 IR drop budget
 ~~~~~~~~~~~~~~
 
-The 3% is shared between the chip's grid, from the pads to the TopMetal2 crossings, and the block, from the crossings to the cells, since the two drops add. The block's share was fixed on release 1.1's routed layout (3fe6421) before release 1.2's reference run, with sign-off's power and ir (``--only power,ir``) fed at the crossings at each offset:
-
-==========  ========  ========  ==============================
-Offset      VDD       VSS       Feed points (VDD, VSS)
-==========  ========  ========  ==============================
-0 um        0.0919%   0.0847%   351, 410
-25 um       0.0847%   0.0862%   401, 410
-50 um       0.0873%   0.0882%   402, 358
-75 um       0.0897%   0.0830%   402, 409
-==========  ========  ========  ==============================
-
-The worst is 0.0919% (1.10 mV on VDD, at offset 0). Fed at every TopMetal1 shape the same layout gives 0.084% (release 1.1's sign-off run), so almost all of the drop lies in the Metal1 rails and via stacks between two TopMetal1 straps, and the feed adds less than 0.01%. The worst point is on a rail, so it moves with the placement of the busiest cells, and the power of release 1.2's reference layout with its spare cells is not known yet. We therefore allow twice the worst trial, rounded up:
+The 3% is shared between the chip's grid, from the pads to the TopMetal2 crossings, and the block, from the crossings to the cells, since the two drops add. We fixed the block's share on release 1.1's routed layout (3fe6421) with sign-off's power and ir fed at the crossings at each of the four offsets (runs/25_power_breakdown.rst, Supply feed trial). The worst was 0.0919% (1.10 mV on VDD, at offset 0). Fed at every TopMetal1 shape the same layout gives 0.084% (runs/24_gap_cause_eco.rst), so almost all of the drop lies in the Metal1 rails and via stacks between two TopMetal1 straps, and the feed adds less than 0.01%. The worst point is on a rail, so it moves with the placement of the busiest cells, and the share had to hold for a new placement with the spare cells. We therefore allow twice the worst trial, rounded up:
 
 - block share, crossings to cells: 0.2% (2.4 mV) on each rail
 - chip share, pads to the TopMetal2 crossings: 2.8% (33.6 mV) on each rail
 
 Sign-off holds the block's share as a goal on ``ir_drop_pct`` in ``signoff/shiso_ec.toml``. The locked 3% stays as the limit.
 
-On release 1.2's layout as it stands (runs/26_power_attempt_1.rst, 41.64 mW) the four offsets gave 0.0930%, 0.0944%, 0.0966% and 0.0916% at 0, 25, 50 and 75 um, each on VSS. The committed feed is therefore offset 50. The reference layout, at 51.04 mW, gave 0.1306% at offset 0.
-
-The grid's current density is held to the technology LEF's DC limits (``DCCURRENTDENSITY AVERAGE``, in mA per um of width for wires and mA per cut for vias) by ``make current-density``. It reads sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` and the shapes and via cut counts of the run's layout. On release 1.1's layout at the four offsets the worst is 0.200 of the limit, on VDD Metal1 inside a cell's supply pin, where the check takes the narrower of the pin's two shapes. TopMetal1 reaches 0.0045 of its limit and the via stacks 0.028.
+The grid's current density is held to the technology LEF's DC limits (``DCCURRENTDENSITY AVERAGE``, in mA per um of width for wires and mA per cut for vias) by ``make current-density``. It reads sign-off's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` and the shapes and via cut counts of the run's layout. Inside a cell's supply pin the check takes the narrower of the pin's two shapes.
 
 Scan
 ----
@@ -542,4 +529,4 @@ SRAMs                 0.336 mm² (2 × 49,489 + 79,720 + 2 × 28,127 + 2 × 50,4
 Core                  2.91 mm², 3,814.1 × 763.6 µm at 5.00:1, 52.1% at the floorplan, frozen
 ====================  ===================================================================
 
-The outline was derived from the first synthesis and frozen at RTL freeze. LANES (4 to 8) was set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000. Every LANES gave about twice the estimate (runs/lanes.rst), because the kit has no full-adder cell, so each 17x16 or 18x16 product costs 1,100 to 1,200 cells, and the tone path's products, the engine's shared multipliers and the output queues cannot be shared or cut without losing function. LANES is therefore 4 (L = 96 taps), the nearest, and the design is about 60,000 logic cells after synthesis against the 32,000 estimate. The locked limits plan 64,000 cells.
+The outline was derived from the first synthesis and frozen at RTL freeze. LANES (4 to 8) was set once, at the first synthesis, to the value whose measured cell count comes nearest 32,000. Every LANES gave about twice the estimate (runs/lanes.rst), because the kit has no full-adder cell, so each 17x16 or 18x16 product costs 1,100 to 1,200 cells, and the tone path's products, the engine's shared multipliers and the output queues cannot be shared or cut without losing function. LANES is therefore 4 (L = 96 taps), the nearest. The locked limits plan 64,000 cells.

@@ -52,3 +52,21 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 72055da with an empty HOME: 9 passed, 0 failed, 17.2 minutes. On a clean clone of e62e1f9 (the record and the release run committed): 9 passed, 0 failed, 16.4 minutes.
+
+Clock arrivals and design review rows
+-------------------------------------
+
+``make clock-report`` in this ``make signoff``, with sign-off's extraction, gave these arrivals. They are the same as beside 0325b3e's release run (runs/21_two_pass_trim.rst).
+
+==========  ======  ===========  ===========  ===========  ==========
+Clock       Corner  Earliest     Mean         Latest       Skew
+==========  ======  ===========  ===========  ===========  ==========
+core_clk    slow    2.497 ns     2.681 ns     2.907 ns     0.411 ns
+core_clk    fast    1.097 ns     1.182 ns     1.278 ns     0.181 ns
+afe_clk     slow    0.913 ns     0.934 ns     0.945 ns     0.032 ns
+afe_clk     fast    0.365 ns     0.383 ns     0.399 ns     0.034 ns
+apb_clk     slow    0.774 ns     0.784 ns     0.797 ns     0.023 ns
+apb_clk     fast    0.320 ns     0.329 ns     0.337 ns     0.017 ns
+==========  ======  ===========  ===========  ===========  ==========
+
+The own checks of the same run answered the layout rows of the design review on this layout. R4 had the AFE and APB shift arrival means 0.317 and 0.308 ns after the scan_clk mean of 4.681 ns and the core's 0.019 ns before it. R7 read 51.98% at the floorplan, R8 16 chains of at most 718 flip-flops shifted through on the final layout, R11 recovery and removal met with every core_clk sink within 2.497 to 2.907 ns, and R12 the broadcast's worst setup slack +0.499 ns.

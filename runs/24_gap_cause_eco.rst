@@ -80,20 +80,20 @@ Sign-off without DRC on layout run 7 (``--only`` every check but bench, coverage
 
 The rest of that run: lvs 13 of 13, power 6 of 6 (48.76 mW on the workload, against 48.44 mW), ir 2 of 2, and the goals of the ECO met (``cells_moved 0 (at most 0)``, ``cells_removed 0``, ``cells_added 174 (at most 234)``; 0 cells resized, 580 nets rerouted). The other goals had no bench figure in this partial run. Its slack figures against release 1.0.1's ``make signoff``:
 
-===============  =============  ==============
-Item             Release 1.0.1  ECO, run 7
-===============  =============  ==============
-func setup slow  +0.1486 ns     +0.1483 ns
-func setup typ   +1.6840 ns     +1.6838 ns
-func setup fast  +2.5278 ns     +2.5275 ns
-func hold slow   +0.0459 ns     +0.0460 ns
-func hold typ    +0.0389 ns     +0.0390 ns
-func hold fast   +0.0347 ns     +0.0348 ns
-shift setup slow +14.363 ns     +14.020 ns
-shift hold slow  +0.1037 ns     +0.1038 ns
-shift hold typ   +0.1146 ns     +0.1150 ns
-shift hold fast  +0.0547 ns     +0.0424 ns
-===============  =============  ==============
+================  =============  ==========
+Item              Release 1.0.1  ECO, run 7
+================  =============  ==========
+func setup slow   +0.1486 ns     +0.1483 ns
+func setup typ    +1.6840 ns     +1.6838 ns
+func setup fast   +2.5278 ns     +2.5275 ns
+func hold slow    +0.0459 ns     +0.0460 ns
+func hold typ     +0.0389 ns     +0.0390 ns
+func hold fast    +0.0347 ns     +0.0348 ns
+shift setup slow  +14.363 ns     +14.020 ns
+shift hold slow   +0.1037 ns     +0.1038 ns
+shift hold typ    +0.1146 ns     +0.1150 ns
+shift hold fast   +0.0547 ns     +0.0424 ns
+================  =============  ==========
 
 The worst func setup path of release 1.0 (``dmt_fft_index[6]`` to ``u_synthesizer.dmt_fft_ready``) moved by 0.3 ps, and the other endpoints within 0.1 ns of it kept their slacks in the ECO's own view. The shift hold at the fast corner fell by 12 ps to +0.0424 ns. A second partial run after ``make eco-reference`` passed size, equiv (6 of 6) and gatesim (24 of 24: every run on the reference and on the ECO's final netlist, from random starts and all ones). Not run on layout run 7: DRC, bench, coverage and mutants (the RTL and bench are those of run 5), and a recording run.
 
@@ -186,3 +186,10 @@ Every other check passed with the recording run's figures (frozen 7 of 7, equiv 
 ``make views-eco`` in that clone (10:43 to 10:48 UTC) built release 1.1's hand-off views into ``build/views_eco/`` and read each SDC copy back in plain OpenSTA: 330 or 332 ports in each mode and corner, none more than 0.5 ps from the source SDC's slack. Its manifest names commit 3fe6421 and the database SHA-256 684eb457…, the one that sign-off read. Each corner's timing model is written in a session of its own with only that corner's libraries (``flow/views.mk``), and the models carry their own corner's delays: the rise delay of ``apb_prdata[5]`` at the smallest load is 1.436 ns slow, 0.900 ns typical and 0.596 ns fast. ``make views-fault VIEW_DIR=build/views_eco`` then failed each check on its bad input, as it must.
 
 ``make layout-picture-eco`` wrote ``doc/layout_1_1.png`` from the same database: 181 instances added (174 cells and 7 antenna diodes; sign-off's goals count the 174 cells), 82,574 of release 1.0's instances kept, none removed.
+
+Hand-off
+--------
+
+Release 1.1 changes nothing that integration sees but the register. In release 1.0 there is no register at 0x030, so an access there is unmapped and ends with PSLVERR. ``core_rst_n`` and ``afe_rst_n`` each drive one more synchronizer, in the APB domain, and the port budgets are unchanged.
+
+Two figures of the views differ from release 1.0's. In the slow timing model ``core_rst_n``'s pin capacitance is 0.355 pF against 0.198 pF, since the module's tap of the core reset joins the port's net, and the parent's driver must allow for it. The shift SDC copies carry the new scan_clk reference arrival (4.702 ns against 4.681 ns, slow), so SDC copies of release 1.0 are not to be mixed with release 1.1's views.

@@ -38,10 +38,10 @@ A buf_16 spends about 72 fJ of internal energy per transition at loads of 20 to 
 =====================================================  =======  ==============  ===============
 change (estimate, typical Liberty, 0.1 ns input slew)  buffers  saving mW       worst slew, typ
 =====================================================  =======  ==============  ===============
-leaves to buf_8                                           1691    4.98 (10.2 %)          115 ps
-leaves to buf_4                                           1691    7.56 (15.5 %)          220 ps
-leaves to buf_4, trunk to buf_8                           2728   11.87 (24.4 %)          220 ps
-leaves to buf_4 under 60 fF, else buf_8; trunk buf_8      2728   11.45 (23.5 %)          173 ps
+leaves to buf_8                                        1691     4.98 (10.2 %)   115 ps
+leaves to buf_4                                        1691     7.56 (15.5 %)   220 ps
+leaves to buf_4, trunk to buf_8                        2728     11.87 (24.4 %)  220 ps
+leaves to buf_4 under 60 fF, else buf_8; trunk buf_8   2728     11.45 (23.5 %)  173 ps
 =====================================================  =======  ==============  ===============
 
 Smaller cells are slower. The tree must still meet the 2.7 ns insertion (every sink from 2.4 to 3.0 ns), the 0.6 ns skew and the clock slew, measured at the slow corner. The trim's delay chains and the tree's depth will therefore change, and part of the saving goes back into extra levels. Only a layout run can say how much.
@@ -96,3 +96,19 @@ Not determined
 - The delay, skew and slew of a resized tree at the slow corner. The slews above are typical-corner Liberty figures at a 0.1 ns input slew.
 - Glitch power in the multipliers, which sign-off does not count.
 - Whether the SRAM model's deselected clock energy holds in silicon.
+
+Supply feed trial
+-----------------
+
+Before release 1.2's reference run we fed release 1.1's routed layout (3fe6421) only where the chip's TopMetal2 straps cross its TopMetal1 pins, and ran sign-off's power and ir (``--only power,ir``) at four offsets of the VDD pattern. The specification's IR drop budget rests on this trial.
+
+==========  ========  ========  ==============================
+Offset      VDD       VSS       Feed points (VDD, VSS)
+==========  ========  ========  ==============================
+0 um        0.0919%   0.0847%   351, 410
+25 um       0.0847%   0.0862%   401, 410
+50 um       0.0873%   0.0882%   402, 358
+75 um       0.0897%   0.0830%   402, 409
+==========  ========  ========  ==============================
+
+The worst drop was 0.0919% (1.10 mV on VDD, at offset 0), against 0.084% in release 1.1's sign-off run, which fed every TopMetal1 shape. A TopMetal1 strap collected at most 1.24 mA. The current-density check on the same layout at the four offsets read a worst of 0.200 of the DC limit, on VDD Metal1 inside a cell's supply pin, 0.0045 on TopMetal1 and 0.028 on the via stacks.

@@ -40,18 +40,18 @@ The first run (4709cef) failed in detailed placement, and the second (03225d5) w
 
 A mend round was added to the ECO rounds (d83e345), after the electrical round. It gives each buffer over eight loads a twin for half its loads and repairs the hold misses left, on the electrical round's extraction. It ran on a copy of the third run's build folder, with the antenna round, the report and the extraction after it (16:25 to 16:59). Sign-off without ``drc`` and ``record`` then gave 27 passed and one failure (slack), with electrical 19 of 19 and goals 11 of 11. The split came after routing, and setup at the SRAM reads fell by 0.14 ns in the same round, with 245 hold buffers added at a margin of 0.05 ns:
 
-=============================  ==========================  ==========================  ==========================
-Check                          Reference (2257dcd)         Attempt 1 (16529cb)         With the mend round
-=============================  ==========================  ==========================  ==========================
-func setup, slow               +0.0248                     +0.0761                     **-0.0654**, 6 endpoints
-func setup, typical / fast     +1.884 / +2.646             +1.790 / +2.581             +1.680 / +2.507
+=============================  ==========================  =============================  =============================
+Check                          Reference (2257dcd)         Attempt 1 (16529cb)            With the mend round
+=============================  ==========================  =============================  =============================
+func setup, slow               +0.0248                     +0.0761                        **-0.0654**, 6 endpoints
+func setup, typical / fast     +1.884 / +2.646             +1.790 / +2.581                +1.680 / +2.507
 func hold, slow / typ / fast   +0.124 / +0.079 / +0.041    **-0.0216** / +0.022 / +0.045  +0.035 / +0.013 / **-0.0178**
-shift setup, slow              +12.222                     +11.072                     +11.101
-shift hold, slow / typ / fast  +0.070 / +0.099 / +0.051    +0.194 / +0.110 / +0.034    +0.120 / +0.073 / **-0.0049**
-recovery / removal (least)     +1.847 / +0.251             +2.521 / +0.189             +2.329 / +0.175
-tree fanout (limit 8)          16 at eight buffers         16 at eight buffers         met
-sign-off's clocks              15 of 16 (shift port skew)  16 of 16                    16 of 16
-=============================  ==========================  ==========================  ==========================
+shift setup, slow              +12.222                     +11.072                        +11.101
+shift hold, slow / typ / fast  +0.070 / +0.099 / +0.051    +0.194 / +0.110 / +0.034       +0.120 / +0.073 / **-0.0049**
+recovery / removal (least)     +1.847 / +0.251             +2.521 / +0.189                +2.329 / +0.175
+tree fanout (limit 8)          16 at eight buffers         16 at eight buffers            met
+sign-off's clocks              15 of 16 (shift port skew)  16 of 16                       16 of 16
+=============================  ==========================  =============================  =============================
 
 The worst setup path of the mend layout runs from grad_snap's ``A_DOUT[25]`` to ``grad_rdata_q[25]``, and the fast hold miss from ``window_address_q[3]`` to err_win's ``A_ADDR[3]``. The twins were placed and routed after the trim, so the trim never saw the tree as it stays. The split now runs in the tree stage (``flow/post_cts.tcl``, 6326225), ahead of the CTS repair, the routing and the trim, and that layout was started at 17:03 (layout run 26_attempt_1_4).
 
@@ -99,3 +99,8 @@ total                      51.041     41.639     -9.402
 - Registers: unchanged at 18.1 mW, since neither change gates a register. The spare cells take 0.48 mW, nearly all of it the clock pins of the 114 spare flip-flops.
 
 The goal of at least 10% below the reference (``power_mw`` at most 45.93, ``workload_energy_nj`` at most 274,430) is met by attempt 1 alone, and sign-off's goals check passed 11 of 11 on the mend layout. The tables by kind of cell are in ``26_attempt_1_breakdown_table.rst`` (attempt 1's third run, generated).
+
+Supply feed
+-----------
+
+On the mend layout (41.64 mW) sign-off's power and ir at the four feed offsets gave 0.0930, 0.0944, 0.0966 and 0.0916% at 0, 25, 50 and 75 um, each on VSS. Offset 50 was the worst, so the committed feed moved to it. The reference, fed at offset 0, had read 0.1306% at 51.04 mW (runs/27_release_1_2_reference.rst).

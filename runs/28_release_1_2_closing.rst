@@ -40,6 +40,8 @@ gated phase, worst (slow)         not taken                   high 4.101, low 4.
 sign-off's clocks                 15 of 16 (shift port skew)  16 of 16                    16 of 16
 ================================  ==========================  ==========================  ==========================
 
+At the fast corner ``make clock-report`` read the afe_clk and apb_clk skews of run 26_attempt_1_7 at 0.092 and 0.067 ns.
+
 Setup endpoints within 0.1 ns of the worst (``make near-critical`` on the ``--only`` run): eight at func slow, all in the update engine, from +0.0692 to +0.1655 ns. Five are the ``GATE`` pins of the datapath clock gates 111, 120, 121, 122 and 126, enabled from ``phase[2]`` (+0.0692 to +0.0835 ns); three are tail_coef reads, ``A_DOUT[13]``, ``[14]`` and ``[10]`` to ``tail_rdata_q`` (+0.0838, +0.1480, +0.1655 ns). At func typical three and at func fast four endpoints lie within 0.1 ns of +1.869 and +2.619 ns; shift's worst, +11.302 ns at the slow corner, is ``afe_tx_first`` to the transmit FIFO, with one more endpoint within 0.1 ns.
 
 Power
