@@ -23,123 +23,71 @@ Three scoreboards check the outputs.
 - Lateness is judged for each echo-band tone at its acceptance, from the last sample that had left on ``dmt_sample``. A tone accepted once sample 192 of receive symbol n + 1 had left, or while that symbol carries another number than n + 1, must be flagged. After a flagged echo-band tone every later one of the burst must be flagged. In the runs that set the bench's strict mode, a tone accepted before sample 188 of receive symbol n + 1 had left must not be flagged when nothing else flags the burst.
 - An unflagged echo-band tone needs the whole constellation of its own transmit symbol, sent in one unbroken run from its opening tone. For each burst the bench works out from its own records, at tone 0, whether X(n) is surely present, surely not present, or neither. It is surely not present when it came incomplete, or when a core reset, a start, the stale rule, an unlock (unless it carries the number of the last receive symbol completed) or a relock (unless it was opened while unlocked and carries the resynchronizing symbol's number m or m + 1) freed its slot. It is surely present when it came whole and none of these falls in its time, with margins of 20 core cycles at the ports and 1 µs around each gap cause. Near those edges the bench judges nothing, and the model still checks every unflagged tone.
 - When a burst that took a slot ends without adaptation while the transmitter's opening tone waits, ``tx_tone_ready`` must have risen 16 cycles after the burst's tone TONE_HI.
-
 - Memory and register checks read echo_tap, tail_coef and sine_tab back over APB and compare them with the model, and read COUNTS and UPDATE_CYCLES. GAP_CAUSE is compared with the model's copy, as described under Gap cause register.
 
 The model keeps receive symbols and constellations by their absolute count, so that a repeated number does not mix two symbols. The bench labels each sample with the number of the transmit symbol that holds its receive boundary, and a resynchronized stretch with its own transmit symbol's number minus one, as the specification gives under Symbols and samples.
 
 In every run the bench also checks that no ready or valid of a domain is high while that domain's reset port is asserted, that PRDATA and PSLVERR are 0 at every apb_clk edge where PREADY is low (test_mode 0), measures the tone and sample latencies (``FIGURE tone_latency``, ``FIGURE sample_latency``), fails an APB access that waits more than 20,000 cycles, and stops at a watchdog of 40 symbols. A run passes when its last line is ``BENCH PASS``. The RTL's own assertions (the synthesizer's error buffer and output queue) fail a run too.
 
-A run may chain tests (``+test=apb,late_stall``). Sign-off takes at most twelve runs, so the tests of tone flags, constellations and numbering follow one of the short runs each. Before each chained test the bench returns its own state to the start, takes a fresh model and powers up again, while the AFE and line models run on.
-
 Every run but ``test=scan_mode`` starts with the same power-up. All three resets are asserted together, released once, asserted again, and released in the order core, AFE, APB with random gaps of up to 40 ns. The bench then checks the registers' reset values (GAP_CAUSE included), writes the configuration, sets RUN and loads the sine table as one chain of 256 back-to-back MEM_DATA writes.
 
 Runs
 ----
 
-The figures are from the bench stage of the coverage run at commit ece66bb with this bench in the working tree, ``build/tests_dev/coverage`` (Verilator 5.046, on four CPUs of a shared machine). The committed bench (d9e0bdd) gave the same results in the function run of the closing clone: bench 17 of 17, 99.659% of lines, 99.544% of branches, 26 of 30 mutants and 19 of 20 in control logic. The runs simulate 29.4 ms together, against 27.8 ms in the release run. They took 24.7 s of CPU there and 28.2 s in the bench stage of the mutant run, against the 40 s that sign-off allows.
+``design.json`` lists twelve runs. A run may chain tests (``+test=apb,late_stall``). Sign-off takes at most twelve runs, so the tests of tone flags, constellations and numbering follow one of the short runs each. Before each chained test the bench returns its own state to the start, takes a fresh model and powers up again, while the AFE and line models run on. No test is listed in ``tb/pending``.
 
-The rows of the six tests that follow a run are from each test run alone on the RTL of 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, on four CPUs). In the sign-off bench on that RTL with this bench (``build/signoff/bench_tb28b``, two CPUs) the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off now notes that the runs are over its aim of 40 s. The workload run is unchanged: the same 17,062 samples checked over 5.974 ms, ``update_cycles`` 18780, 24 and 22 restarts. The rows of ``held_opening`` and ``repeat_whole`` give the test's own simulated time and the CPU time of its whole run, from sign-off's bench on the RTL of c93dab8 with this bench (``signoff run --only lock,design,bench -j 4``, a clone of 189aa4b, on four CPUs beside a layout run). There the twelve runs passed 18 of 18, simulated 59.5 ms together and took 103 s of CPU. The row of ``band_stall`` gives the test's own simulated time at LANES = 8 (``make bench-lanes8``) and the CPU time of the whole run ``test=apb,late_stall,band_stall`` (6.07 ms simulated) in sign-off's bench, both on the RTL of 3f2598c with the bench that holds samples back for an accepted TONE_HI; there the twelve runs passed 18 of 18 and took 96 s of CPU.
+Sign-off's bench on the RTL of 3f2598c with main's bench (``signoff run ... --only lock,design,bench``, runs/31_band_stall.rst) passed 18 of 18. The twelve runs took 96 s of CPU together, over the aim of 40 s set in ``design.json``, and sign-off notes runs over that aim. In that run ``test=apb,late_stall,band_stall`` simulated 6.07 ms and took 8.24 s of CPU. Sign-off's goals read these figures from it:
 
-Release 1.2 ran this bench unchanged on its sources (it is locked for the power job), and ``tb/pending`` is empty. Release 1.1 added ``test=gap_cause``, GAP_CAUSE checks in five of the other runs and a change of address in ``test=apb``. The figures of those seven runs are from the bench stage of a function run on the release 1.1 RTL (30.2 ms and 27.1 s of CPU for all twelve runs). The last three parts of ``test=gap_cause`` and the check of PRDATA while PREADY is low came later, for the mutants of the new logic. Its figures are from ``make eco-bench`` (at 3fe6421) with them (1.20 s is its binary run alone), and the twelve runs took 26.3 s of CPU in that bench stage.
+=====================================  =============================  ===============
+Figure                                 Printed by the bench as        3f2598c
+=====================================  =============================  ===============
+Longest update                         ``update_cycles``              18,733 cycles
+Core clock stops and restarts          ``core_restarts``              24
+afe_clk stops and restarts             ``afe_restarts``               22
+Longest sample latency                 ``FIGURE sample_latency``      49 cycles
+Longest tone latency                   ``FIGURE tone_latency``        8 cycles
+Core cycles a sample                   ``sample_cycles``              26.996
+=====================================  =============================  ===============
+
+CI's function run on a clean clone of a19f1ca, with the same RTL and bench, also passed the bench 18 of 18.
+
+The table gives the test that opens each run. The tests chained behind them are under Tone flags, constellations and numbering.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 10 8
+   :widths: 20 80
 
    * - Run
      - What it does and checks
-     - Simulated
-     - CPU
    * - ``test=workload``
-     - OFFSET 256, tones 6 to 63, both adaptations on. Two clusters of 11 core stops (0.5 to 4 µs) and 11 afe_clk stops (1.2 to 4 µs), then a core stop of 3.2 symbols that leaves stale constellations in both tx_const slots. The residual echo on the echo band must fall by 6 dB. The final taps are read back with adaptation off and compared with the model, and at least 8,000 samples and 4,000 tones must have been checked. Prints ``update_cycles``, ``core_restarts`` (24) and ``afe_restarts`` (22), and fails below 20 of either. GAP_CAUSE must read 0 after 5 symbols of steady traffic, STOPPED alone after every core stop and CLOCK_LOST alone after every afe_clk stop, and is cleared each time.
-     - 5.97 ms
-     - 5.20 s
+     - OFFSET 256, tones 6 to 63, both adaptations on. Two clusters of 11 core stops (0.5 to 4 µs) and 11 afe_clk stops (1.2 to 4 µs), then a core stop of 3.2 symbols that leaves stale constellations in both tx_const slots. The residual echo on the echo band must fall by 6 dB. The final taps are read back with adaptation off and compared with the model, and at least 8,000 samples and 4,000 tones must have been checked. Prints ``update_cycles``, ``core_restarts`` and ``afe_restarts``, and fails below 20 of either. GAP_CAUSE must read 0 after 5 symbols of steady traffic, STOPPED alone after every core stop and CLOCK_LOST alone after every afe_clk stop, and is cleared each time.
    * - ``test=throughput +core_ns=8.387``
-     - core_clk at 8.387 ns, so that the AFE gives exactly one sample per 27 core cycles. Over 1,100 samples from the first exact receive boundary no gap may be counted, no AFE sample dropped and no sample take more than 60 cycles. Prints ``sample_cycles`` (26.996).
-     - 0.75 ms
-     - 0.63 s
+     - core_clk at 8.387 ns, so that the AFE gives exactly one sample per 27 core cycles. Over 1,100 samples from the first exact receive boundary no gap may be counted, no AFE sample dropped and no sample take more than 60 cycles. Prints ``sample_cycles``.
    * - ``test=core_reset``
      - Two core resets alone (200 and 260 ns) in mid-traffic, each with a tone on ``dmt_fft_*`` and a constellation on ``tx_tone_*`` waiting in the first cycle after the reset. The core must start again by itself, echo_tap, tail_coef and COUNTS must read as cleared, and GAP_CAUSE must read CORE_RESET alone.
-     - 2.07 ms
-     - 2.11 s
    * - ``test=afe_reset``
      - Two AFE resets alone (200 and 250 ns) in mid-traffic, each with a sample pair waiting in the first cycle after the reset. The echo taps must be kept, each reset counted as a gap, and GAP_CAUSE must read AFE_RESET alone after each reset (no CLOCK_LOST, although the toggle stops for more than 16 core cycles).
-     - 1.86 ms
-     - 1.87 s
    * - ``test=apb_reset``
      - An APB reset alone (200 ns) in mid-traffic, with an ID read in the first cycle after it. The registers must read their reset values, the core must stop and keep its taps, and the next start must copy the new register values. Then an APB reset during an indirect sine_tab write of a different value, after which the word must hold either value. After each APB reset GAP_CAUSE must read 0 once the core has stopped.
-     - 1.89 ms
-     - 1.71 s
    * - ``test=min_resets``
      - Every reset at the specification's minimum of 120 ns, power-up included: an AFE reset in each of the eight afe_clk cycles of a sample slot, a core reset in each of ten core_clk cycles from the AFE's write of a receive sample to the tail FIR's take, the three resets together twice and each pair once, an AFE reset while afe_clk is stopped, an APB reset in each of twelve apb_clk cycles of an indirect read or write, and a core reset in each of twelve apb_clk cycles of two back-to-back indirect reads. An interrupted read must end with PSLVERR or return its word, and the sine table must be whole at the end.
-     - 7.21 ms
-     - 5.41 s
    * - ``test=overflow``
      - The sample output is stalled for 16 samples, twice, until both AFE FIFOs overflow, and each overflow must be counted as a gap and read OVERFLOW alone. Then a missing ``afe_tx_first`` at transmit position 0, which must read FRAMING alone, and after the clear a core reset alone (200 ns), which must read CORE_RESET alone. Then an extra ``afe_tx_first`` on a receive boundary, FRAMING alone again: the receive symbol that ends just before it stays complete, so its burst may have flagged tones only in the echo band (late tones).
-     - 2.59 ms
-     - 2.24 s
    * - ``test=apb``
-     - Register rules with ``dmt_tone_ready`` toggling at random: unmapped addresses (0x030 is GAP_CAUSE from release 1.1, so 0x03C took its place in the list), a partial PSTRB, configuration writes while running (every register must read back unchanged, twice), RO* and RW* registers while stopped, field limits and reserved bits, a write to ID, STATUS during a core and an AFE reset, auto-increment and wrap of MEM_ADDR, MEM_WDATA_HIGH kept across other writes and used by two echo_tap writes, twelve back-to-back sine_tab reads, and an RW* read right behind a stop request.
-     - 0.67 ms
-     - 0.59 s
+     - Register rules with ``dmt_tone_ready`` toggling at random: unmapped addresses (0x03C among them), a partial PSTRB, configuration writes while running (every register must read back unchanged, twice), RO* and RW* registers while stopped, field limits and reserved bits, a write to ID, STATUS during a core and an AFE reset, auto-increment and wrap of MEM_ADDR, MEM_WDATA_HIGH kept across other writes and used by two echo_tap writes, twelve back-to-back sine_tab reads, and an RW* read right behind a stop request.
    * - ``test=limits``
      - OFFSET at 31 (the lowest), 512, 200 and 300, with single-tone echo bands at 63 and at 6. The circular update runs alone at CIRC_SHIFT 3 and the tail update alone at TAIL_SHIFT 0. In the last part every tail tap is loaded over APB with tap 5 near 0.25, and each transmit symbol carries differences of 40,000, 65,535 (whose halved value saturates in grad_snap) and −65,535, with full-scale receive samples that saturate the corrected sample both ways.
-     - 3.35 ms
-     - 2.64 s
    * - ``test=collisions``
      - OFFSET 512 with the transmitter 24 samples ahead of ``afe_tx_first``, with ``dmt_tone_ready`` held high and every tone held to a latency of 8 cycles. After each of four adapted bursts six back-to-back echo_tap reads meet the circular update, H is read back and compared, and six more reads meet the next burst. One burst is then delivered 0.88 symbol late, so that its error writes meet the tail FIR's window writes on grad_snap. A core stop falls inside a burst, and the transmitter then writes constellations only while an echo band is passing.
-     - 3.12 ms
-     - 2.51 s
    * - ``test=scan_mode``
      - test_mode 1 with scan_en 0 and afe_clk still: every domain must run on scan_clk, the core must start and the flush must finish.
-     - 2 µs
-     - 0.00 s
    * - ``test=gap_cause``
      - GAP_CAUSE alone, in the parts listed under Gap cause register: each cause alone, the access rules, a read and a clear with the core stopped, in reset and without afe_clk, a set meeting a clear, resets during an afe_clk loss, APB resets with an idle core (one inside a read) and in mid-update, causes while the core is stopped, an ordinary stop of 3 µs with the stream running, and two afe_clk losses against one CLOCK_LOST handshake.
-     - 1.49 ms
-     - 1.20 s
-   * - ``late_stall``, after ``test=apb``
-     - A demapper stall in mid-band and four bursts whose echo band crosses position 188 or 192 of the next receive symbol, with lateness judged for every tone. See Tone flags, constellations and numbering.
-     - 2.72 ms
-     - 4.90 s
-   * - ``band_stall``, after ``test=apb,late_stall``
-     - Demapper stalls of 880 and 1,700 sample periods from the tone before TONE_HI, with the swap and the samples of receive symbol n + 2 checked. See Tone flags, constellations and numbering.
-     - 2.62 ms
-     - 8.24 s (whole run)
-   * - ``tx_reset``, after ``test=core_reset``
-     - A core reset in mid-constellation, after which the burst must pass flagged and unadapted.
-     - 1.87 ms
-     - 3.37 s
-   * - ``tx_renumber``, after ``test=apb_reset``
-     - Seven jumps of the transmit numbers and a constellation that completes after its burst's tone 0. Slots must be freed and cancellation must resume.
-     - 5.67 ms
-     - 8.96 s
-   * - ``renumber``, after ``test=gap_cause``
-     - A skipped and a repeated number at OFFSET 512 with both adaptations, checked for numbering, adaptation and taps against the model.
-     - 3.53 ms
-     - 7.07 s
-   * - ``repeat_constellation``, after ``renumber``
-     - Repeated numbers with a constellation for each symbol, the second one sent ahead, inside the first echo band and after it.
-     - 3.69 ms
-     - 8.05 s
-   * - ``long_stop``, after ``test=afe_reset``
-     - A stop of 10 symbols and an afe_clk loss that moves the numbers by 14, with stale constellations in both slots.
-     - 6.45 ms
-     - 9.76 s
-   * - ``held_opening``, after ``test=overflow``
-     - A stop while the opening tone of a constellation waits on ``tx_tone_*``, and a start with the next symbol numbered one below it.
-     - 2.09 ms
-     - 8.17 s (run)
-   * - ``repeat_whole``, after ``test=limits``
-     - An echo band of tone 63 alone and a repeated number whose two constellations are both whole before the first burst of it.
-     - 1.70 ms
-     - 8.80 s (run)
 
 Tone flags, constellations and numbering
 ----------------------------------------
 
-These tests drive the rules of Gap flag on tones, Transmit constellations and Symbols and samples at the edges where a flag, a slot or a number can go wrong. Each one follows a short run in ``design.json``, and ``make bench-lanes8`` runs each of them alone at LANES = 8.
+These tests drive the rules of Gap flag on tones, Transmit constellations and Symbols and samples at the edges where a flag, a slot or a number can go wrong. Each one follows a short run in ``design.json``, and ``make bench-lanes8`` runs each of them alone at LANES = 8. On 3f2598c with main's bench, ``make bench-lanes8`` passed 16 of 17, the miss being ``held_opening`` (listed below, runs/31). The last sentence of each row names an RTL on which the test fails, release 1.2's being that of e04266f.
 
 .. list-table::
    :header-rows: 1
@@ -150,94 +98,48 @@ These tests drive the rules of Gap flag on tones, Transmit constellations and Sy
      - Checks, and the fault that it guards against
    * - ``late_stall`` (``test=apb,late_stall``)
      - Both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, so that TONE_LO is taken near position 5 of symbol n + 1. The demapper holds ``dmt_tone_ready`` low for 317 sample periods after tone 10, so that the tone path fills and ``dmt_fft_ready`` falls. Then four bursts start 3 to 14 cycles after sample 186, 187, 190 or 191 of symbol n + 1 has left, so that the echo band is taken in one run across position 188 or 192.
-     - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the tone has waited behind a stall.
+     - Every echo-band tone taken after sample 192 has left is flagged, every one before sample 188 is not (strict mode), the stalled burst leaves COUNTS bits 31:16 unchanged, and the samples of the next symbols match the model, which swaps taps only for adapted bursts. The stalled burst must have at least 40 tones taken past position 192, the early bursts at least one before 188 and the late ones at least one after 192. It guards against lateness judged once, at TONE_LO, or after the tone has waited behind a stall. Fails on release 1.2's RTL at LANES = 4 and 8 (runs/29).
    * - ``band_stall`` (``test=apb,late_stall,band_stall``)
      - OFFSET 130, TONE_LO 6, TONE_HI 40, both adaptations, bursts delivered 1 or 2 cycles after their receive symbol has left, ``tx_tone_ready`` watched from the start. After the first burst has ended, the demapper holds ``dmt_tone_ready`` low for 880 sample periods from the acceptance of tone 38, so that tone 39 is offered into the stall and TONE_HI is accepted in time but its cleaned tone leaves only after the stall. 1.5 symbols after that burst's n + 2, a second stall of 1,700 sample periods from the same tone holds TONE_HI's cleaned tone until about 612 samples into receive symbol n + 2, and the next burst's echo band is then taken late.
-     - TONE_HI must be accepted before the stall ends and no echo-band tone late (else the case was not reached). Each stalled burst has no tone flagged and is adapted (COUNTS bits 31:16 up by one), and at least 1,000 samples of receive symbol n + 2 are checked against the model, which swaps at R(n + 2). After the second stall some samples must have waited for their check (else the case was not reached). From the start to 1.5 symbols after the first stalled burst's n + 2, ``tx_tone_ready`` is never low while a transmit tone waits. UPDATE_CYCLES stays within 24,192 cycles. It guards against an update, a grad_snap hold or a swap that follows TONE_HI's passage through the tone path instead of its acceptance.
+     - TONE_HI must be accepted before the stall ends and no echo-band tone late (else the case was not reached). Each stalled burst has no tone flagged and is adapted (COUNTS bits 31:16 up by one), and at least 1,000 samples of receive symbol n + 2 are checked against the model, which swaps at R(n + 2). After the second stall some samples must have waited for their check (else the case was not reached). From the start to 1.5 symbols after the first stalled burst's n + 2, ``tx_tone_ready`` is never low while a transmit tone waits. UPDATE_CYCLES stays within 24,192 cycles. It guards against an update, a grad_snap hold or a swap that follows TONE_HI's passage through the tone path instead of its acceptance. Fails on the RTL of 59ab5a6 at LANES = 4 and 8 (runs/31).
    * - ``tx_reset`` (``test=core_reset,tx_reset``)
      - CIRC_ADAPT alone. A core reset of 150 ns right after tone 19 of a constellation is taken, with ``tx_tone_valid`` held on tone 20, which the transmitter sends on after the core has started by itself. The stream locks again before T(n), so receive symbol n is complete.
-     - Burst n passes with all 512 tones flagged and COUNTS bits 31:16 unchanged across it. It guards against a constellation whose start was cut by a reset counting as present.
+     - Burst n passes with all 512 tones flagged and COUNTS bits 31:16 unchanged across it. It guards against a constellation whose start was cut by a reset counting as present. Fails on release 1.2's RTL (runs/29).
    * - ``tx_renumber`` (``test=apb_reset,tx_renumber``)
      - Both adaptations. The transmit numbers jump seven times in 17 symbols (+3, +13, +13, +5, +5, +11, +5). One constellation is held at tone 40 until tone 60 of its own burst, so that it completes just after that burst's tone 0.
-     - That burst is flagged whole. When a burst that took a slot ends unadapted and an opening tone waits, ``tx_tone_ready`` rises within 16 cycles. ``tx_tone_ready`` is never low for longer than the transmitter's lead of 300 samples, the three bursts after the last jump are adapted, and the taps match the model. It guards against a slot that is still being written at tone 0 and is never freed.
+     - That burst is flagged whole. When a burst that took a slot ends unadapted and an opening tone waits, ``tx_tone_ready`` rises within 16 cycles. ``tx_tone_ready`` is never low for longer than the transmitter's lead of 300 samples, the three bursts after the last jump are adapted, and the taps match the model. It guards against a slot that is still being written at tone 0 and is never freed. Fails on release 1.2's RTL at LANES = 4 and 8 (runs/29).
    * - ``renumber`` (``test=gap_cause,renumber,repeat_constellation``)
      - OFFSET 512, TAIL_SHIFT 14, both adaptations. The transmit numbers skip one (n − 1, n, n + 2), and two symbols later one number is repeated (n, n).
-     - Every sample carries the number of the transmit symbol that holds its receive boundary, the receive symbol before the skip and before the repeat is not adapted (its echo band is late), the second symbol of the repeat is adapted, and the taps read back with adaptation off match the model. At LANES = 8 it guards against the d' window of a renamed symbol being written into the grad_snap half that the previous update is reading.
+     - Every sample carries the number of the transmit symbol that holds its receive boundary, the receive symbol before the skip and before the repeat is not adapted (its echo band is late), the second symbol of the repeat is adapted, and the taps read back with adaptation off match the model. At LANES = 8 it guards against the d' window of a renamed symbol being written into the grad_snap half that the previous update is reading. Fails on release 1.2's RTL at LANES = 4 and 8 (runs/29).
    * - ``repeat_constellation`` (same run)
      - Both adaptations. A repeated number three times, with a constellation of its own for each of the two symbols. The second one is sent ahead as usual, then held until tone 30 of the first burst (inside its echo band), then until tone 100 (after it).
-     - The second burst of each repeat has its constellation and is adapted, and the taps match the model. It guards against the second constellation being written into the slot of the first while the first burst holds it.
+     - The second burst of each repeat has its constellation and is adapted, and the taps match the model. It guards against the second constellation being written into the slot of the first while the first burst holds it. Fails on release 1.2's RTL (runs/29).
    * - ``long_stop`` (``test=afe_reset,long_stop``)
      - Both adaptations, a transmitter lead of 900 samples and no bursts for cut symbols. While both slots hold constellations whose bursts have not come and the next opening tone waits, software stops the core for 10 symbols with the AFE running on, so the numbers move by 10. After 6.5 symbols the same state is made again, and afe_clk stops for 3 µs, after which the AFE starts a new symbol numbered 14 further on, the number of the older stale constellation.
-     - No burst is computed with a constellation sent before the stop or the loss: such a burst is flagged whole. At least three bursts are adapted in the 6.5 symbols after the stop and two in the 3.5 symbols after the loss, and the taps match the model after each part. It guards against stale constellations taken for current ones once the numbers have moved by 9 or more.
+     - No burst is computed with a constellation sent before the stop or the loss: such a burst is flagged whole. At least three bursts are adapted in the 6.5 symbols after the stop and two in the 3.5 symbols after the loss, and the taps match the model after each part. It guards against stale constellations taken for current ones once the numbers have moved by 9 or more. Fails on release 1.2's RTL, and in its afe_clk part on the RTL of 7e07b0d (runs/29).
    * - ``held_opening`` (``test=overflow,held_opening``)
      - Both adaptations. The transmitter holds the opening tone of X(m) until the core is stopped, and the AFE numbers the next symbol one below m, so that the stream locks again at m − 1 and the symbol after it is numbered m again.
-     - The opening tone waits on the port at the start, the burst numbered m after the start is adapted, and every tone matches the model. It guards against the rest of the constellation on the port being written after the start, where its slot would be kept at the relock and the burst numbered m would be computed with it.
+     - The opening tone waits on the port at the start, the burst numbered m after the start is adapted, and every tone matches the model. It guards against the rest of the constellation on the port being written after the start, where its slot would be kept at the relock and the burst numbered m would be computed with it. The burst numbered m − 1 just after the start is noted and not judged, since the specification does not give it its constellation. The receive symbol cut by the stop carries m − 1 too, and its burst comes from the demapper after the start. At its tone 0 it takes the slot of X(m − 1) sent after the start, since a burst takes the older untaken slot of its number, and frees it unadapted. Fails on the RTL of c93dab8 with ``stale_active`` stuck at 0 in ``rtl/synthesizer.sv`` (runs/29).
    * - ``repeat_whole`` (``test=limits,repeat_whole``)
      - TONE_LO = TONE_HI = 63, both adaptations. A repeated number whose second constellation is sent as tone 63 alone, so that it completes on the tone that opened it, with both constellations whole before the first burst of the number.
-     - The two constellations differ at tone 63, the second burst is adapted, and every tone and tap matches the model. It guards against a burst taking the newer of two complete slots of its number.
+     - The two constellations differ at tone 63, the second burst is adapted, and every tone and tap matches the model. It guards against a burst taking the newer of two complete slots of its number. Fails on the RTL of c93dab8 with the condition of ``last_full`` inverted (runs/29).
    * - ``update_reset`` (``test=min_resets,update_reset``)
      - OFFSET 202, both adaptations. Three times, as soon as a burst n is adapted (its last echo-band tone out unflagged), afe_rst_n is asserted for 150, 350 or 550 ns. The AFE then starts a new transmit symbol on its next sample, numbered n + 1 again, so that the receive symbol cut by the resynchronization carries n and its 202 flagged samples (q = 886 to 1087) fall in the gradient window while the update of burst n runs.
-     - The cut symbol carries n and begins within 20 µs of the adaptation, the update is longer than that symbol, and every unflagged tone and sample after the swap, and the taps read back with adaptation off, match the model. It guards against d' of flagged samples, or of any symbol of the same parity, written into the grad_snap half that an update reads.
+     - The cut symbol carries n and begins within 20 µs of the adaptation, the update is longer than that symbol, and every unflagged tone and sample after the swap, and the taps read back with adaptation off, match the model. It guards against d' of flagged samples, or of any symbol of the same parity, written into the grad_snap half that an update reads. Fails on the RTL of c93dab8 at LANES = 4 and 8 (runs/30).
    * - ``update_reset_whole`` (``test=collisions,update_reset_whole``)
      - The smallest OFFSET, L − 65, both adaptations. Twice, as soon as a burst n is adapted, an AFE reset of 150 or 550 ns, after which the AFE starts a new transmit symbol numbered n, with its constellation sent. The first whole receive symbol after the resynchronization is then numbered n and begins while the update of burst n holds its half; its window (q ≥ w0, 895 samples after the resynchronization) comes after the update's last tail group.
-     - The renumbered symbol's burst and the next one are adapted, and the taps match the model. It guards the mend against blocking a symbol whose window does not meet the held half. It passes on the RTL before the mend as well.
+     - The renumbered symbol's burst and the next one are adapted, and the taps match the model. It guards the grad_snap hold against blocking a symbol whose window does not meet the held half. It passes on the RTL of c93dab8 as well, so it does not show the fault (runs/30).
 
-The tests above were first run on the release 1.2 RTL, where each of them fails:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Test
-     - First failures on the release 1.2 RTL (LANES = 4)
-   * - ``late_stall``
-     - ``burst 2 (symbol 2): echo-band tone 13 unflagged, accepted once the tail FIR had passed position 192 of the next receive symbol``, for every tone after the stall, and in the burst started after sample 190 the 11 tones taken after sample 192 are unflagged too. At LANES = 8 the stalled burst fails the same way, while the four bursts across position 188 or 192 pass: there the window of unflagged late tones is 6 cycles wide, and none of the four starts falls in it.
-   * - ``band_stall`` (on the RTL of 59ab5a6, where the other tests of this table pass)
-     - ``tx_tone_ready low for symbol 4 tone 8 near the transmit boundary`` (three times, the bench's limit of reports), then ``sample mismatch at index 5440 symbol 4 q 958: expected -30 got -27`` and on through receive symbol 4 (n + 2 for the stalled burst 2): the swap came one symbol late. The same at LANES = 8. On the RTL of 3f2598c it passes at LANES = 4 and 8 (runs/31).
-   * - ``tx_reset``
-     - ``burst of symbol 4 without its constellation has unflagged tones``, ``burst 4 adapted with a constellation cut by a core reset: COUNTS adapted bursts 0, then 1``, and tone mismatches in the next burst, whose H took the step with the wrong X.
-   * - ``tx_renumber``
-     - ``sample lost without gap flag before index 4352 (symbol 5 q 832)`` at each jump (the samples with p < OFFSET carry the next number) and ``tx_tone_ready low for 15615 cycles, longer than the transmitter's lead of 300 samples``. At LANES = 8 the synthesizer's output queue assertion (``synthesizer.sv:827``) stops the run.
-   * - ``renumber``
-     - ``sample lost without gap flag before index 4352 (symbol 4 q 576)`` at the skip and at the repeat, and ``burst 10, the second of a repeated number, not adapted``. At LANES = 8 the samples after the update are one LSB off (``sample mismatch at index 5626 symbol 5 q 762: expected -885 got -884``), from the tail taps of the update that read the overwritten grad_snap half.
-   * - ``repeat_constellation``
-     - ``burst of symbol 3 flagged (512 tones) with no gap cause`` and ``burst 4, the second of a repeated number, not adapted although its constellation came whole``: the second constellation went into the first one's slot, which the first burst then freed.
-   * - ``long_stop``
-     - ``burst 18 (symbol 2): echo-band tone 6 computed, but the constellation of its transmit symbol was not sent whole``: the first burst numbered 2 after the stop is computed with X(2) from before it.
-
-On the RTL of 7e07b0d every one of the six passed at LANES = 4 and 8, except the second part of ``test=long_stop``. There burst 25 (number 7) was computed with the constellation of transmit symbol 23, which the transmitter offered under number 7 before the afe_clk loss (``burst 25 (symbol 7): tone 7 computed with the constellation of transmit symbol 23 (number 7)``, and at LANES = 8 burst 26 with that of 24). Its opening tone waited in the ``tx_tone`` skid buffer through the loss, opened a slot while the stream was unlocked, and was kept at the relock because its number is m + 1. The RTL of c93dab8 drops the buffered tones and the constellation on the port at the unlock and at a start, and the bench's judgement of a constellation counts a start the same way (660c2e2). On that RTL sign-off's bench passes 18 of 18 at LANES = 4, and the function run of a clean clone of fc37035 gave 99.67% of lines, 99.27% of branches, 27 of 30 mutants and 17 of 20 in control logic. ``make bench-lanes8`` on that RTL (e4134a3's bench) passed 12 of 12.
-
-Two of the control survivors of that run were in the new logic. ``test=held_opening`` and ``test=repeat_whole`` were written for them, and each was run by hand on the RTL and on a copy with the mutation made in rtl/synthesizer.sv (Verilator at -O0, ``build/dev``, the runs as listed in ``design.json``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Mutation
-     - Run
-     - Result
-   * - ``stale_active`` stuck at 0
-     - ``test=overflow,held_opening``
-     - RTL passes. Mutant fails with 30 errors, the first ``burst 17 (symbol 15): tone 6 computed with the constellation of transmit symbol 15 (number 15)``.
-   * - Condition of ``last_full`` inverted
-     - ``test=limits,repeat_whole``
-     - RTL passes. Mutant fails with 30 errors, the first ``tone mismatch symbol 2 index 63``.
-
-The first version of ``test=held_opening`` also required the burst just after the start (numbered m − 1) to be adapted, and it failed on the RTL. The specification does not give that burst its constellation. The receive symbol cut by the stop was numbered m − 1 too, and its burst comes from the demapper after the start. At its tone 0 it takes the slot of X(m − 1) sent after the start, by the rule that a burst takes the older untaken slot with its number, and frees it unadapted. The test now notes that burst's outcome and requires adaptation from the next one. The README lists this as a weakness.
-
-Sign-off's mutant draw in the function run of CI on a clean clone of f3b8b55, with both tests, caught 27 of 30 and 19 of 20 in control logic. Its survivors are 23, 29 and 30 of the table below and 93 in control logic, with the dispositions given there.
-
-CI's function run on a clean clone of 277fbce (the RTL with the grad_snap hold and ``update_reset`` and ``update_reset_whole`` in the bench) caught 27 of 30 and 19 of 20 in control logic. The draw over that RTL numbers the control mutant of row 93 as 94, which survived again; the survivors over all modules are 23, 29 and 30. Control mutants 90 (``s6_store`` inverted in ``error_push``) and 99 (the condition of ``sample_window`` inverted) lie in the new logic, and ``test=apb,late_stall`` caught both.
-
-What these tests leave out:
+The tests leave these cases out:
 
 - The bench does not judge the flags of a burst whose constellation falls within 20 core cycles of its tone 0, or within 1 µs of a gap cause or of a relock. The model still checks every unflagged tone there.
 - The bench takes the last receive symbol completed before an unlock from its own output, which trails the tail FIR. Near a receive boundary it judges nothing. A core reset does not clear that number in the bench, while the block restarts its own from 0.
 - An older constellation of the same number that may still hold a slot is not part of the present or absent judgement. Only the model's comparison catches a burst that takes it.
-- At LANES = 8 the four bursts across position 188 or 192 of ``test=late_stall`` do not meet the 6-cycle window of the release 1.2 fault, so only its stalled burst fails there.
+- At LANES = 8 the four bursts of ``late_stall`` across position 188 or 192 do not fall in the 6-cycle window in which release 1.2's RTL left late tones unflagged, so at LANES = 8 only the stalled burst would show that fault (runs/29).
 - An AFE reset that moves the numbers is driven only just after an adaptation (``update_reset``, ``update_reset_whole``); elsewhere only an afe_clk loss and a stop move them.
-- ``band_stall`` drives two stalls, of 880 and 1,700 sample periods, at one TONE_HI (40) and one OFFSET (130). Before the scoreboard's samples waited for an accepted TONE_HI, trials of 1,700 sample periods failed on receive symbol n + 2 only, because the model swapped one symbol after the block (runs/31_band_stall.rst).
-- ``held_opening`` alone at LANES = 8 does not reach its case (``make bench-lanes8``), on the RTL before and after the grad_snap hold alike; it is a listed miss there. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. In a trial copy, OFFSET 127 reached the case at LANES = 4 and 8 with the outcome described above (runs/30_grad_snap_hold.rst); the test here is unchanged.
+- No test reaches the eleven cycles after the synthesizer's adaptation decision in which the window of a receive symbol could still write the grad_snap half that the update reads. They are the six cycles until the tail FIR sees ``snap_held`` and the five from a sample's admission to its d' write (runs/30_grad_snap_hold.rst).
+- ``band_stall`` drives two stalls, of 880 and 1,700 sample periods, at one TONE_HI (40) and one OFFSET (130).
+- ``held_opening`` does not reach its case at LANES = 8, so it is a listed miss of ``make bench-lanes8``. Its stop is written while burst 3's update runs, and a stop ends only with that update, which at LANES = 8 is after transmit symbol 5 has begun. runs/30_grad_snap_hold.rst gives the cause and a trial copy with OFFSET 127, which reached the case at LANES = 4 and 8. The committed test is unchanged.
 
 Where each bench runs
 ---------------------
@@ -254,7 +156,7 @@ Where each bench runs
      - sign-off ``bench``, ``coverage`` and ``mutants`` (``make bench``, ``make coverage``, ``make mutants``, CI)
      - sign-off ``gatesim``, from three random starts and from all ones
      - sign-off ``gatesim``, from three random starts and from all ones
-   * - The six tests of tone flags, constellations and numbering at LANES = 8
+   * - The eleven tests of tone flags, constellations and numbering at LANES = 8
      - ``make bench-lanes8``: sign-off's ``bench`` check, one run per test, on a design description that ``tests/tests.mk`` writes from ``design.json`` into ``build/lanes8`` with ``BENCH_LANES=8``
      - not run
      - not run
@@ -267,9 +169,9 @@ Where each bench runs
      - not run
      - not run
 
-Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. Its release run (runs/12_release.rst) passed all eleven runs on both netlists from seed1, seed2, seed3 and all ones, with the bench as it was before the changes listed under Mutants and Coverage. Gatesim ran again with this bench on the same two netlists, the release flow's synthesized netlist and its ECO database (``build/tests_dev/gatesim``, with ``-D flow=`` set to the release build's flow folder, 1,757 s on four CPUs). All 88 runs passed. Those netlists came from the RTL before commit ece66bb. On the RTL of 32bb38e, gatesim passed 22 of 22 in the release run of 0325b3e (runs/21_two_pass_trim.rst) and in ``make signoff`` of release 1.0, 72055da (runs/22_release_1_0.rst), each on its clone's synthesized netlist and ECO database.
+Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. It runs every entry of ``design.json`` on the synthesized and on the final netlist, from seed1, seed2, seed3 and all ones. It has not yet run on a netlist of 3f2598c's RTL, since layout run 31 has not been through ``make signoff`` (runs/31). In ``make signoff`` of layout run 30 (a clean clone of 83823b9, the RTL of 84c5ac0) it passed 24 of 24 (runs/30_grad_snap_hold.rst).
 
-The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. In the project's own checks of the release run it passed on the RTL and on the final netlist, with 50.0% as the shortest high and low phase on both.
+The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. ``make signoff`` runs it and the four-state check among its own checks, which passed 22 of 22 in ``make signoff`` of layout run 30. Its shortest high and low phase was 50.0% on the RTL and on the final netlist in the sign-off of release 1.0 (72055da, runs/22_release_1_0.rst) and of release 1.1 (5b20d18, runs/24_gap_cause_eco.rst). The records of later runs give only the own checks' count.
 
 Both Icarus benches print a line ``NAME: resets released`` once every reset is high, and ``tests/judge_run_log.sh`` judges their logs. Before that line the synthesizer's two assertions and the update engine's unique case see pipeline registers that have no reset and are still unknown in four-state simulation, so Icarus reports them at the first gated edge, 4.167 ns into the run (three reports); the judge counts and prints them but does not judge them. From the release line on, any ERROR or WARNING that Icarus prints fails the run, as does a missing release line, a missing PASS line or any FAIL line. ``make test-stop-restart-fault`` and ``make test-xprop-fault`` also run each bench on ``tests/faults/assertion_after_reset.patch``, an assertion that fails at every gated edge after the core reset, and must see the run fail and name that assertion. The netlist run has no RTL assertions; its log goes through the same judge.
 
@@ -317,12 +219,14 @@ Resets and the sustained workload
      - yes
      - yes
 
-A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` ran once outside the bench's list on the RTL with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``, the same sources built at -O0), and all four passed. No run in ``design.json`` does this. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset. Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep in the bench places a reset in each cycle of the flush handshake or of a STATUS bit's crossing. A probe outside the bench (``runs/probes/flush_sweep.sh``, a copy of the bench with the test ``flush_sweep`` added by ``runs/probes/flush_sweep.patch``, runs/22_release_1_0.rst) placed an AFE reset in each of 16 afe_clk cycles after a core reset ends, a core reset in each of 128 core_clk cycles after an AFE reset ends and in each of 48 after a core reset ends. The resets met the bridge's core side in each of its five handshake states and the AFE side in WAIT, FLUSH and HUNT, and the run passed, with the bench's traffic checks after every gap. The probe reads the handshake state from inside the design, which the bench may not, so it is not in ``design.json``; the STATUS bits' crossings have no such sweep.
+A start from a random state is missing from the RTL runs. Verilator starts every RTL register at zero, and the bench may not reach inside the design, so in sign-off only gatesim's random and all-ones starts give it. No run in ``design.json`` starts the RTL from a random state. ``test=min_resets``, ``test=core_reset``, ``test=afe_reset`` and ``test=apb_reset`` ran once outside the bench's list, on the RTL of ece66bb built at -O0 with ``+verilator+rand+reset+2 +verilator+seed+7`` (``build/tests_dev/dev0``), and all four passed. The resets in ``test=min_resets`` are also placed at random times in running traffic, which gives a random state at each reset.
+
+Within a transfer, the sweeps cover the AFE FIFO crossing and the APB indirect access crossing. No sweep in the bench places a reset in each cycle of the flush handshake or of a STATUS bit's crossing. A probe outside the bench (``runs/probes/flush_sweep.sh`` with ``runs/probes/flush_sweep.patch``) placed resets across the flush handshake on the RTL and bench of 72055da, so that every state of the bridge's core side and the AFE side's WAIT, FLUSH and HUNT met one, and the run passed with the bench's traffic checks after every gap (runs/22_release_1_0.rst). The probe reads the handshake state from inside the design, which the bench may not, so it is not in ``design.json``. The STATUS bits' crossings have no such sweep.
 
 Gap cause register
 ------------------
 
-Release 1.1 adds GAP_CAUSE at 0x030. The model keeps the value that the register must read. The bench tells it each cause that it makes, together with what decides whether the cause counts (the core clock running, the stream in CORE_RUN, the AFE reset seen by the core), and each accepted write and APB reset. A check reads GAP_CAUSE, compares all 32 bits with the model and then clears the bits that it read, so a cause that arrives after the read stays for the next check. An unexpected bit is therefore seen at the latest by the next check of the same run.
+The model keeps the value that GAP_CAUSE (0x030) must read. The bench tells it each cause that it makes, together with what decides whether the cause counts (the core clock running, the stream in CORE_RUN, the AFE reset seen by the core), and each accepted write and APB reset. A check reads GAP_CAUSE, compares all 32 bits with the model and then clears the bits that it read, so a cause that arrives after the read stays for the next check. An unexpected bit is therefore seen at the latest by the next check of the same run.
 
 ``test=gap_cause`` holds the cases that the traffic runs cannot reach. Its parts run in the order below. The sample stream starts only at the first transmit boundary after the core starts, about 250 µs in, so every part before the APB reset in mid-update runs with the AFE side still hunting for ``afe_tx_first``. The findings E1 to E6 are those of the ECO round of :doc:`design_review`. E4 and E5 concern the physical ECO and have no bench test.
 
@@ -384,190 +288,57 @@ Release 1.1 adds GAP_CAUSE at 0x030. The model keeps the value that the register
 
 The other findings are covered in the traffic runs:
 
-- E1: every one of the 24 core stops of ``test=workload`` (22 of 0.5 to 4 µs, one of 3.2 symbols and the last one) must read STOPPED alone, and each stall of ``test=overflow`` OVERFLOW alone. In the clusters the stops come every few microseconds, and after each gap the AFE side hunts for the next ``afe_tx_first`` (up to one symbol), so most of these stops meet an AFE side that is not writing. Only a few of them fill the FIFOs (three, with the edit below that counts every overflow).
+- E1: every one of the 24 core stops of ``test=workload`` (22 of 0.5 to 4 µs, one of 3.2 symbols and the last one) must read STOPPED alone, and each stall of ``test=overflow`` OVERFLOW alone. In the clusters the stops come every few microseconds, and after each gap the AFE side hunts for the next ``afe_tx_first`` (up to one symbol), so most of these stops meet an AFE side that is not writing. Only a few of them fill the FIFOs. A copy of ``rtl/gap_cause.sv`` that counts every overflow failed at three of them (runs/24_gap_cause_eco.rst).
 - E2: each core reset of ``test=core_reset`` must read CORE_RESET alone, and each afe_clk stop of ``test=workload`` CLOCK_LOST alone.
 - E3: in ``test=overflow`` a framing error is read and cleared, and the core reset that follows must read CORE_RESET alone. It is the first of the run's two framing errors, so a toggle would be left at 1 there.
 - E6: each AFE reset of ``test=afe_reset`` must read AFE_RESET alone, and the APB resets of ``test=apb_reset`` must leave 0 once the core has stopped.
 
-We checked that the tests fail on a wrong register by editing one or two lines of a copy of ``rtl/gap_cause.sv`` at a time and running the sign-off bench on that copy (all twelve runs). None of these edits is in the repository.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Edit in ``rtl/gap_cause.sv``
-     - Runs that failed
-   * - STOPPED set when RUN rises (``~run_last & run``), a polarity error
-     - ``test=workload``, ``test=core_reset``, ``test=afe_reset``, ``test=overflow`` and ``test=gap_cause``: STOPPED appears after the first start
-   * - OVERFLOW and FRAMING events swapped (bits 1 and 2)
-     - ``test=overflow`` alone: each stall reads FRAMING. ``test=gap_cause`` makes neither cause.
-   * - A clear wins over a set at the same edge (``(cause | set) & ~clear``)
-     - ``test=gap_cause`` alone, at the access taken at the third edge after the AFE reset falls, where neither the read nor the clear sees the bit
-   * - CLOCK_LOST without the mask of the AFE reset
-     - ``test=afe_reset`` and ``test=gap_cause``: an AFE reset alone reads CLOCK_LOST and AFE_RESET
-   * - OVERFLOW without ``gap_active`` (the failing case of E1)
-     - ``test=workload`` (three of its stops), ``test=apb_reset`` and ``test=gap_cause``, both after the drain of an APB reset and after the ordinary stop of 3 µs
-   * - A bit set on both edges of the synchronized request (``request_seen ^ ack``)
-     - ``test=gap_cause`` alone, at the clear chained behind the read at the sixth edge after the APB reset. Every run passed before that part was added, because the second set comes 60 to 80 ns after the first and no other check clears so soon.
+Six edited copies of ``rtl/gap_cause.sv``, each run through the sign-off bench, were each caught by ``test=gap_cause`` or by the GAP_CAUSE checks of the traffic runs (runs/24_gap_cause_eco.rst).
 
 Some parts of ``gap_cause`` are not reached by the bench.
 
-- A second cause of the same kind that comes while the first one's request is still in its handshake joins it or waits in ``pending``. Only the two APB resets at the end of ``test=gap_cause`` make one, for CLOCK_LOST. Without an APB reset two declared losses are at least 20 core_clk edges apart (four toggles to be present again, then 16 quiet cycles), while the core sees the handshake return at most 18 edges after the edge that raised its request. FRAMING is worked through under mutant 22 below. OVERFLOW and FRAMING are masked by ``gap_active`` from the drain that an APB reset starts, so no test holds one of their requests with an APB reset.
+- A second cause of the same kind that comes while the first one's request is still in its handshake joins it or waits in ``pending``. Only the two APB resets at the end of ``test=gap_cause`` make one, for CLOCK_LOST. Without an APB reset two declared losses are at least 20 core_clk edges apart (four toggles to be present again, then 16 quiet cycles), while the core sees the handshake return at most 18 edges after the edge that raised its request. For FRAMING, runs/24_gap_cause_eco.rst works through why a second request cannot meet the first one's handshake (mutant 22 of release 1.1's draw). OVERFLOW and FRAMING are masked by ``gap_active`` from the drain that an APB reset starts, so no test holds one of their requests with an APB reset.
 - A core reset that drops a request before the APB side has taken it is not placed on purpose. The outcome depends on the cycle (the specification allows the cause to be lost), so the bench could only accept both.
 - The APB reset with a request pending raises the request during the reset. An APB reset that starts after the APB side has seen a request but before the core has dropped it is not placed on purpose.
 - The lags of the core causes are checked only as set by the next read, at least 1 µs after the cause. The lags of STOPPED (one edge) and AFE_RESET (third edge) are checked to the edge, as is the fifth edge at which a pending request is taken after an APB reset. The lag of CORE_RESET is not.
-- Whether each core stop of ``test=workload`` filled the AFE FIFOs is not checked, and most did not. Only the last part of ``test=gap_cause`` shows it, from the AFE's refused transfers.
-- The reads in the new checks draw a random PWDATA, so ``test=workload`` now takes different random stop lengths and phases from the release 1.0 bench. Its figures stayed the same (``update_cycles`` 18780, 24 and 22 restarts).
-
-Mutants of the new logic
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff/shiso_ec_eco_mutants.toml`` keeps every module of release 1.0 as written, so its draw falls in ``gap_cause``, its synchronizers and the top's new wiring. The first run of that draw left nine survivors. We added the last three parts of ``test=gap_cause``, the reset inside a GAP_CAUSE read and the monitor of PRDATA and PSLVERR while PREADY is low, and ran the draw again on a scratch checkout with the patches made from this bench (``signoff run signoff/shiso_ec_eco_mutants.toml --only lock,design,bench,mutants -j 4``, 626 s on four CPUs).
-
-=============  ===============  =================
-Draw           First run        This bench
-=============  ===============  =================
-All modules    21 of 30 (70%)   24 of 30 (80%)
-Control logic  19 of 20 (95%)   19 of 20 (95%)
-=============  ===============  =================
-
-The draw still misses the bar of 26 of 30. Mutants 27 and 103 were proved equivalent by sign-off in both runs. Mutant 3 (``own_rdata`` never reset) is now caught by the monitor at the edge after the reset inside the read (PRDATA 0x20 with PREADY low), 9 by the check after two afe_clk losses in one APB reset (CLOCK_LOST set a second time) and 19 by the check after the loss in the handshake's return (CLOCK_LOST missing). The seven survivors cannot change an output at the specified clocks:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - Number
-     - Mutation
-     - Why no test at the ports sees it
-   * - 10
-     - ``run_last`` is never reset
-     - Its D input is ``run``, which apb_rst_n clears at once. In function mode ``apb_reset_n`` comes from ``reset_sync``, whose second stage stays low until the second apb_clk edge after the port is released, and apb_clk never stops, so every APB reset spans at least two edges. ``run_last`` is therefore 0 after the first of them. Before that edge ``run_last & ~run`` can be 1, but ``cause`` is held at 0 by the same reset. In shift mode the reset comes straight from its port, but the specification gives no function in that mode.
-   * - 26, 29
-     - ``request_seen`` of FRAMING and of CLOCK_LOST is never reset (second stage of the APB-side ``bit_sync``)
-     - The same two edges load it from the first stage, which is reset, so it is 0 before the release. Until then ``cause`` and ``ack`` are held at 0 by the reset, so the stale value sets nothing.
-   * - 100 (control)
-     - ``own_response`` is never reset
-     - It can stay 1 from the reset's assertion to the first edge after the release, and can load 1 in the reset when PSEL is high at 0x030. It only chooses which of ``own_error`` and the bank's PSLVERR drives PSLVERR. Both are reset registers, so both are 0 from the assertion to that first edge, and PRDATA does not use it.
-   * - 15, 18
-     - ``ack_seen`` of OVERFLOW and of FRAMING is never reset (second stage of the core-side ``bit_sync``)
-     - A core reset clears ``gate_enable`` at once, so ``core_gclock`` has no edge until the gate opens after the reset. At that first edge the stale value is replaced by the reset first stage. At that same edge ``request`` and ``pending`` are 0, and so is every event, because ``overflow_seen``, ``framing_error`` and ``present_last`` are cleared by the same reset and have not yet been clocked. With nothing to send, the next values of ``request`` and ``pending`` do not depend on ``ack_seen``.
-   * - 22
-     - ``ack_seen`` of FRAMING stuck at 0 in ``raise``
-     - It changes ``raise`` only while FRAMING's request is low and ``ack_seen`` is still high, the return of a handshake. Worked through over every phase of apb_clk against core_clk (8.334 and 20 ns), the core sees the acknowledge at most 9 core_clk edges after the edge that raised the request, and sees it fall at most 18 edges after that edge. A framing error starts a gap, and the next one needs ``gap_active`` low again and a second pair written after the flush. The AFE side acknowledges the flush request no earlier than three afe_clk edges after it rises, and it writes the first pair no earlier than four edges after the request falls, so the second pair comes at least 25 core_clk edges after the first error. An APB reset can hold the first request until its release, but it also clears RUN, and the core leaves the gap only after software has started it again and a full flush has run. That is at least 240 ns after the earliest RUN write, while the return ends no later than 137 ns after it. A core stop only removes core_clk edges from both counts.
+- Whether each core stop of ``test=workload`` filled the AFE FIFOs is not checked, and most did not. Only the ordinary stop of 3 µs in ``test=gap_cause`` shows it, from the AFE's refused transfers.
 
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The release run (runs/12_release.rst) left nine survivors, and one mutant in each draw was set aside by sign-off's rule (14 and 105, a clock gate's test pin and an SRAM pin while idle). Each survivor was read against the specification, and either a test was added or the mutant was found unable to change an output.
-
-The mutant run (``build/tests_dev/mutants``, 551 s on four CPUs) used this bench and the RTL of commit ece66bb, then still uncommitted and differing from it in one comment. Commit ece66bb turned the lane's tap arrays into packed vectors and took the east start token from the first tap select. Those edits removed the register behind release mutant 101 (``east_start_out``, caught then), so the control mutants from 101 on are numbered one lower and a new one, 110, is drawn.
-
-===============  ========================  ==========================
-Draw             Release run               This bench, RTL of ece66bb
-===============  ========================  ==========================
-All modules      26 of 30 caught (86.7%)   26 of 30 caught (86.7%)
-Control logic    15 of 20 caught (75%)     19 of 20 caught (95%)
-===============  ========================  ==========================
-
-In both runs mutant 5 (``resync_pending`` never reset) was proved equivalent by sign-off.
-
-Commit 32bb38e then took out the registers that synthesis merged with an equal one (runs/16_rtl_merged_registers.rst). Lanes 1 to 3 now take ``operand_first`` from the east lane, so the register behind release mutant 18 exists only in lane 0. The mutant run on that RTL (``build/rtl_merge/mutants_2``, same bench) caught 27 of 30 and 19 of 20 in control logic, and the other survivors below are the same.
+Sign-off draws 30 mutants over all modules and 20 in control logic, and numbers each draw afresh for its RTL. CI's function run on a clean clone of a19f1ca (the RTL of 3f2598c and main's bench) caught 27 of 30 and 19 of 20 in control logic. Each survivor was read against the specification and found unable to change an output:
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 9 30 44 10
+   :widths: 8 10 30 52
 
-   * - Release number
+   * - Number
      - Draw
      - Mutation
-     - Disposition
-     - Now
-   * - 18
+     - Why it cannot change an output
+   * - 22
      - all
-     - ``operand_first`` of lane 3 is never reset (``rtl/fir_lane.sv``)
-     - Cannot change an output. A core reset closes the root gate, so a stale value passes at the first gated edge after the reset only into ``product_first``, which clears the accumulator of a lane that holds no sample (none arrives before the flush and the resynchronization at the next ``afe_tx_first``), and each sample's own first product clears it again.
-     - survived; since 32bb38e lane 3 has no such register
-   * - 23
-     - all
-     - ``chain_add`` of lane 3 stuck at 0
-     - Cannot change an output. Lane 3 is the west end of the sum chain and its sum input is tied to zero. In its chain cycle the product register holds the product of the idle cycle after tap 23, which is zero because the issue pacing keeps tokens at least 25 cycles apart, so the lane adds zero either way.
-     - survives
-   * - 29
+     - ``chain_add`` of lane 3 stuck at 0 (``rtl/fir_lane.sv``)
+     - Lane 3 is the west end of the sum chain and its sum input is tied to zero. In its chain cycle the product register holds the product of the idle cycle after tap 23, which is zero because the issue pacing keeps tokens at least 25 cycles apart, so the lane adds zero either way.
+   * - 28
      - all
      - ``chain_upper`` of lane 3 stuck at 0
-     - Cannot change an output, for the reason given for 23: one cycle later the upper half adds the upper bits of that zero product instead of the zero sum input.
-     - survives
-   * - 30
+     - For the reason given for 22. One cycle later the upper half adds the upper bits of that zero product instead of the zero sum input.
+   * - 29
      - all
-     - ``AFE_WAIT`` becomes ``AFE_HALT`` while the AFE side sees the core in reset (``rtl/afe_bridge.sv``)
-     - Cannot change an output. The two states differ only in ``overflow_flag``, and both are left only through ``AFE_FLUSH``. The flag falls on the same afe_clk edge that raises the flush acknowledge, both cross through two-stage ``bit_sync``, and the core reads the flag only in ``CORE_RELEASE`` and ``CORE_RUN``, which it reaches only after it has seen the acknowledge. By then the flag reads zero.
-     - survives
-   * - 93
-     - control
-     - the enable of the ``acc_select`` copy inverted (``rtl/apb_core_port.sv``)
-     - Cannot change an output. ``hold_select`` changes only on the apb_clk edge that raises the request and then holds until the core has answered and dropped busy. The two-stage request synchronizer lets the mutant register take the new value at least one edge before the capture edge, and it keeps that value through the access, so each access sees the same select.
-     - survives
+     - bit 2 of ``AFE_WAIT`` inverted, so ``AFE_WAIT`` becomes ``AFE_HALT`` while the AFE side sees the core in reset (``rtl/afe_bridge.sv``)
+     - The two states differ only in ``overflow_flag``, and both are left only through ``AFE_FLUSH``. The flag falls on the same afe_clk edge that raises the flush acknowledge, both cross through two-stage ``bit_sync``, and the core reads the flag only in ``CORE_RELEASE`` and ``CORE_RUN``, which it reaches only after it has seen the acknowledge. By then the flag reads zero.
    * - 94
      - control
-     - CIRC_SHIFT written whenever a transfer to STEP is not a local write (``rtl/apb_bank.sv``)
-     - Killed by ``test=apb``. A STEP write while running, unlike the held value in every field, must end with PSLVERR and change nothing, and every configuration register is read back twice after it. Reads drive a random PWDATA, so a register that takes PWDATA on a read also shows.
-     - caught, ``test=apb``
-   * - 98
-     - control
-     - TAIL_SHIFT written on every transfer to STEP
-     - Killed by ``test=apb``, as 94.
-     - caught, ``test=apb``
-   * - 99
-     - control
-     - ``WAIT_FREE`` moves to ``WAIT_DONE`` without raising the request
-     - Killed by back-to-back RW* transfers. The sine table is loaded as one chain of 256 MEM_DATA writes in every run, and ``test=apb`` reads twelve sine_tab words back to back. A transfer set up in the cycle after the one before completes finds the core port still busy, for one or two cycles. With the mutant the second cycle takes the bank to ``WAIT_DONE`` with no request, and the transfer hangs.
-     - hung, ``test=apb``
-   * - 103
-     - control
-     - MEM_WDATA_HIGH written by every local register write
-     - Killed by ``test=apb``. MEM_WDATA_HIGH is written before MEM_ADDR, then two echo_tap words are written with it. Both words and the register are read back.
-     - caught as 102, ``test=apb``
+     - the enable of the ``acc_select`` copy (``state == IDLE && request_seen``) inverted (``rtl/apb_core_port.sv``)
+     - ``hold_select`` changes only on the apb_clk edge that raises the request and then holds until the core has answered and dropped busy. The two-stage request synchronizer lets the mutant register take the new value at least one edge before the capture edge, and it keeps that value through the access, so each access sees the same select.
 
-CI's function run on a clean clone of a19f1ca (the credit-based FFT port of 3f2598c, and ``band_stall`` with the waiting sample check in the bench) caught 27 of 30 and 19 of 20 in control logic, with coverage at 99.68% of lines and 99.26% of branches. Its survivors are numbered as in the draw over 32bb38e: 22 (``chain_add`` of lane 3), 28 (``chain_upper`` of lane 3), 29 (``AFE_WAIT`` bit 2) and 94 in control logic (the ``acc_select`` condition), the mutations of rows 23, 29, 30 and 93 above.
-
-Mutants 14 (a load gate's test pin) and 105 (now 104, ``window_write_q`` with no request) are still set aside by sign-off's rule, and the new control mutant 110 (``afe_in_reset`` inverted) is caught by ``test=afe_reset``.
-
-Sign-off's mutant runs on the RTL of 32bb38e (the release run of 0325b3e and ``make signoff`` of 72055da, runs/21 and runs/22) number the draw over that RTL. Both caught 27 of 30 and 19 of 20 in control logic. Their survivors are 22 (``chain_add`` of lane 3 stuck at 0), 28 (``chain_upper`` of lane 3 stuck at 0), 29 (``AFE_WAIT`` constant bit 2 inverted) and 93 (control, the ``acc_select`` enable inverted), which are rows 23, 29, 30 and 93 above with the dispositions given there; both runs set aside 14 (all) and 105 (control) by rule.
-
-The function run on the release 1.1 RTL with this bench caught 27 of 30 and 19 of 20 in control logic. Its survivors are again 23, 29, 30 and 93 of the table above, and it set aside 15 (all) and 105 (control) by rule. One mutant of the draw lies in ``gap_cause`` (7, bit 1 of ``request`` stuck at 0 in its hold term), and ``test=overflow`` caught it.
+The same four mutations have survived every draw since 32bb38e, under that draw's numbers: 22, 28, 29 and 93 over 32bb38e (runs/22_release_1_0.rst), 23, 29, 30 and 93 over release 1.1's RTL (runs/24_gap_cause_eco.rst), and 23, 29, 30 and 94 on 277fbce (runs/30_grad_snap_hold.rst). Release 1.1's own draw over the gap cause logic, and the reasons for its seven survivors, are in runs/24_gap_cause_eco.rst.
 
 Coverage
 --------
 
-The coverage run at commit ece66bb with this bench (``build/tests_dev/coverage``) reached 99.66% of lines (1460 of 1465) and 99.54% of branches (655 of 658), against 98.11% and 97.26% in the release run. On the release 1.1 RTL the function run reached 99.67% of lines (1494 of 1499) and 99.55% of branches (667 of 670). Every line and branch of ``rtl/gap_cause.sv`` was reached, and the points not reached are the ones listed at the end of this section. The tests added for this are listed below with the branches they reach. Line numbers are those of the current RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - Branch, now reached
-     - Test
-   * - ``rtl/apb_bank.sv:308``, ``:312`` (else), ``:324``: an RW* transfer ended by a core reset while it waits for a free port, waits a second cycle for it, or waits for the answer
-     - ``test=min_resets``, core reset in each apb_clk cycle of two back-to-back indirect reads, and the back-to-back transfers of every run
-   * - ``rtl/synthesizer.sv:799``, ``:805``: the second entry of the error write buffer
-     - ``test=collisions``, the burst delivered into the gradient window
-   * - ``rtl/synthesizer.sv:472`` (else): a tone that breaks the index sequence
-     - ``test=collisions``, the core stop inside a burst. The release run reached it only by the chance timing of a stop.
-   * - ``rtl/tail_fir.sv:226``, ``:232`` (else): a framing error and the gap that follows it right after the last sample of a receive symbol
-     - ``test=overflow``, the extra ``afe_tx_first`` on a receive boundary
-   * - ``rtl/tail_fir.sv:353``: d' saturated
-     - ``test=limits``, a transmit difference of 65,535
-   * - ``rtl/tail_fir.sv:505``, ``:507``: corrected sample saturated high and low
-     - ``test=limits``, full-scale receive samples against a tap near 0.25
-   * - ``rtl/update_engine.sv:646``, ``:670`` (else): tail update alone, circular update alone
-     - ``test=limits``
-   * - ``rtl/update_engine.sv:876``, ``:877``: CIRC_SHIFT above 0, TAIL_SHIFT of 0
-     - ``test=limits``
-   * - ``rtl/update_engine.sv:910``: a circular update result held while an APB read has echo_tap
-     - ``test=collisions``, back-to-back echo_tap reads during the circular update
-
-The three branches that remain cannot be reached by any input.
+CI's function run on a clean clone of a19f1ca reached 99.68% of lines and 99.26% of branches. The three branches below cannot be reached by any input. In the function run on release 1.1's RTL they were the only points not reached, at 99.67% of lines (1,494 of 1,499) and 99.55% of branches (667 of 670, runs/24_gap_cause_eco.rst). Branch coverage has been lower since the RTL repairs (99.27% on fc37035, runs/29_rtl_repairs.rst), and the further points that main's runs do not reach have not been listed. The line numbers are those of 3f2598c's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -575,11 +346,11 @@ The three branches that remain cannot be reached by any input.
 
    * - Not reached
      - Reason
-   * - ``rtl/afe_bridge.sv:134-135``, overflow in ``AFE_HUNT``
+   * - ``rtl/afe_bridge.sv:133-134``, overflow in ``AFE_HUNT``
      - Both FIFOs are empty in ``AFE_HUNT``. The flush has just cleared them, the AFE side sees the cleared read pointers no later than the end of the request, and the one pair written in ``AFE_HUNT`` moves the state to ``AFE_RUN`` in the same cycle. A ready is therefore never low in ``AFE_HUNT``, and an overflow needs a low ready.
-   * - ``rtl/apb_bank.sv:399``, ``default`` of the register write case
+   * - ``rtl/apb_bank.sv:410``, ``default`` of the register write case
      - A local write reaches the case only for a mapped, writable register without a local error, and the case lists all six such registers. ID, STATUS, UPDATE_CYCLES, COUNTS and MEM_RDATA_HIGH are read-only, MEM_DATA needs the core, and every other index is unmapped.
    * - ``rtl/run_control.sv:187-188``, ``default`` of the state case
      - The state register is only ever given the seven named codes, so code 7 never occurs. The arm returns the sequence to ``STOPPED`` if it did.
 
-Sign-off leaves out 8 points that it finds in constant functions or in code that constants switch off. Among the points that show no count in the same run and are not in its list are both saturation arms of ``saturate`` in ``rtl/synthesizer.sv`` and of ``saturate_32`` and ``saturate_16`` in ``rtl/update_engine.sv``. Whether the runs reach them has not been checked by other means.
+Sign-off leaves out the points that it finds in constant functions or in code that constants switch off, 8 of them in the coverage run at ece66bb (runs/14_rtl_register_names.rst). Among the points that showed no count in that run and are not in its list are both saturation arms of ``saturate`` in ``rtl/synthesizer.sv`` and of ``saturate_32`` and ``saturate_16`` in ``rtl/update_engine.sv``. Whether the runs reach them has not been checked by other means.

@@ -42,6 +42,6 @@ The two lane changes were enough for the check to pass. The multiplier operand, 
 
 The check also ran with the new RTL against the synthesized netlist of ece66bb. Every register of the lanes, the FIFOs and the synthesizer was proved, so those changes keep the function of the old netlist. The 91 registers that were not proved are the bits of ``multiplicand_q`` and ``error_rounded`` whose positions changed and the registers that they feed (``high_product``, ``low_product`` and ``error_sample``).
 
-The bench (17 of 17 runs) passed, and its eleven run logs were identical to those of ece66bb, apart from paths and wall times. Coverage reached 99.66% of lines (1,466 of 1,471) and 99.55% of branches (657 of 660), with the same three unreachable branches as before. Mutants: 27 of 30 and 19 of 20 in control were caught. The survivor ``operand_first of lane 3 is never reset`` is gone with that register, and the other survivors are the same as before. The stop-restart and four-state checks passed, and both failed on their fault patches, as they must. Sign-off's crossings check passed on the new synthesized netlist (10 of 10).
+The bench (17 of 17 runs) passed, and its eleven run logs were identical to those of ece66bb, apart from paths and wall times. Coverage reached 99.66% of lines (1,466 of 1,471) and 99.55% of branches (657 of 660), with the same three unreachable branches as before. Mutants (``build/rtl_merge/mutants_2``): 27 of 30 and 19 of 20 in control were caught. The survivor ``operand_first of lane 3 is never reset`` is gone with that register, and the other survivors are the same as before. The stop-restart and four-state checks passed, and both failed on their fault patches, as they must. Sign-off's crossings check passed on the new synthesized netlist (10 of 10).
 
 The changes were not run through placement or routing, gate-level simulation, ``equiv`` or the ``rtl`` check on a layout. The closing layout was built from ece66bb, so for the reason above its ``rtl`` check will fail until the flow runs again from synthesis.

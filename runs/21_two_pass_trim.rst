@@ -68,7 +68,7 @@ Release run of 0325b3e
 
 - Electrical 19 of 19: worst capacitance 57.58 fF against 64 (echo_tap A_DOUT[32], slow), worst slew 0.528 ns against 0.595 (echo_tap A_DIN[5], slow), fanout at most 8, port_buffers met.
 - Setup func +0.149 ns slow, +1.684 ns typical, +2.528 ns fast; shift +14.438 ns slow. Hold func +0.046, +0.039 and +0.035 ns (slow, typical, fast); shift +0.104, +0.115 and +0.055 ns.
-- DRC 3 of 3 (590 rules: in a release of over 10,000 cells sign-off leaves the kit's extra decks out; they passed on 4a601af's layout above), LVS 13 of 13, routing 0 of 82,503 nets open, RTL comparison 10,642 of 10,642 registers, gate-level simulation 22 of 22, mutants 27 of 30 and 19 of 20, coverage 99.66% and 99.545%, ``record`` 21 of 21 figures within 2% of runs/signoff.csv (the record of 4a601af).
+- DRC 3 of 3 (590 rules: in a release of over 10,000 cells sign-off leaves the kit's extra decks out; they passed on 4a601af's layout above), LVS 13 of 13, routing 0 of 82,503 nets open, RTL comparison 10,642 of 10,642 registers, gate-level simulation 22 of 22, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and control 93, with 14 and 105 set aside by sign-off's rule), coverage 99.66% and 99.545%, ``record`` 21 of 21 figures within 2% of runs/signoff.csv (the record of 4a601af).
 - Power 48.44 mW; IR drop 0.084% on VDD and 0.083% on VSS, an estimate.
 
 The own checks passed, 22 of 22 (``build/signoff_own.log``): core_clk 2.497 to 2.907 ns, mean 2.681 ns, skew 0.411 ns slow and 0.181 ns fast; afe_clk skew 0.032 and 0.034 ns; shift means 4.662 (core), 4.998 (AFE) and 4.989 ns (APB) around 4.681 ns; gated phase worst 4.068 ns (slow); least recovery +1.612 ns and least removal +0.216 ns; utilization 51.98% and 60.80%; no TopMetal2; broadcast slack +0.499 ns; pin orders held; 16 chains shifted; the hand-off views built and read back, their manifest naming 0325b3e.

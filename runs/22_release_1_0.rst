@@ -18,7 +18,7 @@ The run
 - DRC 3 of 3 (862 KLayout rules with the kit's extra decks, 10,479 s), LVS 13 of 13, routing 6 of 6 (0 of 82,503 signal nets open), antenna, equivalence 6 of 6, RTL comparison 6 of 6, structure 7 of 7, crossings 8 of 8, macros 19 of 19, grid 7 of 7, clocks 16 of 16, constrained 19 of 19, sdc 23 of 23.
 - Setup func +0.149 ns slow, +1.684 ns typical, +2.528 ns fast; shift +14.438 ns slow. Hold func +0.046, +0.039 and +0.035 ns (slow, typical, fast); shift +0.104, +0.115 and +0.055 ns.
 - Electrical 19 of 19: worst capacitance 57.58 fF against 64 (echo_tap A_DOUT[32], slow), worst slew 0.528 ns against 0.595 (echo_tap A_DIN[5], slow).
-- Bench 17 of 17, coverage 3 of 3, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and 93, doc/testbench.rst), gate-level simulation 22 of 22.
+- Bench 17 of 17, coverage 3 of 3, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and 93, doc/testbench.rst, with 14 and 105 set aside by sign-off's rule), gate-level simulation 22 of 22.
 - Power 48.44 mW on the workload (typical); IR drop 0.084% on VDD and 0.083% on VSS, an estimate (every TopMetal1 pin shape held at the ideal supply).
 - ``record`` is not applicable in a recording run: the run wrote its 19 figures into the clone's ``runs/signoff.csv``, committed as ``runs/signoff.csv``.
 

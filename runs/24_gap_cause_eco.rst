@@ -193,3 +193,55 @@ Hand-off
 Release 1.1 changes nothing that integration sees but the register. In release 1.0 there is no register at 0x030, so an access there is unmapped and ends with PSLVERR. ``core_rst_n`` and ``afe_rst_n`` each drive one more synchronizer, in the APB domain, and the port budgets are unchanged.
 
 Two figures of the views differ from release 1.0's. In the slow timing model ``core_rst_n``'s pin capacitance is 0.355 pF against 0.198 pF, since the module's tap of the core reset joins the port's net, and the parent's driver must allow for it. The shift SDC copies carry the new scan_clk reference arrival (4.702 ns against 4.681 ns, slow), so SDC copies of release 1.0 are not to be mixed with release 1.1's views.
+
+Bench of release 1.1
+--------------------
+
+Release 1.1's bench adds ``test=gap_cause`` and GAP_CAUSE checks in ``test=workload``, ``test=core_reset``, ``test=afe_reset``, ``test=apb_reset`` and ``test=overflow``, and ``test=apb`` lists 0x03C among the unmapped addresses in place of 0x030. The reads in the new checks draw a random PWDATA, so ``test=workload`` takes other random stop lengths and phases than release 1.0's bench. Its figures stayed the same (``update_cycles`` 18780, 24 and 22 restarts).
+
+The bench stage of a function run on the release 1.1 RTL took 30.2 ms and 27.1 s of CPU for all twelve runs. The seven runs that changed:
+
+===================  =========  ======
+Run                  Simulated  CPU
+===================  =========  ======
+``test=workload``    5.97 ms    5.20 s
+``test=core_reset``  2.07 ms    2.11 s
+``test=afe_reset``   1.86 ms    1.87 s
+``test=apb_reset``   1.89 ms    1.71 s
+``test=overflow``    2.59 ms    2.24 s
+``test=apb``         0.67 ms    0.59 s
+``test=gap_cause``   0.76 ms    0.73 s
+===================  =========  ======
+
+The function run on the release 1.1 RTL caught 27 of 30 mutants and 19 of 20 in control logic. Its survivors were 23, 29, 30 and control 93, and it set 15 (all) and 105 (control) aside by sign-off's rule. One mutant of the draw lay in ``gap_cause`` (7, bit 1 of ``request`` stuck at 0 in its hold term), and ``test=overflow`` caught it.
+
+The APB reset inside a GAP_CAUSE read, the two afe_clk losses against one CLOCK_LOST handshake and the monitor of PRDATA and PSLVERR while PREADY is low came later, for the mutants of the new logic (4791be9, below). With them, ``make eco-bench`` at 3fe6421 took 26.3 s of CPU for the twelve runs, and ``test=gap_cause`` simulated 1.49 ms in 1.20 s of CPU, its binary run alone.
+
+The tests were checked against a wrong register by editing one or two lines of a copy of ``rtl/gap_cause.sv`` at a time and running the sign-off bench (all twelve runs) on that copy. None of these edits is in the repository.
+
+- STOPPED set when RUN rises (``~run_last & run``), a polarity error. ``test=workload``, ``test=core_reset``, ``test=afe_reset``, ``test=overflow`` and ``test=gap_cause`` failed, with STOPPED after the first start.
+- OVERFLOW and FRAMING events swapped (bits 1 and 2). ``test=overflow`` alone failed, each stall reading FRAMING. ``test=gap_cause`` makes neither cause.
+- A clear wins over a set at the same edge (``(cause | set) & ~clear``). ``test=gap_cause`` alone failed, at the access taken at the third edge after the AFE reset falls, where neither the read nor the clear sees the bit.
+- CLOCK_LOST without the mask of the AFE reset. ``test=afe_reset`` and ``test=gap_cause`` failed, an AFE reset alone reading CLOCK_LOST and AFE_RESET.
+- OVERFLOW without ``gap_active`` (the failing case of E1). ``test=workload`` failed at three of its stops, ``test=apb_reset`` failed, and ``test=gap_cause`` failed both after the drain of an APB reset and after the ordinary stop of 3 µs.
+- A bit set on both edges of the synchronized request (``request_seen ^ ack``). ``test=gap_cause`` alone failed, at the clear chained behind the read at the sixth edge after the APB reset. Every run passed before that part was added, because the second set comes 60 to 80 ns after the first and no other check clears so soon.
+
+Mutants of the new logic
+------------------------
+
+``signoff/shiso_ec_eco_mutants.toml`` (``make eco-mutants`` at 3fe6421) keeps every module of release 1.0 as written, so its draw falls in ``gap_cause``, its synchronizers and the top's new wiring. The first run of that draw left nine survivors. The tests of 4791be9 (above) were added for them, and the draw ran again on a scratch checkout with the patches made from that bench (``signoff run signoff/shiso_ec_eco_mutants.toml --only lock,design,bench,mutants -j 4``, 626 s on four CPUs).
+
+=============  ===============  =================
+Draw           First run        With 4791be9
+=============  ===============  =================
+All modules    21 of 30 (70%)   24 of 30 (80%)
+Control logic  19 of 20 (95%)   19 of 20 (95%)
+=============  ===============  =================
+
+The draw still misses the bar of 26 of 30. Mutants 27 and 103 were proved equivalent by sign-off in both runs. Mutant 3 (``own_rdata`` never reset) is caught by the monitor at the edge after the reset inside the read (PRDATA 0x20 with PREADY low), 9 by the check after two afe_clk losses in one APB reset (CLOCK_LOST set a second time) and 19 by the check after the loss in the handshake's return (CLOCK_LOST missing). The seven survivors cannot change an output at the specified clocks, for these reasons:
+
+- 10, ``run_last`` is never reset. Its D input is ``run``, which apb_rst_n clears at once. In function mode ``apb_reset_n`` comes from ``reset_sync``, whose second stage stays low until the second apb_clk edge after the port is released, and apb_clk never stops, so every APB reset spans at least two edges. ``run_last`` is therefore 0 after the first of them. Before that edge ``run_last & ~run`` can be 1, but ``cause`` is held at 0 by the same reset. In shift mode the reset comes straight from its port, but the specification gives no function in that mode.
+- 26, 29, ``request_seen`` of FRAMING and of CLOCK_LOST is never reset (second stage of the APB-side ``bit_sync``). The same two edges load it from the first stage, which is reset, so it is 0 before the release. Until then ``cause`` and ``ack`` are held at 0 by the reset, so the stale value sets nothing.
+- 100 (control), ``own_response`` is never reset. It can stay 1 from the reset's assertion to the first edge after the release, and can load 1 in the reset when PSEL is high at 0x030. It only chooses which of ``own_error`` and the bank's PSLVERR drives PSLVERR. Both are reset registers, so both are 0 from the assertion to that first edge, and PRDATA does not use it.
+- 15, 18, ``ack_seen`` of OVERFLOW and of FRAMING is never reset (second stage of the core-side ``bit_sync``). A core reset clears ``gate_enable`` at once, so ``core_gclock`` has no edge until the gate opens after the reset. At that first edge the stale value is replaced by the reset first stage. At that same edge ``request`` and ``pending`` are 0, and so is every event, because ``overflow_seen``, ``framing_error`` and ``present_last`` are cleared by the same reset and have not yet been clocked. With nothing to send, the next values of ``request`` and ``pending`` do not depend on ``ack_seen``.
+- 22, ``ack_seen`` of FRAMING stuck at 0 in ``raise``. It changes ``raise`` only while FRAMING's request is low and ``ack_seen`` is still high, the return of a handshake. Worked through over every phase of apb_clk against core_clk (8.334 and 20 ns), the core sees the acknowledge at most 9 core_clk edges after the edge that raised the request, and sees it fall at most 18 edges after that edge. A framing error starts a gap, and the next one needs ``gap_active`` low again and a second pair written after the flush. The AFE side acknowledges the flush request no earlier than three afe_clk edges after it rises, and it writes the first pair no earlier than four edges after the request falls, so the second pair comes at least 25 core_clk edges after the first error. An APB reset can hold the first request until its release, but it also clears RUN, and the core leaves the gap only after software has started it again and a full flush has run. That is at least 240 ns after the earliest RUN write, while the return ends no later than 137 ns after it. A core stop only removes core_clk edges from both counts.

@@ -34,9 +34,52 @@ Runs
 ----
 
 - Sign-off's bench with release 1.2's tests on the first repair (7e07b0d): 16 of 18. The workload, throughput and ten more passed with release 1.2's figures (18,780 update cycles, 26.996 cycles a sample, latencies 49 and 8). test=afe_reset and test=limits failed with a burst flagged "with no gap cause", where the bench still counted a constellation sent before an AFE reset or a stop. Two earlier drafts of the repair failed the same bench more widely: the first opened a slot only with tone 0, and the bench's transmitter sends tones 6 to 63 (the interface asks only for increasing indices); the second dropped every tone while the stream was unlocked, which cost the first complete receive symbol after each gap its constellation (test=overflow's framing case). Neither was committed.
-- The bench's six new tests fail on release 1.2's RTL (doc/testbench.rst lists the failure of each) and ran on 7e07b0d. ``long_stop`` failed there at its afe_clk part: a constellation whose opening tone sat in the tx_tone skid buffer through the loss opened a slot while the stream was unlocked and survived the relock under a moved number, and burst 25 was computed and adapted with X(23) (``ERROR at 6265.831 us: tone mismatch symbol 7 index 7``). c93dab8 empties the input register and skid buffer at the unlock and at a start, and drops the rest of the constellation on the port at that moment.
+- The bench's six new tests fail on release 1.2's RTL (first failures under Bench tests of the repairs, below) and ran on 7e07b0d. ``long_stop`` failed there at its afe_clk part: a constellation whose opening tone sat in the tx_tone skid buffer through the loss opened a slot while the stream was unlocked and survived the relock under a moved number, and burst 25 was computed and adapted with X(23) (``ERROR at 6265.831 us: tone mismatch symbol 7 index 7``). c93dab8 empties the input register and skid buffer at the unlock and at a start, and drops the rest of the constellation on the port at that moment.
 - Sign-off's bench on c93dab8 with the new bench (660c2e2): 18 of 18, figures 18,733 update cycles, 24 core and 22 AFE restarts, sample latency 49, tone latency 8, 26.996 cycles a sample. The workload's stimulus is release 1.2's; the largest update time fell by 47 cycles because the bursts that adapt after each start differ. The bench's judgement of X(n) was taught the start rule here, and test=apb_reset waits 4.0 symbols after its last start (3.0 before) to reach its unchanged traffic minimum.
 - Sign-off's crossings check on layout run 29_a's tree database (7e07b0d, 4_cts.odb, ``--only crossings``): 10 of 10. The four crossings above are taken by the synchroniser entry, each into a first stage (crossings.tsv).
+
+Bench tests of the repairs
+--------------------------
+
+The six new tests on release 1.2's RTL (e04266f), first failures at LANES = 4:
+
+- ``late_stall``: ``burst 2 (symbol 2): echo-band tone 13 unflagged, accepted once the tail FIR had passed position 192 of the next receive symbol``, for every tone after the stall, and in the burst started after sample 190 the 11 tones taken after sample 192 are unflagged too. At LANES = 8 the stalled burst fails the same way, while the four bursts across position 188 or 192 pass: there the window of unflagged late tones is 6 cycles wide, and none of the four starts falls in it.
+- ``tx_reset``: ``burst of symbol 4 without its constellation has unflagged tones``, ``burst 4 adapted with a constellation cut by a core reset: COUNTS adapted bursts 0, then 1``, and tone mismatches in the next burst, whose H took the step with the wrong X.
+- ``tx_renumber``: ``sample lost without gap flag before index 4352 (symbol 5 q 832)`` at each jump (the samples with p < OFFSET carry the next number) and ``tx_tone_ready low for 15615 cycles, longer than the transmitter's lead of 300 samples``. At LANES = 8 the synthesizer's output queue assertion (``synthesizer.sv:827``) stops the run.
+- ``renumber``: ``sample lost without gap flag before index 4352 (symbol 4 q 576)`` at the skip and at the repeat, and ``burst 10, the second of a repeated number, not adapted``. At LANES = 8 the samples after the update are one LSB off (``sample mismatch at index 5626 symbol 5 q 762: expected -885 got -884``), from the tail taps of the update that read the overwritten grad_snap half.
+- ``repeat_constellation``: ``burst of symbol 3 flagged (512 tones) with no gap cause`` and ``burst 4, the second of a repeated number, not adapted although its constellation came whole``: the second constellation went into the first one's slot, which the first burst then freed.
+- ``long_stop``: ``burst 18 (symbol 2): echo-band tone 6 computed, but the constellation of its transmit symbol was not sent whole``: the first burst numbered 2 after the stop is computed with X(2) from before it.
+
+Each test alone on 7e07b0d (``build/dev/runs_rtl4``, the bench built as sign-off builds it, four CPUs) passed at LANES = 4 and 8, except the afe_clk part of ``long_stop`` (above). At LANES = 8 that part computed burst 26 with the constellation of transmit symbol 24. The tests' simulated and CPU times in those runs, ``long_stop``'s being those of its failing run:
+
+======================  =========  ======
+Test                    Simulated  CPU
+======================  =========  ======
+late_stall              2.72 ms    4.90 s
+tx_reset                1.87 ms    3.37 s
+tx_renumber             5.67 ms    8.96 s
+renumber                3.53 ms    7.07 s
+repeat_constellation    3.69 ms    8.05 s
+long_stop               6.45 ms    9.76 s
+======================  =========  ======
+
+Sign-off's bench on 7e07b0d with the new bench (``build/signoff/bench_tb28b``, two CPUs): the twelve runs simulated 55.5 ms together and took 105 s of CPU, the longest 20.1 s (``test=afe_reset,long_stop``), so sign-off noted that the runs are over its aim of 40 s. The workload checked the same 17,062 samples over 5.974 ms as with release 1.2's bench, with ``update_cycles`` 18780 and 24 and 22 restarts.
+
+``test=held_opening`` and ``test=repeat_whole`` (2eec555) were each run by hand on c93dab8's RTL and on a copy with the mutation made in ``rtl/synthesizer.sv`` (Verilator at -O0, ``build/dev``, the runs as listed in ``design.json``):
+
+=====================================  ===============================  ===================================================
+Mutation                               Run                              Result
+=====================================  ===============================  ===================================================
+``stale_active`` stuck at 0            ``test=overflow,held_opening``   RTL passes. Mutant fails with 30 errors, the first
+                                                                        ``burst 17 (symbol 15): tone 6 computed with the
+                                                                        constellation of transmit symbol 15 (number 15)``
+condition of ``last_full`` inverted    ``test=limits,repeat_whole``     RTL passes. Mutant fails with 30 errors, the first
+                                                                        ``tone mismatch symbol 2 index 63``
+=====================================  ===============================  ===================================================
+
+The first version of ``test=held_opening`` also required the burst just after the start (numbered m − 1) to be adapted, and it failed on the RTL. The specification does not give that burst its constellation, so the test notes its outcome and requires adaptation from the next burst (doc/testbench.rst gives the reason).
+
+Sign-off's bench on c93dab8 with both tests (``signoff run --only lock,design,bench -j 4`` in a clone of 189aa4b, four CPUs beside a layout run): 18 of 18, the twelve runs 59.5 ms simulated and 103 s of CPU together. ``held_opening`` simulated 2.09 ms and its run ``test=overflow,held_opening`` took 8.17 s of CPU, ``repeat_whole`` 1.70 ms and its run 8.80 s.
 
 Layout runs
 -----------
@@ -98,4 +141,4 @@ Function and CI
 - That CI run ended 8 of 9: the own checks' assertion fault case still named the synthesizer's assertion at line 828, where the repairs had moved it to 921 (``assertion-fault: tests/run_stop_restart.sh failed without naming the assertion after the release``). e4134a3 moves the patch and the expected line.
 - ``make bench-lanes8`` on e4134a3: 12 of 12.
 - CI (``.ci/run``) on a clean clone of e4134a3 with an empty HOME, beside layout run 29_b: 9 of 9 in 2,184 s (36.4 minutes). Its function run: bench 18 of 18 (504 s), coverage 3 of 3 (714 s), mutants 2 of 2 (1,222 s).
-- CI on a clean clone of f3b8b55 with an empty HOME, beside the layout runs: 9 of 9 in 2,957 s (49.3 minutes). Its function run: bench 18 of 18, coverage 3 of 3 (99.67% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic, with the two new tests in the bench.
+- CI on a clean clone of f3b8b55 with an empty HOME, beside the layout runs: 9 of 9 in 2,957 s (49.3 minutes). Its function run: bench 18 of 18, coverage 3 of 3 (99.67% of lines, 99.27% of branches), mutants 27 of 30 and 19 of 20 in control logic, with the two new tests in the bench. The survivors were 23, 29 and 30 and, in control logic, 93, the mutations that the draw of a19f1ca numbers 22, 28, 29 and 94 (doc/testbench.rst).
