@@ -6,15 +6,15 @@ With it, the global placer sizes and buffers the critical nets as it goes and ke
 the placement without it never gets before the clock tree. The scan chains are stitched after the first
 global placement, which runs without timing in both cases, and came out the same.
 
-=====================  ==========  ==========
-Figure (slow, placed)  Off         On
-=====================  ==========  ==========
-WNS core_clk (ns)      -6.33       -0.59
-TNS (ns)               -2571       -7.19
-Worst hold, ideal (ns) -0.61       -0.54
-Cells                  74,017      74,166
-Cell area (um²)        1,235,247   1,235,146
-=====================  ==========  ==========
+======================  ==========  ==========
+Figure (slow, placed)   Off         On
+======================  ==========  ==========
+WNS core_clk (ns)       -6.33       -0.59
+TNS (ns)                -2571       -7.19
+Worst hold, ideal (ns)  -0.61       -0.54
+Cells                   74,017      74,166
+Cell area (um²)         1,235,247   1,235,146
+======================  ==========  ==========
 
 The flow now places timing-driven. What is left over the -0.42 ns target at placement::
 

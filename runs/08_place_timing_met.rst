@@ -13,15 +13,15 @@ This placement takes the RTL after the timing changes in every unit (registered 
 
 The two paths left over the target in run 07 (the slot select fanned out to four multipliers, -0.59 ns, and the FFT valid into the ready register, -0.53 ns) are gone. The worst path is now the circular update's shift into the engine's result queue, with 0.10 ns to spare.
 
-=====================  ==========  ==========
-Figure (slow, placed)  Run 07      Run 08
-=====================  ==========  ==========
-WNS core_clk (ns)      -0.59       +0.10
-TNS (ns)               -7.19       0.00
-Worst hold, ideal (ns) -0.54       -0.54
-Cells                  74,166      73,887
-Cell area (um²)        1,235,146   1,232,440
-=====================  ==========  ==========
+======================  ==========  ==========
+Figure (slow, placed)   Run 07      Run 08
+======================  ==========  ==========
+WNS core_clk (ns)       -0.59       +0.10
+TNS (ns)                -7.19       0.00
+Worst hold, ideal (ns)  -0.54       -0.54
+Cells                   74,166      73,887
+Cell area (um²)         1,235,146   1,232,440
+======================  ==========  ==========
 
 The floorplan and scan check passed (utilization 52.0% at the floorplan, core 3,814.1 x 763.6 um, 16 chains of 247 to 719 flip-flops, every port on its edge, nothing on TopMetal2), and ``signoff run --early`` on this database gave SIGNOFF PARTIAL with constrained, sdc and exceptions passing (52,067 timed endpoints, 18 exceptions).
 

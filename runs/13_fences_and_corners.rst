@@ -45,12 +45,16 @@ To put the lanes in order, each lane was given an exclusive fence across the ban
 
 The 304 cells outside their regions were lane 3's sample and sum registers. The global placer does not spread a group of this size inside its fence, and the legalizer cannot carry cells the distance that is left. The lane fences were taken out again. Lane order stays open, reported by ``make check-floorplan`` and not held.
 
-========================  ==========  ==========  ============
-Figure                    First try   Second try  Release run
-========================  ==========  ==========  ============
-core_clk mean, tree       3.714 ns    3.500 ns    not recorded
-tail_coef from lanes      -499.5 um   +164.8 um   met
-GRT overflow              0           0           0
-GRT setup after repair    +0.05 ns    +0.001 ns
-APB fence                 1,282 cells at 58% of 67.2 x 624.8 um
-========================  ==========  ==========  ============
++--------------------------+------------+------------+--------------+
+| Figure                   | First try  | Second try | Release run  |
++==========================+============+============+==============+
+| core_clk mean, tree      | 3.714 ns   | 3.500 ns   | not recorded |
++--------------------------+------------+------------+--------------+
+| tail_coef from lanes     | -499.5 um  | +164.8 um  | met          |
++--------------------------+------------+------------+--------------+
+| GRT overflow             | 0          | 0          | 0            |
++--------------------------+------------+------------+--------------+
+| GRT setup after repair   | +0.05 ns   | +0.001 ns  |              |
++--------------------------+------------+------------+--------------+
+| APB fence                | 1,282 cells at 58% of 67.2 x 624.8 um  |
++--------------------------+----------------------------------------+

@@ -54,7 +54,7 @@ port buffers                           passed                      core_clk     
 RTL comparison                         196 not proved              196 not proved               passed
 core_clk sinks                         2.361 to 3.030 ns           2.493 to 2.955 ns (trim)     2.436 to 2.984 ns
 core_clk mean, skew                    2.788 ns, 0.669 ns          2.716 ns, 0.462 ns (trim)    2.695 ns, 0.548 ns
-own checks                             21 of 22                    not run                     22 of 22
+own checks                             21 of 22                    not run                      22 of 22
 =====================================  ==========================  ===========================  ===========================
 
 The setup miss is the gradient SRAM's read path: the macro's clock arrives at 2.599 ns and its access takes 6.81 ns at the slow corner, and the data then crosses a long wire and two gates to ``grad_rdata_q``, which is clocked at 2.434 ns. The SRAM's clock passes three of the trim's branch delays (``clock_branch_2``, ``_5`` and ``_6``, 0.10 to 0.13 ns each), which the trim put in for the early registers around it, so the trim cost this path about 0.34 ns. On the closing layout the same clock pin arrived at 2.396 ns. The touch-up round could not repair it (``RSZ-0062``, -0.199 ns on its own reading). The capacitance misses are outputs of the same SRAMs, whose capture logic is placed far from their pins. Both point to the same fix, which has not been made: place the registers that take an SRAM's outputs beside the SRAM, and give the capture registers of the gradient read a later clock within the window.

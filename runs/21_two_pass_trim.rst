@@ -53,7 +53,7 @@ The two capacitance pins have one cause each, read from the ECO's logs and from 
 A sign-off run with ``--release`` ran beside it in a second clean clone of 4a601af (six cores) and ended ``SIGNOFF FAIL`` on the same electrical items, with every other check passed and ``record`` passing against the previous record (21 of 21). In a release of over 10,000 cells sign-off leaves the kit's extra DRC decks out (590 rules, 2,161 s).
 
 ECO: mend within 10% of a limit, and leave the pin-end wires in the last round
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 b2f1bc5 counts a pin as a miss when its slack is under 10% of its limit, in the touch-up and the last electrical round, and leaves the pin-end wires in place in the last electrical round, so that it routes only the nets that it changed. A trial of the new last round on the antenna round's layout of this run, with the last antenna round and sign-off's extraction after it, mended 12 pins (10 of them under their limits) and read worst capacitance 0.0574 pF against 0.064 pF and no slew or capacitance miss; the router ended with 0 violations and no DRT-1010.
 

@@ -16,18 +16,18 @@ Two earlier starts were stopped and one attempt run failed (runs.csv):
 Power
 -----
 
-==========================  ==============  ================
-Figure                      Release 1.1     Reference (1.2)
-==========================  ==============  ================
-power_mw                    48.760          51.041
-clock network mW            27.098          28.918
-sequential mW               17.723          18.190
-combinational mW            2.417           2.412
-macro mW                    1.522           1.521
-internal / switching mW     36.751 / 11.989  38.665 / 12.355
-leakage mW                  0.021           0.021
-workload_energy_nj          291,296         304,923
-==========================  ==============  ================
+==========================  ================  ================
+Figure                      Release 1.1       Reference (1.2)
+==========================  ================  ================
+power_mw                    48.760            51.041
+clock network mW            27.098            28.918
+sequential mW               17.723            18.190
+combinational mW            2.417             2.412
+macro mW                    1.522             1.521
+internal / switching mW     36.751 / 11.989   38.665 / 12.355
+leakage mW                  0.021             0.021
+workload_energy_nj          291,296           304,923
+==========================  ================  ================
 
 The reference spends 2.28 mW more than release 1.1's ECO layout. The 114 spare flip-flops hang on the trees (0.2 mW of register power at the median rate), and the tree was built again for a new placement with 3,069 buffers and muxes against 2,962. This is within the 46.7 to 48.4 mW spread that release 1.0's closing runs gave with no logic change, plus the spares, and it is why a change is judged against this run.
 
@@ -67,7 +67,8 @@ func setup                +0.0248 slow, +1.884 typ,   ``g_lane[1].coef_pick[0]``
 func hold                 +0.124 slow, +0.079 typ,
                           +0.041 fast
 shift setup / hold        +12.222 slow / +0.051 fast
-recovery / removal        +1.847 (func slow) / +0.251 (func fast)
+recovery / removal        +1.847 (func slow) /
+                          +0.251 (func fast)
 sign-off's clocks         15 of 16                    shift port skew at the slow corner 1.2232 ns (limit 1.2), 4 of 4,996 port registers
 sign-off's electrical     fanout missed               eight core tree buffers (``clkbuf_3_*_0_core_gclock_regs``) with 16 loads (limit 8)
 ========================  ==========================  =======================================================================

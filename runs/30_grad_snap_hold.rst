@@ -24,7 +24,7 @@ Tests
 ``test=update_reset`` and ``test=update_reset_whole`` (doc/testbench.rst). Each was run alone on the RTL before the mend (c93dab8's RTL, that of main before fb38c3d, with the new bench) and on the mended RTL (84c5ac0), by sign-off's bench check on a design description with one run per test, at LANES = 4 and 8:
 
 ==================  ======  =============================================================  ===============
-Test                LANES   RTL before the mend                                           Mended RTL
+Test                LANES   RTL before the mend                                            Mended RTL
 ==================  ======  =============================================================  ===============
 update_reset        4       fails, 2,109 errors, the first ``sample mismatch at index      passes
                             7831 symbol 6 q 886: expected -2160 got -2179``, from the
