@@ -1,5 +1,5 @@
 Fixed outline, APB fence and corner parasitics
-=============================================
+==============================================
 
 The outline and every pin were frozen at the release layout's positions, and the flow was changed so that each repair step sees what sign-off measures. The flow then ran from synthesis to global route twice (``build/flow_try`` and ``build/flow_try2``, eight threads, the working tree's RTL with the lanes' arrays packed).
 
