@@ -7,3 +7,11 @@ Run
 ---
 
 ``make signoff FLOW_THREADS=12`` started at 06:25 UTC on 31 December in a clean clone of f10e841 whose build folder was empty. It builds the flow to GDS, the ECO rounds, and then sign-off's recording run with the own checks beside it and the current-density check after it.
+
+- Global route repeated run 31's: no overflow, and after its repair setup -0.031 ns at ``u_synthesizer.rr_low[23]`` and hold +0.080 ns with 136 hold buffers, in the flow's view (estimate, ``5_1_grt.log``).
+- Detailed route with the clock trim took 1 h 28 min and ended with 0 violations. The trim read the routed core_clk mean at 2.381 ns, put in 28 branch delay cells, and after pass 2 read the routed core_clk at 2.505 to 2.940 ns with a 2.703 ns mean, as in run 31.
+
+CI beside it
+------------
+
+``.ci/run`` on a clean clone of 5c11305 with an empty HOME, pinned to three cores (``taskset -c 12-14``) beside the detailed route: 9 of 9 in 3,558 s (59.3 minutes). Its function run: bench 18 of 18 (18,733 update cycles, 24 core and 22 AFE restarts, latencies 49 and 8, 26.996 cycles a sample; the runs took 83 s, over sign-off's 40 s aim), coverage 3 of 3 (99.68% of lines, 1,540 of 1,545, and 99.26% of branches, 675 of 680), mutants 27 of 30 and 19 of 20 in control logic, the survivors 22, 28, 29 and 94, mutant 15 set aside by rule.

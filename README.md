@@ -10,7 +10,7 @@ Release 1.2 (e04266f) is the latest signed-off release, and its views are the on
 
 ## Targets and measured results
 
-Each figure names the run that made it. Main's function figures are from sign-off's bench on 3f2598c's RTL (runs/31_band_stall.rst) and CI on a clean clone of a19f1ca. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
+Each figure names the run that made it. Main's function figures are from CI's function run (sign-off's bench, coverage and mutants) on a clean clone of 5c11305 with an empty HOME (runs/32_main_signoff.rst). Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
 
 | Target | Required | Main: 3f2598c's RTL, layout run 32 in progress | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
 |---|---|---|---|---|
@@ -28,8 +28,8 @@ Each figure names the run that made it. Main's function figures are from sign-of
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | run 32 in progress | electrical 19 of 19 | sign-off's electrical |
 | Crossings and structure | every crossing by its listed scheme | run 32 in progress | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
 | Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | run 32 in progress | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
-| Coverage | 90% of lines and branches | 99.68% of lines, 99.26% of branches (CI, a19f1ca) | coverage 3 of 3 | sign-off's coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20 (CI, a19f1ca), survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
+| Coverage | 90% of lines and branches | 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) | coverage 3 of 3 | sign-off's coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
 | Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | run 32 in progress | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
 | Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | run 32 in progress | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
 | Current density | within the technology LEF's DC limits | run 32 in progress | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
@@ -39,7 +39,7 @@ Each figure names the run that made it. Main's function figures are from sign-of
 | Scan | every register on a chain of its own domain, shifted through | run 32 in progress | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
 | Cells | about 32,000 (estimate) | run 32 in progress | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
 | Own checks | pass | run 32 in progress | 22 of 22 | `make signoff-own` |
-| CI | near 20 minutes | 9 of 9 in 38.5 minutes on a19f1ca, beside layout run 31 (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
+| CI | near 20 minutes | 9 of 9 in 59.3 minutes on 5c11305, pinned to three cores beside run 32's detailed route (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
 
 ## Releases
 
