@@ -508,6 +508,40 @@ proc ::eco_clock_pin_slew {limit} {
   return $added
 }
 
+# SCAN CLOCK LEGS
+# The tree builder can clone a domain's clock mux, and the clone keeps the scan_clk leg that the mux had
+# then. post_cts.tcl pads the leg afterwards ahead of the original's A1 only, so on layout run 32 the four
+# AFE registers under clone_1_u_run_control.u_afe_mux.u_cell came 0.9 ns before the rest of the domain in
+# shift, and sign-off's port skew read 1.43 ns against 1.2. The clock round moves each clone's A1 to the
+# original's padded leg.
+proc ::eco_scan_legs {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach domain {core afe apb} {
+    set original [$block findInst u_run_control.u_${domain}_mux.u_cell]
+    if {$original eq "NULL"} { error "eco: no clock mux for $domain" }
+    set leg [[$original findITerm A1] getNet]
+    foreach inst [$block getInsts] {
+      if {![string match "clone_*_u_run_control.u_${domain}_mux.u_cell" [$inst getName]]} continue
+      set iterm [$inst findITerm A1]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getId] == [$leg getId]} continue
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $leg setDoNotTouch 0
+      if {$net ne "NULL"} { $net setDoNotTouch 0 }
+      $iterm disconnect
+      $iterm connect $leg
+      $inst setDoNotTouch $held
+      $leg setDoNotTouch 1
+      if {$net ne "NULL"} { $net setDoNotTouch 1 }
+      puts "eco: [$inst getName] A1 moved from [expr {$net eq "NULL" ? "none" : [$net getName]}] to [$leg getName]"
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # HOLD AT INPUT PORTS
 # repair_timing -hold re-estimates the wire of an input port that it looks at, and then reads the port's
 # path as fixed: on layout run 26_attempt_1_5 it took scan_in[13] from 0.065 to 0.113 ns in its own view,
@@ -594,6 +628,7 @@ if {$mode eq "func"} {
   set ::held_nets $held_nets
   set ::held_cells $held_cells
   puts "eco: [::eco_clock_pin_slew $::env(ECO_CLOCK_SLEW)] clock pins given a buffer"
+  puts "eco: [::eco_scan_legs] clock mux clones moved to the padded scan_clk leg"
   set held_nets $::held_nets
   set held_cells $::held_cells
 } else {
