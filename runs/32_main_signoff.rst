@@ -34,3 +34,30 @@ antenna last                       0 net and 0 pin antenna violations
 ============  ===================  ===================================
 
 ``make layout-picture`` drew ``doc/layout_1_3.png`` and ``doc/clock_tree.png`` from the ECO's final database at 10:48 UTC.
+
+Sign-off of run 32
+------------------
+
+``make signoff`` went on from the ECO's end at 10:44 UTC to sign-off's recording run and the own checks beside it. By 11:50 UTC every check of the recording run that had ended passed but one:
+
+- Passed: lock 3 of 3, design 14 of 14, size 2 of 2, structure 7 of 7, placement 3 of 3, antenna 1 of 1, grid 7 of 7, crossings 10 of 10, equiv 6 of 6, parasitics 3 of 3, electrical 19 of 19, slack 42 of 42, corners 12 of 12, exceptions 3 of 3, constrained 19 of 19, sdc 23 of 23, lvs 13 of 13, routing 6 of 6, bench 18 of 18, coverage 3 of 3, power 6 of 6, macros 19 of 19, ir 2 of 2, gatesim 24 of 24, rtl 7 of 7.
+- Failed: clocks, 15 of 16::
+
+    fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.4316 ns (at most 1.2), u_afe_bridge.afe_toggle$_DFF_PN0_/CLK at 2.798, mean 4.229; 4 of 5019 port registers over
+
+- The own checks beside it passed 21 of 22. ``make clock-report`` missed on the same registers::
+
+    shift  slow  scan_clk  afe       354   2.941   3.807   3.841   0.900
+    MISS scan_clk afe registers span 2.941 to 3.841 ns, outside 4.444 +/- 1.2 ns
+
+  The other own checks passed: core_clk 2.481 to 2.932 ns with a 2.688 ns mean at the slow corner (skew 0.451 ns slow, 0.227 fast), gated phase worst high 4.093 and low 4.075 ns slow over 10,769 pins, recovery and removal met at 4,486 reset endpoints in both modes at both corners (least removal +0.180 ns, shift fast), floorplan utilization 52.36% and final 60.09%, no TopMetal2 shape, both pin orders as committed, broadcast slack +0.438 ns, 10,723 scan flip-flops on the 16 chains and every chain shifted through, and the views built and read back within 0.5 ps.
+
+Cause
+~~~~~
+
+The four early registers (``u_afe_bridge.afe_toggle``, ``u_afe_bridge.afe_alive`` and the two stages of ``u_run_control.u_afe_reset_sync``) hang on ``clonenet_1_afe_clock``, the output of ``clone_1_u_run_control.u_afe_mux.u_cell``. The tree builder made that copy of the AFE clock mux in the clock tree stage, for these four sinks. ``flow/post_cts.tcl`` then padded the AFE scan_clk leg with one ``sg13g2_dlygate4sd3_1`` ahead of the original mux's A1 only, and the clone kept the unpadded net (``net32948`` in the final netlist), so in shift its registers came 0.87 ns before the other 350 AFE registers. In func both muxes take afe_clk, and the AFE domain spans 1.510 to 1.650 ns. Run 30's layout had no such clone, and its shift arrivals passed.
+
+Mend
+~~~~
+
+The ECO's clock round moves the A1 pin of every tree-builder copy of a domain clock mux to the net on the original mux's A1 (85d05dc, ``::eco_scan_legs`` in ``flow/eco.tcl``). On run 32 it moves one pin, and the round routes the two nets again.

@@ -6,7 +6,9 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 ## Status
 
-Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), and the STATUS reset crossings entered as synchroniser crossings. **Nothing of main is signed off.** Main's layout, run 32, is being built from an empty build folder (`make signoff FLOW_THREADS=12` in a clean clone of f10e841, runs/32_main_signoff.rst), and its figures follow below as its runs end.
+Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), and the STATUS reset crossings entered as synchroniser crossings. **Nothing of main is signed off.**
+
+Main's layout run 32 (3f2598c's RTL, built from an empty build folder by `make signoff FLOW_THREADS=12` of f10e841) failed sign-off on one item: shift-mode port skew at the slow corner, 1.4316 ns against 1.2, at four AFE registers that a copy of the AFE clock mux, made by the tree builder, fed from the unpadded scan_clk leg. Every other check of that run that has ended passed. 85d05dc mends it in the ECO's clock round, and main's layout is therefore the ECO of 85d05dc, which has not been through `make signoff` (runs/32_main_signoff.rst).
 
 ## Targets and measured results
 
