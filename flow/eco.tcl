@@ -509,37 +509,61 @@ proc ::eco_clock_pin_slew {limit} {
 }
 
 # SCAN CLOCK LEGS
-# The tree builder can clone a domain's clock mux, and the clone keeps the scan_clk leg that the mux had
-# then. post_cts.tcl pads the leg afterwards ahead of the original's A1 only, so on layout run 32 the four
-# AFE registers under clone_1_u_run_control.u_afe_mux.u_cell came 0.9 ns before the rest of the domain in
-# shift, and sign-off's port skew read 1.43 ns against 1.2. The clock round moves each clone's A1 to the
-# original's padded leg.
+# The tree builder can clone a domain's clock mux, and post_cts.tcl pads the scan_clk leg afterwards ahead
+# of the original's A1 only. On layout run 32 the four AFE registers under clone_1_u_run_control.u_afe_mux.u_cell
+# came 0.9 ns before the rest of the domain in shift, and sign-off's port skew read 1.43 ns against 1.2.
+# Each clone gets as many delay cells of its own, beside it, since the original's padded net cannot
+# reach it (moving its A1 there put 434 fF on the delay cell).
 proc ::eco_scan_legs {} {
   set block [ord::get_db_block]
-  set moved 0
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set added 0
   foreach domain {core afe apb} {
     set original [$block findInst u_run_control.u_${domain}_mux.u_cell]
     if {$original eq "NULL"} { error "eco: no clock mux for $domain" }
     set leg [[$original findITerm A1] getNet]
+    set count 0
+    while {1} {
+      set driver ""
+      foreach iterm [$leg getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match "scan_leg_${domain}_*" [$driver getName]]} break
+      incr count
+      set leg [[$driver findITerm A] getNet]
+    }
     foreach inst [$block getInsts] {
       if {![string match "clone_*_u_run_control.u_${domain}_mux.u_cell" [$inst getName]]} continue
       set iterm [$inst findITerm A1]
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getId] == [$leg getId]} continue
+      if {$net eq "NULL" || [$net getId] != [$leg getId]} continue
       set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
-      $leg setDoNotTouch 0
-      if {$net ne "NULL"} { $net setDoNotTouch 0 }
+      $net setDoNotTouch 0
       $iterm disconnect
-      $iterm connect $leg
+      set head $net
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name scan_leg_${domain}_clone_$added
+        set cell [odb::dbInst_create $block $master $name]
+        [$cell findITerm A] connect $head
+        set head [odb::dbNet_create $block ${name}_net]
+        [$cell findITerm X] connect $head
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        $head setDoNotTouch 1
+        lappend ::held_nets $head
+        lappend ::held_cells $cell
+        incr added
+      }
+      $iterm connect $head
       $inst setDoNotTouch $held
-      $leg setDoNotTouch 1
-      if {$net ne "NULL"} { $net setDoNotTouch 1 }
-      puts "eco: [$inst getName] A1 moved from [expr {$net eq "NULL" ? "none" : [$net getName]}] to [$leg getName]"
-      incr moved
+      $net setDoNotTouch 1
+      puts "eco: [$inst getName] A1 behind $count delay cells of its own, from [$net getName]"
     }
   }
-  return $moved
+  return $added
 }
 
 # HOLD AT INPUT PORTS
@@ -628,7 +652,7 @@ if {$mode eq "func"} {
   set ::held_nets $held_nets
   set ::held_cells $held_cells
   puts "eco: [::eco_clock_pin_slew $::env(ECO_CLOCK_SLEW)] clock pins given a buffer"
-  puts "eco: [::eco_scan_legs] clock mux clones moved to the padded scan_clk leg"
+  puts "eco: [::eco_scan_legs] delay cells on the scan_clk legs of clock mux clones"
   set held_nets $::held_nets
   set held_cells $::held_cells
 } else {
