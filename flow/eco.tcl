@@ -542,6 +542,7 @@ proc ::eco_scan_legs {} {
       $net setDoNotTouch 0
       $iterm disconnect
       set head $net
+      set made {}
       lassign [$inst getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
         set name scan_leg_${domain}_clone_$added
@@ -551,13 +552,16 @@ proc ::eco_scan_legs {} {
         [$cell findITerm X] connect $head
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
-        $cell setDoNotTouch 1
-        $head setDoNotTouch 1
         lappend ::held_nets $head
         lappend ::held_cells $cell
+        lappend made $cell $head
         incr added
       }
       $iterm connect $head
+      foreach {cell head} $made {
+        $cell setDoNotTouch 1
+        $head setDoNotTouch 1
+      }
       $inst setDoNotTouch $held
       $net setDoNotTouch 1
       puts "eco: [$inst getName] A1 behind $count delay cells of its own, from [$net getName]"
