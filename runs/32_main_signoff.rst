@@ -61,3 +61,12 @@ Mend
 ~~~~
 
 The ECO's clock round moves the A1 pin of every tree-builder copy of a domain clock mux to the net on the original mux's A1 (85d05dc, ``::eco_scan_legs`` in ``flow/eco.tcl``). On run 32 it moves one pin, and the round routes the two nets again.
+
+The mend was tried on a copy of run 32's build folder (a clean clone of 85d05dc), by running the clock round, the last antenna round, the report and the final extraction with the commands of ``make eco`` (11:35 to 12:27 UTC), and then sign-off's layout and timing checks (``signoff run ... --only`` lock to exceptions, without the function checks, lvs and drc) and ``make clock-report`` and ``make reset-timing`` on it. It failed: the copy's A1 lay far from the original mux, so the padded net reached it through a long wire from the delay cell::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst scan_leg_afe_0/X 434.4 fF (at most 300)
+    fail slew/shift/slow_1p08V_125C: 3 pins over; worst clone_1_u_run_control.u_afe_mux.u_cell/A1 2.808 ns (at most 2.507)
+    fail hold/shift/slow_1p08V_125C: -1.3859 ns (at least 0), scan_in[14] to u_afe_bridge.afe_alive$_DFF_PN0_/SCD
+    fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.5829 ns (at most 1.2), ... 341 of 5019 port registers over
+
+and the clock report put the whole AFE domain at 6.055 to 6.197 ns in shift. electrical 11 of 19, slack 39 of 42 and clocks 15 of 16; the other 15 checks of that run passed. f533fba (with the fix of ODB-0373 after it) gives each copy its own delay cells instead, as many as the original's leg has, placed beside the copy and fed from the unpadded net.
