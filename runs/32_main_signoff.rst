@@ -70,3 +70,28 @@ The mend was tried on a copy of run 32's build folder (a clean clone of 85d05dc)
     fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.5829 ns (at most 1.2), ... 341 of 5019 port registers over
 
 and the clock report put the whole AFE domain at 6.055 to 6.197 ns in shift. electrical 11 of 19, slack 39 of 42 and clocks 15 of 16; the other 15 checks of that run passed. f533fba (with the fix of ODB-0373 after it) gives each copy its own delay cells instead, as many as the original's leg has, placed beside the copy and fed from the unpadded net.
+
+Second mend on the copy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With f533fba and 7ffec5e the clock round put one ``sg13g2_dlygate4sd3_1`` (``scan_leg_afe_clone_0``) beside the copy, fed from ``net32948``, and rerouted 2 nets. The rounds after it ran as before, by hand with ``make eco``'s commands, on the same copy (12:53 to 13:15 UTC; the last antenna round found 0 violations). Sign-off's ``--only`` run of lock, design, size, structure, crossings, equiv, placement, antenna, routing, grid, parasitics, corners, slack, clocks, electrical, sdc, constrained and exceptions then passed every check that it ran. ``make clock-report``, ``make reset-timing`` and ``make gated-phase`` on it passed.
+
+====================================  =====================  =====================
+Figure                                Run 32                 Run 32, mended copy
+====================================  =====================  =====================
+sign-off's port skew, shift slow      1.4316 ns (fail)       0.811 ns
+AFE scan_clk arrival, shift slow      2.941 to 3.841 ns      3.595 to 3.912 ns
+AFE scan_clk arrival, shift fast      1.161 to 1.527 ns      1.446 to 1.575 ns
+func setup, slow / typ / fast         +0.0633 / +1.788 /     +0.0632 / +1.788 /
+                                      +2.544 ns              +2.545 ns
+func hold, slow / typ / fast          +0.0999 / +0.0774 /    +0.1000 / +0.0774 /
+                                      +0.0502 ns             +0.0502 ns
+shift setup slow                      +13.683 ns             +13.745 ns
+shift hold, slow / typ / fast         +0.2087 / +0.1211 /    +0.2087 / +0.1211 /
+                                      +0.0502 ns             +0.0502 ns
+least removal (shift fast)            +0.180 ns              +0.181 ns
+clocks, slack, electrical             15, 42, 19 of 16,      16, 42, 19 of 16,
+                                      42, 19                 42, 19
+====================================  =====================  =====================
+
+Run 32's column comes from its ``make signoff`` and from ``signoff run ... --only slack,electrical -v`` on its build folder. The copy's layout is not signed off: ``make signoff`` of main runs every ECO round again, since ``flow/eco.tcl`` is one of their inputs, and it has not been run. Its lvs, drc, power, ir, gatesim, rtl, bench, coverage and mutants were not run on the copy.

@@ -8,46 +8,46 @@ Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's ow
 
 Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), and the STATUS reset crossings entered as synchroniser crossings. **Nothing of main is signed off.**
 
-Main's layout run 32 (3f2598c's RTL, built from an empty build folder by `make signoff FLOW_THREADS=12` of f10e841) failed sign-off on one item: shift-mode port skew at the slow corner, 1.4316 ns against 1.2, at four AFE registers that a copy of the AFE clock mux, made by the tree builder, fed from the unpadded scan_clk leg. Every other check of that run that has ended passed. 85d05dc mends it in the ECO's clock round, and main's layout is therefore the ECO of 85d05dc, which has not been through `make signoff` (runs/32_main_signoff.rst).
+Main's layout run 32 (3f2598c's RTL, `make signoff FLOW_THREADS=12` of f10e841 from an empty build folder) failed sign-off on one item, shift-mode port skew at the slow corner (1.4316 ns against 1.2), at four AFE registers behind a tree-builder copy of the AFE clock mux that took the unpadded scan_clk leg. Every other check of that run that ended passed. The ECO's clock round now gives such a copy delay cells of its own (f533fba and 7ffec5e). On a copy of run 32's build folder with the clock round and the rounds after it run again by hand, sign-off's layout and timing checks pass (clocks 16 of 16, slack 42 of 42, electrical 19 of 19), as do the clock, reset and gated-phase reports. That layout has not been through `make signoff`, whose ECO rounds all run again on the changed `flow/eco.tcl` (runs/32_main_signoff.rst).
 
 ## Targets and measured results
 
-Each figure names the run that made it. Main's function figures are from CI's function run (sign-off's bench, coverage and mutants) on a clean clone of 5c11305 with an empty HOME (runs/32_main_signoff.rst). Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
+Each figure names the run that made it (runs/32_main_signoff.rst). In main's column, the function figures are from CI's function run on a clean clone of 5c11305 with an empty HOME; figures marked (32) are from `make signoff` of run 32, before the mend of its clock round; the rest are from sign-off's `--only` run (lock to exceptions, without the function checks, lvs and drc) and the own reports on run 32 with the mended clock round. None of main's figures is signed off. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
 
-| Target | Required | Main: 3f2598c's RTL, layout run 32 in progress | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
+| Target | Required | Main: 3f2598c's RTL, layout run 32 with f533fba's clock round | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
 |---|---|---|---|---|
 | Receive sample rate | 1 sample per 27 core cycles | 26.996 cycles a sample | 26.996 cycles a sample | sign-off's bench and goals (`test=throughput`) |
 | LMS update | ≤ 29,565 cycles | 18,733 cycles | 18,780 cycles | sign-off's bench and goals (`test=workload`) |
 | Tone and sample latency | ≤ 8 and ≤ 400 core cycles | 8 and 49 | 8 and 49 | sign-off's bench and goals |
 | Stops and restarts in the workload | ≥ 20 of each clock, zero mismatches outside flagged gaps | 24 core and 22 AFE, zero mismatches | 24 core and 22 AFE, zero mismatches | sign-off's bench and goals (`test=workload`) |
-| Setup | ≥ 0 in both modes | run 32 in progress | met: func +0.0692 ns slow, +1.869 typical, +2.619 fast; shift +11.302 slow | sign-off's slack |
-| Hold | ≥ 0 in both modes, fast corner included | run 32 in progress | met: func +0.1094 slow, +0.0758 typical, +0.0485 fast; shift +0.1196, +0.0757, +0.0507 | sign-off's slack |
-| Recovery and removal | ≥ 0 at every reset endpoint, both modes, both corners | run 32 in progress | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints | `make reset-timing` |
-| core_clk insertion | mean 2.7 ns at the slow corner with the root gate, every sink within 2.4 to 3.0 ns | run 32 in progress | mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks | `make clock-report` |
-| Skew | core_clk ≤ 0.6 ns, afe_clk ≤ 0.8 ns | run 32 in progress | core 0.448 slow and 0.203 fast, afe 0.244 and 0.092, apb 0.162 and 0.067 | `make clock-report` |
-| Shift arrival | every register within 1.2 ns of the scan_clk mean | run 32 in progress | 3.985 to 5.063 ns around 4.721 ns (slow), clocks 16 of 16 | `make clock-report`, sign-off's clocks |
-| Gated core clock phase | ≥ 45% of a period (3.75 ns) | run 32 in progress | worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast | `make gated-phase`, `make test-stop-restart` and `-netlist` (50.0%) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | run 32 in progress | electrical 19 of 19 | sign-off's electrical |
-| Crossings and structure | every crossing by its listed scheme | run 32 in progress | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
-| Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | run 32 in progress | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
+| Setup | ≥ 0 in both modes | met: func +0.0632 ns slow, +1.788 typical, +2.545 fast; shift +13.745 slow | met: func +0.0692 ns slow, +1.869 typical, +2.619 fast; shift +11.302 slow | sign-off's slack |
+| Hold | ≥ 0 in both modes, fast corner included | met: func +0.1000 slow, +0.0774 typical, +0.0502 fast; shift +0.2087, +0.1211, +0.0502 | met: func +0.1094 slow, +0.0758 typical, +0.0485 fast; shift +0.1196, +0.0757, +0.0507 | sign-off's slack |
+| Recovery and removal | ≥ 0 at every reset endpoint, both modes, both corners | met: least recovery +2.442 ns (func slow), least removal +0.181 ns (shift fast), 4,486 endpoints | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints | `make reset-timing` |
+| core_clk insertion | mean 2.7 ns at the slow corner with the root gate, every sink within 2.4 to 3.0 ns | mean 2.688 ns, 2.481 to 2.932 ns over 10,209 sinks | mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks | `make clock-report` |
+| Skew | core_clk ≤ 0.6 ns, afe_clk ≤ 0.8 ns | core 0.451 slow and 0.227 fast, afe 0.140 and 0.064, apb 0.033 and 0.016 | core 0.448 slow and 0.203 fast, afe 0.244 and 0.092, apb 0.162 and 0.067 | `make clock-report` |
+| Shift arrival | every register within 1.2 ns of the scan_clk mean | 3.595 to 4.845 ns around 4.446 ns (slow); sign-off's port skew 0.811 ns, clocks 16 of 16 (run 32 before the mend: 1.4316 ns, 15 of 16) | 3.985 to 5.063 ns around 4.721 ns (slow), clocks 16 of 16 | `make clock-report`, sign-off's clocks |
+| Gated core clock phase | ≥ 45% of a period (3.75 ns) | worst high 4.094 and low 4.075 ns slow, 4.147 and 4.130 ns fast, 10,769 pins | worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast | `make gated-phase`, `make test-stop-restart` and `-netlist` (50.0%) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | electrical 19 of 19 | electrical 19 of 19 | sign-off's electrical |
+| Crossings and structure | every crossing by its listed scheme | crossings 10 of 10, structure 7 of 7 | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
+| Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | equiv 6 of 6; rtl 7 of 7 and gatesim 24 of 24 (32) | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
 | Coverage | 90% of lines and branches | 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) | coverage 3 of 3 | sign-off's coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
-| Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | run 32 in progress | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
-| Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | run 32 in progress | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
-| Current density | within the technology LEF's DC limits | run 32 in progress | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
-| DRC, LVS, routing | clean | run 32 in progress | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
-| Outline and utilization | about 5:1 at 52% starting utilization | run 32 in progress | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
-| Layers | signals on Metal1 to Metal5, no TopMetal2 | run 32 in progress | 0 TopMetal2 shapes | `make tm2-spacing`, `make check-floorplan` |
-| Scan | every register on a chain of its own domain, shifted through | run 32 in progress | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
-| Cells | about 32,000 (estimate) | run 32 in progress | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
-| Own checks | pass | run 32 in progress | 22 of 22 | `make signoff-own` |
+| Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | power 6 of 6 (32); the figure comes with a completed run | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
+| Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | ir 2 of 2, 0.10% (1.20 mV, VDD) at feed offset 50 um (32) | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
+| Current density | within the technology LEF's DC limits | not run on run 32 | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
+| DRC, LVS, routing | clean | lvs 13 of 13 (32), routing 6 of 6 (32), antenna 1 of 1, grid 7 of 7, macros 19 of 19 (32); DRC not ended | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
+| Outline and utilization | about 5:1 at 52% starting utilization | 52.36% at the floorplan, 60.09% final, die unchanged (32) | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
+| Layers | signals on Metal1 to Metal5, no TopMetal2 | 0 TopMetal2 shapes (32) | 0 TopMetal2 shapes | `make tm2-spacing`, `make check-floorplan` |
+| Scan | every register on a chain of its own domain, shifted through | 16 chains shifted through, 10,723 scan flip-flops (32) | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
+| Cells | about 32,000 (estimate) | size 2 of 2 | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
+| Own checks | pass | 21 of 22 (32), the miss `make clock-report` on the AFE shift span; with the mend, clock report, reset timing and gated phase pass | 22 of 22 | `make signoff-own` |
 | CI | near 20 minutes | 9 of 9 in 59.3 minutes on 5c11305, pinned to three cores beside run 32's detailed route (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
 
 ## Releases
 
 | Release | Commit | Layout | Verdict | Record |
 |---|---|---|---|---|
-| main | f10e841 and later | run 32 (3f2598c's RTL) in progress | **not signed off** | runs/32_main_signoff.rst, runs/29 to 31 |
+| main | f533fba and later | run 32 (3f2598c's RTL) with the mended clock round | **not signed off**: `make signoff` of run 32 failed clocks (15 of 16) before the mend | runs/32_main_signoff.rst, runs/29 to 31 |
 | 1.2 | e04266f | run 26_attempt_1_7: power recovered at its causes, 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` of 824f6e9 **SIGNOFF PASS** (29 passed), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/28_release_1_2_closing.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with GAP_CAUSE added by a functional ECO | `make signoff-eco` **SIGNOFF PASS** (30 passed); release run **SIGNOFF PASS** | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's layout, sign-off's time-outs doubled | `make signoff` **SIGNOFF PASS** (29 passed); release run **SIGNOFF PASS** | runs/23_release_1_0_1.rst |
@@ -57,7 +57,7 @@ Each release is rebuilt from its own commit in a clean clone: `make signoff` for
 
 ## Open items
 
-Main: `make signoff` of layout run 32 in both modes at both corners with the own checks and the current-density check, the release run, and the table above for run 32. Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are not in any signed-off release.
+Main: `make signoff` of main from a clean checkout (the ECO rounds with f533fba's clock round), in both modes at both corners with the own checks and the current-density check, then the release run and this table from it. The layout takes about 4.3 hours from an empty build folder and sign-off about 3 hours. Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are in no signed-off release. The feed offsets of `make supply-feed` were not run again on run 32; the committed feed is the worst of release 1.2's layout.
 
 Found by the bench and by reasoning, and left as they are:
 
