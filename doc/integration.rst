@@ -237,7 +237,7 @@ Port            Pin capacitance, slow
 Main
 ----
 
-Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its layout, run 31, is built and has no sign-off figures yet (runs/31_band_stall.rst). Its RTL behaves differently at the ports in the cases below.
+Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its layout, run 32, failed sign-off's shift port skew before the mend of the ECO's clock round, and the mended layout has not been through ``make signoff`` (runs/32_main_signoff.rst). Its RTL behaves differently at the ports in the cases below.
 
 .. list-table::
    :header-rows: 1
