@@ -95,3 +95,8 @@ clocks, slack, electrical             15, 42, 19 of 16,      16, 42, 19 of 16,
 ====================================  =====================  =====================
 
 Run 32's column comes from its ``make signoff`` and from ``signoff run ... --only slack,electrical -v`` on its build folder. The copy's layout is not signed off: ``make signoff`` of main runs every ECO round again, since ``flow/eco.tcl`` is one of their inputs, and it has not been run. Its lvs, drc, power, ir, gatesim, rtl, bench, coverage and mutants were not run on the copy.
+
+DRC of run 32
+~~~~~~~~~~~~~
+
+At 13:41 UTC, 2 h 57 min into ``make signoff``'s DRC, seven deck parts had ended with no item in their reports (front, back, wells, extra1, extra2, extra3 and extra5), and extra0 and extra4 were still running. The run had no DRC verdict when this record was written, and the mended layout differs from run 32 in one delay cell and three nets.
