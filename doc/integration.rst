@@ -237,7 +237,7 @@ Port            Pin capacitance, slow
 Main
 ----
 
-Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its layout, run 32, failed sign-off's shift port skew before the mend of the ECO's clock round, and the mended layout has not been through ``make signoff`` (runs/32_main_signoff.rst). Its RTL behaves differently at the ports in the cases below.
+Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its layout, run 33, carries the mended ECO clock round, and its ``make signoff`` has not ended (runs/33_main_signoff.rst). Its RTL behaves differently at the ports in the cases below.
 
 .. list-table::
    :header-rows: 1

@@ -2,19 +2,19 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Main's layout, run 32 (3f2598c's RTL; drawn by make layout-picture from the ECO's final database, runs/32_main_signoff.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
+![Main's layout, run 33 (3f2598c's RTL; drawn by make layout-picture from the ECO's final database, runs/33_main_signoff.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
 
 ## Status
 
 Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), and the STATUS reset crossings entered as synchroniser crossings. **Nothing of main is signed off.**
 
-Main's layout run 32 (3f2598c's RTL, `make signoff FLOW_THREADS=12` of f10e841 from an empty build folder) failed sign-off on one item, shift-mode port skew at the slow corner (1.4316 ns against 1.2), at four AFE registers behind a tree-builder copy of the AFE clock mux that took the unpadded scan_clk leg. Every other check of that run that ended passed. The ECO's clock round now gives such a copy delay cells of its own (f533fba and 7ffec5e). On a copy of run 32's build folder with the clock round and the rounds after it run again by hand, sign-off's layout and timing checks pass (clocks 16 of 16, slack 42 of 42, electrical 19 of 19), as do the clock, reset and gated-phase reports. That layout has not been through `make signoff`, whose ECO rounds all run again on the changed `flow/eco.tcl` (runs/32_main_signoff.rst).
+Main's layout is now run 33: `make signoff FLOW_THREADS=12` of 91f2b32 from an empty build folder (22:32 UTC on 31 December). Its flow stages and its ECO rounds up to the clock round repeated run 32's, and the mended clock round gave the tree builder's copy of the AFE clock mux a delay cell of its own, as on the copy of run 32 (f533fba and 7ffec5e). The ECO rounds ended at 03:40 UTC on 1 January. `make signoff` was then stopped, since its DRC with the kit's extra rules (3 to over 5 hours) could not end before this landing, and sign-off's other checks and the own checks were started on the same layout; what had ended by landing is in runs/33_main_signoff.rst. `make signoff` of main has not ended. Run 32's `make signoff` had failed one item, shift-mode port skew (1.4316 ns against 1.2), which the mended clock round removes on the copy (runs/32_main_signoff.rst).
 
 ## Targets and measured results
 
-Each figure names the run that made it (runs/32_main_signoff.rst). In main's column, the function figures are from CI's function run on a clean clone of 5c11305 with an empty HOME; figures marked (32) are from `make signoff` of run 32, before the mend of its clock round; the rest are from sign-off's `--only` run (lock to exceptions, without the function checks, lvs and drc) and the own reports on run 32 with the mended clock round. None of main's figures is signed off. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
+Each figure names the run that made it. In main's column, figures are from run 33 (runs/33_main_signoff.rst): sign-off's checks and the own checks that had ended on it by this landing. Figures marked (32) are from `make signoff` of run 32 (runs/32_main_signoff.rst), whose layout differs from run 33's only in the clock round's delay cell and its nets, for checks that had not ended on run 33. The function figures are from CI's function run on a clean clone of 5c11305 with an empty HOME. None of main's figures is signed off. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
 
-| Target | Required | Main: 3f2598c's RTL, layout run 32 with f533fba's clock round | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
+| Target | Required | Main: 3f2598c's RTL, layout run 33 | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
 |---|---|---|---|---|
 | Receive sample rate | 1 sample per 27 core cycles | 26.996 cycles a sample | 26.996 cycles a sample | sign-off's bench and goals (`test=throughput`) |
 | LMS update | ≤ 29,565 cycles | 18,733 cycles | 18,780 cycles | sign-off's bench and goals (`test=workload`) |
@@ -25,29 +25,29 @@ Each figure names the run that made it (runs/32_main_signoff.rst). In main's col
 | Recovery and removal | ≥ 0 at every reset endpoint, both modes, both corners | met: least recovery +2.442 ns (func slow), least removal +0.181 ns (shift fast), 4,486 endpoints | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints | `make reset-timing` |
 | core_clk insertion | mean 2.7 ns at the slow corner with the root gate, every sink within 2.4 to 3.0 ns | mean 2.688 ns, 2.481 to 2.932 ns over 10,209 sinks | mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks | `make clock-report` |
 | Skew | core_clk ≤ 0.6 ns, afe_clk ≤ 0.8 ns | core 0.451 slow and 0.227 fast, afe 0.140 and 0.064, apb 0.033 and 0.016 | core 0.448 slow and 0.203 fast, afe 0.244 and 0.092, apb 0.162 and 0.067 | `make clock-report` |
-| Shift arrival | every register within 1.2 ns of the scan_clk mean | 3.595 to 4.845 ns around 4.446 ns (slow); sign-off's port skew 0.811 ns, clocks 16 of 16 (run 32 before the mend: 1.4316 ns, 15 of 16) | 3.985 to 5.063 ns around 4.721 ns (slow), clocks 16 of 16 | `make clock-report`, sign-off's clocks |
+| Shift arrival | every register within 1.2 ns of the scan_clk mean | 3.595 to 4.845 ns around 4.446 ns (slow); sign-off's port skew 0.811 ns, clocks 16 of 16 | 3.985 to 5.063 ns around 4.721 ns (slow), clocks 16 of 16 | `make clock-report`, sign-off's clocks |
 | Gated core clock phase | ≥ 45% of a period (3.75 ns) | worst high 4.094 and low 4.075 ns slow, 4.147 and 4.130 ns fast, 10,769 pins | worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast | `make gated-phase`, `make test-stop-restart` and `-netlist` (50.0%) |
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | electrical 19 of 19 | electrical 19 of 19 | sign-off's electrical |
 | Crossings and structure | every crossing by its listed scheme | crossings 10 of 10, structure 7 of 7 | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
-| Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | equiv 6 of 6; rtl 7 of 7 and gatesim 24 of 24 (32) | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
+| Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | equiv 6 of 6, rtl 6 of 6; gatesim 24 of 24 (32) | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
 | Coverage | 90% of lines and branches | 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) | coverage 3 of 3 | sign-off's coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
-| Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | power 6 of 6 (32); the figure comes with a completed run | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
+| Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | 43.18 mW (power 6 of 6); the goals check had not ended | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
 | Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | ir 2 of 2, 0.10% (1.20 mV, VDD) at feed offset 50 um (32) | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
-| Current density | within the technology LEF's DC limits | not run on run 32 | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
-| DRC, LVS, routing | clean | lvs 13 of 13 (32), routing 6 of 6 (32), antenna 1 of 1, grid 7 of 7, macros 19 of 19 (32); DRC not ended | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
-| Outline and utilization | about 5:1 at 52% starting utilization | 52.36% at the floorplan, 60.09% final, die unchanged (32) | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
-| Layers | signals on Metal1 to Metal5, no TopMetal2 | 0 TopMetal2 shapes (32) | 0 TopMetal2 shapes | `make tm2-spacing`, `make check-floorplan` |
-| Scan | every register on a chain of its own domain, shifted through | 16 chains shifted through, 10,723 scan flip-flops (32) | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
+| Current density | within the technology LEF's DC limits | not run on main's layouts | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
+| DRC, LVS, routing | clean | routing 6 of 6, antenna 1 of 1, grid 7 of 7, lvs 13 of 13, macros 19 of 19; DRC ended on neither run 32 nor run 33 | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
+| Outline and utilization | about 5:1 at 52% starting utilization | 52.36% at the floorplan (32), 60.09% final, die unchanged | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
+| Layers | signals on Metal1 to Metal5, no TopMetal2 | 0 TopMetal2 shapes | 0 TopMetal2 shapes | `make tm2-spacing`, `make check-floorplan` |
+| Scan | every register on a chain of its own domain, shifted through | 16 chains shifted through, 10,723 scan flip-flops; the own check's first build of its simulation failed in Verilator's precompiled header, and run again it passed | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
 | Cells | about 32,000 (estimate) | size 2 of 2 | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
-| Own checks | pass | 21 of 22 (32), the miss `make clock-report` on the AFE shift span; with the mend, clock report, reset timing and gated phase pass | 22 of 22 | `make signoff-own` |
-| CI | near 20 minutes | 9 of 9 in 59.3 minutes on 5c11305, pinned to three cores beside run 32's detailed route (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
+| Own checks | pass | 21 of 22: the miss `scan-shift-final`, whose simulation failed to build in Verilator's precompiled header and passed when run again alone | 22 of 22 | `make signoff-own` |
+| CI | near 20 minutes | passed in 1,626 s (27.1 minutes) at the landing of 91f2b32 (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
 
 ## Releases
 
 | Release | Commit | Layout | Verdict | Record |
 |---|---|---|---|---|
-| main | f533fba and later | run 32 (3f2598c's RTL) with the mended clock round | **not signed off**: `make signoff` of run 32 failed clocks (15 of 16) before the mend | runs/32_main_signoff.rst, runs/29 to 31 |
+| main | f533fba and later | run 33 (3f2598c's RTL, the mended clock round), built by `make signoff` of 91f2b32 | **not signed off**: `make signoff` stopped after the ECO rounds; sign-off's other checks as far as they ended by landing in runs/33; run 32's `make signoff` failed clocks (15 of 16) before the mend | runs/33_main_signoff.rst, runs/32_main_signoff.rst, runs/29 to 31 |
 | 1.2 | e04266f | run 26_attempt_1_7: power recovered at its causes, 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` of 824f6e9 **SIGNOFF PASS** (29 passed), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/28_release_1_2_closing.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with GAP_CAUSE added by a functional ECO | `make signoff-eco` **SIGNOFF PASS** (30 passed); release run **SIGNOFF PASS** | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's layout, sign-off's time-outs doubled | `make signoff` **SIGNOFF PASS** (29 passed); release run **SIGNOFF PASS** | runs/23_release_1_0_1.rst |
@@ -57,7 +57,9 @@ Each release is rebuilt from its own commit in a clean clone: `make signoff` for
 
 ## Open items
 
-Main: `make signoff` of main from a clean checkout (the ECO rounds with f533fba's clock round), in both modes at both corners with the own checks and the current-density check, then the release run and this table from it. The layout takes about 4.3 hours from an empty build folder and sign-off about 3 hours. Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are in no signed-off release. The feed offsets of `make supply-feed` were not run again on run 32; the committed feed is the worst of release 1.2's layout.
+Main: `make signoff` of main to its end, in both modes at both corners with the own checks and the current-density check, then the release run and this table from it. Run 33's build folder has every flow stage and ECO round stamped by content, so `make signoff FLOW_THREADS=12` in a clean clone whose build folder holds it runs only sign-off and the own checks (3 to over 5 hours, DRC with the extra rules the longest part). From an empty build folder the layout takes about 5 hours more (run 33: 2 h 21 min to the routed base, 2 h 47 min of ECO rounds). Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are in no signed-off release. The feed offsets of `make supply-feed` were not run again on main's layouts; the committed feed is the worst of release 1.2's layout.
+
+`make scan-shift`'s simulation build can fail under load: in run 33's own checks Verilator's parallel compile read its precompiled header before it was complete, and the check failed; run again alone it passed (runs/33_main_signoff.rst).
 
 Found by the bench and by reasoning, and left as they are:
 
