@@ -662,6 +662,11 @@ if {$mode eq "func"} {
 } else {
   error "eco: unknown ECO_MODE $mode"
 }
+# MACRO DIODES
+# A round's buffers can split an SRAM net from the diode beside its pin, so each SRAM input and each gate
+# that an SRAM drives gets a diode beside it again where it has none (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+::shiso_macro_diodes $mode
 source flow/fences.tcl
 ::shiso_fence_update
 detailed_placement

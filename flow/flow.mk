@@ -18,7 +18,11 @@ FLOW_PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/post_place.tcl flow/sram_c
   flow/fences.tcl flow/spares.tcl flow/spares.tsv
 FLOW_CTS_INPUTS = flow/config.mk flow/clone_gates.tcl flow/post_cts.tcl flow/fences.tcl $(FLOW_SDC)
 FLOW_ROUTE_INPUTS = flow/config.mk flow/fastroute.tcl flow/clock_trim.tcl flow/clock_trim_body.tcl \
-  flow/clock_trim_run.tcl flow/set_rc.tcl flow/extract.sh flow/extract.tcl $(FLOW_SDC)
+  flow/clock_trim_run.tcl flow/set_rc.tcl flow/extract.sh flow/extract.tcl flow/route_diodes.tcl \
+  flow/macro_diodes.tcl $(FLOW_SDC)
+# The route stage's hook before global routing puts a diode beside each SRAM pin and each gate that an
+# SRAM drives (flow/route_diodes.tcl).
+FLOW_ROUTE_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_diodes.tcl
 FLOW_FINAL_INPUTS = flow/config.mk
 
 # A stage is run again when the content of its inputs or of the stage before it changes, whatever
@@ -48,11 +52,11 @@ cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,do-cts,4_cts.odb)
 
 route: cts
-	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),cts,do-route,5_route.odb)
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),cts,$(FLOW_ROUTE_HOOKS) do-route,5_route.odb)
 
 # Global route alone, to judge a placement and tree before detailed routing.
 global-route: cts
-	$(FLOW_ORFS) do-5_1_grt
+	$(FLOW_ORFS) $(FLOW_ROUTE_HOOKS) do-5_1_grt
 
 final: route
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),route,do-finish do-gds,6_final.gds)
@@ -105,7 +109,7 @@ place-timing: place
 # layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/shiso_ec/eco
-ECO_INPUTS = flow/eco.tcl flow/func_guard.tcl flow/eco_antenna.tcl flow/spares_lock.tcl flow/spares.tsv flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
+ECO_INPUTS = flow/eco.tcl flow/macro_diodes.tcl flow/func_guard.tcl flow/eco_antenna.tcl flow/spares_lock.tcl flow/spares.tsv flow/extract.tcl flow/extract.sh flow/set_rc.tcl flow/fences.tcl $(FLOW_SDC)
 # The rounds' detailed routing takes most of their time, and nothing else runs beside them.
 ECO_THREADS = 14
 # The shift round holds the nets of func paths with less setup slack than this (flow/func_guard.tcl): a hold

@@ -1,4 +1,5 @@
-.PHONY: reset-timing reset-timing-fault tm2-spacing tm2-spacing-fault check-outline check-outline-fault
+.PHONY: reset-timing reset-timing-fault tm2-spacing tm2-spacing-fault check-outline check-outline-fault \
+  antenna-strict antenna-strict-fault
 
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
@@ -44,6 +45,25 @@ reset-timing-fault:
 	if [ $$status -eq 0 ] || ! grep -q 'negative removal slack' $(LAYOUT_CHECKS)/reset_timing_fault.log; then \
 	  echo "reset-timing-fault: the check did not report the late endpoint clock"; exit 1; fi
 	@echo "reset-timing-fault: the check failed on the late endpoint clock, as it must"
+
+# STRICT ANTENNA CHECK
+# The GDS with the SRAMs' own metal and gates, in a copy of the kit's antenna deck in which a driver or
+# diode counts only from the metal that joins it (scripts/antenna_strict.py). Over half an hour on the block.
+ANTENNA_DIR = build/antenna_strict
+ANTENNA_THREADS ?= 4
+
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py $(FINAL_GDS) shiso_ec $(ANTENNA_DIR)/final --threads $(ANTENNA_THREADS)
+
+# The check must fail on an SRAM whose A_ADDR[7] pin has a bare Metal2 wire of 250 um, at Metal2 and above.
+antenna-strict-fault:
+	@mkdir -p $(ANTENNA_DIR)/fault
+	$(PYTHON_EXE) tests/cases/antenna_long_sram_wire.py $(ANTENNA_DIR)/fault/case.gds
+	@$(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_DIR)/fault/case.gds antenna_case $(ANTENNA_DIR)/fault \
+	  --threads 2 > $(ANTENNA_DIR)/fault.log 2>&1; status=$$?; cat $(ANTENNA_DIR)/fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL   Ant.b_Metal2 ' $(ANTENNA_DIR)/fault.log; then \
+	  echo "antenna-strict-fault: the check did not fail on the bare wire at Metal2"; exit 1; fi
+	@echo "antenna-strict-fault: the check failed on the bare Metal2 wire at the SRAM pin, as it must"
 
 # TOPMETAL2 SPACING
 tm2-spacing:

@@ -85,7 +85,7 @@ SIGNOFF_OUT = build/signoff/shiso_ec
 SIGNOFF_OWN = scan-shift-final test-xprop test-xprop-fault test-stop-restart test-stop-restart-fault \
   test-stop-restart-netlist test-stop-restart-netlist-fault clock-report clock-report-fault \
   gated-phase gated-phase-fault reset-timing reset-timing-fault check-outline check-outline-fault \
-  tm2-spacing tm2-spacing-fault check-pin-order-final broadcast-report-final broadcast-report-fault \
+  tm2-spacing tm2-spacing-fault antenna-strict antenna-strict-fault check-pin-order-final broadcast-report-final broadcast-report-fault \
   views views-fault
 
 broadcast-report-final:

@@ -37,7 +37,7 @@ early: place
 
 # Landing checks: sign-off's bench, coverage and mutants, the project's own checks, and the flow through
 # placement with its floorplan, scan and constraint checks.
-CI_STEPS = function own-tests tm2-spacing-fault place check-floorplan check-floorplan-fault check-pin-order check-pin-order-fault early
+CI_STEPS = function own-tests tm2-spacing-fault antenna-strict-fault place check-floorplan check-floorplan-fault check-pin-order check-pin-order-fault early
 
 # The steps run in two lanes side by side: the flow through placement with the checks that read its database,
 # and the rest (sign-off's function run and benches, which do not read it). Each lane runs its steps in
