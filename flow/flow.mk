@@ -104,7 +104,8 @@ place-timing: place
 # Scripted rounds on the routed database: functional repair, shift hold repair, a touch-up of slew,
 # capacitance and func setup, antenna repair, a last mend of the slew and capacitance misses that those
 # left, a mend of clock fanout, of the slew, capacitance and hold misses left, a last shift hold repair with
-# func's critical nets held, a buffer for each clock pin over the slew limit, and antenna repair again, each with its routing, and the timing rounds run on the layout extracted
+# func's critical nets held, a buffer for each clock pin over the slew limit, a last func setup repair by stronger
+# cells only, and antenna repair again, each with its routing, and the timing rounds run on the layout extracted
 # as sign-off extracts it. Then the flow's report and GDS as the variant eco, and the final
 # layout's extraction for the own checks.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/shiso_ec/eco
@@ -118,6 +119,8 @@ ECO_GUARD_SLACK = 1.0
 # Clock pins over this slew at the slow corner get a buffer of their own in the clock round: sign-off's
 # 150 ps at the typical corner reads about 1.6 times as much at the slow one.
 ECO_CLOCK_SLEW = 0.2
+# The setup round's margin: the antenna round after it routes again the nets that it repairs.
+ECO_LAST_SETUP_MARGIN = 0.1
 ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
@@ -125,17 +128,20 @@ ECO_SETTINGS = ECO_DIR=$(ECO_RESULTS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
 # Each round, and each extraction between rounds, has a stamp of its own: the hash of the rounds' inputs,
 # of the final stage's stamp and of the round's name. A round whose stamp and product are in place is
 # not run again, so a run stopped between rounds goes on from the first round without one; once a
-# round runs, every later one runs too.
+# round runs, every later one runs too. The stamps from the setup round on also hash that round's own
+# script, which no earlier round reads.
+ECO_LAST_INPUTS = flow/eco_setup.tcl
 eco: final
 	@mkdir -p $(FLOW_STAMPS) $(ECO_RESULTS) $(ECO_LOGS)
 	@hash=$$( { cat $(ECO_INPUTS) $(FLOW_STAMPS)/final; } | sha256sum | cut -d' ' -f1); \
+	last=$$( { echo $$hash; cat $(ECO_LAST_INPUTS); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -f $(ECO_RESULTS)/6_final_extracted.slow.spef ] && \
-	   [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
+	   [ "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" = "$$last" ]; then \
 	  echo "eco: up to date ($(ECO_RESULTS)/6_final.gds)"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/eco; rerun=0; \
 	  round() { \
-	    stamp=$$(echo "$$hash $$1" | sha256sum | cut -d' ' -f1); \
+	    stamp=$$(echo "$$hash $$1$${4:+ $$4}" | sha256sum | cut -d' ' -f1); \
 	    if [ $$rerun = 0 ] && [ -f "$$2" ] && [ "$$(cat $(FLOW_STAMPS)/eco_$$1 2>/dev/null)" = "$$stamp" ]; then \
 	      echo "eco round $$1: up to date ($$2)"; return 0; fi; \
 	    rerun=1; rm -f $(FLOW_STAMPS)/eco_$$1; echo "eco round $$1: $$(date -u +%H:%M:%S)"; \
@@ -194,16 +200,23 @@ eco: final
 	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_shift_mend.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_MODE=clock \
 	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_shift_mend ECO_SDC=constraints/shiso_ec_func.sdc ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	    $(ECO_SETTINGS) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco_clock.log 2>&1' && \
+	  round clock_spef $(ECO_RESULTS)/6_0_eco_clock.slow.spef \
+	    'flow/extract.sh $(ECO_RESULTS)/6_0_eco_clock.odb $(ECO_RESULTS)/6_0_eco_clock' && \
+	  round setup $(ECO_RESULTS)/6_0_eco_setup.odb \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_OUT=$(ECO_RESULTS)/6_0_eco_setup.odb \
+	    ECO_SPEF=$(ECO_RESULTS)/6_0_eco_clock ECO_SDC=constraints/shiso_ec_func.sdc \
+	    $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_setup.tcl > $(ECO_LOGS)/6_0_eco_setup.log 2>&1' $$last && \
 	  round antenna_last $(ECO_RESULTS)/6_1_fill.odb \
-	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_clock.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
-	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna_last.log 2>&1' && \
+	    'ECO_IN=$(ECO_RESULTS)/6_0_eco_setup.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_RESULTS) \
+	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco_antenna.tcl > $(ECO_LOGS)/6_0_eco_antenna_last.log 2>&1' $$last && \
 	  round report $(ECO_RESULTS)/6_final.gds \
 	    'cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	    cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(ECO_RESULTS)/ && \
-	    rm -f $(ECO_RESULTS)/6_final.gds && $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds' && \
+	    rm -f $(ECO_RESULTS)/6_final.gds && $(FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds' $$last && \
 	  round final_spef $(ECO_RESULTS)/6_final_extracted.slow.spef \
-	    'flow/extract.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_extracted' && \
-	  test -f $(ECO_RESULTS)/6_final.gds && echo $$hash > $(FLOW_STAMPS)/eco; \
+	    'flow/extract.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_extracted' $$last && \
+	  test -f $(ECO_RESULTS)/6_final.gds && echo $$last > $(FLOW_STAMPS)/eco; \
 	fi
 
 # PIN POSITIONS
