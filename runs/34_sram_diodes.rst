@@ -1,7 +1,7 @@
 Diodes at the SRAM pins: layout run 34
 ======================================
 
-Run 34 is the layout of main's RTL (3f2598c) with a diode beside each SRAM input and each gate that an SRAM drives (``flow/macro_diodes.tcl``, 5890815), built from an empty build folder, since this machine had none of the earlier runs' build folders.
+Run 34 is the layout of main's RTL (3f2598c) with a diode beside each SRAM input and each gate that an SRAM drives (``flow/macro_diodes.tcl``, 5890815), built from an empty build folder, since this machine had none of the earlier runs' build folders, and finished with the ECO setup round of 906b6fa (Setup round, below).
 
 Cause
 -----
@@ -57,15 +57,69 @@ shift mend    20:43                      shift hold +0.05; 3 hold     3 added   
 clock         21:01                      setup -0.00, hold +0.05; a   3 added                    0 violations
                                          delay cell on the AFE mux
                                          clone's scan leg
+setup         01:33, setup -0.00, hold   setup +0.13, hold +0.05; 2   none                       0 violations
+              +0.05                      cells sized up
+antenna last  01:51                                                                              1 net over at its start,
+                                                                                                 then 0
 ============  =========================  ===========================  =========================  =============================
 
-Between the touch-up round's end (+0.07 ns in its view, whose rerouted nets keep the parasitics read at its start) and the electrical round's start (-0.00 ns, rounded to two places, on the antenna round's layout extracted again), func setup fell by about 0.07 ns, and no later round repairs setup. Sign-off's slack on this layout is not known; a setup miss of a few picoseconds at the slow corner is possible.
+Between the touch-up round's end (+0.07 ns in its view, whose rerouted nets keep the parasitics read at its start) and the electrical round's start (-0.00 ns, rounded to two places, on the antenna round's layout extracted again), func setup fell by about 0.07 ns, and no round after the touch-up repaired setup.
 
-When this record was written (21:35 UTC), ``make eco`` was in its last antenna round (from 21:18 UTC), after the clock round. The rounds after it, the flow's report and GDS of the variant eco and the final extraction had not run, so the final GDS, ``make antenna-strict`` on it, ``make signoff`` and the own checks have not run on run 34. Each ended round has its stamp in the build folder.
+``make eco`` of 5890815 was still in the last antenna round when the session that ran it ended, after 21:35 UTC. ``make signoff FLOW_THREADS=12`` in a clean clone of 3a40dde, whose build folder was run 34's, found every round up to the clock round up to date by its stamp and started the last antenna round again at 01:04 UTC on 2 January; it was stopped at 01:31, when the setup round below went in ahead of that round.
 
-Three inputs of sine_tab at the west end, over the APB fence, A_DIN[0], A_BIST_DIN[0] and A_BIST_BM[0] (pins at x = 15 to 21 um), get their diodes legalized 100 to 125 um away, beyond the reach, so each ECO round adds one more diode to each of their nets: on the shift mend round's database each of the three nets has seven, the mend and shift mend rounds' among them (the names of the others were not read). The diodes stay on their nets, where each adds about 1.1 fF; the strict check of the antenna round's layout found none of these pins over.
+Three inputs of sine_tab at the west end, over the APB fence, A_DIN[0], A_BIST_DIN[0] and A_BIST_BM[0] (pins at x = 15 to 21 um), get their diodes legalized 100 to 125 um away, beyond the reach, so each ECO round adds one more diode to each of their nets. The final database has eight on each of the three nets, and 1,512 diodes from ``flow/macro_diodes.tcl`` in all (1,456 from the route stage, 56 from the ECO rounds), among 1,763 diodes. Each adds about 1.1 fF; the strict check of the final GDS found none of these pins over.
+
+Setup round
+-----------
+
+Sign-off's slack check on the clock round's database (``signoff run ... --only slack`` with a folder that named ``6_0_eco_clock.odb`` as the layout, 01:07 to 01:11 UTC) failed on one endpoint, with the next one 25 ps above it::
+
+    fail setup/func/slow_1p08V_125C: -0.001176 ns (at least 0), u_tail_fir.g_lane[3].u_lane.coef_pick[0]$_DFF_PN0_/Q to u_tail_fir.g_lane[2].u_lane.u_swap_gate_18.u_cell/GATE; 1 of 22430 endpoints miss, by 0.001176 ns in all
+
+The path runs from the coefficient pick register through six buffers of the flow's repair; one of them, load_slew34614, a ``sg13g2_buf_1``, drives 184 fF at a 1.16 ns slew. 906b6fa adds a setup round after the clock round (``flow/eco_setup.tcl``): the clock round's layout, extracted as sign-off extracts it, gets ``repair_timing -setup`` with sizing up only, at a margin of 0.1 ns since the antenna round after it routes again the nets that it repairs, with every clock driver held; the nets of each resized or moved cell lose their wires and are routed again. Sizing changes no connection, so the round adds no diode. The earlier rounds kept their stamps, and ``make signoff`` went on from the new round (``6_0_eco_setup.log``)::
+
+    eco_setup: 3395 clock drivers held
+    eco_setup: place28911 sg13g2_buf_2 to sg13g2_buf_4
+    eco_setup: load_slew34614 sg13g2_buf_1 to sg13g2_buf_2
+    eco_setup: 2 cells resized, 2 moved by legalization, 6 nets unwired
+
+It ran from 01:33 to 01:51 UTC, and its detailed route ended with 0 violations; its own view read setup +0.13 and hold +0.05 ns. Sign-off's slack check on the round's database passed 42 of 42 (setup +0.12823 ns, hold +0.04255 ns), and its electrical and clocks checks passed 19 of 19 and 16 of 16. The last antenna round then found one net over (``6_0_eco_antenna_last.log``), repaired it with 0 route violations, and ended with 0 net and 0 pin violations at 02:29 UTC; the flow's report, GDS and the final extraction followed by 02:36 UTC.
 
 Strict antenna check of the antenna round's layout
 --------------------------------------------------
 
 The antenna round's database (``eco/6_0_eco_antenna.odb``) was written as DEF and streamed by the flow's own GDS merge in a variant of its own (``FLOW_VARIANT=probe do-gds``; the merge wrote ``probe/6_1_merged.gds``, and make then stopped on copying its log into a folder that the variant lacked). ``scripts/antenna_strict.py`` on that GDS (2 threads at low priority, 20:20 to 20:51 UTC) passed: 8 items, all on the GATE pin of u_tail_fir.g_lane[0].u_lane.u_swap_gate_28.u_cell at 200.6 from Metal4, which stand; no SRAM pin and no gate that an SRAM drives is over. This is the layout after the first antenna round, not the final one, which the later rounds route again in part.
+
+Sign-off
+--------
+
+``make signoff FLOW_THREADS=12`` ran in a clean clone of 906b6fa whose build folder was run 34's, from 01:32 UTC on 2 January. Every flow stage and every ECO round up to the clock round was up to date by its stamp; the clock round's extraction, the setup round, the last antenna round, the flow's report and GDS and the final extraction ran, and the ECO ended at 02:36. Sign-off's recording run and the own checks then ran side by side, and the current-density check after them.
+
+- Sign-off's recording run (``build/signoff_run.log``): every check that had ended by 06:05 UTC passed, 27 checks: lock, design, size, structure, placement, antenna, grid, crossings, equiv, parasitics, electrical (19 of 19), slack (42 of 42), corners, exceptions, constrained, clocks (16 of 16), sdc, routing, rtl, coverage, bench (18 of 18), lvs (13 of 13), power, macros, ir, gatesim (24 of 24) and mutants. DRC was still running: two of the kit's six extra decks (``extra0`` and ``extra4``) had run from 02:59 UTC without ending, and goals, faults, levels and record follow it. The run writes its figures and its record only at its end. The worst slack of each mode and corner, from the run's timing facts (``timing/MODE/CORNER/sta.tsv``):
+
+  ======  =======  ==============================================  ==========
+  Mode    Corner   Worst setup                                     Worst hold
+  ======  =======  ==============================================  ==========
+  func    slow     +0.1285 ns at u_update_engine.tail_rdata_q[9]   +0.0607 ns
+  func    typical  +1.7984 ns                                      +0.0633 ns
+  func    fast     +2.5580 ns                                      +0.0487 ns
+  shift   slow     +13.7326 ns                                     +0.1741 ns
+  shift   typical  +17.2103 ns                                     +0.1026 ns
+  shift   fast     +19.1259 ns                                     +0.0425 ns
+  ======  =======  ==============================================  ==========
+
+- The own checks passed 24 of 24 (``build/signoff_own.log``), each fault case failing on its bad input. ``make antenna-strict`` on the final GDS (4 threads, 03:00 to 03:31 UTC)::
+
+    8 items: 0 failing, 8 Ant.b items from 200 to 220 standing
+    stands Ant.b_Metal4       ratio    200.6 at 2853.76 524.37
+    ...
+    worst Ant.b ratio: 200.6
+    antenna-strict: PASS
+
+  The eight items are the GATE pin of u_tail_fir.g_lane[0].u_lane.u_swap_gate_28.u_cell on Metal4 and above, as on the antenna round's layout. No SRAM pin and no gate that an SRAM drives is over 200.
+- ``make views`` among them built the hand-off views from the final database and read every SDC copy back within 0.5 ps of the source SDC's port slacks; the manifest names 906b6fa and the database's SHA-256 (ef0d6214).
+- ``make signoff`` runs the current-density check after sign-off's run. ``make current-density`` on this run's IR results, run beside it in a second checkout at 03:52 UTC, passed: worst 0.1758 of the DC limit, VDD Metal1.
+
+CI passed 10 of 10 on a clean clone of 906b6fa with an empty HOME, on three cores beside sign-off, from 02:42 to 03:46 UTC.
+
+The release run follows only a recording run that ends SIGNOFF PASS, so it has not run on run 34.

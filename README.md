@@ -2,53 +2,53 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Run 33's layout (main's RTL without the diodes at the SRAM pins that main's flow now adds; drawn by make layout-picture from the ECO's final database, runs/33_main_signoff.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
+![Main's layout, run 34 (drawn by make layout-picture from the ECO's final database, runs/34_sram_diodes.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
 
 ## Status
 
-Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), the STATUS reset crossings entered as synchroniser crossings, the mended ECO clock round (runs/33_main_signoff.rst), and a diode beside each SRAM input and each gate that an SRAM drives (`flow/macro_diodes.tcl`), which the kit's antenna rule needs once the SRAMs' own metal and gates are counted, as `make antenna-strict` counts them in the GDS (runs/34_sram_diodes.rst). **Nothing of main is signed off.**
+Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), the STATUS reset crossings entered as synchroniser crossings, the mended ECO clock round (runs/33_main_signoff.rst), a diode beside each SRAM input and each gate that an SRAM drives (`flow/macro_diodes.tcl`), which the kit's antenna rule needs once the SRAMs' own metal and gates are counted, as `make antenna-strict` counts them in the GDS, and a last ECO round that sizes up cells on the paths under 0.1 ns of setup slack (`flow/eco_setup.tcl`). **Nothing of main is signed off.**
 
-Main's layout is now run 34 (runs/34_sram_diodes.rst), built from an empty build folder on 1 January at FLOW_THREADS=12: the stages up to the clock tree by `make final` of 0101d8e, whose inputs to them are 5890815's, then `make eco` of 5890815 from 16:27 UTC. The route stage added 1,456 diodes at the SRAM pins and routed with 0 violations (base layout at 18:29 UTC), and the ECO rounds added more where their buffers had split SRAM nets. The strict antenna check's script passed on the GDS of the ECO's first antenna round (8 items at 200.6, which stand) and failed on the base layout's GDS on two nets between registers that the antenna round repairs; on neither is an SRAM pin or a gate that an SRAM drives over the limit. At 21:35 UTC, when this was written, `make eco` was in its last antenna round (from 21:18 UTC), after the clock round; the final GDS, `make antenna-strict` on it, sign-off and the own checks have not run on run 34. The rounds' own views read func setup at -0.00 ns (rounded) from the antenna round on, so sign-off may find a setup miss of a few picoseconds on run 34.
+Main's layout is run 34 (runs/34_sram_diodes.rst). `make signoff FLOW_THREADS=12` runs on it in a clean clone of 906b6fa, from 01:32 UTC on 2 January. The ECO ended at 02:36 UTC. Every check of sign-off's recording run that had ended by 06:05 UTC passed (27 checks, among them slack 42 of 42, clocks 16 of 16, lvs 13 of 13 and gatesim 24 of 24), the own checks passed 24 of 24 with `make antenna-strict` passing on the final GDS, and the current-density check passed on sign-off's IR run. DRC with the kit's extra rules was still running: two of its six extra decks had run from 02:59 UTC without ending. Sign-off's verdict, its DRC, goals and record, and the release run are not known yet.
 
 ## Targets and measured results
 
-Each figure names the run that made it. In main's column, figures are from run 34 (runs/34_sram_diodes.rst) where its checks ended. Figures marked (33) are from run 33 (runs/33_main_signoff.rst), sign-off's checks and own checks that had ended on it, and (32) from `make signoff` of run 32 (runs/32_main_signoff.rst). Runs 32 and 33 have main's RTL and no diodes at the SRAM pins, so their layout figures are not run 34's. The function figures are from CI's function run on a clean clone of 5c11305 with an empty HOME. None of main's figures is signed off. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
+Each figure names the run that made it. Main's figures are from `make signoff` of 906b6fa on layout run 34 (runs/34_sram_diodes.rst), from the checks that had ended, and the function figures from CI's function run on a clean clone of 5c11305 with an empty HOME; sign-off's run writes its figures and record only at its end, which had not come. None of main's figures is signed off. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
 
-| Target | Required | Main: 3f2598c's RTL; layout run 34 where its checks ended, (33) and (32) for runs 33 and 32 | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
+| Target | Required | Main: 906b6fa, layout run 34, `make signoff` with its DRC not ended | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
 |---|---|---|---|---|
 | Receive sample rate | 1 sample per 27 core cycles | 26.996 cycles a sample | 26.996 cycles a sample | sign-off's bench and goals (`test=throughput`) |
 | LMS update | ≤ 29,565 cycles | 18,733 cycles | 18,780 cycles | sign-off's bench and goals (`test=workload`) |
 | Tone and sample latency | ≤ 8 and ≤ 400 core cycles | 8 and 49 | 8 and 49 | sign-off's bench and goals |
 | Stops and restarts in the workload | ≥ 20 of each clock, zero mismatches outside flagged gaps | 24 core and 22 AFE, zero mismatches | 24 core and 22 AFE, zero mismatches | sign-off's bench and goals (`test=workload`) |
-| Setup | ≥ 0 in both modes | (33) met: func +0.0632 ns slow, +1.788 typical, +2.545 fast; shift +13.745 slow | met: func +0.0692 ns slow, +1.869 typical, +2.619 fast; shift +11.302 slow | sign-off's slack |
-| Hold | ≥ 0 in both modes, fast corner included | (33) met: func +0.1000 slow, +0.0774 typical, +0.0502 fast; shift +0.2087, +0.1211, +0.0502 | met: func +0.1094 slow, +0.0758 typical, +0.0485 fast; shift +0.1196, +0.0757, +0.0507 | sign-off's slack |
-| Recovery and removal | ≥ 0 at every reset endpoint, both modes, both corners | (33) met: least recovery +2.442 ns (func slow), least removal +0.181 ns (shift fast), 4,486 endpoints | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints | `make reset-timing` |
-| core_clk insertion | mean 2.7 ns at the slow corner with the root gate, every sink within 2.4 to 3.0 ns | (33) mean 2.688 ns, 2.481 to 2.932 ns over 10,209 sinks | mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks | `make clock-report` |
-| Skew | core_clk ≤ 0.6 ns, afe_clk ≤ 0.8 ns | (33) core 0.451 slow and 0.227 fast, afe 0.140 and 0.064, apb 0.033 and 0.016 | core 0.448 slow and 0.203 fast, afe 0.244 and 0.092, apb 0.162 and 0.067 | `make clock-report` |
-| Shift arrival | every register within 1.2 ns of the scan_clk mean | (33) 3.595 to 4.845 ns around 4.446 ns (slow); sign-off's port skew 0.811 ns, clocks 16 of 16 | 3.985 to 5.063 ns around 4.721 ns (slow), clocks 16 of 16 | `make clock-report`, sign-off's clocks |
-| Gated core clock phase | ≥ 45% of a period (3.75 ns) | (33) worst high 4.094 and low 4.075 ns slow, 4.147 and 4.130 ns fast, 10,769 pins | worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast | `make gated-phase`, `make test-stop-restart` and `-netlist` (50.0%) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | (33) electrical 19 of 19 | electrical 19 of 19 | sign-off's electrical |
-| Crossings and structure | every crossing by its listed scheme | (33) crossings 10 of 10, structure 7 of 7 | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
-| Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | (33) equiv 6 of 6, rtl 6 of 6; gatesim 24 of 24 (32) | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
-| Coverage | 90% of lines and branches | 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) | coverage 3 of 3 | sign-off's coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30 and 19 of 20, survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
-| Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | (33) 43.18 mW (power 6 of 6); the goals check had not ended | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
-| Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | (32) ir 2 of 2, 0.10% (1.20 mV, VDD) at feed offset 50 um | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
-| Current density | within the technology LEF's DC limits | not run on main's layouts | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
-| DRC, LVS, routing | clean | (33) routing 6 of 6, antenna 1 of 1, grid 7 of 7, lvs 13 of 13, macros 19 of 19; DRC ended on neither run 32 nor run 33 | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
-| Antenna with the SRAMs' own metal and gates | every net within the kit's antenna ratio of 200 in the GDS | run 34: the ECO's first antenna round's GDS passed the check's script, 8 items at 200.6 standing, none at an SRAM; the base layout's GDS failed on two nets between registers (311.0 and 251.4), which that round repairs; the final GDS not yet measured | not measured | `make antenna-strict` |
-| Outline and utilization | about 5:1 at 52% starting utilization | 52.36% at the floorplan (32), 60.09% final (33), die unchanged | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
-| Layers | signals on Metal1 to Metal5, no TopMetal2 | (33) 0 TopMetal2 shapes | 0 TopMetal2 shapes | `make tm2-spacing`, `make check-floorplan` |
-| Scan | every register on a chain of its own domain, shifted through | (33) 16 chains shifted through, 10,723 scan flip-flops; the own check's first build of its simulation failed in Verilator's precompiled header, and run again it passed | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
-| Cells | about 32,000 (estimate) | (33) size 2 of 2 | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
-| Own checks | pass | not run on run 34; (33) 21 of 22 of the checks before `antenna-strict`: the miss `scan-shift-final`, whose simulation failed to build in Verilator's precompiled header and passed when run again alone | 22 of 22 | `make signoff-own` |
-| CI | near 20 minutes | passed 10 of 10 in 4,389 s (73 minutes) at 5890815, on three cores beside the layout run (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
+| Setup | ≥ 0 in both modes | met: func +0.1285 ns slow, +1.798 typical, +2.558 fast; shift +13.733 slow | met: func +0.0692 ns slow, +1.869 typical, +2.619 fast; shift +11.302 slow | sign-off's slack |
+| Hold | ≥ 0 in both modes, fast corner included | met: func +0.0607 slow, +0.0633 typical, +0.0487 fast; shift +0.1741, +0.1026, +0.0425 | met: func +0.1094 slow, +0.0758 typical, +0.0485 fast; shift +0.1196, +0.0757, +0.0507 | sign-off's slack |
+| Recovery and removal | ≥ 0 at every reset endpoint, both modes, both corners | met: least recovery +2.578 ns (func slow), least removal +0.143 ns (shift fast), 4,486 endpoints | met: least recovery +2.435 ns (func slow), least removal +0.181 ns (shift fast), 4,458 endpoints | `make reset-timing` |
+| core_clk insertion | mean 2.7 ns at the slow corner with the root gate, every sink within 2.4 to 3.0 ns | mean 2.690 ns, 2.496 to 2.889 ns over 10,209 sinks | mean 2.742 ns, 2.514 to 2.961 ns over 10,169 sinks | `make clock-report` |
+| Skew | core_clk ≤ 0.6 ns, afe_clk ≤ 0.8 ns | core 0.393 slow and 0.186 fast, afe 0.129 and 0.054, apb 0.020 and 0.014 | core 0.448 slow and 0.203 fast, afe 0.244 and 0.092, apb 0.162 and 0.067 | `make clock-report` |
+| Shift arrival | every register within 1.2 ns of the scan_clk mean | 3.452 to 4.823 ns around 4.311 ns (slow), clocks 16 of 16 | 3.985 to 5.063 ns around 4.721 ns (slow), clocks 16 of 16 | `make clock-report`, sign-off's clocks |
+| Gated core clock phase | ≥ 45% of a period (3.75 ns) | worst high 4.097 and low 4.083 ns slow, 4.146 and 4.133 ns fast, 10,769 pins | worst high 4.107 and low 4.085 ns slow, 4.152 and 4.133 ns fast | `make gated-phase`, `make test-stop-restart` and `-netlist` (50.0%) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | electrical 19 of 19 | electrical 19 of 19 | sign-off's electrical |
+| Crossings and structure | every crossing by its listed scheme | crossings 10 of 10, structure 7 of 7 | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
+| Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
+| Coverage | 90% of lines and branches | coverage 3 of 3; 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) in CI's function run | coverage 3 of 3 | sign-off's coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | mutants 2 of 2, survivors 22, 28, 29 and 94 as in doc/testbench.rst; 27 of 30 and 19 of 20 in CI's function run | mutants 2 of 2 | sign-off's mutants |
+| Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | power 6 of 6; the figure and the goals check had not been written | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
+| Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | ir 2 of 2 at the committed feed (offset 50 um); the figure and the goals check had not been written | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
+| Current density | within the technology LEF's DC limits | worst 0.1758 of the limit (VDD Metal1), `make current-density` on sign-off's IR run of run 34, run beside `make signoff` | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
+| DRC, LVS, routing | clean | DRC not ended at 06:05 UTC, lvs 13 of 13, routing 6 of 6, antenna 1 of 1, grid 7 of 7, macros 19 of 19 | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
+| Antenna with the SRAMs' own metal and gates | every net within the kit's antenna ratio of 200 in the GDS | met: 0 items over 220, 8 items at 200.6 on one clock gate's GATE pin standing, none at an SRAM pin or a gate that an SRAM drives | not measured | `make antenna-strict` |
+| Outline and utilization | about 5:1 at 52% starting utilization | 52.36% at the floorplan, 60.30% final, die 3,837.24 × 786.24 µm (3.017 mm²) | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
+| Layers | signals on Metal1 to Metal5, no TopMetal2 | 0 TopMetal2 shapes | 0 TopMetal2 shapes | `make tm2-spacing`, `make check-floorplan` |
+| Scan | every register on a chain of its own domain, shifted through | 16 chains shifted through, 10,723 scan flip-flops, the 114 listed spare groups off them | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
+| Cells | about 32,000 (estimate) | size 2 of 2 | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
+| Own checks | pass | 24 of 24 | 22 of 22 | `make signoff-own` |
+| CI | near 20 minutes | passed 10 of 10 at 906b6fa in about 64 minutes (02:42 to 03:46 UTC), on three cores beside sign-off (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
 
 ## Releases
 
 | Release | Commit | Layout | Verdict | Record |
 |---|---|---|---|---|
-| main | 5890815 and later | run 34 (3f2598c's RTL, the mended clock round, diodes at the SRAM pins), built by `make final` of 0101d8e to the tree and `make eco` of 5890815 | **not signed off**: `make eco` had not ended at 21:35 UTC, and no sign-off check has run on run 34; run 33's `make signoff` stopped after the ECO rounds, and run 32's failed clocks (15 of 16) before the clock round's mend | runs/34_sram_diodes.rst, runs/33_main_signoff.rst, runs/32_main_signoff.rst, runs/29 to 31 |
+| main | 906b6fa | run 34: release 1.2's floorplan with main's RTL (3f2598c), the mended clock round, diodes at the SRAM pins and the ECO's setup round | **not signed off**: `make signoff` of 906b6fa running, every ended check of sign-off passed (27), DRC not ended at 06:05 UTC; own checks 24 of 24 | runs/34_sram_diodes.rst |
 | 1.2 | e04266f | run 26_attempt_1_7: power recovered at its causes, 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` of 824f6e9 **SIGNOFF PASS** (29 passed), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/28_release_1_2_closing.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with GAP_CAUSE added by a functional ECO | `make signoff-eco` **SIGNOFF PASS** (30 passed); release run **SIGNOFF PASS** | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's layout, sign-off's time-outs doubled | `make signoff` **SIGNOFF PASS** (29 passed); release run **SIGNOFF PASS** | runs/23_release_1_0_1.rst |
@@ -58,9 +58,9 @@ Each release is rebuilt from its own commit in a clean clone: `make signoff` for
 
 ## Open items
 
-Main: `make antenna-strict` on run 34's final GDS, and `make signoff` of main to its end, in both modes at both corners with the own checks (`antenna-strict` among them) and the current-density check, then the release run and this table from it. Run 34's build folder has every flow stage and each ended ECO round stamped by content, so `make signoff FLOW_THREADS=12` in a clean clone of main whose build folder holds it goes on from the first ECO round without a stamp, then runs sign-off (3 to over 5 hours, DRC with the extra rules the longest part) and the own checks. From an empty build folder the layout takes about 6 hours (run 34: 2 h 20 min to the routed base, and the ECO rounds had run 3 h 20 min without ending). Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are in no signed-off release. Release 1.2's GDS has not been measured by `make antenna-strict`; its flow put no diodes at the SRAM pins. The feed offsets of `make supply-feed` were not run again on main's layouts; the committed feed is the worst of release 1.2's layout.
+Main: the end of `make signoff` of 906b6fa on run 34 (DRC with the kit's extra rules, goals and the record), then the release run and this table from it. Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are in no signed-off release. Release 1.2's GDS has not been measured by `make antenna-strict`; its flow put no diodes at the SRAM pins, and its build folder is not on this machine. The feed offsets of `make supply-feed` were not run again on run 34; the committed feed is the worst of release 1.2's layout, and release 1.3's drop was measured at that offset only.
 
-The legalizer puts the diodes of three sine_tab inputs over the APB fence (A_DIN[0], A_BIST_DIN[0], A_BIST_BM[0]) 100 to 125 um from their pins, beyond the 100 um that `flow/macro_diodes.tcl` takes as beside, so each ECO round adds one more to each of their nets (seven each on run 34's shift mend round's database).
+The legalizer puts the diodes of three sine_tab inputs over the APB fence (A_DIN[0], A_BIST_DIN[0], A_BIST_BM[0]) 100 to 125 um from their pins, beyond the 100 um that `flow/macro_diodes.tcl` takes as beside, so each ECO round that calls it adds one more to each of their nets (eight each on run 34's final database, about 1.1 fF each).
 
 `make scan-shift`'s simulation build can fail under load: in run 33's own checks Verilator's parallel compile read its precompiled header before it was complete, and the check failed; run again alone it passed (runs/33_main_signoff.rst).
 
