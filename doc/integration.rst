@@ -237,7 +237,7 @@ Port            Pin capacitance, slow
 Main
 ----
 
-Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its flow carries the mended ECO clock round and puts a diode beside each SRAM input and each gate that an SRAM drives, and a last ECO round that sizes up cells on paths with little setup slack. Its layout is run 34 (runs/34_sram_diodes.rst), on which ``make signoff`` of 906b6fa had not ended when this was written: every check of sign-off that had ended passed, and its DRC was still running. Release 1.2's GDS has not been measured by ``make antenna-strict``, which counts the SRAMs' own metal and gates; its flow put no diodes at the SRAM pins. Main's RTL behaves differently at the ports in the cases below.
+Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its flow carries the mended ECO clock round and puts a diode beside each SRAM input and each gate that an SRAM drives, and a last ECO round that sizes up cells on paths with little setup slack. Its layout is run 34 (runs/34_sram_diodes.rst), on which ``make signoff`` of 906b6fa ended SIGNOFF PASS (29 passed); its release run had not run when this was written, so release 1.2's views stay the hand-off. Release 1.2's GDS has not been measured by ``make antenna-strict``, which counts the SRAMs' own metal and gates; its flow put no diodes at the SRAM pins. Main's RTL behaves differently at the ports in the cases below.
 
 .. list-table::
    :header-rows: 1

@@ -95,7 +95,7 @@ Sign-off
 
 ``make signoff FLOW_THREADS=12`` ran in a clean clone of 906b6fa whose build folder was run 34's, from 01:32 UTC on 2 January. Every flow stage and every ECO round up to the clock round was up to date by its stamp; the clock round's extraction, the setup round, the last antenna round, the flow's report and GDS and the final extraction ran, and the ECO ended at 02:36. Sign-off's recording run and the own checks then ran side by side, and the current-density check after them.
 
-- Sign-off's recording run (``build/signoff_run.log``): every check that had ended by 06:05 UTC passed, 27 checks: lock, design, size, structure, placement, antenna, grid, crossings, equiv, parasitics, electrical (19 of 19), slack (42 of 42), corners, exceptions, constrained, clocks (16 of 16), sdc, routing, rtl, coverage, bench (18 of 18), lvs (13 of 13), power, macros, ir, gatesim (24 of 24) and mutants. DRC was still running: two of the kit's six extra decks (``extra0`` and ``extra4``) had run from 02:59 UTC without ending, and goals, faults, levels and record follow it. The run writes its figures and its record only at its end. The worst slack of each mode and corner, from the run's timing facts (``timing/MODE/CORNER/sta.tsv``):
+- Sign-off's recording run (``build/signoff_run.log``) ended at 06:47 UTC with **SIGNOFF PASS shiso_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record**: lock, design, size, structure, placement, antenna, grid, crossings, equiv, parasitics, electrical (19 of 19), slack (42 of 42), corners, exceptions, constrained, clocks (16 of 16), sdc, routing, rtl, coverage, bench (18 of 18), lvs (13 of 13), power (6 of 6, 42.913 mW), macros (19 of 19), ir (2 of 2, 0.103% on VSS), gatesim (24 of 24), mutants (2 of 2), drc (3 of 3: 862 KLayout rules with the kit's extra decks, 15,071 s; the SRAMs black boxes, density not checked) and goals (11 of 11). It wrote its 19 figures to ``runs/signoff.csv`` (record: written, not compared). The worst slack of each mode and corner, from the run's timing facts (``timing/MODE/CORNER/sta.tsv``):
 
   ======  =======  ==============================================  ==========
   Mode    Corner   Worst setup                                     Worst hold
@@ -118,8 +118,8 @@ Sign-off
 
   The eight items are the GATE pin of u_tail_fir.g_lane[0].u_lane.u_swap_gate_28.u_cell on Metal4 and above, as on the antenna round's layout. No SRAM pin and no gate that an SRAM drives is over 200.
 - ``make views`` among them built the hand-off views from the final database and read every SDC copy back within 0.5 ps of the source SDC's port slacks; the manifest names 906b6fa and the database's SHA-256 (ef0d6214).
-- ``make signoff`` runs the current-density check after sign-off's run. ``make current-density`` on this run's IR results, run beside it in a second checkout at 03:52 UTC, passed: worst 0.1758 of the DC limit, VDD Metal1.
+- ``make signoff`` ran the current-density check after sign-off's run (``build/signoff_current.log``, 06:53 UTC): worst 0.1758 of the DC limit, VDD Metal1 (VSS 0.1480, Metal1); its fault cases failed on all four bad inputs.
 
 CI passed 10 of 10 on a clean clone of 906b6fa with an empty HOME, on three cores beside sign-off, from 02:42 to 03:46 UTC.
 
-The release run follows only a recording run that ends SIGNOFF PASS, so it has not run on run 34.
+The release run of the commit that records these figures had not run when this was written.

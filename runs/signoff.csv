@@ -4,20 +4,20 @@ shiso_ec,bench_core_restarts,24
 shiso_ec,bench_sample_cycles,26.996
 shiso_ec,bench_sample_latency,49
 shiso_ec,bench_tone_latency,8
-shiso_ec,bench_update_cycles,18780
-shiso_ec,cell_area_um2,1.41299e+06
+shiso_ec,bench_update_cycles,18733
+shiso_ec,cell_area_um2,1.42021e+06
 shiso_ec,core_area_um2,2.91228e+06
 shiso_ec,die_area_um2,3.01699e+06
-shiso_ec,excepted_endpoints,534
+shiso_ec,excepted_endpoints,532
 shiso_ec,exceptions,18
-shiso_ec,hold_slack_ns,0.048526
+shiso_ec,hold_slack_ns,0.042529
 shiso_ec,max_delays_ns,56.639
 shiso_ec,period_ns,8.333
-shiso_ec,power_mw,41.7801
-shiso_ec,setup_slack_ns,0.069247
-shiso_ec,synth_cells,118833
-shiso_ec,timed_endpoints,53438
-shiso_ec,wire_length_um,5.13322e+06
+shiso_ec,power_mw,42.9132
+shiso_ec,setup_slack_ns,0.128481
+shiso_ec,synth_cells,118495
+shiso_ec,timed_endpoints,53653
+shiso_ec,wire_length_um,5.02163e+06
 shiso_ec_eco,bench_afe_restarts,22
 shiso_ec_eco,bench_core_restarts,24
 shiso_ec_eco,bench_sample_cycles,26.996
