@@ -3,7 +3,7 @@ Shiso-EC integration
 
 Shiso-EC is a strip between the AFE to the north and the receive DMT datapath to the south, with the APB bus and scan entering from the west. Receive samples from the AFE pass through its tail FIR on their way to the FFT, and the FFT's tones pass through its circular synthesizer on their way to the demapper. To do this the block needs the transmit samples and transmit constellations of the same symbols, and software must load its sine table and configuration. Ports and registers are listed in :doc:`interface`.
 
-The block handed to integration is release 1.2 (Release 1.2, below). Figures in these notes are from its layout unless they name another run. Main differs from it as listed under Main.
+The block handed to integration is release 1.3 (Release 1.3, below). Figures in these notes are from its layout unless they name another run. It differs from release 1.2 at the ports as listed there.
 
 Clocks and resets
 -----------------
@@ -19,17 +19,17 @@ scan_clk    25 MHz      west            shift mode only
 
 afe_clk and apb_clk are asynchronous to core_clk and to each other, and the block makes every crossing between them itself. The block stops and restarts its own core clock when software clears and sets CONTROL.RUN.
 
-The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. ``make clock-report`` in release 1.2's ``make signoff`` measured the trees with sign-off's extraction (runs/28_release_1_2_closing.rst).
+The core_clk insertion delay is specified as 2.7 ns at the slow corner, root gate included, to match the neighbours' trees. ``make clock-report`` in release 1.3's ``make signoff`` measured the trees with sign-off's extraction (runs/34_sram_diodes.rst).
 
 ==========  ================================  ==========  ==========
 Clock       Insertion, slow corner            Skew, slow  Skew, fast
 ==========  ================================  ==========  ==========
-core_clk    2.514 to 2.961 ns, mean 2.742 ns  0.448 ns    0.203 ns
-afe_clk                                       0.244 ns    0.092 ns
-apb_clk                                       0.162 ns    0.067 ns
+core_clk    2.496 to 2.889 ns, mean 2.690 ns  0.393 ns    0.186 ns
+afe_clk                                       0.129 ns    0.054 ns
+apb_clk                                       0.020 ns    0.014 ns
 ==========  ================================  ==========  ==========
 
-The core_clk mean lies 42 ps after the specified 2.7 ns. The hand-off SDC files give the arrival of the register at the mean, from which the port budgets count, as a number for each corner, so a top that balances to them reads the same budgets as the block.
+The core_clk mean lies 10 ps before the specified 2.7 ns. The hand-off SDC files give the arrival of the register at the mean, from which the port budgets count, as a number for each corner, so a top that balances to them reads the same budgets as the block.
 
 Each domain has an active-low reset port (``core_rst_n`` at the middle of the south edge, ``afe_rst_n`` on the north edge and ``apb_rst_n`` on the west edge). A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. It must stay low for at least 120 ns. The release is taken only while the domain's clock runs, so a reset asserted while its clock is stopped takes effect at once and ends two clock edges after the clock returns. At power-up all three are asserted together. In shift mode each reset goes straight from its port to the registers.
 
@@ -155,7 +155,7 @@ The specification allows 3% static IR drop on each rail from the chip's supply t
 
 At 10 um and 100 um pitch, TM2.bR is met with 40 um between the VDD and VSS straps. The position of the pattern along y is free, and an offset of half a pitch swaps VDD and VSS. The block's drop is measured at offsets of 0, 25, 50 and 75 um.
 
-Release 1.2 draws 41.78 mW on the workload at the typical corner (sign-off's power), about 34.8 mA on each rail at 1.2 V. Its own drop is at most 0.1003% (1.20 mV on VSS), at offset 50 um (runs/28_release_1_2_closing.rst).
+Release 1.3 draws 42.91 mW on the workload at the typical corner (sign-off's power), about 35.8 mA on each rail at 1.2 V. Its own drop is at most 0.103% (1.24 mV on VSS; VDD 0.098%), at offset 50 um, the only offset measured on its layout (runs/34_sram_diodes.rst).
 
 Spare cells
 -----------
@@ -217,27 +217,26 @@ The pin orders are ``constraints/pins_north.txt`` and ``constraints/pins_south.t
 
 ``make views-fault`` runs on a finished set and shows each of these checks failing on a bad input: an SDC that names a port the block does not have, a copy whose core_clk arrival is 20 ps late, an abstract without its Metal4 obstruction, and a slow SPEF given for the fast corner.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is e04266f, on layout run 26_attempt_1_7. ``make signoff`` in a clean clone of 824f6e9 on that layout ended SIGNOFF PASS with the own checks 22 of 22, and the release run on e04266f ended SIGNOFF PASS (runs/28_release_1_2_closing.rst).
+Release 1.3 is 6ae2fd4, on layout run 34. ``make signoff`` in a clean clone of 906b6fa on that layout ended SIGNOFF PASS (29 passed) with the own checks 24 of 24, and the release run on 6ae2fd4, which adds only the record of that run's figures and these documents to 906b6fa, ended SIGNOFF PASS (30 passed, record 21 of 21) (runs/34_sram_diodes.rst).
 
-``make views`` in that clone built every view from the signed-off layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks. Its manifest names 824f6e9 and the database's SHA-256 (a9b9eb6b). This is the set for integration.
+``make views`` in the clone of 906b6fa built every view from the signed-off layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks. Its manifest names 906b6fa and the database's SHA-256 (ef0d6214). This is the set for integration. Each corner's timing model was written in an OpenROAD session of its own with only that corner's libraries, from the SDC without its ``set_driving_cell`` lines: the fast model's clock-to-output of ``afe_rx_ready`` reads 1.317 ns at the smallest load, against 3.363 ns in the slow one.
 
-The layout has a buffer next to each input port, so the reset ports present small loads in the slow timing model:
+Its ports, constraints, outline and pin positions are those of release 1.2. Its flow puts a diode beside each SRAM input and each gate that an SRAM drives, and ``make antenna-strict``, which counts the SRAMs' own metal and gates in the GDS, passed on its GDS: no item over 220, and 8 items at 200.6 standing, all on the GATE pin of one clock gate (u_tail_fir.g_lane[0].u_lane.u_swap_gate_28.u_cell), none at an SRAM pin or at a gate that an SRAM drives.
+
+In its slow timing model the reset ports present these loads:
 
 ==============  ======================
 Port            Pin capacitance, slow
 ==============  ======================
-``core_rst_n``  0.0338 pF
-``afe_rst_n``   0.0135 pF
-``apb_rst_n``   0.0240 pF
+``core_rst_n``  0.0077 pF
+``afe_rst_n``   0.0963 pF
+``apb_rst_n``   0.0201 pF
 ==============  ======================
 
-Main
-----
-
-Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, constraints, outline and pin positions are those of release 1.2. Its flow carries the mended ECO clock round and puts a diode beside each SRAM input and each gate that an SRAM drives, and a last ECO round that sizes up cells on paths with little setup slack. Its layout is run 34 (runs/34_sram_diodes.rst), on which ``make signoff`` of 906b6fa ended SIGNOFF PASS (29 passed); its release run had not run when this was written, so release 1.2's views stay the hand-off. Release 1.2's GDS has not been measured by ``make antenna-strict``, which counts the SRAMs' own metal and gates; its flow put no diodes at the SRAM pins. Main's RTL behaves differently at the ports in the cases below.
+``afe_rst_n`` is larger than in release 1.2 (0.0135 pF): in run 34 the port's net runs about 570 um to its first buffer (78.7 fF at the typical corner). Some data inputs present more; the largest in the slow model are ``scan_in[14]`` (0.289 pF), ``tx_tone_symbol[3]`` (0.265 pF) and ``dmt_tone_ready`` (0.214 pF). Sign-off timed every input with the SDC's driving cell (sg13g2_buf_4) against these loads, and the Liberty models carry each port's load for the top's timing.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +244,7 @@ Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, co
 
    * - Case
      - Release 1.2
-     - Main
+     - Release 1.3
    * - ``dmt_tone_ready`` low
      - A tone enters the pipeline only while fewer than 8 tones lie between the pipeline's entry and the output transfer, and the tones accepted beyond them wait in the input register and a two-entry skid buffer. The update of a burst starts when its TONE_HI enters the pipeline, so a long stall after the echo band delays it.
      - ``dmt_fft_ready`` is high only while the output queue has room for every FFT tone accepted and not yet taken, and for one more. The block takes up to 10 tones beyond the last one taken and then holds ``dmt_fft_ready`` low. Every accepted tone enters the pipeline on the next cycle, so a burst whose echo band was accepted in time is adapted and its taps take effect at R(n + 2), however long ``dmt_tone_ready`` stays low (runs/31_band_stall.rst).
@@ -264,3 +263,20 @@ Main (RTL of 3f2598c) is not signed off and has no hand-off views. Its ports, co
    * - Renumbering after a gap
      - A later receive symbol or burst can write the grad_snap half that a running update reads.
      - An update holds the half that it reads. A receive symbol or burst of that parity that meets the half held is flagged and not adapted (runs/30_grad_snap_hold.rst).
+
+Release 1.2
+-----------
+
+Release 1.2 is e04266f, on layout run 26_attempt_1_7. ``make signoff`` in a clean clone of 824f6e9 on that layout ended SIGNOFF PASS with the own checks 22 of 22, and the release run on e04266f ended SIGNOFF PASS (runs/28_release_1_2_closing.rst).
+
+``make views`` in that clone built every view from the signed-off layout and read each SDC copy back within 0.5 ps of the source SDC's port slacks. Its manifest names 824f6e9 and the database's SHA-256 (a9b9eb6b).
+
+In its slow timing model the reset ports present these loads:
+
+==============  ======================
+Port            Pin capacitance, slow
+==============  ======================
+``core_rst_n``  0.0338 pF
+``afe_rst_n``   0.0135 pF
+``apb_rst_n``   0.0240 pF
+==============  ======================

@@ -169,7 +169,7 @@ Where each bench runs
      - not run
      - not run
 
-Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. It runs every entry of ``design.json`` on the synthesized and on the final netlist, from seed1, seed2, seed3 and all ones. In ``make signoff`` of layout run 34 (a clean clone of 906b6fa, the RTL of 3f2598c) it passed 24 of 24 on the synthesized netlist and on that run's final netlist (runs/34_sram_diodes.rst).
+Sign-off's gatesim runs only in a full sign-off run (``make signoff``), not in CI. It runs every entry of ``design.json`` on the synthesized and on the final netlist, from seed1, seed2, seed3 and all ones. In ``make signoff`` of release 1.3 (layout run 34, a clean clone of 906b6fa, the RTL of 3f2598c) it passed 24 of 24 on the synthesized netlist and on that run's final netlist (runs/34_sram_diodes.rst).
 
 The stop-restart bench makes 24 stops and restarts of the core clock with indirect accesses between them and measures both phases of the root gate's output. It has no reset, no afe_clk stop and no sample traffic. ``make signoff`` runs it and the four-state check among its own checks, which passed 22 of 22 in ``make signoff`` of layout run 30. Its shortest high and low phase was 50.0% on the RTL and on the final netlist in the sign-off of release 1.0 (72055da, runs/22_release_1_0.rst) and of release 1.1 (5b20d18, runs/24_gap_cause_eco.rst). The records of later runs give only the own checks' count.
 

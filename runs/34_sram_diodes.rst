@@ -122,4 +122,9 @@ Sign-off
 
 CI passed 10 of 10 on a clean clone of 906b6fa with an empty HOME, on three cores beside sign-off, from 02:42 to 03:46 UTC.
 
-The release run of the commit that records these figures had not run when this was written.
+Release run
+-----------
+
+Commit 6ae2fd4 adds to 906b6fa the figures of that recording run in ``runs/signoff.csv`` and documents only. ``make eco`` in a clean clone of 6ae2fd4 whose build folder was run 34's said every stage and round up to date, and ``signoff run signoff/shiso_ec.toml --release --out build/signoff/release`` in that clone ran from 09:53 to 10:34 UTC on 2 January and ended **SIGNOFF PASS shiso_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with record 21 of 21 (every figure within its tolerance of ``runs/signoff.csv``), goals 11 of 11, slack 42 of 42 and gatesim 24 of 24. Its DRC ran the kit's main rules only (590 KLayout rules, 3 of 3), as for any release of over 10,000 cells; ``make signoff``'s DRC above ran all 862.
+
+Release 1.3 is 6ae2fd4 on this layout; its hand-off views are those that ``make views`` built in the clone of 906b6fa (manifest naming 906b6fa and the database's SHA-256, ef0d6214).

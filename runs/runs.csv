@@ -71,4 +71,4 @@ release_1_2_signoff,824f6e9,make signoff in a clean clone on layout run 26_attem
 31,3f2598c,"layout of main's RTL with the credit-based FFT port, from an empty build folder (make final FLOW_THREADS=12 from 18:55 UTC on 30 December, base done 21:00; global route: no overflow, setup -0.031 at one endpoint and hold +0.080 after its repair, estimate; routed core_clk 2.505 to 2.940 ns, mean 2.703); make eco from 21:00 at a19f1ca (same flow inputs): func round setup +0.156 and hold +0.050 in its view; make eco ended with status 0 at 23:31 UTC, last views func setup +0.06 and hold +0.05, shift hold +0.05, antenna 0; not signed off",0.06 (ECO view),,0.05 (ECO view),0,,,
 32,f10e841,"layout of 3f2598c's RTL from an empty build folder (make signoff FLOW_THREADS=12 from 06:25 UTC on 31 December; repeats run 31: global route setup -0.031 and hold +0.080 estimate, routed core_clk 2.505 to 2.940 ns; make eco ended 10:44 UTC); make signoff: clocks 15 of 16 (shift port skew 1.4316 ns at four AFE registers behind a tree-builder copy of the AFE mux), every other ended check passed (slack 42 of 42, lvs 13 of 13, gatesim 24 of 24), own checks 21 of 22; mended clock round (f533fba, 7ffec5e) on a copy by hand: 18 layout and timing checks passed, port skew 0.811 ns; not signed off",0.0632,,0.0502 (func fast),0,,,
 33,91f2b32,"layout of 3f2598c's RTL with the mended ECO clock round, from an empty build folder (make signoff FLOW_THREADS=12 from 22:32 UTC on 31 December; repeats run 32 to the clock round: 136 hold buffers at global route, routed core_clk 2.505 to 2.940 ns, 190 hold buffers in the ECO's func round; make eco ended 03:40 UTC on 1 January); make signoff stopped after the ECO since its DRC could not end before landing; sign-off --only every check but drc, coverage and mutants: every check ended by landing passed (slack 42 of 42, clocks 16 of 16 with port skew 0.811 ns, electrical 19 of 19, routing 6 of 6, bench 18 of 18); own checks: scan-shift-final failed to build once (Verilator precompiled header) and passed run again; not signed off",0.0632,,0.0502 (func fast),0,,,
-34,906b6fa,"layout of 3f2598c's RTL with a diode beside each SRAM input and each gate that an SRAM drives, from an empty build folder (make final FLOW_THREADS=12 of 0101d8e to the tree from 16:09 UTC on 1 January, then make eco of 5890815 from 16:27: 1,456 diodes before global route, no overflow, 132 hold buffers at global route; 0 route violations, routed core_clk 2.512 to 2.910 ns; base done 18:29); sign-off's slack on the clock round's database -0.0012 ns (one gate enable), so 906b6fa adds an ECO setup round (2 cells sized up); make signoff of 906b6fa from 01:32 UTC on 2 January: ECO ended 02:36, every ended check of sign-off passed (27, slack 42 of 42, lvs 13 of 13, gatesim 24 of 24), own checks 24 of 24 with antenna-strict passing on the final GDS (8 items at 200.6 stand), current density 0.1758 of the limit; DRC not ended at landing; not signed off",0.1285,,0.0425 (shift fast),0,,,
+34,906b6fa,"layout of 3f2598c's RTL with a diode beside each SRAM input and each gate that an SRAM drives, from an empty build folder (make final FLOW_THREADS=12 of 0101d8e to the tree from 16:09 UTC on 1 January, then make eco of 5890815 from 16:27: 1,456 diodes before global route, no overflow, 132 hold buffers at global route; 0 route violations, routed core_clk 2.512 to 2.910 ns; base done 18:29); sign-off's slack on the clock round's database -0.0012 ns (one gate enable), so 906b6fa adds an ECO setup round (2 cells sized up); make signoff of 906b6fa from 01:32 UTC on 2 January: ECO ended 02:36, every ended check of sign-off passed (27, slack 42 of 42, lvs 13 of 13, gatesim 24 of 24), own checks 24 of 24 with antenna-strict passing on the final GDS (8 items at 200.6 stand), current density 0.1758 of the limit; sign-off's recording run SIGNOFF PASS (29 passed, DRC 862 rules in 15,071 s) at 06:47 UTC; release run of 6ae2fd4 SIGNOFF PASS (30 passed, record 21 of 21) 09:53 to 10:34 UTC: release 1.3",0.1285,,0.0425 (shift fast),0,,,

@@ -2,19 +2,19 @@
 
 Shiso-EC is the echo canceller of a single-line ADSL2+ CPE modem. The modem's own upstream transmit on tones 6 to 63 echoes into the downstream receive, and the block removes that echo twice: a tail FIR subtracts the intersymbol part from every receive sample before the FFT, and a circular synthesizer subtracts H(k)·X(k) from every echo-band tone after it. An update engine adapts both tap sets by LMS once per symbol. It is one flat block, `shiso_ec`, in IHP SG13G2 at a 120 MHz core clock, with seven SRAM macros, laid out as a 5:1 strip between the AFE (north) and the receive DMT datapath (south).
 
-![Main's layout, run 34 (drawn by make layout-picture from the ECO's final database, runs/34_sram_diodes.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
+![Release 1.3's layout, run 34 (drawn by make layout-picture from the ECO's final database, runs/34_sram_diodes.rst): SRAMs hatched, registers coloured by unit (lanes yellow, lime, cyan and magenta; the tail FIR's shared logic orange; update engine blue; synthesizer green; APB bank purple, its fence at the west edge; AFE bridge red; run controller dark grey), the 114 groups of spare cells in black, other cells light grey. Release 1.2's picture is doc/layout_1_2.png](doc/layout_1_3.png)
 
 ## Status
 
-Release 1.2 (e04266f) is the latest signed-off release, and its views are the ones handed to integration. Main carries release 1.2's flow and floorplan with seven RTL faults mended, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), the STATUS reset crossings entered as synchroniser crossings, the mended ECO clock round (runs/33_main_signoff.rst), a diode beside each SRAM input and each gate that an SRAM drives (`flow/macro_diodes.tcl`), which the kit's antenna rule needs once the SRAMs' own metal and gates are counted, as `make antenna-strict` counts them in the GDS, and a last ECO round that sizes up cells on the paths under 0.1 ns of setup slack (`flow/eco_setup.tcl`). **Nothing of main is signed off.**
+Release 1.3 (6ae2fd4) is the latest signed-off release, and its views are the ones handed to integration (doc/integration.rst). Against release 1.2 it mends seven RTL faults, each with a bench test that fails before its mend (doc/testbench.rst, runs/29_rtl_repairs.rst to runs/31_band_stall.rst), enters the STATUS reset crossings as synchroniser crossings, and carries the mended ECO clock round (runs/33_main_signoff.rst), a diode beside each SRAM input and each gate that an SRAM drives (`flow/macro_diodes.tcl`), which the kit's antenna rule needs once the SRAMs' own metal and gates are counted, as `make antenna-strict` counts them in the GDS, and a last ECO round that sizes up cells on the paths under 0.1 ns of setup slack (`flow/eco_setup.tcl`).
 
-Main's layout is run 34 (runs/34_sram_diodes.rst). `make signoff FLOW_THREADS=12` ran on it in a clean clone of 906b6fa, from 01:32 UTC on 2 January, and ended with sign-off's recording run at **SIGNOFF PASS, 29 passed** (06:47 UTC; DRC with the kit's extra rules 3 of 3 in 15,071 s, goals 11 of 11), the own checks 24 of 24 with `make antenna-strict` passing on the final GDS, and the current-density check passing on sign-off's IR run (0.1758 of the DC limit, VDD Metal1). Its 19 figures are committed in runs/signoff.csv. The release run of the commit that records them is not run yet, so main is not a release; release 1.2 stays the one handed to integration until it passes.
+Its layout is run 34 (runs/34_sram_diodes.rst). `make signoff FLOW_THREADS=12` in a clean clone of 906b6fa ended with sign-off's recording run **SIGNOFF PASS** (29 passed, both modes at every corner, DRC with all 862 rules in 15,071 s) at 06:47 UTC on 2 January, the own checks 24 of 24 (`make antenna-strict` on the final GDS among them) and the current-density check passed (0.1758 of the DC limit, VDD Metal1). The release run of 6ae2fd4, which adds to 906b6fa only the record of those figures in runs/signoff.csv and these documents, ended **SIGNOFF PASS** (30 passed, record 21 of 21) in a clean clone on the same build folder, from 09:53 to 10:34 UTC on 2 January.
 
 ## Targets and measured results
 
-Each figure names the run that made it. Main's figures are from `make signoff` of 906b6fa on layout run 34 (runs/34_sram_diodes.rst), which ended SIGNOFF PASS, and the function figures from CI's function run on a clean clone of 5c11305 with an empty HOME. Main is not a release until its release run passes. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
+Each figure names the run that made it. Release 1.3's figures are from `make signoff` of 906b6fa on layout run 34 (runs/34_sram_diodes.rst) and its recorded figures (runs/signoff.csv); the function figures are from CI's function run on a clean clone of 5c11305 with an empty HOME. Release 1.2's figures are from `make signoff` of 824f6e9 and the release run of e04266f (runs/28_release_1_2_closing.rst).
 
-| Target | Required | Main: 906b6fa, layout run 34, `make signoff` SIGNOFF PASS | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
+| Target | Required | Release 1.3: 6ae2fd4, layout run 34 | Release 1.2: e04266f, layout run 26_attempt_1_7 | Source |
 |---|---|---|---|---|
 | Receive sample rate | 1 sample per 27 core cycles | 26.996 cycles a sample | 26.996 cycles a sample | sign-off's bench and goals (`test=throughput`) |
 | LMS update | ≤ 29,565 cycles | 18,733 cycles | 18,780 cycles | sign-off's bench and goals (`test=workload`) |
@@ -30,11 +30,11 @@ Each figure names the run that made it. Main's figures are from `make signoff` o
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | electrical 19 of 19 | electrical 19 of 19 | sign-off's electrical |
 | Crossings and structure | every crossing by its listed scheme | crossings 10 of 10, structure 7 of 7 | crossings 10 of 10, structure 7 of 7 | sign-off's crossings and structure |
 | Equivalence and gate level | final netlist equal to the synthesized one and to the RTL; the bench on both netlists | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 | sign-off |
-| Coverage | 90% of lines and branches | coverage 3 of 3; 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) in CI's function run | coverage 3 of 3 | sign-off's coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | mutants 2 of 2, survivors 22, 28, 29 and 94 as in doc/testbench.rst; 27 of 30 and 19 of 20 in CI's function run | mutants 2 of 2 | sign-off's mutants |
+| Coverage | 90% of lines and branches | coverage 3 of 3: 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) in CI's function run | coverage 3 of 3 | sign-off's coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | mutants 2 of 2: 27 of 30 and 19 of 20 in CI's function run, survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
 | Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | 42.913 mW and 256,366 nJ; power 6 of 6, goals 11 of 11 | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
 | Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | 0.103% (1.24 mV, VSS; VDD 0.098%) at the committed feed (offset 50 um); ir 2 of 2, goals 11 of 11 | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
-| Current density | within the technology LEF's DC limits | worst 0.1758 of the limit (VDD Metal1), `make current-density` on sign-off's IR run of run 34, run beside `make signoff` | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
+| Current density | within the technology LEF's DC limits | worst 0.1758 of the limit (VDD Metal1), in `make signoff` of run 34 | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
 | DRC, LVS, routing | clean | DRC 3 of 3 with all 862 rules (15,071 s), lvs 13 of 13, routing 6 of 6, antenna 1 of 1, grid 7 of 7, macros 19 of 19 | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
 | Antenna with the SRAMs' own metal and gates | every net within the kit's antenna ratio of 200 in the GDS | met: 0 items over 220, 8 items at 200.6 on one clock gate's GATE pin standing, none at an SRAM pin or a gate that an SRAM drives | not measured | `make antenna-strict` |
 | Outline and utilization | about 5:1 at 52% starting utilization | 52.36% at the floorplan, 60.30% final, die 3,837.24 × 786.24 µm (3.017 mm²) | die 3,837.24 × 786.24 µm (3.017 mm²) | `make check-outline`, sign-off's size |
@@ -48,17 +48,17 @@ Each figure names the run that made it. Main's figures are from `make signoff` o
 
 | Release | Commit | Layout | Verdict | Record |
 |---|---|---|---|---|
-| main | 906b6fa | run 34: release 1.2's floorplan with main's RTL (3f2598c), the mended clock round, diodes at the SRAM pins and the ECO's setup round | `make signoff` of 906b6fa **SIGNOFF PASS** (29 passed), own checks 24 of 24; release run not run yet | runs/34_sram_diodes.rst |
+| 1.3 | 6ae2fd4 | run 34: release 1.2's floorplan with main's RTL (3f2598c), the mended clock round, diodes at the SRAM pins and the ECO's setup round | `make signoff` of 906b6fa **SIGNOFF PASS** (29 passed), own checks 24 of 24; release run of 6ae2fd4 **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/34_sram_diodes.rst |
 | 1.2 | e04266f | run 26_attempt_1_7: power recovered at its causes, 1,368 spare cells, the supply fed at the chip's TopMetal2 crossings | `make signoff` of 824f6e9 **SIGNOFF PASS** (29 passed), own checks 22 of 22; release run **SIGNOFF PASS** (30 passed, record 21 of 21) | runs/28_release_1_2_closing.rst |
 | 1.1 | 3fe6421 | release 1.0's layout with GAP_CAUSE added by a functional ECO | `make signoff-eco` **SIGNOFF PASS** (30 passed); release run **SIGNOFF PASS** | runs/24_gap_cause_eco.rst |
 | 1.0.1 | 2567c7d | release 1.0's layout, sign-off's time-outs doubled | `make signoff` **SIGNOFF PASS** (29 passed); release run **SIGNOFF PASS** | runs/23_release_1_0_1.rst |
 | 1.0 | 72055da | the first release, replaced by 1.0.1 after its DRC timed out on a slower host | | runs/22_release_1_0.rst |
 
-Each release is rebuilt from its own commit in a clean clone: `make signoff` for 1.0.1 and 1.2, and `make signoff-eco` at 3fe6421 for 1.1. The tables of targets of releases 1.0.1 and 1.1 are in runs/earlier_releases.rst.
+Each release is rebuilt from its own commit in a clean clone: `make signoff` for 1.0.1, 1.2 and 1.3, and `make signoff-eco` at 3fe6421 for 1.1. The tables of targets of releases 1.0.1 and 1.1 are in runs/earlier_releases.rst. Release 1.1's functional ECO (its scripts and patches under `eco/`, `make signoff-eco`) runs at 3fe6421; it left main's tree at 2deae27, when its RTL changes were merged, and no later layout needs it. Run 34 needs no ECO script outside the flow: every round that built it is in `flow/`.
 
 ## Open items
 
-Main: the release run of the commit that records `make signoff` of 906b6fa on run 34 (SIGNOFF PASS, 29 passed), and this table from it. Until that run ends with SIGNOFF PASS, release 1.2 (e04266f) is the last signed-off layout, and main's mends are in no signed-off release. Release 1.2's GDS has not been measured by `make antenna-strict`; its flow put no diodes at the SRAM pins, and its build folder is not on this machine. The feed offsets of `make supply-feed` were not run again on run 34; the committed feed is the worst of release 1.2's layout, and release 1.3's drop was measured at that offset only.
+Release 1.2's GDS has not been measured by `make antenna-strict`; its flow put no diodes at the SRAM pins, and its build folder is not on this machine. The feed offsets of `make supply-feed` were not run again on run 34; the committed feed is the worst of release 1.2's layout, and release 1.3's drop was measured at that offset only.
 
 The legalizer puts the diodes of three sine_tab inputs over the APB fence (A_DIN[0], A_BIST_DIN[0], A_BIST_BM[0]) 100 to 125 um from their pins, beyond the 100 um that `flow/macro_diodes.tcl` takes as beside, so each ECO round that calls it adds one more to each of their nets (eight each on run 34's final database, about 1.1 fF each).
 
@@ -122,4 +122,4 @@ Each own check has a `-fault` target that must fail on a planted bad input, and 
 
 ## Hand-off
 
-The block hands integration release 1.2's views, built by `make views` in the clean clone of 824f6e9 that signed it off (manifest naming 824f6e9 and the signed-off database; doc/integration.rst). They include the GDS, LEF abstract, Liberty timing models for each corner, netlist, SPEF and the standalone SDC copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA. The north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`) and the frozen pin positions (`flow/pin_positions.tcl`) complete the hand-off.
+The block hands integration release 1.3's views, built by `make views` in the clean clone of 906b6fa that signed it off (manifest naming 906b6fa and the signed-off database; doc/integration.rst). They include the GDS, LEF abstract, Liberty timing models for each corner, netlist, SPEF and the standalone SDC copies of `constraints/shiso_ec_func.sdc` and `constraints/shiso_ec_shift.sdc` with the reference clock arrivals written as numbers for each corner, read back in plain OpenSTA. The north and south pin orders (`constraints/pins_north.txt`, `constraints/pins_south.txt`) and the frozen pin positions (`flow/pin_positions.tcl`) complete the hand-off.
