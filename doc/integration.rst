@@ -155,7 +155,7 @@ The specification allows 3% static IR drop on each rail from the chip's supply t
 
 At 10 um and 100 um pitch, TM2.bR is met with 40 um between the VDD and VSS straps. The position of the pattern along y is free, and an offset of half a pitch swaps VDD and VSS. The block's drop is measured at offsets of 0, 25, 50 and 75 um.
 
-Release 1.3 draws 42.91 mW on the workload at the typical corner (sign-off's power), about 35.8 mA on each rail at 1.2 V. Its own drop is at most 0.103% (1.24 mV on VSS; VDD 0.098%), at offset 50 um, the only offset measured on its layout (runs/34_sram_diodes.rst).
+Release 1.3 draws 42.91 mW on the workload at the typical corner (sign-off's power), about 35.8 mA on each rail at 1.2 V. Its own drop is at most 0.103% (1.24 mV on VSS; VDD 0.098%), at offset 50 um, the worst of the four offsets on its layout (0.1028%, 0.1009%, 0.1030% and 0.1006% at 0, 25, 50 and 75 um; runs/34_sram_diodes.rst).
 
 Spare cells
 -----------

@@ -128,3 +128,17 @@ Release run
 Commit 6ae2fd4 adds to 906b6fa the figures of that recording run in ``runs/signoff.csv`` and documents only. ``make eco`` in a clean clone of 6ae2fd4 whose build folder was run 34's said every stage and round up to date, and ``signoff run signoff/shiso_ec.toml --release --out build/signoff/release`` in that clone ran from 09:53 to 10:34 UTC on 2 January and ended **SIGNOFF PASS shiso_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with record 21 of 21 (every figure within its tolerance of ``runs/signoff.csv``), goals 11 of 11, slack 42 of 42 and gatesim 24 of 24. Its DRC ran the kit's main rules only (590 KLayout rules, 3 of 3), as for any release of over 10,000 cells; ``make signoff``'s DRC above ran all 862.
 
 Release 1.3 is 6ae2fd4 on this layout; its hand-off views are those that ``make views`` built in the clone of 906b6fa (manifest naming 906b6fa and the database's SHA-256, ef0d6214).
+
+Supply feed offsets
+-------------------
+
+``make -j4 supply-feed-offsets`` in the clone of 6ae2fd4, from 10:35 to 11:01 UTC on 2 January, ran sign-off's power and IR on run 34 with the feed of each offset of the chip's TopMetal2 pattern (``build/signoff/feed_OFFSET``). ``scripts/supply_feed.py worst`` on their reports::
+
+    offset_um   VDD_pct   VSS_pct
+            0    0.1028    0.0993
+           25    0.0953    0.1009
+           50    0.0981    0.1030
+           75    0.1006    0.0976
+    worst offset 50 um: 0.1030 %
+
+Offset 50 is the worst on run 34 as on release 1.2's layout, and the feed that ``scripts/supply_feed.py feed`` wrote for it equals the committed ``signoff/supply_feed.toml`` but for its header's output path, so the committed feed stands. CI passed 10 of 10 beside these runs on a clean clone of d2cd0e9 with an empty HOME, from 10:35 to 11:01 UTC.

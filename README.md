@@ -33,7 +33,7 @@ Each figure names the run that made it. Release 1.3's figures are from `make sig
 | Coverage | 90% of lines and branches | coverage 3 of 3: 99.68% of lines (1,540 of 1,545), 99.26% of branches (675 of 680) in CI's function run | coverage 3 of 3 | sign-off's coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | mutants 2 of 2: 27 of 30 and 19 of 20 in CI's function run, survivors 22, 28, 29 and 94 as in doc/testbench.rst | mutants 2 of 2 | sign-off's mutants |
 | Power | at most 45.93 mW and 274,430 nJ on the workload (10% below the reference layout) | 42.913 mW and 256,366 nJ; power 6 of 6, goals 11 of 11 | 41.780 mW and 249,597 nJ | sign-off's power and goals (typical corner) |
-| Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | 0.103% (1.24 mV, VSS; VDD 0.098%) at the committed feed (offset 50 um); ir 2 of 2, goals 11 of 11 | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
+| Static IR drop | ≤ 3% per rail, the block's share ≤ 0.2% | 0.103% (1.24 mV, VSS; VDD 0.098%) at the committed feed (offset 50 um, the worst of 0, 25, 50 and 75 on run 34 by `make supply-feed-offsets`); ir 2 of 2, goals 11 of 11 | 0.1003% (1.20 mV, VSS) at feed offset 50 um | sign-off's ir and goals |
 | Current density | within the technology LEF's DC limits | worst 0.1758 of the limit (VDD Metal1), in `make signoff` of run 34 | worst 0.142 of the limit (VDD Metal1) | `make current-density` |
 | DRC, LVS, routing | clean | DRC 3 of 3 with all 862 rules (15,071 s), lvs 13 of 13, routing 6 of 6, antenna 1 of 1, grid 7 of 7, macros 19 of 19 | DRC 3 of 3 with all 862 rules (10,669 s), lvs 13 of 13, routing 6 of 6, antenna, grid 7 of 7, macros 19 of 19 | sign-off's layout checks |
 | Antenna with the SRAMs' own metal and gates | every net within the kit's antenna ratio of 200 in the GDS | met: 0 items over 220, 8 items at 200.6 on one clock gate's GATE pin standing, none at an SRAM pin or a gate that an SRAM drives | not measured | `make antenna-strict` |
@@ -42,7 +42,7 @@ Each figure names the run that made it. Release 1.3's figures are from `make sig
 | Scan | every register on a chain of its own domain, shifted through | 16 chains shifted through, 10,723 scan flip-flops, the 114 listed spare groups off them | 16 chains shifted through, 10,683 scan flip-flops, the 114 listed spare groups off them | `make scan-shift` |
 | Cells | about 32,000 (estimate) | size 2 of 2 | 118,833 after synthesis, of which ABC's buffers are removed at the floorplan (runs/lanes.rst) | sign-off's size |
 | Own checks | pass | 24 of 24 | 22 of 22 | `make signoff-own` |
-| CI | near 20 minutes | passed 10 of 10 at 906b6fa in about 64 minutes (02:42 to 03:46 UTC), on three cores beside sign-off (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
+| CI | near 20 minutes | passed 10 of 10 on a clean clone of d2cd0e9 with an empty HOME in 25.5 minutes (10:35 to 11:01 UTC on 2 January), beside four power and IR runs (over the aim) | 9 of 9 in 17.5 minutes on e04266f | `.ci/run` |
 
 ## Releases
 
@@ -58,7 +58,7 @@ Each release is rebuilt from its own commit in a clean clone: `make signoff` for
 
 ## Open items
 
-Release 1.2's GDS has not been measured by `make antenna-strict`; its flow put no diodes at the SRAM pins, and its build folder is not on this machine. The feed offsets of `make supply-feed` were not run again on run 34; the committed feed is the worst of release 1.2's layout, and release 1.3's drop was measured at that offset only.
+Release 1.2's GDS has not been measured by `make antenna-strict`; its flow put no diodes at the SRAM pins, and its build folder is not on this machine.
 
 The legalizer puts the diodes of three sine_tab inputs over the APB fence (A_DIN[0], A_BIST_DIN[0], A_BIST_BM[0]) 100 to 125 um from their pins, beyond the 100 um that `flow/macro_diodes.tcl` takes as beside, so each ECO round that calls it adds one more to each of their nets (eight each on run 34's final database, about 1.1 fF each).
 
